@@ -1,0 +1,260 @@
+Protocol models
+===============
+
+Two small Murphi models check the parts of the engine where a mistake in the order of events would corrupt the stream without any timing symptom. The first covers the restart protocol between the units of one engine, at the level of messages. The second covers the context store pipeline, cycle by cycle. Both were checked before the RTL of ``slice_ctrl`` and ``ctx_store`` was written, and the RTL must follow the rules below.
+
+``make model`` translates each model with rumur, compiles the verifier (``cc -O2 -mcx16``) and runs it on two threads with a limit of 300 s. The target fails when an assertion, invariant, cover or liveness property fails, when a state has no successor, when the verifier does not report a verdict, or when the limit is reached. ``make model-mutants`` runs six broken copies of the models, made by ``sed`` at run time, and fails unless each of them fails with its own message. Neither target runs in CI.
+
+Restart protocol
+----------------
+
+The model contains one engine in full and the units around it. Messages travel in one-place channels, and a unit that receives a message that its state does not expect stops the check with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - what the model keeps
+   * - pipeline (environment)
+     - next MB address, the slice tag it sends with each MB, restart reports not yet taken
+   * - ``syn_in``
+     - two history slots, the next expected MB address and tag
+   * - ``binarizer``
+     - bins left of the current MB, one bin channel to the coder
+   * - ``bac``, ``size_proj``
+     - projected slice size, its checkpoint copy, the early and final size messages
+   * - ``packer``
+     - bits of the open MB, output queue of header, MB and tlast items
+   * - ``slice_ctrl``
+     - slice start, current MB, restart in progress and its mismatch bit
+   * - ``ctx_init``
+     - engine request, a competing request from the other engine, done message
+   * - ``regs``
+     - two configuration sets with their state (free, committed, active) and picture
+   * - output monitor
+     - next MB expected at the NAL port, MB count and size of the open packet
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - size
+   * - MBs per picture
+     - 3, one row, so each MB has only a left neighbour
+   * - pictures
+     - 2, then MB addresses wrap and the stream goes on
+   * - bins per MB
+     - 2, each adding 0 or 1 unit of size
+   * - slice budget
+     - 1 unit
+   * - output queue
+     - 3 items, a terminating bin is coded only with at most 1 item queued
+   * - pipeline lateness
+     - at most 2 MBs sent after a restart report before the pipeline takes it
+
+At these sizes every case of the protocol occurs. A slice holds one, two or three MBs, an overflow is seen early or only at the verdict, a two-unit MB overflows even as the first MB of a slice, and a restart can fall on a picture's last MB while the next picture's first MB is already in history.
+
+Normal operation follows the architecture. ``slice_ctrl`` starts MB n from the oldest history slot, the bins pass through the coder to the size projector, and the projector answers with a verdict once the last bin is coded. On an ok verdict ``slice_ctrl`` takes the checkpoint, which releases the MB's bits to the output queue and frees its history slot, and codes end_of_slice_flag. On an overflow it restores the checkpoint taken before n-1's end_of_slice_flag, waits for the output queue, codes the terminating bin and closes the packet. It then sends the restart report, tells ``syn_in`` what to drop, queues the next header, requests a reinit and codes n again.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - how it is checked
+   * - every MB leaves exactly once and in order, each in a closed slice
+     - the output monitor checks each MB address against the next expected one, and every MB must be followed by tlast
+   * - no slice except a single-MB slice exceeds the budget
+     - the monitor sums the MB sizes of each packet at tlast
+   * - every slice holds at least one MB
+     - the monitor at tlast
+   * - a terminating bin is coded only with the output queue at or under the limit
+     - assertion in the packer when tlast is queued
+   * - no MB is coded with a stale tag
+     - assertion when ``slice_ctrl`` starts an MB
+   * - an MB, its slice header and its reinit use the set committed for its picture
+     - assertions at the header, the reinit grant and the MB start
+   * - the checkpoint is taken only after the verdict on all of n's bins
+     - assertion that no bin is in flight at the checkpoint
+   * - no unexpected message
+     - each receiving rule asserts the receiver's state
+   * - no deadlock
+     - every state must have a successor, and from every state the pipeline can send again, the output queue can drain with every packet closed, and the stream can come back to the first MB of a picture pair
+
+tready is free to stall in every state. The liveness properties ask that progress be reachable from every state, which covers a fair tready and a fair arbiter in ``ctx_init``.
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first runs found three faults in the rules as they were planned. Each counterexample is kept as a bench test.
+
+The planned ``syn_in`` filter dropped every later MB whose tag was not n, except a picture start when there was no mismatch. It loses MBs. In the shortest failing case MB 1 restarts without mismatch and MB 2, already taken, is dropped. Before the pipeline takes the report it sends MB 3, the next picture's first MB, which the exception lets in behind MB 1. Slice control then finds MB 3 where MB 2 should be. We replaced the rule. ``syn_in`` now keeps the next expected MB address and the tag of the open slice, and it takes a word only if the address matches and the tag matches or the MB is a picture start. After a restart at n the expected address is n+1 (n if mismatch) and the expected tag is n. The pipeline resends in order from n+1 (or n), across a picture boundary if it had gone past one, and ``syn_in`` drops the old copies by address.
+
+The MB n that is coded again from history still carries the old slice's tag. This is allowed, because a clear mismatch bit means that its sample prediction used no neighbour that the new slice removes. Every other MB must carry the open slice's tag.
+
+A reset of clk_ctrl alone can clear a committed set after ``syn_in`` has taken the picture's first MB. Holding ``synN_ready`` low at a picture start is therefore not enough. ``slice_ctrl`` also waits at a picture start until the first MB is in history and a set is committed, and only then switches the set, queues the header and requests the reinit.
+
+We had to decide the following points, which the plan left open.
+
+* The size projector sends at most one early overflow during an MB and always sends the final verdict. ``slice_ctrl`` ignores an early overflow on the first MB of a slice. On any other MB it kills the binarizer and every bin in flight in the same cycle, so no stale bin reaches the coder after the restore.
+* An MB that is over budget as the first MB of its slice is coded anyway. Its verdict is treated as ok and the error bit is set. The next MB then overflows on its first bin, because the projection is already over budget, and restarts, so the oversized MB always closes alone.
+* The history slot of MB n is freed at n's checkpoint, since a later restart never codes n again.
+* The restart report port has no ready. The pipeline takes the reports in order, and two can be outstanding when it sends two MBs before it takes the first. The model shows that the address and tag filter keeps the stream correct in that case.
+* A restart's report and the drop command to ``syn_in`` are given when the closed slice's tlast is queued. The new slice's header follows at the slice start.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+   * - restart protocol, rumur 2025.02.02, 2 threads
+     - 241,194
+     - 1,177,268
+     - 2 to 3 s
+
+Every cover property is reached, including a restart with the mismatch bit, a restart at a picture's last MB with the next picture's first MB taken, an oversized single-MB slice, two outstanding reports, a terminating bin waiting for the output queue, a reinit waiting for the other engine, and a picture start waiting for a set that a control reset cleared.
+
+Left out
+~~~~~~~~
+
+The other engine appears only as a competing request to ``ctx_init``. Top neighbours are left out, so the mismatch bit depends on the left neighbour alone. Sizes are abstract units, so the emulation-prevention reserve of the size projector is not modelled, and the tail limit is counted in queue items rather than in beats and cycles. The checkpoint and the restore act on the coder, the projector and the packer in one step. Resets of clk_core, the error bit's register and the AXI4-Lite side of the configuration sets are not modelled. Lateness of the pipeline beyond two MBs is not checked.
+
+Context store pipeline
+----------------------
+
+The model follows the ``ctx_store`` pipeline of one engine cycle by cycle. It contains both banks as 1R1W register files whose read data is registered, so a read in cycle t returns data in cycle t+1 and returns the old word when the same word is written in cycle t. Each word has a live bit and a dirty bit in flops. A golden array of states, with its checkpoint copy, is updated by every coded bin and restored on a restore.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - size
+   * - words
+     - 2
+   * - states per word
+     - 2
+   * - state value
+     - 1 bit, and each bin may write either value
+   * - reinit tables
+     - 2 QP classes with distinct initial words
+
+One-bit states suffice to tell a stale state from the current one, since a bin may flip its state. Two-bit states gave more than 110 million states without finishing in 30 minutes.
+
+In every cycle in which the coder advances, stage C codes bin n and stage R presents the word address of bin n+1 to both banks. C takes its operand from the forward register when it is valid and otherwise from the bank that the registered live bit selects. At the end of C the merged word is written. A clean word is written whole into the other bank, its live bit flips and its dirty bit sets. A dirty word gets only bin n's state, with the write mask, in its live bank. When R reads the word that C writes, the merged word, the new live bit and a set dirty bit are forwarded into stage C, whichever state bin n+1 uses. A checkpoint clears every dirty bit. A restore flips back the live bit of every dirty word and clears the dirty bits. A reinit writes the initial word into both banks of one word per cycle, with live and dirty cleared.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - how it is checked
+   * - every bin codes the golden state
+     - assertion in stage C
+   * - stage C uses the current live and dirty bits
+     - assertions in stage C against the flops
+   * - after a restore the live banks hold the checkpoint copy
+     - assertion in the restore
+   * - after a reinit both banks hold the initial words, live and dirty clear
+     - assertion on the last reinit write
+   * - with the pipeline empty, each live bank holds the golden word, and the other bank of a dirty word holds the checkpoint copy
+     - invariant
+   * - the design review's collision is reachable
+     - cover, bin n makes the first write to a clean word while bin n+1 reads another state of the same word in the same cycle
+
+Decisions
+~~~~~~~~~
+
+* The live and dirty bits of bin n+1's word are read in stage R and registered beside the read data, so that the bank select in stage C comes from a flop. On a word hit the forward replaces both.
+* A stall holds C and R, and the read port is disabled in that cycle so that the macro's output register keeps bin n's word. R presents its address again in the cycle that advances.
+* Checkpoint, restore and every reinit cycle take place with no bin in R or C. The checkpoint and the restore come after the coder has drained, and the reinit comes before the first bin of a slice.
+* The merged word of a first write takes its other states from the operand, the forward or the live bank, so the operand must always be the whole current word.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+   * - context store pipeline, rumur 2025.02.02, 2 threads
+     - 270,074
+     - 2,754,582
+     - 3 s
+
+Every cover property is reached, including the collision above, a bin coded from the forwarded word after a first write, and a restore with one dirty and one clean word. The whole ``make model`` run, translation and compilation included, takes about 9 s.
+
+Left out
+~~~~~~~~
+
+Words of eight 7-bit states and the 59 used words are cut to two words of two one-bit states. The registered-output fallback, in which the forward spans two bins, is not modelled. Bypass and terminate bins, which do not touch the store, are left out, and the arbitration for the shared init table belongs to the restart model.
+
+Mutants
+-------
+
+Each mutant changes one line of a model. ``make model-mutants`` requires each to fail with the message below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - failure
+   * - ``restart_tag_filter``
+     - the planned tag filter with its picture-start exception
+     - MB lost, repeated or out of order in history
+   * - ``restart_early_checkpoint``
+     - verdict given when the binarizer sends the last bin, before it is coded
+     - checkpoint with bins in flight
+   * - ``restart_no_tail_wait``
+     - terminating bin coded without waiting for the output queue
+     - terminating bin behind a long output queue
+   * - ``ctx_forward_by_state``
+     - forward only when bin n+1 uses the same state
+     - bin selects the wrong bank
+   * - ``ctx_masked_first_write``
+     - first write to a clean word writes only bin n's state
+     - idle banks hold the golden and checkpoint words
+   * - ``ctx_read_in_stall``
+     - read port left enabled during a stall
+     - bin codes a stale state
+
+Bench cases from the models
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected outcome
+   * - Restart at a picture's second MB without mismatch, while the pipeline sends the rest of the picture and the next picture's first MB before it takes the report.
+     - The old copies are dropped by address, the resent MBs are taken in order, and every MB leaves once and in order.
+   * - Restart at a picture's last MB with the next picture's first MB already in history, once with the mismatch bit clear and once with it set.
+     - The restarted MB closes the picture in a slice of its own. The next picture's first MB is kept when the bit is clear and resent when it is set, and it is coded with the next picture's set.
+   * - Two restarts in a row (n, then n+1 as the second MB of the new slice) with the pipeline taking the first report only after it has sent two more MBs.
+     - Both reports reach the restart port in order, and the stream stays complete and in order.
+   * - Reset of clk_ctrl alone after ``syn_in`` has taken a picture's first MB and before the engine starts it, then a new commit.
+     - The engine waits at the picture start and codes the picture with the newly committed set.
+   * - MB n crosses the budget on its last bin, so only the final verdict reports the overflow.
+     - The closed slice ends after n-1 with the checkpoint taken before n-1's end_of_slice_flag.
+   * - MB over budget as the first MB of its slice, followed by one more MB of the same picture.
+     - The error bit is set, the next MB restarts, and the oversized MB leaves alone in its slice.
+   * - Restart while the output queue holds more than the tail limit and tready is low, then high.
+     - The terminating bin waits, and the last byte leaves within the tail limit after it.
+   * - First write to a clean word right after a checkpoint, with the next bin reading another state of the same word in the next cycle (an mvd prefix after a checkpoint).
+     - The second bin codes the new word from the forward, and a later restore returns both states to the checkpoint.
+   * - Coder stall in the cycle after a first write whose word the next bin also uses.
+     - The held output register and forward give the stalled bin its current state.
+   * - Restore with one dirty and one clean word, then bins that read each word.
+     - Both words read back their checkpoint states.
