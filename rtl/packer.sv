@@ -1,0 +1,316 @@
+// Packer of one engine: slice header, bit packing, emulation prevention, the open-slice buffer
+// and the NAL link. Words go into the buffer as they fill and are read out only once a checkpoint
+// or the close has released them, so a restore just moves the write side back. Writes take the
+// single SRAM port whenever they have a word and reads fill a three-beat output queue in the
+// other cycles, while the last words of a closing slice go to the queue straight from registers.
+module packer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        put_valid,
+  output logic        put_ready,
+  input  logic        put_lead,
+  input  logic        put_lead_skip,
+  input  logic [15:0] put_run,
+  input  logic [3:0]  put_tail_count,
+  input  logic [7:0]  put_tail,
+  input  logic [15:0] outstanding,
+  input  logic        pack_start,
+  input  logic [12:0] pack_first_mb,
+  input  logic [5:0]  pack_slice_qp,
+  input  logic [7:0]  pack_nal_header,
+  input  logic [5:0]  pack_pic_init_qp,
+  input  logic [7:0]   pack_template_a_bits,
+  input  logic [127:0] pack_template_a,
+  input  logic [5:0]   pack_template_b_bits,
+  input  logic [31:0]  pack_template_b,
+  input  logic        pack_checkpoint,
+  input  logic        pack_restore,
+  input  logic        pack_close,
+  output logic        pack_drained,
+  output logic        pack_tail_ok,
+  output logic [7:0]  pack_header_bits,
+  output logic [10:0] pack_epb_count,
+  output logic [1:0]  pack_zero_run,
+  output logic        nal_tvalid,
+  input  logic        nal_tready,
+  output logic [63:0] nal_tdata,
+  output logic [7:0]  nal_tkeep,
+  output logic        nal_tlast
+);
+
+  // Tail check limits, measured in the unit testbench (see the tail check below)
+  localparam int unsigned TAIL_QUEUE_LIMIT = 7;
+  localparam int unsigned TAIL_OUTSTANDING_LIMIT = 40;
+
+  // Largest lead of the write word over the read word. Three words stay free for the bytes
+  // that are already between the event register and the buffer when the intake stops.
+  localparam logic [8:0] SPACE_LIMIT = 9'd253;
+
+  logic        header_busy;
+  logic        header_begin;
+  logic        header_go;
+  logic        chunk_valid;
+  logic        chunk_ready;
+  logic [15:0] chunk_bits;
+  logic [4:0]  chunk_count;
+  logic        chunk_align;
+  logic        chunk_first;
+  logic        space_ok;
+  logic        close_in_flight;
+  logic        closing;
+  logic [1:0]  byte_count;
+  logic [7:0]  byte0;
+  logic [7:0]  byte1;
+  logic [1:0]  byte_zero;
+  logic [1:0]  byte_small;
+  logic        byte_first;
+  logic        byte_close;
+  logic        bits_busy;
+  logic        write_valid;
+  logic [7:0]  write_word;
+  logic [7:0]  next_write_word;
+  logic [63:0] write_data;
+  logic [8:0]  final_word;
+  logic [3:0]  final_keep;
+  logic        close_carry;
+  logic        close_aligned;
+  logic [8:0]  word_index;
+  logic [63:0] partial_word;
+
+  // Header
+  assign header_go = !close_in_flight && !closing;
+
+  packer_header u_header (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pack_start      (pack_start),
+    .first_mb        (pack_first_mb),
+    .slice_qp        (pack_slice_qp),
+    .pic_init_qp     (pack_pic_init_qp),
+    .nal_header      (pack_nal_header),
+    .template_a_bits (pack_template_a_bits),
+    .template_a      (pack_template_a),
+    .template_b_bits (pack_template_b_bits),
+    .template_b      (pack_template_b),
+    .header_go       (header_go),
+    .chunk_ready     (chunk_ready),
+    .header_busy     (header_busy),
+    .header_begin    (header_begin),
+    .header_bits     (pack_header_bits),
+    .chunk_valid     (chunk_valid),
+    .chunk_bits      (chunk_bits),
+    .chunk_count     (chunk_count),
+    .chunk_align     (chunk_align),
+    .chunk_first     (chunk_first)
+  );
+
+  // Bits to bytes
+  packer_bits u_bits (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .checkpoint     (pack_checkpoint),
+    .restore        (pack_restore),
+    .close          (pack_close),
+    .space_ok       (space_ok),
+    .intake_open    (!header_busy && !close_in_flight),
+    .put_valid      (put_valid),
+    .put_ready      (put_ready),
+    .put_lead       (put_lead),
+    .put_lead_skip  (put_lead_skip),
+    .put_run        (put_run),
+    .put_tail_count (put_tail_count),
+    .put_tail       (put_tail),
+    .chunk_valid    (chunk_valid),
+    .chunk_ready    (chunk_ready),
+    .chunk_bits     (chunk_bits),
+    .chunk_count    (chunk_count),
+    .chunk_align    (chunk_align),
+    .chunk_first    (chunk_first),
+    .byte_count     (byte_count),
+    .byte0          (byte0),
+    .byte1          (byte1),
+    .byte_zero      (byte_zero),
+    .byte_small     (byte_small),
+    .byte_first     (byte_first),
+    .byte_close     (byte_close),
+    .busy           (bits_busy)
+  );
+
+  // Emulation prevention and words
+  packer_emulation u_emulation (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .slice_start     (header_begin),
+    .checkpoint      (pack_checkpoint),
+    .restore         (pack_restore),
+    .byte_count      (byte_count),
+    .byte0           (byte0),
+    .byte1           (byte1),
+    .byte_zero       (byte_zero),
+    .byte_small      (byte_small),
+    .byte_first      (byte_first),
+    .write_valid     (write_valid),
+    .write_word      (write_word),
+    .next_write_word (next_write_word),
+    .write_data      (write_data),
+    .close_carry     (close_carry),
+    .close_aligned   (close_aligned),
+    .final_word      (final_word),
+    .final_keep      (final_keep),
+    .word_index      (word_index),
+    .word            (partial_word),
+    .epb_count       (pack_epb_count),
+    .zero_run        (pack_zero_run)
+  );
+
+  assign pack_drained = !header_busy && !bits_busy;
+
+  // Release and read side
+  logic [8:0]  read_word;
+  logic [8:0]  release_word;
+  logic        read_pending;
+  logic        available;
+  logic        at_last;
+  logic        at_write;
+  logic        direct;
+  logic        read_issue;
+  logic        push;
+  logic [63:0] push_data;
+  logic [7:0]  last_mask;
+  logic [63:0] keep_lanes;
+  logic [2:0]  occupied;
+  logic [63:0] read_data;
+  logic [8:0]  next_read_word;
+  logic [8:0]  next_release_word;
+  logic        next_closing;
+  logic        next_at_last;
+  logic [8:0]  word_before;
+  logic [8:0]  word_after;
+  logic        close_match;
+
+  // The last word of a closed slice and the word written last come from registers.
+  assign direct = available && (at_last || at_write) && !read_pending && !occupied[2];
+  assign read_issue = available && !at_last && !at_write && !write_valid
+                   && (read_pending ? !occupied[1] : !occupied[2]);
+
+  assign push = read_pending || direct;
+  assign last_mask = ~(8'hFF << final_keep);
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      keep_lanes[8*lane +: 8] = {8{last_mask[lane]}};
+    end
+  end
+
+  always_comb begin
+    if (read_pending) begin
+      push_data = read_data;
+    end else if (at_last && (final_keep != 4'd8)) begin
+      push_data = partial_word & keep_lanes;
+    end else begin
+      push_data = write_data;
+    end
+  end
+
+  // Next read state, compared ahead so that the read decision starts from flops. Every word of
+  // a closed slice is available until its last word has gone to the queue.
+  assign next_read_word = read_word + {8'd0, (read_issue || direct)};
+  assign next_closing = byte_close || (closing && !(direct && at_last));
+  assign next_release_word = (closing && direct && at_last) ? next_read_word
+                           : (pack_checkpoint ? word_index : release_word);
+
+  // At the close the last word is the write word, the one before or the one after. The three
+  // compares are made early, and the emulation stage's late carry only selects among them.
+  assign word_before = word_index - 9'd1;
+  assign word_after = word_index + 9'd1;
+  assign close_match = close_carry ? (close_aligned ? (next_read_word == word_index)
+                                                    : (next_read_word == word_after))
+                                   : (close_aligned ? (next_read_word == word_before)
+                                                    : (next_read_word == word_index));
+  assign next_at_last = byte_close ? close_match
+                                   : (next_closing && (next_read_word == final_word));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_word <= 9'd0;
+      release_word <= 9'd0;
+      closing <= 1'b0;
+      close_in_flight <= 1'b0;
+      read_pending <= 1'b0;
+      available <= 1'b0;
+      at_last <= 1'b0;
+      at_write <= 1'b0;
+      space_ok <= 1'b0;
+    end else begin
+      if (pack_close) begin
+        close_in_flight <= 1'b1;
+      end else if (byte_close) begin
+        close_in_flight <= 1'b0;
+      end
+
+      read_word <= next_read_word;
+      release_word <= next_release_word;
+      closing <= next_closing;
+      read_pending <= read_issue;
+      available <= next_closing || (next_read_word != next_release_word);
+      at_last <= next_at_last;
+      at_write <= (next_write_word == next_read_word[7:0]);
+
+      space_ok <= ((word_index - read_word) <= SPACE_LIMIT);
+    end
+  end
+
+  // Open-slice buffer
+  sram_256x64 u_open_slice (
+    .clk        (clk),
+    .enable     (write_valid || read_issue),
+    .write      (write_valid),
+    .address    (write_valid ? write_word : read_word[7:0]),
+    .write_data (write_data),
+    .read_data  (read_data)
+  );
+
+  packer_output u_output (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (push),
+    .push_data  (push_data),
+    .push_keep  ((at_last && !read_pending) ? last_mask : 8'hFF),
+    .push_last  (at_last && !read_pending),
+    .occupied   (occupied),
+    .nal_tvalid (nal_tvalid),
+    .nal_tready (nal_tready),
+    .nal_tdata  (nal_tdata),
+    .nal_tkeep  (nal_tkeep),
+    .nal_tlast  (nal_tlast)
+  );
+
+  // Tail check. We count the beats queued ahead and one more for every outstanding byte the
+  // flush will add. In the unit testbench, with the flush events in the two cycles after
+  // pack_tail_ok is seen, pack_close at most one cycle after the last of them and nal_tready
+  // high, the last beat then leaves at most 10 cycles after that cycle, and at most 11 when the
+  // events and pack_close each come a cycle later. A flush of 40 or more outstanding bits
+  // waits for an empty queue and can take longer.
+  logic [8:0]  queued;
+  logic [12:0] tail_cost;
+  logic        tail_fits;
+
+  assign queued = (release_word - read_word)
+                + {8'd0, read_pending}
+                + {8'd0, occupied[0]}
+                + {8'd0, occupied[1]}
+                + {8'd0, occupied[2]};
+  assign tail_cost = {4'd0, queued} + 13'(({1'b0, outstanding} + 17'd7) >> 3);
+  assign tail_fits = (tail_cost <= 13'(TAIL_QUEUE_LIMIT))
+                  && (outstanding < 16'(TAIL_OUTSTANDING_LIMIT));
+
+  // A checkpoint releases words that the count sees one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pack_tail_ok <= 1'b0;
+    end else begin
+      pack_tail_ok <= (tail_fits || (queued == 9'd0)) && !pack_checkpoint;
+    end
+  end
+
+endmodule
