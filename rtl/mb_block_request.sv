@@ -90,7 +90,7 @@ module mb_block_request (
   logic [3:0] next_index;
   logic [4:0] block_words;
 
-  assign chroma_phase = (cbp_chroma != 2'd0) ? PHASE_CHROMA_DC : PHASE_END;
+  assign chroma_phase = phase_t'((cbp_chroma != 2'd0) ? PHASE_CHROMA_DC : PHASE_END);
 
   always_comb begin
     next_phase = PHASE_END;
@@ -98,7 +98,7 @@ module mb_block_request (
     block_words = 5'd4;
     case (phase)
       PHASE_DC: begin
-        next_phase = (cbp_luma != 4'd0) ? PHASE_LUMA : chroma_phase;
+        next_phase = phase_t'((cbp_luma != 4'd0) ? PHASE_LUMA : chroma_phase);
       end
       PHASE_LUMA: begin
         if (transform_8x8) begin

@@ -422,7 +422,7 @@ module mb_syntax (
         packet.ctx = 9'd11 + {7'd0, skip_increment};
         packet.value = skip;
         packet.last = skip;
-        element_next = skip ? ELEMENT_IDLE : ELEMENT_TYPE;
+        element_next = element_t'(skip ? ELEMENT_IDLE : ELEMENT_TYPE);
       end
       ELEMENT_TYPE: begin
         packet = type_packet;
@@ -434,7 +434,7 @@ module mb_syntax (
         end else if (kind == KIND_8X8) begin
           element_next = ELEMENT_SUB_TYPE;
         end else begin
-          element_next = code_ref ? ELEMENT_REF : ELEMENT_MVD;
+          element_next = element_t'(code_ref ? ELEMENT_REF : ELEMENT_MVD);
         end
       end
       ELEMENT_TRANSFORM_INTRA: begin
@@ -458,13 +458,13 @@ module mb_syntax (
         packet.ctx = (bin == 6'd0) ? 9'd64 + {7'd0, chroma_increment} : 9'd67;
         packet.value = bin[1:0] < chroma_mode;
         element_done = bin[1:0] == chroma_mode || bin == 6'd2;
-        element_next = intra_16x16 ? ELEMENT_QP : ELEMENT_CBP;
+        element_next = element_t'(intra_16x16 ? ELEMENT_QP : ELEMENT_CBP);
       end
       ELEMENT_SUB_TYPE: begin
         packet.ctx = 9'd21;
         packet.value = 1'b1;
         element_done = item == 4'd3;
-        element_next = code_ref ? ELEMENT_REF : ELEMENT_MVD;
+        element_next = element_t'(code_ref ? ELEMENT_REF : ELEMENT_MVD);
       end
       ELEMENT_REF: begin
         element_ready = references_ready;
@@ -568,7 +568,7 @@ module mb_syntax (
     end else if (abort) begin
       element <= ELEMENT_IDLE;
     end else if (go) begin
-      element <= p_slice ? ELEMENT_SKIP : ELEMENT_TYPE;
+      element <= element_t'(p_slice ? ELEMENT_SKIP : ELEMENT_TYPE);
       step <= p_slice ? 4'd0 : 4'd3;
       item <= '0;
       bin <= '0;

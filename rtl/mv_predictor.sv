@@ -232,7 +232,7 @@ module mv_predictor (
   assign candidate[SOURCE_P0] = internal(current_ref[0], partition_mv[0]);
   assign candidate[SOURCE_P1] = internal(current_ref[1], partition_mv[1]);
   assign candidate[SOURCE_P2] = internal(current_ref[2], partition_mv[2]);
-  assign candidate[SOURCE_NONE] = '{available: 1'b0, ref_idx: 8'hFF, mvy: 16'd0, mvx: 16'd0};
+  assign candidate[SOURCE_NONE] = {1'b0, 8'hFF, 16'd0, 16'd0};
 
   // Neighbouring partitions for the contexts, 6.4.11.7, as {B, A}. Codes 0
   // and 1 are the left or top macroblock's 8x8 block in row or column 0 and 1,
