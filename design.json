@@ -68,9 +68,20 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 20,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=small_budget",
+   "+test=review",
+   "+test=exact_budget",
+   "+test=replay",
+   "+test=largest",
+   "+test=backpressure",
+   "+test=contention",
+   "+test=registers",
+   "+test=reset_core",
+   "+test=reset_ctrl",
+   "+test=reset_both"
   ]
  },
  "spec": "doc/specification.rst",

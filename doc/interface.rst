@@ -115,7 +115,7 @@ Ports
 Syntax link
 -----------
 
-The pipeline sends each macroblock as a header word followed by the words its header calls for, in decoding order. ``synN_valid`` must stay high, with the word unchanged, until the word is taken. The engine drops ``synN_ready`` while both history slots are full, while it is in reset, at a picture-start header while no configuration set is committed for it, and for single cycles while the binarizer reads history.
+The pipeline sends each macroblock as a header word followed by the words its header calls for, in decoding order. ``synN_valid`` must stay high, with the word unchanged, until the word is taken. The engine drops ``synN_ready`` while both history slots are full, while it is in reset, and for single cycles while the binarizer reads history. Its ready is registered, so a picture-start header that finds no configuration set committed for its picture is taken into the two-word input buffer, with at most one word after it, and ``synN_ready`` then stays low until firmware commits the set.
 
 Syntax words
 ~~~~~~~~~~~~
@@ -210,7 +210,7 @@ The slice QP is ``PARAMS.slice_qp`` for a picture's first slice and the QP of th
 Registers
 ---------
 
-All registers are 32 bits wide on ``clk_ctrl``. Reads of unmapped addresses return 0. Every response is OKAY.
+All registers are 32 bits wide on ``clk_ctrl``. Reads of unmapped addresses return 0. Every response is OKAY. ``STATUS``, ``COUNT`` and ``BINS`` are kept by the engines, so a core reset clears them, and a ``clk_ctrl`` reset does not.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,7 @@ All registers are 32 bits wide on ``clk_ctrl``. Reads of unmapped addresses retu
 Configuration sets
 ~~~~~~~~~~~~~~~~~~
 
-Each stream s has two configuration sets, k = 0 and 1. Firmware fills a free set and commits it. The engine takes sets in turn, 0 first after a core reset, each at the first macroblock of a picture, when it starts to code that macroblock and after the previous picture's last slice is closed. Taking a set frees the other one (``set_free`` interrupt). A picture's restarts all use the set that the picture took. Writes to a set that is committed or in use are ignored and set ``commit_rejected``. ``init_set`` selects the init table's set (0 for I slices, 1 + ``cabac_init_idc`` for P slices). ``num_ref_minus1`` is ``num_ref_idx_l0_active_minus1``, and ``ref_idx`` is coded only when it is not 0.
+Each stream s has two configuration sets, k = 0 and 1. Firmware fills a free set and commits it. The engine takes sets in turn, 0 first after a core reset, each at the first macroblock of a picture, when it starts to code that macroblock and after the previous picture's last slice is closed. Taking a set frees the set that the engine used before, if any (``set_free`` interrupt). A set that is committed stays committed until the engine takes it. A picture's restarts all use the set that the picture took. Writes to a set that is committed or in use are ignored and set ``commit_rejected``. ``init_set`` selects the init table's set (0 for I slices, 1 + ``cabac_init_idc`` for P slices). ``num_ref_minus1`` is ``num_ref_idx_l0_active_minus1``, and ``ref_idx`` is coded only when it is not 0.
 
 Concurrent requests
 -------------------

@@ -16,8 +16,8 @@ export VERILOG_FILES = $(foreach file,$(shell sed -e 's/[#].*//' -e 's|//.*||' $
 export SYNTH_HDL_FRONTEND = slang
 
 # Constraints
-# The flow times func.sdc, in which scan_en and test_mode are free, so that shift paths get hold repair too.
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The flow times the functional mode with scan_en released, so that shift paths get hold repair too.
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
 export CABAC_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 

@@ -46,8 +46,8 @@ proc place_sram {path x edge pins} {
 # which runs east to the NAL pins.
 set x [expr {$core_lx + $side_zone}]
 set x [place_sram u_engine0.u_syn_in.u_history.u_macro $x south west]
-set x [place_sram u_engine0.u_binarizer.u_top_row0.u_macro $x south east]
-set x [place_sram u_engine0.u_binarizer.u_top_row1.u_macro [expr {$x + $channel}] south west]
+set x [place_sram u_engine0.u_binarizer.u_neighbour.u_top_row0.u_macro $x south east]
+set x [place_sram u_engine0.u_binarizer.u_neighbour.u_top_row1.u_macro [expr {$x + $channel}] south west]
 set x [place_sram u_engine0.u_ctx_store.u_bank0.u_macro [expr {$x + $channel}] south west]
 set x [place_sram u_engine0.u_ctx_store.u_bank1.u_macro $x south east]
 place_sram u_engine0.u_packer.u_open_slice.u_macro $core_notch_x south east
@@ -55,8 +55,8 @@ place_sram u_engine0.u_packer.u_open_slice.u_macro $core_notch_x south east
 # Engine 1 front end along the north edge, mirroring engine 0
 set x [expr {$core_lx + $side_zone}]
 set x [place_sram u_engine1.u_syn_in.u_history.u_macro $x north west]
-set x [place_sram u_engine1.u_binarizer.u_top_row0.u_macro $x north east]
-place_sram u_engine1.u_binarizer.u_top_row1.u_macro [expr {$x + $channel}] north west
+set x [place_sram u_engine1.u_binarizer.u_neighbour.u_top_row0.u_macro $x north east]
+place_sram u_engine1.u_binarizer.u_neighbour.u_top_row1.u_macro [expr {$x + $channel}] north west
 
 # Shared init table
 # It is taller than the upper-left region, so it hangs from the north edge one channel west of the

@@ -1,6 +1,6 @@
 # cabac_top outline: a 1.6:1 rectangle less a north-east notch, sized for the starting utilization
 
-set cell_area 7700.0
+set cell_area 10813.0
 set macro_area 6594.0
 set utilization 0.54
 set aspect_ratio 1.6

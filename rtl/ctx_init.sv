@@ -65,7 +65,8 @@ module ctx_init (
   end
 
   // Table port
-  assign table_write   = (phase == Idle) && firmware_pending;
+  // The table takes no write while the core is in reset, so INIT_WRITE waits for the core
+  assign table_write   = rst_n && (phase == Idle) && firmware_pending;
   assign table_enable  = table_write || (phase == Reading);
   assign table_address = table_write ? table_write_address : {table_set, read_word};
 

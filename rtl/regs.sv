@@ -60,8 +60,9 @@ module regs (
   logic        table_busy;
   logic        table_finishing;
 
-  assign axil_awready = !address_held;
-  assign axil_wready  = !data_held;
+  // No handshake while our logic is in reset
+  assign axil_awready = rst_n && !address_held;
+  assign axil_wready  = rst_n && !data_held;
   assign axil_bresp   = 2'b00;
   assign axil_rresp   = 2'b00;
   assign write_fire   = address_held && data_held && !axil_bvalid && !table_busy;
@@ -302,7 +303,7 @@ module regs (
     end else if (table_write_request && table_write_acknowledge) begin
       table_write_request <= 1'b0;
       table_finishing     <= 1'b1;
-    end else if (table_finishing && !table_write_acknowledge) begin
+    end else if (table_finishing && !table_write_acknowledge && !core_in_reset) begin
       table_finishing <= 1'b0;
     end
   end
@@ -311,7 +312,7 @@ module regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axil_bvalid <= 1'b0;
-    end else if ((write_fire && !write_table) || (table_finishing && !table_write_acknowledge)) begin
+    end else if ((write_fire && !write_table) || (table_finishing && !table_write_acknowledge && !core_in_reset)) begin
       axil_bvalid <= 1'b1;
     end else if (axil_bready) begin
       axil_bvalid <= 1'b0;
@@ -323,7 +324,7 @@ module regs (
   logic [1:0]  read_stream;
   logic [1:0]  read_set;
 
-  assign axil_arready = !axil_rvalid;
+  assign axil_arready = rst_n && !axil_rvalid;
   assign read_stream  = axil_araddr[4] ? 2'd1 : 2'd0;
 
   always_comb begin

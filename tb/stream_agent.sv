@@ -1,0 +1,518 @@
+// Pipeline and NAL sink of one cabac_top engine, checked against its case files
+`timescale 1ns/1ps
+module stream_agent
+  import cabac_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  int           engine,
+  input  logic         enable,
+  input  logic         gaps,
+  input  logic         backpressure,
+  input  logic         expect_prompt,
+  input  logic [63:0]  committed,
+
+  output logic         syn_valid,
+  input  logic         syn_ready,
+  output logic [63:0]  syn_data,
+  input  logic         restart_valid,
+  input  logic [12:0]  restart_mb,
+  input  logic         restart_mismatch,
+
+  input  logic         nal_tvalid,
+  output logic         nal_tready,
+  input  logic [63:0]  nal_tdata,
+  input  logic [7:0]   nal_tkeep,
+  input  logic         nal_tlast,
+
+  output logic         loaded,
+  output logic         done,
+  output int           records_sent,
+  output int           pictures_out,
+  output int           beats_done,
+  output int           beat_count,
+  output int           unit_count,
+  output int           restart_count,
+  output int           record_count,
+  output logic         oversize_expected,
+  output longint       first_word_cycle,
+  output longint       last_beat_cycle,
+  output longint       first_take_cycle,
+  output longint       released_cycle
+);
+
+  // Case
+  logic [63:0] words[$];
+  int          record_offset[$];
+  int          record_picture[$];
+  logic [12:0] record_address[$];
+  logic [12:0] record_tag[$];
+  logic        record_start[$];
+  logic        record_restart[$];
+  logic        record_mismatch[$];
+  int          final_length[$];
+  int          other_length[$];
+  int          picture_budget[$];
+  logic [79:0] beats[$];
+  int          unit_picture[$];
+  int          unit_bytes[$];
+  logic        unit_single[$];
+  int          picture_last_unit[$];
+  logic [13:0] restarts[$];
+  int          restart_record[$];
+  string       name;
+
+  function automatic bit load_case();
+    logic [127:0] lines[$];
+    string folder;
+    int position;
+    int picture;
+    int slice_records;
+    int bytes;
+    int restart_index;
+    folder = case_folder();
+    name = $sformatf("eng%0d", engine);
+
+    if (!read_hex($sformatf("%s/%s_sets.hex", folder, name), 32, lines)) begin
+      return 0;
+    end
+    if (lines.size() == 0 || lines.size() % 8 != 0) begin
+      fail($sformatf("%s: %s_sets.hex has %0d lines", folder, name, lines.size()));
+      return 0;
+    end
+    for (int index = 0; index < lines.size(); index += 8) begin
+      picture_budget.push_back(stored_budget(int'(lines[index][10:0])));
+    end
+
+    if (!read_hex($sformatf("%s/%s_mbs.hex", folder, name), 64, lines)) begin
+      return 0;
+    end
+    foreach (lines[index]) begin
+      words.push_back(lines[index][63:0]);
+    end
+    position = 0;
+    picture = -1;
+    while (position < words.size()) begin
+      logic [63:0] record;
+      logic [63:0] header;
+      int finals;
+      int others;
+      record = words[position];
+      finals = int'(record[22:16]);
+      others = int'(record[29:23]);
+      if (finals == 0 || others == 0 || position + 1 + finals + others > words.size()) begin
+        fail($sformatf("%s: %s_mbs.hex record at line %0d has bad lengths", folder, name, position + 1));
+        return 0;
+      end
+      header = words[position + 1];
+      if (int'(header[39:33]) != finals || int'(words[position + 1 + finals][39:33]) != others) begin
+        fail($sformatf("%s: %s_mbs.hex record at line %0d: word_count disagrees", folder, name, position + 1));
+        return 0;
+      end
+      if (header[46]) begin
+        picture++;
+      end
+      if (picture < 0 || (!header[46] && header[12:0] != record_address[$] + 1)) begin
+        fail($sformatf("%s: %s_mbs.hex record at line %0d is out of order", folder, name, position + 1));
+        return 0;
+      end
+      record_offset.push_back(position);
+      record_picture.push_back(picture);
+      record_address.push_back(header[12:0]);
+      record_tag.push_back(record[12:0]);
+      record_start.push_back(header[46]);
+      record_restart.push_back(record[13]);
+      record_mismatch.push_back(record[14]);
+      final_length.push_back(finals);
+      other_length.push_back(others);
+      position += 1 + finals + others;
+    end
+    if (picture + 1 != picture_budget.size()) begin
+      fail($sformatf("%s: %s has %0d pictures of macroblocks and %0d sets", folder, name, picture + 1,
+                     picture_budget.size()));
+      return 0;
+    end
+
+    if (!read_hex($sformatf("%s/%s_nal.hex", folder, name), 80, lines)) begin
+      return 0;
+    end
+    foreach (lines[index]) begin
+      beats.push_back(lines[index][79:0]);
+    end
+    if (!read_hex($sformatf("%s/%s_restarts.hex", folder, name), 16, lines)) begin
+      return 0;
+    end
+    foreach (lines[index]) begin
+      restarts.push_back(lines[index][13:0]);
+    end
+
+    // Slices of the records, one NAL unit each
+    bytes = 0;
+    foreach (beats[index]) begin
+      logic [7:0] keep;
+      keep = beats[index][71:64];
+      if (keep == 0 || (keep & (keep + 8'd1)) != 0 || (!beats[index][72] && keep != 8'hFF)) begin
+        fail($sformatf("%s: %s_nal.hex line %0d has tkeep %02h", folder, name, index + 1, keep));
+        return 0;
+      end
+      bytes += $countones(keep);
+      if (beats[index][72]) begin
+        unit_bytes.push_back(bytes);
+        bytes = 0;
+      end
+    end
+    if (bytes != 0) begin
+      fail($sformatf("%s: %s_nal.hex ends inside a NAL unit", folder, name));
+      return 0;
+    end
+    restart_index = 0;
+    slice_records = 0;
+    foreach (record_offset[index]) begin
+      if (record_start[index] || record_restart[index]) begin
+        if (index > 0) begin
+          unit_single.push_back(slice_records == 1);
+        end
+        unit_picture.push_back(record_picture[index]);
+        slice_records = 0;
+      end
+      slice_records++;
+      if (record_restart[index]) begin
+        if (restart_index >= restarts.size() || restarts[restart_index] != {record_mismatch[index], record_address[index]}) begin
+          fail($sformatf("%s: %s_restarts.hex disagrees with the restart records", folder, name));
+          return 0;
+        end
+        restart_record.push_back(index);
+        restart_index++;
+      end
+    end
+    unit_single.push_back(slice_records == 1);
+    if (restart_index != restarts.size() || unit_picture.size() != unit_bytes.size()) begin
+      fail($sformatf("%s: %s has %0d slices, %0d NAL units, %0d restart records and %0d restarts", folder, name,
+                     unit_picture.size(), unit_bytes.size(), restart_index, restarts.size()));
+      return 0;
+    end
+    oversize_expected = 1'b0;
+    foreach (unit_bytes[index]) begin
+      if (unit_bytes[index] > picture_budget[unit_picture[index]]) begin
+        if (!unit_single[index]) begin
+          fail($sformatf("%s: %s NAL unit %0d exceeds its budget", folder, name, index));
+          return 0;
+        end
+        oversize_expected = 1'b1;
+      end
+    end
+    for (int index = 0; index < picture_budget.size(); index++) begin
+      picture_last_unit.push_back(-1);
+    end
+    foreach (unit_picture[index]) begin
+      picture_last_unit[unit_picture[index]] = index;
+    end
+    return 1;
+  endfunction
+
+  function automatic logic [63:0] form_word(int record, bit final_form, int index, logic [12:0] tag);
+    logic [63:0] word;
+    word = words[record_offset[record] + 1 + (final_form ? 0 : final_length[record]) + index];
+    if (index == 0) begin
+      word[25:13] = tag;
+    end
+    return word;
+  endfunction
+
+  // Pipeline state
+  longint      cycle;
+  int unsigned random_state;
+  int          record;
+  int          word_index;
+  logic        form_final;
+  logic [12:0] form_tag;
+  logic [12:0] tag;
+  logic        rewind_pending;
+  int          rewind_record;
+  logic [12:0] rewind_tag;
+  int          restart_index;
+
+  // Sink state
+  int          beat_index;
+  int          unit_index;
+  int          bytes_in_unit;
+  logic        beat_waiting;
+  logic [63:0] waiting_tdata;
+  logic [7:0]  waiting_tkeep;
+  logic        waiting_tlast;
+  logic [12:0] held_mb;
+  logic        held_mismatch;
+  logic        held_armed;
+
+  // Reset as the logic behind the ports sees it, four cycles after the port
+  logic [RESET_TREE_CYCLES-1:0] reset_tree;
+  logic        logic_reset_seen;
+  logic        reset_seen;
+  logic        was_in_reset;
+  logic        prompt_armed;
+
+  initial begin
+    loaded = 1'b0;
+    syn_valid = 1'b0;
+    syn_data = '0;
+    nal_tready = 1'b0;
+    cycle = 0;
+    reset_tree = '1;
+    logic_reset_seen = 1'b0;
+    reset_seen = 1'b0;
+    was_in_reset = 1'b0;
+    prompt_armed = 1'b0;
+    first_word_cycle = -1;
+    last_beat_cycle = -1;
+    first_take_cycle = -1;
+    released_cycle = -1;
+    random_state = random_seed(engine + 16);
+    restart_state();
+    if (load_case()) begin
+      unit_count = unit_bytes.size();
+      beat_count = beats.size();
+      restart_count = restarts.size();
+      record_count = record_offset.size();
+      loaded = 1'b1;
+    end
+  end
+
+  function automatic void restart_state();
+    record = 0;
+    word_index = 0;
+    tag = '0;
+    rewind_pending = 1'b0;
+    restart_index = 0;
+    beat_index = 0;
+    beats_done = 0;
+    unit_index = 0;
+    bytes_in_unit = 0;
+    beat_waiting = 1'b0;
+    held_armed = 1'b0;
+    pictures_out = 0;
+    records_sent = 0;
+  endfunction
+
+  always_comb begin
+    done = loaded && record >= record_offset.size() && !rewind_pending && !syn_valid
+           && beat_index >= beats.size() && restart_index >= restarts.size();
+  end
+
+  // Restart report
+  task automatic take_report();
+    int target;
+    if (restart_index >= restarts.size()) begin
+      fail($sformatf("%s: restart report for macroblock %0d that the case does not have", name, restart_mb));
+      return;
+    end
+    if ({restart_mismatch, restart_mb} != restarts[restart_index]) begin
+      fail($sformatf("%s: restart report %0d is macroblock %0d mismatch %0d, expected %0d mismatch %0d", name,
+                     restart_index, restart_mb, restart_mismatch, restarts[restart_index][12:0],
+                     restarts[restart_index][13]));
+    end
+    target = restart_record[restart_index];
+    if ($test$plusargs("verbose")) begin
+      $display("%s: restart report %0d for macroblock %0d at cycle %0d, record %0d word %0d on the link", name,
+               restart_index, restart_mb, cycle, record, word_index);
+    end
+    rewind_record = record_mismatch[target] ? target : target + 1;
+    rewind_tag = record_address[target];
+    rewind_pending = 1'b1;
+    if (syn_valid && !syn_ready && word_index == 0 && record_start[record] && record > rewind_record) begin
+      $display("note: %s picture-start header of record %0d is on the link at the restart report for macroblock %0d",
+               name, record, restart_mb);
+    end
+    restart_index++;
+  endtask
+
+  // NAL beat
+  task automatic take_beat();
+    logic [79:0] expected;
+    logic [63:0] mask;
+    if (beat_index >= beats.size()) begin
+      fail($sformatf("%s: NAL beat after the last expected one (tdata %016h tkeep %02h tlast %0d)", name, nal_tdata,
+                     nal_tkeep, nal_tlast));
+      return;
+    end
+    expected = beats[beat_index];
+    for (int lane = 0; lane < 8; lane++) begin
+      mask[8*lane +: 8] = {8{expected[64 + lane]}};
+    end
+    if (nal_tkeep != expected[71:64] || nal_tlast != expected[72] || ((nal_tdata ^ expected[63:0]) & mask) != 0) begin
+      fail($sformatf("%s: NAL unit %0d beat %0d is %016h keep %02h last %0d, expected %016h keep %02h last %0d", name,
+                     unit_index, beat_index, nal_tdata, nal_tkeep, nal_tlast, expected[63:0], expected[71:64],
+                     expected[72]));
+    end
+    bytes_in_unit += $countones(nal_tkeep);
+    beat_index++;
+    beats_done = beat_index;
+    last_beat_cycle = cycle;
+    if (nal_tlast) begin
+      if (unit_index < unit_bytes.size()) begin
+        if (bytes_in_unit > picture_budget[unit_picture[unit_index]] && !unit_single[unit_index]) begin
+          fail($sformatf("%s: NAL unit %0d has %0d bytes, over its budget of %0d", name, unit_index, bytes_in_unit,
+                         picture_budget[unit_picture[unit_index]]));
+        end
+        if (picture_last_unit[unit_picture[unit_index]] == unit_index) begin
+          pictures_out = unit_picture[unit_index] + 1;
+        end
+      end
+      unit_index++;
+      bytes_in_unit = 0;
+    end
+  endtask
+
+  // Syntax word
+  task automatic take_word();
+    if (word_index == 0) begin
+      if (first_word_cycle < 0) begin
+        first_word_cycle = cycle;
+      end
+      if (first_take_cycle < 0) begin
+        first_take_cycle = cycle;
+      end
+      if (record_start[record]) begin
+        if (!committed[record_picture[record]]) begin
+          fail($sformatf("%s: picture-start header of picture %0d taken at cycle %0d before its set was committed", name,
+                         record_picture[record], cycle));
+        end
+      end
+    end
+    word_index++;
+    if (word_index == (form_final ? final_length[record] : other_length[record])) begin
+      word_index = 0;
+      record++;
+      if (record > records_sent) begin
+        records_sent = record;
+      end
+    end
+  endtask
+
+  task automatic offer_word();
+    bit pause;
+    if (syn_valid && !syn_ready) begin
+      return;
+    end
+    if (rewind_pending && word_index == 0) begin
+      record = rewind_record;
+      tag = rewind_tag;
+      rewind_pending = 1'b0;
+    end
+    pause = gaps && !prompt_armed && random_next(random_state) % 6 == 0;
+    if (record >= record_offset.size() || !enable || pause) begin
+      syn_valid <= 1'b0;
+      return;
+    end
+    if (word_index == 0) begin
+      if (record_start[record]) begin
+        tag = '0;
+      end
+      form_tag = tag;
+      form_final = tag == record_tag[record];
+    end
+    syn_valid <= 1'b1;
+    syn_data <= form_word(record, form_final, word_index, form_tag);
+  endtask
+
+  task automatic check_idle_outputs();
+    if (syn_ready || restart_valid || nal_tvalid) begin
+      fail($sformatf("%s: ready %0d, restart_valid %0d or tvalid %0d high at cycle %0d while the core is in reset", name,
+                     syn_ready, restart_valid, nal_tvalid, cycle));
+    end
+  endtask
+
+  task automatic check_known_outputs();
+    if ($isunknown({syn_ready, restart_valid, nal_tvalid}) || (nal_tvalid && $isunknown({nal_tlast, nal_tkeep}))) begin
+      fail($sformatf("%s: a control output is unknown after reset", name));
+    end
+  endtask
+
+  task automatic check_held_beat();
+    if (beat_waiting && (!nal_tvalid || nal_tdata != waiting_tdata || nal_tkeep != waiting_tkeep
+                         || nal_tlast != waiting_tlast)) begin
+      fail($sformatf("%s: NAL beat %0d changed or was withdrawn before it was taken", name, beat_index));
+    end
+    beat_waiting = nal_tvalid && !nal_tready;
+    waiting_tdata = nal_tdata;
+    waiting_tkeep = nal_tkeep;
+    waiting_tlast = nal_tlast;
+  endtask
+
+  task automatic check_held_report();
+    if (restart_valid || !held_armed) begin
+      held_mb = restart_mb;
+      held_mismatch = restart_mismatch;
+      held_armed = 1'b1;
+    end else if (restart_mb != held_mb || restart_mismatch != held_mismatch) begin
+      fail($sformatf("%s: restart_mb or restart_mismatch changed between reports", name));
+      held_mb = restart_mb;
+      held_mismatch = restart_mismatch;
+    end
+  endtask
+
+  // We check the ports only where the logic has been in reset for a whole
+  // cycle, because a port flop may still be high in the cycle it enters.
+  always @(posedge clk) begin
+    logic in_reset;
+    logic settled;
+    in_reset = !reset_tree[RESET_TREE_CYCLES-1];
+    settled = in_reset && logic_reset_seen;
+    logic_reset_seen = in_reset;
+
+    if (!loaded) begin
+      syn_valid <= 1'b0;
+    end else if (!rst_n) begin
+      reset_seen = 1'b1;
+      was_in_reset = 1'b1;
+      beat_waiting = 1'b0;
+      syn_valid <= 1'b0;
+      if (settled) begin
+        check_idle_outputs();
+      end else begin
+        if (nal_tvalid && nal_tready) begin
+          take_beat();
+        end
+        if (restart_valid) begin
+          take_report();
+        end
+      end
+      nal_tready <= !backpressure || random_next(random_state) % 3 != 0;
+    end else begin
+      if (was_in_reset) begin
+        was_in_reset = 1'b0;
+        restart_state();
+        released_cycle = cycle - 1;
+        first_take_cycle = -1;
+        prompt_armed = expect_prompt;
+      end
+      if (in_reset) begin
+        check_idle_outputs();
+      end else if (reset_seen) begin
+        check_known_outputs();
+        check_held_beat();
+        if (nal_tvalid && nal_tready) begin
+          take_beat();
+        end
+        if (prompt_armed && (syn_valid && syn_ready || cycle >= released_cycle + RESET_TREE_CYCLES + 2)) begin
+          if (!(syn_valid && syn_ready)) begin
+            fail($sformatf("%s: the syntax word offered since the core reset was not taken in the first cycles out of reset",
+                           name));
+          end
+          prompt_armed = 1'b0;
+        end
+        if (syn_valid && syn_ready) begin
+          take_word();
+        end
+        if (restart_valid) begin
+          take_report();
+        end
+        check_held_report();
+      end
+      offer_word();
+      nal_tready <= !backpressure || random_next(random_state) % 3 != 0;
+    end
+    reset_tree <= {reset_tree[RESET_TREE_CYCLES-2:0], rst_n};
+    cycle++;
+  end
+
+endmodule
