@@ -2,31 +2,32 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-export PYTHON ?= python3
 SIGNOFF_OUT ?= build/signoff-runs
+CI_FUNCTION_CHECKS ?= lock,design,bench
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help lint bench ci-function ci-early ci-floorplan ci
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: help lint bench ci-function ci-early ci
 
 help:
-	@echo "targets: lint bench model cases decode-check synth floorplan place ci"
+	@echo "targets: lint bench model model-test cases decode-check synth floorplan place check-floorplan ci"
 
 # RTL lint
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module cabac_top -f rtl/files.f $(wildcard models/*.sv)
+	verilator --lint-only -Wall --top-module cabac_top rtl/lint.vlt -f rtl/files.f models/*.sv \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Testbench, mutants and coverage through the sign-off command
+# Testbench through the sign-off command
 bench:
 	signoff run signoff/cabac_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+# CI steps
 ci-function:
 	signoff run signoff/cabac_top.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 ci-early: place
 	signoff run signoff/cabac_top.toml --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
-ci-floorplan: place
-	$(FLOORPLAN_CHECK)
-
-ci: ci-function ci-early ci-floorplan
+ci: ci-function ci-early check-floorplan

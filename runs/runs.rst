@@ -1,0 +1,68 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are at the slow corner (SS, 0.63 V, 100 C) with 35 ps of setup uncertainty and 5% OCV, on ideal clocks with placement parasitics until a clock tree exists. Area is the standard-cell area with taps and buffers, and utilization is over the L-shaped core with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-2
+     - 41bb79a
+     - synthesis, COEF_BLOCKS = 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,853 (75,266 cells)
+     - First synthesis and COEF_BLOCKS
+   * - synth-coef1
+     - 41bb79a
+     - synthesis, COEF_BLOCKS = 1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,874 (70,483 cells)
+     - First synthesis and COEF_BLOCKS
+   * - place-1
+     - 41bb79a
+     - floorplan, stopped at macro placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Placement of the trial netlist
+   * - place-2
+     - 41bb79a
+     - detailed placement
+     - -49.4
+     - -393.7
+     - 
+     - 
+     - 
+     - 11,465 (56.5%)
+     - Placement of the trial netlist
+   * - place-3
+     - bd8741b
+     - detailed placement, global route probe
+     - +8.4
+     - 0
+     - +19.6 (SS only)
+     - 0
+     - not run
+     - 11,410 (56.3%)
+     - Placement of the trial netlist
