@@ -140,12 +140,19 @@ module binarizer
   logic       data_modes;
   logic       data_neighbour_modes;
 
+  // Targets are picked by comparing with constants, because Yosys mapped a
+  // variable index on the left-hand side of a combinational block wrongly.
   always_comb begin
     read_target = '0;
-    if (read_word <= read_partitions) begin
-      read_target[{2'd0, read_word[1:0] - 2'd1}] = 1'b1;
-    end else begin
-      read_target[4 + (read_word - read_partitions - 4'd1)] = 1'b1;
+    for (int target = 0; target < 4; target++) begin
+      if (read_word <= read_partitions && read_word[1:0] - 2'd1 == 2'(target)) begin
+        read_target[target] = 1'b1;
+      end
+    end
+    for (int target = 4; target < 10; target++) begin
+      if (read_word > read_partitions && read_word - read_partitions - 4'd1 == 4'(target - 4)) begin
+        read_target[target] = 1'b1;
+      end
     end
   end
 

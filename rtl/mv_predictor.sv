@@ -303,8 +303,14 @@ module mv_predictor (
       end else if (issuing && issue_partition == last_partition) begin
         references_ready <= 1'b1;
       end
+      // Slots are written by constant index, because Yosys mapped a variable
+      // part-select on the left-hand side wrongly.
+      for (int p = 0; p < 4; p++) begin
+        if (issuing && issue_partition == 2'(p)) begin
+          ref_increment[2 * p +: 2] <= {ref_b, ref_a};
+        end
+      end
       if (issuing) begin
-        ref_increment[2 * issue_partition +: 2] <= {ref_b, ref_a};
         pick_partition <= issue_partition;
         pick_a <= 10'd1 << source_a;
         pick_b <= 10'd1 << source_b;
@@ -509,15 +515,19 @@ module mv_predictor (
       end else if (predict_valid && predict_partition == last_partition) begin
         ready <= 1'b1;
       end
+      for (int p = 0; p < 4; p++) begin
+        if (predict_valid && predict_partition == 2'(p)) begin
+          absolute[2 * p] <= difference_x[15] ? reverse_x : difference_x;
+          absolute[2 * p + 1] <= difference_y[15] ? reverse_y : difference_y;
+          saturated[2 * p] <= difference_x[15] ? saturate(reverse_x) : saturate(difference_x);
+          saturated[2 * p + 1] <= difference_y[15] ? saturate(reverse_y) : saturate(difference_y);
+          mvd_negative[2 * p] <= difference_x[15];
+          mvd_negative[2 * p + 1] <= difference_y[15];
+          mvd_increment[4 * p +: 2] <= mvd_context(mvd_a[0], mvd_b[0]);
+          mvd_increment[4 * p + 2 +: 2] <= mvd_context(mvd_a[1], mvd_b[1]);
+        end
+      end
       if (predict_valid) begin
-        absolute[2 * predict_partition] <= difference_x[15] ? reverse_x : difference_x;
-        absolute[2 * predict_partition + 1] <= difference_y[15] ? reverse_y : difference_y;
-        saturated[2 * predict_partition] <= difference_x[15] ? saturate(reverse_x) : saturate(difference_x);
-        saturated[2 * predict_partition + 1] <= difference_y[15] ? saturate(reverse_y) : saturate(difference_y);
-        mvd_negative[2 * predict_partition] <= difference_x[15];
-        mvd_negative[2 * predict_partition + 1] <= difference_y[15];
-        mvd_increment[4 * predict_partition +: 2] <= mvd_context(mvd_a[0], mvd_b[0]);
-        mvd_increment[4 * predict_partition + 2 +: 2] <= mvd_context(mvd_a[1], mvd_b[1]);
         if (predict_partition == 2'd0) begin
           skip_match <= predict_zero ? predict_mv == 32'd0 : {difference_y, difference_x} == 32'd0;
         end

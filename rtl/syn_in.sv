@@ -243,18 +243,25 @@ module syn_in
       SECTION_LUMA_DC: begin
         word_blocks[16] = 1'b1;
       end
+      // Blocks are picked by comparing with constants, because Yosys mapped a
+      // variable index on the left-hand side wrongly here (always 0 in its netlist).
       SECTION_LUMA: begin
-        if (rx_transform_8x8) begin
-          word_blocks[{1'b0, quadrant, 2'd0} +: 4] = 4'hf;
-        end else begin
-          word_blocks[{1'b0, quadrant, walk_pos[3:2]}] = 1'b1;
+        for (int block = 0; block < 16; block++) begin
+          if (2'(block / 4) == quadrant && (rx_transform_8x8 || 2'(block % 4) == walk_pos[3:2])) begin
+            word_blocks[block] = 1'b1;
+          end
         end
       end
       SECTION_CHROMA_DC: begin
-        word_blocks[5'd17 + {4'd0, walk_pos[0]}] = 1'b1;
+        word_blocks[17] = !walk_pos[0];
+        word_blocks[18] = walk_pos[0];
       end
       SECTION_CHROMA_AC: begin
-        word_blocks[5'd19 + {2'd0, walk_pos[4:2]}] = 1'b1;
+        for (int block = 0; block < 8; block++) begin
+          if (3'(block) == walk_pos[4:2]) begin
+            word_blocks[19 + block] = 1'b1;
+          end
+        end
       end
       default: begin
       end
