@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 SIGNOFF_OUT ?= build/signoff-runs
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 include $(sort $(wildcard mk/*.mk))
 

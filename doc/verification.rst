@@ -41,3 +41,45 @@ Figures
 -------
 
 ``FIGURE macroblocks_per_s`` is the count of macroblocks coded by both engines, over the time from the first syntax word to the last NAL beat, at the bench's clock period. ``FIGURE peak_ctx_bins_per_s`` is the largest count of context-coded bins of both engines together in a window of 256 ``clk_core`` cycles, over the window's time. The testbench reads ``BINS0`` and ``BINS1`` at known cycles for it, and takes the windows between those reads.
+
+Runs
+----
+
+The testbench has twelve runs, which together take a few seconds of simulation. Each compares every NAL beat and restart report with its case, holds every NAL unit to its picture's budget, and checks the handshakes, including that no port takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it adds
+   * - ``+test=workload``
+     - workload
+     - 1,400-bin macroblocks on both engines with restarts at their natural rate, and both figures
+   * - ``+test=small_budget``
+     - small_budget
+     - Budgets at 704 bytes, every macroblock kind, frequent restarts
+   * - ``+test=review``
+     - review
+     - The design review's cases in directed form
+   * - ``+test=exact_budget``
+     - exact_budget
+     - A NAL unit whose projection equals its budget with the known bytes ending 00 00
+   * - ``+test=replay``
+     - replay
+     - Intra restarts with mismatch, at a picture's last macroblock too
+   * - ``+test=largest``
+     - largest
+     - 109-word and 101-word macroblocks
+   * - ``+test=backpressure``
+     - small_budget
+     - Random ``nalN_tready``, during restarts too
+   * - ``+test=contention``
+     - contention
+     - Both engines wanting the init table at once
+   * - ``+test=registers``
+     - small_budget
+     - The register map, write-one-to-clear bits, clamped budgets, rejected commits, concurrent requests
+   * - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_both``
+     - reset
+     - Each reset at its minimum length, alone and together, in mid-traffic, in each cycle of a transfer between the clocks, and an access in the first cycle after it ends

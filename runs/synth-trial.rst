@@ -42,6 +42,13 @@ The standard-cell area is the chip area less the 6,594 um2 of the 13 macros. Buf
 
 The design is off its planned size at either value: 75,266 cells at the planned ``COEF_BLOCKS`` = 2, which is 51% over the plan's 50,000, and 70,483 at 1, which is 41% over. Most of the difference is in flops: each engine holds about 5,800 of them, of which the two staging buffers take 2,176 and the binarizer's word store and neighbour records, the syntax input's header copies and the slice control's copy of the configuration set most of the rest. Both counts stay under the limit of 1.5 times the locked 100,000 cells that the sign-off size check applies.
 
-``COEF_BLOCKS`` = 1 comes nearer 50,000, but with one staged block the engines idle between residual blocks, and the residual coder's unit bench measured at most 251 context-coded bins in 256 cycles at 1 against 256 at 2. The peak goal of 1.7 G context-coded bins/s needs every cycle of a 256-cycle window on both engines (1.7007 G at 256 of 256), so 1 cannot meet it. We keep the planned ``COEF_BLOCKS`` = 2, and the size is listed as off plan in the README.
+``COEF_BLOCKS`` = 1 comes nearer 50,000, but with one staged block the engines idle between residual blocks. The peak goal of 1.7 G context-coded bins/s needs every cycle of a 256-cycle window on both engines (1.7007 G at 256 of 256). The testbench's workload run, built once with the default changed to 1 in a scratch copy of commit bef9910 (not committed), printed:
+
+::
+
+   COEF_BLOCKS = 2 (sign-off bench run):   FIGURE macroblocks_per_s 1482317    FIGURE peak_ctx_bins_per_s 1700680272
+   COEF_BLOCKS = 1 (scratch build):        FIGURE macroblocks_per_s 1353439    FIGURE peak_ctx_bins_per_s 1620960884
+
+At 1 the peak misses its goal by 4.7%, so we keep the planned ``COEF_BLOCKS`` = 2, and the size is listed as off plan in the README. (The scratch build used the testbench of that commit, whose picture-start check the specification has since changed, so it also printed BENCH FAIL. The figures do not depend on that check.)
 
 The outline is sized from this synthesis: 9,853 um2 of cells, plus 960 um2 for the scan flops that replace the 13,162 plain ones (SDFHx1 is 0.3645 um2 against 0.2916), gives 10,813 um2, which ``flow/outline.tcl`` now uses in place of the plan's first estimate of 7,700 um2.
