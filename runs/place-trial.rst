@@ -1,7 +1,7 @@
 Placement of the trial netlist
 ==============================
 
-Three runs took the full RTL (``COEF_BLOCKS`` = 2) through ``make place`` at 8 threads: synthesis, our floorplan, macro, pin, grid and scan hooks, global placement, resizing and detailed placement. Timing below is at the slow corner with ideal clocks and placement parasitics, scan flops, clock gates, 5% OCV and 35 ps of setup uncertainty, as the bar of 5% of the period (WNS >= -59 ps) asks.
+Four runs took the full RTL (``COEF_BLOCKS`` = 2) through ``make place`` at 8 threads: synthesis, our floorplan, macro, pin, grid and scan hooks, global placement, resizing and detailed placement. Timing below is at the slow corner with ideal clocks and placement parasitics, scan flops, clock gates, 5% OCV and 35 ps of setup uncertainty, as the bar of 5% of the period (WNS >= -59 ps) asks.
 
 place-1: macro script and the netlist's names
 ---------------------------------------------
@@ -104,5 +104,31 @@ Engine 0 is green, engine 1 orange, the register file magenta, the context initi
 .. image:: img/place-3-density.png
 
 The density map (``scripts/density_map.py``) shades each 10 um bin by standard-cell area over free area: blue under 40%, green under 55%, yellow under 65%, orange under 70%. No bin is over 70%, which leaves the B-stepping's room.
+
+place-4: the corrected RTL
+--------------------------
+
+place-4 repeats place-3 on commit bef9910, whose RTL no longer loses the variable-index writes that Yosys read wrongly (RTL as Yosys reads it). Synthesis gave 75,407 cells (16,436 um2 with the macros). After detailed placement, with the sign-off ``func.sdc``:
+
+::
+
+   worst slack max -2.14
+   tns max -2.14
+   worst slack min 19.06
+
+   Startpoint: u_engine1.u_ctx_store.u_bank1.u_macro (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_engine1.u_ctx_store.u_bank1.u_macro
+     2  239.8  239.8 v u_engine1.u_ctx_store.u_bank1.u_macro/rdata_out[18] (fakeregfile_64x64)
+    35   69.6  525.9 ^ _077531_/Y (AND2x6_ASAP7_75t_R)
+     ...
+          5.2 1093.1 ^ u_engine1.u_ctx_store.u_bank1.u_macro/wdata_in[30] (fakeregfile_64x64)
+        -50.0 1091.0   library setup time
+                -2.1   slack (VIOLATED)
+
+One endpoint fails, by 2.1 ps: the context bank's read data through the merge of bin n's new state back to the bank's write data in the same cycle, with 50 ps of write setup. It is within the bar (WNS >= -59 ps). Both ends of this path are on the same macro clock, so hanging the SRAM clocks early does not help it; the repair after the tree, or a register between the merge and the write port, will. Global route again found no overflow (M2 42.2%, M3 34.6%, M4 24.5%), the densest bin holds 68% of its free area, ``check_floorplan`` and the early sign-off run pass as for place-3, and utilization is 56.4% of the L-shaped core. SLVT cells are 10,840 of 82,582 (13.1%).
+
+.. image:: img/place-4.png
+
+.. image:: img/place-4-density.png
 
 Not checked in these runs: the fast corner (the flow repaired at both corners, but the figures above are the slow corner's only), the clock tree, routing, DRC and every sign-off check beyond the early one. The starting utilization is 55.2% of the L-shaped core after taps (``2_3_floorplan_tapcell``), against the plan's 54%, because the outline rounds to the SRAM pin tracks.

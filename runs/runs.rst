@@ -66,3 +66,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - not run
      - 11,410 (56.3%)
      - Placement of the trial netlist
+   * - place-4
+     - bef9910
+     - detailed placement, global route probe
+     - -2.1
+     - -2.1
+     - +19.1 (SS only)
+     - 0
+     - not run
+     - 11,438 (56.4%)
+     - Placement of the trial netlist
