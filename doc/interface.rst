@@ -191,7 +191,7 @@ Restarts and replay
 
 When macroblock n would take the open slice past its budget, the engine closes the slice after macroblock n-1 and starts a new one at n. It reports that with ``synN_restart_valid``, ``synN_restart_mb`` = n, and ``synN_restart_mismatch`` when n is intra and a neighbour that the pipeline's ``tag`` made available is unavailable in the new slice (its sample prediction is no longer valid).
 
-From the report on, the engine takes only the macroblock that comes next in decoding order: n+1 with ``tag`` = n, or n itself with ``tag`` = n when mismatch is set. The macroblocks that it had taken after n are dropped, and so is every macroblock that arrives with another address or tag, whole, by its word count. The pipeline must resend in order from n+1 (or from n with mismatch), across a picture boundary if the picture ended, with ``tag`` = n and with prediction formed for the new slice. The first macroblock of a picture always carries its own address as its tag. A restart can come while an earlier report is still being answered, so the pipeline must follow the latest report. The pipeline finishes a macroblock that it has started to send before it resends, because the link is framed only by word counts, and it takes a report before it has sent two further macroblocks. A picture has at least six macroblocks, so that a late copy of one picture's first macroblock can never pass for the next picture's. Drops are normal until the expected macroblock arrives. A macroblock dropped at any other time, when no report is being answered, sets the ``replay_order`` error bit.
+From the report on, the engine takes only the macroblock that comes next in decoding order: n+1 with ``tag`` = n, or n itself with ``tag`` = n when mismatch is set. The macroblocks that it had taken after n are dropped, and so is every macroblock that arrives with another address or tag, whole, by its word count. The pipeline must resend in order from n+1 (or from n with mismatch), across a picture boundary if the picture ended, with ``tag`` = n and with prediction formed for the new slice. The first macroblock of a picture always carries its own address as its tag. A restart can come while an earlier report is still being answered, so the pipeline must follow the latest report. The pipeline finishes a macroblock that it has started to send before it resends, because the link is framed only by word counts, and it takes a report before it has sent two further macroblocks. A picture has at least six macroblocks, so that a late copy of one picture's first macroblock can never pass for the next picture's. A picture-start header that waits in the input buffer for its configuration set when a report comes is dropped with the rest of its macroblock, like any other macroblock taken after n, and is resent in order. Drops are normal until the expected macroblock arrives. A macroblock dropped at any other time, when no report is being answered, sets the ``replay_order`` error bit.
 
 NAL link
 --------

@@ -58,7 +58,7 @@ The testbench has twelve runs, which together take a few seconds of simulation. 
      - 1,400-bin macroblocks on both engines with restarts at their natural rate, and both figures
    * - ``+test=small_budget``
      - small_budget
-     - Budgets at 704 bytes, every macroblock kind, frequent restarts
+     - Budgets at 704 bytes, every macroblock kind, frequent restarts, the two streams swapped between the engines
    * - ``+test=review``
      - review
      - The design review's cases in directed form
@@ -73,7 +73,7 @@ The testbench has twelve runs, which together take a few seconds of simulation. 
      - 109-word and 101-word macroblocks
    * - ``+test=backpressure``
      - small_budget
-     - Random ``nalN_tready``, during restarts too
+     - Random ``nalN_tready``, with stalls of 16 to 160 cycles, during restarts too
    * - ``+test=contention``
      - contention
      - Both engines wanting the init table at once

@@ -99,6 +99,14 @@ package cabac_tb_pkg;
     endcase
   endfunction
 
+  // Runs that share a case swap its streams between the engines, so that
+  // each engine codes both of them.
+  function automatic int stream_file(int engine);
+    string test;
+    test = test_name();
+    return (test == "small_budget" || test == "reset_both") ? 1 - engine : engine;
+  endfunction
+
   function automatic string case_folder();
     string root;
     if (!$value$plusargs("cases=%s", root)) begin

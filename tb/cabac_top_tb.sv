@@ -170,6 +170,7 @@ module cabac_top_tb;
   logic [1:0]  loaded;
   logic [1:0]  done;
   int          records_sent [2];
+  int          words_taken [2];
   int          pictures_out [2];
   int          unit_count [2];
   int          restart_count [2];
@@ -206,6 +207,7 @@ module cabac_top_tb;
       .loaded            (loaded[engine]),
       .done              (done[engine]),
       .records_sent      (records_sent[engine]),
+      .words_taken       (words_taken[engine]),
       .pictures_out      (pictures_out[engine]),
       .beats_done        (beats_done[engine]),
       .beat_count        (beat_count[engine]),
@@ -243,7 +245,7 @@ module cabac_top_tb;
       return 0;
     end
     for (int engine = 0; engine < 2; engine++) begin
-      if (!read_hex($sformatf("%s/eng%0d_sets.hex", folder, engine), 32, lines)) begin
+      if (!read_hex($sformatf("%s/eng%0d_sets.hex", folder, stream_file(engine)), 32, lines)) begin
         return 0;
       end
       foreach (lines[index]) begin
@@ -260,8 +262,10 @@ module cabac_top_tb;
 
   function automatic bit meta_agrees();
     for (int engine = 0; engine < 2; engine++) begin
-      if (meta[1 + 4*engine] != 128'(record_count[engine]) || meta[2 + 4*engine] != 128'(beat_count[engine])
-          || meta[3 + 4*engine] != 128'(restart_count[engine]) || meta[4 + 4*engine] != 128'(pictures[engine])) begin
+      int line;
+      line = 1 + 4 * stream_file(engine);
+      if (meta[line] != 128'(record_count[engine]) || meta[line + 1] != 128'(beat_count[engine])
+          || meta[line + 2] != 128'(restart_count[engine]) || meta[line + 3] != 128'(pictures[engine])) begin
         fail($sformatf("eng%0d files disagree with meta.hex", engine));
         return 0;
       end
@@ -275,6 +279,7 @@ module cabac_top_tb;
   logic   ctrl_in_reset_before = 1'b0;
   logic   ctrl_released_once = 1'b0;
   longint core_fall_cycle = 0;
+  longint ctrl_fall_cycle = 0;
   longint core_rise_cycle = 0;
 
   always @(posedge clk_core) begin
@@ -291,6 +296,8 @@ module cabac_top_tb;
   int     data_open = 0;
   int     reads_open = 0;
   logic [11:0] open_write_address;
+  longint open_write_cycle;
+  logic   open_write_in_reset;
   logic [31:0] irq_enable_value = '0;
   int     irq_quiet = 0;
 
@@ -315,6 +322,8 @@ module cabac_top_tb;
       if (port_awvalid && axil_awready) begin
         addresses_open++;
         open_write_address = port_awaddr;
+        open_write_cycle = core_cycle;
+        open_write_in_reset = !core_tree[RESET_TREE_CYCLES-1];
       end
       if (port_wvalid && axil_wready) begin
         data_open++;
@@ -329,9 +338,11 @@ module cabac_top_tb;
         if (axil_bresp != 2'b00) begin
           fail($sformatf("write response %0d is not OKAY", axil_bresp));
         end
-        if (open_write_address == INIT_WRITE_ADDRESS && core_logic_in_reset()) begin
-          fail($sformatf("INIT_WRITE answered at cycle %0d while the core is in reset (port low at %0d, high at %0d)",
-                         core_cycle, core_fall_cycle, core_rise_cycle));
+        // A word written just before the core reset may be answered in it.
+        // The sweep of resets checks that such a word reached the table.
+        if (open_write_address == INIT_WRITE_ADDRESS && open_write_in_reset && core_logic_in_reset()) begin
+          fail($sformatf("INIT_WRITE taken at cycle %0d answered at %0d while the core is in reset (port low at %0d, high at %0d)",
+                         open_write_cycle, core_cycle, core_fall_cycle, core_rise_cycle));
         end
       end
       if (port_arvalid && axil_arready) begin
@@ -369,8 +380,9 @@ module cabac_top_tb;
   logic [11:0] commit_address;
   logic [31:0] commit_data;
 
+  // The logic takes writes until its reset tree has passed the port's fall.
   always @(posedge clk_ctrl) begin
-    if (!port_rst_ctrl_n) begin
+    if (!ctrl_tree[RESET_TREE_CYCLES-1]) begin
       commit_address_seen = 1'b0;
       commit_data_seen = 1'b0;
     end else begin
@@ -581,7 +593,7 @@ module cabac_top_tb;
   endtask
 
   // Init table
-  task automatic write_table_word(int line, logic [127:0] value, bit all_data, output bit lost);
+  task automatic stage_table_word(int line, logic [127:0] value, bit all_data, output bit lost);
     int address;
     address = 64 * (line / TABLE_WORDS) + line % TABLE_WORDS;
     axi_write(INIT_ADDR_ADDRESS, 32'(address), lost);
@@ -590,6 +602,10 @@ module cabac_top_tb;
         axi_write(INIT_DATA_ADDRESS + 12'(4 * part), value[32*part +: 32], lost);
       end
     end
+  endtask
+
+  task automatic write_table_word(int line, logic [127:0] value, bit all_data, output bit lost);
+    stage_table_word(line, value, all_data, lost);
     if (!lost) begin
       axi_write(INIT_WRITE_ADDRESS, 32'd1, lost);
     end
@@ -672,8 +688,8 @@ module cabac_top_tb;
         service(stream);
       end
       firmware_busy = 1'b0;
-      // The first take after a core reset frees a set that was never in use,
-      // which need not raise set_free, so we poll until then.
+      // The first take after a core reset frees no set and raises no
+      // set_free, so we poll until then.
       if (firmware_irq && !(written[0] == 1 && pictures[0] > 1) && !(written[1] == 1 && pictures[1] > 1)) begin
         repeat (2) @(posedge clk_ctrl);
         wait (irq || !firmware_run);
@@ -805,6 +821,7 @@ module cabac_top_tb;
       rst_core_n <= 1'b0;
       rst_ctrl_n <= 1'b0;
       core_fall_cycle = core_cycle;
+      ctrl_fall_cycle = core_cycle;
       repeat (CTRL_RESET_CYCLES) @(posedge clk_ctrl);
       rst_core_n <= 1'b1;
       rst_ctrl_n <= 1'b1;
@@ -822,6 +839,7 @@ module cabac_top_tb;
     end else if (ctrl) begin
       @(posedge clk_ctrl);
       rst_ctrl_n <= 1'b0;
+      ctrl_fall_cycle = core_cycle;
       repeat (CTRL_RESET_CYCLES) @(posedge clk_ctrl);
       rst_ctrl_n <= 1'b1;
     end
@@ -873,7 +891,8 @@ module cabac_top_tb;
 
     case (test)
       "workload": run_streams(1'b1, 1'b0, 1'b0, 1'b1);
-      "small_budget", "exact_budget", "replay": run_streams(1'b1, 1'b1, 1'b0, 1'b0);
+      "small_budget", "exact_budget": run_streams(1'b1, 1'b1, 1'b0, 1'b0);
+      "replay": run_streams(1'b1, 1'b1, 1'b1, 1'b0);
       "review", "largest": run_streams(1'b0, 1'b1, 1'b0, 1'b0);
       "backpressure": run_streams(1'b0, 1'b1, 1'b1, 1'b0);
       "contention": run_contention();
@@ -1030,6 +1049,8 @@ module cabac_top_tb;
       expect_register(set_address(0, 1, TEMPLATE_B_OFFSET), 32'h1234_5678 + 32'(round), '1, "TEMPLATE_B after the write");
     end
 
+    check_held_responses();
+
     // Traffic with firmware polling, irq masked and stream 0 held after its first picture
     agent_gaps = 1'b1;
     firmware_hold[0] = 1;
@@ -1037,10 +1058,16 @@ module cabac_top_tb;
     fork
       sample_bins();
     join_none
+    write_set(1, 0, lost);
+    write_set(1, 1, lost);
+    written[1] = 2;
     start_firmware(1'b0);
     agent_enable = 2'b11;
+    check_committed_set_kept();
+    check_set_in_use(1, 1);
     check_waiting_and_rejects();
     firmware_hold[0] = MAX_PICTURES;
+    check_set_in_use(0, 1);
     wait_done(test);
     sampler_on = 1'b0;
     pause_firmware();
@@ -1048,9 +1075,9 @@ module cabac_top_tb;
     check_counters(1'b1);
   endtask
 
-  localparam logic [11:0] UNMAPPED [8] = '{12'h004, 12'h010, 12'h01C, 12'h03C, 12'h058, 12'h0FC, 12'h300, 12'hFFC};
+  localparam logic [11:0] UNMAPPED [11] = '{12'h004, 12'h010, 12'h01C, 12'h058, 12'h05C, 12'h0FC, 12'h124, 12'h13C,
+                                            12'h1FC, 12'h300, 12'hFFC};
   localparam logic [31:0] PARAMS_FIELDS = 32'hFFF3_3F3F;
-  localparam int          COMMIT_SWEEP = 24;
   localparam longint      RUN_CYCLES = 1_000_000;
 
   task automatic write_and_read(logic [11:0] address, logic [31:0] data, output logic [31:0] previous);
@@ -1115,6 +1142,113 @@ module cabac_top_tb;
     repeat (4) @(posedge clk_ctrl);
     write_lock = 1'b0;
     read_lock = 1'b0;
+  endtask
+
+  // A write response and read data wait, unchanged, for a master that is
+  // not ready
+  task automatic check_held_responses();
+    logic [31:0] data;
+    int count;
+    lock_write();
+    lock_read(1'b0);
+    @(posedge clk_ctrl);
+    axil_bready <= 1'b0;
+    axil_rready <= 1'b0;
+    axil_awvalid <= 1'b1;
+    axil_awaddr <= INIT_ADDR_ADDRESS;
+    axil_wvalid <= 1'b1;
+    axil_wdata <= 32'h5A;
+    axil_wstrb <= 4'hF;
+    axil_arvalid <= 1'b1;
+    axil_araddr <= ID_ADDRESS;
+    count = 0;
+    while ((axil_awvalid || axil_wvalid || axil_arvalid || !axil_bvalid || !axil_rvalid) && count < 200) begin
+      @(posedge clk_ctrl);
+      count++;
+      if (axil_awvalid && axil_awready) begin
+        axil_awvalid <= 1'b0;
+      end
+      if (axil_wvalid && axil_wready) begin
+        axil_wvalid <= 1'b0;
+      end
+      if (axil_arvalid && axil_arready) begin
+        axil_arvalid <= 1'b0;
+      end
+    end
+    data = axil_rdata;
+    repeat (6) begin
+      @(posedge clk_ctrl);
+      if (!axil_bvalid || !axil_rvalid || axil_rdata != data) begin
+        fail($sformatf("responses not held for a master that is not ready: bvalid %0d rvalid %0d rdata %08h then %08h",
+                       axil_bvalid, axil_rvalid, data, axil_rdata));
+      end
+    end
+    axil_bready <= 1'b1;
+    axil_rready <= 1'b1;
+    repeat (2) @(posedge clk_ctrl);
+    if (axil_bvalid || axil_rvalid) begin
+      fail($sformatf("bvalid %0d or rvalid %0d still high after its handshake", axil_bvalid, axil_rvalid));
+    end
+    if (data != ID_VALUE) begin
+      fail($sformatf("ID read behind a stalled read data channel returned %08h", data));
+    end
+    write_lock = 1'b0;
+    read_lock = 1'b0;
+    expect_register(INIT_ADDR_ADDRESS, 32'h5A, 32'hFF, "INIT_ADDR written behind a stalled response channel");
+  endtask
+
+  // Stream 1 has both sets committed from the start. Taking set 0 frees no
+  // set, and set 1 stays committed until picture 1 takes it.
+  task automatic check_committed_set_kept();
+    logic [31:0] status;
+    longint limit;
+    limit = core_cycle + watchdog_cycles;
+    status = '0;
+    while (!status[STATUS_HAS_SET]) begin
+      read_register(status_address(1), status);
+      if (core_cycle > limit) begin
+        fail("stream 1 never takes set 0");
+        return;
+      end
+    end
+    if ((status & 32'h1F) != 32'h9) begin
+      fail($sformatf("STATUS1 reads %08h once set 0 is taken with set 1 committed, expected 00000009", status));
+    end
+    expect_register(set_address(1, 1, COMMIT_OFFSET), 32'h1, 32'h3, "COMMIT1.1 while set 0 is in use");
+    expect_register(set_address(1, 0, COMMIT_OFFSET), 32'h2, 32'h3, "COMMIT1.0 while set 0 is in use");
+    expect_register(IRQ_STATUS_ADDRESS, 32'h0, 32'h2, "IRQ_STATUS once stream 1 took its first set");
+  endtask
+
+  // Set 1 taken after set 0 frees set 0 and raises set_free. Writes to a set
+  // in use, COMMIT included, are refused and set commit_rejected.
+  task automatic check_set_in_use(int stream, int set);
+    logic [31:0] status;
+    logic [31:0] budget;
+    longint limit;
+    limit = core_cycle + watchdog_cycles;
+    status = '0;
+    while (!(status[STATUS_HAS_SET] && status[STATUS_ACTIVE_SET] == set[0])) begin
+      read_register(status_address(stream), status);
+      if (core_cycle > limit) begin
+        fail($sformatf("stream %0d never takes set %0d", stream, set));
+        return;
+      end
+    end
+    expect_register(IRQ_STATUS_ADDRESS, 32'(1 << stream), 32'(1 << stream),
+                    $sformatf("IRQ_STATUS once stream %0d took set %0d", stream, set));
+    write_register(error_address(stream), 32'h8);
+    expect_register(error_address(stream), 32'h0, 32'h8, $sformatf("ERROR%0d after W1C", stream));
+    read_register(set_address(stream, set, BUDGET_OFFSET), budget);
+    write_register(set_address(stream, set, BUDGET_OFFSET), budget ^ 32'h2);
+    write_register(set_address(stream, set, COMMIT_OFFSET), 32'h1);
+    expect_register(set_address(stream, set, BUDGET_OFFSET), budget, '1,
+                    $sformatf("BUDGET%0d.%0d in use after a refused write", stream, set));
+    expect_register(set_address(stream, set, COMMIT_OFFSET), 32'h2, 32'h3,
+                    $sformatf("COMMIT%0d.%0d in use after a refused commit", stream, set));
+    expect_register(error_address(stream), 32'h8, 32'hF, $sformatf("ERROR%0d after writes to a set in use", stream));
+    expect_register(status_address(stream), 32'(1 + 2 * set), 32'h3,
+                    $sformatf("STATUS%0d at the end of the writes to its set in use", stream));
+    write_register(error_address(stream), 32'h8);
   endtask
 
   // Stream 0 waits at its second picture while firmware holds the set back,
@@ -1285,10 +1419,25 @@ module cabac_top_tb;
         access_after_ctrl_reset();
       end
     join
+
+    // A control reset clears the sets that are committed and not yet taken.
+    // The picture whose set an engine holds keeps its mark.
     if (ctrl) begin
       for (int stream = 0; stream < 2; stream++) begin
-        committed[stream] = '0;
+        logic [31:0] status;
+        int held;
+        read_register(status_address(stream), status);
+        held = -1;
+        if (!core && status[STATUS_HAS_SET]) begin
+          held = content[stream][status[STATUS_ACTIVE_SET]];
+        end
+        for (int picture = held + 1; picture < MAX_PICTURES; picture++) begin
+          committed[stream][picture] = 1'b0;
+        end
         content[stream] = '{-1, -1};
+        if (held >= 0) begin
+          content[stream][status[STATUS_ACTIVE_SET]] = held;
+        end
       end
     end
   endtask
@@ -1319,8 +1468,8 @@ module cabac_top_tb;
           if (value[set][0]) begin
             committed[stream][set] = 1'b1;
           end
-          if (value[set][1]) begin
-            fail($sformatf("set %0d of stream %0d is still in use after a core reset", set, stream));
+          if (value[set][1] && words_taken[stream] == 0) begin
+            fail($sformatf("set %0d of stream %0d is in use after a core reset before any word was taken", set, stream));
           end
         end
         if (value[0][0]) begin
@@ -1377,8 +1526,13 @@ module cabac_top_tb;
     recover(1'b1, 1'b1);
   endtask
 
-  // An INIT_WRITE with a reset in each of its cycles. The word is first
-  // written wrong, so that a lost write shows in the final run.
+  // An INIT_WRITE with a reset in each of its cycles. Each point uses its own
+  // table word, which the case's streams read, and the table holds that word
+  // inverted until the swept write, so that a write lost by the core shows
+  // as wrong NAL bytes later in the run.
+  localparam int SWEPT_LINES [24] = '{0, 59, 1, 60, 7, 61, 8, 64, 9, 65, 10, 66, 11, 67, 12, 68, 13, 69, 14, 70, 15,
+                                      71, 16, 72};
+
   task automatic sweep_init_write(bit core, bit ctrl);
     bit lost;
     longint accepted;
@@ -1386,9 +1540,7 @@ module cabac_top_tb;
     longint start;
     int span;
     int line;
-    int words_used [$];
-    words_used = '{0, 1, 8, 9, 10};
-    line = 64 + 8;
+    line = SWEPT_LINES[0];
     write_table_word(line, table_words[line], 1'b1, lost);
     start = core_cycle;
     axi_write_ordered(INIT_WRITE_ADDRESS, 32'd1, 0, lost, accepted, responded);
@@ -1396,14 +1548,27 @@ module cabac_top_tb;
     if (ctrl) begin
       span = span / 2 + 1;
     end
+    if (span > $size(SWEPT_LINES)) begin
+      fail($sformatf("INIT_WRITE sweep needs %0d table words, the list has %0d", span, $size(SWEPT_LINES)));
+      span = $size(SWEPT_LINES);
+    end
     for (int offset = 0; offset < span; offset++) begin
-      line = TABLE_WORDS * (offset % 2) + words_used[offset % words_used.size()];
-      write_table_word(line, '0, 1'b1, lost);
-      write_table_word(line, table_words[line], 1'b1, lost);
+      line = SWEPT_LINES[offset];
+      write_table_word(line, ~table_words[line], 1'b1, lost);
+      stage_table_word(line, table_words[line], 1'b1, lost);
+      start = core_cycle;
       fork
         begin
           repeat (2 * RESET_TREE_CYCLES) @(posedge clk_core);
-          axi_write_ordered(INIT_WRITE_ADDRESS, 32'd1, 0, lost, accepted, responded);
+
+          // A control reset that came first has cleared INIT_ADDR and INIT_DATA
+          if (ctrl && ctrl_fall_cycle >= start) begin
+            lost = 1'b1;
+            accepted = -1;
+            responded = -1;
+          end else begin
+            axi_write_ordered(INIT_WRITE_ADDRESS, 32'd1, 0, lost, accepted, responded);
+          end
         end
         begin
           if (ctrl) begin
@@ -1414,6 +1579,10 @@ module cabac_top_tb;
           reset_with_checks(core, ctrl);
         end
       join
+      if ($test$plusargs("verbose")) begin
+        $display("sweep point %0d line %0d: lost %0d, taken at %0d, answered at %0d, port low at %0d (core) %0d (ctrl)",
+                 offset, line, lost, accepted, responded, core_fall_cycle, ctrl_fall_cycle);
+      end
       if (lost && !ctrl) begin
         fail("INIT_WRITE lost across a core reset");
       end
@@ -1445,15 +1614,22 @@ module cabac_top_tb;
       for (int index = 0; index < 8; index++) begin
         write_register(set_address(0, 0, 12'(4 * index)), sets[0][index]);
       end
+      if (syn_ready[0] || words_taken[0] > 2) begin
+        fail($sformatf("stream 0 at a picture start without a set: ready %0d, %0d words taken", syn_ready[0],
+                       words_taken[0]));
+      end
       if (offset < 0) begin
+
+        // The first set taken after a core reset frees no set
+        write_register(IRQ_STATUS_ADDRESS, 32'hF);
         axi_write_ordered(set_address(0, 0, COMMIT_OFFSET), 32'd1, 0, lost, accepted, responded);
-        wait_beats(0, 1);
-        span = int'(first_take_cycle[0] - accepted) + 2 * RESET_TREE_CYCLES;
-        if (first_take_cycle[0] < accepted) begin
-          $display("note: stream 0 took its first word before the COMMIT, so the sweep covers %0d cycles after it",
-                   COMMIT_SWEEP);
-          span = COMMIT_SWEEP;
+        while (words_taken[0] < 3) begin
+          @(posedge clk_core);
         end
+        span = int'(core_cycle - accepted) + 2 * RESET_TREE_CYCLES;
+        wait_beats(0, 1);
+        expect_register(IRQ_STATUS_ADDRESS, 32'h0, 32'h1, "IRQ_STATUS after the first set taken since the core reset");
+        expect_register(set_address(0, 0, COMMIT_OFFSET), 32'h2, 32'h3, "COMMIT0.0 once the set is taken");
         if (ctrl) begin
           span = span / 2 + 1;
         end
@@ -1503,6 +1679,41 @@ module cabac_top_tb;
     end
   endtask
 
+  // STATUS, COUNT and BINS are kept by the engines: a core reset clears
+  // them and a control reset alone leaves them. The engines are idle here.
+  task automatic check_engine_registers(bit core, bit ctrl);
+    logic [31:0] earlier [2][3];
+    logic [31:0] later;
+    logic [11:0] address;
+    logic [31:0] mask;
+    string       names [3] = '{"STATUS", "COUNT", "BINS"};
+    for (int stream = 0; stream < 2; stream++) begin
+      read_register(status_address(stream), earlier[stream][0]);
+      read_register(count_address(stream), earlier[stream][1]);
+      read_register(bins_address(stream), earlier[stream][2]);
+      if (!earlier[stream][0][STATUS_HAS_SET] || earlier[stream][1] == 0 || earlier[stream][2] == 0) begin
+        fail($sformatf("stream %0d after its case: STATUS %08h COUNT %08h BINS %08h", stream, earlier[stream][0],
+                       earlier[stream][1], earlier[stream][2]));
+      end
+    end
+    reset_with_checks(core, ctrl);
+    recover(core, ctrl);
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int index = 0; index < 3; index++) begin
+        address = index == 0 ? status_address(stream) : index == 1 ? count_address(stream) : bins_address(stream);
+        mask = index == 0 ? 32'h33 : '1;
+        read_register(address, later);
+        if (core && (later & mask) != 0) begin
+          fail($sformatf("%s%0d reads %08h after a core reset", names[index], stream, later));
+        end
+        if (!core && (later & mask) != (earlier[stream][index] & mask)) begin
+          fail($sformatf("%s%0d reads %08h after a control reset, %08h before", names[index], stream, later,
+                         earlier[stream][index]));
+        end
+      end
+    end
+  endtask
+
   task automatic run_resets(bit core, bit ctrl);
     int target;
     bit lost;
@@ -1526,6 +1737,8 @@ module cabac_top_tb;
     wait_done("after a reset in mid-traffic");
     pause_firmware();
     agent_enable = 2'b00;
+    check_counters(1'b1);
+    check_engine_registers(core, ctrl);
 
     sweep_init_write(core, ctrl);
     sweep_commit(core, ctrl);
@@ -1551,7 +1764,7 @@ module cabac_top_tb;
     firmware_run = 1'b1;
     wait_done("after the last reset");
     pause_firmware();
-    check_counters(1'b0);
+    check_counters(1'b1);
   endtask
 
   // Watchdog

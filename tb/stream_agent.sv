@@ -28,6 +28,7 @@ module stream_agent
   output logic         loaded,
   output logic         done,
   output int           records_sent,
+  output int           words_taken,
   output int           pictures_out,
   output int           beats_done,
   output int           beat_count,
@@ -61,6 +62,7 @@ module stream_agent
   logic [13:0] restarts[$];
   int          restart_record[$];
   string       name;
+  string       file;
 
   function automatic bit load_case();
     logic [127:0] lines[$];
@@ -72,19 +74,20 @@ module stream_agent
     int restart_index;
     folder = case_folder();
     name = $sformatf("eng%0d", engine);
+    file = $sformatf("eng%0d", stream_file(engine));
 
-    if (!read_hex($sformatf("%s/%s_sets.hex", folder, name), 32, lines)) begin
+    if (!read_hex($sformatf("%s/%s_sets.hex", folder, file), 32, lines)) begin
       return 0;
     end
     if (lines.size() == 0 || lines.size() % 8 != 0) begin
-      fail($sformatf("%s: %s_sets.hex has %0d lines", folder, name, lines.size()));
+      fail($sformatf("%s: %s_sets.hex has %0d lines", folder, file, lines.size()));
       return 0;
     end
     for (int index = 0; index < lines.size(); index += 8) begin
       picture_budget.push_back(stored_budget(int'(lines[index][10:0])));
     end
 
-    if (!read_hex($sformatf("%s/%s_mbs.hex", folder, name), 64, lines)) begin
+    if (!read_hex($sformatf("%s/%s_mbs.hex", folder, file), 64, lines)) begin
       return 0;
     end
     foreach (lines[index]) begin
@@ -101,19 +104,19 @@ module stream_agent
       finals = int'(record[22:16]);
       others = int'(record[29:23]);
       if (finals == 0 || others == 0 || position + 1 + finals + others > words.size()) begin
-        fail($sformatf("%s: %s_mbs.hex record at line %0d has bad lengths", folder, name, position + 1));
+        fail($sformatf("%s: %s_mbs.hex record at line %0d has bad lengths", folder, file, position + 1));
         return 0;
       end
       header = words[position + 1];
       if (int'(header[39:33]) != finals || int'(words[position + 1 + finals][39:33]) != others) begin
-        fail($sformatf("%s: %s_mbs.hex record at line %0d: word_count disagrees", folder, name, position + 1));
+        fail($sformatf("%s: %s_mbs.hex record at line %0d: word_count disagrees", folder, file, position + 1));
         return 0;
       end
       if (header[46]) begin
         picture++;
       end
       if (picture < 0 || (!header[46] && header[12:0] != record_address[$] + 1)) begin
-        fail($sformatf("%s: %s_mbs.hex record at line %0d is out of order", folder, name, position + 1));
+        fail($sformatf("%s: %s_mbs.hex record at line %0d is out of order", folder, file, position + 1));
         return 0;
       end
       record_offset.push_back(position);
@@ -128,18 +131,18 @@ module stream_agent
       position += 1 + finals + others;
     end
     if (picture + 1 != picture_budget.size()) begin
-      fail($sformatf("%s: %s has %0d pictures of macroblocks and %0d sets", folder, name, picture + 1,
+      fail($sformatf("%s: %s has %0d pictures of macroblocks and %0d sets", folder, file, picture + 1,
                      picture_budget.size()));
       return 0;
     end
 
-    if (!read_hex($sformatf("%s/%s_nal.hex", folder, name), 80, lines)) begin
+    if (!read_hex($sformatf("%s/%s_nal.hex", folder, file), 80, lines)) begin
       return 0;
     end
     foreach (lines[index]) begin
       beats.push_back(lines[index][79:0]);
     end
-    if (!read_hex($sformatf("%s/%s_restarts.hex", folder, name), 16, lines)) begin
+    if (!read_hex($sformatf("%s/%s_restarts.hex", folder, file), 16, lines)) begin
       return 0;
     end
     foreach (lines[index]) begin
@@ -152,7 +155,7 @@ module stream_agent
       logic [7:0] keep;
       keep = beats[index][71:64];
       if (keep == 0 || (keep & (keep + 8'd1)) != 0 || (!beats[index][72] && keep != 8'hFF)) begin
-        fail($sformatf("%s: %s_nal.hex line %0d has tkeep %02h", folder, name, index + 1, keep));
+        fail($sformatf("%s: %s_nal.hex line %0d has tkeep %02h", folder, file, index + 1, keep));
         return 0;
       end
       bytes += $countones(keep);
@@ -162,7 +165,7 @@ module stream_agent
       end
     end
     if (bytes != 0) begin
-      fail($sformatf("%s: %s_nal.hex ends inside a NAL unit", folder, name));
+      fail($sformatf("%s: %s_nal.hex ends inside a NAL unit", folder, file));
       return 0;
     end
     restart_index = 0;
@@ -178,7 +181,7 @@ module stream_agent
       slice_records++;
       if (record_restart[index]) begin
         if (restart_index >= restarts.size() || restarts[restart_index] != {record_mismatch[index], record_address[index]}) begin
-          fail($sformatf("%s: %s_restarts.hex disagrees with the restart records", folder, name));
+          fail($sformatf("%s: %s_restarts.hex disagrees with the restart records", folder, file));
           return 0;
         end
         restart_record.push_back(index);
@@ -187,7 +190,7 @@ module stream_agent
     end
     unit_single.push_back(slice_records == 1);
     if (restart_index != restarts.size() || unit_picture.size() != unit_bytes.size()) begin
-      fail($sformatf("%s: %s has %0d slices, %0d NAL units, %0d restart records and %0d restarts", folder, name,
+      fail($sformatf("%s: %s has %0d slices, %0d NAL units, %0d restart records and %0d restarts", folder, file,
                      unit_picture.size(), unit_bytes.size(), restart_index, restarts.size()));
       return 0;
     end
@@ -195,7 +198,7 @@ module stream_agent
     foreach (unit_bytes[index]) begin
       if (unit_bytes[index] > picture_budget[unit_picture[index]]) begin
         if (!unit_single[index]) begin
-          fail($sformatf("%s: %s NAL unit %0d exceeds its budget", folder, name, index));
+          fail($sformatf("%s: %s NAL unit %0d exceeds its budget", folder, file, index));
           return 0;
         end
         oversize_expected = 1'b1;
@@ -228,6 +231,8 @@ module stream_agent
   logic [12:0] form_tag;
   logic [12:0] tag;
   logic        rewind_pending;
+  int          waiting_picture;
+  int          waiting_words;
   int          rewind_record;
   logic [12:0] rewind_tag;
   int          restart_index;
@@ -237,6 +242,7 @@ module stream_agent
   int          unit_index;
   int          bytes_in_unit;
   logic        beat_waiting;
+  int          stall_cycles;
   logic [63:0] waiting_tdata;
   logic [7:0]  waiting_tkeep;
   logic        waiting_tlast;
@@ -248,6 +254,7 @@ module stream_agent
   logic [RESET_TREE_CYCLES-1:0] reset_tree;
   logic        logic_reset_seen;
   logic        reset_seen;
+  logic        running;
   logic        was_in_reset;
   logic        prompt_armed;
 
@@ -260,8 +267,10 @@ module stream_agent
     reset_tree = '1;
     logic_reset_seen = 1'b0;
     reset_seen = 1'b0;
+    running = 1'b0;
     was_in_reset = 1'b0;
     prompt_armed = 1'b0;
+    stall_cycles = 0;
     first_word_cycle = -1;
     last_beat_cycle = -1;
     first_take_cycle = -1;
@@ -282,6 +291,9 @@ module stream_agent
     word_index = 0;
     tag = '0;
     rewind_pending = 1'b0;
+    waiting_picture = -1;
+    waiting_words = 0;
+    words_taken = 0;
     restart_index = 0;
     beat_index = 0;
     beats_done = 0;
@@ -318,6 +330,10 @@ module stream_agent
     rewind_record = record_mismatch[target] ? target : target + 1;
     rewind_tag = record_address[target];
     rewind_pending = 1'b1;
+
+    // A report drops the picture-start header held in the input buffer, and
+    // the rest of its macroblock is taken and dropped without a set.
+    waiting_picture = -1;
     if (syn_valid && !syn_ready && word_index == 0 && record_start[record] && record > rewind_record) begin
       $display("note: %s picture-start header of record %0d is on the link at the restart report for macroblock %0d",
                name, record, restart_mb);
@@ -371,13 +387,25 @@ module stream_agent
       if (first_take_cycle < 0) begin
         first_take_cycle = cycle;
       end
-      if (record_start[record]) begin
-        if (!committed[record_picture[record]]) begin
-          fail($sformatf("%s: picture-start header of picture %0d taken at cycle %0d before its set was committed", name,
-                         record_picture[record], cycle));
-        end
+    end
+
+    // The registered ready lets the two-word input buffer take a
+    // picture-start header and one more word before the set is committed.
+    if (waiting_picture >= 0 && committed[waiting_picture]) begin
+      waiting_picture = -1;
+    end
+    if (word_index == 0 && record_start[record] && !committed[record_picture[record]]) begin
+      waiting_picture = record_picture[record];
+      waiting_words = 0;
+    end
+    if (waiting_picture >= 0) begin
+      waiting_words++;
+      if (waiting_words > 2) begin
+        fail($sformatf("%s: word %0d from the picture-start header of picture %0d taken at cycle %0d before its set was committed",
+                       name, waiting_words, waiting_picture, cycle));
       end
     end
+    words_taken++;
     word_index++;
     if (word_index == (form_final ? final_length[record] : other_length[record])) begin
       word_index = 0;
@@ -413,6 +441,25 @@ module stream_agent
     syn_valid <= 1'b1;
     syn_data <= form_word(record, form_final, word_index, form_tag);
   endtask
+
+  // Sink readiness: a third of the cycles low, and now and then a stall of
+  // up to 160 cycles that fills the packer's output queue
+  function automatic logic sink_ready();
+    int unsigned draw;
+    if (!backpressure) begin
+      return 1'b1;
+    end
+    draw = random_next(random_state);
+    if (stall_cycles > 0) begin
+      stall_cycles--;
+      return 1'b0;
+    end
+    if (draw % 97 == 0) begin
+      stall_cycles = 16 + int'((draw >> 8) % 144);
+      return 1'b0;
+    end
+    return draw % 3 != 0;
+  endfunction
 
   task automatic check_idle_outputs();
     if (syn_ready || restart_valid || nal_tvalid) begin
@@ -452,6 +499,7 @@ module stream_agent
 
   // We check the ports only where the logic has been in reset for a whole
   // cycle, because a port flop may still be high in the cycle it enters.
+  // Beats and reports from before the first reset has acted are not taken.
   always @(posedge clk) begin
     logic in_reset;
     logic settled;
@@ -468,7 +516,7 @@ module stream_agent
       syn_valid <= 1'b0;
       if (settled) begin
         check_idle_outputs();
-      end else begin
+      end else if (running) begin
         if (nal_tvalid && nal_tready) begin
           take_beat();
         end
@@ -476,7 +524,7 @@ module stream_agent
           take_report();
         end
       end
-      nal_tready <= !backpressure || random_next(random_state) % 3 != 0;
+      nal_tready <= sink_ready();
     end else begin
       if (was_in_reset) begin
         was_in_reset = 1'b0;
@@ -488,6 +536,7 @@ module stream_agent
       if (in_reset) begin
         check_idle_outputs();
       end else if (reset_seen) begin
+        running = 1'b1;
         check_known_outputs();
         check_held_beat();
         if (nal_tvalid && nal_tready) begin
@@ -509,7 +558,7 @@ module stream_agent
         check_held_report();
       end
       offer_word();
-      nal_tready <= !backpressure || random_next(random_state) % 3 != 0;
+      nal_tready <= sink_ready();
     end
     reset_tree <= {reset_tree[RESET_TREE_CYCLES-2:0], rst_n};
     cycle++;
