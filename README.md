@@ -35,6 +35,15 @@ Run names are those of `runs/runs.rst`; the records beside it give the report li
 
 Every figure names the run record in `runs/` that gives it.
 
+Known weaknesses
+----------------
+
+* The packer holds the 12-cycle tail rule only while fewer than 40 outstanding bits wait in the coder at the terminating bin. With more, its unit bench saw the tail take 13 to 17 cycles. No committed run measures the tail at the ports, because the terminating bin is not visible there.
+* The reference model's init values for `cabac_init_idc` 1 at ctxIdx 402 to 435 (8x8 blocks) are not confirmed by the decoder check, so its cases code no 8x8 blocks in such P pictures. Contexts that no 4:2:0 frame stream uses are held at (0, 0) in its table image.
+* Seven mutants survive within the bars, and coverage does not reach `ref_idx` of 2 or more, part B templates over 16 bits, or two emulation-prevention bytes in one packer step.
+* The register file is placed between the engines, not under the AXI4-Lite pins as the plan has it.
+* CI takes about 45 minutes against the 20 minutes aimed at.
+
 Tools
 -----
 
