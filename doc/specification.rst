@@ -97,7 +97,7 @@ Every flop is on a scan chain, and the chains never mix the two clocks. In shift
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle less a north-east notch of 30% of the width by 40% of the height, which holds the rate-control processor's SRAMs. With about 7,700 um2 of standard cells (scan included) and 6,594 um2 of macros, a starting utilization of 54% of the L-shaped core needs 26,470 um2. A 219 x 137 um rectangle less a 66 x 55 um notch gives 30,003 - 3,630 = 26,373 um2, which is the first estimate. The outline is fixed at RTL freeze from the synthesized area.
+The outline is a 1.6:1 rectangle less a north-east notch of 30% of the width by 40% of the height, which holds the rate-control processor's SRAMs. With about 7,700 um2 of standard cells (scan included) and 6,594 um2 of macros, a starting utilization of 54% of the L-shaped core needs 26,470 um2. A 219 x 137 um rectangle less a 66 x 55 um notch gives 30,003 - 3,630 = 26,373 um2, which is the first estimate. The outline is fixed at RTL freeze from the synthesized area. The first synthesis gave 10,813 um2 of cells with scan (run record First synthesis and COEF_BLOCKS), so the flow now draws a 248.40 x 155.52 um die with a 76.68 x 65.88 um notch, whose L-shaped core inside a 2.16 um margin holds the cells and macros at 54%.
 
 Data flows west to east. Engine 0 takes the south half of the lower leg. Engine 1 takes the north half of the lower leg, with its input, history and binarizer reaching into the upper-left region. Both NAL pin groups sit on the east edge below the notch, engine 0's lower. The register file sits in the upper-left region under the AXI4-Lite pins. The init table (16.72 x 84 um) is taller than the upper-left region (55 um) and cannot be turned, because its pins and supply straps are on M4. It stands on the north edge and reaches about 29 um into the lower leg, so its x is chosen to leave engine 1's path from the upper-left region down into the lower leg open, and engine 1's band is drawn around its foot. Each engine's context banks sit beside its coder in the middle of its band, and its open-slice SRAM near its NAL pins. Macros stand on the core boundary, flipped so that their pins (all on one side, on M4) face their logic. Channels between macros get soft blockages, and no row between a macro and the edge is shorter than 14 um, since such rows get no taps. Signal routing uses M1 to M7.
 
