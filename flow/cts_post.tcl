@@ -1,9 +1,250 @@
-# After the tree: budgets from the built tree, then timing repair at both corners
+# After the tree: SRAM clocks hung on the register tree, the two trees' insertion matched,
+# budgets from the built tree, then timing repair at both corners
 
-# ORFS has dropped SDC_FILE by now, so the constraints come from our own variable.
+# ORFS has dropped SDC_FILE by now, so the constraints come from our own variable. With
+# ::clock_tree_built set, the SDC propagates the clocks and counts the port budgets from the
+# registers' mean arrival (at_mean_arrival).
+set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(CABAC_SDC)
 estimate_parasitics -placement
+
+set ::cabac_block [ord::get_db_block]
+set ::cabac_dbu [$::cabac_block getDbUnitsPerMicron]
+
+# Arrival of the rising clock edge at an STA pin, {corner seconds}, midway between early and late.
+proc ::cabac_arrival {pin clock} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $found $clock]} { return {} }
+  return [dict get $found $clock]
+}
+
+proc ::cabac_mean {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    utl::error FLW 790 "$clock has no propagated arrival at its registers"
+  }
+  return $means
+}
+
+proc ::cabac_ps {seconds} { return [format %.1f [expr {$seconds * 1e12}]] }
+
+# True when the net's driver traces back to the port through buffers alone (no clock gate).
+proc ::cabac_plain_tree_net {net port} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# --- SRAM clock pins on the register tree ---------------------------------------------------
+# Each macro gets a BUFx8 beside its clock pins, fed from a clk_core tree net chosen so that the
+# pins see the clock about 50 ps before the registers' mean at the slow corner. The early clock
+# gives the SRAM inputs the hold that their pins need (about 50 ps) without hold buffers, and the
+# read paths the same 50 ps. The tap is chosen again from the measured arrival until it is within
+# 8 ps, or after six tries.
+set ::cabac_sram_early 50e-12
+set core_means [::cabac_mean clk_core]
+set slow [lindex [dict keys $core_means] 0]
+foreach corner [dict keys $core_means] {
+  if {[string match -nocase *slow* $corner] || [string match -nocase *ss* $corner]} { set slow $corner }
+}
+set desired [expr {[dict get $core_means $slow] - $::cabac_sram_early}]
+utl::info FLW 791 "clk_core mean register arrival [::cabac_ps [dict get $core_means $slow]] ps at $slow; SRAM clock target [::cabac_ps $desired] ps"
+
+set candidates {}
+foreach inst [$::cabac_block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set out [$inst findITerm Y]
+  if {$out eq "NULL"} continue
+  set net [$out getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  if {![::cabac_plain_tree_net $net clk_core]} continue
+  set arrival [::cabac_arrival [$inst getName]/Y clk_core]
+  if {$arrival eq "" || ![dict exists $arrival $slow]} continue
+  lassign [$inst getLocation] x y
+  lappend candidates [list $net [dict get $arrival $slow] $x $y]
+}
+utl::info FLW 792 "[llength $candidates] clk_core tree nets without a clock gate are candidates for the SRAM taps"
+if {![llength $candidates]} {
+  utl::error FLW 793 "no clk_core tree net found for the SRAM clock pins"
+}
+
+# Score: arrival error in ps plus 0.1 ps per um from the tap's driver to the macro's buffer.
+proc ::cabac_pick_tap {candidates tap_target bx by} {
+  set best ""
+  set best_score 1e9
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set dist [expr {(abs($x - $bx) + abs($y - $by)) / double($::cabac_dbu)}]
+    set score [expr {abs($arrival - $tap_target) * 1e12 + 0.1 * $dist}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+# A session that starts from the tree's snapshot finds the macro clock pins still unconnected.
+if {![info exists ::cabac_sram_clocks]} {
+  set ::cabac_sram_clocks {}
+  foreach inst [$::cabac_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {clk wclk rclk} && [$iterm getNet] eq "NULL"} {
+        lappend ::cabac_sram_clocks [list [$inst getName] $pin ""]
+      }
+    }
+  }
+}
+set ::cabac_sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set by_macro {}
+foreach entry $::cabac_sram_clocks {
+  lassign $entry inst_name pin_name old_net
+  dict lappend by_macro $inst_name $pin_name
+}
+set index 0
+dict for {inst_name pin_names} $by_macro {
+  set inst [$::cabac_block findInst $inst_name]
+  set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  # Buffer just outside the macro edge nearest to the pin.
+  set box [$inst getBBox]
+  set gap [expr {2 * $::cabac_dbu}]
+  set edges [list \
+    [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $gap}] $py] \
+    [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $gap}] $py] \
+    [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] -> bx by
+  set buffer [odb::dbInst_create $::cabac_block $::cabac_sram_buffer cabac_sram_clkbuf_$index]
+  set sram_net [odb::dbNet_create $::cabac_block cabac_sram_clk_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $sram_net
+  }
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+
+  # First guess: 60 ps from the tap to the pins.
+  set tap_target [expr {$desired - 60e-12}]
+  set last_net ""
+  for {set try 0} {$try < 6} {incr try} {
+    lassign [::cabac_pick_tap $candidates $tap_target $bx $by] net tap_arrival
+    if {$net eq $last_net} break
+    set last_net $net
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [dict get [::cabac_arrival $inst_name/[lindex $pin_names 0] clk_core] $slow]
+    set error [expr {$arrival - $desired}]
+    utl::info FLW 794 "$inst_name ($pin_names) on [$net getName]: tap [::cabac_ps $tap_arrival] ps, pins [::cabac_ps $arrival] ps"
+    if {abs($error) < 8e-12} break
+    set tap_target [expr {$tap_arrival - $error}]
+  }
+  incr index
+}
+
+# --- Matching the two trees ------------------------------------------------------------------
+# The clocks' edges are aligned at our pins (integration notes), so the tree with the earlier mean
+# register arrival gets buffers at its root until the two means match at both corners.
+proc ::cabac_tree_gap {} {
+  set core [::cabac_mean clk_core]
+  set ctrl [::cabac_mean clk_ctrl]
+  set gaps {}
+  dict for {corner time} $core { dict set gaps $corner [expr {$time - [dict get $ctrl $corner]}] }
+  return $gaps
+}
+proc ::cabac_gap_text {gaps} {
+  set words {}
+  dict for {corner gap} $gaps { lappend words "$corner [::cabac_ps $gap] ps" }
+  return [join $words ", "]
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set gaps [::cabac_tree_gap]
+utl::info FLW 795 "clk_core minus clk_ctrl mean register arrival before matching: [::cabac_gap_text $gaps]"
+set early_port [expr {[dict get $gaps $slow] > 0 ? "clk_ctrl" : "clk_core"}]
+set root_buffers 0
+set ::cabac_delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+proc ::cabac_worst_gap {gaps} {
+  set worst 0
+  dict for {corner gap} $gaps { set worst [expr {max($worst, abs($gap))}] }
+  return $worst
+}
+for {set step 0} {$step < 24} {incr step} {
+  if {[::cabac_worst_gap $gaps] < 8e-12} break
+  set port [$::cabac_block findBTerm $early_port]
+  set port_net [$port getNet]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set delay_net [odb::dbNet_create $::cabac_block cabac_${early_port}_delay_net_$step]
+  $delay_net setSigType CLOCK
+  set loads [$port_net getITerms]
+  foreach load $loads {
+    $load disconnect
+    $load connect $delay_net
+  }
+  set buffer [odb::dbInst_create $::cabac_block $::cabac_delay_buffer cabac_${early_port}_delay_$step]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $delay_net
+  $buffer setLocation [$port_box xMin] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set before $gaps
+  set gaps [::cabac_tree_gap]
+  # One buffer too many: take it out again.
+  if {[::cabac_worst_gap $gaps] > [::cabac_worst_gap $before]} {
+    odb::dbInst_destroy $buffer
+    foreach load $loads {
+      $load disconnect
+      $load connect $port_net
+    }
+    odb::dbNet_destroy $delay_net
+    estimate_parasitics -placement
+    set gaps [::cabac_tree_gap]
+    break
+  }
+  incr root_buffers
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set gaps [::cabac_tree_gap]
+utl::info FLW 797 "$root_buffers root buffers on the earlier tree; clk_core minus clk_ctrl mean arrival now: [::cabac_gap_text $gaps]"
+
+# Budgets again from the trees as they now are
+read_sdc $::env(CABAC_SDC)
+estimate_parasitics -placement
+
+# SRAM clock pins against the registers' mean
+set core_means [::cabac_mean clk_core]
+foreach entry $::cabac_sram_clocks {
+  lassign $entry inst_name pin_name
+  set arrival [::cabac_arrival $inst_name/$pin_name clk_core]
+  set words {}
+  dict for {corner time} $arrival {
+    lappend words "$corner [::cabac_ps [expr {$time - [dict get $core_means $corner]}]] ps"
+  }
+  utl::info FLW 798 "$inst_name/$pin_name against the register mean: [join $words {, }]"
+}
+report_clock_skew
 
 repair_timing_helper
 detailed_placement

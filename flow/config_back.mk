@@ -1,0 +1,16 @@
+# ORFS settings of cabac_top from the clock tree to GDS
+
+# Clock tree and repair
+# One BUFx12 tree a clock, sized against M5 wires (cts_pre.tcl); the SRAM clock pins join the
+# register tree after it, and the earlier tree is delayed at its root (cts_post.tcl).
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export CTS_SNAPSHOTS = 1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# Global and detailed routing
+# Clock nets route on M4 and above (also the platform's default), close to the M5 wires that the
+# tree was sized against.
+export MIN_CLK_ROUTING_LAYER = M4

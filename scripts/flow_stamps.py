@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Content stamps for the flow's stages.
+
+ORFS decides by file dates, and a fresh checkout dates every source after the kept build.
+`restore` dates the results of each stage whose inputs still hash to its stamp in stage order,
+so that ORFS starts at the first stage whose inputs changed. `record STAGE` stamps that stage
+and those before it, after a make run that built it.
+"""
+import hashlib
+import os
+import sys
+import time
+from pathlib import Path
+
+STAGES = [
+    ("synth", ["1_"], ["flow/config.mk", "flow/flow.sdc", "constraints/func.sdc",
+                       "constraints/boundary.sdc", "rtl/files.f", "rtl/lint.vlt", "@rtl/files.f"]),
+    ("floorplan", ["2_"], ["flow/outline.tcl", "flow/floorplan.tcl", "flow/scan_replace.tcl",
+                           "flow/macros.tcl", "flow/macro_check.tcl", "flow/rows_check.tcl",
+                           "flow/pdn.tcl", "flow/pdn_check.tcl"]),
+    ("place", ["3_"], ["flow/scan_stitch.tcl", "flow/pins.tcl", "flow/place_check.tcl"]),
+    ("cts", ["4_"], ["flow/config_back.mk", "flow/cts_pre.tcl", "flow/cts_post.tcl"]),
+    ("grt", ["5_1_", "route.guide"], ["flow/grt_pre.tcl"]),
+    ("route", ["5_2_", "5_3_", "5_route"], []),
+    ("finish", ["6_"], ["flow/final_pre.tcl"]),
+]
+
+
+def inputs(names):
+    files = []
+    for name in names:
+        if name.startswith("@"):
+            for line in Path(name[1:]).read_text().splitlines():
+                line = line.split("//")[0].split("#")[0].strip()
+                if line:
+                    files.append(line)
+        else:
+            files.append(name)
+    return files
+
+
+def stage_hashes():
+    previous = b""
+    for stage, prefixes, names in STAGES:
+        digest = hashlib.sha256(previous)
+        for name in inputs(names):
+            path = Path(name)
+            digest.update(name.encode())
+            digest.update(path.read_bytes() if path.exists() else b"<absent>")
+        previous = digest.hexdigest().encode()
+        yield stage, prefixes, previous.decode()
+
+
+def results(folder, prefixes):
+    return sorted(path for path in folder.iterdir()
+                  if path.is_file() and any(path.name.startswith(prefix) for prefix in prefixes))
+
+
+def main():
+    action, folder = sys.argv[1], Path(sys.argv[2])
+    last = sys.argv[3] if len(sys.argv) > 3 else None
+    stamps = folder / "stamps"
+    if not folder.is_dir():
+        print(f"flow_stamps: {folder} holds no results yet")
+        return 0
+    stamps.mkdir(exist_ok=True)
+    now = time.time()
+    for stage, prefixes, digest in stage_hashes():
+        stamp = stamps / f"{stage}.sha256"
+        found = results(folder, prefixes)
+        if action == "record":
+            if found:
+                stamp.write_text(digest + "\n")
+            if stage == last:
+                return 0
+            continue
+        if not found or not stamp.exists() or stamp.read_text().strip() != digest:
+            print(f"flow_stamps: {stage} and later stages follow ORFS's dates")
+            return 0
+        now += 1
+        for path in found:
+            os.utime(path, (now, now))
+        print(f"flow_stamps: {stage} unchanged, {len(found)} results kept")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
