@@ -1,0 +1,27 @@
+# Abstract LEF of the routed cabac_top
+
+source flow/outline.tcl
+read_db $::env(VIEWS_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Notch keep-out
+# The flow closes the notch with an obstruction on every routing layer to keep our own cells and
+# wires out. In the abstract those would close it to the chip as well, so we drop them from this
+# session (the database on disk is not written).
+set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+set dropped 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] >= [lindex $notch 0] && [$box yMin] >= [lindex $notch 1] &&
+      [$box xMax] <= [lindex $notch 2] && [$box yMax] <= [lindex $notch 3]} {
+    odb::dbObstruction_destroy $obstruction
+    incr dropped
+  }
+}
+puts "abstract: $dropped notch obstructions left out"
+
+# -bloat_occupied_layers would cover the whole bounding box, notch included, on every layer in
+# use. We keep the default bloat, which merges the shapes we have drawn and nothing more.
+write_abstract_lef $::env(VIEWS_OUT)
