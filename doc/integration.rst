@@ -33,4 +33,6 @@ Firmware writes the SPS and PPS outside this block, with ``entropy_coding_mode_f
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC of the routed block into ``build/views/``. The Liberty views are written one corner a session, from an SDC without the driving cell, so that the fast view keeps its own clock-to-output times.
+``make views`` writes the GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC of the routed block into ``build/views/``. Each Liberty view is written in a session of its own, because a session that holds both corners gives the fast view the slow clock-to-output times. The views are timed from the functional SDC without its driving cell, so that their arcs hold only the block's own delays. They carry no derate, and each output has one clock-to-output arc, so the chip applies its own OCV and reads hold on our outputs from late values.
+
+The abstract is the full rectangle, since ASAP7 has no overlap layer. It leaves out the keep-out that the flow draws in the notch, and no shape of the block lies there, so the chip may place the rate-control processor's SRAMs inside our outline in the notch.
