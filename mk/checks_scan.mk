@@ -1,6 +1,6 @@
 # Scan shift simulation of the final layout
 
-FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
 SCAN_SHIFT_DIR ?= build/checks/scan_shift
 SCAN_SHIFT_THREADS ?= 2
 

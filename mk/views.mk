@@ -1,8 +1,8 @@
 # Hand-off views of the routed cabac_top
 
-FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
-FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
-FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
+FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
+FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 2
 

@@ -52,8 +52,13 @@ def stage_hashes():
 
 
 def results(folder, prefixes):
-    return sorted(path for path in folder.iterdir()
-                  if path.is_file() and any(path.name.startswith(prefix) for prefix in prefixes))
+    found = sorted(path for path in folder.iterdir()
+                   if path.is_file() and any(path.name.startswith(prefix) for prefix in prefixes))
+    # The final report's target is its log, which ORFS keeps beside the other logs.
+    if found and "6_" in prefixes:
+        logs = Path(str(folder).replace("/results/", "/logs/"))
+        found += sorted(logs.glob("6_*.log"))
+    return found
 
 
 def main():
@@ -64,7 +69,7 @@ def main():
         print(f"flow_stamps: {folder} holds no results yet")
         return 0
     stamps.mkdir(exist_ok=True)
-    now = time.time()
+    now = time.time() - 10
     for stage, prefixes, digest in stage_hashes():
         stamp = stamps / f"{stage}.sha256"
         found = results(folder, prefixes)
