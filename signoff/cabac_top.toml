@@ -49,3 +49,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis by our own odb scripts"
+
+# AXI4-Lite responses are always OKAY (Interface, Ports and Registers)
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response of the register file is OKAY by the interface's definition"
