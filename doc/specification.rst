@@ -117,3 +117,10 @@ B-stepping
 ----------
 
 The B-stepping raises hold uncertainty to 10 ps and tightens signal slew to 110 ps. It is a scripted ECO on the routed A database. The clock tree, SRAMs, pins, power grid and RTL stay frozen. Cells may be added, resized or changed in Vt, and at most 2% of instances may move. The A floorplan leaves room for it, since no region is placed above 70% density.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stood for placement run place-4, and the first full pass to GDS (run records First full pass to GDS) called for no change to it. Later changes to ``rtl/`` are ECOs under the B-stepping's rules.
+
+Synthesized and with scan, the design has 75,659 cells and 10,986 um2 of standard cells (taps left out), and the 13 macros take 6,594 um2 (the floorplan database of route-1). At a starting utilization of 54% the L-shaped core needs 32,556 um2. The outline rule of ``flow/outline.tcl`` then gives a 249.48 x 156.06 um die with a 77.22 x 66.42 um notch measured to the core's edge, and a 32,102 um2 core (54.8%, since die sizes snap to 0.54 um and the core's upper edges to the macros' track grid). The routed A database keeps the 248.40 x 155.52 um die with its 76.68 x 65.88 um notch, drawn from the first synthesis, whose 31,973 um2 core the frozen netlist fills to 55.0%.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. WNS, TNS and hold are at the slow corner (SS, 0.63 V, 100 C) with 35 ps of setup uncertainty and 5% OCV, on ideal clocks with placement parasitics until a clock tree exists. Area is the standard-cell area with taps and buffers, and utilization is over the L-shaped core with the macros.
+One row for each run that decided something. WNS, TNS and hold are at the slow corner (SS, 0.63 V, 100 C) with 35 ps of setup uncertainty and 5% OCV, on ideal clocks with placement parasitics until a clock tree exists. From route-1 on they are the sign-off run's, on extracted parasitics with propagated clocks, and hold is the worst over the slow, typical and fast corners. Area is the standard-cell area with taps and buffers, and utilization is over the L-shaped core with the macros.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - not run
      - 11,438 (56.4%)
      - Placement of the trial netlist
+   * - cts-1
+     - 1cb2733
+     - clock trees and repair at both corners
+     - +6.8
+     - 0
+     - +5.0 (SS and FF, estimated)
+     - 
+     - 
+     - 
+     - First full pass to GDS
+   * - route-1
+     - 1cb2733
+     - routed, GDS, full sign-off run
+     - +20.1
+     - 0
+     - -4.0 (FF, 9 scan links)
+     - 0
+     - 0
+     - 11,955 (58.5%)
+     - First full pass to GDS
