@@ -70,3 +70,16 @@ eco-1: ECO on the routed database (not finished)
    [ERROR DRT-1231] Pin u_engine1.u_binarizer.u_residual.g_buffer\[1\].u_buffer.g_word\[7\].word_levels\[23\]$_DFF_P_/SE does not have access point
 
 Incremental detailed routing stopped about 15 minutes in, each time on the same scan flop's SE pin, in three runs: with only the changed nets' wires removed, with the neighbours' wires removed too, and with the new cells kept one site away from old ones. The flop itself did not move, and a hold buffer stands one filler away from it. The cause is not found yet, so the ECO stage is committed but does not finish, and the signed-off files remain route-1's. The misses that it was written to mend stay open in ``signoff/pending`` and in our own checks.
+
+Sign-off run of record
+----------------------
+
+The final reports of route-1 were written a second time while the first sign-off run was reading them, so the run was repeated on the files as they now stand, with the ``[[allow]]`` for the AXI4-Lite responses and the two rows of ``signoff/pending``. It wrote ``runs/signoff.csv`` (``--record``) and ended:
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        34 of 36 items passed
+   SIGNOFF OPEN cabac_top (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures are those above. Our own checks on the same files gave the same results as before (``make own-checks``), and ``make views`` wrote and checked every hand-off view (slow and fast Liberty, for example ``nal0_tvalid`` and ``axil_rvalid`` clearly faster at FF).

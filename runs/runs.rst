@@ -96,3 +96,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 0
      - 11,955 (58.5%)
      - First full pass to GDS
+   * - eco-1
+     - 27c999f
+     - ECO on route-1, stopped in detailed routing (DRT-1231)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - First full pass to GDS

@@ -12,7 +12,7 @@ Status
 
 This is the first full pass of the A-stepping: the RTL is frozen (Specification, RTL freeze), and the design is routed, streamed to GDS and taken through the full sign-off run in both modes. The design is **not signed off**: the run's verdict and what stays open are given below and in `signoff/pending`.
 
-The full run (`signoff run signoff/cabac_top.toml`, run route-1) passes 27 checks and fails two, both listed in `signoff/pending`: **electrical** (the `test_mode` net's slew) and **slack** (hold at FF on nine scan links). Our own checks fail on clock slew and on density. The ECO stage written to mend the first three (`make eco`) stops in detailed routing (DRT-1231 on one scan flop's pin) and is not finished. The B-stepping is not started.
+The full run (`signoff run signoff/cabac_top.toml`, run route-1) passes 26 checks, finds six not applicable (frozen, antenna, rebuilt, levels, faults and record) and ends SIGNOFF OPEN: two checks fail, both listed in `signoff/pending`: **electrical** (the `test_mode` net's slew) and **slack** (hold at FF on nine scan links). Our own checks fail on clock slew and on density. The ECO stage written to mend the first three (`make eco`) stops in detailed routing (DRT-1231 on one scan flop's pin) and is not finished. The B-stepping is not started.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
