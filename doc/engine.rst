@@ -98,7 +98,7 @@ The coder hands resolved bits to the packer and the size projector as events, on
      - Bit of the ``PutBit``
    * - ``put_lead_skip``
      - 1
-     - First ``PutBit`` of the slice, whose bit is not written (``firstBitFlag``)
+     - First ``PutBit`` of the slice, whose bit is not written (``firstBitFlag``), or the first ``PutBit`` of a flush after a release, whose bit has already gone out
    * - ``put_run``
      - 16
      - Outstanding bits released by the ``PutBit``, each the inverse of ``put_lead``
@@ -110,6 +110,8 @@ The coder hands resolved bits to the packer and the size projector as events, on
      - Those bits, the first in bit ``put_tail_count`` - 1
 
 The coder also gives ``outstanding`` (16), the count of outstanding bits not yet released, and ``coder_idle``, high when no bin is in flight and every event has been taken.
+
+The release command clears the outstanding run before ``end_of_slice_flag`` is coded as 1, so that the tail of the slice does not grow with it. With only the terminating bin and the flush left, the flush's first ``PutBit`` is 1 when codILow + codIRange - 2 is 512 or more and 0 otherwise (ITU-T H.264, 9.3.4.5), because nothing is added to codILow after the terminating bin. The coder sends that bit with the whole run as one event (``put_tail_count`` 0), clears ``outstanding`` and sets its first-bit flag again, so the flush's first ``PutBit`` goes out with ``put_lead_skip`` high. For example, from codILow = 128 and codIRange = 384 with 1,000 outstanding bits, the release sends a 0 and 1,000 ones, and the flush then writes the remaining nine bits, the stop bit included.
 
 Size projection
 ---------------
@@ -133,8 +135,8 @@ Macroblock sequence
 #. At a picture start it switches to the next configuration set (taking a copy), starts a packet with the header, and has the contexts reinitialized at the slice QP.
 #. It starts macroblock n with the availability of its neighbours A, B, C and D in the open slice.
 #. When the last packet of n has been coded and the packer has taken its bits, it reads the verdict.
-#. If n fits, it takes the checkpoint (coder, size projector, packer pointers and emulation state, context dirty bits cleared, bytes so far released) and codes ``end_of_slice_flag`` as 0, or as 1 at a picture end, followed by the flush and the close of the packet.
-#. If n overflows and is not the first macroblock of its slice, it restores the checkpoint, waits until the packer's queue lets the tail leave within 12 cycles, codes ``end_of_slice_flag`` as 1, flushes, closes the packet, reports the restart, starts a packet with the new header, has the contexts reinitialized at n's QP, and codes n again from history (or waits for it to be resent).
+#. If n fits, it takes the checkpoint (coder, size projector, packer pointers and emulation state, context dirty bits cleared, bytes so far released) and codes ``end_of_slice_flag`` as 0. At a picture end it codes the flag as 1 instead, after the same release and wait as below, followed by the flush and the close of the packet.
+#. If n overflows and is not the first macroblock of its slice, it restores the checkpoint, has the coder release its outstanding run, checkpoints the packer alone once the coder is idle and the packer drained (which releases every word), waits until the packer's queue lets the tail leave within 12 cycles, codes ``end_of_slice_flag`` as 1, flushes, closes the packet, reports the restart, starts a packet with the new header, has the contexts reinitialized at n's QP, and codes n again from history (or waits for it to be resent).
 
 Commands between the units:
 
@@ -154,7 +156,7 @@ Commands between the units:
    * - ``binarizer`` to ``syn_in``
      - ``hist_read``, ``hist_addr`` (8), answered by ``hist_data`` (64) one cycle later
    * - ``slice_ctrl`` to ``bac``
-     - ``coder_cmd_valid``, ``coder_cmd`` (3: start, terminate 0, terminate 1 and flush, checkpoint, restore), ``coder_cmd_ready``
+     - ``coder_cmd_valid``, ``coder_cmd`` (3: start, terminate 0, terminate 1 and flush, checkpoint, restore, release), ``coder_cmd_ready``
    * - ``slice_ctrl`` to ``ctx_store``
      - ``ctx_checkpoint``, ``ctx_restore``, ``ctx_reinit``, ``ctx_reinit_qp`` (6), ``ctx_reinit_set`` (2), answered by ``ctx_reinit_done``
    * - ``slice_ctrl`` to ``size_proj``

@@ -226,10 +226,8 @@ _range(
     "21 33  19 50  17 61",
 )
 
-# ITU-T H.264, Table 9-25: ctxIdx 402 to 435 (frame coded). The column for
-# cabac_init_idc 1 is not confirmed: 8x8 blocks coded with it fail the
-# decoder check, and 426 to 435 repeat the cabac_init_idc 0 values. The test
-# cases therefore keep 8x8 blocks out of pictures with cabac_init_idc 1.
+# ITU-T H.264, Table 9-25: ctxIdx 402 to 435 (frame coded). The decoder check
+# covers every column of it through the transform_8x8 case.
 _range(
     402,
     "-17 120  -20 112  -18 114  -11 85  -15 92  -14 89  -26 71  -15 81  -14 80  0 68"
@@ -241,8 +239,8 @@ _range(
     "  45 27  36 59  -6 66  -7 35  -7 42  -8 45  -5 48  -12 56  -6 60  -5 62  -8 66"
     "  -8 76",
     "-5 85  -6 81  -10 77  -7 81  -17 80  -18 73  -4 74  -10 83  -9 71  -9 67  -1 61"
-    "  -8 66  -14 66  0 59  2 59  21 -13  33 -14  39 -7  46 -2  51 2  60 6  61 17"
-    "  55 34  42 62  -6 66  -7 35  -7 42  -8 45  -5 48  -12 56  -6 60  -5 62  -8 66  -8 76",
+    "  -8 66  -14 66  0 59  2 59  17 -10  32 -13  42 -9  49 -5  53 0  64 3  68 10"
+    "  66 27  47 57  -5 71  0 24  -1 36  -2 42  -2 52  -9 57  -6 63  -4 65  -4 67  -7 82",
     "-3 78  -8 74  -9 72  -10 72  -18 75  -12 71  -11 63  -5 70  -17 75  -14 72  -16 67"
     "  -8 53  -14 59  -9 52  -11 68  9 -2  30 -10  31 -4  33 -1  33 7  31 12  37 23"
     "  31 38  20 64  -9 71  -7 37  -8 44  -11 49  -10 56  -12 59  -8 63  -9 67  -6 68"

@@ -43,6 +43,7 @@ module bac (
   localparam logic [2:0] CMD_TERMINATE_1 = 3'd2;
   localparam logic [2:0] CMD_CHECKPOINT  = 3'd3;
   localparam logic [2:0] CMD_RESTORE     = 3'd4;
+  localparam logic [2:0] CMD_RELEASE     = 3'd5;
 
   localparam logic [1:0] KIND_BYPASS    = 2'd1;
   localparam logic [1:0] KIND_TERMINATE = 2'd3;
@@ -242,6 +243,7 @@ module bac (
   logic        command_terminate;
   logic        command_checkpoint;
   logic        command_restore;
+  logic        command_release;
 
   // Handshakes
   assign advance        = !spare_valid;
@@ -258,6 +260,7 @@ module bac (
   assign command_terminate  = command_take && ((coder_cmd == CMD_TERMINATE_0) || (coder_cmd == CMD_TERMINATE_1));
   assign command_checkpoint = command_take && (coder_cmd == CMD_CHECKPOINT);
   assign command_restore    = command_take && (coder_cmd == CMD_RESTORE);
+  assign command_release    = command_take && (coder_cmd == CMD_RELEASE);
 
   // A command waiting for idle holds back new packets.
   assign bin_ready   = (!packet_valid || (advance && !packet_flushes)) && !coder_cmd_valid;
@@ -603,6 +606,19 @@ module bac (
     end
   end
 
+  // Early release of the outstanding run ahead of end_of_slice_flag = 1. With no bin
+  // after it but the terminating one, the flush adds codIRange - 2 to codILow and only
+  // shifts from there, so the first PutBit of the flush is 1 exactly when
+  // codILow + codIRange - 2 >= 512. We send that bit with the run now and leave
+  // first_bit set, so the flush's own first PutBit is dropped again on the way out.
+  logic [9:0]  release_low;
+  logic [10:0] release_sum;
+  logic        release_bit;
+
+  assign release_low = {low[9] ^ pending_last, low[8:0]};
+  assign release_sum = {1'b0, release_low} + {2'd0, range};
+  assign release_bit = release_sum >= 11'd514;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_last <= 1'b0;
@@ -610,6 +626,9 @@ module bac (
       first_bit    <= 1'b1;
     end else if (command_start) begin
       pending_last <= 1'b0;
+      outstanding  <= 16'd0;
+      first_bit    <= 1'b1;
+    end else if (command_release) begin
       outstanding  <= 16'd0;
       first_bit    <= 1'b1;
     end else if (command_restore) begin
@@ -653,6 +672,13 @@ module bac (
       put_lead       <= 1'b0;
       put_lead_skip  <= 1'b0;
       put_run        <= 16'd0;
+      put_tail_count <= 4'd0;
+      put_tail       <= 8'd0;
+    end else if (command_release) begin
+      put_valid      <= 1'b1;
+      put_lead       <= release_bit;
+      put_lead_skip  <= first_bit;
+      put_run        <= outstanding;
       put_tail_count <= 4'd0;
       put_tail       <= 8'd0;
     end else if (spare_valid && event_pop) begin

@@ -291,7 +291,6 @@ module cabac_engine
     .put_run              (put_run),
     .put_tail_count       (put_tail_count),
     .put_tail             (put_tail),
-    .outstanding          (outstanding),
     .pack_start           (pack_start),
     .pack_first_mb        (pack_first_mb),
     .pack_slice_qp        (pack_slice_qp),

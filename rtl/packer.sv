@@ -13,7 +13,6 @@ module packer (
   input  logic [15:0] put_run,
   input  logic [3:0]  put_tail_count,
   input  logic [7:0]  put_tail,
-  input  logic [15:0] outstanding,
   input  logic        pack_start,
   input  logic [12:0] pack_first_mb,
   input  logic [5:0]  pack_slice_qp,
@@ -38,9 +37,8 @@ module packer (
   output logic        nal_tlast
 );
 
-  // Tail check limits, measured in the unit testbench (see the tail check below)
-  localparam int unsigned TAIL_QUEUE_LIMIT = 7;
-  localparam int unsigned TAIL_OUTSTANDING_LIMIT = 40;
+  // Tail check limit, measured in the unit testbench (see the tail check below)
+  localparam logic [8:0] TAIL_QUEUE_LIMIT = 9'd7;
 
   // Largest lead of the write word over the read word. Three words stay free for the bytes
   // that are already between the event register and the buffer when the intake stops.
@@ -285,31 +283,26 @@ module packer (
     .nal_tlast  (nal_tlast)
   );
 
-  // Tail check. We count the beats queued ahead and one more for every outstanding byte the
-  // flush will add. In the unit testbench, with the flush events in the two cycles after
+  // Tail check. The coder has sent its outstanding run before the terminating bin, so the
+  // flush adds nine bits and we only count the beats queued ahead of it. In the unit
+  // testbench (tail test, seeds 1 to 4), with the flush events in the two cycles after
   // pack_tail_ok is seen, pack_close at most one cycle after the last of them and nal_tready
-  // high, the last beat then leaves at most 10 cycles after that cycle, and at most 11 when the
-  // events and pack_close each come a cycle later. A flush of 40 or more outstanding bits
-  // waits for an empty queue and can take longer.
-  logic [8:0]  queued;
-  logic [12:0] tail_cost;
-  logic        tail_fits;
+  // high, the last beat then left at most 9 cycles after that cycle, also when the events
+  // and pack_close each came a cycle later.
+  logic [8:0] queued;
 
   assign queued = (release_word - read_word)
                 + {8'd0, read_pending}
                 + {8'd0, occupied[0]}
                 + {8'd0, occupied[1]}
                 + {8'd0, occupied[2]};
-  assign tail_cost = {4'd0, queued} + 13'(({1'b0, outstanding} + 17'd7) >> 3);
-  assign tail_fits = (tail_cost <= 13'(TAIL_QUEUE_LIMIT))
-                  && (outstanding < 16'(TAIL_OUTSTANDING_LIMIT));
 
   // A checkpoint releases words that the count sees one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pack_tail_ok <= 1'b0;
     end else begin
-      pack_tail_ok <= (tail_fits || (queued == 9'd0)) && !pack_checkpoint;
+      pack_tail_ok <= (queued <= TAIL_QUEUE_LIMIT) && !pack_checkpoint;
     end
   end
 

@@ -98,6 +98,7 @@ module slice_ctrl
   localparam logic [2:0] CMD_TERMINATE_1 = 3'd2;
   localparam logic [2:0] CMD_CHECKPOINT  = 3'd3;
   localparam logic [2:0] CMD_RESTORE     = 3'd4;
+  localparam logic [2:0] CMD_RELEASE     = 3'd5;
 
   typedef enum logic [3:0] {
     S_NEXT,
@@ -111,6 +112,8 @@ module slice_ctrl
     S_CHECKPOINT,
     S_ABORT,
     S_RESTORE,
+    S_RELEASE,
+    S_RELEASED,
     S_SETTLE,
     S_TAIL,
     S_CLOSE
@@ -330,7 +333,7 @@ module slice_ctrl
         S_CHECKPOINT: begin
           if (current_end) begin
             restarting <= 1'b0;
-            state <= S_SETTLE;
+            state <= S_RELEASE;
           end else begin
             coder_cmd_valid <= 1'b1;
             coder_cmd <= CMD_TERMINATE_0;
@@ -352,11 +355,27 @@ module slice_ctrl
             proj_restore <= 1'b1;
             pack_restore <= 1'b1;
             restarting <= 1'b1;
+            state <= S_RELEASE;
+          end
+        end
+
+        // The outstanding run goes out ahead of end_of_slice_flag, and a checkpoint
+        // of the packer alone releases its words, so that only the nine bits of the
+        // flush are left for the tail.
+        S_RELEASE: begin
+          coder_cmd_valid <= 1'b1;
+          coder_cmd <= CMD_RELEASE;
+          state <= S_RELEASED;
+        end
+
+        S_RELEASED: begin
+          if (coder_idle && pack_drained && !coder_cmd_valid) begin
+            pack_checkpoint <= 1'b1;
             state <= S_SETTLE;
           end
         end
 
-        // pack_tail_ok follows a checkpoint or a restore two cycles later.
+        // pack_tail_ok follows a checkpoint two cycles later.
         S_SETTLE: begin
           settle_count <= !settle_count;
           if (settle_count) begin

@@ -134,6 +134,8 @@ module bac_tb;
   int       packets_mark;
 
   bit flushed;
+  bit released;
+  bit released_bit;
   int resets = 0;
   int errors = 0;
   int events_seen = 0;
@@ -146,6 +148,9 @@ module bac_tb;
   int cover_stall_forward = 0;
   int cover_first_write = 0;
   int cover_restore_mixed = 0;
+  int cover_release = 0;
+  int cover_long_release = 0;
+  int cover_edge_release = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -153,6 +158,10 @@ module bac_tb;
   endfunction
 
   function automatic void model_put_bit(bit b);
+    if (released) begin
+      if (b != released_bit) fail($sformatf("flush puts %0d first, the release sent %0d", b, released_bit));
+      released = 0;
+    end
     if (!group_open) begin
       group_open  = 1;
       group.lead  = b;
@@ -244,6 +253,27 @@ module bac_tb;
       model_write_bit(1);
       model_close();
     end else model_renorm();
+  endfunction
+
+  // First PutBit of the flush, ITU-T H.264, 9.3.4.5, stepped from the present state
+  function automatic bit flush_first_bit();
+    int low = model_low + model_range - 2;
+    for (int step = 0; step < 7; step++) begin
+      if (low < 256) return 0;
+      if (low >= 512) return 1;
+      low = (low - 256) << 1;
+    end
+    return (low >> 9) & 1;
+  endfunction
+
+  // Release: that bit and the outstanding run as one event, and the flush's own first
+  // PutBit then dropped like the first of a slice
+  function automatic void model_release();
+    released_bit = flush_first_bit();
+    model_put_bit(released_bit);
+    model_close();
+    model_first = 1;
+    released = 1;
   endfunction
 
   function automatic void model_packet(packet_t p);
@@ -358,6 +388,7 @@ module bac_tb;
   localparam int CMD_TERMINATE_1 = 2;
   localparam int CMD_CHECKPOINT = 3;
   localparam int CMD_RESTORE = 4;
+  localparam int CMD_RELEASE = 5;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -365,6 +396,7 @@ module bac_tb;
         case (int'(coder_cmd))
           CMD_START: begin
             flushed = 0;
+            released = 0;
             model_low = 0;
             model_range = 510;
             model_outstanding = 0;
@@ -389,6 +421,12 @@ module bac_tb;
             model_mark = model_stream.size();
             rtl_mark = rtl_stream.size();
             packets_mark = packets.size();
+          end
+          CMD_RELEASE: begin
+            cover_release++;
+            if (model_outstanding >= 500) cover_long_release++;
+            if (model_low + model_range >= 512 && model_low + model_range <= 516) cover_edge_release++;
+            model_release();
           end
           default: begin
             model_low = saved_low;
@@ -466,6 +504,22 @@ module bac_tb;
     for (int c = 0; c < 472; c++) if (store_state(c) != model_ctx[c]) begin
       fail($sformatf("context %0d holds %h, expected %h", c, store_state(c), model_ctx[c]));
       break;
+    end
+  endtask
+
+  // Bypass bins of 1 from codILow + codIRange = 512 keep that state and add one outstanding
+  // bit each, the longest runs the coder can build.
+  task automatic send_ones(int packets);
+    repeat (packets) begin
+      bin_valid = 1;
+      bin_kind = 1;
+      bin_ctx = 9'($urandom);
+      bin_value = 1'($urandom);
+      bin_bypass_count = 4;
+      bin_bypass = 4'hF;
+      do @(posedge clk); while (!bin_ready);
+      @(negedge clk);
+      bin_valid = 0;
     end
   endtask
 
@@ -553,7 +607,14 @@ module bac_tb;
     for (int mb = 0; mb < mbs; mb++) begin
       int count = $urandom_range(80, 1);
       if (mb == overflow) count = $urandom_range(count);
-      for (int n = 0; n < count; n++) send_packet();
+      for (int n = 0; n < count; n++) begin
+        send_packet();
+        if (model_low + model_range == 512 && slice % 2 == 1) send_ones($urandom_range(250, 100));
+      end
+      // Some slices end next to the point where the released bit turns over.
+      if (mb == mbs - 1 && slice % 8 == 3) begin
+        for (int n = 0; n < 5000 && (model_low + model_range < 512 || model_low + model_range > 516); n++) send_packet();
+      end
       if (slice % 16 == 7 && mb == 0) begin
         reset_in_traffic();
         return;
@@ -561,12 +622,15 @@ module bac_tb;
       wait_idle();
       if (mb == overflow) begin
         command(CMD_RESTORE);
+        if (slice % 4 != 2) command(CMD_RELEASE);
         command(CMD_TERMINATE_1);
         break;
       end
       command(CMD_CHECKPOINT);
-      if (mb == mbs - 1) command(CMD_TERMINATE_1);
-      else fork
+      if (mb == mbs - 1) begin
+        if (slice % 4 != 2) command(CMD_RELEASE);
+        command(CMD_TERMINATE_1);
+      end else fork
         command(CMD_TERMINATE_0);
       join_none
     end
@@ -604,6 +668,9 @@ module bac_tb;
     if (ctx_pulses != bins_coded) fail($sformatf("%0d context bin pulses for %0d bins", ctx_pulses, bins_coded));
     $display("forward hits %0d collisions %0d stalled forwards %0d first writes %0d mixed restores %0d", cover_hit, cover_collision, cover_stall_forward, cover_first_write, cover_restore_mixed);
     if (cover_collision == 0 || cover_stall_forward == 0 || cover_restore_mixed == 0) fail("a store case was not reached");
+    $display("releases %0d, of 500 or more outstanding bits %0d, at codILow + codIRange 512 to 516 %0d",
+             cover_release, cover_long_release, cover_edge_release);
+    if (slices > 100 && (cover_long_release == 0 || cover_edge_release == 0)) fail("a release case was not reached");
     if (slices > 16 && resets == 0) fail("no reset in traffic");
     $display("slices %0d resets %0d events %0d context bins %0d longest run %0d longest tail %0d", slices, resets, events_seen, bins_coded, max_run, max_tail);
     if (errors == 0) $display("BENCH PASS");

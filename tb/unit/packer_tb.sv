@@ -92,7 +92,10 @@ module packer_tb;
   int    close_gap = 0;
   int    coder_delay = 0;
   int    outstanding_max = 40;
+  int    outstanding_fixed = -1;
+  int    flush_lead = -1;
   bit    tail_measure = 0;
+  bit    tail_sweep = 0;
 
   // Counters and results
   int    errors;
@@ -399,18 +402,33 @@ module packer_tb;
     end
   endtask
 
-  // Terminating bin and flush, O + 10 bits in two events from coder_delay + 1 cycles after
-  // pack_tail_ok is seen, then pack_close gap + 1 cycles after the last handshake (in that
-  // cycle when gap is negative). Latency counts from the cycle in which pack_tail_ok is seen.
+  // Close as slice_ctrl runs it. The coder first sends the resolving bit with the O outstanding
+  // bits, and once the packer has drained, pack_checkpoint alone releases its words. The
+  // terminating bin and flush follow, 10 bits in two events from coder_delay + 1 cycles after
+  // pack_tail_ok is seen, the first bit skipped because it went out with the run. pack_close
+  // comes gap + 1 cycles after the last handshake (in that cycle when gap is negative).
+  // Latency counts from the cycle in which pack_tail_ok is seen.
   task automatic close_slice(input int gap);
     int bytes;
     int zeros;
     int start_size;
+    int flush_run;
     byte unsigned value;
+    put_event((flush_lead < 0) ? 1'($urandom) : 1'(flush_lead), current_outstanding, 0, 8'd0, 0);
+    current_outstanding = 0;
+    outstanding = 0;
+    first_event = 1;
+    wait_drained();
+    pack_checkpoint = 1;
+    next_cycle();
+    pack_checkpoint = 0;
+    next_cycle();
+
     while (!pack_tail_ok) next_cycle();
     terminate_cycle = cycle;
     repeat (coder_delay + 1) next_cycle();
-    put_event(1'($urandom), current_outstanding, 7, 8'($urandom), 0);
+    flush_run = $urandom_range(0, 7);
+    put_event(1'($urandom), flush_run, 7 - flush_run, 8'($urandom), 0);
     put_event(1'($urandom), 0, 1, 8'h01, gap < 0);
     if (gap >= 0) begin
       repeat (gap) next_cycle();
@@ -460,7 +478,7 @@ module packer_tb;
         if (tail_measure && terminate_cycle >= 0) begin
           automatic int latency = cycle - terminate_cycle;
           if (latency > tail_worst) tail_worst = latency;
-          if (latency > 12) fail($sformatf("last byte %0d cycles after the terminating bin", latency));
+          if (latency > 12 && !tail_sweep) fail($sformatf("last byte %0d cycles after the terminating bin", latency));
         end
         terminate_cycle = -1;
         bytes_in_packet = 0;
@@ -492,6 +510,7 @@ module packer_tb;
   task automatic macroblock(input int events);
     current_outstanding = ($urandom_range(0, 99) < 80) ? $urandom_range(0, 6)
                                                         : $urandom_range(7, outstanding_max);
+    if (outstanding_fixed >= 0) current_outstanding = outstanding_fixed;
     outstanding = 16'(current_outstanding);
     for (int i = 0; i < events; i++) random_event();
     budget = 11'($urandom_range(0, 2047) % ((slice_bits.size() / 8) * 2 + 40));
@@ -599,6 +618,28 @@ module packer_tb;
         tail_measure = 1;
         last_events = 200;
         for (int s = 0; s < 300; s++) run_slice($urandom_range(1, 6), 1'($urandom), close_gap);
+      end
+      // Slice ends with up to 11,974 outstanding bits, the most that a 1,500-byte budget
+      // leaves behind a 2-byte header at a checkpoint
+      "outstanding": begin
+        int counts[$] = '{0, 16, 32, 39, 40, 41, 48, 56, 64, 80, 96, 128, 256, 1024, 11974};
+        tail_measure = 1;
+        tail_sweep = 1;
+        last_events = 200;
+        foreach (counts[c]) begin
+          int gap;
+          outstanding_fixed = counts[c];
+          tail_worst = 0;
+          for (int s = 0; s < ((counts[c] > 1000) ? 4 : 40); s++) begin
+            coder_delay = s % 2;
+            gap = (s / 2) % 3 - 1;
+            flush_lead = (s / 6) % 2;
+            run_slice($urandom_range(1, 4), 1'($urandom), gap);
+          end
+          drain_output();
+          $display("outstanding %0d: worst tail %0d cycles", counts[c], tail_worst);
+          if (tail_worst > 12) fail($sformatf("%0d outstanding bits: tail of %0d cycles", counts[c], tail_worst));
+        end
       end
       "close": begin
         tail_measure = 1;
