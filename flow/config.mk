@@ -19,6 +19,7 @@ export SYNTH_HDL_FRONTEND = slang
 # The flow times the functional mode with scan_en released, so that shift paths get hold repair too.
 export SDC_FILE = $(FLOW_DIR)/flow.sdc
 export CABAC_SDC = $(SDC_FILE)
+export CABAC_FLOW_DIR = $(FLOW_DIR)
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # Macros

@@ -8,9 +8,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 5
+# Hold at FF lost 8.8 ps between the global-route estimate and extraction on route-1 (+4.8 to
+# -4.0 ps, scan links from the ungated tree into gated branches), so repair aims 14 ps over.
+export HOLD_SLACK_MARGIN = 14
 
 # Global and detailed routing
 # Clock nets route on M4 and above (also the platform's default), close to the M5 wires that the
 # tree was sized against.
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CABAC_SDC)
 estimate_parasitics -placement
 
+source $::env(CABAC_FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
+
 set ::cabac_block [ord::get_db_block]
 set ::cabac_dbu [$::cabac_block getDbUnitsPerMicron]
 
@@ -48,11 +51,11 @@ proc ::cabac_plain_tree_net {net port} {
 }
 
 # --- SRAM clock pins on the register tree ---------------------------------------------------
-# Each macro gets a BUFx8 beside its clock pins, fed from a clk_core tree net chosen so that the
-# pins see the clock about 50 ps before the registers' mean at the slow corner. The early clock
+# Each SRAM clock pin gets a BUFx12f beside it, fed from a clk_core tree net chosen so that the
+# pin sees the clock about 50 ps before the registers' mean at the slow corner. The early clock
 # gives the SRAM inputs the hold that their pins need (about 50 ps) without hold buffers, and the
-# read paths the same 50 ps. The tap is chosen again from the measured arrival until it is within
-# 8 ps, or after six tries.
+# read paths the same 50 ps. A pin loads 25 fF, so the register-file pairs get a buffer per pin:
+# one BUFx8 for both left 109 ps of slew at SS.
 set ::cabac_sram_early 50e-12
 set core_means [::cabac_mean clk_core]
 set slow [lindex [dict keys $core_means] 0]
@@ -62,6 +65,7 @@ foreach corner [dict keys $core_means] {
 set desired [expr {[dict get $core_means $slow] - $::cabac_sram_early}]
 utl::info FLW 791 "clk_core mean register arrival [::cabac_ps [dict get $core_means $slow]] ps at $slow; SRAM clock target [::cabac_ps $desired] ps"
 
+# Candidate taps: nets of clk_core's own tree, no clock gate on the way, with their arrival
 set candidates {}
 foreach inst [$::cabac_block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -80,20 +84,20 @@ if {![llength $candidates]} {
   utl::error FLW 793 "no clk_core tree net found for the SRAM clock pins"
 }
 
-# Score: arrival error in ps plus 0.1 ps per um from the tap's driver to the macro's buffer.
-proc ::cabac_pick_tap {candidates tap_target bx by} {
-  set best ""
-  set best_score 1e9
+# Candidates within reach of a buffer, best predicted first. The prediction adds the measured
+# (or first guessed) delay from tap to pin, and 0.2 ps per um of wire to the buffer.
+set ::cabac_tap_reach 90.0
+proc ::cabac_rank_taps {candidates offset bx by tried} {
+  set ranked {}
   foreach candidate $candidates {
     lassign $candidate net arrival x y
+    if {[$net getName] in $tried} continue
     set dist [expr {(abs($x - $bx) + abs($y - $by)) / double($::cabac_dbu)}]
-    set score [expr {abs($arrival - $tap_target) * 1e12 + 0.1 * $dist}]
-    if {$score < $best_score} {
-      set best_score $score
-      set best $candidate
-    }
+    if {$dist > $::cabac_tap_reach} continue
+    set predicted [expr {$arrival + $offset + 0.2e-12 * $dist}]
+    lappend ranked [list $net $arrival $dist $predicted]
   }
-  return $best
+  return $ranked
 }
 
 # A session that starts from the tree's snapshot finds the macro clock pins still unconnected.
@@ -109,19 +113,17 @@ if {![info exists ::cabac_sram_clocks]} {
     }
   }
 }
-set ::cabac_sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set by_macro {}
-foreach entry $::cabac_sram_clocks {
-  lassign $entry inst_name pin_name old_net
-  dict lappend by_macro $inst_name $pin_name
-}
+set ::cabac_sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set taps {}
 set index 0
-dict for {inst_name pin_names} $by_macro {
+foreach entry $::cabac_sram_clocks {
+  lassign $entry inst_name pin_name
   set inst [$::cabac_block findInst $inst_name]
-  set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set pin_box [[$inst findITerm $pin_name] getBBox]
   set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  # Buffer just outside the macro edge nearest to the pin.
+
+  # Buffer just outside the macro edge nearest to the pin
   set box [$inst getBBox]
   set gap [expr {2 * $::cabac_dbu}]
   set edges [list \
@@ -134,31 +136,81 @@ dict for {inst_name pin_names} $by_macro {
   set sram_net [odb::dbNet_create $::cabac_block cabac_sram_clk_$index]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
-  foreach pin_name $pin_names {
-    [$inst findITerm $pin_name] connect $sram_net
-  }
+  [$inst findITerm $pin_name] connect $sram_net
   $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
-
-  # First guess: 60 ps from the tap to the pins.
-  set tap_target [expr {$desired - 60e-12}]
-  set last_net ""
-  for {set try 0} {$try < 6} {incr try} {
-    lassign [::cabac_pick_tap $candidates $tap_target $bx $by] net tap_arrival
-    if {$net eq $last_net} break
-    set last_net $net
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect $net
-    estimate_parasitics -placement
-    set arrival [dict get [::cabac_arrival $inst_name/[lindex $pin_names 0] clk_core] $slow]
-    set error [expr {$arrival - $desired}]
-    utl::info FLW 794 "$inst_name ($pin_names) on [$net getName]: tap [::cabac_ps $tap_arrival] ps, pins [::cabac_ps $arrival] ps"
-    if {abs($error) < 8e-12} break
-    set tap_target [expr {$tap_arrival - $error}]
-  }
+  # pin, buffer, its place, delay from tap to pin, nets tried, best {net error}, last {net tap dist}
+  lappend taps [dict create pin $inst_name/$pin_name buffer $buffer x $bx y $by offset 40e-12 \
+    tried {} best {} last {} done 0]
   incr index
 }
+
+# Rounds: each pin not yet within 4 ps tries its best predicted untried net; one parasitic
+# estimate a round serves all of them, and each keeps the closest measured arrival.
+for {set round 0} {$round < 8} {incr round} {
+  set pending 0
+  set next {}
+  foreach tap $taps {
+    if {[dict get $tap done]} {
+      lappend next $tap
+      continue
+    }
+    set ranked [::cabac_rank_taps $candidates [dict get $tap offset] [dict get $tap x] [dict get $tap y] [dict get $tap tried]]
+    if {![llength $ranked]} {
+      dict set tap done 1
+      lappend next $tap
+      continue
+    }
+    set pick {}
+    set pick_error 1
+    foreach row $ranked {
+      set error [expr {abs([lindex $row 3] - $desired)}]
+      if {$error < $pick_error} {
+        set pick_error $error
+        set pick $row
+      }
+    }
+    lassign $pick net tap_arrival dist
+    dict lappend tap tried [$net getName]
+    dict set tap last [list $net $tap_arrival $dist]
+    set input [[dict get $tap buffer] findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    incr pending
+    lappend next $tap
+  }
+  set taps $next
+  if {!$pending} break
+  estimate_parasitics -placement
+
+  set next {}
+  foreach tap $taps {
+    if {![dict get $tap done]} {
+      lassign [dict get $tap last] net tap_arrival dist
+      set arrival [dict get [::cabac_arrival [dict get $tap pin] clk_core] $slow]
+      set error [expr {$arrival - $desired}]
+      utl::info FLW 794 "[dict get $tap pin] on [$net getName]: tap [::cabac_ps $tap_arrival] ps, pin [::cabac_ps $arrival] ps"
+      set best [dict get $tap best]
+      if {![llength $best] || abs($error) < abs([lindex $best 1])} {
+        dict set tap best [list $net $error]
+      }
+      if {abs($error) < 4e-12} { dict set tap done 1 }
+      dict set tap offset [expr {$arrival - $tap_arrival - 0.2e-12 * $dist}]
+    }
+    lappend next $tap
+  }
+  set taps $next
+}
+foreach tap $taps {
+  set best [dict get $tap best]
+  if {![llength $best]} {
+    utl::error FLW 796 "no clk_core tree net within $::cabac_tap_reach um of [dict get $tap pin]"
+  }
+  set input [[dict get $tap buffer] findITerm A]
+  $input disconnect
+  $input connect [lindex $best 0]
+}
+estimate_parasitics -placement
 
 # --- Matching the two trees ------------------------------------------------------------------
 # The clocks' edges are aligned at our pins (integration notes), so the tree with the earlier mean
@@ -184,6 +236,7 @@ utl::info FLW 795 "clk_core minus clk_ctrl mean register arrival before matching
 set early_port [expr {[dict get $gaps $slow] > 0 ? "clk_ctrl" : "clk_core"}]
 set root_buffers 0
 set ::cabac_delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set ::cabac_root_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 proc ::cabac_worst_gap {gaps} {
   set worst 0
   dict for {corner gap} $gaps { set worst [expr {max($worst, abs($gap))}] }
@@ -201,7 +254,10 @@ for {set step 0} {$step < 24} {incr step} {
     $load disconnect
     $load connect $delay_net
   }
-  set buffer [odb::dbInst_create $::cabac_block $::cabac_delay_buffer cabac_${early_port}_delay_$step]
+  # The first buffer ends up last in the chain and drives the wire from the port to the tree's
+  # root: as a BUFx2 it left 153 ps there at SS, so it is a BUFx12f.
+  set master [expr {$step == 0 ? $::cabac_root_driver : $::cabac_delay_buffer}]
+  set buffer [odb::dbInst_create $::cabac_block $master cabac_${early_port}_delay_$step]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $delay_net
   $buffer setLocation [$port_box xMin] [$port_box yMin]
@@ -209,8 +265,9 @@ for {set step 0} {$step < 24} {incr step} {
   estimate_parasitics -placement
   set before $gaps
   set gaps [::cabac_tree_gap]
-  # One buffer too many: take it out again.
-  if {[::cabac_worst_gap $gaps] > [::cabac_worst_gap $before]} {
+  # One buffer too many: take it out again. The first stays, for the wire's slew, even where it
+  # speeds the tree up (it drives the wire harder than the port's BUFx4 did).
+  if {$step > 0 && [::cabac_worst_gap $gaps] > [::cabac_worst_gap $before]} {
     odb::dbInst_destroy $buffer
     foreach load $loads {
       $load disconnect
@@ -243,6 +300,23 @@ foreach entry $::cabac_sram_clocks {
     lappend words "$corner [::cabac_ps [expr {$time - [dict get $core_means $corner]}]] ps"
   }
   utl::info FLW 798 "$inst_name/$pin_name against the register mean: [join $words {, }]"
+}
+
+# Slew at the pins of the buffers added here, slow corner
+foreach inst [$::cabac_block getInsts] {
+  set name [$inst getName]
+  if {![string match cabac_sram_clkbuf_* $name] && ![string match cabac_clk_*_delay_* $name]} continue
+  set words {}
+  foreach pin_name {A Y} {
+    set vertex [lindex [[get_pins $name/$pin_name] vertices] 0]
+    set slew 0.0
+    foreach transition {rise fall} {
+      set value [$vertex slew_scenes_string $transition [list [sta::find_scene $slow]] max 0 4]
+      set slew [expr {max($slew, $value * [sta::unit_scale time] / 1e-12)}]
+    }
+    lappend words "$pin_name [format %.1f $slew] ps"
+  }
+  utl::info FLW 799 "$name ([[$inst getMaster] getName]) slew at $slow: [join $words {, }]"
 }
 report_clock_skew
 

@@ -1,4 +1,4 @@
-# Flow constraints of cabac_top: the functional mode with the scan links released
+# Flow constraints of cabac_top: the functional mode with the test ports released
 
 source constraints/func.sdc
 
@@ -6,3 +6,9 @@ source constraints/func.sdc
 # It changes only in shift mode, which sign-off times at 10 ns, so its at-speed setup is not repaired.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# test_mode is released for the same reason: held by case analysis, its net to the 64 clock-gate
+# test enables was never seen by repair_design and reached 563 ps at SS. It is static in every
+# mode, so its at-speed setup is not repaired either.
+unset_case_analysis [get_ports test_mode]
+set_false_path -setup -from [get_ports test_mode]

@@ -1,0 +1,232 @@
+# Scan chains put in order of clock leaf after the tree
+
+# The chains were stitched by location before the tree, so most links joined flops on two leaves
+# and needed a hold buffer at FF (1,678 of route-1's 2,084). Here each clock's flops are dealt out
+# again by leaf net: chains keep their clock, ports and lengths, and most links then join flops of
+# one leaf.
+
+set block [ord::get_db_block]
+
+proc ::scan_is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
+# Loads that carry the scan path on: SI pins, and the inputs of plain buffers leading to them
+proc ::scan_next_si {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+      return [list $iterm $iterm]
+    }
+    if {[::scan_is_buffer $inst]} {
+      set found [::scan_next_si [[$inst findITerm Y] getNet]]
+      if {[llength $found]} { return [list $iterm [lindex $found 1]] }
+    }
+  }
+  return {}
+}
+
+# The load on a net that leads to the port, directly or through buffers
+proc ::scan_port_load {net port} {
+  foreach bterm [$net getBTerms] {
+    if {$bterm eq $port} { return [list bterm $bterm] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![::scan_is_buffer $inst]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} continue
+    if {[llength [::scan_port_load $out $port]]} { return [list iterm $iterm] }
+  }
+  return {}
+}
+
+proc ::scan_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::scan_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Nearest-neighbour walk through a list of {inst x y}, starting nearest to a point
+proc ::scan_walk {members from} {
+  set ordered {}
+  while {[llength $members]} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach member $members {
+      set distance [::scan_distance [lrange $member 1 2] $from]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    set member [lindex $members $best]
+    lappend ordered [lindex $member 0]
+    set from [lrange $member 1 2]
+    set members [lreplace $members $best $best]
+  }
+  return $ordered
+}
+
+proc ::scan_clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc ::scan_leaf_links {flops} {
+  set links 0
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    if {[[[lindex $flops $i] findITerm CLK] getNet] ne [[[lindex $flops $i-1] findITerm CLK] getNet]} {
+      incr links
+    }
+  }
+  return $links
+}
+
+# Chains as stitched: head net, flops in order, and the load that leads to scan_out
+set chains {}
+set links_before 0
+set chain 0
+while {[set in_port [$block findBTerm scan_in\[$chain\]]] ne "NULL"} {
+  set out_port [$block findBTerm scan_out\[$chain\]]
+  set found [::scan_next_si [$in_port getNet]]
+  if {![llength $found]} {
+    utl::error FLW 840 "scan_in\[$chain\] reaches no scan flop"
+  }
+  set head_net [[lindex $found 1] getNet]
+  set flops {}
+  while {[llength $found]} {
+    set inst [[lindex $found 1] getInst]
+    if {$inst in $flops} {
+      utl::error FLW 841 "scan chain $chain loops at [$inst getName]"
+    }
+    lappend flops $inst
+    set found [::scan_next_si [[$inst findITerm QN] getNet]]
+  }
+  set tail [::scan_port_load [[[lindex $flops end] findITerm QN] getNet] $out_port]
+  if {![llength $tail]} {
+    utl::error FLW 842 "scan chain $chain does not end at scan_out\[$chain\]"
+  }
+  set source [::scan_clock_source [[lindex $flops 0] findITerm CLK]]
+  lappend chains [list $chain $source $head_net $flops [lindex $tail 1]]
+  incr links_before [::scan_leaf_links $flops]
+  incr chain
+}
+
+# Each clock's flops by leaf net, the leaves in order of x, cut again at the chains' lengths (the
+# chains were vertical slices numbered from the left), and each chain's leaves walked upwards
+set links_after 0
+foreach source {clk_core clk_ctrl} {
+  set members {}
+  foreach entry $chains {
+    lassign $entry chain chain_source head_net flops
+    if {$chain_source ne $source} continue
+    lappend members $entry
+  }
+  if {![llength $members]} continue
+  set groups {}
+  foreach entry $members {
+    foreach inst [lindex $entry 3] {
+      if {[::scan_clock_source [$inst findITerm CLK]] ne $source} {
+        utl::error FLW 845 "scan flop [$inst getName] is not on $source like its chain"
+      }
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[::scan_centre $inst]]
+    }
+  }
+  set leaves {}
+  dict for {name group} $groups {
+    set sx 0
+    set sy 0
+    foreach member $group {
+      set sx [expr {$sx + [lindex $member 1]}]
+      set sy [expr {$sy + [lindex $member 2]}]
+    }
+    set n [llength $group]
+    lappend leaves [list $name [expr {$sx / $n}] [expr {$sy / $n}]]
+  }
+  set pool {}
+  foreach leaf [lsort -real -index 1 $leaves] {
+    set group [dict get $groups [lindex $leaf 0]]
+    foreach member [lsort -integer -index 2 $group] {
+      lappend pool [list {*}$member [lindex $leaf 0] [lindex $leaf 2]]
+    }
+  }
+
+  set start 0
+  foreach entry $members {
+    lassign $entry chain chain_source head_net flops tail
+    set share [lrange $pool $start [expr {$start + [llength $flops] - 1}]]
+    incr start [llength $flops]
+    set by_leaf {}
+    foreach member $share {
+      dict lappend by_leaf [lindex $member 3] $member
+    }
+    set order {}
+    set from [list 0 0]
+    foreach leaf [lsort -real -index 1 [lmap {name group} $by_leaf {list $name [lindex $group 0 4]}]] {
+      set walked [::scan_walk [lmap member [dict get $by_leaf [lindex $leaf 0]] {lrange $member 0 2}] $from]
+      lappend order {*}$walked
+      set from [::scan_centre [lindex $walked end]]
+    }
+
+    # Stitch again: SI pins straight on the previous QN net, the port's load on the last one
+    set net $head_net
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $net
+    set links [::scan_leaf_links $order]
+    incr links_after $links
+    utl::info FLW 843 "scan chain $chain: [llength $order] flops on $source, $links links between leaves"
+  }
+}
+set chain [llength $chains]
+set removed_buffers 0
+
+# Buffers left without loads on the old links
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![::scan_is_buffer $inst]} continue
+    set out [$inst findITerm Y]
+    if {$out eq "NULL"} continue
+    set net [$out getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    if {[[$inst findITerm A] getNet] eq "NULL" && $net eq "NULL"} continue
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net ne "NULL" && [$input_net getSigType] eq "CLOCK"} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed_buffers
+    set again 1
+  }
+}
+utl::info FLW 844 "$chain scan chains in leaf order: links between leaves $links_before before, $links_after after; $removed_buffers unloaded buffers removed"
