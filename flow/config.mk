@@ -70,6 +70,9 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Hold and setup repair load nets after repair_design, and run cts-2 left 26 pins at 162 to
+# 196 ps (limit 160) at global route, so repair_design keeps 20% of the limit in hand.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl

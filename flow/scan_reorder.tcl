@@ -130,7 +130,8 @@ while {[set in_port [$block findBTerm scan_in\[$chain\]]] ne "NULL"} {
     utl::error FLW 842 "scan chain $chain does not end at scan_out\[$chain\]"
   }
   set source [::scan_clock_source [[lindex $flops 0] findITerm CLK]]
-  lappend chains [list $chain $source $head_net $flops [lindex $tail 1]]
+  # The port itself moves to the new last flop; the buffers of the old path lose their load
+  lappend chains [list $chain $source $head_net $flops $out_port]
   incr links_before [::scan_leaf_links $flops]
   incr chain
 }
@@ -183,12 +184,52 @@ foreach source {clk_core clk_ctrl} {
     foreach member $share {
       dict lappend by_leaf [lindex $member 3] $member
     }
+    # Leaves walked from the scan_in port, nearest first, and the leaf nearest to scan_out kept for
+    # last, so that the last flop drives a short wire to its port
+    set in_box [[$block findBTerm scan_in\[$chain\]] getBBox]
+    set out_box [[$block findBTerm scan_out\[$chain\]] getBBox]
+    set from [list [$in_box xMin] [$in_box yMin]]
+    set to [list [$out_box xMin] [$out_box yMin]]
+    set centres {}
+    dict for {name group} $by_leaf {
+      set sx 0
+      set sy 0
+      foreach member $group {
+        set sx [expr {$sx + [lindex $member 1]}]
+        set sy [expr {$sy + [lindex $member 2]}]
+      }
+      dict set centres $name [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    set last ""
+    set last_distance 1e18
+    dict for {name centre} $centres {
+      set distance [::scan_distance $centre $to]
+      if {$distance < $last_distance} {
+        set last_distance $distance
+        set last $name
+      }
+    }
+    set remaining [dict remove $centres $last]
     set order {}
-    set from [list 0 0]
-    foreach leaf [lsort -real -index 1 [lmap {name group} $by_leaf {list $name [lindex $group 0 4]}]] {
-      set walked [::scan_walk [lmap member [dict get $by_leaf [lindex $leaf 0]] {lrange $member 0 2}] $from]
+    while {1} {
+      if {[dict size $remaining]} {
+        set leaf ""
+        set leaf_distance 1e18
+        dict for {name centre} $remaining {
+          set distance [::scan_distance $centre $from]
+          if {$distance < $leaf_distance} {
+            set leaf_distance $distance
+            set leaf $name
+          }
+        }
+        set remaining [dict remove $remaining $leaf]
+      } else {
+        set leaf $last
+      }
+      set walked [::scan_walk [lmap member [dict get $by_leaf $leaf] {lrange $member 0 2}] $from]
       lappend order {*}$walked
       set from [::scan_centre [lindex $walked end]]
+      if {$leaf eq $last} break
     }
 
     # Stitch again: SI pins straight on the previous QN net, the port's load on the last one
