@@ -43,6 +43,15 @@ package cabac_tb_pkg;
   // words), so we allow that and the crossing to the core and back.
   localparam int INIT_WRITE_WAIT    = 96;
 
+  // Last byte of a closed slice after its terminating bin, nalN_tready high
+  localparam int TAIL_CYCLES        = 12;
+
+  // Terminating bins seen by the tail probe inside the engines' coders. Only
+  // the tail check builds the probe in, never the sign-off bench.
+  bit tail_probe_built = 1'b0;
+  int terminate_probes = 0;
+  int terminations [2] = '{0, 0};
+
   function automatic logic [11:0] status_address(int stream);
     return 12'h020 + 12'(16 * stream);
   endfunction

@@ -846,6 +846,8 @@ module cabac_top_tb;
   endtask
 
   task automatic finish();
+    engines[0].agent.report_tail();
+    engines[1].agent.report_tail();
     $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -882,6 +884,11 @@ module cabac_top_tb;
     end
     $display("%s: case %s, %0d and %0d macroblocks, clock period %0.3f ns", test, folder, record_count[0],
              record_count[1], period_ns);
+    if (!tail_probe_built) begin
+      $display("%s: the tail probe is not part of this build, so the tail of closed slices is not measured", test);
+    end else if (terminate_probes != 2) begin
+      fail($sformatf("the tail probe sits in %0d of the 2 engines' bac instances", terminate_probes));
+    end
 
     repeat (4) @(posedge clk_ctrl);
     rst_core_n <= 1'b1;

@@ -250,6 +250,16 @@ module stream_agent
   logic        held_mismatch;
   logic        held_armed;
 
+  // Tail of each closed slice: its terminating bin's cycle, and whether
+  // nal_tready has been high since
+  int          terminations_seen;
+  longint      terminate_cycle[$];
+  logic        tail_ready[$];
+  int          tail_worst = -1;
+  int          tail_judged = 0;
+  int          tail_stalled = 0;
+  int          tail_unmatched = 0;
+
   // Reset as the logic behind the ports sees it, four cycles after the port
   logic [RESET_TREE_CYCLES-1:0] reset_tree;
   logic        logic_reset_seen;
@@ -303,6 +313,9 @@ module stream_agent
     held_armed = 1'b0;
     pictures_out = 0;
     records_sent = 0;
+    terminations_seen = terminations[engine];
+    terminate_cycle.delete();
+    tail_ready.delete();
   endfunction
 
   always_comb begin
@@ -364,6 +377,7 @@ module stream_agent
     beats_done = beat_index;
     last_beat_cycle = cycle;
     if (nal_tlast) begin
+      measure_tail();
       if (unit_index < unit_bytes.size()) begin
         if (bytes_in_unit > picture_budget[unit_picture[unit_index]] && !unit_single[unit_index]) begin
           fail($sformatf("%s: NAL unit %0d has %0d bytes, over its budget of %0d", name, unit_index, bytes_in_unit,
@@ -377,6 +391,58 @@ module stream_agent
       bytes_in_unit = 0;
     end
   endtask
+
+  // Tail of a closed slice
+  task automatic follow_terminations();
+    if (terminations[engine] != terminations_seen) begin
+      terminations_seen = terminations[engine];
+      terminate_cycle.push_back(cycle);
+      tail_ready.push_back(1'b1);
+    end
+    foreach (tail_ready[index]) begin
+      tail_ready[index] &= nal_tready;
+    end
+  endtask
+
+  task automatic measure_tail();
+    longint tail;
+    if (!tail_probe_built) begin
+      return;
+    end
+    if (terminate_cycle.size() == 0) begin
+      tail_unmatched++;
+      return;
+    end
+    tail = cycle - terminate_cycle.pop_front();
+    if ($test$plusargs("verbose")) begin
+      $display("%s: NAL unit %0d last byte %0d cycles after its terminating bin%s", name, unit_index, tail,
+               tail_ready[0] ? "" : $sformatf(" (nal%0d_tready low on the way)", engine));
+    end
+    if (!tail_ready.pop_front()) begin
+      tail_stalled++;
+      return;
+    end
+    tail_judged++;
+    if (tail > tail_worst) begin
+      tail_worst = int'(tail);
+    end
+    if (tail > TAIL_CYCLES) begin
+      fail($sformatf("%s: NAL unit %0d last byte left %0d cycles after its terminating bin with nal%0d_tready high",
+                     name, unit_index, tail, engine));
+    end
+  endtask
+
+  function automatic void report_tail();
+    if (!tail_probe_built) begin
+      return;
+    end
+    $display("%s tail: %s over %0d closed slices with nal%0d_tready high%s", name,
+             tail_judged == 0 ? "no figure" : $sformatf("worst %0d cycles from terminating bin to last byte", tail_worst),
+             tail_judged, engine,
+             tail_stalled + tail_unmatched == 0 ? "" :
+             $sformatf(" (not judged: %0d with nal%0d_tready low on the way, %0d without a terminating bin seen)",
+                       tail_stalled, engine, tail_unmatched));
+  endfunction
 
   // Syntax word
   task automatic take_word();
@@ -517,6 +583,7 @@ module stream_agent
       if (settled) begin
         check_idle_outputs();
       end else if (running) begin
+        follow_terminations();
         if (nal_tvalid && nal_tready) begin
           take_beat();
         end
@@ -539,6 +606,7 @@ module stream_agent
         running = 1'b1;
         check_known_outputs();
         check_held_beat();
+        follow_terminations();
         if (nal_tvalid && nal_tready) begin
           take_beat();
         end
