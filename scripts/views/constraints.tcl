@@ -1,4 +1,4 @@
-# Functional constraints of the routed cabac_top, as the timer reads them
+# Constraints of the routed cabac_top in one mode, as the timer reads them
 
 foreach corner {SLOW FAST} {
   if {![llength $::env(VIEWS_${corner}_LIBS)]} {
@@ -18,5 +18,5 @@ source scripts/views/parasitics.tcl
 # Both corners are loaded, so each port budget counts from a register near the mean clock arrival
 # at both, and the one file serves either corner.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(VIEWS_SDC)
 write_sdc -no_timestamp $::env(VIEWS_OUT)
