@@ -30,4 +30,4 @@ ci-function:
 ci-early: place
 	signoff run signoff/cabac_top.toml --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
-ci: ci-function ci-early check-floorplan
+ci: ci-function check-xprop ci-early-global ci-floorplan

@@ -1,7 +1,7 @@
 Rayong-CABAC specification
 ==========================
 
-Rayong-CABAC is the CABAC packetizer of a video-conferencing encoder chip. It takes two H.264 streams as macroblock syntax elements, codes them with CABAC, and sends NAL units that never exceed a per-stream byte budget under the 1,500-byte MTU. When a macroblock would push the open slice past its budget, the engine ends the slice after the previous macroblock and codes the macroblock again as the first of a new slice. The block is one flat level, ``cabac_top``, in ASAP7 at 850 MHz, with about 50,000 cells and 13 SRAM macros. It is delivered as the A-stepping and as a B-stepping that a timing ECO makes from the routed A database.
+Rayong-CABAC is the CABAC packetizer of a video-conferencing encoder chip. It takes two H.264 streams as macroblock syntax elements, codes them with CABAC, and sends NAL units that never exceed a per-stream byte budget under the 1,500-byte MTU. When a macroblock would push the open slice past its budget, the engine ends the slice after the previous macroblock and codes the macroblock again as the first of a new slice. The block is one flat level, ``cabac_top``, in ASAP7 at 850 MHz, with about 75,400 standard cells and 13 SRAM macros. It is delivered as the A-stepping and as a B-stepping that a timing ECO makes from the routed A database.
 
 The ports, registers and syntax words are given in the Interface document, the units inside an engine and the signals between them in the Engine document, and the model-checked protocols in the Protocol models document. This document gives the plan: what each part does, and where its sizes and margins come from.
 
@@ -60,7 +60,7 @@ Checkpoint, overflow and restart
 
 A checkpoint is taken just before each ``end_of_slice_flag``, once the size projector has judged every bin of the macroblock. It saves the coder (low, range, outstanding count and first-bit flag), the size projector's bit count, and the packer's write pointer and emulation-prevention state, and it clears every dirty bit of the context store. The first write to a clean word after that goes to the other bank, flips the word's live bit and sets its dirty bit. Later writes to a dirty word go to its live bank. A restore flips the live bit of every dirty word back and clears the dirty bits, so both checkpoint and restore take one cycle.
 
-When macroblock n overflows, the engine restores the checkpoint taken before macroblock n-1's ``end_of_slice_flag``, codes that flag as 1, flushes and closes the slice. Bytes written after the checkpoint are dropped. The closed slice's last byte must leave within 12 cycles of its terminating bin without backpressure, and a macroblock's worth of released bytes (about 150 bytes, 19 beats) can still be queued when the overflow comes a few bins after a checkpoint. The engine therefore codes a terminating bin only when the queue ahead of it, with the latency from coder to pin, fits those 12 cycles. The wait costs only cycles, because the coder is already rewound.
+When macroblock n overflows, the engine restores the checkpoint taken before macroblock n-1's ``end_of_slice_flag``, codes that flag as 1, flushes and closes the slice. Bytes written after the checkpoint are dropped. The closed slice's last byte must leave within 12 cycles of its terminating bin without backpressure, and a macroblock's worth of released bytes (about 150 bytes, 19 beats) can still be queued when the overflow comes a few bins after a checkpoint. Outstanding bits would add to that, because the flush resolves them, and a long run of bypass bins can leave thousands of them. Once only the terminating bin and the flush remain, though, the bit that resolves the run is already known. The flush adds codIRange - 2 to codILow and from there only shifts, so its first ``PutBit`` writes 1 when codILow + codIRange - 2 is 512 or more, and 0 otherwise. The engine therefore writes that bit and the outstanding run ahead of the terminating bin, drops the flush's own first ``PutBit`` as it drops the first one of a slice, and releases the packer's words. It then codes the terminating bin only when the queue ahead of it, with the latency from coder to pin, fits those 12 cycles, and the flush after it writes nine bits whatever the run was. The wait costs only cycles, because the coder is already rewound.
 
 The engine then splices in the slice header with ``first_mb_in_slice`` and ``slice_qp_delta`` filled in, so that the new slice's QP is macroblock n's own, reinitializes the contexts from the shared table at that QP, and codes n again from history with its neighbours unavailable. A slice start changes more than context selection: skip inference, the motion vector and intra mode predictors and QP prediction all depend on which neighbours share the slice. The engine forms these itself for every macroblock from the absolute values and the neighbours' values on the syntax link. Intra sample prediction stays with the pipeline, which is why a restart asks the pipeline to resend the macroblocks after n, and n itself when its intra prediction used a neighbour that the new slice takes away.
 
@@ -74,6 +74,8 @@ Each engine must sustain 491,520 macroblocks/s, which is 1,729 cycles per macrob
 A restart every ten macroblocks or so costs the bins already coded of the overflowing macroblock (about half of one), the wait for the tail, the header, and 59 to 118 cycles of reinitialization, about 100 cycles per macroblock in all. The macroblock boundary itself (drain, verdict, checkpoint and ``end_of_slice_flag``) costs a few cycles. Staging ``COEF_BLOCKS`` = 2 coefficient blocks ahead of the coder hides the gaps between residual blocks, which leaves about 400 cycles of margin.
 
 The peak of 1.7 G bins/s at 850 MHz is two context-coded bins a cycle, one in each engine, with no cycle lost. It is measured over the busiest 256 cycles, during long significance maps with small levels.
+
+The size of the design follows from this staging. Our first estimate, made before the RTL was written, was about 50,000 cells. Synthesis at ``COEF_BLOCKS`` = 2 gives 75,394 standard cells and the 13 macros (run route-1), so the planned size is this measured count of about 75,400. One staged block would save about 4,800 cells (70,483 against 75,266 in the first synthesis, runs synth-coef1 and synth-2), but the engines then idle between residual blocks, and the workload run's peak falls to 1.62 G context-coded bins/s, 4.7% under the goal (run record First synthesis and COEF_BLOCKS). Most of the difference from the estimate is in flops, of which each engine holds about 5,800. Nothing was added to reach this count and nothing was cut to come nearer the estimate.
 
 Clocks and resets
 -----------------
@@ -99,7 +101,7 @@ Floorplan
 
 The outline is a 1.6:1 rectangle less a north-east notch of 30% of the width by 40% of the height, which holds the rate-control processor's SRAMs. With about 7,700 um2 of standard cells (scan included) and 6,594 um2 of macros, a starting utilization of 54% of the L-shaped core needs 26,470 um2. A 219 x 137 um rectangle less a 66 x 55 um notch gives 30,003 - 3,630 = 26,373 um2, which is the first estimate. The outline is fixed at RTL freeze from the synthesized area. The first synthesis gave 10,813 um2 of cells with scan (run record First synthesis and COEF_BLOCKS), so the flow now draws a 248.40 x 155.52 um die with a 76.68 x 65.88 um notch, whose L-shaped core inside a 2.16 um margin holds the cells and macros at 54%.
 
-Data flows west to east. Engine 0 takes the south half of the lower leg. Engine 1 takes the north half of the lower leg, with its input, history and binarizer reaching into the upper-left region. Both NAL pin groups sit on the east edge below the notch, engine 0's lower. The register file sits in the upper-left region under the AXI4-Lite pins. The init table (16.72 x 84 um) is taller than the upper-left region (55 um) and cannot be turned, because its pins and supply straps are on M4. It stands on the north edge and reaches about 29 um into the lower leg, so its x is chosen to leave engine 1's path from the upper-left region down into the lower leg open, and engine 1's band is drawn around its foot. Each engine's context banks sit beside its coder in the middle of its band, and its open-slice SRAM near its NAL pins. Macros stand on the core boundary, flipped so that their pins (all on one side, on M4) face their logic. Channels between macros get soft blockages, and no row between a macro and the edge is shorter than 14 um, since such rows get no taps. Signal routing uses M1 to M7.
+Data flows west to east. Engine 0 takes the south half of the lower leg. Engine 1 takes the north half of the lower leg, with its input, history and binarizer reaching into the upper-left region. Both NAL pin groups sit on the east edge below the notch, engine 0's lower. The register file is not placed by a script, so its cells go where global placement draws them. The upper-left region is taken by engine 1's history and top-row SRAMs along the north edge and by the init table, and the placer pulls the register file towards the two engines that read its configuration sets and send it their status and counters. In route-1 its 1,098 named cells centre on (115, 73) um, at the top of the lower leg between the two engines' bands, and most of them lie within x = 89 to 136 um and y = 59 to 91 um. That is about 80 um below the AXI4-Lite pins on the north edge (x = 91 to 168 um). Its AXI4-Lite paths had over 300 ps of slack at placement (run place-3), so we left it there. The init table (16.72 x 84 um) is taller than the upper-left region (55 um) and cannot be turned, because its pins and supply straps are on M4. It stands on the north edge and reaches about 29 um into the lower leg, so its x is chosen to leave engine 1's path from the upper-left region down into the lower leg open, and engine 1's band is drawn around its foot. Each engine's context banks sit beside its coder in the middle of its band, and its open-slice SRAM near its NAL pins. Macros stand on the core boundary, flipped so that their pins (all on one side, on M4) face their logic. Channels between macros get soft blockages, and no row between a macro and the edge is shorter than 14 um, since such rows get no taps. Signal routing uses M1 to M7.
 
 Power
 -----

@@ -22,3 +22,13 @@ layout-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "layout checks failed:$$failed"; exit 1; fi; \
 	echo "layout checks passed"
+
+# Density picture of the final database, coloured against the 70% bin limit
+DENSITY_IMAGE ?= $(LAYOUT_CHECKS_OUT)/density.png
+PYTHON_EXE ?= python3
+
+.PHONY: density-map
+
+density-map:
+	mkdir -p $(dir $(DENSITY_IMAGE))
+	$(PYTHON_EXE) scripts/density_map.py $(FINAL_ODB) $(DENSITY_IMAGE) $(DENSITY_TITLE)

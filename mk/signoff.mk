@@ -13,7 +13,7 @@ ECO_AUDIT = FLOW_HOME=$(FLOW_HOME) openroad -python -no_splash -exit scripts/eco
 	--start-report $(SIGNOFF_RUNS)/cabac_top/report.json --eco-report $(SIGNOFF_RUNS)/cabac_top_b/report.json \
 	--start-clock-slew $(OWN_CHECKS_OUT)/a/clock_slew.rpt --eco-clock-slew $(OWN_CHECKS_OUT)/b/clock_slew.rpt
 
-SIGNOFF_STEPS = signoff-run-a signoff-run-b check-xprop own-checks-a own-checks-b eco-audit
+SIGNOFF_STEPS = signoff-run-a signoff-run-b check-xprop check-tail own-checks-a own-checks-b eco-audit
 
 .PHONY: signoff release signoff-steps signoff-run-a signoff-run-b own-checks own-checks-a own-checks-b \
 	eco-audit eco-record check-eco-audit-selftest
@@ -53,7 +53,7 @@ own-checks-a:
 own-checks-b:
 	@$(call stepping_checks,b)
 
-own-checks: check-xprop own-checks-a own-checks-b
+own-checks: check-xprop check-tail own-checks-a own-checks-b
 
 # ECO audit and record
 eco-audit:

@@ -57,6 +57,11 @@ foreach row [$block getRows] {
 }
 
 # Utilization and density
+# Global placement is not legal, and cells may still overlap the notch's hard blockage there
+# (PLACEMENT_LEGAL=0, as in CI). They are counted, and the blockage itself is checked below. The
+# detailed placement of the full flow is held to the notch by flow/place_check.tcl and check-notch.
+set legal [expr {![info exists ::env(PLACEMENT_LEGAL)] || $::env(PLACEMENT_LEGAL)}]
+set unlegalized_in_notch 0
 set cell_area 0
 set macro_area 0
 set cells {}
@@ -67,7 +72,11 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
   if {[in_notch $box $notch_lx $notch_ly]} {
-    fail "[$inst getName] lies in the notch"
+    if {$legal} {
+      fail "[$inst getName] lies in the notch"
+    } else {
+      incr unlegalized_in_notch
+    }
   }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -144,6 +153,9 @@ foreach blockage [$block getBlockages] {
 }
 if {!$hard_notch} {
   fail "the notch has no placement blockage"
+}
+if {!$legal} {
+  note "$unlegalized_in_notch cells of the unlegalized global placement overlap the notch, under its hard blockage"
 }
 proc covered {x_low y_low x_high y_high boxes} {
   foreach box $boxes {
