@@ -42,10 +42,83 @@ Figures
 
 ``FIGURE macroblocks_per_s`` is the count of macroblocks coded by both engines, over the time from the first syntax word to the last NAL beat, at the bench's clock period. ``FIGURE peak_ctx_bins_per_s`` is the largest count of context-coded bins of both engines together in a window of 256 ``clk_core`` cycles, over the window's time. The testbench reads ``BINS0`` and ``BINS1`` at known cycles for it, and takes the windows between those reads.
 
+``+test=workload`` fails when either figure misses its goal (Specification, Throughput). The goals are 983,040 macroblocks/s for the two engines together, which is 491,520 for each, and a peak of 1.7 G context-coded bins/s. Both figures are taken at the bench's clock period of 1.176 ns, so a window with two context-coded bins in every cycle gives 1,700,680,272 bins/s. This is the peak that the workload run reaches, so one bin fewer in its busiest window fails the run.
+
+Tail of a closed slice
+----------------------
+
+A closed slice's last byte must leave within 12 cycles of its terminating bin while ``nalN_tready`` is high (Specification, Checkpoint, overflow and restart). The ports do not show the terminating bin, so we observe it inside the engine. A small probe module, ``terminate_probe``, is bound into every instance of ``bac`` and counts the cycles in which the coder takes ``end_of_slice_flag`` = 1 (the terminate-1 command). The sign-off bench must not reach inside the design, so the probe sits in ``tb/tail_probe.sv``, which the bench's file list leaves out, and only our own check ``make check-tail`` builds it in. The stream agent of each engine counts from the clock edge that takes that bin to the edge that takes the beat with ``tlast``, and pairs terminating bins with NAL units in order. Every run of that build does this. A slice is judged only when ``nalN_tready`` was high at every edge in between, and a tail over 12 cycles fails the run. At the end each run prints the worst tail of each engine, for example::
+
+   eng0 tail: worst 11 cycles from terminating bin to last byte over 8 closed slices with nal0_tready high
+
+Without the probe the bench runs as before, in sign-off and in gate-level simulation alike, leaves the tail out, and prints that it does::
+
+   review: the tail probe is not part of this build, so the tail of closed slices is not measured
+
+The probe file also marks its build, and there every run fails unless the probe sits in the ``bac`` instance of both engines. A netlist has no ``bac``, so a gate-level build with the probe fails rather than skipping the tail.
+
+The ``review`` case holds a slice per engine that closes with many outstanding bits in the coder (ITU-T H.264, 9.3.4.2), at the picture end on engine 0 and at a restart on engine 1. Its last macroblock is I_8x8, and the generator picks each level of the last 8x8 block, in coding order, so that the coder's interval stays around the point where the run of outstanding bits began. The model gives 163 and 150 outstanding bits at the two terminating bins. The flush resolves them all at once, so some 19 to 21 bytes more than usual follow the terminating bin.
+
+The figures below come from the testbench built with Verilator 5.046 on the RTL of commit 82e4738 (the frozen RTL of route-1), one run at a time with seed 1. The ``review`` row without the new slices uses the case as committed at that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slices judged (eng0, eng1)
+     - Worst tail, cycles (eng0, eng1)
+   * - ``+test=workload``
+     - 4, 4
+     - 11, 10
+   * - ``+test=small_budget``, ``+test=registers``
+     - 7, 7
+     - 11, 11
+   * - ``+test=review``, case at commit 82e4738
+     - 8, 9
+     - 11, 10
+   * - ``+test=review``, with the outstanding-bit slices
+     - 9, 11
+     - **22, 22** (fails)
+   * - ``+test=exact_budget``
+     - 2, 1
+     - 11, 10
+   * - ``+test=largest``
+     - 3, 3
+     - 11, 11
+   * - ``+test=contention``
+     - 3, 3
+     - 10, 10
+   * - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_both``
+     - 4, 4
+     - 10, 10
+   * - ``+test=replay``, ``+test=backpressure``
+     - 0, 0
+     - none, because random ``nalN_tready`` is low in every tail
+
+The frozen RTL therefore misses the rule for both slices with outstanding bits, and ``+test=review`` fails on them. Every other slice with ``nalN_tready`` high leaves within 11 cycles. No case yet closes a slice with between 40 and about 150 outstanding bits.
+
+``make check-tail`` was run on the RTL before and after the release command of commit 71c53ab, with the ``review`` case regenerated with the outstanding-bit slices and given by ``+cases=``. Every other run gave the figures of the table above on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Slices judged
+     - ``+test=review`` worst tail, cycles (eng0, eng1)
+     - Result
+   * - commit 82e4738
+     - 95
+     - 22, 22
+     - FAIL, ``+test=review`` alone
+   * - commit 71c53ab
+     - 95
+     - 11, 10
+     - PASS, worst 11 cycles over all runs
+
 Runs
 ----
 
-The testbench has twelve runs, which together take a few seconds of simulation. Each compares every NAL beat and restart report with its case, holds every NAL unit to its picture's budget, and checks the handshakes, including that no port takes a transfer while the logic behind it is in reset.
+The testbench has twelve runs, which together take a few seconds of simulation. Each compares every NAL beat and restart report with its case, holds every NAL unit to its picture's budget, checks the handshakes, including that no port takes a transfer while the logic behind it is in reset, and, when built with the tail probe, measures the tail of every closed slice.
 
 .. list-table::
    :header-rows: 1
@@ -55,19 +128,19 @@ The testbench has twelve runs, which together take a few seconds of simulation. 
      - What it adds
    * - ``+test=workload``
      - workload
-     - 1,400-bin macroblocks on both engines with restarts at their natural rate, and both figures
+     - 1,400-bin macroblocks on both engines with restarts at their natural rate, and both figures, each held to its goal
    * - ``+test=small_budget``
      - small_budget
      - Budgets at 704 bytes, every macroblock kind, frequent restarts, the two streams swapped between the engines
    * - ``+test=review``
      - review
-     - The design review's cases in directed form
+     - The design review's cases in directed form, among them slices closed with 150 or more outstanding bits in the coder
    * - ``+test=exact_budget``
      - exact_budget
      - A NAL unit whose projection equals its budget with the known bytes ending 00 00
    * - ``+test=replay``
      - replay
-     - Intra restarts with mismatch, at a picture's last macroblock too
+     - Intra restarts with mismatch, at a picture's last macroblock too, followed by three P pictures with 8x8 transforms and large levels, one at each ``cabac_init_idc`` (slice QPs of 18, 30 and 42)
    * - ``+test=largest``
      - largest
      - 109-word and 101-word macroblocks
@@ -76,10 +149,63 @@ The testbench has twelve runs, which together take a few seconds of simulation. 
      - Random ``nalN_tready``, with stalls of 16 to 160 cycles, during restarts too
    * - ``+test=contention``
      - contention
-     - Both engines wanting the init table at once
+     - Both engines wanting the init table at once, behind a slice header that needs an emulation prevention byte in front of its ``slice_qp_delta`` bits, with a 17-bit part B and reference indices up to 2
    * - ``+test=registers``
      - small_budget
      - The register map, write-one-to-clear bits, clamped budgets, rejected commits, concurrent requests
    * - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_both``
      - reset
      - Each reset at its minimum length, alone and together, in mid-traffic, in each cycle of a transfer between the clocks, and an access in the first cycle after it ends
+
+Mutants and coverage
+--------------------
+
+The sign-off command's ``mutants`` check draws 30 mutants over all modules and 20 more in control logic, and its ``coverage`` check counts the lines and branches that all runs reach. The bench already has the twelve runs that the command allows, so the directed content for both checks sits in the ``contention`` case. Its first picture is an IDR picture on PPS 1 with ``idr_pic_id`` = 65535 and ``slice_qp_delta`` = -12, and its first slice header begins 65 88 40 00 01 00 00 01. The ``slice_qp_delta`` chunk completes the last of these bytes, which needs an emulation prevention byte in front of it. Part B codes ``disable_deblocking_filter_idc`` = 2 with both offsets at -6, which takes 17 bits, and the last P picture codes reference indices of 2 (``num_ref_idx_l0_active_minus1`` = 2). The decoder check passes on the case.
+
+The figures below come from ``signoff run signoff/cabac_top.toml --only bench,mutants,coverage -j 3`` on the RTL of commit 71c53ab, with every case as this generator writes it. The route-1 column is the sign-off run of record. The last column repeats the command, with the ``lock`` and ``design`` checks added, on the same RTL once ``+test=workload`` judged the throughput goals and the 8x8-transform pictures had joined the ``replay`` case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-1
+     - This run
+     - Goals judged
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 27 of 30
+     - 27 of 30
+   * - Mutants caught, control logic
+     - 17 of 20, 3 more proved equivalent
+     - 17 of 20, 3 more proved equivalent
+     - 18 of 20, 3 more proved equivalent
+   * - Branches not reached
+     - 7
+     - 2
+     - 2
+
+Both later runs reach 2,493 of 2,493 lines (100%) and 1,117 of 1,119 branches (99.82%).
+
+``+test=contention`` now catches the mutant that raises ``step_first`` of ``packer_header`` for the ``slice_qp_delta`` chunk as well (``step[2]`` stuck at 0 in the compare with ``STEP_NAL``). The emulation stage then takes the byte after 00 00 for the first byte of a NAL unit, and it goes out without its emulation prevention byte.
+
+``+test=workload`` catches the mutant that holds ``intake_plan[26]`` of engine 1's ``packer_bits`` at 0, since the run fails below the throughput goals. A put event whose bits fit one chunk then leaves in two, so the packer is slower but its bytes are the same. The figures fall from 1,482,195 to 1,347,974 macroblocks/s and from 1,700,680,272 to 1,684,072,066 context-coded bins/s, and the second misses its goal.
+
+The five mutants that survive every run are given in the table. We applied each by hand to a copy of the RTL to find out why.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``mb_syntax``, ``walk_end``: bit 2 of ``KIND_I8X8`` inverted
+     - An I_8x8 macroblock walks 16 blocks instead of 4, and P_8x16 does not walk at all. The extra flags land in entries 4 to 15, which an I_8x8 macroblock never reads, and ``go`` clears the walk and the flag count before the next macroblock codes a mode. No output can change.
+   * - ``packer_emulation``, ``saved_word``: ``restore`` stuck at 0
+     - ``saved_word`` would also follow a checkpoint in a restore cycle. ``slice_ctrl`` raises ``pack_checkpoint`` (in ``S_VERDICT`` and ``S_RELEASED``) and ``pack_restore`` (in ``S_RESTORE``) in different states, so they never meet. No output can change.
+   * - ``packer``, ``close_match``: bit 2 of ``word_after`` inverted
+     - It matters only in the cycle of a close whose last step completes the write word and ends inside the next one (``close_carry`` high, ``close_aligned`` low), while the reader is exactly three words behind the write word and ``word_index`` + 1 has bit 2 set. The close step carries at most one byte of its own, because the flush has left the event register when ``pack_close`` arrives (see the ``close_pending`` row). It ends inside the next word only when an emulation prevention byte in lane 7 goes in front of a last byte of 02. That needs 22 zero bits in front of the stop bit, so the coder's low plus its range, less 2, must be 512 or 513 at the terminating bin, after 14 or more outstanding bits. A probe in a copy of the RTL sorted the 132 closes of the twelve runs: 114 end inside the write word, 17 complete it exactly and 1 adds no byte at a word boundary. A trial bench that held ``nal0_tready`` low across closes, so that the reader stood at the right distance, did not catch the mutant, because no close of the cases ends inside the next word. The outstanding-bit slices that the generator shapes resolve to a zero followed by ones, and varying the last three levels of one such slice (1,000 variants, in a scratch script) never gave a slice that ends in 00 00 02.
+   * - ``packer_bits``, ``close_pending``: ``close_now && !do_close`` stuck at 0
+     - A close that cannot be taken at once would be lost. Since commit 71c53ab the coder sends the outstanding run before the terminating bin, so the flush is one short chunk, and it has left the event register when ``pack_close`` arrives, because ``S_CLOSE`` waits for an idle coder. The close is then always taken in its first cycle. On the RTL of commit 82e4738 the ``review`` slices with 150 or more outstanding bits caught this mutant (the run did not finish), and on the current RTL they do not.
+   * - ``mb_neighbour``, ``type_increment``: ``lookup_pending`` inverted
+     - ``type_increment`` is used only for the first ``mb_type`` bin of an I slice, which ``mb_syntax`` forms in the cycle after ``go`` at the earliest. The mutant loads the value in the ``go`` cycle instead of the cycle before, from the same neighbour flags, left record and top-row read data, which hold from the lookup to the macroblock's commit. No output can change.
+
+Two branches stay uncovered, both in ``packer_emulation``: the first arm of ``insert0 ? byte0 : ...`` for the second output byte, and ``insert1`` with a zero second byte. A probe in a copy of the RTL saw 15 steps with an emulation prevention byte over the eight cases, and every one of them carried a single byte, so we expect a two-byte step with an insertion to reach both arms. Such a step needs a chunk of 9 bits or more, that is a slice-header chunk or a long run of outstanding bits that resolves to a one followed by zeros. No legal slice header that the model writes gives one (we searched ``idr_pic_id``, ``slice_qp_delta``, ``pic_parameter_set_id``, ``slice_type``, ``first_mb_in_slice`` up to 11 and the part B values), and no case yet resolves a long run that way. Two emulation prevention bytes in one step cannot happen, because an insertion in front of the first byte leaves a zero count of at most 1.

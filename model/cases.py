@@ -11,11 +11,12 @@ import sys
 
 from . import content
 from .casefiles import write_case
+from .coder import Slice, init_states
 from .engine import BUDGET_MIN, ConfigSet
-from .headers import StreamFormat, template_a, template_b
+from .headers import LOG2_MAX_FRAME_NUM, Bits, StreamFormat, template_a, template_b
 from .exact import case_exact_budget
-from .pipeline import Picture, Stream
-from .syntax import I_16X16, I_4X4, I_8X8, P_16X16, P_16X8, P_8X16, P_8X8, P_SKIP
+from .pipeline import Intent, Picture, Stream
+from .syntax import I_16X16, I_4X4, I_8X8, P_16X16, P_16X8, P_8X16, P_8X8, P_SKIP, Residual
 
 IDR_HEADER = 0x65
 NON_IDR_HEADER = 0x41
@@ -34,17 +35,6 @@ class StreamPlan:
                     cabac_init_idc=0, deblock=(0, 0, 0), all_same_type=True):
         index = len(self.pictures)
         idr = index == 0
-        if p_picture and cabac_init_idc == 1:
-            # The initial states of ctxIdx 402 to 435 for cabac_init_idc 1
-            # are not confirmed by the decoder check, so these pictures
-            # carry no 8x8 residual block.
-            rng = random.Random(index)
-            for intent in intents:
-                if intent.kind == I_8X8 or intent.transform_8x8:
-                    intent.kind = I_4X4 if intent.kind == I_8X8 else intent.kind
-                    intent.transform_8x8 = False
-                    intent.modes = None
-                    content.fill_residual(rng, intent, 0.5)
         if p_picture and idr:
             raise ValueError("the first picture must be an IDR picture")
         if p_picture and num_ref_minus1 >= min(index, 4):
@@ -174,6 +164,109 @@ def mid_row_restart(width, count):
 def intra_mismatch(attempts, stream):
     return any(mismatch for mb, mismatch in stream.engine.restarts if mb in
                {entry["mb"] for entry in restarts_in(attempts) if entry["intra"]})
+
+
+# Outstanding bits at a terminating bin
+class _PutRecorder(Slice):
+    """The coder with the bin position of every bit it puts."""
+
+    def __init__(self, states):
+        super().__init__([], states)
+        self.position = 0
+        self.puts = []
+
+    def _put(self, bit):
+        self.puts.append(self.position)
+        super()._put(bit)
+
+
+def _first_slice_bins(engine, last_mb):
+    """Bins of a picture's first slice up to the last bin of last_mb."""
+    bins = []
+    for line in engine.trace_bins[1:]:
+        if line.startswith("# slice"):
+            break
+        if line.startswith("#"):
+            continue
+        mb, kind, index, value = line.split()
+        if kind == "term" and int(mb) == last_mb:
+            break
+        bins.append((kind, None if index == "-" else int(index), int(value)))
+    return bins
+
+
+def _replay(bins, config):
+    coder = _PutRecorder(init_states(config.init_set, config.slice_qp))
+    for position, (kind, index, value) in enumerate(bins):
+        coder.position = position
+        if kind == "ctx":
+            coder.decision(index, value)
+        elif kind == "bypass":
+            coder.bypass(value)
+        else:
+            coder.terminate(value)
+    return coder.puts, coder.outstanding
+
+
+def add_outstanding_picture(plan, seed, restart, levels_shaped=64, least=40):
+    """An I picture whose slice closes with at least `least` outstanding bits in the coder.
+
+    Its macroblock `target` is I_8x8 with a full last 8x8 block. Every bin of a level can
+    take either value, so we pick each level, in coding order, so that its bins keep the
+    coder's interval around the point where the run of outstanding bits began. The slice
+    closes after target at the picture end, or, with restart, at the overflow of the heavy
+    macroblock after it.
+    """
+    rng = random.Random(f"outstanding/{seed}")
+    count = plan.width * plan.height
+    if restart:
+        target = count // 2
+        heavy = [content.heavy_intent(rng, False, 1, 1300, long_maps=False)
+                 for _ in range(target + 1)]
+        intents = heavy[:target] + [None] + heavy[target:]
+        intents += random_picture(rng, plan, False, count - target - 2, density=0.5)
+    else:
+        target = count - 1
+        intents = random_picture(rng, plan, False, count - 1, density=0.5) + [None]
+    intent = Intent(kind=I_8X8, qp=0, cbp_luma=15, cbp_chroma=0, seed=rng.randrange(1 << 30))
+    intent.residual = Residual()
+    intent.residual.luma_8x8 = [content.sparse_block(rng, 64) for _ in range(3)]
+    intent.residual.luma_8x8.append([rng.choice((1, -1)) for _ in range(64)])
+    intents[target] = intent
+    content.assign_qps(rng, intents, 30)
+    config = plan.add_picture(False, intents, 1500, 30)
+    picture = len(plan.pictures) - 1
+    pictures = plan.pictures[picture:]
+
+    block = intent.residual.luma_8x8[3]
+    candidates = [sign * magnitude for magnitude in range(1, 6) for sign in (1, -1)]
+    for index in range(levels_shaped - 1, -1, -1):
+        runs = []
+        for level in candidates:
+            block[index] = level
+            runs.append(_first_slice_bins(Stream(plan.width, plan.height, pictures, seed).run().engine,
+                                          target))
+        common = min(len(bins) for bins in runs)
+        while any(bins[:common] != runs[0][:common] for bins in runs):
+            common -= 1
+        scored = []
+        for level, bins in zip(candidates, runs):
+            puts, outstanding = _replay(bins, config)
+            later = [position for position in puts if position >= common]
+            scored.append((later[0] if later else len(bins), outstanding, -abs(level), level))
+        block[index] = max(scored)[3]
+
+    stream = Stream(plan.width, plan.height, pictures, seed).run()
+    _, outstanding = _replay(_first_slice_bins(stream.engine, target), config)
+    if restart:
+        config.budget = next(entry["projection"] for entry in stream.engine.attempts
+                             if entry["mb"] == target)
+        stream = Stream(plan.width, plan.height, pictures, seed).run()
+        if not BUDGET_MIN <= config.budget <= 1500 or [mb for mb, _ in stream.engine.restarts[:1]] != [target + 1]:
+            raise LookupError(f"no restart after the outstanding bits at budget {config.budget}")
+    if outstanding < least:
+        raise LookupError(f"{outstanding} outstanding bits at the terminating bin")
+    return outstanding
 
 
 # Cases
@@ -313,8 +406,23 @@ def case_review(seed):
                 plan.pictures.pop()
         else:
             raise LookupError("no crossing on a last bin")
+        add_outstanding_picture(plan, seed + number, restart=number == 1)
         plans.append(plan)
     return run_plans(plans, seed)
+
+
+def add_transform_8x8_pictures(plan, seed, number):
+    """P pictures with 8x8 transforms and large levels, one at each cabac_init_idc."""
+    rng = random.Random(f"transform_8x8/{seed}")
+    weights = {P_SKIP: 1, P_16X16: 3, P_16X8: 2, P_8X16: 2, P_8X8: 2, I_8X8: 2}
+    for index, slice_qp in enumerate((18, 30, 42)):
+        intents = random_picture(rng, plan, True, density=1.0, weights=weights, big=0.05,
+                                 slice_qp=slice_qp)
+        for intent in intents:
+            if intent.kind in (P_16X16, P_16X8, P_8X16, P_8X8) and intent.cbp_luma:
+                intent.transform_8x8 = True
+                content.fill_residual(rng, intent, 1.0, 0.05)
+        plan.add_picture(True, intents, 1500, slice_qp, cabac_init_idc=(index + number) % 3)
 
 
 def case_replay(seed):
@@ -351,6 +459,7 @@ def case_replay(seed):
                     plan.pictures.pop()
             else:
                 raise LookupError("no intra restart at the picture end")
+        add_transform_8x8_pictures(plan, seed + number, number)
         plans.append(plan)
     return run_plans(plans, seed)
 
@@ -373,12 +482,33 @@ def case_largest(seed):
     return run_plans(plans, seed)
 
 
+def long_idr_header(config, pps_id, idr_pic_id):
+    """Template A of an IDR I picture with the given idr_pic_id."""
+    bits = Bits().ue(7).ue(pps_id).u(LOG2_MAX_FRAME_NUM, 0).ue(idr_pic_id).u(1, 0).u(1, 0).bits
+    value = 0
+    for bit in bits:
+        value = value << 1 | bit
+    config.a_bits, config.template_a = len(bits), value << (128 - len(bits))
+
+
 def case_contention(seed):
     rng = random.Random(seed)
-    plan = StreamPlan(4, 3)
-    plan.add_picture(False, random_picture(rng, plan, False, density=1.3), 704, 30)
+    plan = StreamPlan(4, 3, pic_init_qps=(26, 42))
+
+    # An idr_pic_id of 65535 and a slice_qp_delta of -12 give the header bytes 00 00 01 where
+    # the last byte is completed by the slice_qp_delta chunk, so an emulation prevention byte
+    # goes in front of it. Part B takes 17 bits.
+    config = plan.add_picture(False, random_picture(rng, plan, False, density=1.3), 704, 30,
+                              pps_id=1, deblock=(2, -6, -6))
+    long_idr_header(config, 1, 65535)
     plan.add_picture(True, random_picture(rng, plan, True, density=1.4, slice_qp=28), 704, 28,
                      cabac_init_idc=2)
+
+    # reference indices up to 2
+    plan.add_picture(True, random_picture(rng, plan, True, slice_qp=31,
+                                          num_ref_minus1=1), 1500, 31, num_ref_minus1=1)
+    plan.add_picture(True, random_picture(rng, plan, True, slice_qp=33, num_ref_minus1=2),
+                     1500, 33, num_ref_minus1=2, cabac_init_idc=1)
     return [plan.run(seed), plan.run(seed)]
 
 
@@ -414,13 +544,19 @@ PURPOSES = {
               "macroblock, a long macroblock at a picture end, mvd bins right after each "
               "checkpoint, a restart in mid-row with P macroblocks below, a P_Skip across a QP "
               "change at a restart, intra restarts with mismatch, a set per picture, and a "
-              "crossing of the budget on a macroblock's last bin",
+              "crossing of the budget on a macroblock's last bin, and a slice closed with 40 or "
+              "more outstanding bits in the coder, at the picture end (engine 0) and at a "
+              "restart (engine 1)",
     "exact_budget": "a checkpoint whose projection equals the budget while the known bytes end "
                     "in 00 00, closed by an overflow (engine 0) and by the picture end (engine 1)",
     "replay": "intra restarts with mismatch, among them one at a picture's last macroblock "
-              "with the next picture following",
+              "with the next picture following, then three P pictures with 8x8 transforms and "
+              "large levels at slice QPs of 18, 30 and 42, one at each cabac_init_idc",
     "largest": "macroblocks of 109 words (P_8x8) and 101 words (I_NxN), every block coded",
-    "contention": "the same stream on both engines, so that both reinitialize together",
+    "contention": "the same stream on both engines, so that both reinitialize together, opened "
+                  "by an IDR slice header (idr_pic_id 65535) in which the slice_qp_delta bits "
+                  "complete the byte that needs an emulation prevention byte, with a 17-bit part "
+                  "B, and with reference indices up to 2 in its last picture",
     "reset": "a plain two-picture stream per engine for the reset and backpressure runs",
 }
 
@@ -463,7 +599,7 @@ def write_readme(folder, rows):
         "     - NAL units",
     ]
     for name, streams in rows:
-        lines += [f"   * - ``{name}``", f"     - {PURPOSES[name].capitalize()}",
+        lines += [f"   * - ``{name}``", f"     - {PURPOSES[name][0].upper()}{PURPOSES[name][1:]}",
                   "     - " + ", ".join(str(len(stream.records)) for stream in streams),
                   "     - " + ", ".join(str(len(stream.engine.restarts)) for stream in streams),
                   "     - " + ", ".join(str(len(stream.engine.nal_units)) for stream in streams)]

@@ -227,7 +227,7 @@ _range(
 )
 
 # ITU-T H.264, Table 9-25: ctxIdx 402 to 435 (frame coded). The decoder check
-# covers every column of it through the transform_8x8 case.
+# covers every column of it through the replay case.
 _range(
     402,
     "-17 120  -20 112  -18 114  -11 85  -15 92  -14 89  -26 71  -15 81  -14 80  0 68"

@@ -39,6 +39,11 @@ package cabac_tb_pkg;
   localparam int RESET_TREE_CYCLES  = 4;
   localparam int MAX_PICTURES       = 64;
 
+  // Throughput goals, judged on the workload run. The peak is two
+  // context-coded bins a cycle at 850 MHz.
+  localparam real MACROBLOCKS_PER_S_GOAL   = 983_040.0;
+  localparam real PEAK_CTX_BINS_PER_S_GOAL = 1.7e9;
+
   // An INIT_WRITE waits at most for the reinitialization in progress (59
   // words), so we allow that and the crossing to the core and back.
   localparam int INIT_WRITE_WAIT    = 96;

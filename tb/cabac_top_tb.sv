@@ -791,6 +791,7 @@ module cabac_top_tb;
     longint stop;
     real rate;
     real peak;
+    real throughput;
     int macroblocks;
     start = first_word_cycle[0] < first_word_cycle[1] ? first_word_cycle[0] : first_word_cycle[1];
     stop = last_beat_cycle[0] > last_beat_cycle[1] ? last_beat_cycle[0] : last_beat_cycle[1];
@@ -799,7 +800,8 @@ module cabac_top_tb;
       fail("figures cannot be formed: no traffic or no BINS samples");
       return;
     end
-    $display("FIGURE macroblocks_per_s %0d", longint'(macroblocks / (real'(stop - start) * period_ns * 1.0e-9)));
+    throughput = macroblocks / (real'(stop - start) * period_ns * 1.0e-9);
+    $display("FIGURE macroblocks_per_s %0d", longint'(throughput));
     peak = 0.0;
     for (int index = 1; index < sample_value[0].size() && index < sample_value[1].size(); index++) begin
       rate = 0.0;
@@ -811,7 +813,17 @@ module cabac_top_tb;
         peak = rate;
       end
     end
-    $display("FIGURE peak_ctx_bins_per_s %0d", longint'(peak / (period_ns * 1.0e-9)));
+    peak = peak / (period_ns * 1.0e-9);
+    $display("FIGURE peak_ctx_bins_per_s %0d", longint'(peak));
+
+    // goals
+    if (throughput < MACROBLOCKS_PER_S_GOAL) begin
+      fail($sformatf("%0d macroblocks/s, under the goal of %0d", longint'(throughput), longint'(MACROBLOCKS_PER_S_GOAL)));
+    end
+    if (peak < PEAK_CTX_BINS_PER_S_GOAL) begin
+      fail($sformatf("peak of %0d context-coded bins/s, under the goal of %0d", longint'(peak),
+                     longint'(PEAK_CTX_BINS_PER_S_GOAL)));
+    end
   endtask
 
   // Reset pulses at their minimum length
