@@ -1,7 +1,9 @@
 # ECO on the routed database: clock-tree drive, the test_mode net and the last hold misses
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. eco tile_edges.tcl]
 load_design 6_0_eco_start.odb 6_0_eco_start.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Constraints and parasitics
 # ORFS's written SDC holds test_mode by case analysis, so repair never buffered its fanout. Here it
@@ -15,7 +17,6 @@ foreach corner {slow fast} {
 }
 
 set block [ord::get_db_block]
-set changed {}
 
 # Cells as they stand, so that only new and resized ones move in legalization
 set before {}
@@ -24,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 
 # Start of the incremental route
-remove_fillers
+# The start is the routed database before fill, so no filler has to be removed here.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -41,12 +42,17 @@ proc ::eco_swap {inst_name master_name} {
   $inst swapMaster $master
   return $inst
 }
+set count 0
 foreach inst [$block getInsts] {
   if {[string match cabac_sram_clkbuf_* [$inst getName]]} {
-    lappend changed [::eco_swap [$inst getName] BUFx16f_ASAP7_75t_R]
+    ::eco_swap [$inst getName] BUFx16f_ASAP7_75t_R
+    incr count
   }
 }
-lappend changed [::eco_swap cabac_clk_ctrl_delay_0 BUFx12f_ASAP7_75t_R]
+if {!$count} {
+  utl::error FLW 913 "ECO: no SRAM clock buffer (cabac_sram_clkbuf_*) in the database"
+}
+::eco_swap cabac_clk_ctrl_delay_0 BUFx12f_ASAP7_75t_R
 
 # Tree buffers whose loads still see more than 75 ps at SS take the next size up.
 proc ::eco_clock_pins_over {limit} {
@@ -75,14 +81,14 @@ for {set round 0} {$round < 3} {incr round} {
       utl::warn FLW 903 "ECO: $name ($master) drives a clock pin over 75 ps and has no larger size here"
       continue
     }
-    lappend changed [::eco_swap $name [dict get $bigger $master]]
+    ::eco_swap $name [dict get $bigger $master]
   }
 }
 
 # Slew, then setup and hold at both corners
 repair_design
-repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalization moves only new and resized cells.
 set kept {}
@@ -97,8 +103,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 905 "ECO: [llength $moving] new or resized cells, [llength $kept] cells held in place"
-# A new cell abutting an old one can leave the old one's pin without an access point (DRT-1231),
-# so new and resized cells keep one site free on each side.
+# New and resized cells keep one site free on each side, away from the old pins whose wires stay.
 foreach inst $kept { $inst setPlacementStatus LOCKED }
 foreach inst $moving { dpl::set_padding_inst $inst 1 1 }
 set result [catch {detailed_placement} message]
@@ -108,83 +113,37 @@ if {$result} {
   utl::error FLW 904 "ECO: detailed placement failed: $message"
 }
 check_placement -verbose
+set moved 0
+foreach inst [concat $kept $moving] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+utl::info FLW 912 "ECO: $moved of [dict size $before] cells moved"
 
-# Wires of every net on a new, resized or moved cell, or on a cell beside one, are routed again.
-# A pin beside a moved cell can lose its access point while its old wire stays (DRT-1231).
-set dbu [$block getDbUnitsPerMicron]
-set bucket_width [expr {5 * $dbu}]
-set buckets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend buckets [expr {[$box xMin] / $bucket_width}],[$box yMin] $inst
-}
-set touched {}
-set margin [expr {$dbu / 2}]
+# Wires of every net on a new, resized or moved cell are routed again, and so are those of the
+# nets that a router tile barely touches (eco/tile_edges.tcl).
+set dirty {}
 foreach inst $moving {
-  set box [$inst getBBox]
-  dict set touched [$inst getName] $inst
-  set column [expr {[$box xMin] / $bucket_width}]
-  set row_height [expr {[$box yMax] - [$box yMin]}]
-  foreach dx {-1 0 1} {
-    foreach dy [list -$row_height 0 $row_height] {
-      set key [expr {$column + $dx}],[expr {[$box yMin] + $dy}]
-      if {![dict exists $buckets $key]} continue
-      foreach other [dict get $buckets $key] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] + $margin < [$box xMin] || [$other_box xMin] - $margin > [$box xMax]} continue
-        dict set touched [$other getName] $other
-      }
-    }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
   }
 }
-proc ::eco_destroy_wires {instances} {
-  set dirty {}
-  foreach inst $instances {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
-    }
-  }
-  dict for {name net} $dirty {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  return [dict size $dirty]
-}
-set count [::eco_destroy_wires [dict values $touched]]
-utl::info FLW 906 "ECO: [llength $moving] cells moved or new, [dict size $touched] with their neighbours, $count nets to route again"
+set count [eco_destroy_wires [dict values $dirty]]
+utl::info FLW 906 "ECO: $count nets of new, resized or moved cells to route again"
+set count [eco_destroy_wires [eco_tile_edge_nets $block]]
+utl::info FLW 911 "ECO: $count nets with a pin over a router tile edge, routed afresh"
 
 # Rerouting
 global_route -end_incremental
 set additional_args ""
 append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# A pin that still has no access point has its net's wire taken out, and the router starts again.
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$additional_args} message]
-  if {!$failed} break
-  # The error carries only its code, so the pin is read from this stage's log.
-  set log_text ""
-  catch {
-    set log [open $::env(LOG_DIR)/6_0_eco.log]
-    set log_text [read $log]
-    close $log
-  }
-  set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} "$message\n$log_text"]
-  if {![llength $found]} {
-    utl::error FLW 907 "ECO: detailed routing failed: $message"
-  }
-  lassign [lrange $found end-2 end] -> inst_name pin_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 908 "ECO: $inst_name from the router's message is not in the database"
-  }
-  utl::warn FLW 909 "ECO: $inst_name/$pin_name has no access point; its nets are routed again"
-  ::eco_destroy_wires [list $inst]
-}
-if {$failed} {
-  utl::error FLW 910 "ECO: detailed routing still failed after $attempt attempts: $message"
-}
+# A second detailed_route in one session reuses the router's first copy of the design, so a retry
+# here would meet the same wires. A pin still without access point stops the stage with its name.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$additional_args
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -53,19 +53,22 @@ finish: route
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/eco
 # The database that is signed off and handed on: the routed one, until the ECO stage routes clean
 FINAL_RESULTS = $(FLOW_RESULTS)
+# The ECO is timed on extracted wires, so its hold repair needs none of the flow's allowance for
+# the change from estimated to extracted parasitics.
+ECO_HOLD_MARGIN = 5
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=eco
 
 eco: finish
-	@want=$$(cat $(FLOW_RESULTS)/stamps/finish.sha256 flow/eco.tcl | sha256sum | cut -c1-64); \
+	@want=$$(cat $(FLOW_RESULTS)/stamps/finish.sha256 flow/eco.tcl eco/tile_edges.tcl | sha256sum | cut -c1-64); \
 	if [ -s $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.sha256 2>/dev/null)" = "$$want" ]; then \
 	  echo "eco: routed database and script unchanged"; exit 0; fi; \
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_start.odb && \
+	cp $(FLOW_RESULTS)/5_2_route.odb $(ECO_RESULTS)/6_0_eco_start.odb && \
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_start.sdc && \
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) && \
+	  ECO_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
 	test -s $(ECO_RESULTS)/6_1_fill.odb && \
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds && \
 	echo $$want > $(ECO_RESULTS)/eco.sha256

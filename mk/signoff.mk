@@ -13,25 +13,32 @@ ECO_AUDIT = FLOW_HOME=$(FLOW_HOME) openroad -python -no_splash -exit scripts/eco
 	--start-report $(SIGNOFF_RUNS)/cabac_top/report.json --eco-report $(SIGNOFF_RUNS)/cabac_top_b/report.json \
 	--start-clock-slew $(OWN_CHECKS_OUT)/a/clock_slew.rpt --eco-clock-slew $(OWN_CHECKS_OUT)/b/clock_slew.rpt
 
-SIGNOFF_STEPS = signoff-run-a signoff-run-b check-xprop check-tail own-checks-a own-checks-b eco-audit
-
 .PHONY: signoff release signoff-steps signoff-run-a signoff-run-b own-checks own-checks-a own-checks-b \
 	eco-audit eco-record check-eco-audit-selftest
 
-# Every step runs even after one fails, and the target fails at the end. The ECO audit comes last,
-# because its record takes the figures of both sign-off runs and both clock-slew checks.
-signoff: finish eco-b
+# Every step runs even after one fails, and the target fails at the end. A's sign-off run and
+# own checks go beside the B-stepping's ECO, which needs only A's database. The ECO audit comes
+# last, because its record takes the figures of both sign-off runs and both clock-slew checks.
+SIGNOFF_LOGS = $(OWN_CHECKS_OUT)/steps
+
+signoff: finish
 	@$(MAKE) --no-print-directory signoff-steps
 
-release: finish eco-b
-	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_FLAGS=--release SIGNOFF_RUNS=$(SIGNOFF_RUNS)/release
+release: finish
+	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_FLAGS=--release SIGNOFF_RUNS=$(SIGNOFF_RUNS)/release \
+	  SIGNOFF_LOGS=$(OWN_CHECKS_OUT)/release-steps
 
 signoff-steps:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make $(if $(SIGNOFF_FLAGS),release,signoff): FAILED:$$failed"; exit 1; fi; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.failed; \
+	run() { for step in "$$@"; do \
+	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || touch $(SIGNOFF_LOGS)/$$step.failed; \
+	  echo "$$step: $$( [ -e $(SIGNOFF_LOGS)/$$step.failed ] && echo FAILED || echo passed)"; done; }; \
+	run eco-b signoff-run-b own-checks-b & b=$$!; \
+	run signoff-run-a check-xprop check-tail own-checks-a; \
+	wait $$b; \
+	run eco-audit; \
+	failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/[.]failed$$//' | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "make $(if $(SIGNOFF_FLAGS),release,signoff): FAILED: $$failed(logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "make $(if $(SIGNOFF_FLAGS),release,signoff): passed"
 
 signoff-run-a:

@@ -1,0 +1,76 @@
+# Wire removal shared by the ECO scripts
+
+proc eco_destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Routed nets with a pin that a router tile barely touches
+# The detailed router works in tiles of 7 GCells, shifted by 0, 2 and 5 GCells in turn from one
+# pass to the next. A pin that reaches less than a via's width (M1 width) over a tile edge, with
+# its access points on the far side, belongs to the near tile too. When that tile rips up the net
+# of such a pin on a wire that the database brought in, it finds no access point there and stops
+# with DRT-1231, though the net itself was not changed (route-1's database, pass 0 and pass 2).
+# Nets that the router routes afresh have not stopped so, which is why these lose their wires.
+proc eco_tile_edge_nets {block {skip_clocks 0}} {
+  set sliver [[[ord::get_db_tech] findLayer M1] getWidth]
+  set grid [$block getGCellGrid]
+  set edges {}
+  foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
+    set cuts {}
+    for {set index 1} {$index < [llength $lines]} {incr index} {
+      if {$index % 7 in {0 2 5}} { lappend cuts [lindex $lines $index] }
+    }
+    dict set edges $axis $cuts
+  }
+
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} continue
+    set box [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      if {$skip_clocks && [$net getSigType] eq "CLOCK"} continue
+      set x_low 1e12; set x_high -1e12; set y_low 1e12; set y_high -1e12
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+          set x0 [$shape xMin]; set x1 [$shape xMax]
+          set y0 [$shape yMin]; set y1 [$shape yMax]
+          # Flipped cells mirror their pins within their own box.
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          }
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          }
+          set x_low [expr {min($x_low, [$box xMin] + $x0)}]
+          set x_high [expr {max($x_high, [$box xMin] + $x1)}]
+          set y_low [expr {min($y_low, [$box yMin] + $y0)}]
+          set y_high [expr {max($y_high, [$box yMin] + $y1)}]
+        }
+      }
+      foreach axis {x y} low [list $x_low $y_low] high [list $x_high $y_high] {
+        foreach cut [dict get $edges $axis] {
+          if {$cut > $low && $cut < $high && min($cut - $low, $high - $cut) < $sliver} {
+            dict set found [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}

@@ -1,0 +1,43 @@
+# B-stepping: the timing ECO on the routed A database, written as the variant b (6_final.* there)
+
+B_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/b
+B_INPUTS = eco/b_stepping.tcl eco/tile_edges.tcl eco/b_flow.sdc constraints/b/func.sdc \
+	constraints/b/shift.sdc constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
+# The ECO is timed on extracted wires. Its hold repair aims 2 ps over the limit, for the new cells'
+# own wires and the reroutes beside them.
+B_HOLD_MARGIN = 2
+B_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=b
+
+.PHONY: eco-b eco-modes
+
+# It runs again when the A database or any of its own inputs changes.
+eco-b: finish
+	@want=$$(cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS) | sha256sum | cut -c1-64); \
+	if [ -s $(B_RESULTS)/6_final.gds ] && [ "$$(cat $(B_RESULTS)/eco_b.sha256 2>/dev/null)" = "$$want" ]; then \
+	  echo "eco-b: A database and ECO unchanged"; exit 0; fi; \
+	rm -rf $(B_RESULTS) && mkdir -p $(B_RESULTS) && \
+	cp $(FINAL_RESULTS)/6_final.odb $(B_RESULTS)/6_0_b_start.odb && \
+	cp $(FINAL_RESULTS)/6_final.sdc $(B_RESULTS)/6_0_b_start.sdc && \
+	$(B_ORFS) run RUN_SCRIPT=$(abspath eco/b_stepping.tcl) RUN_LOG_NAME_STEM=6_0_eco_b \
+	  B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) B_HOLD_MARGIN=$(B_HOLD_MARGIN) && \
+	test -s $(B_RESULTS)/6_1_fill.odb && \
+	$(B_ORFS) do-6_final.sdc do-6_report do-gds && \
+	echo $$want > $(B_RESULTS)/eco_b.sha256
+
+# Timing of an ECO variant's final database in both modes, at the slow and fast corners
+# (make eco-modes REPORT_VARIANT=eco for the A-stepping's ECO)
+REPORT_VARIANT ?= b
+REPORT_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/$(REPORT_VARIANT)
+REPORT_SDC_DIR = $(if $(filter b,$(REPORT_VARIANT)),constraints/b,constraints)
+
+eco-modes:
+	@for mode in func shift; do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	    WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(REPORT_VARIANT) \
+	    run RUN_SCRIPT=$(abspath eco/mode_report.tcl) RUN_LOG_NAME_STEM=6_modes_$$mode \
+	    REPORT_ODB=$(abspath $(REPORT_RESULTS)/6_final.odb) REPORT_SPEF=$(abspath $(REPORT_RESULTS)/6_final.spef) \
+	    REPORT_SDC=$(REPORT_SDC_DIR)/$$mode.sdc REPORT_NAME=$$mode REPORT_DIR=$(abspath $(REPORT_RESULTS)) \
+	    > /dev/null || exit 1; \
+	  grep -h "^MODE" $(FLOW_WORK)/logs/asap7/cabac_top/$(REPORT_VARIANT)/6_modes_$$mode.log || exit 1; \
+	done
