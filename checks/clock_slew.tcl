@@ -141,7 +141,10 @@ try {
     source [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]
     estimate_parasitics -placement
   } else {
-    read_spef $spef_file
+    # Read once for each corner: read once, the same SPEF left route-1's hold at FF 1.2 ps off.
+    foreach corner $corners {
+      read_spef -corner $corner $spef_file
+    }
   }
   set to_ps [expr {[sta::unit_scale time] / 1e-12}]
   proc pin_slew {pin corner} {
