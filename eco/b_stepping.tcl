@@ -191,8 +191,19 @@ foreach name [dict keys $dirty] {
 # Wires to route again: nets of new and moved cells, and signal nets with a pin over a tile edge
 set count [eco_destroy_wires [dict values $dirty]]
 utl::info FLW 926 "ECO B: $count nets of new or moved cells to route again"
-set count [eco_destroy_wires [eco_tile_edge_nets $block 1]]
-utl::info FLW 927 "ECO B: $count signal nets with a pin over a router tile edge, routed afresh"
+if {[info exists ::env(B_REROUTE_SIGNALS)] && $::env(B_REROUTE_SIGNALS)} {
+  # Fallback, should a pin still stop the router: every signal wire goes, the guides stay, and
+  # only the frozen clock wires are loaded from the database.
+  set signals {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} { lappend signals $net }
+  }
+  set count [eco_destroy_wires $signals]
+  utl::info FLW 930 "ECO B: every signal wire removed, $count nets routed afresh"
+} else {
+  set count [eco_destroy_wires [eco_tile_edge_nets $block 1]]
+  utl::info FLW 927 "ECO B: $count signal nets with a pin over a router tile edge, routed afresh"
+}
 
 # Rerouting
 global_route -end_incremental

@@ -3,9 +3,12 @@
 B_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/b
 B_INPUTS = eco/b_stepping.tcl eco/tile_edges.tcl eco/b_flow.sdc constraints/b/func.sdc \
 	constraints/b/shift.sdc constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
-# The ECO is timed on extracted wires. Its hold repair aims 2 ps over the limit, for the new cells'
-# own wires and the reroutes beside them.
-B_HOLD_MARGIN = 2
+# The ECO is timed on A's extracted wires, which the reroute below changes. Its hold repair aims
+# 5 ps over the limit, for the change of wires when every signal net is routed again.
+B_HOLD_MARGIN = 5
+# Every signal net is routed afresh from its guides (1), since the partial reroute of the changed
+# nets and those over a router tile edge (0) has not yet finished clean (run eco-2, DRT-1231).
+B_REROUTE_SIGNALS ?= 1
 B_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=b
 
@@ -13,14 +16,14 @@ B_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flo
 
 # It runs again when the A database or any of its own inputs changes.
 eco-b: finish
-	@want=$$(cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS) | sha256sum | cut -c1-64); \
+	@want=$$( (cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS); echo $(B_REROUTE_SIGNALS)) | sha256sum | cut -c1-64); \
 	if [ -s $(B_RESULTS)/6_final.gds ] && [ "$$(cat $(B_RESULTS)/eco_b.sha256 2>/dev/null)" = "$$want" ]; then \
 	  echo "eco-b: A database and ECO unchanged"; exit 0; fi; \
 	rm -rf $(B_RESULTS) && mkdir -p $(B_RESULTS) && \
 	cp $(FINAL_RESULTS)/6_final.odb $(B_RESULTS)/6_0_b_start.odb && \
 	cp $(FINAL_RESULTS)/6_final.sdc $(B_RESULTS)/6_0_b_start.sdc && \
 	$(B_ORFS) run RUN_SCRIPT=$(abspath eco/b_stepping.tcl) RUN_LOG_NAME_STEM=6_0_eco_b \
-	  B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) B_HOLD_MARGIN=$(B_HOLD_MARGIN) && \
+	  B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) B_HOLD_MARGIN=$(B_HOLD_MARGIN) B_REROUTE_SIGNALS=$(B_REROUTE_SIGNALS) && \
 	test -s $(B_RESULTS)/6_1_fill.odb && \
 	$(B_ORFS) do-6_final.sdc do-6_report do-gds && \
 	echo $$want > $(B_RESULTS)/eco_b.sha256
