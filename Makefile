@@ -30,4 +30,7 @@ ci-function:
 ci-early: place
 	signoff run signoff/cabac_top.toml --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
-ci: ci-function check-xprop ci-early-global ci-floorplan
+ci: ci-function check-xprop check-tail
+	$(MAKE) --no-print-directory ci-global-place
+	$(MAKE) --no-print-directory ci-early-global
+	$(MAKE) --no-print-directory ci-floorplan

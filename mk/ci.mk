@@ -10,8 +10,11 @@ GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 ci-global-place: floorplan
 	$(ORFS) 3_3_place_gp
 
-ci-early-global: ci-global-place
+# These two read the database that ci-global-place left and do not remake it: the stamps redate
+# the floorplan's results, which would send ORFS through global placement again for each of them
+# (13 and 12 minutes of a CI run). A missing database fails them.
+ci-early-global:
 	signoff run signoff/cabac_top.toml --early $(GLOBAL_PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
-ci-floorplan: ci-global-place
+ci-floorplan:
 	PLACED_ODB=$(GLOBAL_PLACED_ODB) PLACEMENT_LEGAL=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -106,3 +106,63 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - First full pass to GDS
+   * - hold-1
+     - 82e4738
+     - route-1's database timed with three parasitic sources
+     - 
+     - 
+     - -3.96 (FF, own SPEF per corner and sign-off's)
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
+   * - cts-2
+     - 243b5ec
+     - route-1's placement, new tree hooks, global route
+     - +0.4 (estimate)
+     - 0
+     - +14.0 (estimate, 14 ps margin)
+     - 0
+     - 
+     - 11,994 (bins to 86.5%)
+     - Closure of the A-stepping
+   * - place-5
+     - 243b5ec
+     - PLACE_DENSITY 0.55, placement and tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bins to 61.6% placed, 85.8% after the tree
+     - Closure of the A-stepping
+   * - place-6
+     - 243b5ec
+     - partial blockages round the macros, placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bins to 70.2% placed
+     - Closure of the A-stepping
+   * - place-7
+     - 7dba863
+     - flops padded in global placement, placement and tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bins to 67.3% placed, 83.5% after the tree
+     - Closure of the A-stepping
+   * - eco-2
+     - 1f00878
+     - ECO on route-1, stopped in the third router pass (DRT-1231)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping

@@ -1,0 +1,94 @@
+Closure of the A-stepping
+=========================
+
+Route-1 left four classes of miss: the ``test_mode`` net's slew, the clock slew at the buffers that our tree scripts add, hold at FF on nine scan links, and density beside the macros. The SRAM clock arrivals and the hold-buffer count came with them. Each was taken at its cause in the flow, judged on route-1's placement or on a new one, and then built in one clean pass from synthesis to GDS (route-2). Trial runs were made at 4 or 6 threads in folders of their own. Route-2 ran at 10 threads into an empty ``build/``.
+
+Signal transition
+-----------------
+
+The flow's SDC held ``test_mode`` at 0 by case analysis, as the functional mode's SDC does, so ``repair_design`` never saw its net to the 64 clock-gate test enables (563 ps at SS in route-1). ``flow/flow.sdc`` now releases it as it releases ``scan_en``, with its at-speed setup out of repair, since it is static in every mode. No other port or pin is held by case analysis, ``set_disable_timing`` or ``dont_touch`` in the flow's constraints.
+
+Cts-2 then showed 26 pins over the limit after global route, at 162 to 196 ps: ``scan_out`` ports, which the chains now reach from farther away (below), and a few high-fanout nets that hold and setup repair loaded after ``repair_design``. ``repair_design`` now keeps 20% of the limit in hand (``SLEW_MARGIN``), and each chain ends at the leaf nearest its ``scan_out`` port.
+
+Clock transition
+----------------
+
+The last of the five BUFx2 that delay ``clk_ctrl`` at its port drove the long wire to the tree's root (153 ps at SS), and one BUFx8 drove both 25 fF clock pins of each register file (106 to 109 ps). In ``flow/cts_post.tcl`` the delay chain's last buffer is now a BUFx12f, kept even where it speeds the tree up, and every SRAM clock pin has a BUFx12f of its own. The script prints the slew at each buffer it adds, at SS:
+
+::
+
+   [INFO FLW-0799] cabac_clk_ctrl_delay_0 (BUFx12f_ASAP7_75t_R) slew at slow: A 22.5 ps, Y 29.4 ps
+   [INFO FLW-0799] cabac_sram_clkbuf_14 (BUFx12f_ASAP7_75t_R) slew at slow: A 65.9 ps, Y 41.8 ps
+
+The first version put the BUFx12f first in line. Driving the wire harder than the port's BUFx4, it made ``clk_ctrl`` earlier, so the matching loop took it out again and stopped with no buffer at all (cts-2's first try, 157.9 ps between the trees).
+
+SRAM clock arrival
+------------------
+
+The tap search tried one net at a time and stopped when it picked the same net twice, which left the two ``u_top_row1`` macros 18 and 26 ps early. It now runs in rounds: every pin not yet within 4 ps of its target tries its best untried net within 90 um, one parasitic estimate serves the round, and each pin keeps its closest measured arrival. The delay from tap to pin is learnt per pin. After the tree, every SRAM pin stood 41 to 61 ps before the register mean at SS in route-2 (placement parasitics), against 6 to 68 ps in route-1 after routing.
+
+Hold at FF
+----------
+
+Route-1's flow reported +4.8 ps of hold after global-route repair, its own final report -2.8 ps, and sign-off -4.0 ps. We read route-1's final database in one session with each of three parasitic sources:
+
+::
+
+   placement estimate             worst hold -28.51 ps, TNS -3692.66 ps
+   6_final.spef, once per corner  worst hold  -3.96 ps, TNS   -18.80 ps
+   sign-off's FF.spef             worst hold  -3.96 ps, TNS   -18.80 ps
+
+So the flow's own extraction agrees with sign-off's when it is read for each corner, and the stock final report, which reads it once, was 1.2 ps optimistic. ``flow/final_pre.tcl`` now makes the final report read it per corner. The other 8.8 ps were lost between the global-route estimate and extraction. The fitted wire capacitance per layer of route-1 (``scripts/calibrate_rc.py``, 32,853 signal nets) matches the platform's layer values to 0.1% overall, so the estimate's wire load is not the cause. Every failing endpoint was a scan link from a flop on the ungated register tree into a flop behind a clock gate. The worst launched at 186.9 ps and captured at 218.4 ps at FF, so the skew between the two branches, not the data path, had moved.
+
+Two changes follow. The chains are dealt out again after the tree, by clock leaf (``flow/scan_reorder.tcl``). Each clock keeps its chains, ports and lengths, but links between leaves fell from 9,584 to 1,318 (cts-2), so far fewer links cross from one branch to another. Hold repair now aims 14 ps over the limit (``HOLD_SLACK_MARGIN``), the 5 ps of route-1 plus the 8.8 ps that the estimate lost.
+
+Density
+-------
+
+The bins over 70% lie in two bands, above the south row of macros (y = 30 to 40 um, x = 50 to 130 um) and below the north row (y = 110 to 140 um), where the engines' binarizers hold their coefficient buffers. Those are mostly flops behind 64 clock gates, and the tree adds up to 39 BUFx12 to one bin there (7.6 um2). Placement leaves the bands at 62 to 68%, and the tree, hold buffers and repair add 15 to 20 points. Four attempts were made, each judged after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Densest bin placed
+     - Densest bin after the tree
+     - Bins over 70%
+   * - route-1
+     - none (``PLACE_DENSITY`` 0.60)
+     - 67.7%
+     - 88.7% (routed)
+     - 22
+   * - cts-2
+     - route-1's placement, chains by leaf, 886 hold buffers in place of 2,084
+     - 67.7%
+     - 86.5% (global route)
+     - 19
+   * - place-5
+     - ``PLACE_DENSITY`` 0.55
+     - 61.6%
+     - 85.8% (77.2% in the bands)
+     - 10
+   * - place-6
+     - partial blockages at 50% in an 8 um ring round each macro, during global placement only
+     - 70.2%
+     - not run
+     -
+   * - place-7
+     - flops and clock gates padded by 2 sites a side during global placement only
+     - 67.3%
+     - 83.5%
+     - 17
+
+Fewer hold buffers barely moved the figure, because the tree buffers dominate. A lower density spread the bands but pulled the syntax inputs' registers into the corners beside their ports, where 266 and 213 hold buffers then filled two bins. The rings pushed the crowding into the next bins, and padding the flops gave back 3 points. The starting utilization stays at 54%, so the miss stands in ``signoff/pending`` with route-2's figure. A fix would have to thin the tree in the bands (fewer, smaller leaf buffers under the gated branches) or place the coefficient buffers' flops with room reserved for it.
+
+Route-2: the clean pass
+-----------------------
+
+To be completed from the run.
+
+What was not run
+----------------
+
+Place-6 stopped after placement, since it was already worse. The trials ran on the netlist of route-1's synthesis (before the release command), route-2 on the new one.
