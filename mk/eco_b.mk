@@ -4,11 +4,12 @@ B_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/b
 B_INPUTS = eco/b_stepping.tcl eco/tile_edges.tcl eco/b_flow.sdc constraints/b/func.sdc \
 	constraints/b/shift.sdc constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
 # The ECO is timed on A's extracted wires, which the reroute below changes. Its hold repair aims
-# 5 ps over the limit, for the change of wires when every signal net is routed again.
+# 5 ps over the limit, for the wires that the reroute changes.
 B_HOLD_MARGIN = 5
-# Every signal net is routed afresh from its guides (1), since the partial reroute of the changed
-# nets and those over a router tile edge (0) has not yet finished clean (run eco-2, DRT-1231).
-B_REROUTE_SIGNALS ?= 1
+# The changed nets and those with a pin just over a router tile edge are routed again (0). Every
+# signal net routed afresh from its guides (1) is the fallback should a pin still stop the router,
+# at about the time of a full detailed route.
+B_REROUTE_SIGNALS ?= 0
 B_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=b
 
