@@ -1,17 +1,200 @@
 Integration notes
 =================
 
-``cabac_top`` is a flat hard block with 13 SRAM macros inside it. Its outline is an L, a rectangle less a north-east notch that is left free for the rate-control processor's SRAMs: nothing of ours, cells, signal wires or supply wires, lies in the notch. This page lists what the chip around the block must provide and what it must expect.
+``cabac_top`` is a flat hard block with 13 SRAM macros inside it. Its outline is an L, a rectangle less a north-east notch that is left free for the rate-control processor's SRAMs: nothing of ours, cells, signal wires or supply wires, lies in the notch. This page lists what the chip around the block must provide and what it must expect, for both steppings.
+
+Unless a figure names another run, it comes from route-1, the first full pass of the A-stepping (run records, First full pass to GDS), and will be replaced by the figures of the final runs.
+
+Steppings
+---------
+
+Both steppings have the same RTL, pins, outline, power grid, SRAM placement and clock tree. The B-stepping is a timing ECO on the routed A database that raises the hold margin and tightens the transition limit. It adds buffers and delay cells, resizes cells or changes their threshold voltage, and moves at most 2% of the instances. Its ports, abstract and supply pins are those of A, so a chip floorplan made for A takes B unchanged. Its timing views differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - A-stepping
+     - B-stepping
+   * - Hold uncertainty
+     - 5 ps, 25 ps between the clocks
+     - 10 ps, 30 ps between the clocks
+   * - Setup uncertainty
+     - 35 ps, 55 ps between the clocks
+     - 35 ps, 55 ps between the clocks
+   * - Signal transition limit
+     - 160 ps
+     - 110 ps
+   * - Clock transition limit
+     - 80 ps
+     - 80 ps
+   * - Constraints
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``constraints/b/func.sdc``, ``constraints/b/shift.sdc``
+   * - Sign-off configuration
+     - ``signoff/cabac_top.toml``
+     - ``signoff/cabac_top_b.toml``
+   * - Hand-off views
+     - ``build/views/a/``
+     - ``build/views/b/``
+
+Note that the B views have not been built yet, and every measured figure on this page is A's.
 
 Clocks
 ------
 
 ``clk_ctrl`` must be ``clk_core`` divided by two with the rising edges aligned at our pins. The block times every path between the two as synchronous and carries no synchronizer. The skew between the two clock pins, as the chip's clock tree delivers them, must stay within 20 ps at every corner. The block's SDC adds those 20 ps as uncertainty on every path between the clocks, both ways, for setup and hold, so a larger skew is not covered.
 
+Inside the block, the trees were balanced so that both clocks reach their registers together. The chip balances its own tree against the mean arrival at our registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``, mean register arrival
+     - ``clk_ctrl``, mean register arrival
+   * - SS
+     - 374.5 ps
+     - 395.3 ps
+   * - TT
+     - 265.6 ps
+     - 270.7 ps
+   * - FF
+     - 204.0 ps
+     - 201.1 ps
+
 Resets
 ------
 
 Both resets are synchronous and active low. Hold ``rst_core_n`` low for at least 8 ``clk_core`` cycles and ``rst_ctrl_n`` for at least 4 ``clk_ctrl`` cycles, with the clocks running. The logic enters and leaves reset four cycles after the port. The effect of each reset alone at every port is in the Interface document. A NAL packet cut by a core reset has no ``tlast``, and its receiver must drop it.
+
+Ports and budgets
+-----------------
+
+Every port is registered inside the block. A budget is the part of the clock period that the chip may use outside the block, counted from the mean clock arrival at our registers. An input must arrive no later than its budget after that edge, and an output may be sampled no earlier than its budget before the next one. The minimum delay is 0 on every port, so the chip's own hold paths must not be faster than the edge. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Clock
+     - Budget in ``func``
+   * - ``syn0_*``, ``syn1_*``
+     - west, M4
+     - ``clk_core`` (1,176 ps)
+     - 470 ps
+   * - ``rst_core_n``
+     - south, M5
+     - ``clk_core``
+     - 470 ps
+   * - ``nal0_*``, ``nal1_*``
+     - east below the notch, M4
+     - ``clk_core``
+     - 590 ps
+   * - ``axil_*``, ``irq``, ``rst_ctrl_n``
+     - north west of the notch, M5
+     - ``clk_ctrl`` (2,352 ps)
+     - 1,060 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[*]``, ``scan_out[*]``
+     - south, M5
+     - ``clk_core``
+     - 470.4 ps (40%)
+
+``clk_core`` enters on the south edge and ``clk_ctrl`` on the north edge. In the ``func`` mode the chip holds ``scan_en`` and ``test_mode`` low. In the ``shift`` mode both clock ports carry the tester's 100 MHz clock, ``scan_en`` and ``test_mode`` are high, and every port has a budget of 4 ns of the 10 ns period.
+
+Power and supply
+----------------
+
+The block has one supply, ``VDD`` and ``VSS``, and its supply pins are the M6 straps of its grid (0.288 um wide at a pitch of 5.4 um). The chip's grid must connect to them from M7 or above. The grid inside the block has M1 and M2 rails under the cells, M5 and M6 straps over the logic, and M5 straps across the SRAMs' M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the bench's workload at 850 MHz (typical corner)
+     - 85.3 mW, of which clock 7.9 mW and SRAMs 66.6 mW
+   * - Static IR drop at that power
+     - 0.52% of the supply (3.6 mV), against a limit of 2%
+
+The IR drop is the block's own, fed at its M6 pins, so the chip's drop adds to it.
+
+Routing layers
+--------------
+
+Signal nets are routed on M2 to M7, and the clock nets on M4 and above. In route-1, M7 carries 905 um of signal wire, and M2 to M6 carry the rest (553,303 um in all). Nothing of ours lies on M8 or M9, so the chip may route over the block freely on those two layers. The abstract's obstructions on M1 to M7 are our own shapes, merged, and the spaces between them are left open.
+
+The notch
+---------
+
+The notch is the rectangle above y = 93.42 um and right of x = 173.88 um in the block's 248.40 x 155.52 um outline, which leaves 74.52 x 62.10 um (4,628 um2) free for the rate-control processor's SRAMs. For example, four ``fakeram_256x64`` macros (16.72 x 42.00 um each) fit in it side by side, while a ``fakeram_256x128`` (84.00 um tall) does not fit in either orientation. Our shapes may touch the notch's two inner edges but never enter it, so the chip must keep its own spacing from those edges. No block pin lies on them.
+
+Hand-off views
+--------------
+
+``make views`` writes one set of views for each stepping into ``build/views/a/`` and ``build/views/b/``, from that stepping's final database and constraints. Each Liberty view is written in a session of its own, because a session that holds both corners gives the fast view the slow clock-to-output times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Holds
+     - Leaves out
+   * - ``cabac_top.gds``
+     - The routed layout with its tap, filler and decap cells, streamed by the flow
+     - The SRAMs' contents, which the kit does not provide (black boxes), and metal fill, which the flow does not draw
+   * - ``cabac_top.lef``
+     - Size (the full rectangle, since ASAP7 has no overlap layer), every pin with its shapes, and our merged shapes on M1 to M7 as obstructions
+     - The keep-out that the flow draws in the notch, so the chip may place inside our outline there
+   * - ``cabac_top_slow.lib``, ``cabac_top_fast.lib``
+     - Setup and hold arcs of every input and clock-to-output arcs of every output, at the SS and FF corners, from the ``func`` constraints without their driving cell
+     - The derates (below), the ``shift`` mode, and every path inside the block. Each output has one clock-to-output arc
+   * - ``cabac_top_slow_derate.rpt``, ``cabac_top_fast_derate.rpt``
+     - The derate allowance of each port, for setup and hold
+     - 
+   * - ``cabac_top.v``
+     - The final netlist, tap, fill and decap cells included
+     - Supply connections
+   * - ``cabac_top.spef``
+     - Parasitics extracted from the routed layout
+     - Nothing that varies by corner: ASAP7 has one RC set, so this one file serves the slow and fast corners alike
+   * - ``cabac_top_func.sdc``, ``cabac_top_shift.sdc``
+     - The stepping's constraints of each mode as the timer read them after the tree, with each port budget tied to a register near the mean clock arrival
+     - 
+
+Applying the derate
+~~~~~~~~~~~~~~~~~~~
+
+The block is signed off with 5% OCV, early and late, on cells and nets, and 10% on the SRAMs. ``write_timing_model`` leaves those derates out of the arcs. We saw this on route-1, where a slow view written with every derate removed from the SDC was identical to the one written with them. The arcs therefore hold the block's own delays without OCV.
+
+The chip must not scale the arcs to make up for it. A setup arc is the data delay less the clock delay inside the block, and OCV moves the two in opposite directions, so no single factor on the arc is right. Instead, each Liberty session also times every port with and without the derates and writes the difference of the worst slack through that port into ``cabac_top_<corner>_derate.rpt``. When the chip is timed with our Liberty view, the setup slack at each of our ports must be at least that port's setup allowance, and the hold slack at least its hold allowance, at that corner. In route-1 the largest allowances were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS (``cabac_top_slow``)
+     - 74.8 ps (``axil_araddr[6]``)
+     - 50.3 ps (``axil_araddr[1]``)
+     - 24.6 ps (``axil_awready``)
+     - 15.1 ps (``scan_out[22]``)
+   * - FF (``cabac_top_fast``)
+     - 38.0 ps (``axil_araddr[6]``)
+     - 25.4 ps (``axil_araddr[11]``)
+     - 11.9 ps (``axil_awready``)
+     - 8.1 ps (``scan_out[22]``)
+
+The allowances are exact at the input slew of the model's own session, which has no driving cell, and they hold at other slews only as well as the arcs themselves do. A chip that times the block flat, from ``cabac_top.v`` and ``cabac_top.spef`` under its own OCV, needs no allowance.
+
+Estimates
+---------
+
+The SRAMs are black boxes with typical-only timing views, which the block's SDC derates by 10% at every corner. Every figure that passes through an SRAM is therefore an estimate. This covers the paths into and out of the SRAMs in the Liberty views and allowances, the SRAM power (each SRAM is taken as 2 mW on top of its Liberty power), and the IR drop that follows from it.
 
 The pipeline
 ------------
@@ -29,10 +212,3 @@ Firmware
 --------
 
 Firmware writes the SPS and PPS outside this block, with ``entropy_coding_mode_flag`` and ``transform_8x8_mode_flag`` set and ``deblocking_filter_control_present_flag`` as its templates assume. It loads the init table (the (m, n) values of ITU-T H.264, Tables 9-12 to 9-33, for I slices and for ``cabac_init_idc`` 0 to 2) before the first picture, and never rewrites a table set that a committed configuration set names. It keeps one configuration set committed ahead of each stream, filling them in turn, set 0 first after a core reset. The slice-header template holds every field between ``first_mb_in_slice`` and ``slice_qp_delta`` in part A, and the deblocking fields in part B.
-
-Hand-off views
---------------
-
-``make views`` writes the GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC of the routed block into ``build/views/``. Each Liberty view is written in a session of its own, because a session that holds both corners gives the fast view the slow clock-to-output times. The views are timed from the functional SDC without its driving cell, so that their arcs hold only the block's own delays. They carry no derate, and each output has one clock-to-output arc, so the chip applies its own OCV and reads hold on our outputs from late values.
-
-The abstract is the full rectangle, since ASAP7 has no overlap layer. It leaves out the keep-out that the flow draws in the notch, and no shape of the block lies there, so the chip may place the rate-control processor's SRAMs inside our outline in the notch.
