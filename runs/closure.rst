@@ -25,7 +25,7 @@ The first version put the BUFx12f first in line. Driving the wire harder than th
 SRAM clock arrival
 ------------------
 
-The tap search tried one net at a time and stopped when it picked the same net twice, which left the two ``u_top_row1`` macros 18 and 26 ps early. It now runs in rounds: every pin not yet within 4 ps of its target tries its best untried net within 90 um, one parasitic estimate serves the round, and each pin keeps its closest measured arrival. The delay from tap to pin is learnt per pin. After the tree, every SRAM pin stood 41 to 61 ps before the register mean at SS in route-2 (placement parasitics), against 6 to 68 ps in route-1 after routing.
+The tap search tried one net at a time and stopped when it picked the same net twice, which left the two ``u_top_row1`` macros 18 and 26 ps early. It now runs in rounds: every pin not yet within 4 ps of its target tries its best untried net within 90 um, one parasitic estimate serves the round, and each pin keeps its closest measured arrival. The delay from tap to pin is learnt per pin. After routing, the SRAM pins stood 41.5 to 65.8 ps before the register mean at SS in route-2 (``scripts/clock_balance.tcl`` on the extracted database), against 6 to 68 ps in route-1. Twelve of the 13 macros are within 40 to 60 ps; engine 0's first context bank is 65 ps early.
 
 Hold at FF
 ----------
@@ -86,7 +86,73 @@ Fewer hold buffers barely moved the figure, because the tree buffers dominate. A
 Route-2: the clean pass
 -----------------------
 
-To be completed from the run.
+Route-2 is commit 7dba863 (the RTL with the release command, the flow with every fix above) built by ``make finish FLOW_THREADS=10`` into an empty ``build/`` in 3 hours 9 minutes, and signed off by ``make signoff`` at commit 922abc5, whose later commits change no input of a flow stage (the stamps kept every stage). Synthesis gave 75,748 cells. The tree's hooks reported:
+
+::
+
+   [INFO FLW-0844] 32 scan chains in leaf order: links between leaves 9562 before, 1319 after; 71 unloaded buffers removed
+   [INFO FLW-0797] 8 root buffers on the earlier tree; clk_core minus clk_ctrl mean arrival now: slow 4.1 ps, fast 3.2 ps
+   [INFO RSZ-0032] Inserted 1641 hold buffers.
+
+Every SRAM clock pin stood 41.0 to 61.2 ps before the register mean at SS after the tree. Global route had no overflow, met setup by 0.04 ps and hold by 14.1 ps on its estimate, and left 37 pins over the slew limit (up to 217 ps, a 59-load select of the init table's read data). Detailed routing took 2 hours 8 minutes at 10 threads and ended with 0 violations after seven stubborn-tile iterations, which spent 35 minutes on 23 shorts and spacing markers at (127, 36) um, in a dense band. The sign-off run ended SIGNOFF FAIL:
+
+::
+
+   FAIL  slack        35 of 37 items passed
+        fail setup/func/SS: -0.010053 ns (at least 0), nal0_tready to u_engine0.u_packer.u_output.data[0][122]$_SDFFCE_PN0P_/D; 28 of 27468 endpoints miss, by 0.159 ns in all
+   FAIL  electrical   13 of 14 items passed
+        fail pending/slew/*: nothing fails under the pending row cabac_top:electrical:slew/*: remove the row
+   FAIL  record       15 of 17 items passed
+        fail setup_slack_ns: -0.010053, recorded as 0.020098 (within 0.0235)
+
+The electrical and hold rows of ``signoff/pending`` held nothing any more and were removed. ``record`` compared with route-1's figures, and ``runs/signoff.csv`` was renewed for the slack and routing figures with ``--only slack,routing --record``. The setup miss is new. Its path leaves ``nal0_tready`` at 590 ps after the mean arrival, passes eight levels (the load enable of engine 0's output register, 35 and 39 loads on two of its nets) and is captured on a leaf 46 ps earlier than the register mean, where route-1's tree gave it more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-1
+     - route-2
+   * - Setup, func, SS / TT / FF (ps)
+     - +20.1 / +180.8 / +264.1
+     - -10.1 / +158.4 / +251.9
+   * - Hold, func, SS / TT / FF (ps)
+     - +5.2 / +3.1 / -4.0
+     - +16.0 / +9.3 / +0.5
+   * - Worst signal slew, SS (ps)
+     - 563 (``test_mode``)
+     - 154.6
+   * - Worst clock slew, own check (ps)
+     - 153.0
+     - 67.3
+   * - SRAM clock pins before the register mean, SS (ps, routed)
+     - 6 to 68
+     - 41.5 to 65.8
+   * - Tree means, clk_core minus clk_ctrl, SS / FF (ps, routed)
+     - -20.8 / +0.9
+     - -16.0 / -7.9
+   * - Hold buffers
+     - 2,084, 1.69% (1,678 scan, 290 data, 115 SRAM)
+     - 1,708, 1.04% (624 scan, 784 data, 291 SRAM)
+   * - Densest 10 um bin
+     - 88.7% (22 bins over)
+     - 85.8% (16 bins over)
+   * - Clock skew, latency (SS)
+     - 85.6 ps, 395 ps
+     - 69.1 ps, 391 ps
+   * - IR drop, power
+     - 0.52%, 85.3 mW
+     - 0.61%, 85.4 mW
+   * - Cells placed, cell area
+     - 82,383, 11,955 um2
+     - 83,167, 11,969 um2
+
+Scan links now need 624 hold buffers in place of 1,678. The data pins took more (784, of them 668 on the syntax inputs' registers behind their ports) and so did the init table's inputs (291), because repair now aims 14 ps over the limit.
+
+B-stepping
+----------
+
+``make signoff`` ran the B-stepping's ECO beside A's sign-off run. Before routing it swapped 446 drivers to SLVT, added 53 cells, moved none of 88,210, and removed the wires of 44 changed nets and 10,894 nets over a router tile edge. Its detailed route was then killed by the kernel for memory (25.7 GB resident, beside A's sign-off run) three minutes into the first pass (eco-b-1), so B's sign-off run, own checks and the ECO audit failed for want of a database. ``make eco-b`` was started again alone (eco-b-2).
 
 What was not run
 ----------------

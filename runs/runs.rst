@@ -166,3 +166,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Closure of the A-stepping
+   * - route-2
+     - 7dba863
+     - clean pass to GDS, full sign-off run
+     - -10.1
+     - -159
+     - +0.5 (FF)
+     - 0
+     - 0
+     - 11,969 (bins to 85.8%)
+     - Closure of the A-stepping
+   * - eco-b-1
+     - 922abc5
+     - B-stepping ECO, killed for memory in detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
