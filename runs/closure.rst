@@ -42,6 +42,8 @@ So the flow's own extraction agrees with sign-off's when it is read for each cor
 
 Two changes follow. The chains are dealt out again after the tree, by clock leaf (``flow/scan_reorder.tcl``). Each clock keeps its chains, ports and lengths, but links between leaves fell from 9,584 to 1,318 (cts-2), so far fewer links cross from one branch to another. Hold repair now aims 14 ps over the limit (``HOLD_SLACK_MARGIN``), the 5 ps of route-1 plus the 8.8 ps that the estimate lost.
 
+In route-2 the per-corner read did not bring the two figures within 2 ps. The flow's final report gave -2.72 ps at FF and sign-off +0.51 ps, on the same endpoint (``scan_in[16]`` into a flop behind a clock gate), 3.2 ps apart. The cause of that difference was not found; sign-off sets its own via resistances before extraction, which the flow does not.
+
 Density
 -------
 
@@ -152,9 +154,9 @@ Scan links now need 624 hold buffers in place of 1,678. The data pins took more 
 B-stepping
 ----------
 
-``make signoff`` ran the B-stepping's ECO beside A's sign-off run. Before routing it swapped 446 drivers to SLVT, added 53 cells, moved none of 88,210, and removed the wires of 44 changed nets and 10,894 nets over a router tile edge. Its detailed route was then killed by the kernel for memory (25.7 GB resident, beside A's sign-off run) three minutes into the first pass (eco-b-1), so B's sign-off run, own checks and the ECO audit failed for want of a database. ``make eco-b`` was started again alone (eco-b-2).
+``make signoff`` ran the B-stepping's ECO beside A's sign-off run. Before routing it swapped 446 drivers to SLVT, added 53 cells, moved none of 88,210, and removed the wires of 44 changed nets and 10,894 nets over a router tile edge. Its detailed route was then killed by the kernel for memory (25.7 GB resident, beside A's sign-off run) three minutes into the first pass (eco-b-1), so B's sign-off run, own checks and the ECO audit failed for want of a database. ``make eco-b`` was started again alone at 12 threads. Its first router pass stood at 60% with 17,416 violations when this record was written, so the B-stepping has no routed database, sign-off run, audit or record here.
 
 What was not run
 ----------------
 
-Place-6 stopped after placement, since it was already worse. The trials ran on the netlist of route-1's synthesis (before the release command), route-2 on the new one.
+Place-6 stopped after placement, since it was already worse. The routed A database had no ECO, so ``make eco`` (the A-stepping's ECO stage with the tile-edge reroute) has not been shown to route clean, and the count of instances that it moves (11 of 87,426 on route-1, before routing, eco-2) is the only figure of it. The B-stepping's sign-off, ECO audit on a real database, ECO record, views, equivalence and ``--release`` runs were not run. CI was not run again after 88186ea. The trials ran on the netlist of route-1's synthesis (before the release command), route-2 on the new one.

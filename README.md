@@ -36,7 +36,7 @@ The design is **not signed off**. The A-stepping was built again from a clean `b
 | Peak context-coded bins | 1.7 G bins/s | 1,700,680,272 | route-2 (bench) |
 | Tail of a closed slice | last byte within 12 cycles of its terminating bin | 11 cycles at most over 95 slices, one with 150 and one with 163 outstanding bits (`check-tail`) | 6649c58 (`check-tail`) |
 | Mutants, coverage | 85% and 70%; 90% | 27 of 30 and 18 of 20; 100% of lines, 99.8% of branches | route-2 |
-| B-stepping | 110 ps, 10 ps of hold uncertainty, setup met at SS | not signed off: the first `make eco-b` was killed for memory during detailed routing, beside A's sign-off run (runs/closure.rst) | eco-b-1 |
+| B-stepping | 110 ps, 10 ps of hold uncertainty, setup met at SS | not signed off: the first `make eco-b` was killed for memory during detailed routing, beside A's sign-off run; a second one alone was still in its first router pass when this landed (runs/closure.rst) | eco-b-1 |
 
 Run names are those of `runs/runs.rst`; the records beside it give the report lines. The bench figures come from the workload run of the sign-off command. The figures of our own layout checks on route-2 stand in runs/closure.rst.
 
