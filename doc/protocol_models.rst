@@ -1,9 +1,9 @@
 Protocol models
 ===============
 
-Two small Murphi models check the parts of the engine where a mistake in the order of events would corrupt the stream without any timing symptom. The first covers the restart protocol between the units of one engine, at the level of messages. The second covers the context store pipeline, cycle by cycle. Both were checked before the RTL of ``slice_ctrl`` and ``ctx_store`` was written, and the RTL must follow the rules below.
+Two small Murphi models check the parts of the engine where a mistake in the order of events would corrupt the stream without any timing symptom. The first covers the restart protocol between the units of one engine, at the level of messages. The second covers the context store pipeline, cycle by cycle. Both were checked before the RTL of ``slice_ctrl`` and ``ctx_store`` was written, and the RTL must follow the rules below. The release of the outstanding run came later. It was added to the restart model after the RTL of ``slice_ctrl`` and ``bac`` had it, and the model follows that RTL.
 
-``make model`` translates each model with rumur, compiles the verifier (``cc -O2 -mcx16``) and runs it on two threads with a limit of 300 s. The target fails when an assertion, invariant, cover or liveness property fails, when a state has no successor, when the verifier does not report a verdict, or when the limit is reached. ``make model-mutants`` runs six broken copies of the models, made by ``sed`` at run time, and fails unless each of them fails with its own message. Neither target runs in CI.
+``make model`` translates each model with rumur, compiles the verifier (``cc -O2 -mcx16``) and runs it on two threads with a limit of 300 s. The target fails when an assertion, invariant, cover or liveness property fails, when a state has no successor, when the verifier does not report a verdict, or when the limit is reached. ``make model-mutants`` runs thirteen broken copies of the models, made by ``sed`` at run time, and fails unless each of them fails with its own message. Neither target runs in CI.
 
 Restart protocol
 ----------------
@@ -22,17 +22,17 @@ The model contains one engine in full and the units around it. Messages travel i
    * - ``binarizer``
      - bins left of the current MB, one bin channel to the coder
    * - ``bac``, ``size_proj``
-     - projected slice size, its checkpoint copy, the early and final size messages
+     - projected slice size, its checkpoint copy, the early and final size messages, whether an outstanding run is held and its checkpoint copy, a command channel from ``slice_ctrl`` and a put channel to the packer
    * - ``packer``
-     - bits of the open MB, output queue of header, MB and tlast items
+     - bits of the open MB, the released run and the flush of the closing slice, the registered ``pack_tail_ok``, output queue of header, MB, run and tlast items
    * - ``slice_ctrl``
-     - slice start, current MB, restart in progress and its mismatch bit
+     - slice start, current MB, restart in progress and its mismatch bit, the close steps from ``S_RELEASE`` to ``S_CLOSE``
    * - ``ctx_init``
      - engine request, a competing request from the other engine, done message
    * - ``regs``
      - two configuration sets with their state (free, committed, active) and picture
    * - output monitor
-     - next MB expected at the NAL port, MB count and size of the open packet
+     - next MB expected at the NAL port, MB count and size of the open packet, whether its run has left
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -54,7 +54,32 @@ The model contains one engine in full and the units around it. Messages travel i
 
 At these sizes every case of the protocol occurs. A slice holds one, two or three MBs, an overflow is seen early or only at the verdict, a two-unit MB overflows even as the first MB of a slice, and a restart can fall on a picture's last MB while the next picture's first MB is already in history.
 
-Normal operation follows the architecture. ``slice_ctrl`` starts MB n from the oldest history slot, the bins pass through the coder to the size projector, and the projector answers with a verdict once the last bin is coded. On an ok verdict ``slice_ctrl`` takes the checkpoint, which releases the MB's bits to the output queue and frees its history slot, and codes end_of_slice_flag. On an overflow it restores the checkpoint taken before n-1's end_of_slice_flag, waits for the output queue, codes the terminating bin and closes the packet. It then sends the restart report, tells ``syn_in`` what to drop, queues the next header, requests a reinit and codes n again.
+Normal operation follows the architecture. ``slice_ctrl`` starts MB n from the oldest history slot, the bins pass through the coder to the size projector, and the projector answers with a verdict once the last bin is coded. On an ok verdict ``slice_ctrl`` takes the checkpoint, which releases the MB's bits to the output queue and frees its history slot, and codes end_of_slice_flag. On an overflow it restores the checkpoint taken before n-1's end_of_slice_flag and closes the slice after n-1. It then sends the restart report, tells ``syn_in`` what to drop, queues the next header, requests a reinit and codes n again. A picture's last MB closes its slice in the same way after its checkpoint.
+
+Closing a slice
+~~~~~~~~~~~~~~~
+
+Every closed slice goes through the same steps, which keep the outstanding run of the coder out of the tail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``slice_ctrl`` state
+     - what happens
+   * - ``S_RELEASE``
+     - the release command is raised to ``bac``
+   * - ``S_RELEASED``
+     - ``bac`` takes the command once it is idle, puts its outstanding run with the bit that resolves it as one put event and clears the run. When the command is taken and the packer has the event, ``slice_ctrl`` checkpoints the packer alone, which releases the run's words to the output queue
+   * - ``S_SETTLE``
+     - ``pack_tail_ok`` catches up with the released words
+   * - ``S_TAIL``
+     - end_of_slice_flag = 1 is sent once ``pack_tail_ok`` is asserted
+   * - ``S_CLOSE``
+     - ``pack_close`` is given once the flush has reached the packer, and a restart is reported
+
+On the restart path the release comes after the restore, so the run that leaves is the one saved at n-1's checkpoint. The flush then adds only its nine bits, and the tail stays within the limit at any outstanding count.
+
+In the model a coded bin may leave an outstanding run or resolve it, and the coder keeps one bit for a held run with a checkpoint copy that the restore brings back. The release and the terminating bin reach the coder through a one-place command channel, and the coder takes a command only when the put channel to the packer is empty. The released run leaves as one queue item between the slice's last MB and its tlast. ``pack_tail_ok`` is a registered sample of the queue, which may lag any change of the queue. Right after the release checkpoint it can therefore still be asserted with the queue over the limit, and this is the hazard that ``S_SETTLE`` covers. The RTL waits two cycles there, while the model waits until the sample agrees with the queue.
 
 Properties
 ~~~~~~~~~~
@@ -70,8 +95,14 @@ Properties
      - the monitor sums the MB sizes of each packet at tlast
    * - every slice holds at least one MB
      - the monitor at tlast
-   * - a terminating bin is coded only with the output queue at or under the limit
-     - assertion in the packer when tlast is queued
+   * - a terminating bin is sent only with the output queue at or under the limit
+     - assertion when ``slice_ctrl`` sends it, which it does on a ``pack_tail_ok`` sampled after the release checkpoint
+   * - a terminating bin is sent only after the packer has released the run's words
+     - assertion when ``slice_ctrl`` sends it
+   * - the outstanding run leaves exactly once, between the slice's last MB and its tlast
+     - assertions in the packer when the run arrives and in the coder when it takes the terminating bin, whose flush must carry no run, and the monitor checks each packet for one run item after its MBs
+   * - tlast is given only after the flush has reached the packer
+     - assertion at ``pack_close``
    * - no MB is coded with a stale tag
      - assertion when ``slice_ctrl`` starts an MB
    * - an MB, its slice header and its reinit use the set committed for its picture
@@ -79,7 +110,7 @@ Properties
    * - the checkpoint is taken only after the verdict on all of n's bins
      - assertion that no bin is in flight at the checkpoint
    * - no unexpected message
-     - each receiving rule asserts the receiver's state
+     - each receiving rule asserts the receiver's state, and the release is never raised over a command that the coder has not taken
    * - no deadlock
      - every state must have a successor, and from every state the pipeline can send again, the output queue can drain with every packet closed, and the stream can come back to the first MB of a picture pair
 
@@ -114,17 +145,17 @@ Results
      - states
      - rules fired
      - time
-   * - restart protocol, rumur 2025.02.02, 2 threads
-     - 241,194
-     - 1,177,268
-     - 2 to 3 s
+   * - restart protocol with the release, ``make model``, rumur 2025.02.02, 2 threads
+     - 1,245,660
+     - 6,855,898
+     - 16 s
 
-Every cover property is reached, including a restart with the mismatch bit, a restart at a picture's last MB with the next picture's first MB taken, an oversized single-MB slice, two outstanding reports, a terminating bin waiting for the output queue, a reinit waiting for the other engine, and a picture start waiting for a set that a control reset cleared.
+Before the release was added, the same run gave 241,194 states and 1,177,268 rules fired in 3 s. Every cover property is reached, including a restart with the mismatch bit, a restart at a picture's last MB with the next picture's first MB taken, an oversized single-MB slice, two outstanding reports, a terminating bin waiting for the output queue, a reinit waiting for the other engine, and a picture start waiting for a set that a control reset cleared. Of the release, the run reaches a release that flushes a run brought back by the restore, a release waiting for its run to reach the packer, and a stale ``pack_tail_ok`` after the release checkpoint with the queue over the limit.
 
 Left out
 ~~~~~~~~
 
-The other engine appears only as a competing request to ``ctx_init``. Top neighbours are left out, so the mismatch bit depends on the left neighbour alone. Sizes are abstract units, so the emulation-prevention reserve of the size projector is not modelled, and the tail limit is counted in queue items rather than in beats and cycles. The checkpoint and the restore act on the coder, the projector and the packer in one step. Resets of clk_core, the error bit's register and the AXI4-Lite side of the configuration sets are not modelled. Lateness of the pipeline beyond two MBs is not checked.
+The other engine appears only as a competing request to ``ctx_init``. Top neighbours are left out, so the mismatch bit depends on the left neighbour alone. Sizes are abstract units, so the emulation-prevention reserve of the size projector is not modelled, and the tail limit is counted in queue items rather than in beats and cycles. The checkpoint and the restore act on the coder, the projector and the packer in one step, so the model does not check that their coder commands are taken before ``S_RELEASE`` raises the release. The outstanding run is one bit, held or not, and its length and the words it fills are not modelled. A restore that failed to bring back the saved outstanding count would therefore pass, and that is left to the ``bac`` bench. The two-cycle count of ``S_SETTLE`` against the latency of ``pack_tail_ok`` is not checked either. Resets of clk_core, the error bit's register and the AXI4-Lite side of the configuration sets are not modelled. Lateness of the pipeline beyond two MBs is not checked.
 
 Context store pipeline
 ----------------------
@@ -193,7 +224,7 @@ Results
      - 2,754,582
      - 3 s
 
-Every cover property is reached, including the collision above, a bin coded from the forwarded word after a first write, and a restore with one dirty and one clean word. The whole ``make model`` run, translation and compilation included, takes about 9 s.
+Every cover property is reached, including the collision above, a bin coded from the forwarded word after a first write, and a restore with one dirty and one clean word. The whole ``make model`` run, translation and compilation included, took 26 s.
 
 Left out
 ~~~~~~~~
@@ -218,8 +249,29 @@ Each mutant changes one line of a model. ``make model-mutants`` requires each to
      - verdict given when the binarizer sends the last bin, before it is coded
      - checkpoint with bins in flight
    * - ``restart_no_tail_wait``
-     - terminating bin coded without waiting for the output queue
+     - terminating bin sent without waiting for ``pack_tail_ok``
      - terminating bin behind a long output queue
+   * - ``restart_terminate_in_release``
+     - ``S_RELEASE`` goes on to the tail without waiting for the coder to take the release
+     - terminating bin before the release
+   * - ``restart_release_no_wait``
+     - the packer checkpoint in ``S_RELEASED`` does not wait for the coder to take the release and the packer to take the run
+     - terminating bin before the release
+   * - ``restart_release_keeps_run``
+     - the release puts the run but leaves it outstanding in the coder
+     - terminating bin with an outstanding run
+   * - ``restart_no_settle``
+     - ``S_SETTLE`` skipped, so the tail is judged on a ``pack_tail_ok`` sampled before the release checkpoint
+     - terminating bin behind a long output queue
+   * - ``restart_release_twice``
+     - the release is raised again after the packer checkpoint
+     - outstanding run sent twice
+   * - ``restart_run_dropped``
+     - the packer checkpoint drops the run's words
+     - slice closed without its outstanding run
+   * - ``restart_close_early``
+     - ``pack_close`` given without waiting for the flush to reach the packer
+     - tlast before the flush
    * - ``ctx_forward_by_state``
      - forward only when bin n+1 uses the same state
      - bin selects the wrong bank
@@ -229,6 +281,8 @@ Each mutant changes one line of a model. ``make model-mutants`` requires each to
    * - ``ctx_read_in_stall``
      - read port left enabled during a stall
      - bin codes a stale state
+
+In our run (``make model-mutants``, rumur 2025.02.02, 2 threads) every mutant failed with its message, and the thirteen took 52 s together. Two checks of the release have no mutant, because the one-line changes that reach them could also fail on another check first. They were each seen to fail once on a changed copy of the model. Raising the release again while the first is still waiting gave "coder command overwritten", and a run item queued ahead of an MB gave "MB after the outstanding run".
 
 Bench cases from the models
 ---------------------------
@@ -252,6 +306,8 @@ Bench cases from the models
      - The error bit is set, the next MB restarts, and the oversized MB leaves alone in its slice.
    * - Restart while the output queue holds more than the tail limit and tready is low, then high.
      - The terminating bin waits, and the last byte leaves within the tail limit after it.
+   * - Restart whose checkpoint holds an outstanding run, with the queue at the tail limit just before the release checkpoint and tready low.
+     - The restored run leaves once, ahead of end_of_slice_flag = 1, the terminating bin waits for ``pack_tail_ok`` after the released words, and the flush carries no outstanding bits.
    * - First write to a clean word right after a checkpoint, with the next bin reading another state of the same word in the next cycle (an mvd prefix after a checkpoint).
      - The second bin codes the new word from the forward, and a later restore returns both states to the checkpoint.
    * - Coder stall in the cycle after a first write whose word the next bin also uses.

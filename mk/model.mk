@@ -25,6 +25,8 @@ model-run-%: model/murphi/%.m
 # Mutants: each is the model with one rule broken, and each must fail with
 # its own message. They are not part of the model target.
 MODEL_MUTANTS := restart_tag_filter restart_early_checkpoint restart_no_tail_wait \
+  restart_terminate_in_release restart_release_no_wait restart_release_keeps_run \
+  restart_no_settle restart_release_twice restart_run_dropped restart_close_early \
   ctx_forward_by_state ctx_masked_first_write ctx_read_in_stall
 
 restart_tag_filter.model := restart
@@ -36,8 +38,36 @@ restart_early_checkpoint.edit := s/^    bin_last := bin_left = 1;/    bin_last :
 restart_early_checkpoint.message := checkpoint with bins in flight
 
 restart_no_tail_wait.model := restart
-restart_no_tail_wait.edit := s/^  sc_state = SC_TAIL & queue_count <= TAIL_LIMIT/  sc_state = SC_TAIL/
+restart_no_tail_wait.edit := s/^  sc_state = SC_TAIL & pk_tail_ok/  sc_state = SC_TAIL/
 restart_no_tail_wait.message := terminating bin behind a long output queue
+
+restart_terminate_in_release.model := restart
+restart_terminate_in_release.edit := s/^  sc_state := SC_RELEASED;/  sc_state := SC_TAIL;/
+restart_terminate_in_release.message := terminating bin before the release
+
+restart_release_no_wait.model := restart
+restart_release_no_wait.edit := s/^  sc_state = SC_RELEASED & command = CMD_NONE & put_event = PUT_NONE/  sc_state = SC_RELEASED/
+restart_release_no_wait.message := terminating bin before the release
+
+restart_release_keeps_run.model := restart
+restart_release_keeps_run.edit := /^    bac_run := false;/d
+restart_release_keeps_run.message := terminating bin with an outstanding run
+
+restart_no_settle.model := restart
+restart_no_settle.edit := s/^  sc_state := SC_SETTLE;/  sc_state := SC_TAIL;/
+restart_no_settle.message := terminating bin behind a long output queue
+
+restart_release_twice.model := restart
+restart_release_twice.edit := s/^  sc_state := SC_SETTLE;/  sc_state := SC_RELEASE;/
+restart_release_twice.message := outstanding run sent twice
+
+restart_run_dropped.model := restart
+restart_run_dropped.edit := /^    push(ITEM_RUN, sc_mb, 0);/d
+restart_run_dropped.message := slice closed without its outstanding run
+
+restart_close_early.model := restart
+restart_close_early.edit := s/^  sc_state = SC_CLOSE & command = CMD_NONE & put_event = PUT_NONE/  sc_state = SC_CLOSE/
+restart_close_early.message := tlast before the flush
 
 ctx_forward_by_state.model := ctx_store
 ctx_forward_by_state.edit := s/^    hit := code_valid & read_valid & read_word = code_word;/    hit := code_valid \& read_valid \& read_word = code_word \& read_slot = code_slot;/

@@ -27,10 +27,14 @@ type
   end;
 
   set_status: enum { SET_FREE, SET_COMMITTED, SET_ACTIVE };
-  control_state: enum { SC_START, SC_INIT, SC_NEXT, SC_CODE, SC_CHECKPOINT, SC_TAIL };
+  control_state: enum { SC_START, SC_INIT, SC_NEXT, SC_CODE, SC_CHECKPOINT,
+                        SC_RELEASE, SC_RELEASED, SC_SETTLE, SC_TAIL, SC_CLOSE };
   size_message: enum { SP_NONE, SP_EARLY, SP_OK, SP_OVERFLOW };
   init_owner: enum { INIT_IDLE, INIT_ENGINE, INIT_OTHER };
-  item_kind: enum { ITEM_HEADER, ITEM_MB, ITEM_END };
+  item_kind: enum { ITEM_HEADER, ITEM_MB, ITEM_RUN, ITEM_END };
+  coder_command: enum { CMD_NONE, CMD_RELEASE, CMD_TERMINATE };
+  put_kind: enum { PUT_NONE, PUT_RUN, PUT_FLUSH };
+  tail_step: enum { TAIL_OPEN, TAIL_RUN, TAIL_RELEASED, TAIL_FLUSHED };
 
   restart_report: record
     mb: mb_id;
@@ -84,6 +88,16 @@ var
   sp_message: size_message;
   pk_size: size_value;
 
+  -- coder commands, outstanding run and put events to the packer
+  command: coder_command;
+  bac_run: boolean;
+  bac_saved_run: boolean;
+  put_event: put_kind;
+
+  -- packer side of the release and the registered pack_tail_ok
+  pk_tail: tail_step;
+  pk_tail_ok: boolean;
+
   -- output queue
   queue: array [0..QUEUE_DEPTH-1] of queue_item;
   queue_count: 0..QUEUE_DEPTH;
@@ -99,6 +113,7 @@ var
   monitor_open: boolean;
   monitor_count: 0..2;
   monitor_size: size_value;
+  monitor_run: boolean;
 
 -- helpers
 function next_mb(id: mb_id): mb_id;
@@ -170,13 +185,10 @@ end;
 procedure push(kind: item_kind; id: mb_id; size: size_value);
 begin
   assert queue_count < QUEUE_DEPTH "output queue overrun";
-  if kind = ITEM_END then
-    assert queue_count <= TAIL_LIMIT "terminating bin behind a long output queue";
-  end;
   queue[queue_count].kind := kind;
   queue[queue_count].id := id;
   queue[queue_count].size := size;
-  if kind = ITEM_END then
+  if kind = ITEM_RUN | kind = ITEM_END then
     undefine queue[queue_count].id;
   end;
   if kind != ITEM_MB then
@@ -195,20 +207,27 @@ begin
     monitor_open := true;
     monitor_count := 0;
     monitor_size := 0;
+    monitor_run := false;
   case ITEM_MB:
     assert monitor_open "MB outside a packet";
+    assert !monitor_run "MB after the outstanding run";
     assert item.id = monitor_next "MB lost, repeated or out of order";
     assert !picture_start(item.id) | monitor_count = 0 "slice spans two pictures";
     monitor_next := next_mb(item.id);
     monitor_count := monitor_count = 2 ? 2 : monitor_count + 1;
     monitor_size := saturate(monitor_size + item.size);
+  case ITEM_RUN:
+    assert !monitor_run "outstanding run sent twice";
+    monitor_run := true;
   case ITEM_END:
     assert monitor_open "tlast outside a packet";
     assert monitor_count > 0 "empty slice";
     assert monitor_size <= BUDGET | monitor_count = 1 "slice over budget";
+    assert monitor_run "slice closed without its outstanding run";
     monitor_open := false;
     undefine monitor_count;
     undefine monitor_size;
+    undefine monitor_run;
   end;
 end;
 
@@ -222,13 +241,14 @@ begin
 
   assert !isundefined(sp_saved) "restore without a checkpoint";
   sp_count := sp_saved;
+  bac_run := bac_saved_run;
   undefine pk_size;
 
   assert history_count > 0 & history[0].id = sc_mb "restarted MB missing from history";
   restart_pending := true;
   -- a one-row picture has only the left neighbour
   restart_mismatch := history[0].intra & history[0].tag != sc_mb;
-  sc_state := SC_TAIL;
+  sc_state := SC_RELEASE;
 end;
 
 startstate
@@ -268,6 +288,14 @@ begin
   sp_message := SP_NONE;
   undefine pk_size;
 
+  command := CMD_NONE;
+  bac_run := false;
+  undefine bac_saved_run;
+  put_event := PUT_NONE;
+
+  pk_tail := TAIL_OPEN;
+  pk_tail_ok := false;
+
   undefine queue;
   queue_count := 0;
 
@@ -280,6 +308,7 @@ begin
   monitor_open := false;
   undefine monitor_count;
   undefine monitor_size;
+  undefine monitor_run;
 end;
 
 -- pipeline sends the next MB
@@ -360,6 +389,8 @@ begin
   push(ITEM_HEADER, sc_slice, 0);
   sp_count := 0;
   undefine sp_saved;
+  bac_run := false;
+  undefine bac_saved_run;
 
   assert !init_request & !init_done "reinit requested twice";
   init_request := true;
@@ -440,21 +471,24 @@ ruleset size: 0..1 do
   end;
 end;
 
--- coder and size projector
-rule "coder codes a bin"
-  bin_valid & sp_message = SP_NONE
-==>
-begin
-  pk_size := saturate(pk_size + bin_size);
-  sp_count := saturate(sp_count + bin_size);
-  if bin_last then
-    sp_message := sp_count > BUDGET ? SP_OVERFLOW : SP_OK;
-  elsif sp_count > BUDGET then
-    sp_message := SP_EARLY;
+-- coder and size projector, a bin may leave outstanding bits or resolve them
+ruleset run: boolean do
+  rule "coder codes a bin"
+    bin_valid & sp_message = SP_NONE
+  ==>
+  begin
+    pk_size := saturate(pk_size + bin_size);
+    sp_count := saturate(sp_count + bin_size);
+    bac_run := run;
+    if bin_last then
+      sp_message := sp_count > BUDGET ? SP_OVERFLOW : SP_OK;
+    elsif sp_count > BUDGET then
+      sp_message := SP_EARLY;
+    end;
+    bin_valid := false;
+    undefine bin_size;
+    undefine bin_last;
   end;
-  bin_valid := false;
-  undefine bin_size;
-  undefine bin_last;
 end;
 
 -- size verdict
@@ -492,24 +526,109 @@ begin
   push(ITEM_MB, sc_mb, pk_size);
   undefine pk_size;
   sp_saved := sp_count;
+  bac_saved_run := bac_run;
 
   assert history[0].id = sc_mb "checkpointed MB missing from history";
   history_pop();
 
   if picture_last(sc_mb) then
     restart_pending := false;
-    sc_state := SC_TAIL;
+    sc_state := SC_RELEASE;
   else
     sc_mb := next_mb(sc_mb);
     sc_state := SC_NEXT;
   end;
 end;
 
--- end_of_slice_flag = 1, flush, tlast
-rule "slice control closes the slice"
-  sc_state = SC_TAIL & queue_count <= TAIL_LIMIT
+-- release of the outstanding run ahead of end_of_slice_flag = 1
+rule "slice control sends the release"
+  sc_state = SC_RELEASE
 ==>
 begin
+  assert command = CMD_NONE "coder command overwritten";
+  command := CMD_RELEASE;
+  sc_state := SC_RELEASED;
+end;
+
+-- The coder takes a command only when idle, that is with no put event
+-- waiting for the packer.
+rule "coder takes a command"
+  command != CMD_NONE & put_event = PUT_NONE
+==>
+begin
+  switch command
+  case CMD_RELEASE:
+    put_event := PUT_RUN;
+    bac_run := false;
+  case CMD_TERMINATE:
+    assert !bac_run "terminating bin with an outstanding run";
+    put_event := PUT_FLUSH;
+  end;
+  command := CMD_NONE;
+end;
+
+rule "packer takes a put event"
+  put_event != PUT_NONE
+==>
+begin
+  switch put_event
+  case PUT_RUN:
+    assert pk_tail = TAIL_OPEN "outstanding run sent twice";
+    pk_tail := TAIL_RUN;
+  case PUT_FLUSH:
+    pk_tail := TAIL_FLUSHED;
+  end;
+  put_event := PUT_NONE;
+end;
+
+-- release taken, packer checkpoint alone
+rule "slice control takes the release"
+  sc_state = SC_RELEASED & command = CMD_NONE & put_event = PUT_NONE
+  & queue_count < QUEUE_DEPTH
+==>
+begin
+  if pk_tail = TAIL_RUN then
+    push(ITEM_RUN, sc_mb, 0);
+    pk_tail := TAIL_RELEASED;
+  end;
+  sc_state := SC_SETTLE;
+end;
+
+-- pack_tail_ok is a registered sample that can lag any change of the queue
+rule "packer samples the tail count"
+  pk_tail_ok != (queue_count <= TAIL_LIMIT)
+==>
+begin
+  pk_tail_ok := queue_count <= TAIL_LIMIT;
+end;
+
+-- The RTL waits two cycles, the delay from pack_checkpoint to pack_tail_ok.
+-- Here slice control waits until the sample has caught up with the queue.
+rule "slice control settles"
+  sc_state = SC_SETTLE & pk_tail_ok = (queue_count <= TAIL_LIMIT)
+==>
+begin
+  sc_state := SC_TAIL;
+end;
+
+-- end_of_slice_flag = 1
+rule "slice control sends the terminating bin"
+  sc_state = SC_TAIL & pk_tail_ok
+==>
+begin
+  assert pk_tail = TAIL_RELEASED "terminating bin before the release";
+  assert queue_count <= TAIL_LIMIT "terminating bin behind a long output queue";
+  command := CMD_TERMINATE;
+  sc_state := SC_CLOSE;
+end;
+
+-- flush taken by the packer, tlast
+rule "slice control closes the slice"
+  sc_state = SC_CLOSE & command = CMD_NONE & put_event = PUT_NONE
+==>
+begin
+  assert pk_tail = TAIL_FLUSHED "tlast before the flush";
+  pk_tail := TAIL_OPEN;
   push(ITEM_END, sc_mb, 0);
 
   if restart_pending then
@@ -559,6 +678,12 @@ cover "two restart reports outstanding"
   report_count = 2;
 cover "terminating bin waits for the output queue"
   sc_state = SC_TAIL & queue_count > TAIL_LIMIT;
+cover "release flushes a run that the restore brought back"
+  sc_state = SC_RELEASE & restart_pending & bac_run;
+cover "release waits for the run to reach the packer"
+  sc_state = SC_RELEASED & put_event = PUT_RUN;
+cover "pack_tail_ok stale after the release checkpoint"
+  sc_state = SC_SETTLE & pk_tail_ok & queue_count > TAIL_LIMIT;
 cover "reinit waits for the other engine"
   sc_state = SC_INIT & init_request & init_state = INIT_OTHER;
 cover "picture start waits for a set that a control reset cleared"

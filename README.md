@@ -70,7 +70,7 @@ Known weaknesses
 * The sign-off DRC ran on 80 of the die's 400 windows, which the command draws; the others are not checked. LVS on ASAP7 traces metal to the cells' pins and extracts no device. The SRAMs are black boxes with typical-only timing views, so their paths and power are estimates.
 * The four-state check runs in Icarus, which is optimistic about unknowns in `if` conditions; the scan-shift check is a zero-delay simulation, so shift timing rests on the sign-off run's `shift` mode.
 * The hand-off views carry no derate; the integration notes give the slack that the 5% derate costs at each port, which the chip must keep.
-* The Murphi model of the slice controller's pipeline does not yet hold the two states that the release command added (`S_RELEASE`, `S_RELEASED`).
+* The Murphi restart model holds the release steps, but it takes the checkpoint and the restore in one step and keeps the outstanding run as one bit. It does not check that their coder commands are taken before the release, the run's length or the two-cycle wait of `S_SETTLE` (Protocol models, Left out).
 * CI ran 50.9 minutes on a machine busy with route-2's detailed routing, since each flow step made global placement again; with that fixed (88186ea) its flow part is synthesis, floorplan and global placement (about 22 minutes there) beside the function checks (about 11 minutes). It was not run again after the fix.
 
 Tools
