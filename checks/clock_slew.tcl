@@ -17,8 +17,8 @@ proc env_or {variable default} {
 }
 
 try {
-  set odb_file [file normalize [env_or CHECK_ODB build/cabac_top/results/asap7/cabac_top/base/6_final.odb]]
-  set spef_file [env_or CHECK_SPEF build/cabac_top/results/asap7/cabac_top/base/6_final.spef]
+  set odb_file [file normalize [env_or CHECK_ODB build/cabac_top/results/asap7/cabac_top/eco/6_final.odb]]
+  set spef_file [env_or CHECK_SPEF build/cabac_top/results/asap7/cabac_top/eco/6_final.spef]
   if {$spef_file ne "estimate"} {
     set spef_file [file normalize $spef_file]
   }

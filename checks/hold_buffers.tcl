@@ -10,7 +10,7 @@ proc finish {verdict figure} {
 }
 
 try {
-  set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/cabac_top/results/asap7/cabac_top/base/6_final.odb"}]
+  set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/cabac_top/results/asap7/cabac_top/eco/6_final.odb"}]
   set out_dir [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks"}]
   if {![file exists $odb_file]} {
     finish FAIL "no database at $odb_file"

@@ -1,152 +1,95 @@
-# ECO on the routed database: clock-tree drive, the test_mode net and the last hold misses
+# A-stepping ECO on the routed database: the last setup misses, by threshold swaps only
+#
+# An SLVT or LVT twin of an ASAP7 cell has the RVT cell's footprint and pins, so a swap needs no
+# new wire. This session only chooses the swaps and writes them out (ECO_SWAPS): the resizer's
+# swaps, made while the global router watches the database, remove the wires of every net on the
+# swapped cell. flow/eco_apply.py makes the same swaps on the routed database and checks that
+# every wire stays.
 utl::set_metrics_stage "eco__{}"
-source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] .. eco tile_edges.tcl]
-load_design 6_0_eco_start.odb 6_0_eco_start.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_0_eco_start.odb
+source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Constraints and parasitics
-# ORFS's written SDC holds test_mode by case analysis, so repair never buffered its fanout. Here it
-# is free, with its at-speed setup out of repair as for scan_en, so that its net meets the slew limit.
+# Timing as sign-off judges the functional mode, on the routed database's extracted wires
 set ::clock_tree_built 1
-read_sdc $::env(CABAC_SDC)
-unset_case_analysis [get_ports test_mode]
-set_false_path -setup -from [get_ports test_mode]
+read_sdc $::env(ECO_SDC)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 
-# Cells as they stand, so that only new and resized ones move in legalization
+# Cells as they stand
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+proc ::eco_figures {} {
+  set figures {}
+  foreach corner {slow fast} {
+    lappend figures [expr {[sta::worst_slack -max -corner $corner]}] [expr {[sta::worst_slack -min -corner $corner]}]
+  }
+  return $figures
+}
+lassign [::eco_figures] setup_slow hold_slow setup_fast hold_fast
+utl::info FLW 901 [format "ECO: before, setup %.2f ps at slow (TNS %.1f ps), hold %.2f ps at slow and %.2f ps at fast" \
+  $setup_slow [sta::total_negative_slack -max -corner slow] $hold_slow $hold_fast]
 
-# Start of the incremental route
-# The start is the routed database before fill, so no filler has to be removed here.
+# The resizer's master swaps report to the global router, which has to be started for that.
+# Nothing is rerouted: no wire changes, so the incremental route is never ended.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Clock-tree drive
-# The SRAM clock buffers drive one or two 25 fF pins through a short wire, and the first delay
-# buffer of clk_ctrl drives the wire to the tree's root: both left slews over 80 ps at SS.
-proc ::eco_swap {inst_name master_name} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 901 "ECO: $inst_name is missing"
-  }
-  set master [[ord::get_db] findMaster $master_name]
-  utl::info FLW 902 "ECO: $inst_name [[$inst getMaster] getName] -> $master_name"
-  $inst swapMaster $master
-  return $inst
-}
-set count 0
+# Threshold swaps alone, to a margin over the limit for the rest of the sign-off's reading
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+
+lassign [::eco_figures] new_setup_slow new_hold_slow new_setup_fast new_hold_fast
+utl::info FLW 902 [format "ECO: after, setup %.2f ps at slow (TNS %.1f ps), hold %.2f ps at slow and %.2f ps at fast" \
+  $new_setup_slow [sta::total_negative_slack -max -corner slow] $new_hold_slow $new_hold_fast]
+
+# What changed: masters of the same footprint, and nothing else
+set swapped 0
 foreach inst [$block getInsts] {
-  if {[string match cabac_sram_clkbuf_* [$inst getName]]} {
-    ::eco_swap [$inst getName] BUFx16f_ASAP7_75t_R
-    incr count
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 903 "ECO: $name was added; this stage only swaps thresholds"
   }
+  lassign [dict get $before $name] old_master old_location old_orient
+  if {$old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
+    utl::error FLW 904 "ECO: $name moved"
+  }
+  set master [$inst getMaster]
+  if {$old_master eq [$master getName]} continue
+  set old [$db findMaster $old_master]
+  if {[regsub {_(R|L|SL)$} $old_master {}] ne [regsub {_(R|L|SL)$} [$master getName] {}]
+      || [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+    utl::error FLW 905 "ECO: $name changed from $old_master to [$master getName], not a threshold twin"
+  }
+  utl::info FLW 906 "ECO: $name $old_master -> [$master getName]"
+  incr swapped
 }
-if {!$count} {
-  utl::error FLW 913 "ECO: no SRAM clock buffer (cabac_sram_clkbuf_*) in the database"
+if {[llength [$block getInsts]] != [dict size $before]} {
+  utl::error FLW 907 "ECO: [expr {[dict size $before] - [llength [$block getInsts]]}] cells were removed"
 }
-::eco_swap cabac_clk_ctrl_delay_0 BUFx12f_ASAP7_75t_R
+utl::info FLW 908 "ECO: $swapped cells swapped in threshold, none moved or added"
 
-# Tree buffers whose loads still see more than 75 ps at SS take the next size up.
-proc ::eco_clock_pins_over {limit} {
-  set drivers {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {[get_property $pin slew_max] > $limit} {
-        dict set drivers [[$driver getInst] getName] 1
-      }
-    }
-  }
-  return [dict keys $drivers]
+# A faster cell shortens hold paths too: the stage fails rather than trade hold for setup.
+if {$new_setup_slow < 0} {
+  utl::error FLW 909 [format "ECO: setup still misses at slow (%.2f ps)" $new_setup_slow]
 }
-set bigger {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-for {set round 0} {$round < 3} {incr round} {
-  set drivers [::eco_clock_pins_over 75]
-  if {![llength $drivers]} break
-  foreach name $drivers {
-    set master [[[$block findInst $name] getMaster] getName]
-    if {![dict exists $bigger $master]} {
-      utl::warn FLW 903 "ECO: $name ($master) drives a clock pin over 75 ps and has no larger size here"
-      continue
-    }
-    ::eco_swap $name [dict get $bigger $master]
+foreach corner {slow fast} old [list $hold_slow $hold_fast] new [list $new_hold_slow $new_hold_fast] {
+  if {$new < min($old, 0.0)} {
+    utl::error FLW 910 [format "ECO: hold at %s fell from %.2f to %.2f ps" $corner $old $new]
   }
 }
 
-# Slew, then setup and hold at both corners
-repair_design
-repair_timing -setup -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
-repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
-
-# Legalization moves only new and resized cells.
-set kept {}
-set moving {}
+set stream [open $::env(ECO_SWAPS) w]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    lappend kept $inst
-  } else {
-    lappend moving $inst
-  }
+  set master [[$inst getMaster] getName]
+  if {[lindex [dict get $before $name] 0] ne $master} { puts $stream "$name $master" }
 }
-utl::info FLW 905 "ECO: [llength $moving] new or resized cells, [llength $kept] cells held in place"
-# New and resized cells keep one site free on each side, away from the old pins whose wires stay.
-foreach inst $kept { $inst setPlacementStatus LOCKED }
-foreach inst $moving { dpl::set_padding_inst $inst 1 1 }
-set result [catch {detailed_placement} message]
-foreach inst $kept { $inst setPlacementStatus PLACED }
-foreach inst $moving { dpl::set_padding_inst $inst 0 0 }
-if {$result} {
-  utl::error FLW 904 "ECO: detailed placement failed: $message"
-}
-check_placement -verbose
-set moved 0
-foreach inst [concat $kept $moving] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-utl::info FLW 912 "ECO: $moved of [dict size $before] cells moved"
-
-# Wires of every net on a new, resized or moved cell are routed again, and so are those of the
-# nets that a router tile barely touches (eco/tile_edges.tcl).
-set dirty {}
-foreach inst $moving {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
-  }
-}
-set count [eco_destroy_wires [dict values $dirty]]
-utl::info FLW 906 "ECO: $count nets of new, resized or moved cells to route again"
-set count [eco_destroy_wires [eco_tile_edge_nets $block]]
-utl::info FLW 911 "ECO: $count nets with a pin over a router tile edge, routed afresh"
-
-# Rerouting
-global_route -end_incremental
-set additional_args ""
-append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# A second detailed_route in one session reuses the router's first copy of the design, so a retry
-# here would meet the same wires. A pin still without access point stops the stage with its name.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$additional_args
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+close $stream

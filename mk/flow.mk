@@ -44,31 +44,40 @@ route: grt
 	$(ORFS) route
 	$(STAMPS) record $(FLOW_RESULTS) route
 
+# ORFS's GDS merge has a phony prerequisite (check-klayout), so it would merge again on every call.
 finish: route
-	$(ORFS) finish
-	$(STAMPS) record $(FLOW_RESULTS) finish
+	@if $(STAMPS) current $(FLOW_RESULTS) finish && [ -s $(FLOW_RESULTS)/6_final.gds ]; then \
+	  echo "finish: routed database and final stage unchanged"; \
+	else $(ORFS) finish && $(STAMPS) record $(FLOW_RESULTS) finish; fi
 
-# ECO on the routed database, written as the variant eco (6_final.* there); it runs again when the
-# routed database or flow/eco.tcl changes.
+# ECO on the routed database, written as the variant eco (6_final.* there): threshold swaps for
+# the last setup misses, with no cell moved and no wire changed (flow/eco.tcl). It runs again when
+# the routed database, the script or the constraints that it times with change.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/eco
-# The database that is signed off and handed on: the routed one, until the ECO stage routes clean
-FINAL_RESULTS = $(FLOW_RESULTS)
-# The ECO is timed on extracted wires, so its hold repair needs none of the flow's allowance for
-# the change from estimated to extracted parasitics.
-ECO_HOLD_MARGIN = 5
+# The A-stepping's database that is signed off, handed on and taken to the B-stepping
+FINAL_RESULTS = $(ECO_RESULTS)
+# Over sign-off's limit of 0: the flow read route-2's worst path 5.5 ps later than sign-off did,
+# because of the launch register that the input budget counts from; the rest is for the
+# extraction after the swaps.
+ECO_SETUP_MARGIN = 10
+ECO_INPUTS = flow/eco.tcl flow/eco_apply.py constraints/func.sdc constraints/boundary.sdc
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=eco
 
 eco: finish
-	@want=$$(cat $(FLOW_RESULTS)/stamps/finish.sha256 flow/eco.tcl eco/tile_edges.tcl | sha256sum | cut -c1-64); \
+	@want=$$( (cat $(FLOW_RESULTS)/stamps/finish.sha256 $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN)) | sha256sum | cut -c1-64); \
 	if [ -s $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.sha256 2>/dev/null)" = "$$want" ]; then \
-	  echo "eco: routed database and script unchanged"; exit 0; fi; \
+	  echo "eco: routed database and ECO unchanged"; exit 0; fi; \
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-	cp $(FLOW_RESULTS)/5_2_route.odb $(ECO_RESULTS)/6_0_eco_start.odb && \
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_start.sdc && \
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_start.odb && \
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+	  ECO_SDC=constraints/func.sdc ECO_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAPS=$(abspath $(ECO_RESULTS))/eco_swaps.txt && \
+	openroad -python -no_splash -exit flow/eco_apply.py $(ECO_RESULTS)/6_0_eco_start.odb \
+	  $(ECO_RESULTS)/eco_swaps.txt $(ECO_RESULTS)/6_1_fill.odb > $(FLOW_WORK)/logs/asap7/cabac_top/eco/6_0_eco_apply.log 2>&1 && \
+	tail -n 1 $(FLOW_WORK)/logs/asap7/cabac_top/eco/6_0_eco_apply.log && \
 	test -s $(ECO_RESULTS)/6_1_fill.odb && \
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds && \
 	echo $$want > $(ECO_RESULTS)/eco.sha256

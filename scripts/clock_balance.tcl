@@ -1,8 +1,8 @@
 # Clock balance of a routed cabac_top: the two trees' mean register arrival and each SRAM clock pin
 # against the clk_core mean, per corner, on extracted parasitics (func mode)
 
-set odb [expr {[info exists ::env(BALANCE_ODB)] ? $::env(BALANCE_ODB) : "build/cabac_top/results/asap7/cabac_top/base/6_final.odb"}]
-set spef [expr {[info exists ::env(BALANCE_SPEF)] ? $::env(BALANCE_SPEF) : "build/cabac_top/results/asap7/cabac_top/base/6_final.spef"}]
+set odb [expr {[info exists ::env(BALANCE_ODB)] ? $::env(BALANCE_ODB) : "build/cabac_top/results/asap7/cabac_top/eco/6_final.odb"}]
+set spef [expr {[info exists ::env(BALANCE_SPEF)] ? $::env(BALANCE_SPEF) : "build/cabac_top/results/asap7/cabac_top/eco/6_final.spef"}]
 set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 read_db $odb

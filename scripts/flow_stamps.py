@@ -4,7 +4,8 @@
 ORFS decides by file dates, and a fresh checkout dates every source after the kept build.
 `restore` dates the results of each stage whose inputs still hash to its stamp in stage order,
 so that ORFS starts at the first stage whose inputs changed. `record STAGE` stamps that stage
-and those before it, after a make run that built it.
+and those before it, after a make run that built it. `current STAGE` exits 0 only if that stage
+and those before it are unchanged, for targets that ORFS would remake regardless of dates.
 """
 import hashlib
 import os
@@ -68,7 +69,7 @@ def main():
     stamps = folder / "stamps"
     if not folder.is_dir():
         print(f"flow_stamps: {folder} holds no results yet")
-        return 0
+        return 1 if action == "current" else 0
     stamps.mkdir(exist_ok=True)
     now = time.time() - 10
     for stage, prefixes, digest in stage_hashes():
@@ -80,7 +81,14 @@ def main():
             if stage == last:
                 return 0
             continue
-        if not found or not stamp.exists() or stamp.read_text().strip() != digest:
+        unchanged = found and stamp.exists() and stamp.read_text().strip() == digest
+        if action == "current":
+            if not unchanged:
+                return 1
+            if stage == last:
+                return 0
+            continue
+        if not unchanged:
             print(f"flow_stamps: {stage} and later stages follow ORFS's dates")
             return 0
         now += 1

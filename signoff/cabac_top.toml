@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/cabac_top/results/asap7/cabac_top/base/1_2_yosys.v"
-odb = "build/cabac_top/results/asap7/cabac_top/base/6_final.odb"
-gds = "build/cabac_top/results/asap7/cabac_top/base/6_final.gds"
+odb = "build/cabac_top/results/asap7/cabac_top/eco/6_final.odb"
+gds = "build/cabac_top/results/asap7/cabac_top/eco/6_final.gds"
 
 [timing]
 max_slew_ns = 0.160

@@ -3,14 +3,16 @@ include = "signoff/cabac_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The A results are those that signoff/cabac_top.toml signs off, and the ECO writes the variant b beside them.
+# The A results are those that signoff/cabac_top.toml signs off (the A-stepping's threshold ECO on
+# the routed database), and the B-stepping's ECO writes the variant b beside them.
 [vars]
-a_results = "build/cabac_top/results/asap7/cabac_top/base"
+synth_results = "build/cabac_top/results/asap7/cabac_top/base"
+a_results = "build/cabac_top/results/asap7/cabac_top/eco"
 b_results = "build/cabac_top/results/asap7/cabac_top/b"
 
 # The ECO changes no logic, so the B netlist is proved against A's synthesized netlist.
 [files]
-synth = "$a_results/1_2_yosys.v"
+synth = "$synth_results/1_2_yosys.v"
 odb = "$b_results/6_final.odb"
 gds = "$b_results/6_final.gds"
 

@@ -4,7 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 project=$(cd "$here/../.." && pwd)
-odb=${CHECK_ODB:-$project/build/cabac_top/results/asap7/cabac_top/base/6_final.odb}
+odb=${CHECK_ODB:-$project/build/cabac_top/results/asap7/cabac_top/eco/6_final.odb}
 work=${SCAN_SHIFT_DIR:-$project/build/checks/scan_shift}
 threads=${SCAN_SHIFT_THREADS:-2}
 samples=1300
