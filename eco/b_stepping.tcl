@@ -188,9 +188,19 @@ foreach name [dict keys $dirty] {
   }
 }
 
-# Wires to route again: nets of new and moved cells, and signal nets with a pin over a tile edge
+# Wires to route again: nets of new and moved cells, and signal nets with a pin just over a router
+# tile edge where the router will work
 set count [eco_destroy_wires [dict values $dirty]]
 utl::info FLW 926 "ECO B: $count nets of new or moved cells to route again"
+
+# The resizer's swaps, made while the global router watches, leave the nets of a swapped cell
+# without wires, though the pins are where they were. Those nets are routed again too.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $dirty [$net getName]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted $net }
+}
+utl::info FLW 931 "ECO B: [llength $unrouted] nets of threshold-swapped cells lost their wires and are routed again"
 if {[info exists ::env(B_REROUTE_SIGNALS)] && $::env(B_REROUTE_SIGNALS)} {
   # Fallback, should a pin still stop the router: every signal wire goes, the guides stay, and
   # only the frozen clock wires are loaded from the database.
@@ -201,34 +211,26 @@ if {[info exists ::env(B_REROUTE_SIGNALS)] && $::env(B_REROUTE_SIGNALS)} {
   set count [eco_destroy_wires $signals]
   utl::info FLW 930 "ECO B: every signal wire removed, $count nets routed afresh"
 } else {
-  set count [eco_destroy_wires [eco_tile_edge_nets $block 1]]
-  utl::info FLW 927 "ECO B: $count signal nets with a pin over a router tile edge, routed afresh"
+  # The router rips wires up only in the tiles round its violations, and those lie along the new
+  # wires: the search covers the pins' box of each changed net, widened by two router tiles.
+  set region [eco_region [concat [dict values $dirty] $unrouted] 14]
+  set count [eco_destroy_wires [eco_tile_edge_nets $block 1 $region]]
+  utl::info FLW 927 "ECO B: $count signal nets with a pin over a router tile edge near the changes, routed afresh"
 }
 
-# Rerouting
-global_route -end_incremental
-set additional_args ""
-append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_b_drc.rpt -verbose 1 {*}$additional_args
-
-# The router may rip up any wire near a violation, so every clock wire is compared with the start.
-set touched {}
-dict for {name net} $clock_nets {
-  if {[::eco_b_wire_print $net] ne [dict get $clock_prints $name]} { lappend touched $name }
-}
-if {[llength $touched]} {
-  utl::error FLW 928 "ECO B: [llength $touched] clock nets were routed again, [lindex $touched 0] first"
-}
+# Clock wires as they stand, for the routing session to compare with
+set stream [open $::env(RESULTS_DIR)/6_0_b_clock_wires.txt w]
+dict for {name print} $clock_prints { puts $stream [list $name $print] }
+close $stream
 
 # The marks are taken off again, so that the database carries none of the ECO's own settings.
 foreach object [concat [dict values $clock_nets] [dict values $clock_drivers]] {
   $object setDoNotTouch 0
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Global routing of the changed nets; the guides are kept in the database for the routing
+# session (eco/b_route.tcl), which may run more than once.
+global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/6_0_b_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

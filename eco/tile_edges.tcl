@@ -19,7 +19,7 @@ proc eco_destroy_wires {nets} {
 # of such a pin on a wire that the database brought in, it finds no access point there and stops
 # with DRT-1231, though the net itself was not changed (route-1's database, pass 0 and pass 2).
 # Nets that the router routes afresh have not stopped so, which is why these lose their wires.
-proc eco_tile_edge_nets {block {skip_clocks 0}} {
+proc eco_tile_edge_nets {block {skip_clocks 0} {region ""}} {
   set sliver [[[ord::get_db_tech] findLayer M1] getWidth]
   set grid [$block getGCellGrid]
   set edges {}
@@ -63,6 +63,7 @@ proc eco_tile_edge_nets {block {skip_clocks 0}} {
           set y_high [expr {max($y_high, [$box yMin] + $y1)}]
         }
       }
+      if {$region ne "" && ![dict exists $region [eco_gcell_key $grid [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]]]} continue
       foreach axis {x y} low [list $x_low $y_low] high [list $x_high $y_high] {
         foreach cut [dict get $edges $axis] {
           if {$cut > $low && $cut < $high && min($cut - $low, $high - $cut) < $sliver} {
@@ -73,4 +74,47 @@ proc eco_tile_edge_nets {block {skip_clocks 0}} {
     }
   }
   return [dict values $found]
+}
+
+# GCell of a point, as "column,row"
+proc eco_gcell_key {grid x y} {
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set column [expr {($x - [lindex $xs 0]) / ([lindex $xs 1] - [lindex $xs 0])}]
+  set row [expr {($y - [lindex $ys 0]) / ([lindex $ys 1] - [lindex $ys 0])}]
+  return "$column,$row"
+}
+
+# GCells round a set of nets: each net's box of pins, widened by a margin in GCells
+proc eco_region {nets margin} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set region {}
+  foreach net $nets {
+    set x_low 1e12; set x_high -1e12; set y_low 1e12; set y_high -1e12
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x_low [expr {min($x_low, [$box xMin])}]
+      set x_high [expr {max($x_high, [$box xMax])}]
+      set y_low [expr {min($y_low, [$box yMin])}]
+      set y_high [expr {max($y_high, [$box yMax])}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x_low [expr {min($x_low, [$box xMin])}]
+      set x_high [expr {max($x_high, [$box xMax])}]
+      set y_low [expr {min($y_low, [$box yMin])}]
+      set y_high [expr {max($y_high, [$box yMax])}]
+    }
+    if {$x_low > $x_high} continue
+    lassign [split [eco_gcell_key $grid $x_low $y_low] ,] c0 r0
+    lassign [split [eco_gcell_key $grid $x_high $y_high] ,] c1 r1
+    for {set c [expr {$c0 - $margin}]} {$c <= $c1 + $margin} {incr c} {
+      for {set r [expr {$r0 - $margin}]} {$r <= $r1 + $margin} {incr r} {
+        dict set region "$c,$r" 1
+      }
+    }
+  }
+  # An empty region would mean no filter at all, so it holds one key outside the grid.
+  if {![dict size $region]} { dict set region none 1 }
+  return $region
 }
