@@ -21,10 +21,10 @@ ECO_AUDIT = FLOW_HOME=$(FLOW_HOME) openroad -python -no_splash -exit scripts/eco
 # last, because its record takes the figures of both sign-off runs and both clock-slew checks.
 SIGNOFF_LOGS = $(OWN_CHECKS_OUT)/steps
 
-signoff: finish
+signoff: eco
 	@$(MAKE) --no-print-directory signoff-steps
 
-release: finish
+release: eco
 	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_FLAGS=--release SIGNOFF_RUNS=$(SIGNOFF_RUNS)/release \
 	  SIGNOFF_LOGS=$(OWN_CHECKS_OUT)/release-steps
 

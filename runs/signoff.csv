@@ -10,7 +10,7 @@ cabac_top,exceptions,4
 cabac_top,hold_slack_ns,0.000506
 cabac_top,period_ns,1.176
 cabac_top,power_mw,85.2585
-cabac_top,setup_slack_ns,-0.010053
+cabac_top,setup_slack_ns,0.014462
 cabac_top,synth_cells,75394
 cabac_top,timed_endpoints,55404
 cabac_top,wire_length_um,576213
