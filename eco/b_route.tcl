@@ -59,10 +59,16 @@ dict for {name print} $clock_prints {
   set net [$block findNet $name]
   if {$net eq "NULL" || [::eco_b_wire_print $net] ne $print} { lappend touched $name }
 }
+# The database is still written, so that the sign-off runs and the ECO audit measure it, and make
+# fails the stage at its end on this list.
+set stream [open $::env(RESULTS_DIR)/6_0_b_clock_nets_rerouted.txt w]
+foreach name $touched { puts $stream $name }
+close $stream
 if {[llength $touched]} {
-  utl::error FLW 928 "ECO B: [llength $touched] clock nets were routed again, [lindex $touched 0] first"
+  utl::warn FLW 928 "ECO B: [llength $touched] of [dict size $clock_prints] clock nets were routed again, [lindex $touched 0] first"
+} else {
+  utl::info FLW 942 "ECO B route: [dict size $clock_prints] clock nets kept their wires"
 }
-utl::info FLW 942 "ECO B route: [dict size $clock_prints] clock nets kept their wires"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -3,9 +3,12 @@
 B_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/b
 B_INPUTS = eco/b_stepping.tcl eco/b_route.tcl eco/tile_edges.tcl eco/b_flow.sdc constraints/b/func.sdc \
 	constraints/b/shift.sdc constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
-# The ECO is timed on A's extracted wires, which the reroute below changes. Its hold repair aims
-# 5 ps over the limit, for the wires that the reroute changes.
-B_HOLD_MARGIN = 5
+# The ECO is timed on A's extracted wires, which the reroute below changes. With 5 ps over the
+# limit, one scan link still missed hold at FF by 0.5 ps after the reroute (eco-b-5), and slews
+# repaired to the limit came out up to 8% over it, so both repairs keep a margin. The flow's 20%
+# took 6,266 buffers in a trial of the repair session, so the slew margin is 10%.
+B_HOLD_MARGIN = 10
+B_SLEW_MARGIN = 10
 # The changed nets and those near them with a pin just over a router tile edge are routed again (0). Every
 # signal net routed afresh from its guides (1) is the fallback should a pin still stop the router,
 # at about the time of a full detailed route.
@@ -13,6 +16,11 @@ B_REROUTE_SIGNALS ?= 0
 # Routing attempts: each one that a pin stops (DRT-1231) gives that pin's net to the next
 B_ROUTE_ATTEMPTS = 6
 B_LOGS = $(FLOW_WORK)/logs/asap7/cabac_top/b
+# The requirements freeze the clock wires. The router may still rip up clock nets beside its
+# violations, and the stage fails on any that it changed, after writing every result.
+B_CLOCK_WIRES = if [ ! -e $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then echo "eco-b: no clock-wire list"; false; \
+	elif [ -s $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then \
+	echo "eco-b: $$(wc -l < $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt) clock nets were routed again ($(B_RESULTS)/6_0_b_clock_nets_rerouted.txt)"; false; fi
 B_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=b
 
@@ -20,14 +28,14 @@ B_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flo
 
 # It runs again when the A database or any of its own inputs changes.
 eco-b: eco
-	@want=$$( (cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS); echo $(B_REROUTE_SIGNALS)) | sha256sum | cut -c1-64); \
+	@want=$$( (cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS); echo $(B_REROUTE_SIGNALS) $(B_HOLD_MARGIN) $(B_SLEW_MARGIN)) | sha256sum | cut -c1-64); \
 	if [ -s $(B_RESULTS)/6_final.gds ] && [ "$$(cat $(B_RESULTS)/eco_b.sha256 2>/dev/null)" = "$$want" ]; then \
-	  echo "eco-b: A database and ECO unchanged"; exit 0; fi; \
+	  echo "eco-b: A database and ECO unchanged"; $(B_CLOCK_WIRES); exit $$?; fi; \
 	rm -rf $(B_RESULTS) && mkdir -p $(B_RESULTS) && \
 	cp $(FINAL_RESULTS)/6_final.odb $(B_RESULTS)/6_0_b_start.odb && \
 	cp $(FINAL_RESULTS)/6_final.sdc $(B_RESULTS)/6_0_b_start.sdc && \
 	$(B_ORFS) run RUN_SCRIPT=$(abspath eco/b_stepping.tcl) RUN_LOG_NAME_STEM=6_0_eco_b \
-	  B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) B_HOLD_MARGIN=$(B_HOLD_MARGIN) B_REROUTE_SIGNALS=$(B_REROUTE_SIGNALS) && \
+	  B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) B_HOLD_MARGIN=$(B_HOLD_MARGIN) B_SLEW_MARGIN=$(B_SLEW_MARGIN) B_REROUTE_SIGNALS=$(B_REROUTE_SIGNALS) && \
 	test -s $(B_RESULTS)/6_0_b_grt.odb && \
 	: > $(B_RESULTS)/retry_pins.txt && { \
 	attempt=1; while :; do \
@@ -41,7 +49,8 @@ eco-b: eco
 	done; } && \
 	test -s $(B_RESULTS)/6_1_fill.odb && \
 	$(B_ORFS) do-6_final.sdc do-6_report do-gds && \
-	echo $$want > $(B_RESULTS)/eco_b.sha256
+	echo $$want > $(B_RESULTS)/eco_b.sha256 && \
+	$(B_CLOCK_WIRES)
 
 # Timing of an ECO variant's final database in both modes, at the slow and fast corners
 # (make eco-modes REPORT_VARIANT=eco for the A-stepping's ECO)
