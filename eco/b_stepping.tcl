@@ -87,6 +87,13 @@ proc ::eco_b_slow_drivers {} {
   }
   return [dict keys $drivers]
 }
+# Flops and clock gates are tree sinks, which the ECO keeps as they are (the flow's dont-use list).
+proc ::eco_b_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
 set swapped 0
 for {set round 0} {$round < 2} {incr round} {
   set count 0
@@ -95,7 +102,7 @@ for {set round 0} {$round < 2} {incr round} {
     set master [[$inst getMaster] getName]
     if {[$inst isDoNotTouch] || ![string match *_ASAP7_75t_R $master]} continue
     set twin [$db findMaster [regsub {_R$} $master _SL]]
-    if {$twin eq "NULL"} continue
+    if {$twin eq "NULL" || [::eco_b_dont_use [$twin getName]]} continue
     $inst swapMaster $twin
     incr count
   }
@@ -105,7 +112,8 @@ for {set round 0} {$round < 2} {incr round} {
 utl::info FLW 929 "ECO B: $swapped drivers of nets over the transition limit swapped to SLVT"
 
 # Transition, then setup, then hold at both corners
-repair_design
+# The flow's slew margin, since the reroute lengthens some wires after this repair
+repair_design -slew_margin $::env(B_SLEW_MARGIN) -cap_margin $::env(B_SLEW_MARGIN)
 repair_timing -setup -setup_margin 0
 repair_timing -hold -setup_margin 0 -hold_margin $::env(B_HOLD_MARGIN)
 
@@ -193,14 +201,7 @@ foreach name [dict keys $dirty] {
 set count [eco_destroy_wires [dict values $dirty]]
 utl::info FLW 926 "ECO B: $count nets of new or moved cells to route again"
 
-# The resizer's swaps, made while the global router watches, leave the nets of a swapped cell
-# without wires, though the pins are where they were. Those nets are routed again too.
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $dirty [$net getName]]} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted $net }
-}
-utl::info FLW 931 "ECO B: [llength $unrouted] nets of threshold-swapped cells lost their wires and are routed again"
+
 if {[info exists ::env(B_REROUTE_SIGNALS)] && $::env(B_REROUTE_SIGNALS)} {
   # Fallback, should a pin still stop the router: every signal wire goes, the guides stay, and
   # only the frozen clock wires are loaded from the database.
@@ -213,8 +214,10 @@ if {[info exists ::env(B_REROUTE_SIGNALS)] && $::env(B_REROUTE_SIGNALS)} {
 } else {
   # The router rips wires up only in the tiles round its violations, and those lie along the new
   # wires: the search covers the pins' box of each changed net, widened by two router tiles.
-  set region [eco_region [concat [dict values $dirty] $unrouted] 14]
-  set count [eco_destroy_wires [eco_tile_edge_nets $block 1 $region]]
+  set region [eco_region [dict values $dirty] 14]
+  set edge_nets [eco_tile_edge_nets $block 1 $region]
+  foreach net $edge_nets { dict set dirty [$net getName] $net }
+  set count [eco_destroy_wires $edge_nets]
   utl::info FLW 927 "ECO B: $count signal nets with a pin over a router tile edge near the changes, routed afresh"
 }
 
@@ -231,6 +234,18 @@ foreach object [concat [dict values $clock_nets] [dict values $clock_drivers]] {
 # Global routing of the changed nets; the guides are kept in the database for the routing
 # session (eco/b_route.tcl), which may run more than once.
 global_route -end_incremental
+
+# The global route removes the wires of every net on a swapped cell too, though the pins stayed
+# where they were (eco-b-4). Those nets are routed again, and so are the tile-edge nets near them.
+if {!([info exists ::env(B_REROUTE_SIGNALS)] && $::env(B_REROUTE_SIGNALS))} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $dirty [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted $net }
+  }
+  set count [eco_destroy_wires [eco_tile_edge_nets $block 1 [eco_region $unrouted 14]]]
+  utl::info FLW 931 "ECO B: [llength $unrouted] nets of swapped cells lost their wires in the global route; $count tile-edge nets near them routed afresh"
+}
 orfs_write_db $::env(RESULTS_DIR)/6_0_b_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
