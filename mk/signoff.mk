@@ -16,10 +16,10 @@ ECO_AUDIT = FLOW_HOME=$(FLOW_HOME) openroad -python -no_splash -exit scripts/eco
 .PHONY: signoff release signoff-steps signoff-run-a signoff-run-b own-checks own-checks-a own-checks-b \
 	eco-audit eco-record check-eco-audit-selftest
 
-# Every step runs even after one fails, and the target fails at the end. The B-stepping's ECO
-# runs alone, since its detailed route takes 33 GB and a sign-off run beside it was killed for
-# memory (eco-b-1). The two steppings' checks then run side by side. The ECO audit comes last,
-# because its record takes the figures of both sign-off runs and both clock-slew checks.
+# Every step runs even after one fails, and the target fails at the end. The steps run one after
+# another: the B-stepping's detailed route takes 33 GB, and a sign-off run beside it, or two
+# sign-off runs side by side, were killed for memory on a 47 GB machine. The ECO audit comes
+# last, because its record takes the figures of both sign-off runs and both clock-slew checks.
 SIGNOFF_LOGS = $(OWN_CHECKS_OUT)/steps
 
 signoff: eco
@@ -34,11 +34,7 @@ signoff-steps:
 	run() { for step in "$$@"; do \
 	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || touch $(SIGNOFF_LOGS)/$$step.failed; \
 	  echo "$$step: $$( [ -e $(SIGNOFF_LOGS)/$$step.failed ] && echo FAILED || echo passed)"; done; }; \
-	run eco-b; \
-	run signoff-run-b own-checks-b & b=$$!; \
-	run signoff-run-a check-xprop check-tail own-checks-a; \
-	wait $$b; \
-	run eco-audit; \
+	run eco-b signoff-run-a check-xprop check-tail own-checks-a signoff-run-b own-checks-b eco-audit; \
 	failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/[.]failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "make $(if $(SIGNOFF_FLAGS),release,signoff): FAILED: $$failed(logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "make $(if $(SIGNOFF_FLAGS),release,signoff): passed"

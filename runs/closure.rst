@@ -42,7 +42,7 @@ So the flow's own extraction agrees with sign-off's when it is read for each cor
 
 Two changes follow. The chains are dealt out again after the tree, by clock leaf (``flow/scan_reorder.tcl``). Each clock keeps its chains, ports and lengths, but links between leaves fell from 9,584 to 1,318 (cts-2), so far fewer links cross from one branch to another. Hold repair now aims 14 ps over the limit (``HOLD_SLACK_MARGIN``), the 5 ps of route-1 plus the 8.8 ps that the estimate lost.
 
-In route-2 the per-corner read did not bring the two figures within 2 ps. The flow's final report gave -2.72 ps at FF and sign-off +0.51 ps, on the same endpoint (``scan_in[16]`` into a flop behind a clock gate), 3.2 ps apart. The cause of that difference was not found; sign-off sets its own via resistances before extraction, which the flow does not.
+In route-2 the per-corner read did not bring the two figures within 2 ps. The flow's final report gave -2.72 ps at FF and sign-off +0.51 ps, on the same endpoint (``scan_in[16]`` into a flop behind a clock gate), 3.2 ps apart. The cause was found afterwards, on eco-3's database. The port budgets count from the register that ``at_mean_arrival`` finds nearest the mean arrival, at every corner that the session has loaded. Sign-off times one corner a session, so at FF it counts from a register (engine 0's ``write_data[2]``) that the clock reaches at 188.8 ps. The flow loads both corners and counts from a register nearest both means, and which one that is also depends on the SDC: 185.6 ps at FF in the final report's SDC (``predict_mvp[6]``, so -2.72 ps) and 192.0 ps with the functional SDC (``absolute[1][25]``, +3.74 ps). With the fast corner alone, the flow picks engine 1's ``write_data[6]`` and reads -1.66 ps, still 2.2 ps from sign-off, since the registers near the mean differ by fractions of a picosecond and the two tools' delay calculation does not pick the same one. At SS alone both read +14.46 ps. So the figures agree within the budgets' choice of reference, which moves the input-port hold paths (scan inputs) by up to 3.3 ps. The flow was not changed for it, and the 2 ps goal is not met.
 
 Density
 -------
@@ -151,12 +151,131 @@ The electrical and hold rows of ``signoff/pending`` held nothing any more and we
 
 Scan links now need 624 hold buffers in place of 1,678. The data pins took more (784, of them 668 on the syntax inputs' registers behind their ports) and so did the init table's inputs (291), because repair now aims 14 ps over the limit.
 
+A-stepping ECO
+--------------
+
+Route-2's setup miss at SS is one trunk: ``nal0_tready`` enters through ``input332``, and the load enable of engine 0's output register is built by ``_124548_``, ``_124549_`` and ``_124554_`` and then buffered by ``place19112`` to 39 loads. Every cell on it was RVT. The ECO stage (``make eco``, eco-3 at e93944e) now reads route-2's final database with its extracted wires and the functional SDC, and lets ``repair_timing`` use threshold swaps alone, 10 ps over the limit. It swapped four cells to SLVT, moved none and added none.
+
+::
+
+   [INFO FLW-0901] ECO: before, setup -15.57 ps at slow (TNS -364.3 ps), hold 19.89 ps at slow and 3.74 ps at fast
+   [INFO FLW-0902] ECO: after, setup 14.46 ps at slow (TNS 0.0 ps), hold 19.89 ps at slow and 3.74 ps at fast
+   eco_apply: place19112 BUFx6f_ASAP7_75t_R -> BUFx6f_ASAP7_75t_SL, wires kept
+   eco_apply: 4 cells swapped in threshold, wires and places kept
+
+The flow reads this path 5.5 ps later than sign-off, because its input budget counts from another launch register (``at_mean_arrival``), so its -15.6 ps is sign-off's -10.1 ps. The first try of the stage wrote the database from the repair session, and sign-off's parasitics check failed on it: 8 of 82,936 nets had no wires. They were the nets of the four swapped cells. The resizer's swaps, made while the global router watches the database, remove the wires of every net on the cell (the bare ``swapMaster`` of odb keeps them, which was tried on the same cells). The repair session now only writes the swaps, and ``flow/eco_apply.py`` makes them on the routed database, checking footprint and pins, place and each wire. It fails on a swap to another footprint (``NAND2x1`` to ``NAND2x2``, tried) and on an empty list. The final report and the GDS merge then run on the result.
+
+Sign-off on the ECO database (``--only timing,parasitics,electrical``, the rest of the run is below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-2
+     - eco-3
+   * - Setup, func, SS / TT / FF (ps)
+     - -10.1 / +158.4 / +251.9
+     - +14.5 / +180.7 / +267.6
+   * - Hold, func, SS / TT / FF (ps)
+     - +16.0 / +9.3 / +0.5
+     - +16.0 / +9.3 / +0.5
+   * - Setup, shift, SS (ns)
+     - +5.01
+     - +5.01
+   * - Cells swapped, moved, added
+     - 
+     - 4, 0, 0
+
+The worst setup path at SS is now on engine 1's context bank write data. The setup row of ``signoff/pending`` was removed. The full sign-off run on eco-3 first failed only its record check (setup moved from -10.1 to +14.5 ps, beyond 2% of the period). ``runs/signoff.csv`` was recorded again with ``--only slack,routing --record``, and the full run at 22c3659 then ended:
+
+::
+
+   SIGNOFF PASS cabac_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Our own checks on eco-3 pass except density (85.8%, 16 bins over), so the A-stepping is not signed off.
+
 B-stepping
 ----------
 
-``make signoff`` ran the B-stepping's ECO beside A's sign-off run. Before routing it swapped 446 drivers to SLVT, added 53 cells, moved none of 88,210, and removed the wires of 44 changed nets and 10,894 nets over a router tile edge. Its detailed route was then killed by the kernel for memory (25.7 GB resident, beside A's sign-off run) three minutes into the first pass (eco-b-1), so B's sign-off run, own checks and the ECO audit failed for want of a database. ``make eco-b`` was started again alone at 12 threads. Its first router pass stood at 60% with 17,416 violations when this record was written, so the B-stepping has no routed database, sign-off run, audit or record here.
+``make signoff`` ran the B-stepping's ECO beside A's sign-off run. Before routing it swapped 446 drivers to SLVT, added 53 cells, moved none of 88,210, and removed the wires of 44 changed nets and 10,894 nets over a router tile edge. Its detailed route was then killed by the kernel for memory (25.7 GB resident, beside A's sign-off run) three minutes into the first pass (eco-b-1), so B's sign-off run, own checks and the ECO audit failed for want of a database. ``make eco-b`` was started again alone at 12 threads (eco-b-2), and the session's stop ended it in its first router pass (17,416 violations at 60%).
+
+The stage was then split in two sessions. The repair session (``eco/b_stepping.tcl``) ends after global routing and writes the database with its guides. The routing session (``eco/b_route.tcl``) can run again, and make does run it again with the net of each pin that stops the router (DRT-1231), up to six times, since a second ``detailed_route`` in one session does not read the design again. Nets over a router tile edge now lose their wires only near the changed nets, within two router tiles of each one's pins (5,791 nets). eco-b-3 started from the first, faulty database of eco-3 and was stopped when that fault was found.
+
+eco-b-4 (e5967c0, 12 threads) started from eco-3. Its repair session found what eco-b-1 did:
+
+::
+
+   [INFO FLW-0929] ECO B: 445 drivers of nets over the transition limit swapped to SLVT
+   [INFO RSZ-0038] Inserted 39 buffers in 37 nets.
+   [INFO RSZ-0094] Found 5 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 14 hold buffers.
+   [INFO FLW-0923] ECO B: 53 cells added, 1 resized, 447 of like footprint swapped, 0 of 88210 moved (at most 1764)
+   [INFO FLW-0927] ECO B: 5791 signal nets with a pin over a router tile edge near the changes, routed afresh
+
+The global route of the changed nets also removed the wires of the nets on the swapped cells, as in eco-3 (7,028 nets without wires in the written database, against 5,835 removed on purpose). The router then took about 1 h 5 min and seven passes to no violation (22,849, 2,494, 1,667, 120, 32, 1, 0), and no pin stopped it. But it had rerouted 338 of the 1,638 clock nets, beside its violations, and the stage stopped on that:
+
+::
+
+   [ERROR FLW-0928] ECO B: 338 clock nets were routed again, clknet_3_7_0_u_engine1.u_binarizer.u_residual.g_buffer\[1\].u_buffer.g_word\[0\].u_gate.gated_clk first
+
+The requirements freeze the clock wires in the B-stepping. OpenROAD's detailed router rips up any net in a tile it repairs, and neither the dont-touch mark nor a FIXED wire type holds it. What would hold them is to turn the clock nets into special nets with their shapes as special wiring for the routing session and back afterwards. That was not written in this pass. The routing session now writes its database and the list of rerouted clock nets, and ``make eco-b`` fails at its end on a list that is not empty, so that the sign-off runs and the ECO audit still measure the B database.
+
+The routing session was then run again by hand on eco-b-4's repair database with that change (eco-b-5, 12 threads, ``eco/b_route.tcl`` of 6875782), which made the same route (the same violation counts in every pass; 1 h 15 min of detailed routing, 33 GB at its peak), and ``make eco-b`` then found the results current and failed on the list, as it should. The final report and GDS merge followed. Sign-off of the B database:
+
+::
+
+   FAIL  electrical   9 of 13 items passed
+        fail slew/func/SS: 269 pins over; worst axil_rdata[13] 0.1408 ns (at most 0.11), axil_rdata[8] 0.1396 ns (at most 0.11)
+        fail slew/func/TT: 2 pins over; worst axil_rdata[13] 0.1124 ns (at most 0.11), axil_rdata[8] 0.1111 ns (at most 0.11)
+   FAIL  slack        34 of 36 items passed
+        fail hold/func/FF: -0.000487 ns (at least 0), u_engine1.u_binarizer.u_residual.g_buffer[0].u_buffer.g_word[2].word_flags[3]$_DFF_P_/QN to u_engine1.u_binarizer.u_residual.g_buffer[0].u_buffer.g_word[4].word_flags[2]$_DFF_P_/SI; 1 of 27468 endpoints miss
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        moved_pct 0 (at most 2)
+
+Everything else passed, equivalence with the RTL included (``rtl``, with scan held off). The record check had no row for ``cabac_top_b`` yet, and a run with ``--record`` wrote one. Our own checks on B: scan shift 32 of 32, clock slew 67.6 ps, hold buffers 1.05%, SLVT 14.1%, notch 0, and density 85.8% as in A. The ECO audit failed:
+
+::
+
+   eco_audit: 53 added, 1 resized, 306 changed in threshold voltage only, 0 with like pins swapped, 0 moved (0.00% of 83180), 0 removed; 1638 clock nets and 2768 clock-tree cells compared
+   CHECK eco_audit FAIL 508 faults (limit 0)
+
+Of the faults, 367 are clock nets whose wires differ from A's, the trunks of ``clk_core`` and ``clk_ctrl`` among them, and 141 are flops that the ECO's own threshold swap changed to SLVT. The routing session's own comparison saw 338 of those nets, because it compares only the count of a wire's entries, while the audit decodes every wire. The sign-off command's ``frozen`` check passes, since it holds the tree's cells, places and sinks and not its wires.
+
+The causes of the two sign-off misses are margins. The repair session fixes transition to the limit on A's extracted wires, and the reroute lengthened wires enough to put 267 pins up to 8% over it. Why the two AXI4-Lite outputs reach 140 ps was not looked into. The hold repair aimed 5 ps over the limit, and one scan link came out 0.49 ps short after the reroute. For the next run, the threshold swap leaves out every cell on the flow's dont-use list (flops and clock gates), repair keeps a 10% slew margin and a 10 ps hold margin, and nets that the global route strips of their wires get their tile-edge neighbours rerouted too. A trial of the repair session alone with the flow's 20% slew margin (eco-b-6) repaired 4,161 nets with 6,161 buffers and moved 466 cells, which is why the margin is 10%. These changes have not been routed or signed off. Holding the clock wires through the routing session is not written.
+
+The first sign-off runs of eco-3 and eco-b-5 overlapped by ten minutes and passed. Two later pairs run side by side were both killed for memory (the kernel stopped Yosys and Python processes of 5 to 7 GB each), so ``make signoff`` now runs every step one after another, and the final runs were made so.
+
+Before and after, by the sign-off runs (B with its own constraints, so hold counts 10 ps of uncertainty and slew 110 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A (eco-3)
+     - B (eco-b-5)
+   * - Setup, func, SS / TT / FF (ps)
+     - +14.5 / +180.7 / +267.6
+     - +21.2 / +180.3 / +267.3
+   * - Hold, func, SS / TT / FF (ps)
+     - +16.0 / +9.3 / +0.5
+     - +3.3 / +2.3 / -0.49
+   * - Worst signal slew, SS (ps), pins over the limit
+     - 154.6, 0 (limit 160)
+     - 140.8, 269 (limit 110)
+   * - Clock slew, own check (ps)
+     - 67.3
+     - 67.6
+   * - Hold buffers
+     - 1,708, 1.04%
+     - 1,722, 1.05%
+   * - Cells added, resized, swapped in threshold, moved
+     - 
+     - 53, 1, 447 (141 flops), 0
+   * - Clock nets with changed wires (audit)
+     - 
+     - 367 of 1,638
 
 What was not run
 ----------------
 
-Place-6 stopped after placement, since it was already worse. The routed A database had no ECO, so ``make eco`` (the A-stepping's ECO stage with the tile-edge reroute) has not been shown to route clean, and the count of instances that it moves (11 of 87,426 on route-1, before routing, eco-2) is the only figure of it. The B-stepping's sign-off, ECO audit on a real database, ECO record, views, equivalence and ``--release`` runs were not run. CI was not run again after 88186ea. The trials ran on the netlist of route-1's synthesis (before the release command), route-2 on the new one.
+No run started from an empty ``build/`` in this pass: route-2 is the clean build of 7dba863, and the flow's stamps show that nothing up to the final stage has changed since, so ``make eco`` and ``make eco-b`` started from it. The B-stepping's ECO with the fixes above has not been routed, and the clock nets are not held through its routing session. ``make release`` (``--release``) was not run, since neither stepping passes. The planted-fault run of the equivalence proof was not made: the proof is the sign-off command's ``rtl`` and ``equiv`` checks, which the project does not test, and our own ECO audit is the check that planted faults exercise (``make check-eco-audit-selftest``, run on route-1). CI was not run again here; the last CI run, of 5dfe1b9, passed in 1,276 s.

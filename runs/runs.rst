@@ -186,3 +186,63 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Closure of the A-stepping
+   * - eco-b-2
+     - 922abc5
+     - B-stepping ECO alone, ended by the session's stop in the first router pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
+   * - eco-3
+     - e93944e
+     - A-stepping ECO on route-2: four threshold swaps, no wire changed
+     - +14.5
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0
+     - 11,969 (bins to 85.8%)
+     - Closure of the A-stepping
+   * - eco-b-3
+     - e5967c0
+     - B-stepping ECO on eco-3's first database, whose swapped cells had lost eight wires; stopped in the first router pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
+   * - eco-b-4
+     - e5967c0
+     - B-stepping ECO on eco-3: routed clean in 1 h 5 min, stopped by the check of the frozen clock wires (338 clock nets rerouted)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - Closure of the A-stepping
+   * - eco-b-5
+     - e5967c0, routing session of 6875782
+     - routing session again by hand on eco-b-4's repair database, writing its results; sign-off run on them
+     - +21.2
+     - 0
+     - -0.49 (FF)
+     - 0
+     - 0
+     - 11,975 (bins to 85.8%)
+     - Closure of the A-stepping
+   * - eco-b-6
+     - trial of 8e928b3's repair session, slew margin 20%
+     - repair session of the B-stepping's ECO alone, with a 20% slew margin and the flops left out of the threshold swap
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping

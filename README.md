@@ -10,40 +10,40 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-The design is **not signed off**. The A-stepping was built again from a clean `build/` at commit 7dba863 (run route-2, `make finish` at 10 threads) with the closure fixes of the run record Closure of the A-stepping, and signed off in full with `make signoff`. Its verdict is SIGNOFF FAIL: setup at SS misses by 10.1 ps on 28 endpoints behind `nal0_tready`, and our own density check misses. Everything else that route-1 missed now passes: the `test_mode` slew, hold at FF and the clock slew at our tree additions. The B-stepping's ECO is written (`eco/`, `make eco-b`) and its sign-off configuration is `signoff/cabac_top_b.toml`; see the B-stepping row below for how far it got. Release 1.0 is not made.
+The design is **not signed off**, and release 1.0 is not made. The A-stepping is route-2 (a clean build of commit 7dba863, `make finish` at 10 threads) with the ECO stage on top (eco-3, commit e93944e), which swapped four cells on the `nal0_tready` path to SLVT without moving a cell or changing a wire. On it the sign-off command ends SIGNOFF PASS (`signoff run signoff/cabac_top.toml` at commit 22c3659, after `runs/signoff.csv` was recorded again for the new setup figure), but our own density check misses, so the A-stepping is not signed off and `make signoff` fails. The B-stepping's ECO (eco-b-5) routed clean on eco-3 and is signed off as SIGNOFF FAIL: 269 pins over the 110 ps transition limit at SS and one scan link 0.5 ps short of hold at FF, and our own ECO audit finds the wires of 367 clock nets changed, which the requirements freeze, and 141 flops changed in threshold voltage, which the audit does not allow for the tree's sinks. The closing runs and their causes are in the run record Closure of the A-stepping.
 
-| Target | Goal | A-stepping, route-2 | Run |
+| Target | Goal | A-stepping (eco-3) | B-stepping (eco-b-5) |
 |---|---|---|---|
-| Setup slack, `func` | >= 0 at every corner | **-10.1 ps SS** (28 endpoints, 159 ps in all, `nal0_tready` to engine 0's output register), +158.4 ps TT, +251.9 ps FF | route-2 |
-| Setup slack, `shift` (10 ns) | >= 0 | +5.01 ns SS | route-2 |
-| Hold slack, both modes | >= 0 with 5 ps of uncertainty | +16.0 ps SS, +9.3 ps TT, +0.5 ps FF | route-2 |
-| Signal transition | 160 ps | 154.6 ps at worst (SS), 0 pins over | route-2 |
-| Clock transition | 80 ps at every tree pin, corner and mode | 67.3 ps at worst (`check-clock-slew`); sign-off's typical figure 41.5 ps | route-2 |
-| Clock skew and latency | | 69.1 ps skew, 391 ps latency (SS); tree means 16.0 ps apart at SS, 7.9 ps at FF | route-2 |
-| SRAM clock arrival | 40 to 60 ps before the register mean, SS | 41.5 to 65.8 ps (12 of 13 macros within; engine 0's first context bank 65 ps) | route-2 |
-| Hold buffers | under 8% of cell area | 1.04% (1,708 buffers, 124.6 um2; 624 on scan links, 784 on data pins, 291 on SRAM inputs) (`check-hold-buffers`) | route-2 |
-| SLVT share | at most 32% of cells | 13.5% (`check-cell-mix`) | route-2 |
-| Notch | no cell or wire | 0 objects (`check-notch`) | route-2 |
-| Port budgets | 470, 590 and 1,060 ps, from the mean arrival | in the SDC; sdc, clocks and constrained pass | route-2 |
-| Static IR drop | within 2% per rail, SRAMs at 2 mW | 0.61% (4.2 mV) | route-2 |
-| Power | | 85.4 mW on the workload at 850 MHz (clock 8.0 mW, SRAMs 66.6 mW as estimated) | route-2 |
-| DRC, routing, LVS | clean | 0 router violations, 0 DRC violations in the judged rules (80 of 400 windows), LVS by trace clean; ASAP7 has no antenna rules | route-2 |
-| Outline | 38,155 to 38,934 um2 | 38,631 um2 (248.40 x 155.52 um) | route-2 |
-| Density for the B-stepping's ECO | no 10 um bin over 70% | **85.8%**, 16 bins over, above the south macros and below the north ones | route-2 (`check-utilization`) |
-| Scan | 32 chains, none over 600 flops | 32 chains, all 13,170 flops shift (`check-scan-shift`) | route-2 |
-| Cells | about 75,400 planned (Specification, Throughput) | 75,748 synthesized at `COEF_BLOCKS` = 2; 83,167 placed after the tree and repair | route-2 |
-| Throughput | 983,040 macroblocks/s | 1,482,195 | route-2 (bench) |
-| Peak context-coded bins | 1.7 G bins/s | 1,700,680,272 | route-2 (bench) |
-| Tail of a closed slice | last byte within 12 cycles of its terminating bin | 11 cycles at most over 95 slices, one with 150 and one with 163 outstanding bits (`check-tail`) | 6649c58 (`check-tail`) |
-| Mutants, coverage | 85% and 70%; 90% | 27 of 30 and 18 of 20; 100% of lines, 99.8% of branches | route-2 |
-| B-stepping | 110 ps, 10 ps of hold uncertainty, setup met at SS | not signed off: the first `make eco-b` was killed for memory during detailed routing, beside A's sign-off run; a second one alone was still in its first router pass when this landed (runs/closure.rst) | eco-b-1 |
+| Setup slack, `func` | >= 0 at every corner | +14.5 ps SS, +180.7 ps TT, +267.6 ps FF | +21.2 ps SS, +180.3 ps TT, +267.3 ps FF |
+| Setup slack, `shift` (10 ns) | >= 0 | +5.01 ns SS | +5.01 ns SS |
+| Hold slack, both modes | >= 0 with 5 ps (A) or 10 ps (B) of uncertainty | +16.0 ps SS, +9.3 ps TT, +0.5 ps FF | +3.3 ps SS, +2.3 ps TT, **-0.49 ps FF** (one scan link in engine 1's residual buffer) |
+| Signal transition | 160 ps (A), 110 ps (B) | 154.6 ps at worst (SS), 0 pins over | **140.8 ps** at worst (SS, `axil_rdata[13]`), **269 pins over** at SS and 2 at TT |
+| Clock transition | 80 ps at every tree pin, corner and mode | 67.3 ps (`check-clock-slew`) | 67.6 ps (`check-clock-slew`) |
+| Clock skew and latency | | 69.1 ps skew, 391 ps latency (SS) | 70.2 ps skew, 391 ps latency (SS) |
+| SRAM clock arrival | 40 to 60 ps before the register mean, SS | 41.5 to 65.8 ps (route-2; engine 0's first context bank 65 ps) | tree unchanged |
+| Hold buffers | under 8% of cell area | 1.04% (1,708 buffers, 124.6 um2) (`check-hold-buffers`) | 1.05% (1,722, 125.6 um2) |
+| SLVT share | at most 32% of cells | 13.5% (`check-cell-mix`) | 14.1% |
+| ECO changes | at most 2% of instances moved; clock tree, SRAMs, pins, grid and clock wires kept | 4 cells swapped in threshold, none moved or added | 53 added, 1 resized, 447 swapped in threshold (**141 of them flops**), 0 moved; **wires of 367 clock nets changed** (`eco-audit`) |
+| Notch | no cell or wire | 0 objects (`check-notch`) | 0 objects |
+| Static IR drop | within 2% per rail, SRAMs at 2 mW | 0.61% (4.2 mV) | 0.61% (4.3 mV) |
+| Power | | 85.4 mW on the workload (clock 8.0 mW, SRAMs 66.6 mW as estimated) | 85.4 mW |
+| DRC, routing, LVS | clean | 0 router violations, 0 DRC violations in the judged rules (80 of 400 windows), LVS by trace clean | the same |
+| Outline | 38,155 to 38,934 um2 | 38,631 um2 (248.40 x 155.52 um) | the same |
+| Density for the B-stepping's ECO | no 10 um bin over 70% | **85.8%**, 16 bins over (`check-utilization`) | **85.8%** |
+| Scan | 32 chains, none over 600 flops | 32 chains, all 13,170 flops shift (`check-scan-shift`) | the same |
+| Cells | about 75,400 planned (Specification, Throughput) | 75,748 synthesized at `COEF_BLOCKS` = 2; 83,167 placed | 83,220 placed |
+| Throughput | 983,040 macroblocks/s | 1,482,195 (bench) | the same RTL |
+| Peak context-coded bins | 1.7 G bins/s | 1,700,680,272 (bench) | the same RTL |
+| Tail of a closed slice | last byte within 12 cycles of its terminating bin | 11 cycles at most over 95 slices, one with 150 and one with 163 outstanding bits (`check-tail`, 6649c58) | the same RTL |
+| Mutants, coverage | 85% and 70%; 90% | 27 of 30 and 18 of 20; 100% of lines, 99.8% of branches | the same |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (run at 22c3659) | SIGNOFF FAIL: slack, electrical (eco-b-5) |
 
-Run names are those of `runs/runs.rst`; the records beside it give the report lines. The bench figures come from the workload run of the sign-off command. The figures of our own layout checks on route-2 stand in runs/closure.rst.
+Run names are those of `runs/runs.rst`; the records beside it give the report lines. Every figure in the A column is from the sign-off run on eco-3 or our own checks on it, except the SRAM arrival, which route-2's measurement gave for the same tree. The bench figures come from the sign-off command's workload run. The layout picture is route-2's, which eco-3 does not change except in four cells' threshold voltage. The ECO record of the B-stepping, written by `scripts/eco_record.py`, is `runs/eco_record.rst`.
 
 Our own checks
 --------------
 
-`make signoff` runs the sign-off command and our own checks on both steppings, A's beside the B-stepping's ECO, and fails if any fails. Each check is seen to fail on a damaged input (`checks/README.rst`).
+`make signoff` builds A (the flow and its ECO stage) and the B-stepping's ECO, then runs the sign-off command and our own checks on both steppings one after another (two sign-off runs side by side exceed the machine's 47 GB), and fails if any fails. Each check is seen to fail on a damaged input (`checks/README.rst`).
 
 | Target | Check |
 |---|---|
@@ -62,16 +62,17 @@ Our own checks
 Known weaknesses
 ----------------
 
-* Setup at SS misses by 10.1 ps in route-2, on the paths from `nal0_tready` through eight levels into engine 0's output register, whose leaf is clocked 46 ps before the register mean. The flow's own final report saw -2.7 ps and global route +0.04 ps. No ECO was run on the A database for it.
-* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, because the tree's buffers for the gated coefficient-buffer branches crowd the bands beside the macro rows (runs/closure.rst). Route-2 ends at 85.8%.
-* The A-stepping's ECO stage (`make eco`) has not routed clean. The cause of its DRT-1231 stops was found (a loaded wire whose pin barely crosses a router tile edge), and the scripts now reroute such nets, but that version has not finished a routing run (eco-2).
-* The B-stepping is not signed off and has no routed database yet. Its audit, record, views and `--release` run wait for it.
+* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, because the tree's buffers for the gated coefficient-buffer branches crowd the bands beside the macro rows (runs/closure.rst). Route-2 ends at 85.8%, and the B-stepping's ECO did not need the room in the end (no cell moved).
+* The B-stepping misses transition at SS (269 pins, 140.8 ps at worst) and hold at FF on one scan link (-0.49 ps). Its ECO also changed the wires of 367 clock nets, which the requirements freeze, because OpenROAD's detailed router rips up any net beside its violations; holding the clock nets as special wiring through the routing session is not written. It swapped 141 flops to SLVT, which our audit does not allow. The scripts now keep flops out of the swap and repair with 10% slew and 10 ps hold margins, but that version has not been routed.
+* Engine 0's first context bank is clocked 65 ps before the register mean at SS, 5 ps more than the 40 to 60 ps aimed at.
+* The flow's last hold figure at FF is 3.2 ps from sign-off's (not within 2 ps): the port budgets count from the register nearest the mean arrival at every corner that a session has loaded, and the flow loads both corners where sign-off loads one (runs/closure.rst, Hold at FF).
+* The B-stepping's routing session compares clock wires by their count of entries only, so it saw 338 of the 367 nets that the audit found.
 * Five mutants survive. Four are argued unobservable at the ports (doc/verification.rst, Mutants and coverage); mutant 14 needs a close that ends inside the next packer word, which no case produces. Two branches of `packer_emulation` stay uncovered for the same reason.
 * The sign-off DRC ran on 80 of the die's 400 windows, which the command draws; the others are not checked. LVS on ASAP7 traces metal to the cells' pins and extracts no device. The SRAMs are black boxes with typical-only timing views, so their paths and power are estimates.
 * The four-state check runs in Icarus, which is optimistic about unknowns in `if` conditions; the scan-shift check is a zero-delay simulation, so shift timing rests on the sign-off run's `shift` mode.
 * The hand-off views carry no derate; the integration notes give the slack that the 5% derate costs at each port, which the chip must keep.
 * The Murphi restart model holds the release steps, but it takes the checkpoint and the restore in one step and keeps the outstanding run as one bit. It does not check that their coder commands are taken before the release, the run's length or the two-cycle wait of `S_SETTLE` (Protocol models, Left out).
-* CI ran 50.9 minutes on a machine busy with route-2's detailed routing, since each flow step made global placement again; with that fixed (88186ea) its flow part is synthesis, floorplan and global placement (about 22 minutes there) beside the function checks (about 11 minutes). It was not run again after the fix.
+* CI's last run (of 5dfe1b9) passed in 1,276 s, over the 20 minutes aimed at.
 
 Tools
 -----
@@ -85,7 +86,7 @@ Test command
 bash .ci/run
 ```
 
-It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last measured run is given under Known weaknesses; the 20 minutes aimed at are not shown to be met. The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (route-2 took about three hours to GDS at 10 threads), then runs the sign-off command and our own checks on both, and fails if any fails.
+It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run took 1,276 s, over the 20 minutes aimed at. The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (route-2 took about three hours to GDS at 10 threads), then runs the sign-off command and our own checks on both, and fails if any fails.
 
 Layout of the repository
 ------------------------
