@@ -36,7 +36,7 @@ The design is **not signed off**, and release 1.0 is not made. The A-stepping is
 | Peak context-coded bins | 1.7 G bins/s | 1,700,680,272 (bench) | the same RTL |
 | Tail of a closed slice | last byte within 12 cycles of its terminating bin | 11 cycles at most over 95 slices, one with 150 and one with 163 outstanding bits (`check-tail`, 6649c58) | the same RTL |
 | Mutants, coverage | 85% and 70%; 90% | 27 of 30 and 18 of 20; 100% of lines, 99.8% of branches | the same |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (run at 22c3659) | SIGNOFF OPEN: slack and electrical open in `signoff/pending` (eco-b-5, at 22c3659) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (run at 22c3659) | SIGNOFF OPEN: slack and electrical open in `signoff/pending` (eco-b-5, at dbdd26c) |
 
 Run names are those of `runs/runs.rst`; the records beside it give the report lines. Every figure in the A column is from the sign-off run on eco-3 or our own checks on it, except the SRAM arrival, which route-2's measurement gave for the same tree. The bench figures come from the sign-off command's workload run. The layout picture is route-2's, which eco-3 does not change except in four cells' threshold voltage. The ECO record of the B-stepping, written by `scripts/eco_record.py`, is `runs/eco_record.rst`.
 
