@@ -1,6 +1,8 @@
 # B-stepping: detailed routing of the ECO's changed nets, and fill
 #
-# It starts from the repair session's database (eco/b_stepping.tcl), whose guides are kept in it.
+# It starts from the repair session's database (eco/b_stepping.tcl), whose guides are kept in it,
+# with every clock net held as a special net (eco/clock_hold.py), which the router does not route,
+# and it writes 6_1_held_fill.odb, whose clock nets make then releases.
 # A pin that the router cannot reach on a wire that the database brought in stops it with
 # DRT-1231, and a second detailed_route in one session does not read the design again. So make
 # runs this session again, with the wires of the nets of every pin that stopped an earlier
@@ -8,7 +10,7 @@
 utl::set_metrics_stage "eco_b_route__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] tile_edges.tcl]
-load_design 6_0_b_grt.odb 6_1_fill.sdc
+load_design 6_0_b_held.odb 6_1_fill.sdc
 
 set block [ord::get_db_block]
 
@@ -28,19 +30,6 @@ if {[file exists $::env(B_RETRY_PINS)]} {
 set count [eco_destroy_wires $retry]
 utl::info FLW 941 "ECO B route: [llength $retry] pins stopped earlier attempts; $count of their nets routed afresh"
 
-set clock_prints {}
-set stream [open $::env(RESULTS_DIR)/6_0_b_clock_wires.txt]
-foreach line [split [read $stream] "\n"] {
-  if {$line ne ""} { dict set clock_prints [lindex $line 0] [lindex $line 1] }
-}
-close $stream
-
-proc ::eco_b_wire_print {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return none }
-  return [list [$wire length] [$wire count]]
-}
-
 set additional_args ""
 append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_b_drc.rpt -verbose 1 {*}$additional_args
@@ -53,25 +42,8 @@ if {$left} {
   utl::error FLW 943 "ECO B route: $left violations left after detailed routing"
 }
 
-# The router may rip up any wire near a violation, so every clock wire is compared with the start.
-set touched {}
-dict for {name print} $clock_prints {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [::eco_b_wire_print $net] ne $print} { lappend touched $name }
-}
-# The database is still written, so that the sign-off runs and the ECO audit measure it, and make
-# fails the stage at its end on this list.
-set stream [open $::env(RESULTS_DIR)/6_0_b_clock_nets_rerouted.txt w]
-foreach name $touched { puts $stream $name }
-close $stream
-if {[llength $touched]} {
-  utl::warn FLW 928 "ECO B: [llength $touched] of [dict size $clock_prints] clock nets were routed again, [lindex $touched 0] first"
-} else {
-  utl::info FLW 942 "ECO B route: [dict size $clock_prints] clock nets kept their wires"
-}
-
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_held_fill.odb

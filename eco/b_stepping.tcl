@@ -43,16 +43,6 @@ foreach object [concat [dict values $clock_nets] [dict values $clock_drivers]] {
 }
 utl::info FLW 921 "ECO B: [dict size $clock_nets] clock nets and [dict size $clock_drivers] clock buffers frozen"
 
-proc ::eco_b_wire_print {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return none }
-  return [list [$wire length] [$wire count]]
-}
-set clock_prints {}
-dict for {name net} $clock_nets {
-  dict set clock_prints $name [::eco_b_wire_print $net]
-}
-
 # Cells as they stand
 set before {}
 foreach inst [$block getInsts] {
@@ -220,11 +210,6 @@ if {[info exists ::env(B_REROUTE_SIGNALS)] && $::env(B_REROUTE_SIGNALS)} {
   set count [eco_destroy_wires $edge_nets]
   utl::info FLW 927 "ECO B: $count signal nets with a pin over a router tile edge near the changes, routed afresh"
 }
-
-# Clock wires as they stand, for the routing session to compare with
-set stream [open $::env(RESULTS_DIR)/6_0_b_clock_wires.txt w]
-dict for {name print} $clock_prints { puts $stream [list $name $print] }
-close $stream
 
 # The marks are taken off again, so that the database carries none of the ECO's own settings.
 foreach object [concat [dict values $clock_nets] [dict values $clock_drivers]] {

@@ -1,7 +1,7 @@
 # B-stepping: the timing ECO on the routed A database, written as the variant b (6_final.* there)
 
 B_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/b
-B_INPUTS = eco/b_stepping.tcl eco/b_route.tcl eco/tile_edges.tcl eco/b_flow.sdc constraints/b/func.sdc \
+B_INPUTS = eco/b_stepping.tcl eco/b_route.tcl eco/clock_hold.py eco/tile_edges.tcl eco/b_flow.sdc constraints/b/func.sdc \
 	constraints/b/shift.sdc constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
 # The ECO is timed on A's extracted wires, which the reroute below changes. With 5 ps over the
 # limit, one scan link still missed hold at FF by 0.5 ps after the reroute (eco-b-5), and slews
@@ -16,8 +16,11 @@ B_REROUTE_SIGNALS ?= 0
 # Routing attempts: each one that a pin stops (DRT-1231) gives that pin's net to the next
 B_ROUTE_ATTEMPTS = 6
 B_LOGS = $(FLOW_WORK)/logs/asap7/cabac_top/b
-# The requirements freeze the clock wires. The router may still rip up clock nets beside its
-# violations, and the stage fails on any that it changed, after writing every result.
+# The requirements freeze the clock wires, and the router rips up any net beside its violations.
+# The clock nets are held as special nets through the routing session (eco/clock_hold.py), and the
+# release compares each wire with the one held. The stage fails on any that changed, after
+# writing every result.
+CLOCK_HOLD = openroad -python -no_splash -exit eco/clock_hold.py
 B_CLOCK_WIRES = if [ ! -e $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then echo "eco-b: no clock-wire list"; false; \
 	elif [ -s $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then \
 	echo "eco-b: $$(wc -l < $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt) clock nets were routed again ($(B_RESULTS)/6_0_b_clock_nets_rerouted.txt)"; false; fi
@@ -37,6 +40,9 @@ eco-b: eco
 	$(B_ORFS) run RUN_SCRIPT=$(abspath eco/b_stepping.tcl) RUN_LOG_NAME_STEM=6_0_eco_b \
 	  B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) B_HOLD_MARGIN=$(B_HOLD_MARGIN) B_SLEW_MARGIN=$(B_SLEW_MARGIN) B_REROUTE_SIGNALS=$(B_REROUTE_SIGNALS) && \
 	test -s $(B_RESULTS)/6_0_b_grt.odb && \
+	{ $(CLOCK_HOLD) hold $(B_RESULTS)/6_0_b_grt.odb $(B_RESULTS)/6_0_b_held.odb $(B_RESULTS)/6_0_b_held.txt \
+	  $(B_RESULTS)/6_0_b_start.odb > $(B_LOGS)/6_0_b_clock_hold.log 2>&1 || { tail -n 3 $(B_LOGS)/6_0_b_clock_hold.log; false; }; } && \
+	tail -n 1 $(B_LOGS)/6_0_b_clock_hold.log && \
 	: > $(B_RESULTS)/retry_pins.txt && { \
 	attempt=1; while :; do \
 	  if $(B_ORFS) run RUN_SCRIPT=$(abspath eco/b_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_b_route_$$attempt \
@@ -47,6 +53,10 @@ eco-b: eco
 	  echo "eco-b: routing attempt $$attempt stopped at $$pin, whose net is routed afresh in the next"; \
 	  printf '%s\n' "$$pin" >> $(B_RESULTS)/retry_pins.txt; attempt=$$((attempt + 1)); \
 	done; } && \
+	{ $(CLOCK_HOLD) release $(B_RESULTS)/6_1_held_fill.odb $(B_RESULTS)/6_1_fill.odb $(B_RESULTS)/6_0_b_held.txt \
+	  $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt > $(B_LOGS)/6_0_b_clock_release.log 2>&1 || \
+	  { tail -n 3 $(B_LOGS)/6_0_b_clock_release.log; false; }; } && \
+	tail -n 1 $(B_LOGS)/6_0_b_clock_release.log && \
 	test -s $(B_RESULTS)/6_1_fill.odb && \
 	$(B_ORFS) do-6_final.sdc do-6_report do-gds && \
 	echo $$want > $(B_RESULTS)/eco_b.sha256 && \
@@ -68,3 +78,34 @@ eco-modes:
 	    > /dev/null || exit 1; \
 	  grep -h "^MODE" $(FLOW_WORK)/logs/asap7/cabac_top/$(REPORT_VARIANT)/6_modes_$$mode.log || exit 1; \
 	done
+
+# The clock hold on A's database: the lawful hold and release keeps every wire, a start database
+# with a clock wire taken away stops the hold, and wires swapped between two nets at the release
+# are both listed.
+CLOCK_HOLD_SELFTEST = $(OWN_CHECKS_OUT)/clock_hold_selftest
+
+.PHONY: check-clock-hold-selftest
+
+check-clock-hold-selftest: eco
+	@mkdir -p $(CLOCK_HOLD_SELFTEST); cd $(CLOCK_HOLD_SELFTEST) && rm -f *.odb *.txt *.log; cd $(CURDIR); \
+	dir=$(CLOCK_HOLD_SELFTEST); start=$(FINAL_RESULTS)/6_final.odb; failed=""; \
+	if $(CLOCK_HOLD) hold $$start $$dir/held.odb $$dir/held.txt $$start > $$dir/lawful_hold.log 2>&1 && \
+	   $(CLOCK_HOLD) release $$dir/held.odb $$dir/released.odb $$dir/held.txt $$dir/lawful.txt > $$dir/lawful_release.log 2>&1 && \
+	   [ -e $$dir/lawful.txt ] && [ ! -s $$dir/lawful.txt ]; then echo "lawful: $$(tail -n 1 $$dir/lawful_release.log)"; \
+	else echo "lawful: does not pass"; failed="$$failed lawful"; fi; \
+	openroad -python -no_splash -exit scripts/eco_audit_faults.py $$start $$dir/no_wire.odb clock_wire > $$dir/no_wire_plant.log 2>&1; \
+	if [ ! -s $$dir/no_wire.odb ]; then echo "no_wire: not planted"; failed="$$failed no_wire"; \
+	elif $(CLOCK_HOLD) hold $$start $$dir/no_wire_held.odb $$dir/no_wire_held.txt $$dir/no_wire.odb > $$dir/no_wire.log 2>&1; then \
+	  echo "no_wire: not caught"; failed="$$failed no_wire"; \
+	elif grep -q "clock wires differ from the start" $$dir/no_wire.log; then echo "no_wire: caught, $$(tail -n 1 $$dir/no_wire.log)"; \
+	else echo "no_wire: failed otherwise"; tail -n 3 $$dir/no_wire.log; failed="$$failed no_wire"; fi; \
+	awk 'NR == 1 { first = $$2 } NR == 2 { second = $$2; $$2 = first } { lines[NR] = $$0 } \
+	  END { split(lines[1], a, " "); lines[1] = a[1] " " second " " a[3]; for (i = 1; i <= NR; i++) print lines[i] }' \
+	  $$dir/held.txt > $$dir/swapped.txt; \
+	if ! $(CLOCK_HOLD) release $$dir/held.odb $$dir/swapped.odb $$dir/swapped.txt $$dir/swapped_rerouted.txt > $$dir/swapped.log 2>&1; then \
+	  echo "swapped: failed otherwise"; tail -n 3 $$dir/swapped.log; failed="$$failed swapped"; \
+	elif [ "$$(wc -l < $$dir/swapped_rerouted.txt)" = 2 ]; then echo "swapped: caught, $$(tail -n 1 $$dir/swapped.log)"; \
+	else echo "swapped: not caught"; failed="$$failed swapped"; fi; \
+	rm -f $$dir/*.odb; \
+	if [ -n "$$failed" ]; then echo "check-clock-hold-selftest: FAILED:$$failed"; exit 1; fi; \
+	echo "check-clock-hold-selftest: passed"

@@ -1,0 +1,197 @@
+"""Clock wires held through the B-stepping's detailed route
+
+The requirements freeze the clock wires, and OpenROAD's detailed router rips up any net in a tile
+that it repairs: neither the dont-touch mark nor a FIXED wire type holds one (eco-b-5 rerouted 367
+of 1,638 clock nets). The router does not route special nets; it takes their special wiring as
+fixed shapes of the net. So, for the routing session only:
+
+  hold     every clock net becomes special, its wire's shapes are copied into special wiring, and
+           its wire is detached from it and kept in the database, out of the router's sight; its
+           global-route guides are removed, since the router stops on guides of a net that it
+           does not route (DRT-0218, eco-b-7's first attempt);
+  release  the special wiring is destroyed, the net is made a signal net again and gets its own
+           wire back, and each wire is compared, item by item, with the one taken at the hold.
+
+The router keeps the spacing of the default rule from the held shapes, not that of a clock net's
+non-default rule.
+
+  openroad -python -no_splash -exit eco/clock_hold.py hold    IN.odb OUT.odb HELD.txt START.odb
+  openroad -python -no_splash -exit eco/clock_hold.py release IN.odb OUT.odb HELD.txt REROUTED.txt
+
+Hold also compares each clock wire with the one in START.odb, the A database that the ECO began
+from, and fails on any difference, since the repair session must not change them either.
+HELD.txt has a line a net: the net's name, the id of its detached wire and a digest of the wire's
+decoded items. REROUTED.txt lists the nets whose wire at release differs from the hold (none is
+expected, since the router never sees those wires); release fails on a missing or changed wire.
+"""
+
+import hashlib
+import sys
+
+import odb
+
+
+def fail(text):
+    print(f"clock_hold: FAIL: {text}")
+    sys.exit(1)
+
+
+WOP_RECT = 14
+WOP_OPERAND = 11
+WOP_MASK = 0x1F
+
+
+def digest(wire):
+    """A digest of the wire's encoding, entry by entry: any change to it changes the digest."""
+    entries = [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
+    return hashlib.sha256(repr(entries).encode()).hexdigest()[:32]
+
+
+def rect_patches(wire):
+    """The wire's patches (RECT entries) as (layer, x1, y1, x2, y2), from its last point and the
+    four offsets of the encoding, since the path iterator leaves them out."""
+    raw = [index for index in range(wire.length()) if wire.getOpcode(index) & WOP_MASK == WOP_RECT]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    patches = []
+    layer = None
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            layer = decoder.getLayer()
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            if len(patches) >= len(raw) or point is None or layer is None:
+                fail(f"net {wire.getNet().getName()}: a patch without its place")
+            index = raw[len(patches)]
+            if index + 3 >= wire.length() or any(wire.getOpcode(index + k) & WOP_MASK != WOP_OPERAND for k in (1, 2, 3)):
+                fail(f"net {wire.getNet().getName()}: patch {index} without its four offsets")
+            dx1, dy1, dx2, dy2 = (wire.getData(index + k) for k in range(4))
+            x, y = point
+            patches.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+    if len(patches) != len(raw):
+        fail(f"net {wire.getNet().getName()}: {len(raw)} patches encoded, {len(patches)} decoded")
+    return patches
+
+
+def copy_shapes(net, wire):
+    """Special wiring with every segment, via and patch of the wire; returns the count of shapes."""
+    swire = odb.dbSWire.create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    count = 0
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                x, y = shape.point.getX(), shape.point.getY()
+                via = box.getTechVia() if box.getType() == odb.dbShape.TECH_VIA else box.getVia()
+                if via is None:
+                    fail(f"net {net.getName()}: a via without its definition")
+                odb.dbSBox.create(swire, via, x, y, "NONE")
+            elif box.isSegment():
+                odb.dbSBox.create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            else:
+                fail(f"net {net.getName()}: a wire shape of type {box.getType()} not copied")
+            count += 1
+    for layer, x1, y1, x2, y2 in rect_patches(wire):
+        odb.dbSBox.create(swire, layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), "NONE")
+        count += 1
+    if count == 0:
+        fail(f"net {net.getName()}: a wire without shapes")
+    return count
+
+
+def hold(block, held_path, start):
+    lines = []
+    differ = []
+    shapes = 0
+    for net in block.getNets():
+        if net.getSigType() != "CLOCK":
+            continue
+        if net.isSpecial():
+            fail(f"clock net {net.getName()} is special already")
+        wire = net.getWire()
+        if wire is None:
+            fail(f"clock net {net.getName()} has no wire to hold")
+        print_ = digest(wire)
+        original = start.findNet(net.getName())
+        if original is None or original.getWire() is None or digest(original.getWire()) != print_:
+            differ.append(net.getName())
+        shapes += copy_shapes(net, wire)
+        wire.detach()
+        net.clearGuides()
+        net.setSpecial()
+        lines.append(f"{net.getName()} {wire.getId()} {print_}")
+    if not lines:
+        fail("the database has no clock net")
+    if differ:
+        fail(f"{len(differ)} clock wires differ from the start database's, {differ[0]} first")
+    with open(held_path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(f"clock_hold: {len(lines)} clock nets held as special nets with {shapes} shapes; their wires detached")
+
+
+def release(block, held_path, rerouted_path):
+    held = []
+    with open(held_path) as stream:
+        for line in stream:
+            if line.strip():
+                name, wire_id, print_ = line.split()
+                held.append((name, int(wire_id), print_))
+    if not held:
+        fail(f"{held_path} lists no net")
+    changed = []
+    for name, wire_id, print_ in held:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"held net {name} is not in the database")
+        if not net.isSpecial():
+            fail(f"held net {name} is no longer special")
+        if net.getWire() is not None:
+            fail(f"held net {name} was given a wire while held")
+        wire = odb.dbWire_getWire(block, wire_id)
+        if wire is None or wire.getNet() is not None:
+            fail(f"the detached wire {wire_id} of {name} is gone or attached elsewhere")
+        net.destroySWires()
+        net.clearSpecial()
+        wire.attach(net)
+        if net.getWire() is None or net.getWire().getId() != wire_id:
+            fail(f"the wire of {name} did not attach")
+        if digest(wire) != print_:
+            changed.append(name)
+    with open(rerouted_path, "w") as stream:
+        stream.write("".join(name + "\n" for name in changed))
+    left = [net.getName() for net in block.getNets() if net.getSigType() == "CLOCK" and net.isSpecial()]
+    if left:
+        fail(f"{len(left)} clock nets still special, {left[0]} first")
+    print(f"clock_hold: {len(held)} clock nets released with their own wires; {len(changed)} differ from the hold")
+
+
+def main():
+    if len(sys.argv) != 6 or sys.argv[1] not in ("hold", "release"):
+        fail("usage: clock_hold.py hold IN.odb OUT.odb HELD.txt START.odb | release IN.odb OUT.odb HELD.txt REROUTED.txt")
+    mode, source, target, held_path = sys.argv[1:5]
+    db = odb.dbDatabase.create()
+    db = odb.read_db(db, source)
+    if db is None:
+        fail(f"cannot read {source}")
+    block = db.getChip().getBlock()
+    if mode == "hold":
+        start = odb.read_db(odb.dbDatabase.create(), sys.argv[5])
+        if start is None:
+            fail(f"cannot read {sys.argv[5]}")
+        hold(block, held_path, start.getChip().getBlock())
+    else:
+        release(block, held_path, sys.argv[5])
+    odb.write_db(db, target)
+
+
+main()
