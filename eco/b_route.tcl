@@ -1,8 +1,9 @@
 # B-stepping: detailed routing of the ECO's changed nets, and fill
 #
-# It starts from the repair session's database (eco/b_stepping.tcl), whose guides are kept in it,
-# with every clock net held as a special net (eco/clock_hold.py), which the router does not route,
-# and it writes 6_1_held_fill.odb, whose clock nets make then releases.
+# It starts from the repair session's database (eco/b_stepping.tcl), whose guides are kept in it:
+# B_ROUTE_IN is 6_0_b_grt.odb, or 6_0_b_held.odb with every clock net held as a special net
+# (eco/clock_hold.py), which the router does not route. It writes B_ROUTE_OUT, 6_1_fill.odb, or
+# 6_1_held_fill.odb whose clock nets make then releases.
 # A pin that the router cannot reach on a wire that the database brought in stops it with
 # DRT-1231, and a second detailed_route in one session does not read the design again. So make
 # runs this session again, with the wires of the nets of every pin that stopped an earlier
@@ -10,7 +11,7 @@
 utl::set_metrics_stage "eco_b_route__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] tile_edges.tcl]
-load_design 6_0_b_held.odb 6_1_fill.sdc
+load_design $::env(B_ROUTE_IN) 6_1_fill.sdc
 
 set block [ord::get_db_block]
 
@@ -39,6 +40,8 @@ set stream [open $::env(REPORTS_DIR)/6_eco_b_drc.rpt]
 set left [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 if {$left} {
+  # The database is kept for reading the violations, under a name that no later step takes.
+  orfs_write_db $::env(RESULTS_DIR)/6_0_b_route_violations.odb
   utl::error FLW 943 "ECO B route: $left violations left after detailed routing"
 }
 
@@ -46,4 +49,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_held_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(B_ROUTE_OUT)

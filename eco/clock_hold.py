@@ -17,6 +17,10 @@ non-default rule.
 
   openroad -python -no_splash -exit eco/clock_hold.py hold    IN.odb OUT.odb HELD.txt START.odb
   openroad -python -no_splash -exit eco/clock_hold.py release IN.odb OUT.odb HELD.txt REROUTED.txt
+  openroad -python -no_splash -exit eco/clock_hold.py compare IN.odb START.odb REROUTED.txt
+
+Compare, for a routing session run without the hold, lists the clock nets of IN.odb whose wire
+differs, entry by entry, from the one in START.odb.
 
 Hold also compares each clock wire with the one in START.odb, the A database that the ECO began
 from, and fails on any difference, since the repair session must not change them either.
@@ -175,9 +179,35 @@ def release(block, held_path, rerouted_path):
     print(f"clock_hold: {len(held)} clock nets released with their own wires; {len(changed)} differ from the hold")
 
 
+def compare(block, start, rerouted_path):
+    changed = []
+    count = 0
+    for original in start.getNets():
+        if original.getSigType() != "CLOCK":
+            continue
+        count += 1
+        net = block.findNet(original.getName())
+        wire = net.getWire() if net is not None else None
+        if wire is None or original.getWire() is None or digest(wire) != digest(original.getWire()):
+            changed.append(original.getName())
+    if count == 0:
+        fail("the start database has no clock net")
+    with open(rerouted_path, "w") as stream:
+        stream.write("".join(name + "\n" for name in changed))
+    print(f"clock_hold: {count} clock nets compared with the start database; {len(changed)} differ")
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "compare":
+        db = odb.read_db(odb.dbDatabase.create(), sys.argv[2])
+        start = odb.read_db(odb.dbDatabase.create(), sys.argv[3])
+        if db is None or start is None:
+            fail("cannot read the databases")
+        compare(db.getChip().getBlock(), start.getChip().getBlock(), sys.argv[4])
+        return
     if len(sys.argv) != 6 or sys.argv[1] not in ("hold", "release"):
-        fail("usage: clock_hold.py hold IN.odb OUT.odb HELD.txt START.odb | release IN.odb OUT.odb HELD.txt REROUTED.txt")
+        fail("usage: clock_hold.py hold IN.odb OUT.odb HELD.txt START.odb | release IN.odb OUT.odb HELD.txt REROUTED.txt"
+             " | compare IN.odb START.odb REROUTED.txt")
     mode, source, target, held_path = sys.argv[1:5]
     db = odb.dbDatabase.create()
     db = odb.read_db(db, source)

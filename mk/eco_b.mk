@@ -17,10 +17,19 @@ B_REROUTE_SIGNALS ?= 0
 B_ROUTE_ATTEMPTS = 6
 B_LOGS = $(FLOW_WORK)/logs/asap7/cabac_top/b
 # The requirements freeze the clock wires, and the router rips up any net beside its violations.
-# The clock nets are held as special nets through the routing session (eco/clock_hold.py), and the
-# release compares each wire with the one held. The stage fails on any that changed, after
-# writing every result.
+# With B_HOLD_CLOCKS = 1 the clock nets are held as special nets through the routing session
+# (eco/clock_hold.py), and the release compares each wire with the one held. In eco-b-7 the router
+# then left 13 violations between held clock wires and new cells' nets, and crashed while writing
+# its pin access points, so the B-stepping of record routes without the hold (0). Either way the
+# clock wires are compared with A's, entry by entry, and the stage fails on any that changed,
+# after writing every result.
+B_HOLD_CLOCKS = 0
 CLOCK_HOLD = openroad -python -no_splash -exit eco/clock_hold.py
+B_ROUTE_IN = $(if $(filter 1,$(B_HOLD_CLOCKS)),6_0_b_held.odb,6_0_b_grt.odb)
+B_ROUTE_OUT = $(if $(filter 1,$(B_HOLD_CLOCKS)),6_1_held_fill.odb,6_1_fill.odb)
+# Pins that stopped an earlier run's router (DRT-1231) are routed afresh from the first attempt:
+# each stop costs a routing attempt of 15 to 40 minutes.
+B_SEED_PINS = eco/b_retry_pins.txt
 B_CLOCK_WIRES = if [ ! -e $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then echo "eco-b: no clock-wire list"; false; \
 	elif [ -s $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then \
 	echo "eco-b: $$(wc -l < $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt) clock nets were routed again ($(B_RESULTS)/6_0_b_clock_nets_rerouted.txt)"; false; fi
@@ -31,7 +40,7 @@ B_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flo
 
 # It runs again when the A database or any of its own inputs changes.
 eco-b: eco
-	@want=$$( (cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS); echo $(B_REROUTE_SIGNALS) $(B_HOLD_MARGIN) $(B_SLEW_MARGIN)) | sha256sum | cut -c1-64); \
+	@want=$$( (cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS) $(B_SEED_PINS); echo $(B_REROUTE_SIGNALS) $(B_HOLD_MARGIN) $(B_SLEW_MARGIN) $(B_HOLD_CLOCKS)) | sha256sum | cut -c1-64); \
 	if [ -s $(B_RESULTS)/6_final.gds ] && [ "$$(cat $(B_RESULTS)/eco_b.sha256 2>/dev/null)" = "$$want" ]; then \
 	  echo "eco-b: A database and ECO unchanged"; $(B_CLOCK_WIRES); exit $$?; fi; \
 	rm -rf $(B_RESULTS) && mkdir -p $(B_RESULTS) && \
@@ -40,23 +49,30 @@ eco-b: eco
 	$(B_ORFS) run RUN_SCRIPT=$(abspath eco/b_stepping.tcl) RUN_LOG_NAME_STEM=6_0_eco_b \
 	  B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) B_HOLD_MARGIN=$(B_HOLD_MARGIN) B_SLEW_MARGIN=$(B_SLEW_MARGIN) B_REROUTE_SIGNALS=$(B_REROUTE_SIGNALS) && \
 	test -s $(B_RESULTS)/6_0_b_grt.odb && \
-	{ $(CLOCK_HOLD) hold $(B_RESULTS)/6_0_b_grt.odb $(B_RESULTS)/6_0_b_held.odb $(B_RESULTS)/6_0_b_held.txt \
-	  $(B_RESULTS)/6_0_b_start.odb > $(B_LOGS)/6_0_b_clock_hold.log 2>&1 || { tail -n 3 $(B_LOGS)/6_0_b_clock_hold.log; false; }; } && \
-	tail -n 1 $(B_LOGS)/6_0_b_clock_hold.log && \
-	: > $(B_RESULTS)/retry_pins.txt && { \
+	if [ $(B_HOLD_CLOCKS) = 1 ]; then \
+	  { $(CLOCK_HOLD) hold $(B_RESULTS)/6_0_b_grt.odb $(B_RESULTS)/6_0_b_held.odb $(B_RESULTS)/6_0_b_held.txt \
+	    $(B_RESULTS)/6_0_b_start.odb > $(B_LOGS)/6_0_b_clock_hold.log 2>&1 || { tail -n 3 $(B_LOGS)/6_0_b_clock_hold.log; false; }; } && \
+	  tail -n 1 $(B_LOGS)/6_0_b_clock_hold.log; fi && \
+	cp $(B_SEED_PINS) $(B_RESULTS)/retry_pins.txt && { \
 	attempt=1; while :; do \
 	  if $(B_ORFS) run RUN_SCRIPT=$(abspath eco/b_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_b_route_$$attempt \
-	       B_RETRY_PINS=$(abspath $(B_RESULTS))/retry_pins.txt; then break; fi; \
+	       B_RETRY_PINS=$(abspath $(B_RESULTS))/retry_pins.txt B_ROUTE_IN=$(B_ROUTE_IN) B_ROUTE_OUT=$(B_ROUTE_OUT); then break; fi; \
 	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(B_LOGS)/6_0_eco_b_route_$$attempt.log | head -n 1); \
 	  if [ -z "$$pin" ]; then echo "eco-b: routing attempt $$attempt failed (log $(B_LOGS)/6_0_eco_b_route_$$attempt.log)"; exit 1; fi; \
 	  if [ $$attempt -ge $(B_ROUTE_ATTEMPTS) ]; then echo "eco-b: $$attempt routing attempts stopped at pins without access point"; exit 1; fi; \
 	  echo "eco-b: routing attempt $$attempt stopped at $$pin, whose net is routed afresh in the next"; \
 	  printf '%s\n' "$$pin" >> $(B_RESULTS)/retry_pins.txt; attempt=$$((attempt + 1)); \
 	done; } && \
-	{ $(CLOCK_HOLD) release $(B_RESULTS)/6_1_held_fill.odb $(B_RESULTS)/6_1_fill.odb $(B_RESULTS)/6_0_b_held.txt \
-	  $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt > $(B_LOGS)/6_0_b_clock_release.log 2>&1 || \
-	  { tail -n 3 $(B_LOGS)/6_0_b_clock_release.log; false; }; } && \
-	tail -n 1 $(B_LOGS)/6_0_b_clock_release.log && \
+	if [ $(B_HOLD_CLOCKS) = 1 ]; then \
+	  { $(CLOCK_HOLD) release $(B_RESULTS)/6_1_held_fill.odb $(B_RESULTS)/6_1_fill.odb $(B_RESULTS)/6_0_b_held.txt \
+	    $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt > $(B_LOGS)/6_0_b_clock_release.log 2>&1 || \
+	    { tail -n 3 $(B_LOGS)/6_0_b_clock_release.log; false; }; } && \
+	  tail -n 1 $(B_LOGS)/6_0_b_clock_release.log; \
+	else \
+	  { $(CLOCK_HOLD) compare $(B_RESULTS)/6_1_fill.odb $(B_RESULTS)/6_0_b_start.odb \
+	    $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt > $(B_LOGS)/6_0_b_clock_compare.log 2>&1 || \
+	    { tail -n 3 $(B_LOGS)/6_0_b_clock_compare.log; false; }; } && \
+	  tail -n 1 $(B_LOGS)/6_0_b_clock_compare.log; fi && \
 	test -s $(B_RESULTS)/6_1_fill.odb && \
 	$(B_ORFS) do-6_final.sdc do-6_report do-gds && \
 	echo $$want > $(B_RESULTS)/eco_b.sha256 && \

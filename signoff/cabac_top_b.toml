@@ -86,3 +86,16 @@ reason = "scan flops and chains are inserted after synthesis by our own odb scri
 what = "constant_output"
 names = ["axil_bresp", "axil_rresp"]
 reason = "every AXI4-Lite response of the register file is OKAY by the interface's definition"
+
+# Equivalence of the B netlist with the frozen RTL must catch a late ECO's wrong change. Each fault
+# is planted in a copy of the B database by scripts/eco_audit_faults.py, together with its lawful
+# changes (threshold swaps, like-function resizes, a swap of a NAND's inputs, buffers on data nets).
+[[fault]]
+name = "eco_buffer_on_wrong_net"
+build = "openroad -python -no_splash -exit scripts/eco_audit_faults.py build/cabac_top/results/asap7/cabac_top/b/6_final.odb build/cabac_top/results/asap7/cabac_top/b/6_final.odb wrong_net"
+fails = "rtl"
+
+[[fault]]
+name = "eco_resize_to_other_function"
+build = "openroad -python -no_splash -exit scripts/eco_audit_faults.py build/cabac_top/results/asap7/cabac_top/b/6_final.odb build/cabac_top/results/asap7/cabac_top/b/6_final.odb function"
+fails = "rtl"

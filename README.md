@@ -72,7 +72,6 @@ Known weaknesses
 * The four-state check runs in Icarus, which is optimistic about unknowns in `if` conditions; the scan-shift check is a zero-delay simulation, so shift timing rests on the sign-off run's `shift` mode.
 * The hand-off views carry no derate; the integration notes give the slack that the 5% derate costs at each port, which the chip must keep.
 * The Murphi restart model holds the release steps, but it takes the checkpoint and the restore in one step and keeps the outstanding run as one bit. It does not check that their coder commands are taken before the release, the run's length or the two-cycle wait of `S_SETTLE` (Protocol models, Left out).
-* CI's last run (of 5dfe1b9) passed in 1,276 s, over the 20 minutes aimed at.
 
 Tools
 -----
@@ -86,7 +85,7 @@ Test command
 bash .ci/run
 ```
 
-It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run took 1,276 s, over the 20 minutes aimed at. The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (route-2 took about three hours to GDS at 10 threads), then runs the sign-off command and our own checks on both, and fails if any fails.
+It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run (of ca960c4) passed in 1,113 s, within the 20 minutes aimed at. The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (route-2 took about three hours to GDS at 10 threads), then runs the sign-off command and our own checks on both, and fails if any fails.
 
 Layout of the repository
 ------------------------
