@@ -275,7 +275,137 @@ Before and after, by the sign-off runs (B with its own constraints, so hold coun
      - 
      - 367 of 1,638
 
+B-stepping with the clock wires held (eco-b-7)
+----------------------------------------------
+
+``eco/clock_hold.py`` makes every clock net a special net for the routing session: it copies the wire's segments and vias (``dbWirePathItr``) and its patches (the RECT entries, which that iterator leaves out, from the wire's encoding) into special wiring, detaches the wire and keeps it in the database, and removes the net's guides. The router does not route special nets and takes their shapes as fixed. The release destroys the special wiring, attaches each net's own wire again and compares it with the hold entry by entry. The hold compares every clock wire with A's too. ``make check-clock-hold-selftest`` shows both comparisons failing on planted faults (checks/README.rst, Clock hold of the B-stepping).
+
+eco-b-7 (1a08322, 12 threads) ran the repair session of 8e928b3 (flops and clock gates out of the threshold swap, 10% slew margin, 10 ps hold margin):
+
+::
+
+   [INFO FLW-0929] ECO B: 303 drivers of nets over the transition limit swapped to SLVT
+   [INFO RSZ-0034] Found 1429 slew violations.
+   [INFO RSZ-0039] Resized 93 instances.
+   [INFO RSZ-0038] Inserted 2448 buffers in 1344 nets.
+   [INFO RSZ-0032] Inserted 102 hold buffers.
+   [INFO FLW-0923] ECO B: 2550 cells added, 93 resized, 305 of like footprint swapped, 45 of 88210 moved (at most 1764)
+   [INFO FLW-0927] ECO B: 10338 signal nets with a pin over a router tile edge near the changes, routed afresh
+   [INFO FLW-0931] ECO B: 502 nets of swapped cells lost their wires in the global route; 2 tile-edge nets near them routed afresh
+   clock_hold: 1638 clock nets held as special nets with 122937 shapes; their wires detached
+
+The hold found every clock wire as in A, so the repair session no longer touches them (in eco-b-5 the swapped flops' clock nets had lost their wires in the global route). The first routing attempt stopped with DRT-0218 on every clock net's guides (the router does not route a special net, but still reads its guides), so the hold now removes them. The next stopped at DRT-1231 on the scan input of ``u_engine0.u_binarizer.u_packet_buffer.out_data[17]`` in the third pass. The second attempt, with that net routed afresh, went down to 13 violations in five passes (36,130, 4,510, 3,344, 141, 27, 13) and stayed there for the remaining 59 passes (49 minutes in all). All 13 lie between a held clock wire and a signal net that the router could not move away from it:
+
+::
+
+   violation type: Short
+        srcs: net:clknet_3_5_0_u_engine0.u_binarizer.u_residual.g_buffer\[1\].u_buffer.g_word\[0\].u_gate.gated_clk net:net28889
+        bbox = (132.2950, 31.8060) - (132.3630, 31.8240) on Layer M2
+   violation type: Metal Spacing
+        srcs: net:clknet_3_4_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[12\].u_gate.gated_clk net:net127
+        bbox = (104.9150, 25.6570) - (104.9170, 25.6800) on Layer M4
+
+Five are M2 shorts beside the coefficient buffers' gated clock leaves, on nets of new slew buffers (``load_slew*``, ``wire*``) into scan-enable and scan-input pins of flops under those leaves. Eight are spacing and end-of-line rules on M4 at two write-mask pins of engine 0's first context bank, whose pins lie on M4 beside a clock wire: a tie net and a new slew buffer's net. With the clock nets free, the router moves the clock wire instead, which is what changed 367 clock nets in eco-b-5. Then the router crashed as it wrote its results:
+
+::
+
+   2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
+   3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
+
+The session was read from the .odb, with the clock nets special; what in the router fails on that was not looked into, since its source is not on this machine. So the hold, as written, gives neither a clean route nor a database. Two things would be needed: a routing session read from DEF, whose routed signal wires are then copied into the database, and room for new cells' pins away from the clock leaves (or the repair's buffers kept off the pins under them). Neither was written in this pass. ``make eco-b`` keeps the hold behind ``B_HOLD_CLOCKS`` (0 by default). The default route compares every clock wire with A's entry by entry (``clock_hold.py compare``), which finds 372 changed nets in eco-b-5 where the routing session's count of entries found 338. It still fails the stage on any change.
+
+B-stepping of record (eco-b-8)
+------------------------------
+
+eco-b-8 (a9ad6e1, 12 threads) is eco-b-7 without the hold: the same repair session (its lines above, the same to the cell, since the thread count is the same), the pin that stopped eco-b-7's first attempt routed afresh from the start, and the router free to move clock wires. One attempt routed clean: 8 passes (37,181, 4,189, 2,628, 280, 43, 9, 9, 0), 1 h 25 min of detailed routing, 33.3 GB at its peak. The comparison with A then failed the stage, after the final report and GDS had been written:
+
+::
+
+   clock_hold: 1638 clock nets compared with the start database; 294 differ
+   eco-b: 294 clock nets were routed again (build/cabac_top/results/asap7/cabac_top/b/6_0_b_clock_nets_rerouted.txt)
+
+Sign-off of eco-b-8 (``signoff run signoff/cabac_top_b.toml --record``, at the commit that records it):
+
+::
+
+   OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 21 pins over; worst _094048_/A 0.1246 ns (at most 0.11), _094046_/Y 0.1243 ns (at most 0.11)
+   OPEN  slack        35 of 36 items passed
+        fail setup/func/SS: -0.002914 ns (at least 0), u_engine1.u_ctx_store.select_bank1[7]$_SDFFE_PN0P_/QN to u_engine1.u_bac.range[2]$_SDFFE_PN1P_/D; 2 of 27468 endpoints miss, by 0.005763 ns in all
+
+The 10 ps hold margin took hold at FF from -0.49 to +1.9 ps, and the 10% slew margin took the pins over 110 ps at SS from 269 to 21 (worst 140.8 to 124.6 ps). The flops stayed out of the threshold swap (SLVT 13.5%, against 14.1% in eco-b-5). The repair session meets setup with no margin on A's extracted wires, and the reroute took 2.9 ps from two endpoints of engine 1's coder loop, the context-bank select into the range register, which A met by 14.5 ps. Both misses stand in ``signoff/pending``. The next run would keep a setup margin (10 ps, as A's ECO does) and a larger slew margin on the nets that the router lengthens, but each such run is about 1 h 45 min, and none was left in this pass.
+
+Before and after, A (eco-3) against B (eco-b-8), by the sign-off runs and our checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A (eco-3)
+     - B (eco-b-5)
+     - B (eco-b-8)
+   * - Setup, func, SS / TT / FF (ps)
+     - +14.5 / +180.7 / +267.6
+     - +21.2 / +180.3 / +267.3
+     - -2.9 / +178.9 / +265.8
+   * - Hold, func, SS / TT / FF (ps), B with 10 ps of uncertainty
+     - +16.0 / +9.3 / +0.5
+     - +3.3 / +2.3 / -0.49
+     - +23.5 / +10.9 / +1.9
+   * - Worst signal slew, SS (ps), pins over the limit
+     - 154.6, 0 (limit 160)
+     - 140.8, 269 (limit 110)
+     - 124.6, 21 (limit 110)
+   * - Clock slew, own check (ps)
+     - 67.3
+     - 67.6
+     - 67.4
+   * - Hold buffers
+     - 1,708, 1.04%
+     - 1,722, 1.05%
+     - 1,810, 1.08%
+   * - SLVT share
+     - 13.5%
+     - 14.1%
+     - 13.5%
+   * - Densest 10 um bin, bins over 70%
+     - 85.8%, 16
+     - 85.8%, 16
+     - 88.1%, 21
+   * - Cells added, resized, moved (ECO session)
+     - 
+     - 53, 1, 0
+     - 2,550, 93, 45 of 88,210
+   * - Clock nets with changed wires (entry by entry)
+     - 
+     - 372 of 1,638
+     - 294 of 1,638
+
+The new cells need room where the slew repair puts them, beside the engines' coefficient buffers: the densest bin, at (120, 30) um above the south row of macros, rose from 85.8% to 88.1%, and 21 bins stand over 70% in place of 16.
+
+.. image:: img/eco-b-8-density.png
+   :alt: Density of eco-b-8 in 10 um bins, with the 21 bins over 70% outlined
+
+The layout of eco-b-8 (``runs/img/eco-b-8.png``) differs from route-2's picture only in the new cells, which that scale does not show apart.
+
+``make eco-audit`` on eco-b-8 against eco-3 (after both sign-off runs and both clock-slew checks):
+
+::
+
+   eco_audit: 2550 added, 93 resized, 305 changed in threshold voltage only, 0 with like pins swapped, 45 moved (0.05% of 83180), 0 removed; 1638 clock nets and 2768 clock-tree cells compared
+   CHECK eco_audit FAIL 286 faults (limit 0)
+
+Every fault is a clock net whose wires differ from A's (the trunks of ``clk_core``, ``clk_core_regs`` and ``clk_ctrl`` among them); no flop changed threshold voltage. The audit compares each wire's decoded items as a set, which is why it counts 286 where the entry-by-entry compare of ``make eco-b`` counts 294. The sign-off run of eco-b-8 planted two faults of a late ECO in copies of the B database (``[[fault]]`` in the B-stepping's configuration): a buffer on a wrong net and a cell resized to another function. Both turned the ``rtl`` proof, of the B netlist against the frozen RTL, from pass to fail:
+
+::
+
+   PASS  faults       2 of 2 items passed, 1444 s
+   (eco_buffer_on_wrong_net)       fail registers: 2200 of 12714 registers' next states differ from the RTL
+   (eco_resize_to_other_function)  fail registers: 2164 of 12838 registers' next states differ from the RTL
+
+The proof holds ``scan_en`` and ``test_mode`` at 0, so a wrong change confined to the scan paths would pass it. The scan-shift check (32 of 32 chains on eco-b-8) shifts a pattern through every chain, which finds a broken chain link but proves nothing else of the scan mode's logic.
+
 What was not run
 ----------------
 
-No run started from an empty ``build/`` in this pass: route-2 is the clean build of 7dba863, and the flow's stamps show that nothing up to the final stage has changed since, so ``make eco`` and ``make eco-b`` started from it. The B-stepping's ECO with the fixes above has not been routed, and the clock nets are not held through its routing session. ``make release`` (``--release``) was not run, since neither stepping passes. The planted-fault run of the equivalence proof was not made: the proof is the sign-off command's ``rtl`` and ``equiv`` checks, which the project does not test, and our own ECO audit is the check that planted faults exercise (``make check-eco-audit-selftest``, run on route-1). CI was not run again here; the last CI run, of 5dfe1b9, passed in 1,276 s.
+No run started from an empty ``build/``: route-2 is the clean build of 7dba863, and the flow's stamps show that nothing up to the final stage has changed since, so ``make eco`` and ``make eco-b`` started from it. One such run of ``make signoff`` takes about six hours on this machine (three to GDS, 1 h 45 min for the B-stepping's ECO, then the two sign-off runs one after another), and no session had that left after its ECO runs. ``make release`` (``--release``) was not run, since neither stepping passes. The A-stepping's sign-off run of record is still that of 22c3659: of what it reads, only the pending list has changed since (the B-stepping's rows, and the B figure added to the density row's reason). The flow's hold gap at FF and the SRAM arrival of engine 0's first context bank were not worked on again. The last CI run, of ca960c4, passed in 1,113 s.

@@ -12,25 +12,25 @@ The B database was compared with the A database that it was made from. A has 83,
      - Instances
      - Share of A
    * - Added (buffers and delay cells)
-     - 53
-     - 0.06%
+     - 2,550
+     - 3.07%
    * - Resized (drive changed, threshold voltage may change too)
-     - 1
-     - 0.00%
+     - 93
+     - 0.11%
    * - Changed in threshold voltage only
-     - 306
+     - 305
      - 0.37%
    * - Like pins swapped
      - 0
      - 0.00%
    * - Moved (resized ones included)
-     - 0
-     - 0.00%
+     - 45
+     - 0.05%
    * - Removed
      - 0
      - 0.00%
 
-The added cells take 5.5 um2. Standard-cell area (without tap, fill and decap cells) is 11,969.1 um2 in A and 11,974.6 um2 in B.
+The added cells take 263.2 um2. Standard-cell area (without tap, fill and decap cells) is 11,969.1 um2 in A and 12,235.8 um2 in B.
 
 Hold buffers are those that repair names ``hold<n>``.
 
@@ -46,13 +46,13 @@ Hold buffers are those that repair names ``hold<n>``.
      - 124.6
      - 1.04%
    * - Added by the ECO
-     - 14
-     - 1.0
-     - 0.01%
+     - 102
+     - 7.4
+     - 0.06%
    * - In B
-     - 1,722
-     - 125.6
-     - 1.05%
+     - 1,810
+     - 132.0
+     - 1.08%
 
 Timing
 ------
@@ -69,41 +69,41 @@ Figures are the sign-off command's, from build/signoff/cabac_top/report.json (A,
      - Hold total A / B
      - Signal slew A / B (pins over)
    * - func SS
-     - 14.5 / 21.2
+     - 14.5 / -2.9
+     - 0.0 / -5.8
+     - 16.0 / 23.5
      - 0.0 / 0.0
-     - 16.0 / 3.3
-     - 0.0 / 0.0
-     - 154.6 (0) / 140.8 (269)
+     - 154.6 (0) / 124.6 (21)
    * - func TT
-     - 180.8 / 180.3
+     - 180.8 / 178.9
      - 0.0 / 0.0
-     - 9.3 / 2.3
+     - 9.3 / 10.9
      - 0.0 / 0.0
-     - 127.4 (0) / 112.4 (2)
+     - 127.4 (0) / 102.7 (0)
    * - func FF
-     - 267.6 / 267.3
+     - 267.6 / 265.8
      - 0.0 / 0.0
-     - 0.5 / -0.5
-     - 0.0 / -0.5
-     - 121.6 (0) / 105.4 (0)
+     - 0.5 / 1.9
+     - 0.0 / 0.0
+     - 121.6 (0) / 101.6 (0)
    * - shift SS
-     - 5,006.2 / 5,005.8
+     - 5,006.2 / 5,040.5
      - 0.0 / 0.0
-     - 16.0 / 3.3
+     - 16.0 / 23.5
      - 0.0 / 0.0
-     - 154.6 (0) / 140.8 (269)
+     - 154.6 (0) / 124.6 (21)
    * - shift TT
-     - 5,308.8 / 5,309.3
+     - 5,308.8 / 5,335.1
      - 0.0 / 0.0
-     - 9.3 / 2.3
+     - 9.3 / 10.9
      - 0.0 / 0.0
-     - 127.4 (0) / 112.4 (2)
+     - 127.4 (0) / 102.7 (0)
    * - shift FF
-     - 5,475.9 / 5,476.1
+     - 5,475.9 / 5,500.1
      - 0.0 / 0.0
-     - 0.5 / -0.5
-     - 0.0 / -0.5
-     - 121.6 (0) / 105.4 (0)
+     - 0.5 / 1.9
+     - 0.0 / 0.0
+     - 121.6 (0) / 101.6 (0)
 
 Clock slew is that of our own check (``check-clock-slew``), from build/checks/a/clock_slew.rpt and build/checks/b/clock_slew.rpt, at every pin of both trees.
 
@@ -115,39 +115,39 @@ Clock slew is that of our own check (``check-clock-slew``), from build/checks/a/
      - B, ps (pins over 80 ps)
    * - func FF
      - 53.3 (0)
-     - 53.4 (0)
+     - 53.6 (0)
    * - func SS
      - 67.3 (0)
-     - 67.6 (0)
+     - 67.4 (0)
    * - shift FF
      - 53.3 (0)
-     - 53.4 (0)
+     - 53.6 (0)
    * - shift SS
      - 67.3 (0)
-     - 67.6 (0)
+     - 67.4 (0)
 
 Audit
 -----
 
-The audit failed with 508 faults, of which the first 20 are listed:
+The audit failed with 286 faults, of which the first 20 are listed:
 
-* flop: sequential cell u_ctrl_reset.stage\[3\]$_DFF_P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_ctx_init.init_states\[10\]$_SDFF_PN0_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_ctx_init.init_states\[26\]$_SDFF_PN0_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_ctx_init.init_states\[48\]$_SDFF_PN0_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_ctx_init.init_states\[54\]$_SDFF_PN0_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_bac.outstanding\[4\]$_SDFFE_PP0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_bac.put_run\[0\]$_SDFFE_PN0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_bac.range\[0\]$_SDFFE_PN0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.data_target\[0\]$_SDFF_PP0_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.data_target\[2\]$_SDFF_PP0_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.first_qp\[2\]$_SDFFE_PN0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.header\[54\]$_SDFFE_PN0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.header\[59\]$_SDFFE_PN0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.read_partitions\[2\]$_SDFFE_PN0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.u_mv_predictor.issue_partition\[0\]$_SDFFE_PP0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.u_mv_predictor.pick_partition\[0\]$_SDFFE_PN0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.u_mv_predictor.pick_valid$_SDFF_PN0_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.u_mv_predictor.predict_mv\[21\]$_SDFFE_PN0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.u_mv_predictor.predict_mvp\[1\]$_SDFFE_PN0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
-* flop: sequential cell u_engine0.u_binarizer.u_mv_predictor.predict_mvp\[20\]$_SDFFE_PN0P_ changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
+* clock: the wires of clock net clk_core differ from A's
+* clock: the wires of clock net clk_core_regs differ from A's
+* clock: the wires of clock net clk_ctrl differ from A's
+* clock: the wires of clock net clknet_0_clk_core differ from A's
+* clock: the wires of clock net clknet_0_clk_core_regs differ from A's
+* clock: the wires of clock net clknet_0_clk_ctrl differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[0\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[10\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[11\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[12\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[13\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[14\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[15\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[1\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[2\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[3\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[4\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[5\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[6\].u_gate.gated_clk differ from A's
+* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[7\].u_gate.gated_clk differ from A's

@@ -246,3 +246,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Closure of the A-stepping
+   * - eco-b-7
+     - 1a08322
+     - B-stepping ECO with 8e928b3's repair (2,550 cells added, 45 moved) and the clock nets held as special nets; two routing attempts, the second left 13 violations against held clock wires and crashed while writing its results
+     - 
+     - 
+     - 
+     - 
+     - 13
+     - 
+     - Closure of the A-stepping
+   * - eco-b-8
+     - a9ad6e1
+     - B-stepping ECO of record: eco-b-7's repair, routed without the hold in one attempt (1 h 25 min); 294 clock nets' wires changed; sign-off OPEN (setup SS -2.9 ps, 21 pins over 110 ps)
+     - -2.9
+     - -5.8
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 12,236 (bins to 88.1%)
+     - Closure of the A-stepping
