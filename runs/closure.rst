@@ -324,7 +324,7 @@ eco-b-8 (a9ad6e1, 12 threads) is eco-b-7 without the hold: the same repair sessi
    clock_hold: 1638 clock nets compared with the start database; 294 differ
    eco-b: 294 clock nets were routed again (build/cabac_top/results/asap7/cabac_top/b/6_0_b_clock_nets_rerouted.txt)
 
-Sign-off of eco-b-8 (``signoff run signoff/cabac_top_b.toml --record``, at the commit that records it):
+Sign-off of eco-b-8 (``signoff run signoff/cabac_top_b.toml --record``, recorded at 09b490f):
 
 ::
 
