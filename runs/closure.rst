@@ -405,6 +405,20 @@ Every fault is a clock net whose wires differ from A's (the trunks of ``clk_core
 
 The proof holds ``scan_en`` and ``test_mode`` at 0, so a wrong change confined to the scan paths would pass it. The scan-shift check (32 of 32 chains on eco-b-8) shifts a pattern through every chain, which finds a broken chain link but proves nothing else of the scan mode's logic.
 
+Threshold swaps after the B-stepping's route (eco-b-9, trial)
+-------------------------------------------------------------
+
+The A-stepping's ECO stage (``flow/eco.tcl`` and ``flow/eco_apply.py``: threshold swaps only, chosen on the routed database's extracted wires and made by odb, so that no wire changes) was run by hand on eco-b-8's final database, with the B-stepping's functional constraints (``constraints/b/func.sdc``), eco-b-8's SPEF and the 10 ps setup margin, as the variant ``bvt`` beside ``b``, then the final report and GDS merge:
+
+::
+
+   [INFO FLW-0901] ECO: before, setup -2.91 ps at slow (TNS -5.8 ps), hold 23.50 ps at slow and 1.94 ps at fast
+   [INFO FLW-0902] ECO: after, setup 10.93 ps at slow (TNS 0.0 ps), hold 23.50 ps at slow and 1.94 ps at fast
+   [INFO FLW-0908] ECO: 30 cells swapped in threshold, none moved or added
+   eco_apply: 30 cells swapped in threshold, wires and places kept
+
+Its "before" figures equal the sign-off run's for eco-b-8 to 0.01 ps, at FF hold too. ``signoff run signoff/cabac_top_b.toml --only slack,electrical -D b_results=build/cabac_top/results/asap7/cabac_top/bvt`` then read setup at SS +10.9 ps and hold at FF +1.9 ps; the slack check failed only on the pending row that no longer had a miss under it. Transition still failed at 19 pins (the swaps had taken two), worst 124.6 ps at ``_094048_/A``. Most of those pins are driven by logic cells that a threshold swap could speed up as well, but flops are on the dont-use list (the scan flop ``word_flags[1]`` drives one of them), and the two AXI4-Lite and syntax outputs need their drivers looked at. The trial is not the B-stepping of record: the step is not in ``make eco-b``, and the other checks, the audit and the views were not run on it. Added to ``make eco-b`` after its route, with swaps for the transition misses too, it is the next run.
+
 What was not run
 ----------------
 

@@ -266,3 +266,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 0
      - 12,236 (bins to 88.1%)
      - Closure of the A-stepping
+   * - eco-b-9
+     - trial on 5e46eb6, by hand
+     - the A-stepping's threshold-swap stage (flow/eco.tcl) on eco-b-8 with the B constraints: 30 swaps, nothing moved or rerouted; sign-off's slack and electrical checks only
+     - +10.9
+     - 0
+     - +1.9 (FF)
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
