@@ -96,8 +96,8 @@ eco-modes:
 	done
 
 # The clock hold on A's database: the lawful hold and release keeps every wire, a start database
-# with a clock wire taken away stops the hold, and wires swapped between two nets at the release
-# are both listed.
+# with a clock wire taken away stops the hold and is listed by the compare that the default route
+# uses, and wires swapped between two nets at the release are both listed.
 CLOCK_HOLD_SELFTEST = $(OWN_CHECKS_OUT)/clock_hold_selftest
 
 .PHONY: check-clock-hold-selftest
@@ -115,6 +115,11 @@ check-clock-hold-selftest: eco
 	  echo "no_wire: not caught"; failed="$$failed no_wire"; \
 	elif grep -q "clock wires differ from the start" $$dir/no_wire.log; then echo "no_wire: caught, $$(tail -n 1 $$dir/no_wire.log)"; \
 	else echo "no_wire: failed otherwise"; tail -n 3 $$dir/no_wire.log; failed="$$failed no_wire"; fi; \
+	if [ ! -s $$dir/no_wire.odb ]; then :; \
+	elif ! $(CLOCK_HOLD) compare $$dir/no_wire.odb $$start $$dir/no_wire_compare.txt > $$dir/no_wire_compare.log 2>&1; then \
+	  echo "no_wire compare: failed otherwise"; tail -n 3 $$dir/no_wire_compare.log; failed="$$failed no_wire_compare"; \
+	elif [ "$$(wc -l < $$dir/no_wire_compare.txt)" = 1 ]; then echo "no_wire compare: caught, $$(tail -n 1 $$dir/no_wire_compare.log)"; \
+	else echo "no_wire compare: not caught"; failed="$$failed no_wire_compare"; fi; \
 	awk 'NR == 1 { first = $$2 } NR == 2 { second = $$2; $$2 = first } { lines[NR] = $$0 } \
 	  END { split(lines[1], a, " "); lines[1] = a[1] " " second " " a[3]; for (i = 1; i <= NR; i++) print lines[i] }' \
 	  $$dir/held.txt > $$dir/swapped.txt; \

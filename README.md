@@ -10,7 +10,7 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-The design is **not signed off**, and release 1.0 is not made. The A-stepping is route-2 (a clean build of commit 7dba863, `make finish` at 10 threads) with the ECO stage on top (eco-3, commit e93944e), which swapped four cells on the `nal0_tready` path to SLVT without moving a cell or changing a wire. On it the sign-off command ends SIGNOFF PASS (`signoff run signoff/cabac_top.toml` at commit 22c3659, after `runs/signoff.csv` was recorded again for the new setup figure), but our own density check misses, so the A-stepping is not signed off and `make signoff` fails. The B-stepping of record is eco-b-8 (commit a9ad6e1), routed clean on eco-3. Its sign-off run ends SIGNOFF OPEN (the sign-off run recorded at 09b490f), with two misses in `signoff/pending`: 21 pins over the 110 ps transition limit at SS (124.6 ps at worst) and setup at SS 2.9 ps short on two endpoints of engine 1's coder loop. Our own ECO audit finds the wires of 294 clock nets changed, which the requirements freeze: the router moves clock wires beside its violations, and holding the clock nets as special nets (eco-b-7) left 13 violations beside new cells and crashed the router. The closing runs and their causes are in the run record Closure of the A-stepping.
+The design is **not signed off**, and release 1.0 is not made. The A-stepping is route-2 (a clean build of commit 7dba863, `make finish` at 10 threads) with the ECO stage on top (eco-3, commit e93944e), which swapped four cells on the `nal0_tready` path to SLVT without moving a cell or changing a wire. On it the sign-off command ends SIGNOFF PASS (`signoff run signoff/cabac_top.toml` at commit 22c3659, after `runs/signoff.csv` was recorded again for the new setup figure), but our own density check misses, so the A-stepping is not signed off and `make signoff` fails. The B-stepping of record is eco-b-8 (commit a9ad6e1), routed clean on eco-3. Its sign-off run ends SIGNOFF OPEN (the sign-off run recorded at 09b490f), with two misses in `signoff/pending`: 21 pins over the 110 ps transition limit at SS (124.6 ps at worst) and setup at SS 2.9 ps short on two endpoints of engine 1's coder loop. Our own ECO audit finds the wires of 294 clock nets changed, which the requirements freeze: the router moves clock wires beside its violations, and holding the clock nets as special nets (eco-b-7) left 13 violations beside new cells and crashed the router. A trial of the A-stepping's threshold-swap stage on eco-b-8 (eco-b-9, by hand) met setup at SS by 10.9 ps with 30 swaps and no wire changed, but it is not part of `make eco-b` yet and is not the B-stepping of record. The closing runs and their causes are in the run record Closure of the A-stepping.
 
 | Target | Goal | A-stepping (eco-3) | B-stepping (eco-b-8) |
 |---|---|---|---|
@@ -56,6 +56,7 @@ Our own checks
 | `check-utilization` | utilization of the L-shaped core, and no 10 um bin over 70% |
 | `check-notch` | the notch holds no cell, pin, signal wire or supply wire |
 | `eco-audit` | the B database differs from A only by added buffers, like-function resizing and Vt changes, with nothing frozen touched (`make check-eco-audit-selftest` plants ten faults) |
+| `check-clock-hold-selftest` | the entry-by-entry comparison of clock wires with A's that `make eco-b` makes, and the clock hold's own comparisons, on planted faults (a removed clock wire, two swapped wires) |
 
 `make views` writes the hand-off views of each stepping (Integration notes, Hand-off views). `make release` runs the sign-off of both steppings with `--release`.
 
@@ -104,4 +105,4 @@ Layout of the repository
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Run table and run records |
 
-Make targets: `make lint`, `make bench`, `make model`, `make cases`, `make decode-check`, `make model-test`, `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make cts`, `make cts-resume`, `make grt`, `make route`, `make finish`, `make eco`, `make eco-b`, `make signoff`, `make release`, `make own-checks`, `make check-tail`, `make check-eco-audit-selftest`, `make eco-record`, `make density-map`, `make views`. Each flow stage runs again only when the content of its inputs changes (`scripts/flow_stamps.py`). `build/` is a link to a folder outside the checkout.
+Make targets: `make lint`, `make bench`, `make model`, `make cases`, `make decode-check`, `make model-test`, `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make cts`, `make cts-resume`, `make grt`, `make route`, `make finish`, `make eco`, `make eco-b`, `make signoff`, `make release`, `make own-checks`, `make check-tail`, `make check-eco-audit-selftest`, `make check-clock-hold-selftest`, `make eco-record`, `make density-map`, `make views`. Each flow stage runs again only when the content of its inputs changes (`scripts/flow_stamps.py`). `build/` is a link to a folder outside the checkout.
