@@ -1,7 +1,7 @@
 # B-stepping: the timing ECO on the routed A database, written as the variant b (6_final.* there)
 
 B_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/b
-B_INPUTS = eco/b_stepping.tcl eco/b_route.tcl eco/clock_hold.py eco/tile_edges.tcl eco/b_flow.sdc constraints/b/func.sdc \
+B_INPUTS = eco/b_stepping.tcl eco/b_route.tcl eco/clock_hold.py eco/tile_edges.tcl flow/eco.tcl flow/eco_apply.py eco/b_flow.sdc constraints/b/func.sdc \
 	constraints/b/shift.sdc constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
 # The ECO is timed on A's extracted wires, which the reroute below changes. With 5 ps over the
 # limit, one scan link still missed hold at FF by 0.5 ps after the reroute (eco-b-5), and slews
@@ -27,6 +27,10 @@ B_HOLD_CLOCKS = 0
 CLOCK_HOLD = openroad -python -no_splash -exit eco/clock_hold.py
 B_ROUTE_IN = $(if $(filter 1,$(B_HOLD_CLOCKS)),6_0_b_held.odb,6_0_b_grt.odb)
 B_ROUTE_OUT = $(if $(filter 1,$(B_HOLD_CLOCKS)),6_1_held_fill.odb,6_1_fill.odb)
+# After the route and its final report, the A-stepping's ECO stage (flow/eco.tcl, flow/eco_apply.py)
+# takes the last setup misses by threshold swaps on the extracted wires, with B's constraints and
+# the same margin, moving nothing and keeping every wire (eco-b-9: -2.9 ps to +10.9 ps at SS, 30
+# swaps). Its inputs are the A-stepping's ECO_SETUP_MARGIN and scripts.
 # Pins that stopped an earlier run's router (DRT-1231) are routed afresh from the first attempt:
 # each stop costs a routing attempt of 15 to 40 minutes.
 B_SEED_PINS = eco/b_retry_pins.txt
@@ -40,7 +44,7 @@ B_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flo
 
 # It runs again when the A database or any of its own inputs changes.
 eco-b: eco
-	@want=$$( (cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS) $(B_SEED_PINS); echo $(B_REROUTE_SIGNALS) $(B_HOLD_MARGIN) $(B_SLEW_MARGIN) $(B_HOLD_CLOCKS)) | sha256sum | cut -c1-64); \
+	@want=$$( (cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS) $(B_SEED_PINS); echo $(B_REROUTE_SIGNALS) $(B_HOLD_MARGIN) $(B_SLEW_MARGIN) $(B_HOLD_CLOCKS) $(ECO_SETUP_MARGIN)) | sha256sum | cut -c1-64); \
 	if [ -s $(B_RESULTS)/6_final.gds ] && [ "$$(cat $(B_RESULTS)/eco_b.sha256 2>/dev/null)" = "$$want" ]; then \
 	  echo "eco-b: A database and ECO unchanged"; $(B_CLOCK_WIRES); exit $$?; fi; \
 	rm -rf $(B_RESULTS) && mkdir -p $(B_RESULTS) && \
@@ -74,6 +78,13 @@ eco-b: eco
 	    { tail -n 3 $(B_LOGS)/6_0_b_clock_compare.log; false; }; } && \
 	  tail -n 1 $(B_LOGS)/6_0_b_clock_compare.log; fi && \
 	test -s $(B_RESULTS)/6_1_fill.odb && \
+	$(B_ORFS) do-6_final.sdc do-6_report && \
+	cp $(B_RESULTS)/6_1_fill.odb $(B_RESULTS)/6_1_route_fill.odb && \
+	cp $(B_RESULTS)/6_final.odb $(B_RESULTS)/6_0_eco_start.odb && \
+	$(B_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_b_vt ECO_SDC=constraints/b/func.sdc \
+	  ECO_SPEF=$(abspath $(B_RESULTS))/6_final.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAPS=$(abspath $(B_RESULTS))/eco_b_swaps.txt && \
+	openroad -python -no_splash -exit flow/eco_apply.py $(B_RESULTS)/6_0_eco_start.odb $(B_RESULTS)/eco_b_swaps.txt \
+	  $(B_RESULTS)/6_1_fill.odb > $(B_LOGS)/6_0_eco_b_vt_apply.log 2>&1 && tail -n 1 $(B_LOGS)/6_0_eco_b_vt_apply.log && \
 	$(B_ORFS) do-6_final.sdc do-6_report do-gds && \
 	echo $$want > $(B_RESULTS)/eco_b.sha256 && \
 	$(B_CLOCK_WIRES)

@@ -18,8 +18,8 @@ The B database was compared with the A database that it was made from. A has 83,
      - 93
      - 0.11%
    * - Changed in threshold voltage only
-     - 305
-     - 0.37%
+     - 331
+     - 0.40%
    * - Like pins swapped
      - 0
      - 0.00%
@@ -69,11 +69,11 @@ Figures are the sign-off command's, from build/signoff/cabac_top/report.json (A,
      - Hold total A / B
      - Signal slew A / B (pins over)
    * - func SS
-     - 14.5 / -2.9
-     - 0.0 / -5.8
+     - 14.5 / 10.9
+     - 0.0 / 0.0
      - 16.0 / 23.5
      - 0.0 / 0.0
-     - 154.6 (0) / 124.6 (21)
+     - 154.6 (0) / 124.6 (19)
    * - func TT
      - 180.8 / 178.9
      - 0.0 / 0.0
@@ -91,7 +91,7 @@ Figures are the sign-off command's, from build/signoff/cabac_top/report.json (A,
      - 0.0 / 0.0
      - 16.0 / 23.5
      - 0.0 / 0.0
-     - 154.6 (0) / 124.6 (21)
+     - 154.6 (0) / 124.6 (19)
    * - shift TT
      - 5,308.8 / 5,335.1
      - 0.0 / 0.0

@@ -25,8 +25,8 @@ cabac_top_b,exceptions,4
 cabac_top_b,hold_slack_ns,0.001937
 cabac_top_b,moved_pct,0.054108
 cabac_top_b,period_ns,1.176
-cabac_top_b,power_mw,85.472
-cabac_top_b,setup_slack_ns,-0.002914
+cabac_top_b,power_mw,85.4744
+cabac_top_b,setup_slack_ns,0.010929
 cabac_top_b,synth_cells,75748
 cabac_top_b,timed_endpoints,55436
 cabac_top_b,wire_length_um,576819
