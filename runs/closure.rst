@@ -421,7 +421,7 @@ Its "before" figures equal the sign-off run's for eco-b-8 to 0.01 ps, hold at FF
 
 Most of the 19 pins are driven by logic cells that a threshold swap could speed up too, but flops are on the dont-use list (the scan flop ``word_flags[1]`` drives one of them), and the AXI4-Lite and syntax outputs need their drivers looked at. A swap pass for the transition misses, in this stage, is the next run.
 
-Sign-off of eco-b-9 (``signoff run signoff/cabac_top_b.toml --record``, @B9RUN@):
+Sign-off of eco-b-9 (``signoff run signoff/cabac_top_b.toml --record``, the sign-off run recorded at a3268ff):
 
 ::
 

@@ -267,7 +267,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 12,236 (bins to 88.1%)
      - Closure of the A-stepping
    * - eco-b-9
-     - the stage run by hand at 5e46eb6, taken into make eco-b at the commit that records it
+     - the stage run by hand at 5e46eb6, taken into make eco-b at a3268ff
      - B-stepping of record: eco-b-8 with the A-stepping's threshold-swap stage (flow/eco.tcl) on its extracted wires with the B constraints, 30 swaps, nothing moved or rerouted; sign-off OPEN (19 pins over 110 ps)
      - +10.9
      - 0

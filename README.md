@@ -10,7 +10,7 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-The design is **not signed off**, and release 1.0 is not made. The A-stepping is route-2 (a clean build of commit 7dba863, `make finish` at 10 threads) with the ECO stage on top (eco-3, commit e93944e), which swapped four cells on the `nal0_tready` path to SLVT without moving a cell or changing a wire. On it the sign-off command ends SIGNOFF PASS (`signoff run signoff/cabac_top.toml` at commit 22c3659, after `runs/signoff.csv` was recorded again for the new setup figure), but our own density check misses, so the A-stepping is not signed off and `make signoff` fails. The B-stepping of record is eco-b-9: the ECO routed clean on eco-3 (eco-b-8, commit a9ad6e1), then the A-stepping's threshold-swap stage on its extracted wires (30 swaps, nothing moved or rerouted), which took setup at SS from -2.9 to +10.9 ps. Its sign-off run ends SIGNOFF OPEN (@B9RUN@) with one miss in `signoff/pending`: 19 pins over the 110 ps transition limit at SS (124.6 ps at worst). Our own ECO audit finds the wires of 286 clock nets changed (294 by the stage's entry-by-entry compare), which the requirements freeze: the router moves clock wires beside its violations, and holding the clock nets as special nets (eco-b-7) left 13 violations beside new cells and crashed the router. The closing runs and their causes are in the run record Closure of the A-stepping.
+The design is **not signed off**, and release 1.0 is not made. The A-stepping is route-2 (a clean build of commit 7dba863, `make finish` at 10 threads) with the ECO stage on top (eco-3, commit e93944e), which swapped four cells on the `nal0_tready` path to SLVT without moving a cell or changing a wire. On it the sign-off command ends SIGNOFF PASS (`signoff run signoff/cabac_top.toml` at commit 22c3659, after `runs/signoff.csv` was recorded again for the new setup figure), but our own density check misses, so the A-stepping is not signed off and `make signoff` fails. The B-stepping of record is eco-b-9: the ECO routed clean on eco-3 (eco-b-8, commit a9ad6e1), then the A-stepping's threshold-swap stage on its extracted wires (30 swaps, nothing moved or rerouted), which took setup at SS from -2.9 to +10.9 ps. Its sign-off run ends SIGNOFF OPEN (the sign-off run recorded at a3268ff) with one miss in `signoff/pending`: 19 pins over the 110 ps transition limit at SS (124.6 ps at worst). Our own ECO audit finds the wires of 286 clock nets changed (294 by the stage's entry-by-entry compare), which the requirements freeze: the router moves clock wires beside its violations, and holding the clock nets as special nets (eco-b-7) left 13 violations beside new cells and crashed the router. The closing runs and their causes are in the run record Closure of the A-stepping.
 
 | Target | Goal | A-stepping (eco-3) | B-stepping (eco-b-9) |
 |---|---|---|---|
@@ -36,7 +36,7 @@ The design is **not signed off**, and release 1.0 is not made. The A-stepping is
 | Peak context-coded bins | 1.7 G bins/s | 1,700,680,272 (bench) | the same RTL |
 | Tail of a closed slice | last byte within 12 cycles of its terminating bin | 11 cycles at most over 95 slices, one with 150 and one with 163 outstanding bits (`check-tail`, 6649c58) | the same RTL |
 | Mutants, coverage | 85% and 70%; 90% | 27 of 30 and 18 of 20; 100% of lines, 99.8% of branches | the same |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (run at 22c3659) | SIGNOFF OPEN: electrical (slew SS) open in `signoff/pending` (eco-b-9, @B9RUN@) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (run at 22c3659) | SIGNOFF OPEN: electrical (slew SS) open in `signoff/pending` (eco-b-9, recorded at a3268ff) |
 
 Run names are those of the run table (Runs); the run records beside it give the report lines. Every figure in the A column is from the sign-off run on eco-3 or our own checks on it, except the SRAM arrival, which route-2's measurement gave for the same tree. The bench figures come from the sign-off command's workload run. The layout picture is route-2's, which eco-3 does not change except in four cells' threshold voltage. The ECO record of the B-stepping (eco-b-8 against eco-3) is written by `scripts/eco_record.py` from both databases and both sign-off runs (ECO record of the B-stepping).
 
