@@ -37,8 +37,14 @@ B_SEED_PINS = eco/b_retry_pins.txt
 B_CLOCK_WIRES = if [ ! -e $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then echo "eco-b: no clock-wire list"; false; \
 	elif [ -s $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then \
 	echo "eco-b: $$(wc -l < $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt) clock nets were routed again ($(B_RESULTS)/6_0_b_clock_nets_rerouted.txt)"; false; fi
+# Thread counts, pinned since the router's result depends on them: the repair and routing sessions
+# of eco-b-8 ran at 12, the threshold-swap stage and final report of eco-b-9 at 8.
+B_THREADS ?= 12
+B_VT_THREADS ?= 8
 B_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=b
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(B_THREADS) FLOW_VARIANT=b
+B_ORFS_VT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(B_VT_THREADS) FLOW_VARIANT=b
 
 .PHONY: eco-b eco-modes
 
@@ -81,11 +87,11 @@ eco-b: eco
 	$(B_ORFS) do-6_final.sdc do-6_report && \
 	cp $(B_RESULTS)/6_1_fill.odb $(B_RESULTS)/6_1_route_fill.odb && \
 	cp $(B_RESULTS)/6_final.odb $(B_RESULTS)/6_0_eco_start.odb && \
-	$(B_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_b_vt ECO_SDC=constraints/b/func.sdc \
+	$(B_ORFS_VT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_b_vt ECO_SDC=constraints/b/func.sdc \
 	  ECO_SPEF=$(abspath $(B_RESULTS))/6_final.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAPS=$(abspath $(B_RESULTS))/eco_b_swaps.txt && \
 	openroad -python -no_splash -exit flow/eco_apply.py $(B_RESULTS)/6_0_eco_start.odb $(B_RESULTS)/eco_b_swaps.txt \
 	  $(B_RESULTS)/6_1_fill.odb > $(B_LOGS)/6_0_eco_b_vt_apply.log 2>&1 && tail -n 1 $(B_LOGS)/6_0_eco_b_vt_apply.log && \
-	$(B_ORFS) do-6_final.sdc do-6_report do-gds && \
+	$(B_ORFS_VT) do-6_final.sdc do-6_report do-gds && \
 	echo $$want > $(B_RESULTS)/eco_b.sha256 && \
 	$(B_CLOCK_WIRES)
 

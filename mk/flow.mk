@@ -2,7 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/cabac_top
-FLOW_THREADS ?= 8
+# The thread count is pinned, since the router's result depends on it: route-2 ran at 10.
+FLOW_THREADS ?= 10
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/base
 
 STAMPS = python3 scripts/flow_stamps.py
