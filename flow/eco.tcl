@@ -38,6 +38,121 @@ lassign [::eco_figures] setup_slow hold_slow setup_fast hold_fast
 utl::info FLW 901 [format "ECO: before, setup %.2f ps at slow (TNS %.1f ps), hold %.2f ps at slow and %.2f ps at fast" \
   $setup_slow [sta::total_negative_slack -max -corner slow] $hold_slow $hold_fast]
 
+# Transition first: threshold swaps of the drivers of pins over the limit
+# The same swaps, by the same rule of footprint and pins, against the SDC's transition limit on
+# the extracted wires: a pin's net driver goes to its SLVT twin (RVT or LVT); where it cannot (a
+# flop or clock gate, the flow's dont-use list; a clock-tree buffer; already SLVT), the driver of
+# its input with the slowest transition is swapped instead, which shortens the driver's own
+# transition (not behind a flop or clock gate, whose output transition does not follow its inputs). A swap that takes the worst hold slack at either corner below zero (or below its
+# value before, when that was negative), or the worst setup slack at the slow corner below its
+# value before, is taken back. Output ports count by their net's driver.
+proc ::eco_slew_violators {} {
+  set report [file join $::env(REPORTS_DIR) 6_eco_slew_[incr ::eco_slew_round].rpt]
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set names {}
+  foreach line $lines {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set name [lindex $line 0]
+    if {[get_pins -quiet $name] eq "" && [get_ports -quiet $name] eq ""} {
+      utl::error FLW 911 "ECO: transition report line names no pin or port: $line"
+    }
+    if {[lsearch -exact $names $name] < 0} { lappend names $name }
+  }
+  return $names
+}
+proc ::eco_driver_of {name} {
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+  if {$net eq ""} { return "" }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] eq "output"} { return $other }
+  }
+  return ""
+}
+proc ::eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+# The SLVT twin of the driver's cell, or "" where the driver may not be swapped
+proc ::eco_slvt_twin {driver} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t)_(R|L)$} $master -> base]} { return "" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "" }
+  }
+  set twin [[ord::get_db] findMaster ${base}_SL]
+  if {$twin eq "NULL" || [::eco_dont_use [$twin getName]]} { return "" }
+  return [$twin getName]
+}
+proc ::eco_swap_candidate {name} {
+  set driver [::eco_driver_of $name]
+  if {$driver eq ""} { return "" }
+  if {[::eco_slvt_twin $driver] ne ""} { return $driver }
+  # A flop's or clock gate's output transition does not follow its inputs' transitions.
+  if {[::eco_dont_use [get_property [get_cells -of_objects $driver] ref_name]]} { return "" }
+  # One stage up: the input of the driver with the slowest transition
+  set worst ""
+  set worst_slew -1
+  foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"] {
+    set slew [get_property $input slew_max]
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    if {$slew > $worst_slew} { set worst $input; set worst_slew $slew }
+  }
+  if {$worst eq ""} { return "" }
+  set upstream [::eco_driver_of [get_full_name $worst]]
+  if {$upstream ne "" && [::eco_slvt_twin $upstream] ne ""} { return $upstream }
+  return ""
+}
+set ::eco_slew_round 0
+set slew_swaps 0
+set slew_refused 0
+set slew_tried {}
+for {set round 0} {$round < 4} {incr round} {
+  set violators [::eco_slew_violators]
+  utl::info FLW 912 "ECO: transition round $round, [llength $violators] pins over the limit"
+  set count 0
+  foreach name $violators {
+    set driver [::eco_swap_candidate $name]
+    if {$driver eq ""} {
+      utl::info FLW 913 "ECO: $name: no driver to swap"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {[dict exists $slew_tried $cell_name]} continue
+    dict set slew_tried $cell_name 1
+    lassign [::eco_figures] setup_before hold_slow_before - hold_fast_before
+    set old [get_property $cell ref_name]
+    set twin [::eco_slvt_twin $driver]
+    set slew_before [get_property $driver slew_max]
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    lassign [::eco_figures] setup_after hold_slow_after - hold_fast_after
+    if {$hold_slow_after < min($hold_slow_before, 0.0) || $hold_fast_after < min($hold_fast_before, 0.0)
+        || $setup_after < $setup_before} {
+      replace_cell $cell [lindex [get_lib_cells */$old] 0]
+      utl::info FLW 914 [format "ECO: %s %s -> %s taken back (setup %.2f, hold %.2f / %.2f ps)" \
+        $cell_name $old $twin $setup_after $hold_slow_after $hold_fast_after]
+      incr slew_refused
+      continue
+    }
+    utl::info FLW 915 [format "ECO: %s %s -> %s for %s, driver transition %.1f -> %.1f ps" \
+      $cell_name $old $twin $name $slew_before [get_property $driver slew_max]]
+    incr count
+  }
+  incr slew_swaps $count
+  if {!$count} break
+}
+set violators [::eco_slew_violators]
+utl::info FLW 916 "ECO: $slew_swaps threshold swaps for transition ($slew_refused taken back), [llength $violators] pins still over the limit"
+
 # The resizer's master swaps report to the global router, which has to be started for that.
 # Nothing is rerouted: no wire changes, so the incremental route is never ended.
 source $::env(FASTROUTE_TCL)

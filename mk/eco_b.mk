@@ -28,9 +28,11 @@ CLOCK_HOLD = openroad -python -no_splash -exit eco/clock_hold.py
 B_ROUTE_IN = $(if $(filter 1,$(B_HOLD_CLOCKS)),6_0_b_held.odb,6_0_b_grt.odb)
 B_ROUTE_OUT = $(if $(filter 1,$(B_HOLD_CLOCKS)),6_1_held_fill.odb,6_1_fill.odb)
 # After the route and its final report, the A-stepping's ECO stage (flow/eco.tcl, flow/eco_apply.py)
-# takes the last setup misses by threshold swaps on the extracted wires, with B's constraints and
-# the same margin, moving nothing and keeping every wire (eco-b-9: -2.9 ps to +10.9 ps at SS, 30
-# swaps). Its inputs are the A-stepping's ECO_SETUP_MARGIN and scripts.
+# takes the last transition and setup misses by threshold swaps on the extracted wires, with B's
+# constraints and the same margin, moving nothing and keeping every wire (eco-b-9, setup only:
+# -2.9 ps to +10.9 ps at SS, 30 swaps; with the transition swaps first, on eco-b-8's route by hand:
+# 21 pins over 110 ps to 13, and setup to +10.9 ps, 10 swaps in all). Its inputs are the
+# A-stepping's ECO_SETUP_MARGIN and scripts.
 # Pins that stopped an earlier run's router (DRT-1231) are routed afresh from the first attempt:
 # each stop costs a routing attempt of 15 to 40 minutes.
 B_SEED_PINS = eco/b_retry_pins.txt
