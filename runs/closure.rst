@@ -450,6 +450,58 @@ Sign-off of eco-b-9 (``signoff run signoff/cabac_top_b.toml --record``, the sign
 
 Our checks on eco-b-9 give what they gave on eco-b-8: scan shift 32 of 32, clock slew 67.4 ps, hold buffers 1.08%, SLVT 13.5%, notch 0, density 88.1% with 21 bins over. ``make eco-audit``: ``2550 added, 93 resized, 331 changed in threshold voltage only, 0 with like pins swapped, 45 moved (0.05% of 83180), 0 removed``, ``CHECK eco_audit FAIL 286 faults``, all of them clock nets' wires, as in eco-b-8. Both planted ECO faults failed the ``rtl`` proof again (``PASS faults 2 of 2 items passed``). The B views were built again from eco-b-9.
 
+Threshold swaps for transition (eco-b-10)
+-----------------------------------------
+
+eco-b-9's stage swapped only for setup. ``flow/eco.tcl`` (db8634e) now takes transition first, in the same session and by the same rule (a twin of the same footprint and pins, chosen on the extracted wires, made by ``flow/eco_apply.py``). For each pin over the limit in ``report_check_types -max_slew``, its net's driver goes to its SLVT twin; where the driver is a flop or clock gate (the dont-use list), a clock-tree buffer or already SLVT, the driver of its slowest input is swapped instead, except behind a flop or clock gate, whose output transition does not follow its inputs. Output ports count by their net's driver. A swap that takes the worst hold slack at either corner below zero, or the worst setup slack at SS below its value before, is taken back. The setup swaps follow. A line of the report that names no pin or port stops the stage.
+
+eco-b-10 is that stage run by hand (4 threads) on eco-b-8's routed database with eco-b-8's SPEF and the B-stepping's functional constraints, as a variant beside ``b``, then the final report and GDS merge:
+
+::
+
+   [INFO FLW-0901] ECO: before, setup -2.91 ps at slow (TNS -5.8 ps), hold 23.50 ps at slow and 1.94 ps at fast
+   [INFO FLW-0912] ECO: transition round 0, 21 pins over the limit
+   [INFO FLW-0915] ECO: _094046_ INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_SL for _094048_/A, driver transition 124.3 -> 89.2 ps
+   [INFO FLW-0915] ECO: _077755_ AO22x1_ASAP7_75t_R -> AO22x1_ASAP7_75t_SL for _077757_/C, driver transition 117.5 -> 83.9 ps
+   [INFO FLW-0915] ECO: _132903_ NAND2x1_ASAP7_75t_R -> NAND2x1_ASAP7_75t_SL for _132904_/B, driver transition 117.4 -> 87.7 ps
+   [INFO FLW-0915] ECO: _077630_ INVx2_ASAP7_75t_R -> INVx2_ASAP7_75t_SL for _077755_/Y, driver transition 88.6 -> 67.5 ps
+   [INFO FLW-0915] ECO: place13549 BUFx3_ASAP7_75t_R -> BUFx3_ASAP7_75t_SL for syn1_restart_mb[8], driver transition 101.9 -> 71.7 ps
+   [INFO FLW-0915] ECO: place19580 BUFx2_ASAP7_75t_R -> BUFx2_ASAP7_75t_SL for ...g_word[15].word_levels[34]$_DFF_P_/D, driver transition 63.0 -> 45.2 ps
+   [INFO FLW-0915] ECO: place13569 BUFx3_ASAP7_75t_R -> BUFx3_ASAP7_75t_SL for axil_rdata[18], driver transition 99.8 -> 70.1 ps
+   [INFO FLW-0912] ECO: transition round 1, 13 pins over the limit
+   [INFO FLW-0916] ECO: 7 threshold swaps for transition (0 taken back), 13 pins still over the limit
+   [INFO FLW-0902] ECO: after, setup 10.93 ps at slow (TNS 0.0 ps), hold 23.50 ps at slow and 1.94 ps at fast
+   [INFO FLW-0908] ECO: 10 cells swapped in threshold, none moved or added
+   eco_apply: 10 cells swapped in threshold, wires and places kept
+
+The transition swaps also took most of the setup miss, so the setup swaps that follow needed three cells where eco-b-9 needed 30. ``signoff run signoff/cabac_top_b.toml --only timing,electrical`` on the variant (a working run, not a sign-off):
+
+::
+
+   OPEN  electrical   11 of 13 items passed, 162 s
+        fail slew/func/SS: 13 pins over; worst hold28009/A 0.1181 ns (at most 0.11), place21088/A 0.118 ns (at most 0.11)
+   PASS  slack        36 of 36 items passed, 164 s
+
+Setup +10.9 / +178.9 / +265.8 ps and hold +23.5 / +10.9 / +1.9 ps (func, SS / TT / FF), as in eco-b-9. The 13 pins left lie on three nets that no threshold swap reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net's driver
+     - Pins over 110 ps at SS
+     - Why no swap takes it
+   * - scan flop ``u_engine1...g_word[6].word_flags[1]`` (SDFHx1, QN) to ``place21088`` and ``hold28009``
+     - 3, 118.1 ps
+     - a flop is a tree sink, which the ECO keeps (dont-use list); its output transition follows its load only
+   * - ``_099916_`` (OR3x1, already SLVT), four loads
+     - 5, 114.6 ps
+     - already SLVT, and its slowest input comes from another SLVT OR3x1
+   * - ``place19579`` (BUFx5, already SLVT), 17 flops' D pins of engine 0's residual buffer
+     - 5, 111.3 ps
+     - the wire's resistance: the driver's own transition is 62 ps; the buffer before it was swapped (63 to 45 ps at its input), which took 0.4 ps
+
+Each needs a larger cell or a buffer, so a new footprint and new wires: a second, small repair-and-route round on the routed B database (below).
+
 What was not run
 ----------------
 

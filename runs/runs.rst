@@ -276,3 +276,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 0
      - 12,236 (bins to 88.1%)
      - Closure of the A-stepping
+   * - eco-b-10
+     - the stage of db8634e run by hand on eco-b-8
+     - trial: eco-b-8 with the ECO stage's threshold swaps for transition before those for setup (10 swaps, nothing moved or rerouted); working sign-off run of timing and electrical: 13 pins over 110 ps on three nets that no swap reaches
+     - +10.9
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 12,236 (bins to 88.1%)
+     - Closure of the A-stepping
