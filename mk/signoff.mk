@@ -25,8 +25,9 @@ SIGNOFF_LOGS = $(OWN_CHECKS_OUT)/steps
 signoff: eco
 	@$(MAKE) --no-print-directory signoff-steps
 
+# The release run writes its figures to runs/signoff.csv (--record), to be committed as its record.
 release: eco
-	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_FLAGS=--release SIGNOFF_RUNS=$(SIGNOFF_RUNS)/release \
+	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_FLAGS="--release --record" SIGNOFF_RUNS=$(SIGNOFF_RUNS)/release \
 	  SIGNOFF_LOGS=$(OWN_CHECKS_OUT)/release-steps
 
 signoff-steps:
