@@ -64,7 +64,7 @@ Known weaknesses
 ----------------
 
 * Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, because the tree's buffers for the gated coefficient-buffer branches crowd the bands beside the macro rows (run record Closure of the A-stepping). Route-2 ends at 85.8%. The B-stepping's ECO placed its 2,550 cells with 45 of 88,210 instances moved, and its densest bin is 88.1% (21 bins over).
-* The B-stepping (eco-b-9) misses transition at SS on 19 pins (124.6 ps at worst), after the reroute of a repair made on A's extracted wires with a 10% slew margin; its last stage swaps thresholds for setup only. Its router changed the wires of 294 clock nets, which the requirements freeze. Holding the clock nets as special nets through the routing session (`B_HOLD_CLOCKS = 1`, eco-b-7) left 13 violations between held clock wires and new cells' nets, and the router then crashed while writing its access points; a routing session read from DEF and room for new cells' pins away from the clock leaves would be needed, and neither is written. Its 2,550 new cells raise the densest bin from 85.8% to 88.1%. The stage's results were taken over from a run of the same commands by hand, and its stamp was written by hand (run record, eco-b-9).
+* The B-stepping (eco-b-9) misses transition at SS on 19 pins (124.6 ps at worst), after the reroute of a repair made on A's extracted wires with a 10% slew margin. Its last stage now swaps thresholds for transition before setup, which took eco-b-8's route from 21 pins to 13 (118.1 ps at worst) in a trial by hand (eco-b-10); the 13 lie on three nets whose drivers are a scan flop (kept, as a tree sink) or already SLVT, and need a larger cell or a buffer and a second routing round, whose first trial ran out of memory beside another route. Its router changed the wires of 294 clock nets, which the requirements freeze. Holding the clock nets as special nets through the routing session (`B_HOLD_CLOCKS = 1`, eco-b-7) left 13 violations between held clock wires and new cells' nets, and the router then crashed while writing its access points; a routing session read from DEF and room for new cells' pins away from the clock leaves would be needed, and neither is written. Its 2,550 new cells raise the densest bin from 85.8% to 88.1%. The stage's results were taken over from a run of the same commands by hand, and its stamp was written by hand (run record, eco-b-9).
 * Engine 0's first context bank is clocked 65 ps before the register mean at SS, 5 ps more than the 40 to 60 ps aimed at.
 * The flow's last hold figure at FF is 3.2 ps from sign-off's (not within 2 ps): the port budgets count from the register nearest the mean arrival at every corner that a session has loaded, and the flow loads both corners where sign-off loads one (run record Closure of the A-stepping, Hold at FF).
 * Five mutants survive. Four are argued unobservable at the ports (Verification, Mutants and coverage); mutant 14 needs a close that ends inside the next packer word, which no case produces. Two branches of `packer_emulation` stay uncovered for the same reason.
