@@ -25,9 +25,10 @@ SIGNOFF_LOGS = $(OWN_CHECKS_OUT)/steps
 signoff: eco
 	@$(MAKE) --no-print-directory signoff-steps
 
-# The release run writes its figures to runs/signoff.csv (--record), to be committed as its record.
+# A release run compares its figures with runs/signoff.csv and may not write it: the sign-off command
+# refuses --release with --record, so the record is written by a run of its own before the release.
 release: eco
-	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_FLAGS="--release --record" SIGNOFF_RUNS=$(SIGNOFF_RUNS)/release \
+	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_FLAGS=--release SIGNOFF_RUNS=$(SIGNOFF_RUNS)/release \
 	  SIGNOFF_LOGS=$(OWN_CHECKS_OUT)/release-steps
 
 signoff-steps:
