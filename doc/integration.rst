@@ -3,7 +3,7 @@ Integration notes
 
 ``cabac_top`` is a flat hard block with 13 SRAM macros inside it. Its outline is an L, a rectangle less a north-east notch that is left free for the rate-control processor's SRAMs: nothing of ours, cells, signal wires or supply wires, lies in the notch. This page lists what the chip around the block must provide and what it must expect, for both steppings.
 
-A-stepping figures come from eco-3, the A database that is handed on, and B-stepping figures from eco-b-9 (run records, Closure of the A-stepping). Neither stepping is signed off yet (see the README).
+A-stepping figures come from eco-3, the A database that is handed on, and B-stepping figures from release 1.0's B database, whose route is eco-b-8's and whose last stage is eco-b-10's (run records, Closure of the A-stepping and Release 1.0). Neither stepping is signed off yet (see the README).
 
 Steppings
 ---------
@@ -38,7 +38,7 @@ Both steppings have the same RTL, pins, outline, power grid, SRAM placement and 
      - ``build/views/a/``
      - ``build/views/b/``
 
-The B views were built from eco-b-9, which misses the B-stepping's transition limit at 19 pins at SS, so they describe a database that will change. Its router changed the wires of 294 clock nets, which the requirements freeze; the tree's cells, places and sinks are A's.
+The B views were built from release 1.0's B database (``make views-b`` in the release's build, at 1619c58), which misses the B-stepping's transition limit at 13 pins at SS, so they describe a database that will change. Its router changed the wires of 294 clock nets, which the requirements freeze; the tree's cells, places and sinks are A's.
 
 Clocks
 ------
@@ -131,7 +131,7 @@ The IR drop is the block's own, fed at its M6 pins, so the chip's drop adds to i
 Routing layers
 --------------
 
-Signal nets are routed on M2 to M7, and the clock nets on M4 and above. In eco-3, M7 carries 1,065 um of signal wire, and M2 to M6 carry the rest (576,213 um in all); in eco-b-9, 1,181 um of 576,819 um. Nothing of ours lies on M8 or M9, so the chip may route over the block freely on those two layers. The abstract's obstructions on M1 to M7 are our own shapes, merged, and the spaces between them are left open.
+Signal nets are routed on M2 to M7, and the clock nets on M4 and above. In eco-3, M7 carries 1,065 um of signal wire, and M2 to M6 carry the rest (576,213 um in all); in the B-stepping, 1,181 um of 576,819 um. Nothing of ours lies on M8 or M9, so the chip may route over the block freely on those two layers. The abstract's obstructions on M1 to M7 are our own shapes, merged, and the spaces between them are left open.
 
 The notch
 ---------
@@ -176,7 +176,7 @@ Applying the derate
 
 The block is signed off with 5% OCV, early and late, on cells and nets, and 10% on the SRAMs. ``write_timing_model`` leaves those derates out of the arcs. We saw this on route-1, where a slow view written with every derate removed from the SDC was identical to the one written with them. The arcs therefore hold the block's own delays without OCV.
 
-The chip must not scale the arcs to make up for it. A setup arc is the data delay less the clock delay inside the block, and OCV moves the two in opposite directions, so no single factor on the arc is right. Instead, each Liberty session also times every port with and without the derates and writes the difference of the worst slack through that port into ``cabac_top_<corner>_derate.rpt``. When the chip is timed with our Liberty view, the setup slack at each of our ports must be at least that port's setup allowance, and the hold slack at least its hold allowance, at that corner. In eco-3 the largest allowances were these. The B views of eco-b-9 differ by 1.5 ps at most: 77.6 and 53.3 ps at SS, 40.5 and 28.9 ps at FF for the inputs (``axil_araddr[6]``), 16.6 and 15.4 ps at SS and 7.7 and 7.4 ps at FF for the outputs.
+The chip must not scale the arcs to make up for it. A setup arc is the data delay less the clock delay inside the block, and OCV moves the two in opposite directions, so no single factor on the arc is right. Instead, each Liberty session also times every port with and without the derates and writes the difference of the worst slack through that port into ``cabac_top_<corner>_derate.rpt``. When the chip is timed with our Liberty view, the setup slack at each of our ports must be at least that port's setup allowance, and the hold slack at least its hold allowance, at that corner. In eco-3 the largest allowances were these. The B views of release 1.0 differ by 1.5 ps at most: 77.6 and 53.3 ps at SS, 40.5 and 28.9 ps at FF for the inputs (``axil_araddr[6]``), 16.6 and 15.4 ps at SS and 7.7 and 7.4 ps at FF for the outputs.
 
 .. list-table::
    :header-rows: 1

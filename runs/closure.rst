@@ -500,9 +500,24 @@ Setup +10.9 / +178.9 / +265.8 ps and hold +23.5 / +10.9 / +1.9 ps (func, SS / TT
      - 5, 111.3 ps
      - the wire's resistance: the driver's own transition is 62 ps; the buffer before it was swapped (63 to 45 ps at its input), which took 0.4 ps
 
-Each needs a larger cell or a buffer, so a new footprint and new wires: a second, small repair-and-route round on the routed B database (below).
+Each needs a larger cell or a buffer, so a new footprint and new wires: a second, small repair-and-route round on the routed B database.
+
+eco-b-11 tried that round by hand on eco-b-10's final database: the B-stepping's repair session (``eco/b_stepping.tcl``) with eco-b-10's SPEF and both margins at 0, then its routing session (``eco/b_route.tcl``). The repair session changed only the three nets:
+
+::
+
+   [INFO FLW-0929] ECO B: 0 drivers of nets over the transition limit swapped to SLVT
+   [INFO RSZ-0034] Found 3 slew violations.
+   [INFO RSZ-0038] Inserted 4 buffers in 3 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   [INFO FLW-0923] ECO B: 4 cells added, 0 resized, 0 of like footprint swapped, 0 of 90760 moved (at most 1815)
+   [INFO FLW-0927] ECO B: 903 signal nets with a pin over a router tile edge near the changes, routed afresh
+
+The routing session was started twice, each time beside another run and marked as the first process for the kernel to end when memory ran out, and both times the kernel ended it in the router's first pass: at 4 threads beside the A-stepping's detailed route (25.4 GB resident, 20% of the pass, 0 violations so far), and at 6 threads beside the release's sign-off run of A (28.3 GB, 50% of the pass, 1,132 violations). The router's first pass walks the whole die even for a few changed nets, so the round needs the machine to itself for about an hour, and it was not run again in this session. Whether it routes clean, keeps hold and leaves the clock wires as they are is not known.
+
 
 What was not run
 ----------------
 
-No run started from an empty ``build/``: route-2 is the clean build of 7dba863, and the flow's stamps show that nothing up to the final stage has changed since, so ``make eco`` and ``make eco-b`` started from it. One such run of ``make signoff`` takes about six hours on this machine (three to GDS, 1 h 45 min for the B-stepping's ECO, then the two sign-off runs one after another), and no session had that left after its ECO runs. ``make release`` (``--release``) was not run, since neither stepping passes. The A-stepping's sign-off run of record is still that of 22c3659: of what it reads, only the pending list has changed since (the B-stepping's rows, and the B figure added to the density row's reason). The flow's hold gap at FF and the SRAM arrival of engine 0's first context bank were not worked on again. The last CI run, of ca960c4, passed in 1,113 s.
+Release 1.0 (run record Release 1.0) was built from an empty ``build/`` at a pinned thread count and repeated route-2, eco-3 and eco-b-8's route byte for byte or pass for pass. The second routing round for the B-stepping's last 13 pins (eco-b-11) did not get a routing session of its own. The flow's hold gap at FF, the SRAM arrival of engine 0's first context bank and the density miss were not worked on again: each needs a new placement or tree, so a new A database and a new B-stepping.

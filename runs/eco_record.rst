@@ -18,8 +18,8 @@ The B database was compared with the A database that it was made from. A has 83,
      - 93
      - 0.11%
    * - Changed in threshold voltage only
-     - 331
-     - 0.40%
+     - 315
+     - 0.38%
    * - Like pins swapped
      - 0
      - 0.00%
@@ -57,7 +57,7 @@ Hold buffers are those that repair names ``hold<n>``.
 Timing
 ------
 
-Figures are the sign-off command's, from build/signoff/cabac_top/report.json (A, verdict PASS) and build/signoff/cabac_top_b/report.json (B, verdict OPEN). Each stepping is timed with its own constraints, so A's hold slack counts 5 ps of uncertainty and B's 10 ps. Slack and slew are in ps, and the total is that of the failing endpoints.
+Figures are the sign-off command's, from build/signoff/release/cabac_top/report.json (A, verdict PASS) and build/signoff/release/cabac_top_b/report.json (B, verdict FAIL). Each stepping is timed with its own constraints, so A's hold slack counts 5 ps of uncertainty and B's 10 ps. Slack and slew are in ps, and the total is that of the failing endpoints.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ Figures are the sign-off command's, from build/signoff/cabac_top/report.json (A,
      - 0.0 / 0.0
      - 16.0 / 23.5
      - 0.0 / 0.0
-     - 154.6 (0) / 124.6 (19)
+     - 154.6 (0) / 118.1 (13)
    * - func TT
      - 180.8 / 178.9
      - 0.0 / 0.0
@@ -85,13 +85,13 @@ Figures are the sign-off command's, from build/signoff/cabac_top/report.json (A,
      - 0.0 / 0.0
      - 0.5 / 1.9
      - 0.0 / 0.0
-     - 121.6 (0) / 101.6 (0)
+     - 121.6 (0) / 101.5 (0)
    * - shift SS
      - 5,006.2 / 5,040.5
      - 0.0 / 0.0
      - 16.0 / 23.5
      - 0.0 / 0.0
-     - 154.6 (0) / 124.6 (19)
+     - 154.6 (0) / 118.1 (13)
    * - shift TT
      - 5,308.8 / 5,335.1
      - 0.0 / 0.0
@@ -103,7 +103,7 @@ Figures are the sign-off command's, from build/signoff/cabac_top/report.json (A,
      - 0.0 / 0.0
      - 0.5 / 1.9
      - 0.0 / 0.0
-     - 121.6 (0) / 101.6 (0)
+     - 121.6 (0) / 101.5 (0)
 
 Clock slew is that of our own check (``check-clock-slew``), from build/checks/a/clock_slew.rpt and build/checks/b/clock_slew.rpt, at every pin of both trees.
 

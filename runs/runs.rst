@@ -286,3 +286,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 0
      - 12,236 (bins to 88.1%)
      - Closure of the A-stepping
+   * - eco-b-11
+     - by hand on eco-b-10, scripts of a6c28bf
+     - trial of a second repair-and-route round for the last 13 pins: 4 buffers in 3 nets, nothing moved; both routing sessions ended by the kernel for memory in the router's first pass, beside other runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
+   * - release-try
+     - A built at cee319b, make release at 186cdf7
+     - make eco from an empty build/ (2 h 51 min, byte for byte route-2 and eco-3), the B-stepping's ECO (1 h 52 min, eco-b-10's result); both sign-off steps refused --record with --release
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.0
+   * - release 1.0
+     - 1619c58
+     - make release on release-try's build/, both ECO stages current; A: SIGNOFF PASS with the release bars, density check fails; B: SIGNOFF FAIL (13 pins over 110 ps at SS, open in the pending list)
+     - +14.5 (A), +10.9 (B)
+     - 0
+     - +0.5 (A, FF), +1.9 (B, FF)
+     - 0
+     - 0
+     - 11,969 (A), 12,236 (B)
+     - Release 1.0

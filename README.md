@@ -10,20 +10,20 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-The design is **not signed off**, and release 1.0 is not made. The A-stepping is route-2 (a clean build of commit 7dba863, `make finish` at 10 threads) with the ECO stage on top (eco-3, commit e93944e), which swapped four cells on the `nal0_tready` path to SLVT without moving a cell or changing a wire. On it the sign-off command ends SIGNOFF PASS (`signoff run signoff/cabac_top.toml` at commit 22c3659, after `runs/signoff.csv` was recorded again for the new setup figure), but our own density check misses, so the A-stepping is not signed off and `make signoff` fails. The B-stepping of record is eco-b-9: the ECO routed clean on eco-3 (eco-b-8, commit a9ad6e1), then the A-stepping's threshold-swap stage on its extracted wires (30 swaps, nothing moved or rerouted), which took setup at SS from -2.9 to +10.9 ps. Its sign-off run ends SIGNOFF OPEN (the sign-off run recorded at a3268ff) with one miss in `signoff/pending`: 19 pins over the 110 ps transition limit at SS (124.6 ps at worst). Our own ECO audit finds the wires of 286 clock nets changed (294 by the stage's entry-by-entry compare), which the requirements freeze: the router moves clock wires beside its violations, and holding the clock nets as special nets (eco-b-7) left 13 violations beside new cells and crashed the router. The closing runs and their causes are in the run record Closure of the A-stepping.
+The design is **not signed off**. Release 1.0 is the result of `make release` at commit 1619c58, built from an empty `build/` in a fresh clone (run record Release 1.0), and it stands with the misses listed in `signoff/pending`. Its A-stepping is route-2 with the ECO stage on top, equal byte for byte to route-2 and eco-3 (the flow repeats at its pinned thread counts); the sign-off command passes it with the release bars (SIGNOFF PASS), but our own density check fails (85.8%, 16 bins over 70%), so the A-stepping is not signed off. Its B-stepping is the ECO on that database: eco-b-8's repair and route, repeated pass for pass, then the threshold-swap stage, which now takes transition before setup (eco-b-10's ten swaps). The sign-off command fails it with the release bars (SIGNOFF FAIL) on one open item, 13 pins over the 110 ps transition limit at SS (118.1 ps at worst), on three nets that no threshold swap reaches. Our own ECO audit finds the wires of 286 clock nets changed (294 by the stage's entry-by-entry compare), which the requirements freeze: the router moves clock wires beside its violations, and holding the clock nets as special nets (eco-b-7) left 13 violations beside new cells and crashed the router. The closing runs and their causes are in the run record Closure of the A-stepping.
 
-| Target | Goal | A-stepping (eco-3) | B-stepping (eco-b-9) |
+| Target | Goal | A-stepping (release 1.0) | B-stepping (release 1.0) |
 |---|---|---|---|
 | Setup slack, `func` | >= 0 at every corner | +14.5 ps SS, +180.7 ps TT, +267.6 ps FF | +10.9 ps SS, +178.9 ps TT, +265.8 ps FF |
-| Setup slack, `shift` (10 ns) | >= 0 | +5.01 ns SS | +5.44 ns SS |
+| Setup slack, `shift` (10 ns) | >= 0 | +5.44 ns SS | +5.44 ns SS |
 | Hold slack, both modes | >= 0 with 5 ps (A) or 10 ps (B) of uncertainty | +16.0 ps SS, +9.3 ps TT, +0.5 ps FF | +23.5 ps SS, +10.9 ps TT, +1.9 ps FF |
-| Signal transition | 160 ps (A), 110 ps (B) | 154.6 ps at worst (SS), 0 pins over | **124.6 ps** at worst (SS, `_094048_/A`), **19 pins over** at SS, none at TT |
+| Signal transition | 160 ps (A), 110 ps (B) | 154.6 ps at worst (SS), 0 pins over | **118.1 ps** at worst (SS, `hold28009/A`), **13 pins over** at SS, none at TT |
 | Clock transition | 80 ps at every tree pin, corner and mode | 67.3 ps (`check-clock-slew`) | 67.4 ps (`check-clock-slew`) |
 | Clock skew and latency | | 69.1 ps skew, 391 ps latency (SS) | 69.7 ps skew, 391 ps latency (SS) |
 | SRAM clock arrival | 40 to 60 ps before the register mean, SS | 41.5 to 65.8 ps (route-2; engine 0's first context bank 65 ps) | tree unchanged |
 | Hold buffers | under 8% of cell area | 1.04% (1,708 buffers, 124.6 um2) (`check-hold-buffers`) | 1.08% (1,810, 132.0 um2) |
 | SLVT share | at most 32% of cells | 13.5% (`check-cell-mix`) | 13.5% |
-| ECO changes | at most 2% of instances moved; clock tree, SRAMs, pins, grid and clock wires kept | 4 cells swapped in threshold, none moved or added | 2,550 added, 93 resized, 331 swapped in threshold (no flop), 45 moved (0.05%); **wires of 286 clock nets changed** (`eco-audit`) |
+| ECO changes | at most 2% of instances moved; clock tree, SRAMs, pins, grid and clock wires kept | 4 cells swapped in threshold, none moved or added | 2,550 added, 93 resized, 315 swapped in threshold (no flop), 45 moved (0.05%); **wires of 286 clock nets changed** (`eco-audit`) |
 | Notch | no cell or wire | 0 objects (`check-notch`) | 0 objects |
 | Static IR drop | within 2% per rail, SRAMs at 2 mW | 0.61% (4.2 mV) | 0.61% (4.2 mV) |
 | Power | | 85.4 mW on the workload (clock 8.0 mW, SRAMs 66.6 mW as estimated) | 85.5 mW |
@@ -36,9 +36,9 @@ The design is **not signed off**, and release 1.0 is not made. The A-stepping is
 | Peak context-coded bins | 1.7 G bins/s | 1,700,680,272 (bench) | the same RTL |
 | Tail of a closed slice | last byte within 12 cycles of its terminating bin | 11 cycles at most over 95 slices, one with 150 and one with 163 outstanding bits (`check-tail`, 6649c58) | the same RTL |
 | Mutants, coverage | 85% and 70%; 90% | 27 of 30 and 18 of 20; 100% of lines, 99.8% of branches | the same |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (run at 22c3659) | SIGNOFF OPEN: electrical (slew SS) open in `signoff/pending` (eco-b-9, recorded at a3268ff) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS with the release bars (`make release`, release 1.0 at 1619c58) | SIGNOFF FAIL with the release bars: electrical (slew SS), open in `signoff/pending`; the two planted ECO faults fail the `rtl` proof (release 1.0 at 1619c58) |
 
-Run names are those of the run table (Runs); the run records beside it give the report lines. Every figure in the A column is from the sign-off run on eco-3 or our own checks on it, except the SRAM arrival, which route-2's measurement gave for the same tree. The bench figures come from the sign-off command's workload run. The layout picture is route-2's, which eco-3 does not change except in four cells' threshold voltage. The ECO record of the B-stepping (eco-b-8 against eco-3) is written by `scripts/eco_record.py` from both databases and both sign-off runs (ECO record of the B-stepping).
+Run names are those of the run table (Runs); the run records beside it give the report lines. Every figure in both columns is from release 1.0's sign-off runs or our own checks in the same `make release` (run record Release 1.0), except the SRAM arrival, which route-2's measurement gave for the same tree. Release 1.0's A database is equal byte for byte to route-2 with eco-3's four threshold swaps, and its B database has eco-b-8's repair and route with eco-b-10's ten threshold swaps. The bench figures come from the sign-off command's workload run. The layout picture is route-2's. The ECO record of the B-stepping is written by `scripts/eco_record.py` from both databases and both sign-off runs of release 1.0 (ECO record of the B-stepping).
 
 Our own checks
 --------------
@@ -58,13 +58,13 @@ Our own checks
 | `eco-audit` | the B database differs from A only by added buffers, like-function resizing and Vt changes, with nothing frozen touched (`make check-eco-audit-selftest` plants ten faults) |
 | `check-clock-hold-selftest` | the entry-by-entry comparison of clock wires with A's that `make eco-b` makes, and the clock hold's own comparisons, on planted faults (a removed clock wire, two swapped wires) |
 
-`make views` writes the hand-off views of each stepping (Integration notes, Hand-off views). `make release` runs the sign-off of both steppings with `--release`.
+`make views` writes the hand-off views of each stepping (Integration notes, Hand-off views). `make release` runs the sign-off of both steppings with `--release`, which compares the figures with `runs/signoff.csv`; the command refuses to write the record in a release, so the record is written by a run of its own (`signoff run ... --record`).
 
 Known weaknesses
 ----------------
 
 * Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, because the tree's buffers for the gated coefficient-buffer branches crowd the bands beside the macro rows (run record Closure of the A-stepping). Route-2 ends at 85.8%. The B-stepping's ECO placed its 2,550 cells with 45 of 88,210 instances moved, and its densest bin is 88.1% (21 bins over).
-* The B-stepping (eco-b-9) misses transition at SS on 19 pins (124.6 ps at worst), after the reroute of a repair made on A's extracted wires with a 10% slew margin. Its last stage now swaps thresholds for transition before setup, which took eco-b-8's route from 21 pins to 13 (118.1 ps at worst) in a trial by hand (eco-b-10); the 13 lie on three nets whose drivers are a scan flop (kept, as a tree sink) or already SLVT, and need a larger cell or a buffer and a second routing round, whose first trial ran out of memory beside another route. Its router changed the wires of 294 clock nets, which the requirements freeze. Holding the clock nets as special nets through the routing session (`B_HOLD_CLOCKS = 1`, eco-b-7) left 13 violations between held clock wires and new cells' nets, and the router then crashed while writing its access points; a routing session read from DEF and room for new cells' pins away from the clock leaves would be needed, and neither is written. Its 2,550 new cells raise the densest bin from 85.8% to 88.1%. The stage's results were taken over from a run of the same commands by hand, and its stamp was written by hand (run record, eco-b-9).
+* The B-stepping of release 1.0 misses transition at SS on 13 pins (118.1 ps at worst). Its repair was made on A's extracted wires with a 10% slew margin, and the reroute left 21 pins over; the last stage's threshold swaps took eight of them (eco-b-10). The 13 lie on three nets whose drivers are a scan flop (kept, as a tree sink) or already SLVT, and need a larger cell or a buffer and a second routing round; that round's repair session added 4 buffers in the 3 nets and moved nothing, but both of its routing sessions were ended by the kernel for memory beside other runs (eco-b-11), so whether it routes clean is not known. Its router changed the wires of 294 clock nets, which the requirements freeze. Holding the clock nets as special nets through the routing session (`B_HOLD_CLOCKS = 1`, eco-b-7) left 13 violations between held clock wires and new cells' nets, and the router then crashed while writing its access points; a routing session read from DEF and room for new cells' pins away from the clock leaves would be needed, and neither is written. Its 2,550 new cells raise the densest bin from 85.8% to 88.1%.
 * Engine 0's first context bank is clocked 65 ps before the register mean at SS, 5 ps more than the 40 to 60 ps aimed at.
 * The flow's last hold figure at FF is 3.2 ps from sign-off's (not within 2 ps): the port budgets count from the register nearest the mean arrival at every corner that a session has loaded, and the flow loads both corners where sign-off loads one (run record Closure of the A-stepping, Hold at FF).
 * Five mutants survive. Four are argued unobservable at the ports (Verification, Mutants and coverage); mutant 14 needs a close that ends inside the next packer word, which no case produces. Two branches of `packer_emulation` stay uncovered for the same reason.
@@ -85,7 +85,7 @@ Test command
 bash .ci/run
 ```
 
-It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run (of ca960c4) passed in 1,113 s, within the 20 minutes aimed at. The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (route-2 took about three hours to GDS at 10 threads), then runs the sign-off command and our own checks on both, and fails if any fails.
+It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run (of cd75181) passed in 872 s, within the 20 minutes aimed at. The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (release 1.0: 2 h 51 min to the A-stepping's ECO, 1 h 52 min for the B-stepping's, and 1 h 16 min for the sign-off runs and own checks, at the pinned thread counts), then runs the sign-off command and our own checks on both, and fails if any fails.
 
 Layout of the repository
 ------------------------
