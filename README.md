@@ -10,7 +10,7 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-The design is **not signed off**. Release 1.0 is the result of `make release` at commit 1619c58, built from an empty `build/` in a fresh clone (run record Release 1.0), and it stands with the misses listed in `signoff/pending`. Its A-stepping is route-2 with the ECO stage on top, equal byte for byte to route-2 and eco-3 (the flow repeats at its pinned thread counts); the sign-off command passes it with the release bars (SIGNOFF PASS), but our own density check fails (85.8%, 16 bins over 70%), so the A-stepping is not signed off. Its B-stepping is the ECO on that database: eco-b-8's repair and route, repeated pass for pass, then the threshold-swap stage, which now takes transition before setup (eco-b-10's ten swaps). The sign-off command fails it with the release bars (SIGNOFF FAIL) on one open item, 13 pins over the 110 ps transition limit at SS (118.1 ps at worst), on three nets that no threshold swap reaches. Our own ECO audit finds the wires of 286 clock nets changed (294 by the stage's entry-by-entry compare), which the requirements freeze: the router moves clock wires beside its violations, and holding the clock nets as special nets (eco-b-7) left 13 violations beside new cells and crashed the router. The closing runs and their causes are in the run record Closure of the A-stepping.
+The design is **not signed off**. Release 1.0 is the result of `make release` at commit 1619c58 in a fresh clone whose `build/` started empty: `make eco` built the A-stepping there at cee319b, whose flow inputs 1619c58 keeps, and `make release` at 1619c58 ran the B-stepping's ECO, both sign-off runs and our own checks (run record Release 1.0). It stands with the misses listed in `signoff/pending`. Its A-stepping is route-2 with the ECO stage on top, equal byte for byte to route-2 and eco-3 (the flow repeats at its pinned thread counts); the sign-off command passes it with the release bars (SIGNOFF PASS), but our own density check fails (85.8%, 16 bins over 70%), so the A-stepping is not signed off. Its B-stepping is the ECO on that database: eco-b-8's repair and route, repeated pass for pass, then the threshold-swap stage, which now takes transition before setup (eco-b-10's ten swaps). The sign-off command fails it with the release bars (SIGNOFF FAIL) on one open item, 13 pins over the 110 ps transition limit at SS (118.1 ps at worst), on three nets that no threshold swap reaches. Our own ECO audit finds the wires of 286 clock nets changed (294 by the stage's entry-by-entry compare), which the requirements freeze: the router moves clock wires beside its violations, and holding the clock nets as special nets (eco-b-7) left 13 violations beside new cells and crashed the router. The closing runs and their causes are in the run record Closure of the A-stepping.
 
 | Target | Goal | A-stepping (release 1.0) | B-stepping (release 1.0) |
 |---|---|---|---|
