@@ -514,7 +514,7 @@ eco-b-11 tried that round by hand on eco-b-10's final database: the B-stepping's
    [INFO FLW-0923] ECO B: 4 cells added, 0 resized, 0 of like footprint swapped, 0 of 90760 moved (at most 1815)
    [INFO FLW-0927] ECO B: 903 signal nets with a pin over a router tile edge near the changes, routed afresh
 
-The routing session was started twice, each time beside another run and marked as the first process for the kernel to end when memory ran out, and both times the kernel ended it in the router's first pass: at 4 threads beside the A-stepping's detailed route (25.4 GB resident, 20% of the pass, 0 violations so far), and at 6 threads beside the release's sign-off run of A (28.3 GB, 50% of the pass, 1,132 violations). The router's first pass went through the whole die (its progress counted to 50% and 70%) even for a few changed nets, so the round needs the machine to itself. After release 1.0 it was started alone at 12 threads: the first pass stopped at 70% (2,062 violations, 31.3 GB) on a pin without access point, ``DRT-1231`` on the scan enable of ``u_engine0.u_binarizer.u_residual.g_buffer[1].u_buffer.g_word[4].word_levels[13]``, a flop beside the new buffers, and a second attempt with that net routed afresh (as ``make eco-b`` does) was started at the end of the session. Whether the round routes clean, keeps hold and leaves the clock wires as they are is not known.
+The routing session was started twice, each time beside another run and marked as the first process for the kernel to end when memory ran out, and both times the kernel ended it in the router's first pass: at 4 threads beside the A-stepping's detailed route (25.4 GB resident, 20% of the pass, 0 violations so far), and at 6 threads beside the release's sign-off run of A (28.3 GB, 50% of the pass, 1,132 violations). The router's first pass went through the whole die (its progress counted to 50% and 70%) even for a few changed nets, so the round needs the machine to itself. After release 1.0 it was started alone at 12 threads: the first pass stopped at 70% (2,062 violations, 31.3 GB) on a pin without access point, ``DRT-1231`` on the scan enable of ``u_engine0.u_binarizer.u_residual.g_buffer[1].u_buffer.g_word[4].word_levels[13]``, a flop beside the new buffers, and a second attempt with that net routed afresh (as ``make eco-b`` does) passed that pin and reached 90% of its first pass with 568 violations after 35 minutes, when it was ended by hand for the end of the session. Whether the round routes clean, keeps hold and leaves the clock wires as they are is not known.
 
 
 What was not run
