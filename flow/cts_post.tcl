@@ -57,6 +57,24 @@ proc ::cabac_plain_tree_net {net port} {
 # read paths the same 50 ps. A pin loads 25 fF, so the register-file pairs get a buffer per pin:
 # one BUFx8 for both left 109 ps of slew at SS.
 set ::cabac_sram_early 50e-12
+# The search's own clock wire estimate (CABAC_TAP_CLOCK_RC, resistance and capacitance per um in
+# the platform's units; empty keeps the M5 estimate of the rest of this script). On route-2 the M5
+# estimate put the tree's mean register arrival at SS 30 ps later than extraction did (405 against
+# 375 ps) and missed the routed SRAM offsets by up to 12 ps, most on the long tap wire of engine 0's
+# first context bank; 0.0097 and 0.15 give the routed mean and miss them by 7.8 ps at most
+# (run record Closure of the A-stepping, SRAM clock arrival).
+set ::cabac_tap_rc [expr {[info exists ::env(CABAC_TAP_CLOCK_RC)] ? $::env(CABAC_TAP_CLOCK_RC) : ""}]
+set ::cabac_tap_tolerance [expr {([info exists ::env(CABAC_TAP_TOLERANCE_PS)] && $::env(CABAC_TAP_TOLERANCE_PS) ne "" ? $::env(CABAC_TAP_TOLERANCE_PS) : 4) * 1e-12}]
+proc ::cabac_tap_estimate {} {
+  if {[llength $::cabac_tap_rc] == 2} {
+    set_wire_rc -clock -resistance [lindex $::cabac_tap_rc 0] -capacitance [lindex $::cabac_tap_rc 1]
+  } elseif {[llength $::cabac_tap_rc]} {
+    utl::error FLW 789 "CABAC_TAP_CLOCK_RC is a resistance and a capacitance per um, not '$::cabac_tap_rc'"
+  }
+  estimate_parasitics -placement
+}
+::cabac_tap_estimate
+utl::info FLW 788 "SRAM tap search: clock wires [expr {[llength $::cabac_tap_rc] ? "at $::cabac_tap_rc per um" : "on M5"}], done within [::cabac_ps $::cabac_tap_tolerance] ps"
 set core_means [::cabac_mean clk_core]
 set slow [lindex [dict keys $core_means] 0]
 foreach corner [dict keys $core_means] {
@@ -181,7 +199,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
   set taps $next
   if {!$pending} break
-  estimate_parasitics -placement
+  ::cabac_tap_estimate
 
   set next {}
   foreach tap $taps {
@@ -194,7 +212,7 @@ for {set round 0} {$round < 8} {incr round} {
       if {![llength $best] || abs($error) < abs([lindex $best 1])} {
         dict set tap best [list $net $error]
       }
-      if {abs($error) < 4e-12} { dict set tap done 1 }
+      if {abs($error) < $::cabac_tap_tolerance} { dict set tap done 1 }
       dict set tap offset [expr {$arrival - $tap_arrival - 0.2e-12 * $dist}]
     }
     lappend next $tap
@@ -209,6 +227,15 @@ foreach tap $taps {
   set input [[dict get $tap buffer] findITerm A]
   $input disconnect
   $input connect [lindex $best 0]
+}
+if {[llength $::cabac_tap_rc]} {
+  ::cabac_tap_estimate
+  set tap_means [::cabac_mean clk_core]
+  foreach tap $taps {
+    set arrival [dict get [::cabac_arrival [dict get $tap pin] clk_core] $slow]
+    utl::info FLW 787 "[dict get $tap pin] on [[[[dict get $tap buffer] findITerm A] getNet] getName]: [::cabac_ps [expr {$arrival - [dict get $tap_means $slow]}]] ps against the register mean at $slow, tap search's estimate"
+  }
+  set_wire_rc -clock -layer M5
 }
 estimate_parasitics -placement
 

@@ -21,7 +21,7 @@ STAGES = [
                            "flow/pdn.tcl", "flow/pdn_check.tcl"]),
     ("place", ["3_"], ["flow/scan_stitch.tcl", "flow/pins.tcl", "flow/place_check.tcl"]),
     ("cts", ["4_"], ["flow/config_back.mk", "flow/cts_pre.tcl", "flow/cts_post.tcl",
-                   "flow/scan_reorder.tcl"]),
+                   "flow/scan_reorder.tcl", "$CABAC_TAP_CLOCK_RC", "$CABAC_TAP_TOLERANCE_PS"]),
     ("grt", ["5_1_", "route.guide"], ["flow/grt_pre.tcl"]),
     ("route", ["5_2_", "5_3_", "5_route"], []),
     ("finish", ["6_"], ["flow/final_pre.tcl"]),
@@ -46,8 +46,12 @@ def stage_hashes():
     for stage, prefixes, names in STAGES:
         digest = hashlib.sha256(previous)
         for name in inputs(names):
-            path = Path(name)
             digest.update(name.encode())
+            if name.startswith("$"):
+                # A make variable that a stage's scripts read, as given on make's command line
+                digest.update(os.environ.get(name[1:], "").encode())
+                continue
+            path = Path(name)
             digest.update(path.read_bytes() if path.exists() else b"<absent>")
         previous = digest.hexdigest().encode()
         yield stage, prefixes, previous.decode()
