@@ -4,7 +4,7 @@ FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
 FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 LAYOUT_CHECKS_OUT ?= build/checks
 LAYOUT_CHECKS_THREADS ?= 2
-LAYOUT_CHECKS := clock-slew hold-buffers cell-mix utilization notch
+LAYOUT_CHECKS := clock-slew hold-buffers cell-mix utilization notch sram-clock
 
 LAYOUT_CHECK = CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) CHECK_OUT=$(LAYOUT_CHECKS_OUT) \
 	openroad -no_init -no_splash -threads $(LAYOUT_CHECKS_THREADS) -exit checks/$(subst -,_,$(1)).tcl
