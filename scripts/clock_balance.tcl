@@ -7,9 +7,16 @@ set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 read_db $odb
 define_corners slow fast
+# The flow's library set by name: a pattern also matched the platform's other versions of SIMPLE and
+# its FAKE flop views, which read before release 1.0's figures were taken (run record Closure of
+# the A-stepping, SRAM clock arrival).
 foreach {corner tag} {slow SS fast FF} {
-  foreach lib [glob $libs/asap7sc7p5t_*_RVT_${tag}_*.lib* $libs/asap7sc7p5t_*_SLVT_${tag}_*.lib*] {
-    read_liberty -corner $corner $lib
+  foreach vt {RVT SLVT} {
+    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      set files [glob -nocomplain $libs/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${version}.lib*]
+      if {[llength $files] != 1} { error "no single library for $group $vt $tag" }
+      read_liberty -corner $corner [lindex $files 0]
+    }
   }
   foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
     read_liberty -corner $corner $libs/$macro.lib
