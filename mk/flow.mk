@@ -10,7 +10,7 @@ STAMPS = python3 scripts/flow_stamps.py
 ORFS = $(STAMPS) restore $(FLOW_RESULTS) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts cts-resume grt route finish eco check-floorplan
+.PHONY: synth floorplan place cts cts-resume grt route finish eco check-floorplan flow-timing
 
 synth:
 	$(ORFS) synth
@@ -82,3 +82,19 @@ eco: finish
 	test -s $(ECO_RESULTS)/6_1_fill.odb && \
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds && \
 	echo $$want > $(ECO_RESULTS)/eco.sha256
+
+# The flow's last timing figures of the A-stepping's database: each corner in a session of its own,
+# on the flow's extraction, with the functional SDC read after it (flow/final_timing.tcl).
+FLOW_TIMING_OUT ?= $(FLOW_WORK)/reports/asap7/cabac_top/eco
+FLOW_TIMING_THREADS ?= 2
+
+flow-timing: eco
+	@mkdir -p $(FLOW_TIMING_OUT); status=0; \
+	for corner in SS FF; do \
+	  TIMING_ODB=$(FINAL_RESULTS)/6_final.odb TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef TIMING_CORNER=$$corner \
+	    TIMING_SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -threads $(FLOW_TIMING_THREADS) -exit flow/final_timing.tcl \
+	    > $(FLOW_TIMING_OUT)/final_timing_$$corner.rpt 2>&1 || status=1; \
+	  grep -q "^final_timing $$corner func: worst setup" $(FLOW_TIMING_OUT)/final_timing_$$corner.rpt || status=1; \
+	  grep "^final_timing" $(FLOW_TIMING_OUT)/final_timing_$$corner.rpt; \
+	done; exit $$status
