@@ -36,7 +36,7 @@ signoff-steps:
 	run() { for step in "$$@"; do \
 	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || touch $(SIGNOFF_LOGS)/$$step.failed; \
 	  echo "$$step: $$( [ -e $(SIGNOFF_LOGS)/$$step.failed ] && echo FAILED || echo passed)"; done; }; \
-	run eco-b signoff-run-a check-xprop check-tail own-checks-a signoff-run-b own-checks-b eco-audit; \
+	run eco-b signoff-run-a flow-timing check-xprop check-tail own-checks-a signoff-run-b own-checks-b eco-audit; \
 	failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/[.]failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "make $(if $(SIGNOFF_FLAGS),release,signoff): FAILED: $$failed(logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "make $(if $(SIGNOFF_FLAGS),release,signoff): passed"
