@@ -316,3 +316,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 0
      - 11,969 (A), 12,236 (B)
      - Release 1.0
+   * - route-2r
+     - ab2abf5 (release 1.0's flow inputs)
+     - make eco from an empty build/ at 10 threads: synthesis 75,748 cells, placement, tree and global route as route-2; detailed routing stopped in its second pass to give the machine to tap-3
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 12,116 (global route)
+     - Closure of the A-stepping
+   * - tap-3
+     - d502041 (flow), b004b9c (ECO stage and flow-timing)
+     - route-2r's placement, tree with the SRAM tap search's fitted clock wire estimate (0.0097, 0.15) and 2 ps aim, routed at 10 threads (0 violations), ECO stage (4 threshold swaps), full sign-off run in a second checkout: SIGNOFF PASS, with the lock check not applicable there; own checks pass but check-utilization (85.6%); check-sram-clock passes (40.9 to 55.7 ps); flow-timing within 0.01 ps of sign-off at FF
+     - +18.2
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 11,967
+     - Closure of the A-stepping
+   * - ctsdef
+     - d502041
+     - the new tap search with its defaults from route-2r's placement at 10 threads: 4_cts.odb equal byte for byte to route-2r's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping

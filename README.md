@@ -20,7 +20,7 @@ The design is **not signed off**. Release 1.0 is the result of `make release` at
 | Signal transition | 160 ps (A), 110 ps (B) | 154.6 ps at worst (SS), 0 pins over | **118.1 ps** at worst (SS, `hold28009/A`), **13 pins over** at SS, none at TT |
 | Clock transition | 80 ps at every tree pin, corner and mode | 67.3 ps (`check-clock-slew`) | 67.4 ps (`check-clock-slew`) |
 | Clock skew and latency | | 69.1 ps skew, 391 ps latency (SS) | 69.7 ps skew, 391 ps latency (SS) |
-| SRAM clock arrival | 40 to 60 ps before the register mean, SS | 41.5 to 65.8 ps (route-2; engine 0's first context bank 65 ps) | tree unchanged |
+| SRAM clock arrival | 40 to 60 ps before the register mean, SS | **41.5 to 65.8 ps** (route-2; engine 0's first context bank 65.8 ps) (`check-sram-clock`) | tree unchanged |
 | Hold buffers | under 8% of cell area | 1.04% (1,708 buffers, 124.6 um2) (`check-hold-buffers`) | 1.08% (1,810, 132.0 um2) |
 | SLVT share | at most 32% of cells | 13.5% (`check-cell-mix`) | 13.5% |
 | ECO changes | at most 2% of instances moved; clock tree, SRAMs, pins, grid and clock wires kept | 4 cells swapped in threshold, none moved or added | 2,550 added, 93 resized, 315 swapped in threshold (no flop), 45 moved (0.05%); **wires of 286 clock nets changed** (`eco-audit`) |
@@ -40,6 +40,8 @@ The design is **not signed off**. Release 1.0 is the result of `make release` at
 
 Run names are those of the run table (Runs); the run records beside it give the report lines. Every figure in both columns is from release 1.0's sign-off runs or our own checks in the same `make release` (run record Release 1.0), except the SRAM arrival, which route-2's measurement gave for the same tree. Release 1.0's A database is equal byte for byte to route-2 with eco-3's four threshold swaps, and its B database has eco-b-8's repair and route with eco-b-10's ten threshold swaps. The bench figures come from the sign-off command's workload run. The layout picture is route-2's. The ECO record of the B-stepping is written by `scripts/eco_record.py` from both databases and both sign-off runs of release 1.0 (ECO record of the B-stepping).
 
+Tap-3 is a trial A-stepping after release 1.0, not released: route-2's placement with the SRAM tap search aimed by its fitted clock wire estimate (`CABAC_TAP_CLOCK_RC = 0.0097 0.15`, `CABAC_TAP_TOLERANCE_PS = 2`), routed with 0 violations and put through the same ECO stage (four threshold swaps). A full sign-off run on it in a second checkout ended SIGNOFF PASS (setup +18.2 ps at SS, hold +2.8 ps at FF, 85.4 mW, IR drop 0.60%; the lock check had nothing to compare there), and every own check passed but `check-utilization` (85.6%): `check-sram-clock` 40.9 to 55.7 ps, clock slew 71.6 ps, 32 chains shifting. Its B-stepping was not made, so release 1.0 stands (run record Closure of the A-stepping, SRAM clock arrival).
+
 Our own checks
 --------------
 
@@ -55,18 +57,21 @@ Our own checks
 | `check-cell-mix` | SLVT cells at most 32% of the standard cells |
 | `check-utilization` | utilization of the L-shaped core, and no 10 um bin over 70% |
 | `check-notch` | the notch holds no cell, pin, signal wire or supply wire |
+| `check-sram-clock` | each of the 17 SRAM clock pins 40 to 60 ps before the mean `clk_core` arrival at the registers, at SS alone, on the extracted database |
 | `eco-audit` | the B database differs from A only by added buffers, like-function resizing and Vt changes, with nothing frozen touched (`make check-eco-audit-selftest` plants ten faults) |
 | `check-clock-hold-selftest` | the entry-by-entry comparison of clock wires with A's that `make eco-b` makes, and the clock hold's own comparisons, on planted faults (a removed clock wire, two swapped wires) |
+
+`make flow-timing`, which `make signoff` runs after the sign-off run of A, prints the flow's own last timing figures of the A database: each corner in a session of its own, on the flow's extraction, with the functional SDC read after it, as sign-off times (run record Closure of the A-stepping, Hold at FF). It fails only when it cannot run; its slack is a figure, which sign-off judges.
 
 `make views` writes the hand-off views of each stepping (Integration notes, Hand-off views). `make release` runs the sign-off of both steppings with `--release`, which compares the figures with `runs/signoff.csv`; the command refuses to write the record in a release, so the record is written by a run of its own (`signoff run ... --record`).
 
 Known weaknesses
 ----------------
 
-* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, because the tree's buffers for the gated coefficient-buffer branches crowd the bands beside the macro rows (run record Closure of the A-stepping). Route-2 ends at 85.8%. The B-stepping's ECO placed its 2,550 cells with 45 of 88,210 instances moved, and its densest bin is 88.1% (21 bins over).
+* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, because the tree's buffers for the gated coefficient-buffer branches crowd the bands beside the macro rows (run record Closure of the A-stepping). Route-2 ends at 85.8%, tap-3 at 85.6%. The 64 gated clocks get 576 BUFx12 between them, but with every clock buffer taken out the tree database would still have 5 bins over (80.6%), so a thinner tree alone cannot meet the limit. The B-stepping's ECO placed its 2,550 cells with 45 of 88,210 instances moved, and its densest bin is 88.1% (21 bins over).
 * The B-stepping of release 1.0 misses transition at SS on 13 pins (118.1 ps at worst). Its repair was made on A's extracted wires with a 10% slew margin, and the reroute left 21 pins over; the last stage's threshold swaps took eight of them (eco-b-10). The 13 lie on three nets whose drivers are a scan flop (kept, as a tree sink) or already SLVT, and need a larger cell or a buffer and a second routing round; that round's repair session added 4 buffers in the 3 nets and moved nothing, but both of its routing sessions were ended by the kernel for memory beside other runs (eco-b-11), so whether it routes clean is not known. Its router changed the wires of 294 clock nets, which the requirements freeze. Holding the clock nets as special nets through the routing session (`B_HOLD_CLOCKS = 1`, eco-b-7) left 13 violations between held clock wires and new cells' nets, and the router then crashed while writing its access points; a routing session read from DEF and room for new cells' pins away from the clock leaves would be needed, and neither is written. Its 2,550 new cells raise the densest bin from 85.8% to 88.1%.
-* Engine 0's first context bank is clocked 65 ps before the register mean at SS, 5 ps more than the 40 to 60 ps aimed at.
-* The flow's last hold figure at FF is 3.2 ps from sign-off's (not within 2 ps): the port budgets count from the register nearest the mean arrival at every corner that a session has loaded, and the flow loads both corners where sign-off loads one (run record Closure of the A-stepping, Hold at FF).
+* In release 1.0's tree engine 0's first context bank is clocked 65.8 ps before the register mean at SS, 5.8 ps more than the 40 to 60 ps aimed at, so `check-sram-clock` fails on it (open in `signoff/pending`). The tap search aimed with an M5 clock wire estimate that missed the routed offsets by up to 12 ps. Its own estimate fitted to route-2's extraction put all 17 pins at 40.9 to 55.7 ps in tap-3's routed trial, which passed the sign-off command and every own check but the density one; it needs a new A-stepping and B-stepping, so the make defaults still build release 1.0's tree (run record Closure of the A-stepping, SRAM clock arrival). Even then the routed offsets stray from the search's estimate by up to 8 ps, so the window holds with under 1 ps to spare.
+* The flow's final report (ORFS's, both corners in one session, with the SDC that the flow wrote) still reads hold at FF differently from sign-off: 3.2 ps apart on route-2, 3.1 ps on tap-3. The flow's last timing figures are now `make flow-timing`'s, one corner a session as sign-off times, which read tap-3's hold at FF within 0.01 ps of sign-off's (+2.78 against +2.775 ps) and its setup at SS equal to it; it was not run on release 1.0's A database, which this session did not rebuild (run record Closure of the A-stepping, Hold at FF).
 * Five mutants survive. Four are argued unobservable at the ports (Verification, Mutants and coverage); mutant 14 needs a close that ends inside the next packer word, which no case produces. Two branches of `packer_emulation` stay uncovered for the same reason.
 * The sign-off DRC ran on 80 of the die's 400 windows, which the command draws; the others are not checked. LVS on ASAP7 traces metal to the cells' pins and extracts no device. The SRAMs are black boxes with typical-only timing views, so their paths and power are estimates.
 * The four-state check runs in Icarus, which is optimistic about unknowns in `if` conditions; the scan-shift check is a zero-delay simulation, so shift timing rests on the sign-off run's `shift` mode.
@@ -105,4 +110,4 @@ Layout of the repository
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Run table and run records |
 
-Make targets: `make lint`, `make bench`, `make model`, `make cases`, `make decode-check`, `make model-test`, `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make cts`, `make cts-resume`, `make grt`, `make route`, `make finish`, `make eco`, `make eco-b`, `make signoff`, `make release`, `make own-checks`, `make check-tail`, `make check-eco-audit-selftest`, `make check-clock-hold-selftest`, `make eco-record`, `make density-map`, `make views`. Each flow stage runs again only when the content of its inputs changes (`scripts/flow_stamps.py`). `build/` is a link to a folder outside the checkout.
+Make targets: `make lint`, `make bench`, `make model`, `make cases`, `make decode-check`, `make model-test`, `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make cts`, `make cts-resume`, `make grt`, `make route`, `make finish`, `make eco`, `make eco-b`, `make signoff`, `make release`, `make own-checks`, `make check-tail`, `make check-sram-clock`, `make flow-timing`, `make check-eco-audit-selftest`, `make check-clock-hold-selftest`, `make eco-record`, `make density-map`, `make views`. Each flow stage runs again only when the content of its inputs changes (`scripts/flow_stamps.py`). `build/` is a link to a folder outside the checkout.
