@@ -10,7 +10,7 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-The design is **not signed off**. Release 1.0 is the result of `make release` at commit 1619c58 in a fresh clone whose `build/` started empty: `make eco` built the A-stepping there at cee319b, whose flow inputs 1619c58 keeps, and `make release` at 1619c58 ran the B-stepping's ECO, both sign-off runs and our own checks (run record Release 1.0). It stands with the misses listed in `signoff/pending`. Its A-stepping is route-2 with the ECO stage on top, equal byte for byte to route-2 and eco-3 (the flow repeats at its pinned thread counts); the sign-off command passes it with the release bars (SIGNOFF PASS), but our own density check fails (85.8%, 16 bins over 70%), so the A-stepping is not signed off. Its B-stepping is the ECO on that database: eco-b-8's repair and route, repeated pass for pass, then the threshold-swap stage, which now takes transition before setup (eco-b-10's ten swaps). The sign-off command fails it with the release bars (SIGNOFF FAIL) on one open item, 13 pins over the 110 ps transition limit at SS (118.1 ps at worst), on three nets that no threshold swap reaches. Our own ECO audit finds the wires of 286 clock nets changed (294 by the stage's entry-by-entry compare), which the requirements freeze: the router moves clock wires beside its violations, and holding the clock nets as special nets (eco-b-7) left 13 violations beside new cells and crashed the router. The closing runs and their causes are in the run record Closure of the A-stepping.
+The design is **not signed off**. Release 1.0 is the result of `make release` at commit 1619c58 in a fresh clone whose `build/` started empty: `make eco` built the A-stepping there at cee319b, whose flow inputs 1619c58 keeps, and `make release` at 1619c58 ran the B-stepping's ECO, both sign-off runs and our own checks (run record Release 1.0). It stands with the misses listed in `signoff/pending`. Its A-stepping is route-2 with the ECO stage on top, equal byte for byte to route-2 and eco-3 (the flow repeats at its pinned thread counts); the sign-off command passes it with the release bars (SIGNOFF PASS), but our own density check fails (85.8%, 16 bins over 70%), and so would the SRAM clock check added after the release (engine 0's first context bank 65.8 ps early), so the A-stepping is not signed off. Its B-stepping is the ECO on that database: eco-b-8's repair and route, repeated pass for pass, then the threshold-swap stage, which now takes transition before setup (eco-b-10's ten swaps). The sign-off command fails it with the release bars (SIGNOFF FAIL) on one open item, 13 pins over the 110 ps transition limit at SS (118.1 ps at worst), on three nets that no threshold swap reaches. Our own ECO audit finds the wires of 286 clock nets changed (294 by the stage's entry-by-entry compare), which the requirements freeze: the router moves clock wires beside its violations, and holding the clock nets as special nets (eco-b-7) left 13 violations beside new cells and crashed the router. The closing runs and their causes are in the run record Closure of the A-stepping.
 
 | Target | Goal | A-stepping (release 1.0) | B-stepping (release 1.0) |
 |---|---|---|---|
@@ -20,7 +20,7 @@ The design is **not signed off**. Release 1.0 is the result of `make release` at
 | Signal transition | 160 ps (A), 110 ps (B) | 154.6 ps at worst (SS), 0 pins over | **118.1 ps** at worst (SS, `hold28009/A`), **13 pins over** at SS, none at TT |
 | Clock transition | 80 ps at every tree pin, corner and mode | 67.3 ps (`check-clock-slew`) | 67.4 ps (`check-clock-slew`) |
 | Clock skew and latency | | 69.1 ps skew, 391 ps latency (SS) | 69.7 ps skew, 391 ps latency (SS) |
-| SRAM clock arrival | 40 to 60 ps before the register mean, SS | **41.5 to 65.8 ps** (route-2; engine 0's first context bank 65.8 ps) (`check-sram-clock`) | tree unchanged |
+| SRAM clock arrival | 40 to 60 ps before the register mean, SS | **41.5 to 65.8 ps** (route-2, by `scripts/clock_balance.tcl`; engine 0's first context bank 65.8 ps; `check-sram-clock`, added since, holds this limit) | tree unchanged |
 | Hold buffers | under 8% of cell area | 1.04% (1,708 buffers, 124.6 um2) (`check-hold-buffers`) | 1.08% (1,810, 132.0 um2) |
 | SLVT share | at most 32% of cells | 13.5% (`check-cell-mix`) | 13.5% |
 | ECO changes | at most 2% of instances moved; clock tree, SRAMs, pins, grid and clock wires kept | 4 cells swapped in threshold, none moved or added | 2,550 added, 93 resized, 315 swapped in threshold (no flop), 45 moved (0.05%); **wires of 286 clock nets changed** (`eco-audit`) |
