@@ -4,6 +4,9 @@ SHELL := /bin/bash
 
 SIGNOFF_OUT ?= build/signoff-runs
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+# Cores of CI's function checks, which run beside the flow's global placement (.ci/run); the
+# command takes every core by default, and the placement took 1,351 s at 4 threads beside it.
+CI_FUNCTION_CORES ?= 6
 
 include $(sort $(wildcard mk/*.mk))
 
@@ -25,7 +28,7 @@ bench:
 
 # CI steps
 ci-function:
-	signoff run signoff/cabac_top.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/cabac_top.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out $(SIGNOFF_OUT)/function
 
 ci-early: place
 	signoff run signoff/cabac_top.toml --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early

@@ -90,7 +90,7 @@ Test command
 bash .ci/run
 ```
 
-It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. A run of 3cac03c in a fresh clone with an empty HOME passed in about 1,450 s, over the 20 minutes aimed at: global placement took 1,351 s at 4 threads beside the sign-off command's function checks (485 s), which take cores of their own; earlier runs took 872 s (cd75181) and 1,063 s (release 1.0's landing). The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (release 1.0: 2 h 51 min to the A-stepping's ECO, 1 h 52 min for the B-stepping's, and 1 h 16 min for the sign-off runs and own checks, at the pinned thread counts), then runs the sign-off command and our own checks on both, and fails if any fails.
+It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run, in a fresh clone with an empty HOME, passed in 1,281 s, still over the 20 minutes aimed at: the flow through global placement took 1,184 s at 8 threads beside the function checks at 6 cores (634 s). The run before, of 3cac03c with the flow at 4 threads beside function checks on every core, took about 1,450 s (the flow 1,351 s); earlier runs took 872 s (cd75181) and 1,063 s (release 1.0's landing). The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (release 1.0: 2 h 51 min to the A-stepping's ECO, 1 h 52 min for the B-stepping's, and 1 h 16 min for the sign-off runs and own checks, at the pinned thread counts), then runs the sign-off command and our own checks on both, and fails if any fails.
 
 Layout of the repository
 ------------------------
