@@ -8,10 +8,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-# The SRAM tap search's clock wire estimate and how close it aims (cts_post.tcl). Empty and 4 ps
-# build release 1.0's tree; "0.0097 0.15" and 2 ps were tried in tap-3.
-export CABAC_TAP_CLOCK_RC ?=
-export CABAC_TAP_TOLERANCE_PS ?= 4
+# The SRAM tap search's clock wire estimate and how close it aims (cts_post.tcl): resistance
+# (kOhm/um) and capacitance (fF/um) fitted to route-2's extracted SRAM clock offsets, and a 2 ps
+# aim (tap-3, release 1.1). Empty and 4 ps (the M5 estimate) build release 1.0's tree.
+export CABAC_TAP_CLOCK_RC ?= 0.0097 0.15
+export CABAC_TAP_TOLERANCE_PS ?= 2
 # Hold at FF lost 8.8 ps between the global-route estimate and extraction on route-1 (+4.8 to
 # -4.0 ps, scan links from the ungated tree into gated branches), so repair aims 14 ps over.
 export HOLD_SLACK_MARGIN = 14
