@@ -14,7 +14,9 @@ import time
 from pathlib import Path
 
 STAGES = [
-    ("synth", ["1_"], ["flow/config.mk", "flow/flow.sdc", "constraints/func.sdc",
+    # clock_period.txt and mem.json are synthesis results too: ORFS writes the first again when the
+    # checkout dates the SDC after it, and synthesis follows it by date.
+    ("synth", ["1_", "clock_period.txt", "mem.json"], ["flow/config.mk", "flow/flow.sdc", "constraints/func.sdc",
                        "constraints/boundary.sdc", "rtl/files.f", "rtl/lint.vlt", "@rtl/files.f"]),
     ("floorplan", ["2_"], ["flow/outline.tcl", "flow/floorplan.tcl", "flow/scan_replace.tcl",
                            "flow/macros.tcl", "flow/macro_check.tcl", "flow/rows_check.tcl",
