@@ -1,13 +1,14 @@
 # B-stepping: detailed routing of the ECO's changed nets, and fill
 #
-# It starts from the repair session's database (eco/b_stepping.tcl), whose guides are kept in it:
-# B_ROUTE_IN is 6_0_b_grt.odb, or 6_0_b_held.odb with every clock net held as a special net
-# (eco/clock_hold.py), which the router does not route. It writes B_ROUTE_OUT, 6_1_fill.odb, or
-# 6_1_held_fill.odb whose clock nets make then releases.
+# It starts from the repair session's database (eco/b_stepping.tcl), whose guides are kept in it,
+# with every clock net held as a special net (eco/clock_hold.py), which the router does not route:
+# B_ROUTE_IN is 6_0_b_held.odb. It writes B_ROUTE_OUT, 6_1_held_fill.odb, whose clock nets
+# eco/b_rounds.sh then releases.
 # A pin that the router cannot reach on a wire that the database brought in stops it with
-# DRT-1231, and a second detailed_route in one session does not read the design again. So make
-# runs this session again, with the wires of the nets of every pin that stopped an earlier
-# attempt removed too (B_RETRY_PINS, one pin a line).
+# DRT-1231, and a second detailed_route in one session does not read the design again. So
+# eco/b_rounds.sh runs this session again, with the wires of the nets of every pin that stopped an
+# earlier attempt of the same round removed too (B_RETRY_PINS, one pin a line, taken from the
+# router's DRT-1231 lines).
 utl::set_metrics_stage "eco_b_route__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] tile_edges.tcl]

@@ -2,7 +2,9 @@
 utl::set_metrics_stage "eco_b__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] tile_edges.tcl]
-load_design 6_0_b_start.odb 6_0_b_start.sdc
+# B_START names the start database and its constraints in the results folder: A's final database
+# (6_0_b_start), or the routed B database of the round before (eco/b_rounds.sh).
+load_design $::env(B_START).odb $::env(B_START).sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Constraints and parasitics

@@ -15,6 +15,15 @@ fixed shapes of the net. So, for the routing session only:
 The router keeps the spacing of the default rule from the held shapes, not that of a clock net's
 non-default rule.
 
+Hold also removes the access points that the database keeps from A's route (each instance pin's
+preferred points and each cell pin's sets). The router computes its own anyway, and writes them
+back at its end; with the stored points left in, that write crashed on the held database
+(odb::dbITerm::setAccessPoint in drt::io::Writer::updateDbAccessPoints, eco-b-7), and the router's
+pin access alone showed the same crash in 8 minutes. With them removed, or with the same held
+database read from DEF, which carries no access points, pin access ran through with the same
+counts (run record Closure of the A-stepping, B-stepping with the clock wires held, second
+attempt).
+
   openroad -python -no_splash -exit eco/clock_hold.py hold    IN.odb OUT.odb HELD.txt START.odb
   openroad -python -no_splash -exit eco/clock_hold.py release IN.odb OUT.odb HELD.txt REROUTED.txt
   openroad -python -no_splash -exit eco/clock_hold.py compare IN.odb START.odb REROUTED.txt
@@ -113,6 +122,27 @@ def copy_shapes(net, wire):
     return count
 
 
+def clear_access_points(db, block):
+    """Removes the stored access points: every instance pin's preferred ones and each cell pin's
+    sets, for every pin access index that an instance uses. Returns the count of pins cleared."""
+    top = max((inst.getPinAccessIdx() for inst in block.getInsts()), default=-1)
+    cleared = 0
+    for iterm in block.getITerms():
+        if iterm.getPrefAccessPoints():
+            iterm.clearPrefAccessPoints()
+            cleared += 1
+    for lib in db.getLibs():
+        for master in lib.getMasters():
+            for mterm in master.getMTerms():
+                for mpin in mterm.getMPins():
+                    for index in range(top + 1):
+                        mpin.clearPinAccess(index)
+    left = sum(1 for iterm in block.getITerms() if iterm.getPrefAccessPoints())
+    if left:
+        fail(f"{left} instance pins kept their access points")
+    return cleared
+
+
 def hold(block, held_path, start):
     lines = []
     differ = []
@@ -138,9 +168,11 @@ def hold(block, held_path, start):
         fail("the database has no clock net")
     if differ:
         fail(f"{len(differ)} clock wires differ from the start database's, {differ[0]} first")
+    cleared = clear_access_points(block.getDb(), block)
     with open(held_path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print(f"clock_hold: {len(lines)} clock nets held as special nets with {shapes} shapes; their wires detached")
+    print(f"clock_hold: {len(lines)} clock nets held as special nets with {shapes} shapes; their wires detached;"
+          f" stored access points of {cleared} instance pins removed")
 
 
 def release(block, held_path, rerouted_path):

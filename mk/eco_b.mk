@@ -1,44 +1,35 @@
 # B-stepping: the timing ECO on the routed A database, written as the variant b (6_final.* there)
 
 B_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/b
-B_INPUTS = eco/b_stepping.tcl eco/b_route.tcl eco/clock_hold.py eco/tile_edges.tcl flow/eco.tcl flow/eco_apply.py eco/b_flow.sdc constraints/b/func.sdc \
-	constraints/b/shift.sdc constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
+B_INPUTS = eco/b_rounds.sh eco/b_stepping.tcl eco/b_route.tcl eco/clock_hold.py eco/tile_edges.tcl flow/eco.tcl \
+	flow/eco_apply.py eco/b_flow.sdc constraints/b/func.sdc constraints/b/shift.sdc constraints/func.sdc \
+	constraints/shift.sdc constraints/boundary.sdc
 # The ECO is timed on A's extracted wires, which the reroute below changes. With 5 ps over the
 # limit, one scan link still missed hold at FF by 0.5 ps after the reroute (eco-b-5), and slews
 # repaired to the limit came out up to 8% over it, so both repairs keep a margin. The flow's 20%
 # took 6,266 buffers in a trial of the repair session, so the slew margin is 10%.
 B_HOLD_MARGIN = 10
 B_SLEW_MARGIN = 10
+# A second round takes the nets that the first round's route lengthened past its margin (eco-b-10:
+# three nets, 13 pins), on the routed database's own extraction, with no slew margin, so that only
+# those nets change (eco-b-11's repair session: 4 buffers in 3 nets). It runs only where pins are
+# left over the limit after the first round's threshold swaps.
+B_SLEW_MARGIN_2 = 0
+B_ROUNDS = 2
 # The changed nets and those near them with a pin just over a router tile edge are routed again (0). Every
 # signal net routed afresh from its guides (1) is the fallback should a pin still stop the router,
 # at about the time of a full detailed route.
 B_REROUTE_SIGNALS ?= 0
-# Routing attempts: each one that a pin stops (DRT-1231) gives that pin's net to the next
+# Routing attempts: each one that a pin stops (DRT-1231) gives that pin's net to the next. The pins
+# are taken from the router's own lines in each attempt, never from an earlier run.
 B_ROUTE_ATTEMPTS = 6
 B_LOGS = $(FLOW_WORK)/logs/asap7/cabac_top/b
-# The requirements freeze the clock wires, and the router rips up any net beside its violations.
-# With B_HOLD_CLOCKS = 1 the clock nets are held as special nets through the routing session
-# (eco/clock_hold.py), and the release compares each wire with the one held. In eco-b-7 the router
-# then left 13 violations between held clock wires and new cells' nets, and crashed while writing
-# its pin access points, so the B-stepping of record routes without the hold (0). Either way the
-# clock wires are compared with A's, entry by entry, and the stage fails on any that changed,
-# after writing every result.
-B_HOLD_CLOCKS = 0
+# The requirements freeze the clock wires, and the router rips up any net beside its violations
+# (eco-b-5 and eco-b-8 changed the wires of 367 and 294 clock nets). So every clock net is held as
+# a special net through each routing session (eco/clock_hold.py), with the access points that the
+# database stored from A's route removed, on which the router crashed in eco-b-7. The release
+# compares each wire with the one held, and eco/b_rounds.sh fails on any that changed.
 CLOCK_HOLD = openroad -python -no_splash -exit eco/clock_hold.py
-B_ROUTE_IN = $(if $(filter 1,$(B_HOLD_CLOCKS)),6_0_b_held.odb,6_0_b_grt.odb)
-B_ROUTE_OUT = $(if $(filter 1,$(B_HOLD_CLOCKS)),6_1_held_fill.odb,6_1_fill.odb)
-# After the route and its final report, the A-stepping's ECO stage (flow/eco.tcl, flow/eco_apply.py)
-# takes the last transition and setup misses by threshold swaps on the extracted wires, with B's
-# constraints and the same margin, moving nothing and keeping every wire (eco-b-9, setup only:
-# -2.9 ps to +10.9 ps at SS, 30 swaps; with the transition swaps first, on eco-b-8's route by hand:
-# 21 pins over 110 ps to 13, and setup to +10.9 ps, 10 swaps in all). Its inputs are the
-# A-stepping's ECO_SETUP_MARGIN and scripts.
-# Pins that stopped an earlier run's router (DRT-1231) are routed afresh from the first attempt:
-# each stop costs a routing attempt of 15 to 40 minutes.
-B_SEED_PINS = eco/b_retry_pins.txt
-B_CLOCK_WIRES = if [ ! -e $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then echo "eco-b: no clock-wire list"; false; \
-	elif [ -s $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then \
-	echo "eco-b: $$(wc -l < $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt) clock nets were routed again ($(B_RESULTS)/6_0_b_clock_nets_rerouted.txt)"; false; fi
 # Thread counts, pinned since the router's result depends on them: the repair and routing sessions
 # of eco-b-8 ran at 12, the threshold-swap stage and final report of eco-b-9 at 8.
 B_THREADS ?= 12
@@ -47,53 +38,26 @@ B_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flo
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(B_THREADS) FLOW_VARIANT=b
 B_ORFS_VT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(B_VT_THREADS) FLOW_VARIANT=b
+B_CLOCK_WIRES = if [ ! -e $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then echo "eco-b: no clock-wire list"; false; \
+	elif [ -s $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then \
+	echo "eco-b: $$(wc -l < $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt) clock nets were routed again ($(B_RESULTS)/6_0_b_clock_nets_rerouted.txt)"; false; fi
 
 .PHONY: eco-b eco-modes
 
-# It runs again when the A database or any of its own inputs changes.
+# It runs again when the A database or any of its own inputs changes (eco/b_rounds.sh).
 eco-b: eco
-	@want=$$( (cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS) $(B_SEED_PINS); echo $(B_REROUTE_SIGNALS) $(B_HOLD_MARGIN) $(B_SLEW_MARGIN) $(B_HOLD_CLOCKS) $(ECO_SETUP_MARGIN)) | sha256sum | cut -c1-64); \
+	@want=$$( (cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS); echo $(B_REROUTE_SIGNALS) $(B_HOLD_MARGIN) $(B_SLEW_MARGIN) \
+	  $(B_SLEW_MARGIN_2) $(B_ROUNDS) $(ECO_SETUP_MARGIN)) | sha256sum | cut -c1-64); \
 	if [ -s $(B_RESULTS)/6_final.gds ] && [ "$$(cat $(B_RESULTS)/eco_b.sha256 2>/dev/null)" = "$$want" ]; then \
 	  echo "eco-b: A database and ECO unchanged"; $(B_CLOCK_WIRES); exit $$?; fi; \
 	rm -rf $(B_RESULTS) && mkdir -p $(B_RESULTS) && \
 	cp $(FINAL_RESULTS)/6_final.odb $(B_RESULTS)/6_0_b_start.odb && \
 	cp $(FINAL_RESULTS)/6_final.sdc $(B_RESULTS)/6_0_b_start.sdc && \
-	$(B_ORFS) run RUN_SCRIPT=$(abspath eco/b_stepping.tcl) RUN_LOG_NAME_STEM=6_0_eco_b \
-	  B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) B_HOLD_MARGIN=$(B_HOLD_MARGIN) B_SLEW_MARGIN=$(B_SLEW_MARGIN) B_REROUTE_SIGNALS=$(B_REROUTE_SIGNALS) && \
-	test -s $(B_RESULTS)/6_0_b_grt.odb && \
-	if [ $(B_HOLD_CLOCKS) = 1 ]; then \
-	  { $(CLOCK_HOLD) hold $(B_RESULTS)/6_0_b_grt.odb $(B_RESULTS)/6_0_b_held.odb $(B_RESULTS)/6_0_b_held.txt \
-	    $(B_RESULTS)/6_0_b_start.odb > $(B_LOGS)/6_0_b_clock_hold.log 2>&1 || { tail -n 3 $(B_LOGS)/6_0_b_clock_hold.log; false; }; } && \
-	  tail -n 1 $(B_LOGS)/6_0_b_clock_hold.log; fi && \
-	cp $(B_SEED_PINS) $(B_RESULTS)/retry_pins.txt && { \
-	attempt=1; while :; do \
-	  if $(B_ORFS) run RUN_SCRIPT=$(abspath eco/b_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_b_route_$$attempt \
-	       B_RETRY_PINS=$(abspath $(B_RESULTS))/retry_pins.txt B_ROUTE_IN=$(B_ROUTE_IN) B_ROUTE_OUT=$(B_ROUTE_OUT); then break; fi; \
-	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(B_LOGS)/6_0_eco_b_route_$$attempt.log | head -n 1); \
-	  if [ -z "$$pin" ]; then echo "eco-b: routing attempt $$attempt failed (log $(B_LOGS)/6_0_eco_b_route_$$attempt.log)"; exit 1; fi; \
-	  if [ $$attempt -ge $(B_ROUTE_ATTEMPTS) ]; then echo "eco-b: $$attempt routing attempts stopped at pins without access point"; exit 1; fi; \
-	  echo "eco-b: routing attempt $$attempt stopped at $$pin, whose net is routed afresh in the next"; \
-	  printf '%s\n' "$$pin" >> $(B_RESULTS)/retry_pins.txt; attempt=$$((attempt + 1)); \
-	done; } && \
-	if [ $(B_HOLD_CLOCKS) = 1 ]; then \
-	  { $(CLOCK_HOLD) release $(B_RESULTS)/6_1_held_fill.odb $(B_RESULTS)/6_1_fill.odb $(B_RESULTS)/6_0_b_held.txt \
-	    $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt > $(B_LOGS)/6_0_b_clock_release.log 2>&1 || \
-	    { tail -n 3 $(B_LOGS)/6_0_b_clock_release.log; false; }; } && \
-	  tail -n 1 $(B_LOGS)/6_0_b_clock_release.log; \
-	else \
-	  { $(CLOCK_HOLD) compare $(B_RESULTS)/6_1_fill.odb $(B_RESULTS)/6_0_b_start.odb \
-	    $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt > $(B_LOGS)/6_0_b_clock_compare.log 2>&1 || \
-	    { tail -n 3 $(B_LOGS)/6_0_b_clock_compare.log; false; }; } && \
-	  tail -n 1 $(B_LOGS)/6_0_b_clock_compare.log; fi && \
-	test -s $(B_RESULTS)/6_1_fill.odb && \
-	$(B_ORFS) do-6_final.sdc do-6_report && \
-	cp $(B_RESULTS)/6_1_fill.odb $(B_RESULTS)/6_1_route_fill.odb && \
-	cp $(B_RESULTS)/6_final.odb $(B_RESULTS)/6_0_eco_start.odb && \
-	$(B_ORFS_VT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_b_vt ECO_SDC=constraints/b/func.sdc \
-	  ECO_SPEF=$(abspath $(B_RESULTS))/6_final.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAPS=$(abspath $(B_RESULTS))/eco_b_swaps.txt && \
-	openroad -python -no_splash -exit flow/eco_apply.py $(B_RESULTS)/6_0_eco_start.odb $(B_RESULTS)/eco_b_swaps.txt \
-	  $(B_RESULTS)/6_1_fill.odb > $(B_LOGS)/6_0_eco_b_vt_apply.log 2>&1 && tail -n 1 $(B_LOGS)/6_0_eco_b_vt_apply.log && \
-	$(B_ORFS_VT) do-6_final.sdc do-6_report do-gds && \
+	B_RESULTS=$(abspath $(B_RESULTS)) B_LOGS=$(abspath $(B_LOGS)) B_ORFS="$(B_ORFS)" B_ORFS_VT="$(B_ORFS_VT)" \
+	CLOCK_HOLD="$(CLOCK_HOLD)" B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) \
+	B_HOLD_MARGIN=$(B_HOLD_MARGIN) B_SLEW_MARGIN=$(B_SLEW_MARGIN) B_SLEW_MARGIN_2=$(B_SLEW_MARGIN_2) \
+	B_REROUTE_SIGNALS=$(B_REROUTE_SIGNALS) B_ROUTE_ATTEMPTS=$(B_ROUTE_ATTEMPTS) B_ROUNDS=$(B_ROUNDS) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) bash eco/b_rounds.sh && \
 	echo $$want > $(B_RESULTS)/eco_b.sha256 && \
 	$(B_CLOCK_WIRES)
 

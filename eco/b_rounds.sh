@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+# B-stepping: the rounds of repair and route on the routed A database, run by make eco-b
+#
+# A round is: the repair session (eco/b_stepping.tcl, ends after global routing), the clock hold
+# (eco/clock_hold.py: every clock net a special net, stored access points removed), the routing
+# session (eco/b_route.tcl, again with the net of each pin that stops the router, DRT-1231), the
+# release of the clock nets with each wire compared with the hold, the final report, and the
+# threshold-swap stage of the A-stepping's ECO (flow/eco.tcl, flow/eco_apply.py: transition and
+# setup by swaps that move nothing and keep every wire), then its final report.
+#
+# The first round repairs with margins on A's extracted wires. Where its routed and extracted
+# database still has pins over the transition limit after the swaps (a net that the reroute
+# lengthened past the margin, eco-b-10: three nets), a second round repairs the routed database
+# with its own extraction and no slew margin, so that only those nets change.
+#
+# The hold compares every clock wire with A's before each round's route, entry by entry, and the
+# release lists the nets whose wires differ from the hold; make fails on any listed net.
+#
+# Environment (set by mk/eco_b.mk): B_RESULTS, B_LOGS, B_ORFS, B_ORFS_VT, CLOCK_HOLD, B_SDC,
+# B_HOLD_MARGIN, B_SLEW_MARGIN, B_SLEW_MARGIN_2, B_REROUTE_SIGNALS, B_ROUTE_ATTEMPTS, B_ROUNDS,
+# ECO_SETUP_MARGIN. The start database is $B_RESULTS/6_0_b_start.odb (A's final database) and
+# its extraction $B_SPEF.
+set -u -o pipefail
+
+for name in B_RESULTS B_LOGS B_ORFS B_ORFS_VT CLOCK_HOLD B_SDC B_SPEF B_HOLD_MARGIN B_SLEW_MARGIN \
+  B_SLEW_MARGIN_2 B_REROUTE_SIGNALS B_ROUTE_ATTEMPTS B_ROUNDS ECO_SETUP_MARGIN; do
+  if [ -z "${!name:-}" ]; then echo "eco-b: $name is not set"; exit 1; fi
+done
+here=$(cd "$(dirname "$0")/.." && pwd)
+R=$B_RESULTS
+mkdir -p "$B_LOGS"
+
+fail() { echo "eco-b: $*"; exit 1; }
+
+# Runs a command with its output in a log, and shows the log's last lines if it fails
+logged() {
+  local log=$1; shift
+  if ! "$@" > "$log" 2>&1; then tail -n 3 "$log"; return 1; fi
+}
+
+route_round() {
+  local round=$1 start=$2 spef=$3 slew_margin=$4
+  local stem=6_0_eco_b
+  [ "$round" = 1 ] || stem=6_0_eco_b_round$round
+  echo "eco-b: round $round from $start, slew margin $slew_margin%, hold margin $B_HOLD_MARGIN ps"
+
+  rm -f "$R/6_0_b_grt.odb" "$R/6_0_b_held.odb" "$R/6_1_held_fill.odb" "$R/6_1_fill.odb"
+  $B_ORFS run RUN_SCRIPT="$here/eco/b_stepping.tcl" RUN_LOG_NAME_STEM=$stem B_START="$start" \
+    B_SDC="$B_SDC" B_SPEF="$spef" B_HOLD_MARGIN="$B_HOLD_MARGIN" B_SLEW_MARGIN="$slew_margin" \
+    B_REROUTE_SIGNALS="$B_REROUTE_SIGNALS" || fail "round $round: repair session failed"
+  [ -s "$R/6_0_b_grt.odb" ] || fail "round $round: the repair session wrote no database"
+
+  # Every clock wire must still be A's; the hold stops on any that is not.
+  logged "$B_LOGS/${stem}_clock_hold.log" $CLOCK_HOLD hold "$R/6_0_b_grt.odb" "$R/6_0_b_held.odb" \
+    "$R/6_0_b_held.txt" "$R/6_0_b_start.odb" || fail "round $round: clock hold failed"
+  tail -n 1 "$B_LOGS/${stem}_clock_hold.log"
+
+  # Routing attempts: each pin that stops the router gives its net to the next attempt.
+  : > "$R/retry_pins.txt"
+  local attempt=1 pin
+  while :; do
+    if $B_ORFS run RUN_SCRIPT="$here/eco/b_route.tcl" RUN_LOG_NAME_STEM=${stem}_route_$attempt \
+         B_RETRY_PINS="$R/retry_pins.txt" B_ROUTE_IN=6_0_b_held.odb B_ROUTE_OUT=6_1_held_fill.odb; then
+      break
+    fi
+    pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+      "$B_LOGS/${stem}_route_$attempt.log" | head -n 1)
+    [ -n "$pin" ] || fail "round $round: routing attempt $attempt failed (log $B_LOGS/${stem}_route_$attempt.log)"
+    [ "$attempt" -lt "$B_ROUTE_ATTEMPTS" ] || fail "round $round: $attempt routing attempts stopped at pins without access point"
+    echo "eco-b: round $round, routing attempt $attempt stopped at $pin, whose net is routed afresh in the next"
+    printf '%s\n' "$pin" >> "$R/retry_pins.txt"
+    attempt=$((attempt + 1))
+  done
+
+  logged "$B_LOGS/${stem}_clock_release.log" $CLOCK_HOLD release "$R/6_1_held_fill.odb" "$R/6_1_fill.odb" \
+    "$R/6_0_b_held.txt" "$R/6_0_b_clock_nets_rerouted.txt" || fail "round $round: clock release failed"
+  tail -n 1 "$B_LOGS/${stem}_clock_release.log"
+  [ -s "$R/6_1_fill.odb" ] || fail "round $round: no routed database"
+  [ ! -s "$R/6_0_b_clock_nets_rerouted.txt" ] || \
+    fail "round $round: $(wc -l < "$R/6_0_b_clock_nets_rerouted.txt") clock nets were routed again ($R/6_0_b_clock_nets_rerouted.txt)"
+
+  $B_ORFS do-6_final.sdc do-6_report || fail "round $round: final report failed"
+  cp "$R/6_1_fill.odb" "$R/6_1_route_fill_round$round.odb"
+  cp "$R/6_final.odb" "$R/6_0_eco_start.odb"
+
+  # Threshold swaps for the last transition and setup misses, on this round's extraction
+  $B_ORFS_VT run RUN_SCRIPT="$here/flow/eco.tcl" RUN_LOG_NAME_STEM=${stem}_vt ECO_SDC=constraints/b/func.sdc \
+    ECO_SPEF="$R/6_final.spef" ECO_SETUP_MARGIN="$ECO_SETUP_MARGIN" ECO_SWAPS="$R/eco_b_swaps_round$round.txt" \
+    || fail "round $round: threshold-swap stage failed"
+  logged "$B_LOGS/${stem}_vt_apply.log" openroad -python -no_splash -exit "$here/flow/eco_apply.py" \
+    "$R/6_0_eco_start.odb" "$R/eco_b_swaps_round$round.txt" "$R/6_1_fill.odb" || fail "round $round: swaps not applied"
+  tail -n 1 "$B_LOGS/${stem}_vt_apply.log"
+  $B_ORFS_VT do-6_final.sdc do-6_report || fail "round $round: final report after the swaps failed"
+
+  left=$(sed -n 's/.*\[INFO FLW-0916\].* \([0-9][0-9]*\) pins still over the limit.*/\1/p' "$B_LOGS/${stem}_vt.log" | tail -n 1)
+  [ -n "$left" ] || fail "round $round: the threshold-swap stage gave no count of pins over the transition limit"
+  echo "eco-b: round $round leaves $left pins over the transition limit"
+}
+
+route_round 1 6_0_b_start "$B_SPEF" "$B_SLEW_MARGIN"
+round=1
+while [ "$left" -gt 0 ] && [ "$round" -lt "$B_ROUNDS" ]; do
+  round=$((round + 1))
+  cp "$R/6_final.odb" "$R/6_0_b_round$round.odb"
+  cp "$R/6_final.sdc" "$R/6_0_b_round$round.sdc"
+  cp "$R/6_final.spef" "$R/6_0_b_round$round.spef"
+  route_round "$round" "6_0_b_round$round" "$R/6_0_b_round$round.spef" "$B_SLEW_MARGIN_2"
+done
+echo "$round" > "$R/eco_b_rounds.txt"
+$B_ORFS_VT do-gds || fail "GDS merge failed"
+echo "eco-b: $round rounds, $left pins over the transition limit at the end"
