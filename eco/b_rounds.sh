@@ -44,16 +44,22 @@ route_round() {
   [ "$round" = 1 ] || stem=6_0_eco_b_round$round
   echo "eco-b: round $round from $start, slew margin $slew_margin%, hold margin $B_HOLD_MARGIN ps"
 
-  rm -f "$R/6_0_b_grt.odb" "$R/6_0_b_held.odb" "$R/6_1_held_fill.odb" "$R/6_1_fill.odb"
-  $B_ORFS run RUN_SCRIPT="$here/eco/b_stepping.tcl" RUN_LOG_NAME_STEM=$stem B_START="$start" \
-    B_SDC="$B_SDC" B_SPEF="$spef" B_HOLD_MARGIN="$B_HOLD_MARGIN" B_SLEW_MARGIN="$slew_margin" \
-    B_REROUTE_SIGNALS="$B_REROUTE_SIGNALS" || fail "round $round: repair session failed"
-  [ -s "$R/6_0_b_grt.odb" ] || fail "round $round: the repair session wrote no database"
+  if [ "$round" = 1 ] && [ "${B_RESUME:-}" = route ] && [ -s "$R/6_0_b_held.odb" ] && [ -s "$R/6_0_b_held.txt" ]; then
+    # A round 1 stopped in its routing session starts again from its held database (by hand only:
+    # make eco-b starts from an empty results folder).
+    echo "eco-b: round 1 resumed at its routing session"
+  else
+    rm -f "$R/6_0_b_grt.odb" "$R/6_0_b_held.odb" "$R/6_1_held_fill.odb" "$R/6_1_fill.odb"
+    $B_ORFS run RUN_SCRIPT="$here/eco/b_stepping.tcl" RUN_LOG_NAME_STEM=$stem B_START="$start" \
+      B_SDC="$B_SDC" B_SPEF="$spef" B_HOLD_MARGIN="$B_HOLD_MARGIN" B_SLEW_MARGIN="$slew_margin" \
+      B_REROUTE_SIGNALS="$B_REROUTE_SIGNALS" || fail "round $round: repair session failed"
+    [ -s "$R/6_0_b_grt.odb" ] || fail "round $round: the repair session wrote no database"
 
-  # Every clock wire must still be A's; the hold stops on any that is not.
-  logged "$B_LOGS/${stem}_clock_hold.log" $CLOCK_HOLD hold "$R/6_0_b_grt.odb" "$R/6_0_b_held.odb" \
-    "$R/6_0_b_held.txt" "$R/6_0_b_start.odb" || fail "round $round: clock hold failed"
-  tail -n 1 "$B_LOGS/${stem}_clock_hold.log"
+    # Every clock wire must still be A's; the hold stops on any that is not.
+    logged "$B_LOGS/${stem}_clock_hold.log" $CLOCK_HOLD hold "$R/6_0_b_grt.odb" "$R/6_0_b_held.odb" \
+      "$R/6_0_b_held.txt" "$R/6_0_b_start.odb" || fail "round $round: clock hold failed"
+    tail -n 1 "$B_LOGS/${stem}_clock_hold.log"
+  fi
 
   # Routing attempts: each pin that stops the router gives its net to the next attempt.
   : > "$R/retry_pins.txt"

@@ -32,6 +32,17 @@ if {[file exists $::env(B_RETRY_PINS)]} {
 set count [eco_destroy_wires $retry]
 utl::info FLW 941 "ECO B route: [llength $retry] pins stopped earlier attempts; $count of their nets routed afresh"
 
+# Pins that would stop the router: the router's own pin access on this database, then every net
+# with a pin across a tile edge whose access points all lie on one side (eco/tile_edges.tcl) is
+# routed afresh. The stored points are removed again before the route, which computes them anew.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+pin_access
+set edge_nets [eco_access_edge_nets $block]
+eco_clear_access_points $block
+set count [eco_destroy_wires $edge_nets]
+utl::info FLW 944 "ECO B route: $count nets with a pin across a tile edge, its access points on one side, routed afresh"
+
 set additional_args ""
 append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_b_drc.rpt -verbose 1 {*}$additional_args

@@ -118,3 +118,109 @@ proc eco_region {nets margin} {
   if {![dict size $region]} { dict set region none 1 }
   return $region
 }
+
+# Routed nets with a pin that crosses a router tile edge while every preferred access point of
+# the pin lies on one side of it
+# The router's worker on the other side then holds part of the pin but none of its access points,
+# and if it rips up the net it stops with DRT-1231. The sliver rule above catches the pins that
+# reach only a hair over an edge; with the clock nets held, eco-b-12 stopped in pass 2 at pins that
+# reach 32 and more dbu over it (the scan enable of a flop whose pin spans 1 um on M2, a flop's D),
+# both found by this rule on pin access of the held database. Run after pin_access.
+proc eco_access_edge_nets {block} {
+  set grid [$block getGCellGrid]
+  set edges {}
+  foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
+    set cuts {}
+    for {set index 1} {$index < [llength $lines]} {incr index} {
+      if {$index % 7 in {0 2 5}} { lappend cuts [lindex $lines $index] }
+    }
+    dict set edges $axis $cuts
+  }
+  set found {}
+  set pins 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} continue
+    set box [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      utl::error FLW 945 "ECO B: [$inst getName] has orientation $orient, which the access check does not take"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+      set points {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        lassign [$ap getPoint] x y
+        if {$orient in {MY R180}} { set x [expr {$width - $x}] }
+        if {$orient in {MX R180}} { set y [expr {$height - $y}] }
+        lappend points [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]]
+      }
+      if {![llength $points]} {
+        utl::error FLW 946 "ECO B: [$inst getName]/[[$iterm getMTerm] getName] has no preferred access point after pin access"
+      }
+      set x_low 1e12; set x_high -1e12; set y_low 1e12; set y_high -1e12
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+          set x0 [$shape xMin]; set x1 [$shape xMax]
+          set y0 [$shape yMin]; set y1 [$shape yMax]
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          }
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          }
+          set x_low [expr {min($x_low, [$box xMin] + $x0)}]
+          set x_high [expr {max($x_high, [$box xMin] + $x1)}]
+          set y_low [expr {min($y_low, [$box yMin] + $y0)}]
+          set y_high [expr {max($y_high, [$box yMin] + $y1)}]
+        }
+      }
+      set hit 0
+      foreach axis {x y} low [list $x_low $y_low] high [list $x_high $y_high] index {0 1} {
+        foreach cut [dict get $edges $axis] {
+          if {$cut <= $low || $cut >= $high} continue
+          set below 0; set above 0
+          foreach point $points {
+            if {[lindex $point $index] < $cut} { incr below } elseif {[lindex $point $index] > $cut} { incr above }
+          }
+          if {!$below || !$above} { set hit 1 }
+        }
+      }
+      if {$hit} {
+        incr pins
+        dict set found [$net getName] $net
+      }
+    }
+  }
+  utl::info FLW 947 "ECO B: $pins pins on [dict size $found] routed nets cross a router tile edge with their access points on one side"
+  return [dict values $found]
+}
+
+# The access points that pin access stored: every instance pin's preferred ones and each cell
+# pin's sets. With them left in a database whose clock nets are special, the router crashes as it
+# writes its own (eco/clock_hold.py).
+proc eco_clear_access_points {block} {
+  set top -1
+  foreach inst [$block getInsts] { set top [expr {max($top, [$inst getPinAccessIdx])}] }
+  foreach iterm [$block getITerms] { $iterm clearPrefAccessPoints }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          for {set index 0} {$index <= $top} {incr index} { $mpin clearPinAccess $index }
+        }
+      }
+    }
+  }
+  foreach iterm [$block getITerms] {
+    if {[llength [$iterm getPrefAccessPoints]]} {
+      utl::error FLW 948 "ECO B: [[$iterm getInst] getName] kept its access points"
+    }
+  }
+}
