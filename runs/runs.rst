@@ -346,3 +346,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Closure of the A-stepping
+   * - ctsmake
+     - 573cc78
+     - make cts with tap-3's tap search as make's defaults, from route-2r's placement at 10 threads: 4_cts.odb equal byte for byte to tap-3's (4 threads); make eco then found the routed stages current and gave an ECO database equal to tap-3's (4 swaps); layout checks pass but check-utilization (85.6%), check-sram-clock 40.9 ps at the earliest-or-latest pin
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
+   * - pa-held, pa-a, pa-def, pa-noap
+     - 573cc78
+     - the router's pin access alone (4 threads, about 8 minutes) on A with the clock nets held: crash in updateDbAccessPoints from the .odb, none on A unheld, on the held database read from DEF, or with the stored access points removed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
+   * - dens-5a, dens-5b, dens-5c
+     - 988b456
+     - fifth density attempt at the tree, from route-2r's placement at 2 threads: dummy loads off (82.7%, 14 bins), with BUFx4f leaves (83.2%), with larger sink clusters (82.8%); tap-3's tree 85.2% at the same stage; every gated clock keeps 9 BUFx12; none taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
