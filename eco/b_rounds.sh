@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # B-stepping: the rounds of repair and route on the routed A database, run by make eco-b
 #
-# A round is: the repair session (eco/b_stepping.tcl, ends after global routing), the clock hold
+# A round is: the keep-out under the clock wires on M2 (eco/clock_keepout.py), the repair session
+# (eco/b_stepping.tcl, ends after global routing, new and moved cells off the keep-out), the clock hold
 # (eco/clock_hold.py: every clock net a special net, stored access points removed), the routing
 # session (eco/b_route.tcl, again with the net of each pin that stops the router, DRT-1231), the
 # release of the clock nets with each wire compared with the hold, the final report, and the
@@ -16,13 +17,13 @@
 # The hold compares every clock wire with A's before each round's route, entry by entry, and the
 # release lists the nets whose wires differ from the hold; make fails on any listed net.
 #
-# Environment (set by mk/eco_b.mk): B_RESULTS, B_LOGS, B_ORFS, B_ORFS_VT, CLOCK_HOLD, B_SDC,
+# Environment (set by mk/eco_b.mk): B_RESULTS, B_LOGS, B_ORFS, B_ORFS_VT, CLOCK_HOLD, CLOCK_KEEPOUT, B_SDC,
 # B_HOLD_MARGIN, B_SLEW_MARGIN, B_SLEW_MARGIN_2, B_REROUTE_SIGNALS, B_ROUTE_ATTEMPTS, B_ROUNDS,
 # ECO_SETUP_MARGIN. The start database is $B_RESULTS/6_0_b_start.odb (A's final database) and
 # its extraction $B_SPEF.
 set -u -o pipefail
 
-for name in B_RESULTS B_LOGS B_ORFS B_ORFS_VT CLOCK_HOLD B_SDC B_SPEF B_HOLD_MARGIN B_SLEW_MARGIN \
+for name in B_RESULTS B_LOGS B_ORFS B_ORFS_VT CLOCK_HOLD CLOCK_KEEPOUT B_SDC B_SPEF B_HOLD_MARGIN B_SLEW_MARGIN \
   B_SLEW_MARGIN_2 B_REROUTE_SIGNALS B_ROUTE_ATTEMPTS B_ROUNDS ECO_SETUP_MARGIN; do
   if [ -z "${!name:-}" ]; then echo "eco-b: $name is not set"; exit 1; fi
 done
@@ -50,10 +51,20 @@ route_round() {
     echo "eco-b: round 1 resumed at its routing session"
   else
     rm -f "$R/6_0_b_grt.odb" "$R/6_0_b_held.odb" "$R/6_1_held_fill.odb" "$R/6_1_fill.odb"
-    $B_ORFS run RUN_SCRIPT="$here/eco/b_stepping.tcl" RUN_LOG_NAME_STEM=$stem B_START="$start" \
+    # New and moved cells are legalized off the sites under the clock wires on M2, whose pins the
+    # held route could not reach (eco-b-12's third attempt: 4 M2 shorts, each at a new buffer's
+    # output under a gated clock's leaf wire).
+    logged "$B_LOGS/${stem}_keepout.log" $CLOCK_KEEPOUT add "$R/$start.odb" "$R/${start}_keepout.odb" \
+      "$R/keepout_round$round.txt" || fail "round $round: keep-out not made"
+    tail -n 1 "$B_LOGS/${stem}_keepout.log"
+    cp "$R/$start.sdc" "$R/${start}_keepout.sdc"
+    $B_ORFS run RUN_SCRIPT="$here/eco/b_stepping.tcl" RUN_LOG_NAME_STEM=$stem B_START="${start}_keepout" \
       B_SDC="$B_SDC" B_SPEF="$spef" B_HOLD_MARGIN="$B_HOLD_MARGIN" B_SLEW_MARGIN="$slew_margin" \
       B_REROUTE_SIGNALS="$B_REROUTE_SIGNALS" || fail "round $round: repair session failed"
     [ -s "$R/6_0_b_grt.odb" ] || fail "round $round: the repair session wrote no database"
+    logged "$B_LOGS/${stem}_keepout_check.log" $CLOCK_KEEPOUT check "$R/6_0_b_grt.odb" "$R/$start.odb" \
+      "$R/keepout_round$round.txt" || fail "round $round: keep-out check failed"
+    tail -n 1 "$B_LOGS/${stem}_keepout_check.log"
 
     # Every clock wire must still be A's; the hold stops on any that is not.
     logged "$B_LOGS/${stem}_clock_hold.log" $CLOCK_HOLD hold "$R/6_0_b_grt.odb" "$R/6_0_b_held.odb" \

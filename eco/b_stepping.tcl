@@ -136,6 +136,16 @@ foreach inst $new_cells { dpl::set_padding_inst $inst 1 1 }
 set result [catch {detailed_placement} message]
 foreach inst $kept { $inst setPlacementStatus PLACED }
 foreach inst $new_cells { dpl::set_padding_inst $inst 0 0 }
+# The keep-out under the clock wires on M2 (eco/clock_keepout.py), if the start database has it,
+# served this legalization only.
+set keepouts 0
+foreach blockage [$block getBlockages] {
+  if {[odb::dbBoolProperty_find $blockage cabac_clock_keepout] ne "NULL"} {
+    odb::dbBlockage_destroy $blockage
+    incr keepouts
+  }
+}
+utl::info FLW 932 "ECO B: $keepouts keep-out blockages under the clock wires on M2 removed after legalization"
 if {$result} {
   utl::error FLW 922 "ECO B: detailed placement failed: $message"
 }

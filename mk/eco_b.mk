@@ -1,7 +1,7 @@
 # B-stepping: the timing ECO on the routed A database, written as the variant b (6_final.* there)
 
 B_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/b
-B_INPUTS = eco/b_rounds.sh eco/b_stepping.tcl eco/b_route.tcl eco/clock_hold.py eco/tile_edges.tcl flow/eco.tcl \
+B_INPUTS = eco/b_rounds.sh eco/b_stepping.tcl eco/b_route.tcl eco/clock_hold.py eco/clock_keepout.py eco/tile_edges.tcl flow/eco.tcl \
 	flow/eco_apply.py eco/b_flow.sdc constraints/b/func.sdc constraints/b/shift.sdc constraints/func.sdc \
 	constraints/shift.sdc constraints/boundary.sdc
 # The ECO is timed on A's extracted wires, which the reroute below changes. With 5 ps over the
@@ -30,6 +30,9 @@ B_LOGS = $(FLOW_WORK)/logs/asap7/cabac_top/b
 # database stored from A's route removed, on which the router crashed in eco-b-7. The release
 # compares each wire with the one held, and eco/b_rounds.sh fails on any that changed.
 CLOCK_HOLD = openroad -python -no_splash -exit eco/clock_hold.py
+# New and moved cells are kept off the sites under the clock wires on M2 while they are legalized
+# (eco-b-12's third attempt left 4 M2 shorts at new buffers' outputs under held leaf wires).
+CLOCK_KEEPOUT = openroad -python -no_splash -exit eco/clock_keepout.py
 # Thread counts, pinned since the router's result depends on them: the repair and routing sessions
 # of eco-b-8 ran at 12, the threshold-swap stage and final report of eco-b-9 at 8.
 B_THREADS ?= 12
@@ -54,7 +57,7 @@ eco-b: eco
 	cp $(FINAL_RESULTS)/6_final.odb $(B_RESULTS)/6_0_b_start.odb && \
 	cp $(FINAL_RESULTS)/6_final.sdc $(B_RESULTS)/6_0_b_start.sdc && \
 	B_RESULTS=$(abspath $(B_RESULTS)) B_LOGS=$(abspath $(B_LOGS)) B_ORFS="$(B_ORFS)" B_ORFS_VT="$(B_ORFS_VT)" \
-	CLOCK_HOLD="$(CLOCK_HOLD)" B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) \
+	CLOCK_HOLD="$(CLOCK_HOLD)" CLOCK_KEEPOUT="$(CLOCK_KEEPOUT)" B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) \
 	B_HOLD_MARGIN=$(B_HOLD_MARGIN) B_SLEW_MARGIN=$(B_SLEW_MARGIN) B_SLEW_MARGIN_2=$(B_SLEW_MARGIN_2) \
 	B_REROUTE_SIGNALS=$(B_REROUTE_SIGNALS) B_ROUTE_ATTEMPTS=$(B_ROUTE_ATTEMPTS) B_ROUNDS=$(B_ROUNDS) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) bash eco/b_rounds.sh && \
