@@ -93,6 +93,10 @@ route_round() {
     "$R/6_0_b_held.txt" "$R/6_0_b_clock_nets_rerouted.txt" || fail "round $round: clock release failed"
   tail -n 1 "$B_LOGS/${stem}_clock_release.log"
   [ -s "$R/6_1_fill.odb" ] || fail "round $round: no routed database"
+  # The placement check, once the clock nets are signal nets again
+  logged "$B_LOGS/${stem}_placement_check.log" env CHECK_ODB="$R/6_1_fill.odb" \
+    openroad -no_init -no_splash -exit "$here/eco/check_placement.tcl" || fail "round $round: placement check failed"
+  tail -n 1 "$B_LOGS/${stem}_placement_check.log"
   [ ! -s "$R/6_0_b_clock_nets_rerouted.txt" ] || \
     fail "round $round: $(wc -l < "$R/6_0_b_clock_nets_rerouted.txt") clock nets were routed again ($R/6_0_b_clock_nets_rerouted.txt)"
 

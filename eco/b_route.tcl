@@ -59,6 +59,8 @@ if {$left} {
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement -verbose
+# No check_placement here: with the clock nets special, it takes every flop under its clock's held
+# wires for a cell under a blocked layer (DPL-0010, 11,852 cells in eco-b-13's first route, which
+# had routed clean). eco/b_rounds.sh checks the placement after the release.
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(B_ROUTE_OUT)

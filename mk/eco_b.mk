@@ -1,7 +1,7 @@
 # B-stepping: the timing ECO on the routed A database, written as the variant b (6_final.* there)
 
 B_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/b
-B_INPUTS = eco/b_rounds.sh eco/b_stepping.tcl eco/b_route.tcl eco/clock_hold.py eco/clock_keepout.py eco/tile_edges.tcl flow/eco.tcl \
+B_INPUTS = eco/b_rounds.sh eco/b_stepping.tcl eco/b_route.tcl eco/check_placement.tcl eco/clock_hold.py eco/clock_keepout.py eco/tile_edges.tcl flow/eco.tcl \
 	flow/eco_apply.py eco/b_flow.sdc constraints/b/func.sdc constraints/b/shift.sdc constraints/func.sdc \
 	constraints/shift.sdc constraints/boundary.sdc
 # The ECO is timed on A's extracted wires, which the reroute below changes. With 5 ps over the
