@@ -68,9 +68,9 @@ Our own checks
 Known weaknesses
 ----------------
 
-* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, because the tree's buffers for the gated coefficient-buffer branches crowd the bands beside the macro rows (run record Closure of the A-stepping). Route-2 ends at 85.8%, tap-3 at 85.6%. The 64 gated clocks get 576 BUFx12 between them, but with every clock buffer taken out the tree database would still have 5 bins over (80.6%), so a thinner tree alone cannot meet the limit. The B-stepping's ECO placed its 2,550 cells with 45 of 88,210 instances moved, and its densest bin is 88.1% (21 bins over).
+* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four placement attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, and a fifth at the tree itself 82.7% at best (dens-5a, against 85.2% for tap-3's tree at the same stage): each of the 64 gated clocks of the coefficient buffers keeps an H-tree of 9 BUFx12 whatever the tree builder is given, because each word's 68 flops spread over about 87 um, and only the dummy loads could go. Route-2 ends at 85.8%, tap-3 (the A database that `make` builds) at 85.6%. Meeting the limit needs a new placement (each gate's flops together, room for the syntax ports' hold buffers), which was not run (run record Closure of the A-stepping, Density).
 * The B-stepping of release 1.0 misses transition at SS on 13 pins (118.1 ps at worst). Its repair was made on A's extracted wires with a 10% slew margin, and the reroute left 21 pins over; the last stage's threshold swaps took eight of them (eco-b-10). The 13 lie on three nets whose drivers are a scan flop (kept, as a tree sink) or already SLVT, and need a larger cell or a buffer and a second routing round; that round's repair session added 4 buffers in the 3 nets and moved nothing, but both of its routing sessions were ended by the kernel for memory beside other runs (eco-b-11), so whether it routes clean is not known. Its router changed the wires of 294 clock nets, which the requirements freeze. Holding the clock nets as special nets through the routing session (`B_HOLD_CLOCKS = 1`, eco-b-7) left 13 violations between held clock wires and new cells' nets, and the router then crashed while writing its access points; a routing session read from DEF and room for new cells' pins away from the clock leaves would be needed, and neither is written. Its 2,550 new cells raise the densest bin from 85.8% to 88.1%.
-* In release 1.0's tree engine 0's first context bank is clocked 65.8 ps before the register mean at SS, 5.8 ps more than the 40 to 60 ps aimed at, so `check-sram-clock` fails on it (open in `signoff/pending`). The tap search aimed with an M5 clock wire estimate that missed the routed offsets by up to 12 ps. Its own estimate fitted to route-2's extraction put all 17 pins at 40.9 to 55.7 ps in tap-3's routed trial, which passed the sign-off command and every own check but the density one; it needs a new A-stepping and B-stepping, so the make defaults still build release 1.0's tree (run record Closure of the A-stepping, SRAM clock arrival). Even then the routed offsets stray from the search's estimate by up to 8 ps, so the window holds with under 1 ps to spare.
+* In release 1.0's tree engine 0's first context bank is clocked 65.8 ps before the register mean at SS, 5.8 ps more than the 40 to 60 ps aimed at, so `check-sram-clock` fails on release 1.0's A-stepping. Since 573cc78 `make` builds tap-3's tree (the tap search's own clock wire estimate, fitted to route-2's extraction, and a 2 ps aim), on which the check passes (40.9 to 55.7 ps, ctsmake); the routed offsets still stray from the search's estimate by up to 8 ps, so the window holds with under 1 ps to spare (run record Closure of the A-stepping, SRAM clock arrival).
 * The flow's final report (ORFS's, both corners in one session, with the SDC that the flow wrote) still reads hold at FF differently from sign-off: 3.2 ps apart on route-2, 3.1 ps on tap-3. The flow's last timing figures are now `make flow-timing`'s, one corner a session as sign-off times, which read tap-3's hold at FF within 0.01 ps of sign-off's (+2.78 against +2.775 ps) and its setup at SS equal to it; it was not run on release 1.0's A database, which this session did not rebuild (run record Closure of the A-stepping, Hold at FF).
 * Five mutants survive. Four are argued unobservable at the ports (Verification, Mutants and coverage); mutant 14 needs a close that ends inside the next packer word, which no case produces. Two branches of `packer_emulation` stay uncovered for the same reason.
 * The sign-off DRC ran on 80 of the die's 400 windows, which the command draws; the others are not checked. LVS on ASAP7 traces metal to the cells' pins and extracts no device. The SRAMs are black boxes with typical-only timing views, so their paths and power are estimates.
@@ -105,7 +105,8 @@ Layout of the repository
 | `tb/` | Top-level testbench; `tb/unit/` holds unit testbenches |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and our own floorplan, macro, pin, grid, scan and repair hooks |
-| `scripts/` | Flow stamps, clock balance, the layout picture and `scripts/check_floorplan.tcl` |
+| `eco/` | The B-stepping's ECO: its rounds (`eco/b_rounds.sh`), repair and routing sessions, the clock hold and the keep-out under the clock wires |
+| `scripts/` | Flow stamps, clock balance, the layout and density pictures, density probes and `scripts/check_floorplan.tcl` |
 | `checks/` | Our own sign-off checks (Own checks) |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Run table and run records |
