@@ -165,6 +165,34 @@ lassign [::eco_figures] new_setup_slow new_hold_slow new_setup_fast new_hold_fas
 utl::info FLW 902 [format "ECO: after, setup %.2f ps at slow (TNS %.1f ps), hold %.2f ps at slow and %.2f ps at fast" \
   $new_setup_slow [sta::total_negative_slack -max -corner slow] $new_hold_slow $new_hold_fast]
 
+# The resizer's threshold move can also take another drive strength of the same threshold
+# (eco-b-13: INVx1_ASAP7_75t_SL to INVx2_ASAP7_75t_SL, another footprint). Such a change is taken
+# back here, before the figures are read, and the checks below then judge what is left.
+set taken_back 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set old_master [lindex [dict get $before $name] 0]
+  set master [$inst getMaster]
+  if {$old_master eq [$master getName]} continue
+  set old [$db findMaster $old_master]
+  if {[regsub {_(R|L|SL)$} $old_master {}] ne [regsub {_(R|L|SL)$} [$master getName] {}]
+      || [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+      utl::error FLW 919 "ECO: $name changed from $old_master to [$master getName], and the timer does not find it to take it back"
+    }
+    utl::info FLW 917 "ECO: $name [$master getName] taken back to $old_master, not a threshold twin"
+    replace_cell $cell [lindex [get_lib_cells */$old_master] 0]
+    incr taken_back
+  }
+}
+if {$taken_back} {
+  lassign [::eco_figures] new_setup_slow new_hold_slow new_setup_fast new_hold_fast
+  utl::info FLW 918 [format "ECO: %d changes taken back; setup %.2f ps at slow (TNS %.1f ps), hold %.2f ps at slow and %.2f ps at fast" \
+    $taken_back $new_setup_slow [sta::total_negative_slack -max -corner slow] $new_hold_slow $new_hold_fast]
+}
+
 # What changed: masters of the same footprint, and nothing else
 set swapped 0
 foreach inst [$block getInsts] {
