@@ -106,7 +106,9 @@ utl::info FLW 929 "ECO B: $swapped drivers of nets over the transition limit swa
 # Transition, then setup, then hold at both corners
 # The flow's slew margin, since the reroute lengthens some wires after this repair
 repair_design -slew_margin $::env(B_SLEW_MARGIN) -cap_margin $::env(B_SLEW_MARGIN)
-repair_timing -setup -setup_margin 0
+# No gate cloning and no buffer removal: the ECO audit allows added buffers, resizing and threshold
+# swaps only, and eco-b-13's setup repair cloned one OA21x2 (clone31318, five audit faults).
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -setup_margin 0 -hold_margin $::env(B_HOLD_MARGIN)
 
 # Legalization
