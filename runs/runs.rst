@@ -376,3 +376,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Closure of the A-stepping
+   * - eco-b-12
+     - 7fb4fc9, 8556cb1
+     - B-stepping on tap-3's A with every clock net held (stored access points removed): repair as eco-b-7; routing attempts 1 and 2 stopped in pass 2 on DRT-1231 (pins across a tile edge with their access points on one side); attempt 3, with 21,193 such nets routed afresh, ended at 4 M2 shorts at new buffers' outputs under held gated-clock wires; no database
+     - 
+     - 
+     - 
+     - 
+     - 4
+     - 
+     - Closure of the A-stepping
+   * - eco-b-13
+     - 820abf3, b014fec, 18684b4
+     - eco-b-12 with new and moved cells kept off the sites under the clock wires on M2: route 0 violations, 0 of 1,638 clock nets changed; 4 pins over 110 ps at SS after the route, 0 after 3 threshold swaps (last stages by hand); partial sign-off run (--only): slack, frozen, equiv pass, transition passes (109.6 ps), routing fails on 316 corner-spacing violations between new signal wires and the held clock wires that the router did not report; ECO audit fails on one cloned gate; density 87.3%
+     - +4.1
+     - 0
+     - +3.2 (FF)
+     - 0
+     - router 0; sign-off 316 corner-spacing violations beside held clock wires
+     - 
+     - Closure of the A-stepping

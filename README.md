@@ -10,7 +10,12 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-The design is **not signed off**. Release 1.0 is the result of `make release` at commit 1619c58 in a fresh clone whose `build/` started empty: `make eco` built the A-stepping there at cee319b, whose flow inputs 1619c58 keeps, and `make release` at 1619c58 ran the B-stepping's ECO, both sign-off runs and our own checks (run record Release 1.0). It stands with the misses listed in `signoff/pending`. Its A-stepping is route-2 with the ECO stage on top, equal byte for byte to route-2 and eco-3 (the flow repeats at its pinned thread counts); the sign-off command passes it with the release bars (SIGNOFF PASS), but our own density check fails (85.8%, 16 bins over 70%), and so would the SRAM clock check added after the release (engine 0's first context bank 65.8 ps early), so the A-stepping is not signed off. Its B-stepping is the ECO on that database: eco-b-8's repair and route, repeated pass for pass, then the threshold-swap stage, which now takes transition before setup (eco-b-10's ten swaps). The sign-off command fails it with the release bars (SIGNOFF FAIL) on one open item, 13 pins over the 110 ps transition limit at SS (118.1 ps at worst), on three nets that no threshold swap reaches. Our own ECO audit finds the wires of 286 clock nets changed (294 by the stage's entry-by-entry compare), which the requirements freeze: the router moves clock wires beside its violations, and holding the clock nets as special nets (eco-b-7) left 13 violations beside new cells and crashed the router. The closing runs and their causes are in the run record Closure of the A-stepping.
+The design is **not signed off**, and release 1.1 has not been made. Release 1.0 is the result of `make release` at commit 1619c58 in a fresh clone whose `build/` started empty: `make eco` built the A-stepping there at cee319b, whose flow inputs 1619c58 keeps, and `make release` at 1619c58 ran the B-stepping's ECO, both sign-off runs and our own checks (run record Release 1.0). It stands with the misses listed in its `signoff/pending`, and is rebuilt by checking out 1619c58 and running `make release` with `build/` empty (about 6 hours at the pinned thread counts). Its A-stepping passes the sign-off command with the release bars but fails our density check (85.8%) and the SRAM clock check added since (65.8 ps); its B-stepping fails the sign-off command on 13 pins over the 110 ps transition limit at SS, and its route changed the wires of 286 clock nets, which the requirements freeze.
+
+Since release 1.0 (run record Closure of the A-stepping):
+
+* `make` builds tap-3's A-stepping (573cc78): the SRAM tap search with its own clock wire estimate puts all 17 SRAM clock pins 40.9 to 55.7 ps before the register mean, and `check-sram-clock` passes. Tap-3 passed the sign-off command in a second checkout (SIGNOFF PASS); its database was not signed off again in this checkout. Density still fails (85.6%); a fifth attempt, at the tree, reached 82.7% at best and was not taken.
+* The B-stepping holds every clock wire through its route (the clock nets as special nets, with A's stored access points removed, on which the router had crashed), keeps new cells off the sites under the clock wires on M2, and routes afresh the nets whose pins cross a router tile edge with their access points on one side. eco-b-13 on tap-3's A database ended its route with 0 router violations, and 0 of 1,638 clock nets changed (the release's entry-by-entry compare and the ECO audit); after three threshold swaps no pin is over 110 ps at SS (109.6 ps at worst in the sign-off command's reading), so the second repair-and-route round that `make eco-b` now has did not run. But the sign-off command's routing check finds 316 corner-spacing violations between new signal wires and the held clock wires, which the router did not report (open in `signoff/pending`). Its ECO audit still fails on one gate that the setup repair cloned (5 faults); the repair no longer clones (d43a074), which has not been run. eco-b-13's last stages were run by hand after two fixes, and it had only a partial sign-off run (below), so it is a trial, not a stepping of record.
 
 | Target | Goal | A-stepping (release 1.0) | B-stepping (release 1.0) |
 |---|---|---|---|
@@ -69,9 +74,9 @@ Known weaknesses
 ----------------
 
 * Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four placement attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, and a fifth at the tree itself 82.7% at best (dens-5a, against 85.2% for tap-3's tree at the same stage): each of the 64 gated clocks of the coefficient buffers keeps an H-tree of 9 BUFx12 whatever the tree builder is given, because each word's 68 flops spread over about 87 um, and only the dummy loads could go. Route-2 ends at 85.8%, tap-3 (the A database that `make` builds) at 85.6%. Meeting the limit needs a new placement (each gate's flops together, room for the syntax ports' hold buffers), which was not run (run record Closure of the A-stepping, Density).
-* The B-stepping of release 1.0 misses transition at SS on 13 pins (118.1 ps at worst). Its repair was made on A's extracted wires with a 10% slew margin, and the reroute left 21 pins over; the last stage's threshold swaps took eight of them (eco-b-10). The 13 lie on three nets whose drivers are a scan flop (kept, as a tree sink) or already SLVT, and need a larger cell or a buffer and a second routing round; that round's repair session added 4 buffers in the 3 nets and moved nothing, but both of its routing sessions were ended by the kernel for memory beside other runs (eco-b-11), so whether it routes clean is not known. Its router changed the wires of 294 clock nets, which the requirements freeze. Holding the clock nets as special nets through the routing session (`B_HOLD_CLOCKS = 1`, eco-b-7) left 13 violations between held clock wires and new cells' nets, and the router then crashed while writing its access points; a routing session read from DEF and room for new cells' pins away from the clock leaves would be needed, and neither is written. Its 2,550 new cells raise the densest bin from 85.8% to 88.1%.
+* The B-stepping of release 1.0 misses transition at SS on 13 pins (118.1 ps at worst), and its router changed the wires of 286 clock nets, which the requirements freeze. The B-stepping that `make eco-b` now makes holds every clock wire through its route and keeps new cells off the sites under the clock wires on M2; its trial eco-b-13 on tap-3's A database ended with 0 router violations, 0 clock nets changed and 0 pins over 110 ps (109.6 ps at worst, 0.4 ps to spare), but the sign-off command's routing check finds 316 corner-spacing violations beside the held clock wires that the router did not report, and its setup repair cloned one gate, which our ECO audit does not allow (5 faults). The repair no longer clones (d43a074); that B-stepping has not been built, and eco-b-13 had a partial sign-off run only (run record Closure of the A-stepping, eco-b-13). Its 2,564 new cells raise the densest bin from 85.6% to 87.3%.
 * In release 1.0's tree engine 0's first context bank is clocked 65.8 ps before the register mean at SS, 5.8 ps more than the 40 to 60 ps aimed at, so `check-sram-clock` fails on release 1.0's A-stepping. Since 573cc78 `make` builds tap-3's tree (the tap search's own clock wire estimate, fitted to route-2's extraction, and a 2 ps aim), on which the check passes (40.9 to 55.7 ps, ctsmake); the routed offsets still stray from the search's estimate by up to 8 ps, so the window holds with under 1 ps to spare (run record Closure of the A-stepping, SRAM clock arrival).
-* The flow's final report (ORFS's, both corners in one session, with the SDC that the flow wrote) still reads hold at FF differently from sign-off: 3.2 ps apart on route-2, 3.1 ps on tap-3. The flow's last timing figures are now `make flow-timing`'s, one corner a session as sign-off times, which read tap-3's hold at FF within 0.01 ps of sign-off's (+2.78 against +2.775 ps) and its setup at SS equal to it; it was not run on release 1.0's A database, which this session did not rebuild (run record Closure of the A-stepping, Hold at FF).
+* The flow's final report (ORFS's, both corners in one session, with the SDC that the flow wrote) still reads hold at FF differently from sign-off: 3.2 ps apart on route-2, 3.1 ps on tap-3. The flow's last timing figures are now `make flow-timing`'s, one corner a session as sign-off times, which read tap-3's hold at FF within 0.01 ps of sign-off's (+2.78 against +2.775 ps) and its setup at SS equal to it; it was not run on release 1.0's A database, which was not rebuilt since (run record Closure of the A-stepping, Hold at FF).
 * Five mutants survive. Four are argued unobservable at the ports (Verification, Mutants and coverage); mutant 14 needs a close that ends inside the next packer word, which no case produces. Two branches of `packer_emulation` stay uncovered for the same reason.
 * The sign-off DRC ran on 80 of the die's 400 windows, which the command draws; the others are not checked. LVS on ASAP7 traces metal to the cells' pins and extracts no device. The SRAMs are black boxes with typical-only timing views, so their paths and power are estimates.
 * The four-state check runs in Icarus, which is optimistic about unknowns in `if` conditions; the scan-shift check is a zero-delay simulation, so shift timing rests on the sign-off run's `shift` mode.
