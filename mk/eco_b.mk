@@ -1,7 +1,7 @@
 # B-stepping: the timing ECO on the routed A database, written as the variant b (6_final.* there)
 
 B_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/b
-B_INPUTS = eco/b_rounds.sh eco/b_stepping.tcl eco/b_route.tcl eco/check_placement.tcl eco/clock_hold.py eco/clock_keepout.py eco/tile_edges.tcl flow/eco.tcl \
+B_INPUTS = eco/b_rounds.sh eco/b_stepping.tcl eco/b_route.tcl eco/b_drc.tcl eco/b_drc_repair.tcl eco/check_placement.tcl eco/clock_hold.py eco/clock_keepout.py eco/tile_edges.tcl flow/eco.tcl \
 	flow/eco_apply.py eco/b_flow.sdc constraints/b/func.sdc constraints/b/shift.sdc constraints/func.sdc \
 	constraints/shift.sdc constraints/boundary.sdc
 # The ECO is timed on A's extracted wires, which the reroute below changes. With 5 ps over the
@@ -23,6 +23,16 @@ B_REROUTE_SIGNALS ?= 0
 # Routing attempts: each one that a pin stops (DRT-1231) gives that pin's net to the next. The pins
 # are taken from the router's own lines in each attempt, never from an earlier run.
 B_ROUTE_ATTEMPTS = 6
+# The held route does not see the corner spacing between signal nets and the held clock wires
+# (eco-b-13: 0 in the router's count, 324 signal-clock violations in drt::check_drc on the released
+# database). The router's check runs on each released database in strips, at 4 threads (the whole
+# die in one call took 45.6 GB at 8; four strips at 4 took 35.4 GB and 7.5 minutes), and each pass
+# routes the listed signal nets again beside blockages on the violations, with the nets within
+# one router tile (7 GCells) that have a pin across a tile edge.
+B_DRC_PASSES = 3
+B_DRC_STRIPS = 4
+B_DRC_THREADS = 4
+B_DRC_MARGIN = 7
 B_LOGS = $(FLOW_WORK)/logs/asap7/cabac_top/b
 # The requirements freeze the clock wires, and the router rips up any net beside its violations
 # (eco-b-5 and eco-b-8 changed the wires of 367 and 294 clock nets). So every clock net is held as
@@ -50,7 +60,7 @@ B_CLOCK_WIRES = if [ ! -e $(B_RESULTS)/6_0_b_clock_nets_rerouted.txt ]; then ech
 # It runs again when the A database or any of its own inputs changes (eco/b_rounds.sh).
 eco-b: eco
 	@want=$$( (cat $(FINAL_RESULTS)/6_final.odb $(B_INPUTS); echo $(B_REROUTE_SIGNALS) $(B_HOLD_MARGIN) $(B_SLEW_MARGIN) \
-	  $(B_SLEW_MARGIN_2) $(B_ROUNDS) $(ECO_SETUP_MARGIN)) | sha256sum | cut -c1-64); \
+	  $(B_SLEW_MARGIN_2) $(B_ROUNDS) $(ECO_SETUP_MARGIN) $(B_DRC_PASSES) $(B_DRC_STRIPS) $(B_DRC_THREADS) $(B_DRC_MARGIN)) | sha256sum | cut -c1-64); \
 	if [ -s $(B_RESULTS)/6_final.gds ] && [ "$$(cat $(B_RESULTS)/eco_b.sha256 2>/dev/null)" = "$$want" ]; then \
 	  echo "eco-b: A database and ECO unchanged"; $(B_CLOCK_WIRES); exit $$?; fi; \
 	rm -rf $(B_RESULTS) && mkdir -p $(B_RESULTS) && \
@@ -60,7 +70,8 @@ eco-b: eco
 	CLOCK_HOLD="$(CLOCK_HOLD)" CLOCK_KEEPOUT="$(CLOCK_KEEPOUT)" B_SDC=eco/b_flow.sdc B_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) \
 	B_HOLD_MARGIN=$(B_HOLD_MARGIN) B_SLEW_MARGIN=$(B_SLEW_MARGIN) B_SLEW_MARGIN_2=$(B_SLEW_MARGIN_2) \
 	B_REROUTE_SIGNALS=$(B_REROUTE_SIGNALS) B_ROUTE_ATTEMPTS=$(B_ROUTE_ATTEMPTS) B_ROUNDS=$(B_ROUNDS) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) bash eco/b_rounds.sh && \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) B_DRC_PASSES=$(B_DRC_PASSES) B_DRC_STRIPS=$(B_DRC_STRIPS) \
+	B_DRC_THREADS=$(B_DRC_THREADS) B_DRC_MARGIN=$(B_DRC_MARGIN) bash eco/b_rounds.sh && \
 	echo $$want > $(B_RESULTS)/eco_b.sha256 && \
 	$(B_CLOCK_WIRES)
 
