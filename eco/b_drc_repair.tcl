@@ -3,11 +3,18 @@
 # The held route does not see the corner spacing between a signal net and a clock net's held
 # wires (eco/b_drc.tcl). This session takes the held, routed database again (B_ROUTE_IN), and for
 # each violation that eco/b_drc.tcl listed (B_DRC_LIST) puts a routing blockage on the violation's
-# box and layer and removes the signal net's wire; the router routes those nets again and keeps
-# its spacing to the blockages, which are then removed. Nets with a pin across a router tile edge
-# whose access points lie on one side (eco/tile_edges.tcl) are routed afresh too, as in the route
-# session, where they lie within B_DRC_MARGIN GCells of a repaired net. Fill stays where it is.
-# It writes B_ROUTE_OUT, which eco/b_rounds.sh releases and checks again.
+# place and layer and removes the signal net's wire; the router routes those nets again and keeps
+# its spacing to the blockages, which are then removed.
+#
+# A violation's box lies between the two corners, 18 nm across the tracks. Its blockage reaches two
+# tracks further on both sides across the tracks: in eco-b-14's first pass, a blockage on the box
+# alone moved 21 of the 326 violations one track over, to the clock wire's other side.
+#
+# Nets with a pin across a router tile edge whose access points lie on one side (eco/tile_edges.tcl)
+# are routed afresh where such a pin lies within B_DRC_MARGIN GCells of a violation. The first pass
+# of eco-b-14 took every such net within one router tile of the repaired nets' pins (27,800 nets),
+# and their new wires made 160 new violations beside clock wires. Fill stays where it is. It writes
+# B_ROUTE_OUT, which eco/b_rounds.sh releases and checks again.
 utl::set_metrics_stage "eco_b_drc_repair__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] tile_edges.tcl]
@@ -35,6 +42,7 @@ set lines [split [string trimright [read $stream] "\n"] "\n"]
 close $stream
 set nets {}
 set blockages {}
+set places {}
 foreach line $lines {
   lassign [split $line "\t"] type layer_name place signal clock
   set layer [$tech findLayer $layer_name]
@@ -50,7 +58,17 @@ foreach line $lines {
   # A marker of a corner can be a line; the blockage gets one database unit at least each way.
   if {$x1 <= $x0} { incr x1 }
   if {$y1 <= $y0} { incr y1 }
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set pitch [$layer getPitchX]
+    set x0 [expr {$x0 - 2 * $pitch}]
+    set x1 [expr {$x1 + 2 * $pitch}]
+  } else {
+    set pitch [$layer getPitchY]
+    set y0 [expr {$y0 - 2 * $pitch}]
+    set y1 [expr {$y1 + 2 * $pitch}]
+  }
   lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  lappend places [list $x0 $y0 $x1 $y1]
   dict set nets $signal $net
 }
 set nets [dict values $nets]
@@ -62,8 +80,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 eco_clear_access_points $block
 pin_access
-set region [eco_region $nets $::env(B_DRC_MARGIN)]
 set grid [$block getGCellGrid]
+set margin $::env(B_DRC_MARGIN)
+set region {}
+foreach place $places {
+  lassign $place x0 y0 x1 y1
+  lassign [split [eco_gcell_key $grid $x0 $y0] ,] c0 r0
+  lassign [split [eco_gcell_key $grid $x1 $y1] ,] c1 r1
+  for {set c [expr {$c0 - $margin}]} {$c <= $c1 + $margin} {incr c} {
+    for {set r [expr {$r0 - $margin}]} {$r <= $r1 + $margin} {incr r} {
+      dict set region "$c,$r" 1
+    }
+  }
+}
 set edge_nets {}
 foreach net [eco_access_edge_nets $block] {
   foreach iterm [$net getITerms] {
@@ -77,7 +106,7 @@ foreach net [eco_access_edge_nets $block] {
 }
 eco_clear_access_points $block
 set count [eco_destroy_wires $edge_nets]
-utl::info FLW 954 "ECO B repair: $count nets near them with a pin across a tile edge, its access points on one side, routed afresh"
+utl::info FLW 954 "ECO B repair: $count nets with a pin across a tile edge (its access points on one side) near the violations, routed afresh"
 
 set additional_args ""
 append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1

@@ -83,7 +83,11 @@ route_round() {
   [ "$round" = 1 ] || stem=6_0_eco_b_round$round
   echo "eco-b: round $round from $start, slew margin $slew_margin%, hold margin $B_HOLD_MARGIN ps"
 
-  if [ "$round" = 1 ] && [ "${B_RESUME:-}" = route ] && [ -s "$R/6_0_b_held.odb" ] && [ -s "$R/6_0_b_held.txt" ]; then
+  if [ "$round" = 1 ] && [ "${B_RESUME:-}" = repair ] && [ -s "$R/6_1_held_fill.odb" ] && [ -s "$R/6_0_b_held.txt" ]; then
+    # A round 1 stopped in its rule check or repairs starts again from its held, routed database
+    # (by hand only, as below).
+    echo "eco-b: round 1 resumed at its rule check"
+  elif [ "$round" = 1 ] && [ "${B_RESUME:-}" = route ] && [ -s "$R/6_0_b_held.odb" ] && [ -s "$R/6_0_b_held.txt" ]; then
     # A round 1 stopped in its routing session starts again from its held database (by hand only:
     # make eco-b starts from an empty results folder).
     echo "eco-b: round 1 resumed at its routing session"
@@ -110,7 +114,9 @@ route_round() {
     tail -n 1 "$B_LOGS/${stem}_clock_hold.log"
   fi
 
-  routing_attempts b_route.tcl "${stem}_route" 6_0_b_held.odb 6_1_held_fill.odb || exit 1
+  if [ "$round" != 1 ] || [ "${B_RESUME:-}" != repair ]; then
+    routing_attempts b_route.tcl "${stem}_route" 6_0_b_held.odb 6_1_held_fill.odb || exit 1
+  fi
   release_clocks "${stem}_clock_release" || exit 1
 
   # The router's own check of the released database for the rules between signal nets and the

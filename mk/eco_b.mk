@@ -27,12 +27,14 @@ B_ROUTE_ATTEMPTS = 6
 # (eco-b-13: 0 in the router's count, 324 signal-clock violations in drt::check_drc on the released
 # database). The router's check runs on each released database in strips, at 4 threads (the whole
 # die in one call took 45.6 GB at 8; four strips at 4 took 35.4 GB and 7.5 minutes), and each pass
-# routes the listed signal nets again beside blockages on the violations, with the nets within
-# one router tile (7 GCells) that have a pin across a tile edge.
+# routes the listed signal nets again beside blockages on the violations, with the nets that have a
+# pin across a tile edge within B_DRC_MARGIN GCells of a violation. Within one router tile of
+# the repaired nets (eco-b-14's first pass: 27,800 such nets) their new wires made 160 new
+# violations beside clock wires, half as many as were repaired.
 B_DRC_PASSES = 3
 B_DRC_STRIPS = 4
 B_DRC_THREADS = 4
-B_DRC_MARGIN = 7
+B_DRC_MARGIN = 1
 B_LOGS = $(FLOW_WORK)/logs/asap7/cabac_top/b
 # The requirements freeze the clock wires, and the router rips up any net beside its violations
 # (eco-b-5 and eco-b-8 changed the wires of 367 and 294 clock nets). So every clock net is held as
