@@ -6,9 +6,12 @@
 # place and layer and removes the signal net's wire; the router routes those nets again and keeps
 # its spacing to the blockages, which are then removed.
 #
-# A violation's box lies between the two corners, 18 nm across the tracks. Its blockage reaches two
-# tracks further on both sides across the tracks: in eco-b-14's first pass, a blockage on the box
-# alone moved 21 of the 326 violations one track over, to the clock wire's other side.
+# A violation's box lies between the two corners, 18 nm across the tracks. Above M2 its blockage
+# reaches one track further on both sides across the tracks: in eco-b-14's first pass, a blockage
+# on the box alone moved 21 of the 326 violations one track over, to the clock wire's other side.
+# On M2, where the cells' pins are reached, the blockage is the box alone: widened by two tracks,
+# three M2 blockages lay over a pin's access and the repair ended with 3 shorts (eco-b-14, second
+# pass, third attempt).
 #
 # Nets with a pin across a router tile edge whose access points lie on one side (eco/tile_edges.tcl)
 # are routed afresh where such a pin lies within B_DRC_MARGIN GCells of a violation. The first pass
@@ -58,14 +61,15 @@ foreach line $lines {
   # A marker of a corner can be a line; the blockage gets one database unit at least each way.
   if {$x1 <= $x0} { incr x1 }
   if {$y1 <= $y0} { incr y1 }
-  if {$x1 - $x0 >= $y1 - $y0} {
+  if {$layer_name eq "M2"} {
+  } elseif {$x1 - $x0 >= $y1 - $y0} {
     set pitch [$layer getPitchX]
-    set x0 [expr {$x0 - 2 * $pitch}]
-    set x1 [expr {$x1 + 2 * $pitch}]
+    set x0 [expr {$x0 - $pitch}]
+    set x1 [expr {$x1 + $pitch}]
   } else {
     set pitch [$layer getPitchY]
-    set y0 [expr {$y0 - 2 * $pitch}]
-    set y1 [expr {$y1 + 2 * $pitch}]
+    set y0 [expr {$y0 - $pitch}]
+    set y1 [expr {$y1 + $pitch}]
   }
   lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
   lappend places [list $x0 $y0 $x1 $y1]
