@@ -396,3 +396,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - router 0; sign-off 316 corner-spacing violations beside held clock wires
      - 
      - Closure of the A-stepping
+   * - drc-b13
+     - 0e1f237
+     - the router's rule check (drt::check_drc) on eco-b-13's databases: a box round the first sign-off place finds no signal-clock violation in the held database and two in the released one (A, held and released alike have 3 between signal nets); whole die 1,535 violations (45.6 GB at 8 threads); eco/b_drc.tcl in 4 strips: 324 signal-clock violations (every one of the sign-off command's 316 places among them), 1,124 others (35.4 GB, 7.5 min)
+     - 
+     - 
+     - 
+     - 
+     - 324 signal-clock violations (router's check)
+     - 
+     - Closure of the A-stepping
+   * - eco-b-14
+     - 0e1f237, 8081a84, 48cce64
+     - the head's B-stepping (no gate cloning: none cloned) with the rule check and repair passes: route 0 violations, 0 of 1,638 clock nets changed after every pass; signal-clock violations 326 after the route, 160 after the first pass (308 + 27,800 nets routed again), 69 after the second (155 + 1,952 nets; two attempts stopped on DRT-1231, one ended at 3 shorts with widened M2 blockages); no final database
+     - 
+     - 
+     - 
+     - 
+     - 326, 160, 69 signal-clock violations (router's check)
+     - 
+     - Closure of the A-stepping
