@@ -13,7 +13,13 @@ fixed shapes of the net. So, for the routing session only:
            wire back, and each wire is compared, item by item, with the one taken at the hold.
 
 The router keeps the spacing of the default rule from the held shapes, not that of a clock net's
-non-default rule.
+non-default rule. It does not keep the corner spacing of M2 to M4 from them (a special net's
+shapes): eco-b-13 routed with 0 violations in the router's count, and the router's own check
+found 324 corner-spacing violations between signal and clock nets once they were released, none
+in the held database. It does keep that rule from routing obstructions (the same check, on the
+held database with one clock net's shapes copied as obstructions, found the violation at that
+net). So hold also copies every metal shape of the held wires above M1 (segments, patches and the
+metal of vias) as a routing obstruction, marked by a property, and release removes them again.
 
 Hold also removes the access points that the database keeps from A's route (each instance pin's
 preferred points and each cell pin's sets). The router computes its own anyway, and writes them
@@ -92,8 +98,27 @@ def rect_patches(wire):
     return patches
 
 
+MARK = "cabac_clock_copy"
+
+
+def obstruct(block, layer, x1, y1, x2, y2):
+    """A routing obstruction over one metal shape of a held clock wire, above M1; returns 1 if made."""
+    if layer.getType() != "ROUTING" or layer.getRoutingLevel() < 2:
+        return 0
+    obstruction = odb.dbObstruction_create(block, layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+    odb.dbBoolProperty_create(obstruction, MARK, True)
+    return 1
+
+
+def marked_obstructions(block):
+    return [o for o in block.getObstructions() if odb.dbBoolProperty_find(o, MARK) is not None]
+
+
 def copy_shapes(net, wire):
-    """Special wiring with every segment, via and patch of the wire; returns the count of shapes."""
+    """Special wiring with every segment, via and patch of the wire, and a routing obstruction over
+    each of their metal shapes above M1; returns the counts of shapes and obstructions."""
+    block = net.getBlock()
+    copies = 0
     swire = odb.dbSWire.create(net, "ROUTED")
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -109,17 +134,23 @@ def copy_shapes(net, wire):
                 if via is None:
                     fail(f"net {net.getName()}: a via without its definition")
                 odb.dbSBox.create(swire, via, x, y, "NONE")
+                for part in via.getBoxes():
+                    if part.getTechLayer() is not None:
+                        copies += obstruct(block, part.getTechLayer(), x + part.xMin(), y + part.yMin(),
+                                           x + part.xMax(), y + part.yMax())
             elif box.isSegment():
                 odb.dbSBox.create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                copies += obstruct(block, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
             else:
                 fail(f"net {net.getName()}: a wire shape of type {box.getType()} not copied")
             count += 1
     for layer, x1, y1, x2, y2 in rect_patches(wire):
         odb.dbSBox.create(swire, layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), "NONE")
+        copies += obstruct(block, layer, x1, y1, x2, y2)
         count += 1
     if count == 0:
         fail(f"net {net.getName()}: a wire without shapes")
-    return count
+    return count, copies
 
 
 def clear_access_points(db, block):
@@ -147,6 +178,9 @@ def hold(block, held_path, start):
     lines = []
     differ = []
     shapes = 0
+    copies = 0
+    if marked_obstructions(block):
+        fail("the database has obstructions of an earlier hold")
     for net in block.getNets():
         if net.getSigType() != "CLOCK":
             continue
@@ -159,7 +193,9 @@ def hold(block, held_path, start):
         original = start.findNet(net.getName())
         if original is None or original.getWire() is None or digest(original.getWire()) != print_:
             differ.append(net.getName())
-        shapes += copy_shapes(net, wire)
+        count, made = copy_shapes(net, wire)
+        shapes += count
+        copies += made
         wire.detach()
         net.clearGuides()
         net.setSpecial()
@@ -171,8 +207,8 @@ def hold(block, held_path, start):
     cleared = clear_access_points(block.getDb(), block)
     with open(held_path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print(f"clock_hold: {len(lines)} clock nets held as special nets with {shapes} shapes; their wires detached;"
-          f" stored access points of {cleared} instance pins removed")
+    print(f"clock_hold: {len(lines)} clock nets held as special nets with {shapes} shapes and {copies} obstructions"
+          f" over their metal above M1; their wires detached; stored access points of {cleared} instance pins removed")
 
 
 def release(block, held_path, rerouted_path):
@@ -203,12 +239,18 @@ def release(block, held_path, rerouted_path):
             fail(f"the wire of {name} did not attach")
         if digest(wire) != print_:
             changed.append(name)
+    copies = marked_obstructions(block)
+    for obstruction in copies:
+        odb.dbObstruction.destroy(obstruction)
+    if marked_obstructions(block):
+        fail("obstructions of the hold are left")
     with open(rerouted_path, "w") as stream:
         stream.write("".join(name + "\n" for name in changed))
     left = [net.getName() for net in block.getNets() if net.getSigType() == "CLOCK" and net.isSpecial()]
     if left:
         fail(f"{len(left)} clock nets still special, {left[0]} first")
-    print(f"clock_hold: {len(held)} clock nets released with their own wires; {len(changed)} differ from the hold")
+    print(f"clock_hold: {len(held)} clock nets released with their own wires; {len(changed)} differ from the hold;"
+          f" {len(copies)} obstructions of the hold removed")
 
 
 def compare(block, start, rerouted_path):
