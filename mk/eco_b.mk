@@ -23,9 +23,9 @@ B_REROUTE_SIGNALS ?= 0
 # Routing attempts: each one that a pin stops (DRT-1231) gives that pin's net to the next. The pins
 # are taken from the router's own lines in each attempt, never from an earlier run.
 B_ROUTE_ATTEMPTS = 6
-# The held route does not see the corner spacing between signal nets and the held clock wires
-# (eco-b-13: 0 in the router's count, 324 signal-clock violations in drt::check_drc on the released
-# database). The router's check runs on each released database in strips, at 4 threads (the whole
+# The held route did not see the corner spacing between signal nets and the held clock wires
+# before they were copied as obstructions (eco-b-13: 0 in the router's count, 324 signal-clock
+# violations in drt::check_drc on the released database). The router's check runs on each released database in strips, at 4 threads (the whole
 # die in one call took 45.6 GB at 8; four strips at 4 took 35.4 GB and 7.5 minutes), and each pass
 # routes the listed signal nets again beside blockages on the violations, with the nets that have a
 # pin across a tile edge within B_DRC_MARGIN GCells of a violation. Within one router tile of
@@ -39,7 +39,9 @@ B_LOGS = $(FLOW_WORK)/logs/asap7/cabac_top/b
 # The requirements freeze the clock wires, and the router rips up any net beside its violations
 # (eco-b-5 and eco-b-8 changed the wires of 367 and 294 clock nets). So every clock net is held as
 # a special net through each routing session (eco/clock_hold.py), with the access points that the
-# database stored from A's route removed, on which the router crashed in eco-b-7. The release
+# database stored from A's route removed, on which the router crashed in eco-b-7, and with their
+# metal above M1 copied as routing obstructions, since the router keeps corner spacing from an
+# obstruction but not from a special net's shapes (eco-b-13). The release removes the copies,
 # compares each wire with the one held, and eco/b_rounds.sh fails on any that changed.
 CLOCK_HOLD = openroad -python -no_splash -exit eco/clock_hold.py
 # New and moved cells are kept off the sites under the clock wires on M2 while they are legalized

@@ -416,3 +416,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 326, 160, 69 signal-clock violations (router's check)
      - 
      - Closure of the A-stepping
+   * - eco-b-15
+     - 545331e
+     - eco-b-14's repair-session database held again with every clock wire's metal above M1 also copied as routing obstructions (166,603), which the router keeps corner spacing from: route 0 violations in 46 passes (42 min, 35.0 GB), 0 of 1,638 clock nets changed; 7 signal-clock violations in the router's check (326 in eco-b-14), none of them in A; repair passes of make eco-b's script followed
+     - 
+     - 
+     - 
+     - 
+     - router 0; 7 signal-clock violations (router's check) before the repair passes
+     - 
+     - Closure of the A-stepping
