@@ -5,7 +5,9 @@
 # the default rule from their wires, but not the corner spacing of M2 to M4: eco-b-13 routed with
 # 0 violations in its own count, and drt::check_drc on the released database found 388 violations
 # between a signal net and a clock net (324 corner spacing), of which the same check on the held
-# database found none (run record B-stepping with the clock wires held, corner spacing).
+# database found none (run record Closure of the A-stepping, drc-b13). The hold now also copies the
+# held wires' metal as routing obstructions, from which the router keeps that rule (eco-b-15: 7
+# such violations after the route in place of 326); this check judges what is left.
 #
 # This check runs drt::check_drc over the whole die in strips (the whole die in one call took
 # 45.6 GB at 8 threads), reads each marker's nets back from the database, and writes one line a

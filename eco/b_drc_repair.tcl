@@ -1,7 +1,8 @@
 # B-stepping: the signal nets beside held clock wires routed again, away from the rule's places
 #
-# The held route does not see the corner spacing between a signal net and a clock net's held
-# wires (eco/b_drc.tcl). This session takes the held, routed database again (B_ROUTE_IN), and for
+# The held route does not see the corner spacing between a signal net and a clock net's special
+# wiring, and sees it against the obstruction copies that the hold now makes of it; what is left
+# is listed by eco/b_drc.tcl. This session takes the held, routed database again (B_ROUTE_IN), and for
 # each violation that eco/b_drc.tcl listed (B_DRC_LIST) puts a routing blockage on the violation's
 # place and layer and removes the signal net's wire; the router routes those nets again and keeps
 # its spacing to the blockages, which are then removed.

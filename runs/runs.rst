@@ -418,11 +418,11 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Closure of the A-stepping
    * - eco-b-15
      - 545331e
-     - eco-b-14's repair-session database held again with every clock wire's metal above M1 also copied as routing obstructions (166,603), which the router keeps corner spacing from: route 0 violations in 46 passes (42 min, 35.0 GB), 0 of 1,638 clock nets changed; 7 signal-clock violations in the router's check (326 in eco-b-14), none of them in A; repair passes of make eco-b's script followed
+     - eco-b-14's repair-session database held again with every clock wire's metal above M1 also copied as routing obstructions (166,603), which the router keeps corner spacing from: route 0 violations in 46 passes (42 min, 35.0 GB), 0 of 1,638 clock nets changed; 7 signal-clock violations in the router's check (326 in eco-b-14), none of them in A; after one repair pass (7 + 143 nets, router 0) 0 signal-clock violations, 0 clock wires changed, placement check passes; final stages running at the record
      - 
      - 
      - 
      - 
-     - router 0; 7 signal-clock violations (router's check) before the repair passes
+     - router 0; signal-clock violations (router's check) 7 after the route, 0 after one repair pass
      - 
      - Closure of the A-stepping
