@@ -418,11 +418,11 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Closure of the A-stepping
    * - eco-b-15
      - 545331e
-     - eco-b-14's repair-session database held again with every clock wire's metal above M1 also copied as routing obstructions (166,603), which the router keeps corner spacing from: route 0 violations in 46 passes (42 min, 35.0 GB), 0 of 1,638 clock nets changed; 7 signal-clock violations in the router's check (326 in eco-b-14), none of them in A; after one repair pass (7 + 143 nets, router 0) 0 signal-clock violations, 0 clock wires changed, placement check passes; final stages running at the record
-     - 
-     - 
-     - 
-     - 
-     - router 0; signal-clock violations (router's check) 7 after the route, 0 after one repair pass
+     - eco-b-14's repair-session database held again with every clock wire's metal above M1 also copied as routing obstructions (166,603), which the router keeps corner spacing from: route 0 violations in 46 passes (42 min, 35.0 GB), 0 of 1,638 clock nets changed; 7 signal-clock violations in the router's check (326 in eco-b-14), none of them in A; after one repair pass (7 + 143 nets, router 0) 0 signal-clock violations, 0 clock wires changed; 4 pins over 110 ps and setup -3.7 ps after the route, 0 and +10.2 ps after 16 threshold swaps; partial sign-off run: slack, electrical, frozen, routing rules, placement, equiv, clocks pass; ECO audit 0 faults (no clone)
+     - +10.2
+     - 0
+     - +2.5 (FF)
+     - 0
+     - router 0; sign-off routing rules pass (7 signal-clock violations in the router's check after the route, 0 after one repair pass)
      - 
      - Closure of the A-stepping
