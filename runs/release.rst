@@ -16,7 +16,7 @@ The first ``make release`` (at 186cdf7, which added ``--record`` to the release'
 
 1619c58 takes ``--record`` out of the release target again, and ``make release`` ran again at 1619c58 on the same ``build/``: both ECO stages were current, and every sign-off step and own check ran. The run's figures are compared with ``runs/signoff.csv`` (recorded for eco-3 at 22c3659 and for eco-b-9 at a3268ff) by the ``record`` check, and the record was not written again.
 
-The clone has no project root around it, so the sign-off command's ``lock`` check was not applicable there (``there is no ../shared/lock, so nothing was compared``). ``signoff lock`` in the working checkout at 1619c58 passed (``0 of 1 locked files are missing or changed``).
+The clone has no project root around it, so the sign-off command's ``lock`` check was not applicable there (the command found no locked limits beside the clone to compare with). ``signoff lock`` in the working checkout at 1619c58 passed (``0 of 1 locked files are missing or changed``).
 
 Steps of ``make release``
 -------------------------
