@@ -426,3 +426,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - router 0; sign-off routing rules pass (7 signal-clock violations in the router's check after the route, 0 after one repair pass)
      - 
      - Closure of the A-stepping
+   * - dens-6a
+     - a989e45 and ``scripts/dens6_cluster.tcl``
+     - sixth density attempt, each clock gate's flops as one global placement cluster, from tap-3's ``3_2_place_iop.odb`` at 4 threads: the timing-driven global placement stops with RSZ-2008 (twice); without timing-driven placement (not comparable) the flops lie within 6.7 x 6.8 um a gate, 21,070 repair buffers, 79.2% and 39 bins over 70% at placement; not taken to the tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
+   * - dens-6b
+     - a989e45 and ``scripts/dens6_tiles.tcl``
+     - sixth density attempt, each coefficient word's flops in its own tile of the buffer after the flow's timing-driven global placement, legalized: 13.3 x 4.6 um a gate (tap-3: 79.3 x 30.0), 14,691 repair buffers (tap-3: 176), wire length 809,768 um (436,156), 99.9% and 48 bins over 70% at placement (tap-3: 66.2%, none); not taken to the tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
