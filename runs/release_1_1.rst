@@ -1,0 +1,85 @@
+Release 1.1
+===========
+
+Release 1.1 has not been made. This record holds its build of record (run rel11): ``make signoff`` with ``--record`` in a fresh clone at a989e45 whose ``build/`` began empty, which built both steppings and whose sign-off runs are to write ``runs/signoff.csv``. ``make release`` on the same ``build/`` has not run.
+
+How it was run
+--------------
+
+The clone was made at a989e45 beside the working checkout, so that the sign-off command's ``lock`` check finds the locked limits as it does there, and its ``build/`` was a link to an empty folder. ``make signoff SIGNOFF_FLAGS=--record`` started at 10:04 (thread counts as pinned: the flow at 10, the B-stepping's repair and routing sessions at 12, the router's rule check at 4, the threshold-swap stage at 8).
+
+* A-stepping, synthesis to the ECO stage's GDS: 10:04 to 12:49 (2 h 45 min). Detailed routing took 1 h 41 min at 32.7 GB resident at its peak (0 violations). Every stage's database from ``1_synth.odb`` to ``5_2_route.odb`` and the ECO stage's ``6_final.odb`` are equal, byte for byte, to those of tap-3's A-stepping that ``make`` built in the working checkout (MD5 compared); the ECO stage made the same four threshold swaps. The ECO stage's SPEF differs only in its ``*DATE`` line.
+* B-stepping (``make eco-b``, the method's first run from its start): 12:49 to 14:44 (1 h 55 min). The repair session's database (``6_0_b_grt.odb``) and the held database are equal to eco-b-14's and eco-b-15's; the route then ran as eco-b-15's (the same violation counts in all 46 passes, 53 min 47 s elapsed, 35.0 GB at its peak), and the final database, netlist and DEF are equal byte for byte to eco-b-15's. So eco-b-15, which was put together by hand, is what ``make eco-b`` makes.
+
+::
+
+   clock_hold: 1638 clock nets held as special nets with 122757 shapes and 166603 obstructions over their metal above M1; their wires detached; stored access points of 308185 instance pins removed
+   clock_hold: 1638 clock nets released with their own wires; 0 differ from the hold; 166603 obstructions of the hold removed
+   b_drc: 7 signal-clock violations, 1195 others
+   [INFO FLW-0953] ECO B repair: 7 violations, 7 blockages, 7 signal nets routed again
+   [INFO FLW-0954] ECO B repair: 143 nets with a pin across a tile edge (its access points on one side) near the violations, routed afresh
+   clock_hold: 1638 clock nets released with their own wires; 0 differ from the hold; 166603 obstructions of the hold removed
+   b_drc: 0 signal-clock violations, 1193 others
+   check_placement: .../b/6_1_fill.odb passes
+   [INFO FLW-0901] ECO: before, setup -3.66 ps at slow (TNS -19.3 ps), hold 18.35 ps at slow and 2.51 ps at fast
+   [INFO FLW-0902] ECO: after, setup 10.16 ps at slow (TNS 0.0 ps), hold 18.35 ps at slow and 2.51 ps at fast
+   [INFO FLW-0908] ECO: 16 cells swapped in threshold, none moved or added
+   eco-b: passed
+
+``eco-b`` passed: its entry-by-entry compare found no clock wire changed.
+
+Sign-off steps
+--------------
+
+``make signoff`` runs its steps one after another, the sign-off run of A first. With the landing of this session due, the make was stopped once ``eco-b`` had passed (its sign-off run of A had just begun), and the same make targets were started by hand in another order, so that B, which had never had a full sign-off run, came first: ``signoff-run-b SIGNOFF_FLAGS=--record`` beside ``own-checks-b`` and ``make views-b``; then ``signoff-run-a SIGNOFF_FLAGS=--record`` beside ``flow-timing``, ``check-xprop``, ``check-tail`` and ``own-checks-a``; then ``eco-audit``. ``make views-a`` had run beside the B-stepping's repair session and its checks passed.
+
+B-stepping
+----------
+
+``signoff-run-b SIGNOFF_FLAGS=--record`` (14:45 to 15:32) ended SIGNOFF PASS, the B-stepping's first full sign-off run since release 1.0:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 226 s
+   PASS  slack        36 of 36 items passed, 234 s
+   PASS  frozen       6 of 6 items passed, 272 s
+   PASS  lvs          7 of 7 items passed, 466 s
+   PASS  power        4 of 4 items passed, 510 s
+   PASS  clocks       16 of 16 items passed, 526 s
+   PASS  routing      5 of 5 items passed, 686 s
+   PASS  drc          3 of 3 items passed, 724 s
+   PASS  ir           2 of 2 items passed, 728 s
+   PASS  rtl          6 of 6 items passed, 1150 s
+   PASS  faults       2 of 2 items passed, 1649 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=12233 wire_length_um=5.762e+05 power_mw=85.44 period_ns=1.176 setup_slack_ns=0.010157 hold_slack_ns=0.00251 timed_endpoints=55436 exceptions=4 excepted_endpoints=0 moved_pct=0.06855
+   SIGNOFF PASS cabac_top_b: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+(Lines of the other 18 passing checks left out.) From its items: setup +10.2 / +173.7 / +258.8 ps at SS / TT / FF in ``func``, +5.01 ns in ``shift`` at SS; hold +18.4 / +10.8 / +2.5 ps with 10 ps of uncertainty; 0 pins over 110 ps at any corner in either mode (worst ``_135187_/B``, 109.3 ps at SS); routing 0 rule violations, 0 shorts, 0 of 85,714 signal nets open; LVS 0 shorts and 0 of 85,716 nets open; IR drop 0.61% (VDD) and 0.49% (VSS); 85.44 mW on the workload. The ``rtl`` proof of the B netlist against the frozen RTL proved all 222 outputs and 13,214 registers' next states, and both planted ECO faults fail it (``eco_resize_to_other_function``: 2,164 of 12,838 registers' next states differ; ``eco_buffer_on_wrong_net``: 2,200 of 12,714). The DRC deck ran on 80 of the die's 400 windows, which the command draws. The run wrote the B rows of ``runs/signoff.csv``.
+
+Our own checks on the B database (``own-checks-b``, beside the sign-off run):
+
+::
+
+   CHECK scan-shift PASS 32/32 (13170 flops)
+   CHECK clock_slew PASS 73.1 ps (limit 80 ps)
+   CHECK hold_buffers PASS 1.06% (limit 8.0%)
+   CHECK cell_mix PASS 13.5% (limit 32.0%)
+   CHECK utilization FAIL 87.3% (limit 70.0%)
+   CHECK notch PASS 0 objects (limit 0)
+   CHECK sram_clock PASS 0 of 17 pins outside; earliest-or-latest u_ctx_init.u_table.u_macro/clk at 44.2 ps before the mean (limit 40 to 60 ps before the register mean at SS)
+
+So the B-stepping passes the sign-off command and every own check but density, whose row stays in ``signoff/pending`` (87.3%, the figure of eco-b-13, whose cells are the same). ``make views-b`` passed its checks (the fast view at most 0.8 of the slow one on every checked arc). The B-stepping's database is eco-b-15's, so its layout is ``runs/img/eco-b-15.png``, and the A-stepping's is tap-3's (``runs/img/tap-3.png``).
+
+A-stepping and the ECO audit
+----------------------------
+
+At the landing of this session ``signoff-run-a SIGNOFF_FLAGS=--record`` was running beside ``flow-timing``, ``check-xprop``, ``check-tail`` and ``own-checks-a``, and ``eco-audit`` had not run; none of them is recorded here. The A database is tap-3's, whose full sign-off run in a second checkout ended SIGNOFF PASS (run record Closure of the A-stepping), and ``runs/signoff.csv`` keeps the A rows recorded before.
+
+Left for release 1.1
+--------------------
+
+* The A-stepping's sign-off run with ``--record``, its own checks and the ECO audit in this ``build/``, then ``runs/signoff.csv`` committed and ``make release`` (``--release``) on the same ``build/`` at that commit: the ECO stages are current by their content stamps, so only the sign-off steps run (about 1 h 20 min).
+* The ECO record, views and integration notes from that build; the README's columns named release 1.1.
+* Density (``check-utilization``) stays open in ``signoff/pending`` for both steppings: six attempts, none under the limit.

@@ -10,12 +10,12 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-The design is **not signed off**, and release 1.1 has not been made. Release 1.0 is the result of `make release` at commit 1619c58 in a fresh clone whose `build/` started empty: `make eco` built the A-stepping there at cee319b, whose flow inputs 1619c58 keeps, and `make release` at 1619c58 ran the B-stepping's ECO, both sign-off runs and our own checks (run record Release 1.0). It stands with the misses listed in its `signoff/pending`, and is rebuilt by checking out 1619c58 and running `make release` with `build/` empty (about 6 hours at the pinned thread counts). Its A-stepping passes the sign-off command with the release bars but fails our density check (85.8%) and the SRAM clock check added since (65.8 ps); its B-stepping fails the sign-off command on 13 pins over the 110 ps transition limit at SS, and its route changed the wires of 286 clock nets, which the requirements freeze.
+The design is **not signed off**, and release 1.1 has not been made: its build of record (run rel11, run record Release 1.1) ran `make signoff` with `--record` in a fresh clone at a989e45 whose `build/` started empty, and `make release` has not run on it yet. There the B-stepping passed the sign-off command in full for the first time (SIGNOFF PASS, with both planted ECO faults failing the `rtl` proof) and every own check but density; the A-stepping's sign-off run of that build was still running at this landing. Release 1.0 is the result of `make release` at commit 1619c58 in a fresh clone whose `build/` started empty: `make eco` built the A-stepping there at cee319b, whose flow inputs 1619c58 keeps, and `make release` at 1619c58 ran the B-stepping's ECO, both sign-off runs and our own checks (run record Release 1.0). It stands with the misses listed in its `signoff/pending`, and is rebuilt by checking out 1619c58 and running `make release` with `build/` empty (about 6 hours at the pinned thread counts). Its A-stepping passes the sign-off command with the release bars but fails our density check (85.8%) and the SRAM clock check added since (65.8 ps); its B-stepping fails the sign-off command on 13 pins over the 110 ps transition limit at SS, and its route changed the wires of 286 clock nets, which the requirements freeze.
 
 Since release 1.0 (run record Closure of the A-stepping):
 
-* `make` builds tap-3's A-stepping (573cc78): the SRAM tap search with its own clock wire estimate puts all 17 SRAM clock pins 40.9 to 55.7 ps before the register mean, and `check-sram-clock` passes. Tap-3 passed the sign-off command in a second checkout (SIGNOFF PASS); its database was not signed off again in this checkout. Density still fails (85.6%); a fifth attempt, at the tree, reached 82.7% at best and was not taken.
-* The B-stepping holds every clock wire through its route (the clock nets as special nets, with A's stored access points removed, on which the router had crashed), keeps new cells off the sites under the clock wires on M2, and routes afresh the nets whose pins cross a router tile edge with their access points on one side. eco-b-13 on tap-3's A database ended its route with 0 router violations, 0 of 1,638 clock nets changed and, after three threshold swaps, no pin over 110 ps at SS (109.6 ps in the sign-off command's reading); but the sign-off command's routing check found 316 corner-spacing violations between new signal wires and the held clock wires, which the router does not see against a special net's shapes. `make eco-b` now runs the router's own check on each released database (`eco/b_drc.tcl`) with up to three repair passes of the signal nets that it lists (`eco/b_drc_repair.tcl`); on eco-b-14 those passes alone took the count from 326 to 160 to 69. The hold now also copies the clock wires' metal above M1 as routing obstructions, from which the router does keep that rule: eco-b-15 (the same repair session, setup repair without gate cloning) routed with 0 router violations, 0 clock wires changed and 7 signal-clock violations in the router's check, and after one repair pass the check found 0 with every clock wire still A's. After 16 threshold swaps eco-b-15 meets setup (+10.2 ps at SS), hold (+2.5 ps at FF with 10 ps uncertainty) and transition (0 pins over 110 ps, 109.3 ps at worst), and a partial sign-off run passes slack, electrical, frozen, routing, placement, equiv, corners and clocks (the routing check asked for its pending row to be removed); the ECO audit passes with 0 faults (2,564 added, 101 resized, 311 threshold swaps, 57 moved, 0.07%; no clone). eco-b-15 was run by hand from eco-b-14's repair session with the new hold and the script resumed at its route, and had no full sign-off run, so it is not a stepping of record: `make eco-b` has not yet run this method from its start.
+* `make` builds tap-3's A-stepping (573cc78): the SRAM tap search with its own clock wire estimate puts all 17 SRAM clock pins 40.9 to 55.7 ps before the register mean, and `check-sram-clock` passes. Tap-3 passed the sign-off command in a second checkout (SIGNOFF PASS); its database was not signed off again in this checkout. Density still fails (85.6%); a fifth attempt, at the tree, reached 82.7% at best and was not taken, and a sixth, each clock gate's flops gathered at placement (dens-6a, dens-6b), filled the coefficient buffers' bands to 99.9% with 14,691 repair buffers, since their data and level selection run by bit across the words.
+* The B-stepping holds every clock wire through its route (the clock nets as special nets, with A's stored access points removed, on which the router had crashed), keeps new cells off the sites under the clock wires on M2, and routes afresh the nets whose pins cross a router tile edge with their access points on one side. eco-b-13 on tap-3's A database ended its route with 0 router violations, 0 of 1,638 clock nets changed and, after three threshold swaps, no pin over 110 ps at SS (109.6 ps in the sign-off command's reading); but the sign-off command's routing check found 316 corner-spacing violations between new signal wires and the held clock wires, which the router does not see against a special net's shapes. `make eco-b` now runs the router's own check on each released database (`eco/b_drc.tcl`) with up to three repair passes of the signal nets that it lists (`eco/b_drc_repair.tcl`); on eco-b-14 those passes alone took the count from 326 to 160 to 69. The hold now also copies the clock wires' metal above M1 as routing obstructions, from which the router does keep that rule: eco-b-15 (the same repair session, setup repair without gate cloning) routed with 0 router violations, 0 clock wires changed and 7 signal-clock violations in the router's check, and after one repair pass the check found 0 with every clock wire still A's. After 16 threshold swaps eco-b-15 meets setup (+10.2 ps at SS), hold (+2.5 ps at FF with 10 ps uncertainty) and transition (0 pins over 110 ps, 109.3 ps at worst), and a partial sign-off run passes slack, electrical, frozen, routing, placement, equiv, corners and clocks (the routing check asked for its pending row to be removed); the ECO audit passes with 0 faults (2,564 added, 101 resized, 311 threshold swaps, 57 moved, 0.07%; no clone). eco-b-15 was run by hand from eco-b-14's repair session with the new hold and the script resumed at its route. In rel11, `make eco-b` ran the method from its start on an A database equal byte for byte to tap-3's, and made a B database equal byte for byte to eco-b-15's (0 clock wires changed, 7 then 0 signal-clock violations in the router's check, 16 threshold swaps), so eco-b-15 is what `make` builds (run record Release 1.1).
 
 | Target | Goal | A-stepping (release 1.0) | B-stepping (release 1.0) |
 |---|---|---|---|
@@ -73,8 +73,8 @@ Our own checks
 Known weaknesses
 ----------------
 
-* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four placement attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, and a fifth at the tree itself 82.7% at best (dens-5a, against 85.2% for tap-3's tree at the same stage): each of the 64 gated clocks of the coefficient buffers keeps an H-tree of 9 BUFx12 whatever the tree builder is given, because each word's 68 flops spread over about 87 um, and only the dummy loads could go. Route-2 ends at 85.8%, tap-3 (the A database that `make` builds) at 85.6%. Meeting the limit needs a new placement (each gate's flops together, room for the syntax ports' hold buffers), which was not run (run record Closure of the A-stepping, Density).
-* The B-stepping of release 1.0 misses transition at SS on 13 pins (118.1 ps at worst), and its router changed the wires of 286 clock nets, which the requirements freeze. The B-stepping that `make eco-b` now makes holds every clock wire through its route and keeps new cells off the sites under the clock wires on M2; its trial eco-b-13 ended with 0 router violations, 0 clock nets changed and 0 pins over 110 ps (109.6 ps at worst, 0.4 ps to spare), but with 316 corner-spacing violations beside the held clock wires in the sign-off command's routing check. With the held wires copied as obstructions the route leaves 7 of them (eco-b-15, 326 without), and one repair pass takes them to 0; eco-b-15 then passed a partial sign-off run (routing, slack, electrical, frozen and the rest) and the ECO audit, but it was assembled by hand from eco-b-14's repair session and had no full sign-off run (the `rtl` proof with its planted faults, DRC, LVS, power), and `make eco-b` has not run the method from its start (run record Closure of the A-stepping, eco-b-15). eco-b-13's 2,564 new cells raise the densest bin from 85.6% to 87.3%.
+* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four placement attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, and a fifth at the tree itself 82.7% at best (dens-5a, against 85.2% for tap-3's tree at the same stage): each of the 64 gated clocks of the coefficient buffers keeps an H-tree of 9 BUFx12 whatever the tree builder is given, because each word's 68 flops spread over about 87 um, and only the dummy loads could go. Route-2 ends at 85.8%, tap-3 (the A database that `make` builds) at 85.6%. A sixth attempt gathered each gate's flops at placement (dens-6a as placement clusters, where the timing-driven placer stopped with RSZ-2008; dens-6b by word after it): the repair then added 14,691 buffers and the bands reached 99.9% at placement, since the buffers' write data and level selection run by bit across the 16 words. Room for the syntax ports' hold buffers was not tried, and the bands alone keep the check failing (run record Closure of the A-stepping, Density).
+* The B-stepping of release 1.0 misses transition at SS on 13 pins (118.1 ps at worst), and its router changed the wires of 286 clock nets, which the requirements freeze. The B-stepping that `make eco-b` now makes holds every clock wire through its route and keeps new cells off the sites under the clock wires on M2; its trial eco-b-13 ended with 0 router violations, 0 clock nets changed and 0 pins over 110 ps (109.6 ps at worst, 0.4 ps to spare), but with 316 corner-spacing violations beside the held clock wires in the sign-off command's routing check. With the held wires copied as obstructions the route leaves 7 of them (eco-b-15, 326 without), and one repair pass takes them to 0; eco-b-15 then passed a partial sign-off run (routing, slack, electrical, frozen and the rest) and the ECO audit; it was assembled by hand from eco-b-14's repair session, and `make eco-b` has since run the method from its start in rel11, with a database equal byte for byte to eco-b-15's, which then passed a full sign-off run (SIGNOFF PASS; run record Release 1.1). Release 1.1 is not made until `make release` runs on that build. The B-stepping's 2,564 new cells raise the densest bin from 85.6% to 87.3%.
 * In release 1.0's tree engine 0's first context bank is clocked 65.8 ps before the register mean at SS, 5.8 ps more than the 40 to 60 ps aimed at, so `check-sram-clock` fails on release 1.0's A-stepping. Since 573cc78 `make` builds tap-3's tree (the tap search's own clock wire estimate, fitted to route-2's extraction, and a 2 ps aim), on which the check passes (40.9 to 55.7 ps, ctsmake); the routed offsets still stray from the search's estimate by up to 8 ps, so the window holds with under 1 ps to spare (run record Closure of the A-stepping, SRAM clock arrival).
 * The flow's final report (ORFS's, both corners in one session, with the SDC that the flow wrote) still reads hold at FF differently from sign-off: 3.2 ps apart on route-2, 3.1 ps on tap-3. The flow's last timing figures are now `make flow-timing`'s, one corner a session as sign-off times, which read tap-3's hold at FF within 0.01 ps of sign-off's (+2.78 against +2.775 ps) and its setup at SS equal to it; it was not run on release 1.0's A database, which was not rebuilt since (run record Closure of the A-stepping, Hold at FF).
 * Five mutants survive. Four are argued unobservable at the ports (Verification, Mutants and coverage); mutant 14 needs a close that ends inside the next packer word, which no case produces. Two branches of `packer_emulation` stay uncovered for the same reason.
