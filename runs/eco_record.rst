@@ -3,7 +3,7 @@
 ECO record of the B-stepping
 ============================
 
-The B database was compared with the A database that it was made from. A has 83,180 logic instances (standard cells and macros, without tap, fill and decap cells), and the shares below are of that count.
+The B database was compared with the A database that it was made from. A has 83,164 logic instances (standard cells and macros, without tap, fill and decap cells), and the shares below are of that count.
 
 .. list-table::
    :header-rows: 1
@@ -12,25 +12,25 @@ The B database was compared with the A database that it was made from. A has 83,
      - Instances
      - Share of A
    * - Added (buffers and delay cells)
-     - 2,550
-     - 3.07%
+     - 2,564
+     - 3.08%
    * - Resized (drive changed, threshold voltage may change too)
-     - 93
-     - 0.11%
+     - 101
+     - 0.12%
    * - Changed in threshold voltage only
-     - 315
-     - 0.38%
+     - 311
+     - 0.37%
    * - Like pins swapped
      - 0
      - 0.00%
    * - Moved (resized ones included)
-     - 45
-     - 0.05%
+     - 57
+     - 0.07%
    * - Removed
      - 0
      - 0.00%
 
-The added cells take 263.2 um2. Standard-cell area (without tap, fill and decap cells) is 11,969.1 um2 in A and 12,235.8 um2 in B.
+The added cells take 261.8 um2. Standard-cell area (without tap, fill and decap cells) is 11,967.1 um2 in A and 12,232.8 um2 in B.
 
 Hold buffers are those that repair names ``hold<n>``.
 
@@ -42,22 +42,22 @@ Hold buffers are those that repair names ``hold<n>``.
      - Area (um2)
      - Share of cell area
    * - In A
-     - 1,708
-     - 124.6
-     - 1.04%
+     - 1,697
+     - 123.8
+     - 1.03%
    * - Added by the ECO
-     - 102
-     - 7.4
-     - 0.06%
+     - 83
+     - 6.1
+     - 0.05%
    * - In B
-     - 1,810
-     - 132.0
-     - 1.08%
+     - 1,780
+     - 129.8
+     - 1.06%
 
 Timing
 ------
 
-Figures are the sign-off command's, from build/signoff/release/cabac_top/report.json (A, verdict PASS) and build/signoff/release/cabac_top_b/report.json (B, verdict FAIL). Each stepping is timed with its own constraints, so A's hold slack counts 5 ps of uncertainty and B's 10 ps. Slack and slew are in ps, and the total is that of the failing endpoints.
+Figures are the sign-off command's, from build/signoff/cabac_top/report.json (A, verdict PASS) and build/signoff/cabac_top_b/report.json (B, verdict PASS). Each stepping is timed with its own constraints, so A's hold slack counts 5 ps of uncertainty and B's 10 ps. Slack and slew are in ps, and the total is that of the failing endpoints.
 
 .. list-table::
    :header-rows: 1
@@ -69,41 +69,41 @@ Figures are the sign-off command's, from build/signoff/release/cabac_top/report.
      - Hold total A / B
      - Signal slew A / B (pins over)
    * - func SS
-     - 14.5 / 10.9
+     - 18.2 / 10.2
      - 0.0 / 0.0
-     - 16.0 / 23.5
+     - 15.1 / 18.4
      - 0.0 / 0.0
-     - 154.6 (0) / 118.1 (13)
+     - 159.1 (0) / 109.3 (0)
    * - func TT
-     - 180.8 / 178.9
+     - 177.6 / 173.7
      - 0.0 / 0.0
-     - 9.3 / 10.9
+     - 8.0 / 10.8
      - 0.0 / 0.0
-     - 127.4 (0) / 102.7 (0)
+     - 136.6 (0) / 97.3 (0)
    * - func FF
-     - 267.6 / 265.8
+     - 262.8 / 258.8
      - 0.0 / 0.0
-     - 0.5 / 1.9
+     - 2.8 / 2.5
      - 0.0 / 0.0
-     - 121.6 (0) / 101.5 (0)
+     - 128.0 (0) / 97.0 (0)
    * - shift SS
-     - 5,006.2 / 5,040.5
+     - 5,006.1 / 5,005.3
      - 0.0 / 0.0
-     - 16.0 / 23.5
+     - 15.1 / 18.4
      - 0.0 / 0.0
-     - 154.6 (0) / 118.1 (13)
+     - 159.1 (0) / 109.3 (0)
    * - shift TT
-     - 5,308.8 / 5,335.1
+     - 5,307.1 / 5,311.3
      - 0.0 / 0.0
-     - 9.3 / 10.9
+     - 8.0 / 10.8
      - 0.0 / 0.0
-     - 127.4 (0) / 102.7 (0)
+     - 136.6 (0) / 97.3 (0)
    * - shift FF
-     - 5,475.9 / 5,500.1
+     - 5,469.8 / 5,481.2
      - 0.0 / 0.0
-     - 0.5 / 1.9
+     - 2.8 / 2.5
      - 0.0 / 0.0
-     - 121.6 (0) / 101.5 (0)
+     - 128.0 (0) / 97.0 (0)
 
 Clock slew is that of our own check (``check-clock-slew``), from build/checks/a/clock_slew.rpt and build/checks/b/clock_slew.rpt, at every pin of both trees.
 
@@ -114,40 +114,19 @@ Clock slew is that of our own check (``check-clock-slew``), from build/checks/a/
      - A, ps (pins over 80 ps)
      - B, ps (pins over 80 ps)
    * - func FF
-     - 53.3 (0)
-     - 53.6 (0)
+     - 63.3 (0)
+     - 60.7 (0)
    * - func SS
-     - 67.3 (0)
-     - 67.4 (0)
+     - 71.6 (0)
+     - 73.1 (0)
    * - shift FF
-     - 53.3 (0)
-     - 53.6 (0)
+     - 63.3 (0)
+     - 60.7 (0)
    * - shift SS
-     - 67.3 (0)
-     - 67.4 (0)
+     - 71.6 (0)
+     - 73.1 (0)
 
 Audit
 -----
 
-The audit failed with 286 faults, of which the first 20 are listed:
-
-* clock: the wires of clock net clk_core differ from A's
-* clock: the wires of clock net clk_core_regs differ from A's
-* clock: the wires of clock net clk_ctrl differ from A's
-* clock: the wires of clock net clknet_0_clk_core differ from A's
-* clock: the wires of clock net clknet_0_clk_core_regs differ from A's
-* clock: the wires of clock net clknet_0_clk_ctrl differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[0\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[10\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[11\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[12\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[13\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[14\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[15\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[1\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[2\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[3\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[4\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[5\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[6\].u_gate.gated_clk differ from A's
-* clock: the wires of clock net clknet_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[7\].u_gate.gated_clk differ from A's
+The audit passed: every added instance is a buffer or delay cell on one A net, every resized cell keeps its function, no register, macro or clock-tree cell changed, no instance was removed, the 1638 clock nets keep their wires, and pins, supply shapes and die are A's.

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 has not been made. This record holds its build of record (run rel11): ``make signoff`` with ``--record`` in a fresh clone at a989e45 whose ``build/`` began empty, which built both steppings and whose sign-off runs are to write ``runs/signoff.csv``. ``make release`` on the same ``build/`` has not run.
+Release 1.1 has not been made. This record holds its build of record (run rel11): ``make signoff`` with ``--record`` in a fresh clone at a989e45 whose ``build/`` began empty, which built both steppings and whose sign-off runs wrote ``runs/signoff.csv``. ``make release`` on the same ``build/`` has not run.
 
 How it was run
 --------------
@@ -75,11 +75,30 @@ So the B-stepping passes the sign-off command and every own check but density, w
 A-stepping and the ECO audit
 ----------------------------
 
-At the landing of this session ``signoff-run-a SIGNOFF_FLAGS=--record`` was running beside ``flow-timing``, ``check-xprop``, ``check-tail`` and ``own-checks-a``, and ``eco-audit`` had not run; none of them is recorded here. The A database is tap-3's, whose full sign-off run in a second checkout ended SIGNOFF PASS (run record Closure of the A-stepping), and ``runs/signoff.csv`` keeps the A rows recorded before.
+``signoff-run-a SIGNOFF_FLAGS=--record`` (15:32 to 15:53) ended ``SIGNOFF PASS cabac_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with setup +18.2 ps and hold +2.8 ps at worst (``setup_slack_ns=0.018246 hold_slack_ns=0.002775``), and wrote the A rows of ``runs/signoff.csv``. Beside it ``flow-timing``, ``check-xprop`` (16/16) and ``check-tail`` (11 cycles at worst over 99 slices) passed, and ``own-checks-a``:
+
+::
+
+   CHECK scan-shift PASS 32/32 (13170 flops)
+   CHECK clock_slew PASS 71.6 ps (limit 80 ps)
+   CHECK hold_buffers PASS 1.03% (limit 8.0%)
+   CHECK cell_mix PASS 13.5% (limit 32.0%)
+   CHECK utilization FAIL 85.6% (limit 70.0%)
+   CHECK notch PASS 0 objects (limit 0)
+   CHECK sram_clock PASS 0 of 17 pins outside; earliest-or-latest u_ctx_init.u_table.u_macro/clk at 40.9 ps before the mean (limit 40 to 60 ps before the register mean at SS)
+
+Then ``eco-audit``:
+
+::
+
+   eco_audit: 2564 added, 101 resized, 311 changed in threshold voltage only, 0 with like pins swapped, 57 moved (0.07% of 83164), 0 removed; 1638 clock nets and 2768 clock-tree cells compared
+   CHECK eco_audit PASS 0 faults (limit 0)
+
+``runs/eco_record.rst`` is the record that this audit wrote from rel11's two databases. So in rel11 both steppings pass the sign-off command and every own check but density (A 85.6%, B 87.3%), which stays in ``signoff/pending``.
 
 Left for release 1.1
 --------------------
 
-* The A-stepping's sign-off run with ``--record``, its own checks and the ECO audit in this ``build/``, then ``runs/signoff.csv`` committed and ``make release`` (``--release``) on the same ``build/`` at that commit: the ECO stages are current by their content stamps, so only the sign-off steps run (about 1 h 20 min).
-* The ECO record, views and integration notes from that build; the README's columns named release 1.1.
+* ``make release`` (``--release``) on the same ``build/`` at that commit: the ECO stages are current by their content stamps, so only the sign-off steps run (about 1 h 20 min).
+* Views and integration notes from that build at the release commit; the README's columns named release 1.1.
 * Density (``check-utilization``) stays open in ``signoff/pending`` for both steppings: six attempts, none under the limit.

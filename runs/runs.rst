@@ -448,7 +448,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Closure of the A-stepping
    * - rel11
      - a989e45
-     - release 1.1's build of record: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty ``build/``; A equal byte for byte to tap-3 at every stage (route 1 h 41 min, 32.7 GB); ``make eco-b`` from its start (1 h 55 min) gives a B database equal byte for byte to eco-b-15's, 0 clock wires changed, 7 then 0 signal-clock violations; sign-off run of B with ``--record``: SIGNOFF PASS (30 checks, both planted ECO faults fail the ``rtl`` proof); own checks of B pass but density (87.3%); A's sign-off run, own checks and ECO audit running at the landing
+     - release 1.1's build of record: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty ``build/``; A equal byte for byte to tap-3 at every stage (route 1 h 41 min, 32.7 GB); ``make eco-b`` from its start (1 h 55 min) gives a B database equal byte for byte to eco-b-15's, 0 clock wires changed, 7 then 0 signal-clock violations; sign-off run of B with ``--record``: SIGNOFF PASS (30 checks, both planted ECO faults fail the ``rtl`` proof); own checks of B pass but density (87.3%); sign-off run of A with ``--record``: SIGNOFF PASS, own checks pass but density (85.6%); ECO audit 0 faults
      - +10.2
      - 0
      - +2.5 (FF)

@@ -1,19 +1,19 @@
 name,figure,value
-cabac_top,bench_cycles,46840
-cabac_top,bench_macroblocks_per_s,1.48232e+06
+cabac_top,bench_cycles,46842
+cabac_top,bench_macroblocks_per_s,1.4822e+06
 cabac_top,bench_peak_ctx_bins_per_s,1.70068e+09
-cabac_top,cell_area_um2,11955.1
+cabac_top,cell_area_um2,11967.1
 cabac_top,core_area_um2,36641.3
 cabac_top,die_area_um2,38631.2
 cabac_top,excepted_endpoints,0
 cabac_top,exceptions,4
-cabac_top,hold_slack_ns,0.000506
+cabac_top,hold_slack_ns,0.002775
 cabac_top,period_ns,1.176
-cabac_top,power_mw,85.2585
-cabac_top,setup_slack_ns,0.014462
-cabac_top,synth_cells,75394
-cabac_top,timed_endpoints,55404
-cabac_top,wire_length_um,576213
+cabac_top,power_mw,85.4153
+cabac_top,setup_slack_ns,0.018246
+cabac_top,synth_cells,75748
+cabac_top,timed_endpoints,55436
+cabac_top,wire_length_um,575959
 cabac_top_b,bench_cycles,46842
 cabac_top_b,bench_macroblocks_per_s,1.4822e+06
 cabac_top_b,bench_peak_ctx_bins_per_s,1.70068e+09

@@ -10,7 +10,7 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-The design is **not signed off**, and release 1.1 has not been made: its build of record (run rel11, run record Release 1.1) ran `make signoff` with `--record` in a fresh clone at a989e45 whose `build/` started empty, and `make release` has not run on it yet. There the B-stepping passed the sign-off command in full for the first time (SIGNOFF PASS, with both planted ECO faults failing the `rtl` proof) and every own check but density; the A-stepping's sign-off run of that build was still running at this landing. Release 1.0 is the result of `make release` at commit 1619c58 in a fresh clone whose `build/` started empty: `make eco` built the A-stepping there at cee319b, whose flow inputs 1619c58 keeps, and `make release` at 1619c58 ran the B-stepping's ECO, both sign-off runs and our own checks (run record Release 1.0). It stands with the misses listed in its `signoff/pending`, and is rebuilt by checking out 1619c58 and running `make release` with `build/` empty (about 6 hours at the pinned thread counts). Its A-stepping passes the sign-off command with the release bars but fails our density check (85.8%) and the SRAM clock check added since (65.8 ps); its B-stepping fails the sign-off command on 13 pins over the 110 ps transition limit at SS, and its route changed the wires of 286 clock nets, which the requirements freeze.
+The design is **not signed off**, and release 1.1 has not been made: its build of record (run rel11, run record Release 1.1) ran `make signoff` with `--record` in a fresh clone at a989e45 whose `build/` started empty, and `make release` has not run on it yet. There the B-stepping passed the sign-off command in full for the first time (SIGNOFF PASS, with both planted ECO faults failing the `rtl` proof) and every own check but density; the A-stepping passed it too (SIGNOFF PASS) with every own check but density, and the ECO audit passed with 0 faults. Density (85.6% A, 87.3% B) keeps both from being signed off. Release 1.0 is the result of `make release` at commit 1619c58 in a fresh clone whose `build/` started empty: `make eco` built the A-stepping there at cee319b, whose flow inputs 1619c58 keeps, and `make release` at 1619c58 ran the B-stepping's ECO, both sign-off runs and our own checks (run record Release 1.0). It stands with the misses listed in its `signoff/pending`, and is rebuilt by checking out 1619c58 and running `make release` with `build/` empty (about 6 hours at the pinned thread counts). Its A-stepping passes the sign-off command with the release bars but fails our density check (85.8%) and the SRAM clock check added since (65.8 ps); its B-stepping fails the sign-off command on 13 pins over the 110 ps transition limit at SS, and its route changed the wires of 286 clock nets, which the requirements freeze.
 
 Since release 1.0 (run record Closure of the A-stepping):
 
