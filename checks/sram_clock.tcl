@@ -75,8 +75,10 @@ try {
   }
   set mean [lindex [dict values $means] 0]
   set rows {}
+  # The pin with the least margin to the window: nearest a bound, or furthest outside it (negative).
+  # A first version named the first pin whenever every pin was inside.
   set worst_pin ""
-  set worst_off 0.0
+  set worst_margin 0.0
   set outside 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -91,9 +93,9 @@ try {
       set early [expr {($mean - [lindex [dict values [dict get $found clk_core]] 0]) * $to_ps}]
       set ok [expr {$early >= $early_min && $early <= $early_max}]
       if {!$ok} { incr outside }
-      set off [expr {$early < $early_min ? $early_min - $early : ($early > $early_max ? $early - $early_max : 0.0)}]
-      if {$worst_pin eq "" || $off > $worst_off} {
-        set worst_off $off
+      set margin [expr {min($early - $early_min, $early_max - $early)}]
+      if {$worst_pin eq "" || $margin < $worst_margin} {
+        set worst_margin $margin
         set worst_pin $full
         set worst_early $early
       }
@@ -114,7 +116,10 @@ try {
     puts $report [format "%-60s %12.1f  %s" $full $early [expr {$ok ? "" : "outside"}]]
   }
   close $report
-  set figure [format "%d of %d pins outside; earliest-or-latest %s at %.1f ps before the mean" $outside [llength $rows] $worst_pin $worst_early]
+  set earlies [lsort -real [lmap row $rows {lindex $row 1}]]
+  set figure [format "%d of %d pins outside; %.1f to %.1f ps before the mean, least margin %s at %.1f ps (%.1f ps %s)" \
+    $outside [llength $rows] [lindex $earlies 0] [lindex $earlies end] $worst_pin $worst_early \
+    [expr {abs($worst_margin)}] [expr {$worst_margin < 0 ? "outside" : "inside"}]]
   finish [expr {$outside ? "FAIL" : "PASS"}] $figure
 } on error {message} {
   finish FAIL "error: $message"
