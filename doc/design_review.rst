@@ -45,7 +45,7 @@ First review
    * - About 1,000 SRAM input nets with a 50 ps hold time need about 400 um2 of hold buffers, against an 8% cap of about 600 um2, before scan links, the paths between the two trees and the B-stepping's extra 5 ps.
      - medium
      - SRAM clock pins hang on the register tree about 50 ps early, A repairs hold with 5 ps of margin, and hold buffers are budgeted by source.
-     - route-1: 2,084 hold buffers, 1.69% of the cell area (``check-hold-buffers``), 1,678 of them on scan links and 115 on SRAM inputs. route-2 with eco-3: 1,708 hold buffers, 1.04%. The B-stepping's extra 5 ps (eco-b-8): 1,810 hold buffers, 132.0 um2, 1.08%, of which 294 on SRAM inputs.
+     - route-1: 2,084 hold buffers, 1.69% of the cell area (``check-hold-buffers``), 1,678 of them on scan links and 115 on SRAM inputs. route-2 with eco-3: 1,708 hold buffers, 1.04%. The B-stepping's extra 5 ps (eco-b-8): 1,810 hold buffers, 132.0 um2, 1.08%, of which 294 on SRAM inputs. Release 1.1: A 1,697 hold buffers, 123.8 um2, 1.03%, of which 282 on SRAM inputs; B 1,780, 129.8 um2, 1.06%, of which 284 on SRAM inputs.
 
 Second reading
 --------------

@@ -3,7 +3,7 @@ Integration notes
 
 ``cabac_top`` is a flat hard block with 13 SRAM macros inside it. Its outline is an L, a rectangle less a north-east notch that is left free for the rate-control processor's SRAMs: nothing of ours, cells, signal wires or supply wires, lies in the notch. This page lists what the chip around the block must provide and what it must expect, for both steppings.
 
-A-stepping figures come from eco-3, the A database that is handed on, and B-stepping figures from release 1.0's B database, whose route is eco-b-8's and whose last stage is eco-b-10's (run records, Closure of the A-stepping and Release 1.0). Neither stepping is signed off yet (see the README).
+Every figure here comes from release 1.1 (``make release`` at bf58c14, run record Release 1.1): its A database is tap-3's and its B database eco-b-15's. Both steppings pass the sign-off command with the release bars; neither meets the density that the requirements keep for the B-stepping's ECO (see the README).
 
 Steppings
 ---------
@@ -38,7 +38,7 @@ Both steppings have the same RTL, pins, outline, power grid, SRAM placement and 
      - ``build/views/a/``
      - ``build/views/b/``
 
-The B views were built from release 1.0's B database (``make views-b`` in the release's build, at 1619c58), which misses the B-stepping's transition limit at 13 pins at SS, so they describe a database that will change. Its router changed the wires of 294 clock nets, which the requirements freeze; the tree's cells, places and sinks are A's.
+Both sets of views are release 1.1's: ``make views`` in the release's build at bf58c14 passed its checks. The views had been written in the same build from the same two databases at a989e45, whose view scripts bf58c14 keeps, so make found them current. In the B-stepping every clock wire is A's (0 of 1,638 clock nets differ, entry by entry), and so are the tree's cells, places and sinks.
 
 Clocks
 ------
@@ -56,20 +56,22 @@ Inside the block, the trees were balanced so that both clocks reach their regist
      - ``clk_core``, B
      - ``clk_ctrl``, B
    * - SS
-     - 374.8 ps
-     - 390.8 ps
-     - 376.4 ps
-     - 391.3 ps
+     - 374.0 ps
+     - 389.5 ps
+     - 383.0 ps
+     - 392.1 ps
    * - TT
-     - 265.1 ps
-     - 275.8 ps
-     - 266.3 ps
-     - 276.2 ps
+     - 264.7 ps
+     - 274.8 ps
+     - 270.7 ps
+     - 276.5 ps
    * - FF
-     - 202.7 ps
-     - 209.2 ps
-     - 203.7 ps
-     - 209.6 ps
+     - 202.5 ps
+     - 208.4 ps
+     - 207.1 ps
+     - 209.7 ps
+
+These are the sign-off command's mean register arrivals in release 1.1's two runs. With the same clock wires, the B-stepping's ``clk_core`` mean is 9.0 ps later than A's at SS (6.0 ps at TT, 4.6 ps at FF). Its extraction gives the clock nets more capacitance: 7.092 pF in all against 7.061 pF, and 3.6 to 4.6 fF more (33 to 42%) on each of the 15 most changed nets, all root nets of the coefficient buffers' gated clocks, read from the two SPEF files. The new signal wires beside the held clock wires are the likely cause; that was not traced. A chip that balances against A's arrivals and takes B unchanged sees ``clk_core`` up to 9 ps later.
 
 Resets
 ------
@@ -122,16 +124,16 @@ The block has one supply, ``VDD`` and ``VSS``, and its supply pins are the M6 st
    * - Figure
      - Value
    * - Power on the bench's workload at 850 MHz (typical corner)
-     - A 85.4 mW, of which clock 8.0 mW and SRAMs 66.6 mW; B 85.5 mW
+     - A 85.4 mW, of which clock 8.0 mW and SRAMs 66.6 mW; B 85.4 mW
    * - Static IR drop at that power
-     - A 0.61% of the supply (4.2 mV), B 0.61% (4.2 mV), against a limit of 2%
+     - A 0.60% of the supply (4.2 mV), B 0.61% (4.3 mV), against a limit of 2%
 
 The IR drop is the block's own, fed at its M6 pins, so the chip's drop adds to it.
 
 Routing layers
 --------------
 
-Signal nets are routed on M2 to M7, and the clock nets on M4 and above. In eco-3, M7 carries 1,065 um of signal wire, and M2 to M6 carry the rest (576,213 um in all); in the B-stepping, 1,181 um of 576,819 um. Nothing of ours lies on M8 or M9, so the chip may route over the block freely on those two layers. The abstract's obstructions on M1 to M7 are our own shapes, merged, and the spaces between them are left open.
+Signal nets are routed on M2 to M7, and the clock nets on M4 and above. In release 1.1's A-stepping, M7 carries 1,085 um of signal wire, and M2 to M6 carry the rest (575,959 um in all); in its B-stepping, 1,164 um of 576,203 um. Nothing of ours lies on M8 or M9, so the chip may route over the block freely on those two layers. The abstract's obstructions on M1 to M7 are our own shapes, merged, and the spaces between them are left open.
 
 The notch
 ---------
@@ -176,7 +178,7 @@ Applying the derate
 
 The block is signed off with 5% OCV, early and late, on cells and nets, and 10% on the SRAMs. ``write_timing_model`` leaves those derates out of the arcs. We saw this on route-1, where a slow view written with every derate removed from the SDC was identical to the one written with them. The arcs therefore hold the block's own delays without OCV.
 
-The chip must not scale the arcs to make up for it. A setup arc is the data delay less the clock delay inside the block, and OCV moves the two in opposite directions, so no single factor on the arc is right. Instead, each Liberty session also times every port with and without the derates and writes the difference of the worst slack through that port into ``cabac_top_<corner>_derate.rpt``. When the chip is timed with our Liberty view, the setup slack at each of our ports must be at least that port's setup allowance, and the hold slack at least its hold allowance, at that corner. In eco-3 the largest allowances were these. The B views of release 1.0 differ by 1.5 ps at most: 77.6 and 53.3 ps at SS, 40.5 and 28.9 ps at FF for the inputs (``axil_araddr[6]``), 16.6 and 15.4 ps at SS and 7.7 and 7.4 ps at FF for the outputs.
+The chip must not scale the arcs to make up for it. A setup arc is the data delay less the clock delay inside the block, and OCV moves the two in opposite directions, so no single factor on the arc is right. Instead, each Liberty session also times every port with and without the derates and writes the difference of the worst slack through that port into ``cabac_top_<corner>_derate.rpt``. When the chip is timed with our Liberty view, the setup slack at each of our ports must be at least that port's setup allowance, and the hold slack at least its hold allowance, at that corner. In release 1.1's A views the largest allowances are these. Its B views differ by 0.5 ps at most: 79.2 and 53.2 ps at SS, 41.3 and 28.5 ps at FF for the inputs (``axil_araddr[6]``), 16.3 and 15.2 ps at SS (``scan_out[31]``) and 7.6 and 7.4 ps at FF (``syn1_restart_mb[12]``) for the outputs.
 
 .. list-table::
    :header-rows: 1
@@ -187,15 +189,15 @@ The chip must not scale the arcs to make up for it. A setup arc is the data dela
      - Output setup
      - Output hold
    * - SS (``cabac_top_slow``)
-     - 79.1 ps (``axil_araddr[6]``)
-     - 53.0 ps (``axil_araddr[6]``)
-     - 16.6 ps (``scan_out[31]``)
-     - 15.6 ps (``scan_out[31]``)
+     - 79.0 ps (``axil_araddr[6]``)
+     - 52.7 ps (``axil_araddr[6]``)
+     - 16.5 ps (``scan_out[31]``)
+     - 15.3 ps (``scan_out[31]``)
    * - FF (``cabac_top_fast``)
-     - 41.6 ps (``axil_araddr[6]``)
-     - 28.5 ps (``axil_araddr[6]``)
-     - 7.6 ps (``scan_out[31]``)
-     - 7.3 ps (``scan_out[31]``)
+     - 41.8 ps (``axil_araddr[6]``)
+     - 28.2 ps (``axil_araddr[6]``)
+     - 7.4 ps (``scan_out[31]``)
+     - 7.2 ps (``scan_out[31]``)
 
 The allowances are exact at the input slew of the model's own session, which has no driving cell, and they hold at other slews only as well as the arcs themselves do. A chip that times the block flat, from ``cabac_top.v`` and ``cabac_top.spef`` under its own OCV, needs no allowance.
 

@@ -57,7 +57,7 @@ Hold buffers are those that repair names ``hold<n>``.
 Timing
 ------
 
-Figures are the sign-off command's, from build/signoff/cabac_top/report.json (A, verdict PASS) and build/signoff/cabac_top_b/report.json (B, verdict PASS). Each stepping is timed with its own constraints, so A's hold slack counts 5 ps of uncertainty and B's 10 ps. Slack and slew are in ps, and the total is that of the failing endpoints.
+Figures are the sign-off command's, from build/signoff/release/cabac_top/report.json (A, verdict PASS) and build/signoff/release/cabac_top_b/report.json (B, verdict PASS). Each stepping is timed with its own constraints, so A's hold slack counts 5 ps of uncertainty and B's 10 ps. Slack and slew are in ps, and the total is that of the failing endpoints.
 
 .. list-table::
    :header-rows: 1

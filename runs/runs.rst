@@ -456,3 +456,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - router 0; sign-off routing 0 violations, DRC deck 0 (80 of 400 windows)
      - 12,233
      - Release 1.1
+   * - release 1.1
+     - bf58c14
+     - ``make release`` on rel11's ``build/``, every flow and ECO stage current by its content stamps (1 h 26 min): A SIGNOFF PASS with the release bars (29 checks), B SIGNOFF PASS with the release bars (31 checks, both planted ECO faults fail the ``rtl`` proof), ECO audit 0 faults; ``make release`` fails on ``own-checks-a`` and ``own-checks-b``, density alone (85.6%, 87.3%)
+     - +18.2 (A), +10.2 (B)
+     - 0
+     - +2.8 (A, FF), +2.5 (B, FF)
+     - 0
+     - router 0; sign-off routing 0 violations, DRC deck 0 (80 of 400 windows)
+     - 11,967 (A), 12,233 (B)
+     - Release 1.1

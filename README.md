@@ -3,49 +3,53 @@ Rayong-CABAC
 
 Rayong-CABAC is the slice-size-constrained H.264 CABAC packetizer of a video-conferencing encoder chip. Two engines each take one stream's macroblock syntax elements on a 64-bit valid/ready link, code them with CABAC, and send NAL units on a 64-bit AXI4-Stream that never exceed a per-stream byte budget under the 1,500-byte MTU. When a macroblock would overflow the open slice, the engine rewinds to the checkpoint before the previous macroblock's `end_of_slice_flag`, closes the slice, and codes the macroblock again as the first of a new one. The block, `cabac_top`, is signed off flat in ASAP7 at 850 MHz, with 13 SRAM macros, and is delivered as an A-stepping and as a B-stepping made by a timing ECO on the routed A database.
 
-![Routed cabac_top (run route-2)](runs/img/route-2.png)
+![Routed cabac_top, the B-stepping of release 1.1 (run eco-b-15)](runs/img/eco-b-15.png)
 
 Engine 0's cells are green, engine 1's orange, the register file's magenta, the context initializer's cyan and the SRAMs blue, with fill in grey. The north-east notch (red) is kept free for the rate-control processor's SRAMs.
 
 Status
 ------
 
-The design is **not signed off**, and release 1.1 has not been made: its build of record (run rel11, run record Release 1.1) ran `make signoff` with `--record` in a fresh clone at a989e45 whose `build/` started empty, and `make release` has not run on it yet. There the B-stepping passed the sign-off command in full for the first time (SIGNOFF PASS, with both planted ECO faults failing the `rtl` proof) and every own check but density; the A-stepping passed it too (SIGNOFF PASS) with every own check but density, and the ECO audit passed with 0 faults. Density (85.6% A, 87.3% B) keeps both from being signed off. Release 1.0 is the result of `make release` at commit 1619c58 in a fresh clone whose `build/` started empty: `make eco` built the A-stepping there at cee319b, whose flow inputs 1619c58 keeps, and `make release` at 1619c58 ran the B-stepping's ECO, both sign-off runs and our own checks (run record Release 1.0). It stands with the misses listed in its `signoff/pending`, and is rebuilt by checking out 1619c58 and running `make release` with `build/` empty (about 6 hours at the pinned thread counts). Its A-stepping passes the sign-off command with the release bars but fails our density check (85.8%) and the SRAM clock check added since (65.8 ps); its B-stepping fails the sign-off command on 13 pins over the 110 ps transition limit at SS, and its route changed the wires of 286 clock nets, which the requirements freeze.
+Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that it makes, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
-Since release 1.0 (run record Closure of the A-stepping):
+How release 1.1 was built: in the clone, at a989e45 and with `build/` empty, `make signoff` with `--record` built the A-stepping (2 h 45 min) and the B-stepping's ECO (1 h 55 min) and wrote `runs/signoff.csv` from their sign-off runs (run rel11; that make was stopped after its `eco-b` step and its remaining steps were run as the same make targets). The commits up to bf58c14 change no input of any flow or ECO stage, so at bf58c14 the content stamps kept every stage, and `make release` ran the sign-off command on both steppings with `--release`, our own checks and the ECO audit in one call (1 h 47 min). A's databases are equal byte for byte to tap-3's and B's to eco-b-15's. From an empty `build/`, `make release` at bf58c14 takes about 6 h 30 min at the pinned thread counts.
 
-* `make` builds tap-3's A-stepping (573cc78): the SRAM tap search with its own clock wire estimate puts all 17 SRAM clock pins 40.9 to 55.7 ps before the register mean, and `check-sram-clock` passes. Tap-3 passed the sign-off command in a second checkout (SIGNOFF PASS); its database was not signed off again in this checkout. Density still fails (85.6%); a fifth attempt, at the tree, reached 82.7% at best and was not taken, and a sixth, each clock gate's flops gathered at placement (dens-6a, dens-6b), filled the coefficient buffers' bands to 99.9% with 14,691 repair buffers, since their data and level selection run by bit across the words.
-* The B-stepping holds every clock wire through its route (the clock nets as special nets, with A's stored access points removed, on which the router had crashed), keeps new cells off the sites under the clock wires on M2, and routes afresh the nets whose pins cross a router tile edge with their access points on one side. eco-b-13 on tap-3's A database ended its route with 0 router violations, 0 of 1,638 clock nets changed and, after three threshold swaps, no pin over 110 ps at SS (109.6 ps in the sign-off command's reading); but the sign-off command's routing check found 316 corner-spacing violations between new signal wires and the held clock wires, which the router does not see against a special net's shapes. `make eco-b` now runs the router's own check on each released database (`eco/b_drc.tcl`) with up to three repair passes of the signal nets that it lists (`eco/b_drc_repair.tcl`); on eco-b-14 those passes alone took the count from 326 to 160 to 69. The hold now also copies the clock wires' metal above M1 as routing obstructions, from which the router does keep that rule: eco-b-15 (the same repair session, setup repair without gate cloning) routed with 0 router violations, 0 clock wires changed and 7 signal-clock violations in the router's check, and after one repair pass the check found 0 with every clock wire still A's. After 16 threshold swaps eco-b-15 meets setup (+10.2 ps at SS), hold (+2.5 ps at FF with 10 ps uncertainty) and transition (0 pins over 110 ps, 109.3 ps at worst), and a partial sign-off run passes slack, electrical, frozen, routing, placement, equiv, corners and clocks (the routing check asked for its pending row to be removed); the ECO audit passes with 0 faults (2,564 added, 101 resized, 311 threshold swaps, 57 moved, 0.07%; no clone). eco-b-15 was run by hand from eco-b-14's repair session with the new hold and the script resumed at its route. In rel11, `make eco-b` ran the method from its start on an A database equal byte for byte to tap-3's, and made a B database equal byte for byte to eco-b-15's (0 clock wires changed, 7 then 0 signal-clock violations in the router's check, 16 threshold swaps), so eco-b-15 is what `make` builds (run record Release 1.1).
+Release 1.0 (run record Release 1.0) is rebuilt by checking out 1619c58 and running `make release` with `build/` empty (about 6 hours). It stands with four misses: density (85.8% A, 88.1% B), the SRAM clock window on A (65.8 ps), transition on B (13 pins over 110 ps at SS) and the wires of 286 clock nets that B's route changed.
 
-| Target | Goal | A-stepping (release 1.0) | B-stepping (release 1.0) |
+What release 1.1 closes, against release 1.0 (run record Closure of the A-stepping):
+
+* SRAM clock window: `make` builds tap-3's A-stepping, whose SRAM tap search aims with its own clock wire estimate (`CABAC_TAP_CLOCK_RC = 0.0097 0.15`, `CABAC_TAP_TOLERANCE_PS = 2`). All 17 SRAM clock pins lie 40.9 to 55.7 ps before the register mean at SS in A (43.4 to 57.0 ps in B), and `check-sram-clock` passes on both.
+* Clock wires: the B-stepping's route holds every clock net as a special net, with its metal above M1 copied as routing obstructions, keeps new cells off the sites under the clock wires on M2, and routes afresh the nets whose pins cross a router tile edge; `make eco-b` then runs the router's own rule check on the released database, with repair passes of the signal nets that it lists. In release 1.1, 0 of 1,638 clock nets differ from A's, entry by entry, and the route and the sign-off command's routing check end with 0 violations.
+* Transition: 16 threshold swaps after the route leave 0 pins over 110 ps at every corner in both modes (109.3 ps at worst, SS) with setup +10.2 ps at SS.
+* `eco/b_retry_pins.txt` is gone: the pins to route afresh come from the run's own router lines.
+
+| Target | Goal | A-stepping (release 1.1) | B-stepping (release 1.1) |
 |---|---|---|---|
-| Setup slack, `func` | >= 0 at every corner | +14.5 ps SS, +180.7 ps TT, +267.6 ps FF | +10.9 ps SS, +178.9 ps TT, +265.8 ps FF |
-| Setup slack, `shift` (10 ns) | >= 0 | +5.44 ns SS | +5.44 ns SS |
-| Hold slack, both modes | >= 0 with 5 ps (A) or 10 ps (B) of uncertainty | +16.0 ps SS, +9.3 ps TT, +0.5 ps FF | +23.5 ps SS, +10.9 ps TT, +1.9 ps FF |
-| Signal transition | 160 ps (A), 110 ps (B) | 154.6 ps at worst (SS), 0 pins over | **118.1 ps** at worst (SS, `hold28009/A`), **13 pins over** at SS, none at TT |
-| Clock transition | 80 ps at every tree pin, corner and mode | 67.3 ps (`check-clock-slew`) | 67.4 ps (`check-clock-slew`) |
-| Clock skew and latency | | 69.1 ps skew, 391 ps latency (SS) | 69.7 ps skew, 391 ps latency (SS) |
-| SRAM clock arrival | 40 to 60 ps before the register mean, SS | **41.5 to 65.8 ps** (route-2, by `scripts/clock_balance.tcl`; engine 0's first context bank 65.8 ps; `check-sram-clock`, added since, holds this limit) | tree unchanged |
-| Hold buffers | under 8% of cell area | 1.04% (1,708 buffers, 124.6 um2) (`check-hold-buffers`) | 1.08% (1,810, 132.0 um2) |
+| Setup slack, `func` | >= 0 at every corner | +18.2 ps SS, +177.6 ps TT, +262.8 ps FF | +10.2 ps SS, +173.7 ps TT, +258.8 ps FF |
+| Setup slack, `shift` (10 ns) | >= 0 | +5.01 ns SS | +5.01 ns SS |
+| Hold slack, both modes | >= 0 with 5 ps (A) or 10 ps (B) of uncertainty | +15.1 ps SS, +8.0 ps TT, +2.8 ps FF | +18.4 ps SS, +10.8 ps TT, +2.5 ps FF |
+| Signal transition | 160 ps (A), 110 ps (B) | 159.1 ps at worst (SS, `place24816/A`), 0 pins over | 109.3 ps at worst (SS, `_135187_/B`), 0 pins over |
+| Clock transition | 80 ps at every tree pin, corner and mode | 71.6 ps (`check-clock-slew`) | 73.1 ps (`check-clock-slew`) |
+| Clock skew and latency | | 70.5 ps skew, 389 ps latency (SS) | 72.4 ps skew, 392 ps latency (SS) |
+| SRAM clock arrival | 40 to 60 ps before the register mean, SS | 40.9 to 55.7 ps (`check-sram-clock`) | 43.4 to 57.0 ps |
+| Hold buffers | under 8% of cell area | 1.03% (1,697 buffers, 123.8 um2) (`check-hold-buffers`) | 1.06% (1,780, 129.8 um2) |
 | SLVT share | at most 32% of cells | 13.5% (`check-cell-mix`) | 13.5% |
-| ECO changes | at most 2% of instances moved; clock tree, SRAMs, pins, grid and clock wires kept | 4 cells swapped in threshold, none moved or added | 2,550 added, 93 resized, 315 swapped in threshold (no flop), 45 moved (0.05%); **wires of 286 clock nets changed** (`eco-audit`) |
+| ECO changes | at most 2% of instances moved; clock tree, SRAMs, pins, grid and clock wires kept | 4 cells swapped in threshold, none moved or added | 2,564 added, 101 resized, 311 swapped in threshold, 57 moved (0.07%), 0 clock nets' wires changed (`eco-audit`) |
 | Notch | no cell or wire | 0 objects (`check-notch`) | 0 objects |
-| Static IR drop | within 2% per rail, SRAMs at 2 mW | 0.61% (4.2 mV) | 0.61% (4.2 mV) |
-| Power | | 85.4 mW on the workload (clock 8.0 mW, SRAMs 66.6 mW as estimated) | 85.5 mW |
+| Static IR drop | within 2% per rail, SRAMs at 2 mW | 0.60% (4.2 mV) | 0.61% (4.3 mV) |
+| Power | | 85.4 mW on the workload (clock 8.0 mW, SRAMs 66.6 mW as estimated) | 85.4 mW |
 | DRC, routing, LVS | clean | 0 router violations, 0 DRC violations in the judged rules (80 of 400 windows), LVS by trace clean | the same |
 | Outline | 38,155 to 38,934 um2 | 38,631 um2 (248.40 x 155.52 um) | the same |
-| Density for the B-stepping's ECO | no 10 um bin over 70% | **85.8%**, 16 bins over (`check-utilization`) | **88.1%**, 21 bins over |
+| Density for the B-stepping's ECO | no 10 um bin over 70% | **85.6%**, 16 bins over (`check-utilization`) | **87.3%**, 19 bins over |
 | Scan | 32 chains, none over 600 flops | 32 chains, all 13,170 flops shift (`check-scan-shift`) | 32 chains, all 13,170 flops shift |
-| Cells | about 75,400 planned (Specification, Throughput) | 75,748 synthesized at `COEF_BLOCKS` = 2; 83,167 placed | 85,717 placed |
+| Cells | about 75,400 planned (Specification, Throughput) | 75,748 synthesized at `COEF_BLOCKS` = 2; 83,151 placed | 85,715 placed |
 | Throughput | 983,040 macroblocks/s | 1,482,195 (bench) | the same RTL |
 | Peak context-coded bins | 1.7 G bins/s | 1,700,680,272 (bench) | the same RTL |
-| Tail of a closed slice | last byte within 12 cycles of its terminating bin | 11 cycles at most over 95 slices, one with 150 and one with 163 outstanding bits (`check-tail`, 6649c58) | the same RTL |
+| Tail of a closed slice | last byte within 12 cycles of its terminating bin | 11 cycles at most over 99 slices (`check-tail`) | the same RTL |
 | Mutants, coverage | 85% and 70%; 90% | 27 of 30 and 18 of 20; 100% of lines, 99.8% of branches | the same |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS with the release bars (`make release`, release 1.0 at 1619c58) | SIGNOFF FAIL with the release bars: electrical (slew SS), open in `signoff/pending`; the two planted ECO faults fail the `rtl` proof (release 1.0 at 1619c58) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed) | SIGNOFF PASS with the release bars (31 passed); both planted ECO faults fail the `rtl` proof |
 
-Run names are those of the run table (Runs); the run records beside it give the report lines. Every figure in both columns is from release 1.0's sign-off runs or our own checks in the same `make release` (run record Release 1.0), except the SRAM arrival, which route-2's measurement gave for the same tree. Release 1.0's A database is equal byte for byte to route-2 with eco-3's four threshold swaps, and its B database has eco-b-8's repair and route with eco-b-10's ten threshold swaps. The bench figures come from the sign-off command's workload run. The layout picture is route-2's. The ECO record of the B-stepping is written by `scripts/eco_record.py` from both databases and both sign-off runs of release 1.0 (ECO record of the B-stepping).
-
-Tap-3 is a trial A-stepping after release 1.0, not released: route-2's placement with the SRAM tap search aimed by its fitted clock wire estimate (`CABAC_TAP_CLOCK_RC = 0.0097 0.15`, `CABAC_TAP_TOLERANCE_PS = 2`), routed with 0 violations and put through the same ECO stage (four threshold swaps). A full sign-off run on it in a second checkout ended SIGNOFF PASS (setup +18.2 ps at SS, hold +2.8 ps at FF, 85.4 mW, IR drop 0.60%; the lock check had nothing to compare there), and every own check passed but `check-utilization` (85.6%): `check-sram-clock` 40.9 to 55.7 ps, clock slew 71.6 ps, 32 chains shifting. Its B-stepping was not made, so release 1.0 stands (run record Closure of the A-stepping, SRAM clock arrival).
+Run names are those of the run table (Runs); the run records beside it give the report lines. Every figure in both columns is from release 1.1's `make release` at bf58c14 (its sign-off runs, our own checks and the ECO audit; run record Release 1.1). The bench figures come from the sign-off command's workload run. The layout picture is eco-b-15's, whose database release 1.1's B-stepping equals. The ECO record of the B-stepping is written by `scripts/eco_record.py` from both databases and both sign-off runs of release 1.1 (ECO record of the B-stepping).
 
 Our own checks
 --------------
@@ -73,10 +77,12 @@ Our own checks
 Known weaknesses
 ----------------
 
-* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Four placement attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, and a fifth at the tree itself 82.7% at best (dens-5a, against 85.2% for tap-3's tree at the same stage): each of the 64 gated clocks of the coefficient buffers keeps an H-tree of 9 BUFx12 whatever the tree builder is given, because each word's 68 flops spread over about 87 um, and only the dummy loads could go. Route-2 ends at 85.8%, tap-3 (the A database that `make` builds) at 85.6%. A sixth attempt gathered each gate's flops at placement (dens-6a as placement clusters, where the timing-driven placer stopped with RSZ-2008; dens-6b by word after it): the repair then added 14,691 buffers and the bands reached 99.9% at placement, since the buffers' write data and level selection run by bit across the 16 words. Room for the syntax ports' hold buffers was not tried, and the bands alone keep the check failing (run record Closure of the A-stepping, Density).
-* The B-stepping of release 1.0 misses transition at SS on 13 pins (118.1 ps at worst), and its router changed the wires of 286 clock nets, which the requirements freeze. The B-stepping that `make eco-b` now makes holds every clock wire through its route and keeps new cells off the sites under the clock wires on M2; its trial eco-b-13 ended with 0 router violations, 0 clock nets changed and 0 pins over 110 ps (109.6 ps at worst, 0.4 ps to spare), but with 316 corner-spacing violations beside the held clock wires in the sign-off command's routing check. With the held wires copied as obstructions the route leaves 7 of them (eco-b-15, 326 without), and one repair pass takes them to 0; eco-b-15 then passed a partial sign-off run (routing, slack, electrical, frozen and the rest) and the ECO audit; it was assembled by hand from eco-b-14's repair session, and `make eco-b` has since run the method from its start in rel11, with a database equal byte for byte to eco-b-15's, which then passed a full sign-off run (SIGNOFF PASS; run record Release 1.1). Release 1.1 is not made until `make release` runs on that build. The B-stepping's 2,564 new cells raise the densest bin from 85.6% to 87.3%.
-* In release 1.0's tree engine 0's first context bank is clocked 65.8 ps before the register mean at SS, 5.8 ps more than the 40 to 60 ps aimed at, so `check-sram-clock` fails on release 1.0's A-stepping. Since 573cc78 `make` builds tap-3's tree (the tap search's own clock wire estimate, fitted to route-2's extraction, and a 2 ps aim), on which the check passes (40.9 to 55.7 ps, ctsmake); the routed offsets still stray from the search's estimate by up to 8 ps, so the window holds with under 1 ps to spare (run record Closure of the A-stepping, SRAM clock arrival).
-* The flow's final report (ORFS's, both corners in one session, with the SDC that the flow wrote) still reads hold at FF differently from sign-off: 3.2 ps apart on route-2, 3.1 ps on tap-3. The flow's last timing figures are now `make flow-timing`'s, one corner a session as sign-off times, which read tap-3's hold at FF within 0.01 ps of sign-off's (+2.78 against +2.775 ps) and its setup at SS equal to it; it was not run on release 1.0's A database, which was not rebuilt since (run record Closure of the A-stepping, Hold at FF).
+* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO, and release 1.1 misses it on both steppings (85.6% A, 87.3% B). Four placement attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, and a fifth at the tree itself 82.7% at best (dens-5a, against 85.2% for tap-3's tree at the same stage): each of the 64 gated clocks of the coefficient buffers keeps an H-tree of 9 BUFx12 whatever the tree builder is given, because each word's 68 flops spread over about 87 um, and only the dummy loads could go. A sixth attempt gathered each gate's flops at placement (dens-6a as placement clusters, where the timing-driven placer stopped with RSZ-2008; dens-6b by word after it): the repair then added 14,691 buffers and the bands reached 99.9% at placement, since the buffers' write data and level selection run by bit across the 16 words. Room for the syntax ports' hold buffers was not tried, and the bands alone keep the check failing (run record Closure of the A-stepping, Density). The B-stepping's 2,564 new cells raise the densest bin from 85.6% to 87.3%.
+* Release 1.1's `make release` ran on stages that `make signoff` had built from an empty `build/` at a989e45 (run rel11, stopped after its `eco-b` step and finished by the same make targets); bf58c14 changes none of their inputs, and its stamps kept them. No single `make release` at bf58c14 has run from an empty `build/` (run record Release 1.1).
+* Small margins in release 1.1: B's worst signal transition is 109.3 ps against 110 ps, A's 159.1 ps against 160 ps, and A's nearest SRAM clock pin is 0.9 ps inside its window (B's 3.0 ps). The routed SRAM offsets stray from the tap search's estimate by up to 8 ps (run record Closure of the A-stepping, SRAM clock arrival). `check-sram-clock` as released named the first pin whenever all 17 were inside, so release 1.1's run printed 44.2 ps for B, whose least margin is 57.0 ps (3.0 ps inside); the check now names the pin with the least margin (Own checks).
+* With A's clock wires, B's extraction puts more capacitance on the clock nets (up to 4.6 fF more on the roots of the coefficient buffers' gated clocks), and B's mean `clk_core` arrival at the registers is 9.0 ps later than A's at SS. The cause, most likely the new signal wires beside the held clock wires, was not traced (Integration notes, Clocks).
+* The router's rule check on B finds 1,193 other markers (1,096 on one net: 794 end-of-line keep-out, 175 metal spacing, 87 end-of-line spacing, 40 minimum width; 97 between two signal nets, none on a clock net). They are not judged against the deck; the sign-off command's routing and DRC checks pass (run record Closure of the A-stepping, Clock wires held as obstructions too).
+* The flow's final report (ORFS's, both corners in one session, with the SDC that the flow wrote) reads hold at FF differently from sign-off: 3.2 ps apart on route-2, 3.1 ps on tap-3. The flow's last timing figures are `make flow-timing`'s, one corner a session as sign-off times, which read release 1.1's A hold at FF within 0.01 ps of sign-off's (+2.78 against +2.775 ps) and its setup at SS equal to it (run record Closure of the A-stepping, Hold at FF).
 * Five mutants survive. Four are argued unobservable at the ports (Verification, Mutants and coverage); mutant 14 needs a close that ends inside the next packer word, which no case produces. Two branches of `packer_emulation` stay uncovered for the same reason.
 * The sign-off DRC ran on 80 of the die's 400 windows, which the command draws; the others are not checked. LVS on ASAP7 traces metal to the cells' pins and extracts no device. The SRAMs are black boxes with typical-only timing views, so their paths and power are estimates.
 * The four-state check runs in Icarus, which is optimistic about unknowns in `if` conditions; the scan-shift check is a zero-delay simulation, so shift timing rests on the sign-off run's `shift` mode.
@@ -95,7 +101,7 @@ Test command
 bash .ci/run
 ```
 
-It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run, in a fresh clone with an empty HOME, passed in 1,281 s, still over the 20 minutes aimed at: the flow through global placement took 1,184 s at 8 threads beside the function checks at 6 cores (634 s). The run before, of 3cac03c with the flow at 4 threads beside function checks on every core, took about 1,450 s (the flow 1,351 s); earlier runs took 872 s (cd75181) and 1,063 s (release 1.0's landing). The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (release 1.0: 2 h 51 min to the A-stepping's ECO, 1 h 52 min for the B-stepping's, and 1 h 16 min for the sign-off runs and own checks, at the pinned thread counts), then runs the sign-off command and our own checks on both, and fails if any fails.
+It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run, in a fresh clone with an empty HOME, passed in 1,281 s, still over the 20 minutes aimed at: the flow through global placement took 1,184 s at 8 threads beside the function checks at 6 cores (634 s). The run before, of 3cac03c with the flow at 4 threads beside function checks on every core, took about 1,450 s (the flow 1,351 s); earlier runs took 872 s (cd75181) and 1,063 s (release 1.0's landing). The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (release 1.1's build rel11: 2 h 45 min to the A-stepping's ECO and 1 h 55 min for the B-stepping's; release 1.1's sign-off runs, own checks and ECO audit 1 h 26 min; at the pinned thread counts), then runs the sign-off command and our own checks on both, and fails if any fails.
 
 Layout of the repository
 ------------------------
