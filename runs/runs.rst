@@ -466,3 +466,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - router 0; sign-off routing 0 violations, DRC deck 0 (80 of 400 windows)
      - 11,967 (A), 12,233 (B)
      - Release 1.1
+   * - tree-bins
+     - a37210c and ``scripts/tree_bins.py``
+     - density probe of release 1.1's A database in the 16 bins over 70%: every tree buffer there a BUFx12, mostly under gated clocks; all of them at BUFx2 and no dummy load leave 8 bins over 70% (70.2 to 80.7%), 7 of the bands without the syntax ports' hold buffers; no run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
