@@ -10,9 +10,9 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that it makes, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
+Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe that bounds a seventh; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
-How release 1.1 was built: in the clone, at a989e45 and with `build/` empty, `make signoff` with `--record` built the A-stepping (2 h 45 min) and the B-stepping's ECO (1 h 55 min) and wrote `runs/signoff.csv` from their sign-off runs (run rel11; that make was stopped after its `eco-b` step and its remaining steps were run as the same make targets). The commits up to bf58c14 change no input of any flow or ECO stage, so at bf58c14 the content stamps kept every stage, and `make release` ran the sign-off command on both steppings with `--release`, our own checks and the ECO audit in one call (1 h 47 min). A's databases are equal byte for byte to tap-3's and B's to eco-b-15's. From an empty `build/`, `make release` at bf58c14 takes about 6 h 30 min at the pinned thread counts.
+How release 1.1 was built: in the clone, at a989e45 and with `build/` empty, `make signoff` with `--record` built the A-stepping (2 h 45 min) and the B-stepping's ECO (1 h 55 min) and wrote `runs/signoff.csv` from their sign-off runs (run rel11; that make was stopped after its `eco-b` step and its remaining steps were run as the same make targets). The commits up to bf58c14 change no input of any flow or ECO stage, so at bf58c14 the content stamps kept every stage, and `make release` ran the sign-off command on both steppings with `--release`, our own checks and the ECO audit in one call (1 h 26 min). A's databases are equal byte for byte to tap-3's and B's to eco-b-15's. From an empty `build/`, `make release` at bf58c14 takes about 6 h 30 min at the pinned thread counts.
 
 Release 1.0 (run record Release 1.0) is rebuilt by checking out 1619c58 and running `make release` with `build/` empty (about 6 hours). It stands with four misses: density (85.8% A, 88.1% B), the SRAM clock window on A (65.8 ps), transition on B (13 pins over 110 ps at SS) and the wires of 286 clock nets that B's route changed.
 
@@ -101,7 +101,7 @@ Test command
 bash .ci/run
 ```
 
-It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run, in a fresh clone with an empty HOME, passed in 1,281 s, still over the 20 minutes aimed at: the flow through global placement took 1,184 s at 8 threads beside the function checks at 6 cores (634 s). The run before, of 3cac03c with the flow at 4 threads beside function checks on every core, took about 1,450 s (the flow 1,351 s); earlier runs took 872 s (cd75181) and 1,063 s (release 1.0's landing). The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (release 1.1's build rel11: 2 h 45 min to the A-stepping's ECO and 1 h 55 min for the B-stepping's; release 1.1's sign-off runs, own checks and ECO audit 1 h 26 min; at the pinned thread counts), then runs the sign-off command and our own checks on both, and fails if any fails.
+It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run, of release 1.1's commit bf58c14 in a fresh clone with an empty HOME and an empty `build/`, passed all six steps in about 1,585 s, over the 20 minutes aimed at: the flow through global placement took 1,471 s at 8 threads beside the function checks at 6 cores (666 s), with the SRAM clock checks, a density probe and the view checks running beside it for part of that time. The run before that, of an earlier commit, passed in 1,281 s (the flow 1,184 s); the one before, of 3cac03c with the flow at 4 threads beside function checks on every core, took about 1,450 s (the flow 1,351 s); earlier runs took 872 s (cd75181) and 1,063 s (release 1.0's landing). The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (release 1.1's build rel11: 2 h 45 min to the A-stepping's ECO and 1 h 55 min for the B-stepping's; release 1.1's sign-off runs, own checks and ECO audit 1 h 26 min; at the pinned thread counts), then runs the sign-off command and our own checks on both, and fails if any fails.
 
 Layout of the repository
 ------------------------
