@@ -131,6 +131,11 @@ Views
 
 ``make views`` in the release's build at bf58c14 passed its checks (the LEF check, and the fast Liberty view at most 0.8 of the slow one on every checked arc, in both steppings). The view files had been written in the same build at a989e45 from the same databases, with the view scripts that bf58c14 keeps, and make found them current. The integration notes take their figures from this release: the sign-off command's mean register arrivals and the views' derate allowances.
 
+CI
+~~
+
+``bash .ci/run`` of bf58c14, in a fresh clone with an empty HOME and an empty ``build/``, passed its six steps (flow through global placement 1,471 s at 8 threads, early sign-off 105 s, floorplan check 6 s; beside them the function checks 666 s, ``check-xprop`` and ``check-tail`` 134 s), about 1,585 s in all.
+
 Release 1.0 and release 1.1
 ---------------------------
 

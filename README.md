@@ -12,7 +12,7 @@ Status
 
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe that bounds a seventh; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
-How release 1.1 was built: in the clone, at a989e45 and with `build/` empty, `make signoff` with `--record` built the A-stepping (2 h 45 min) and the B-stepping's ECO (1 h 55 min) and wrote `runs/signoff.csv` from their sign-off runs (run rel11; that make was stopped after its `eco-b` step and its remaining steps were run as the same make targets). The commits up to bf58c14 change no input of any flow or ECO stage, so at bf58c14 the content stamps kept every stage, and `make release` ran the sign-off command on both steppings with `--release`, our own checks and the ECO audit in one call (1 h 26 min). A's databases are equal byte for byte to tap-3's and B's to eco-b-15's. From an empty `build/`, `make release` at bf58c14 takes about 6 h 30 min at the pinned thread counts.
+How release 1.1 was built: in the clone, at a989e45 and with `build/` empty, `make signoff` with `--record` built the A-stepping (2 h 45 min) and the B-stepping's ECO (1 h 55 min) and wrote `runs/signoff.csv` from their sign-off runs (run rel11; that make was stopped after its `eco-b` step and its remaining steps were run as the same make targets). The commits up to bf58c14 change no input of any flow or ECO stage, so at bf58c14 the content stamps kept every stage, and `make release` ran the sign-off command on both steppings with `--release`, our own checks and the ECO audit in one call (1 h 26 min). A's databases are equal byte for byte to tap-3's and B's to eco-b-15's. Release 1.1 is rebuilt by checking out bf58c14 and running `make release` with `build/` empty, about 6 h 30 min at the pinned thread counts. The commits after it change no input of a flow or ECO stage: they change the figure line of `check-sram-clock`, add a density probe and update the documents.
 
 Release 1.0 (run record Release 1.0) is rebuilt by checking out 1619c58 and running `make release` with `build/` empty (about 6 hours). It stands with four misses: density (85.8% A, 88.1% B), the SRAM clock window on A (65.8 ps), transition on B (13 pins over 110 ps at SS) and the wires of 286 clock nets that B's route changed.
 
