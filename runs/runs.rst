@@ -476,3 +476,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Closure of the A-stepping
+   * - dens-8a to dens-8e
+     - 67acc8e and ``scripts/dens8_cts_post.tcl``, ``scripts/dens8_run.sh``
+     - eighth density attempt, trial folders from rel11's placement, judged at the tree: the gated sub-trees' 576 buffers as BUFx4f and no dummy loads (dens-8a: 81.6%, 11 bins, bands 70.2 to 73.9%); PLACE_DENSITY 0.55 (dens-8b: 82.5% in the syntax corner, 1,936 hold buffers, SRAM taps out of the window); cells of dense bins padded and legalized again (dens-8c P 65 S 1: 73.6%; dens-8d P 60 S 3: 71.2%, 3 bins; dens-8e on dens-8b: 71.9%, 1 bin)
+     - +2.1 (tree, estimate)
+     - 
+     - +10.6 to +14.0 (tree)
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
+   * - dens-8f
+     - 67acc8e and ``scripts/dens8_cts_post.tcl``
+     - dens-8a with the dense bins' cells padded by 4 sites (P 60): 71.5%, 1 bin at the tree; taken to global route: no overflow, 72.0%, 2 bins, wire length 789,891 um (tap-3 730,989), 77 hold buffers; not taken
+     - +0.9 (global route, estimate)
+     - 0
+     - +12.2 (tree)
+     - 0
+     - 
+     - 
+     - Closure of the A-stepping
+   * - dens-8g
+     - 67acc8e and ``scripts/dens8_cts_post.tcl``
+     - dens-8a with P 55 S 4: 141 bins and 52,385 cells padded, detailed placement failed (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure of the A-stepping
