@@ -147,7 +147,7 @@ Release 1.0 and release 1.1
      - Release 1.1
    * - ``check-utilization`` (density for the B-stepping's ECO)
      - A 85.8%, 16 bins over; B 88.1%, 21 bins over
-     - A 85.6%, 16 bins over; B 87.3%, 19 bins over: still pending, after six attempts (Closure of the A-stepping, Density; an eighth trial after the release reached 71.5% at the tree, not taken)
+     - A 85.6%, 16 bins over; B 87.3%, 19 bins over: still pending, after six attempts (Closure of the A-stepping, Density; an eighth attempt after the release passes the check up to global route in a trial folder, 67.8% in dens-8i, not routed)
    * - ``check-sram-clock`` (A)
      - 41.5 to 65.8 ps (route-2's tree; the check was added after release 1.0)
      - 40.9 to 55.7 ps, passes (B 43.4 to 57.0 ps)

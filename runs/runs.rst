@@ -506,3 +506,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Closure of the A-stepping
+   * - dens-8h
+     - 7e5abd9 and ``scripts/dens8_cts_post.tcl`` (padding by width)
+     - dens-8a with the cells of bins over 60% padded by 0.27 of their width a side: 76.7% at the tree, cells pushed into the next unpadded bins; 77.2% at global route
+     - +0.6 (global route, estimate)
+     - 0
+     - +6.8 (tree)
+     - 0
+     - 
+     - 
+     - Closure of the A-stepping
+   * - dens-8i
+     - 7e5abd9 and ``scripts/dens8_cts_post.tcl`` (padding by width)
+     - dens-8a with the cells of bins over 55% padded by 0.27 of their width a side (52,385 cells): ``check-utilization`` passes at the tree (65.7%) and at global route (67.8%, no overflow, wire length 821,490 um, 94 hold buffers at the stage); candidate for the next A-stepping, not taken into release 1.1
+     - +1.1 (global route, estimate)
+     - 0
+     - +5.3 (tree)
+     - 0
+     - 
+     - 
+     - Closure of the A-stepping

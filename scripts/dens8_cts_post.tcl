@@ -6,6 +6,8 @@
 # script runs as make runs it. With DENS8_SPREAD_PCT set, every movable cell off the clock network in a
 # 10 um bin (die grid, as check-utilization's) over that share of its row area is then padded by
 # DENS8_SPREAD_SITES sites a side and the placement legalized again, and the worst slacks are reported.
+# With DENS8_SPREAD_FRACTION set instead of DENS8_SPREAD_SITES, each such cell is padded a side by that
+# fraction of its own width (at least one site), so that flops grow as much as small cells do.
 set master_name $::env(DENS8_GATED_BUFFER)
 set master [[ord::get_db] findMaster $master_name]
 if {$master eq "NULL"} { utl::error FLW 960 "dens8: no master $master_name" }
@@ -31,7 +33,10 @@ source $::env(CABAC_FLOW_DIR)/cts_post.tcl
 if {[info exists ::env(DENS8_SPREAD_PCT)] && $::env(DENS8_SPREAD_PCT) ne ""} {
   set block [ord::get_db_block]
   set limit [expr {$::env(DENS8_SPREAD_PCT) / 100.0}]
-  set sites $::env(DENS8_SPREAD_SITES)
+  set fraction [expr {[info exists ::env(DENS8_SPREAD_FRACTION)] && $::env(DENS8_SPREAD_FRACTION) ne "" ? $::env(DENS8_SPREAD_FRACTION) : ""}]
+  set sites [expr {$fraction eq "" ? $::env(DENS8_SPREAD_SITES) : 0}]
+  set pad_text [expr {$fraction eq "" ? "$sites sites" : "$fraction of its width"}]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set bin [expr {round(10.0 * $dbu)}]
   # Row area and cell area per bin
   proc ::dens8_add {arrayname x0 y0 x1 y1 bin} {
@@ -79,9 +84,12 @@ if {[info exists ::env(DENS8_SPREAD_PCT)] && $::env(DENS8_SPREAD_PCT) ne ""} {
     set key "[expr {(([$b xMin] + [$b xMax]) / 2) / $bin}],[expr {(([$b yMin] + [$b yMax]) / 2) / $bin}]"
     if {$key in $dense} { lappend padded $inst }
   }
-  utl::info FLW 964 "dens8: [llength $dense] bins over $::env(DENS8_SPREAD_PCT)% of their row area, [llength $padded] cells in them padded by $sites sites a side"
+  utl::info FLW 964 "dens8: [llength $dense] bins over $::env(DENS8_SPREAD_PCT)% of their row area, [llength $padded] cells in them padded by $pad_text a side"
   if {[llength $padded]} {
-    foreach inst $padded { dpl::set_padding_inst $inst $sites $sites }
+    foreach inst $padded {
+      set pad [expr {$fraction eq "" ? $sites : max(1, int(round($fraction * [[$inst getMaster] getWidth] / double($site_width))))}]
+      dpl::set_padding_inst $inst $pad $pad
+    }
     detailed_placement
     foreach inst $padded { dpl::set_padding_inst $inst 0 0 }
     estimate_parasitics -placement

@@ -2,7 +2,9 @@
 # Density trial dens-8 (run record Closure of the A-stepping, Density, eighth attempt), run by hand from
 # the checkout's root, never by make: copies the flow's results up to a stage from a routed build folder
 # into a trial folder, and runs ORFS from there to the tree with the trial's settings. DENS8_GATED_BUFFER
-# (environment) names the gated sub-trees' buffer master (scripts/dens8_cts_post.tcl).
+# (environment) names the gated sub-trees' buffer master, DENS8_SPREAD_PCT with DENS8_SPREAD_SITES or
+# DENS8_SPREAD_FRACTION the spreading (scripts/dens8_cts_post.tcl), and DENS8_TARGET the ORFS target at
+# which the run stops (cts, or grt for global route; dens-8f, dens-8h and dens-8i ran grt after cts).
 #   scripts/dens8_run.sh FROM_WORK TRIAL_WORK FIRST_STAGE THREADS [ORFS variables ...]
 # FIRST_STAGE is place (from 3_2_place_iop.odb: global placement onwards) or cts (from 3_place.odb).
 set -euo pipefail
@@ -24,4 +26,4 @@ exec make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" DESIGN
   WORK_HOME="$trial" NUM_CORES="$threads" \
   POST_CTS_TCL="$(pwd)/scripts/dens8_cts_post.tcl" \
   CTS_ARGS="-sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_R -dont_use_dummy_load" \
-  "$@" cts
+  "$@" "${DENS8_TARGET:-cts}"
