@@ -5,6 +5,27 @@
 # register tree after it, and the earlier tree is delayed at its root (cts_post.tcl).
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# No dummy loads: the builder's clkload cells balanced the gated sub-trees with area in the densest
+# bins (run record Closure of the A-stepping, Density, eighth attempt). CTS_ARGS replaces the
+# builder's arguments, so the buffer list is given again.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
+# The gated clocks' sub-trees take a smaller buffer after the tree (cts_post.tcl).
+export CABAC_GATED_TREE_BUFFER ?= BUFx4f_ASAP7_75t_R
+# An SRAM clock pin that the tap search leaves outside its aim tries these masters for its buffer
+# (cts_post.tcl), down to BUFx6f for the pin's 25 fF.
+export CABAC_SRAM_TRIM_MASTERS ?= BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+# The matching's last step tries these masters for the chain's last buffer (cts_post.tcl).
+export CABAC_MATCH_TRIM_MASTERS ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+	BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# Spreading of the dense bins (spread.tcl, whose header gives each parameter): its passes,
+# threshold, goal, padding, rounds, the tree's share before the tree and the B-stepping's reserve.
+export CABAC_SPREAD_WHERE ?= tree repair
+export CABAC_SPREAD_PCT ?= 55
+export CABAC_SPREAD_GOAL ?= 65
+export CABAC_SPREAD_FRACTION ?= 0.27
+export CABAC_SPREAD_ROUNDS ?= 3
+export CABAC_SPREAD_TREE ?= 0.12
+export CABAC_SPREAD_RESERVE ?= $(FLOW_DIR)/spread_reserve.txt
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

@@ -1,6 +1,25 @@
 # After the tree: SRAM clocks hung on the register tree, the two trees' insertion matched,
 # budgets from the built tree, then timing repair at both corners
 
+# The gated clocks' sub-trees: the tree builder takes one buffer list for both trees, and its
+# BUFx12 drives six to fourteen flops a leaf and eight leaves a root there. Those buffers become
+# CABAC_GATED_TREE_BUFFER (empty: kept), half the area in the bands beside the macro rows (run record
+# Closure of the A-stepping, Density, eighth attempt).
+if {[info exists ::env(CABAC_GATED_TREE_BUFFER)] && $::env(CABAC_GATED_TREE_BUFFER) ne ""} {
+  set gated_master [[ord::get_db] findMaster $::env(CABAC_GATED_TREE_BUFFER)]
+  if {$gated_master eq "NULL"} { utl::error FLW 770 "no master $::env(CABAC_GATED_TREE_BUFFER) for the gated sub-trees" }
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || ![string match *gated_clk* [[$out getNet] getName]]} continue
+    if {![$inst swapMaster $gated_master]} { utl::error FLW 772 "[$inst getName] cannot take $::env(CABAC_GATED_TREE_BUFFER)" }
+    incr swapped
+  }
+  if {!$swapped} { utl::error FLW 773 "no gated sub-tree buffer found" }
+  utl::info FLW 774 "$swapped gated sub-tree buffers are now $::env(CABAC_GATED_TREE_BUFFER)"
+}
+
 # ORFS has dropped SDC_FILE by now, so the constraints come from our own variable. With
 # ::clock_tree_built set, the SDC propagates the clocks and counts the port budgets from the
 # registers' mean arrival (at_mean_arrival).
@@ -8,6 +27,12 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(CABAC_SDC)
 estimate_parasitics -placement
+
+# Spreading after the tree builder, before the SRAM tap search and the matching (flow/spread.tcl)
+if {[info exists ::env(CABAC_SPREAD_WHERE)] && "tree" in $::env(CABAC_SPREAD_WHERE)} {
+  source $::env(CABAC_FLOW_DIR)/spread.tcl
+  ::cabac_spread tree
+}
 
 source $::env(CABAC_FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
@@ -228,6 +253,31 @@ foreach tap $taps {
   $input disconnect
   $input connect [lindex $best 0]
 }
+# The tree's levels leave gaps between the taps' arrivals (on spread-9's placement, one register-file
+# pin found taps 6.6 ps early or 8 ps late, none nearer). A pin still outside the aim tries each
+# master of CABAC_SRAM_TRIM_MASTERS for its buffer and keeps the nearest.
+set sram_trim [expr {[info exists ::env(CABAC_SRAM_TRIM_MASTERS)] ? $::env(CABAC_SRAM_TRIM_MASTERS) : ""}]
+if {[llength $sram_trim]} {
+  ::cabac_tap_estimate
+  foreach tap $taps {
+    set buffer [dict get $tap buffer]
+    set error [expr {[dict get [::cabac_arrival [dict get $tap pin] clk_core] $slow] - $desired}]
+    if {abs($error) < $::cabac_tap_tolerance} continue
+    set kept [list [[$buffer getMaster] getName] $error]
+    foreach name $sram_trim {
+      if {$name eq [[$buffer getMaster] getName]} continue
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} { utl::error FLW 784 "no master $name for the SRAM clock buffers" }
+      $buffer swapMaster $master
+      ::cabac_tap_estimate
+      set trial [expr {[dict get [::cabac_arrival [dict get $tap pin] clk_core] $slow] - $desired}]
+      utl::info FLW 785 "[dict get $tap pin] with its buffer as $name: [::cabac_ps $trial] ps from the target"
+      if {abs($trial) < abs([lindex $kept 1])} { set kept [list $name $trial] }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $kept 0]]
+    utl::info FLW 786 "[dict get $tap pin]: buffer kept as [lindex $kept 0], [::cabac_ps [lindex $kept 1]] ps from the target"
+  }
+}
 if {[llength $::cabac_tap_rc]} {
   ::cabac_tap_estimate
   set tap_means [::cabac_mean clk_core]
@@ -269,6 +319,13 @@ proc ::cabac_worst_gap {gaps} {
   dict for {corner gap} $gaps { set worst [expr {max($worst, abs($gap))}] }
   return $worst
 }
+# Each buffer is legalized before the gap is measured: measured where it was dropped, at the port
+# on top of the others, dens-8i's nine ended 14.1 ps past the match once legalized.
+proc ::cabac_measure_gap {} {
+  detailed_placement
+  estimate_parasitics -placement
+  return [::cabac_tree_gap]
+}
 for {set step 0} {$step < 24} {incr step} {
   if {[::cabac_worst_gap $gaps] < 8e-12} break
   set port [$::cabac_block findBTerm $early_port]
@@ -289,9 +346,8 @@ for {set step 0} {$step < 24} {incr step} {
   [$buffer findITerm Y] connect $delay_net
   $buffer setLocation [$port_box xMin] [$port_box yMin]
   $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
   set before $gaps
-  set gaps [::cabac_tree_gap]
+  set gaps [::cabac_measure_gap]
   # One buffer too many: take it out again. The first stays, for the wire's slew, even where it
   # speeds the tree up (it drives the wire harder than the port's BUFx4 did).
   if {$step > 0 && [::cabac_worst_gap $gaps] > [::cabac_worst_gap $before]} {
@@ -301,11 +357,29 @@ for {set step 0} {$step < 24} {incr step} {
       $load connect $port_net
     }
     odb::dbNet_destroy $delay_net
-    estimate_parasitics -placement
-    set gaps [::cabac_tree_gap]
+    set gaps [::cabac_measure_gap]
     break
   }
   incr root_buffers
+}
+# The last step, finer: a BUFx2 is about 21 ps at SS. The chain's last buffer (the one at the port)
+# tries each master of CABAC_MATCH_TRIM_MASTERS and keeps the one that leaves the smallest gap.
+utl::info FLW 775 "$root_buffers root buffers on the earlier tree before the last step: [::cabac_gap_text $gaps]"
+set trim_masters [expr {[info exists ::env(CABAC_MATCH_TRIM_MASTERS)] ? $::env(CABAC_MATCH_TRIM_MASTERS) : ""}]
+if {$root_buffers > 1 && [llength $trim_masters] && [::cabac_worst_gap $gaps] >= 3e-12} {
+  set last [$::cabac_block findInst cabac_${early_port}_delay_[expr {$root_buffers - 1}]]
+  set best [list [[$last getMaster] getName] $gaps]
+  foreach name $trim_masters {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { utl::error FLW 776 "no master $name for the matching's last step" }
+    if {$name eq [[$last getMaster] getName]} continue
+    $last swapMaster $master
+    set trial [::cabac_measure_gap]
+    utl::info FLW 777 "last step as $name: [::cabac_gap_text $trial]"
+    if {[::cabac_worst_gap $trial] < [::cabac_worst_gap [lindex $best 1]]} { set best [list $name $trial] }
+  }
+  $last swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  utl::info FLW 778 "last step kept as [lindex $best 0]"
 }
 global_connect
 detailed_placement
@@ -351,3 +425,16 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Spreading after repair, with the clock cells and the flops held (flow/spread.tcl). The moves can
+# cost setup (a trial from spread-9's tree at four rounds: -70.3 ps), so timing is repaired again,
+# with the flow's margins, and the bins counted once more.
+if {[info exists ::env(CABAC_SPREAD_WHERE)] && "repair" in $::env(CABAC_SPREAD_WHERE)} {
+  source $::env(CABAC_FLOW_DIR)/spread.tcl
+  ::cabac_spread repair
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  ::cabac_spread_densest "after repair and the repair that follows it"
+}

@@ -25,3 +25,10 @@ if {[llength $::cabac_sram_clocks] != 17} {
   utl::error FLW 781 "expected 17 SRAM clock pins (13 macros), found [llength $::cabac_sram_clocks]"
 }
 utl::info FLW 782 "[llength $::cabac_sram_clocks] SRAM clock pins taken off the clock nets before the tree"
+
+# Spreading before the tree, so that the tree and the SRAM tap search see the flops where they stay
+# (flow/spread.tcl)
+if {[info exists ::env(CABAC_SPREAD_WHERE)] && "before-tree" in $::env(CABAC_SPREAD_WHERE)} {
+  source $::env(CABAC_FLOW_DIR)/spread.tcl
+  ::cabac_spread before-tree
+}

@@ -1,5 +1,7 @@
 # Density trial dens-8 (run record Closure of the A-stepping, Density, eighth attempt): a POST_CTS_TCL
-# for a copy of the build folder, run by scripts/dens8_run.sh, never by make. After the tree, every
+# for a copy of the build folder, run by scripts/dens8_run.sh, never by make. Kept as the record of that
+# trial: the flow's own step is flow/spread.tcl, and the gated sub-trees' buffers are swapped in
+# flow/cts_post.tcl (release 1.2). After the tree, every
 # buffer of a gated clock's sub-tree (a clkbuf* whose output net is a gated clock's) takes the master
 # DENS8_GATED_BUFFER, sized for a sub-tree's load (six to fourteen flops a leaf, eight leaves a root)
 # instead of the BUFx12 that the tree builder uses for both trees; then the flow's own post-tree

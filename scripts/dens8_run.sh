@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Density trial dens-8 (run record Closure of the A-stepping, Density, eighth attempt), run by hand from
-# the checkout's root, never by make: copies the flow's results up to a stage from a routed build folder
+# the checkout's root, never by make. Kept as the record of that trial: the flow's own spreading step is
+# flow/spread.tcl (release 1.2), and its trials ran with scripts/tree_trial.sh. This script
+# copies the flow's results up to a stage from a routed build folder
 # into a trial folder, and runs ORFS from there to the tree with the trial's settings. DENS8_GATED_BUFFER
 # (environment) names the gated sub-trees' buffer master, DENS8_SPREAD_PCT with DENS8_SPREAD_SITES or
 # DENS8_SPREAD_FRACTION the spreading (scripts/dens8_cts_post.tcl), and DENS8_TARGET the ORFS target at
