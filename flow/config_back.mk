@@ -18,12 +18,14 @@ export CABAC_SRAM_TRIM_MASTERS ?= BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx10
 export CABAC_MATCH_TRIM_MASTERS ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
 	BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 # Spreading of the dense bins (spread.tcl, whose header gives each parameter): its passes,
-# threshold, goal, padding, rounds, the tree's share before the tree and the B-stepping's reserve.
+# threshold, goal, padding, rounds (one after the tree builder: more cost 315 ps of setup in the
+# A-stepping's first try; three after repair), the tree's share before the tree and the reserve.
 export CABAC_SPREAD_WHERE ?= tree repair
 export CABAC_SPREAD_PCT ?= 55
 export CABAC_SPREAD_GOAL ?= 65
 export CABAC_SPREAD_FRACTION ?= 0.27
-export CABAC_SPREAD_ROUNDS ?= 3
+export CABAC_SPREAD_ROUNDS ?= 1
+export CABAC_SPREAD_REPAIR_ROUNDS ?= 3
 export CABAC_SPREAD_TREE ?= 0.12
 export CABAC_SPREAD_RESERVE ?= $(FLOW_DIR)/spread_reserve.txt
 export CTS_SNAPSHOTS = 1

@@ -253,30 +253,47 @@ foreach tap $taps {
   $input disconnect
   $input connect [lindex $best 0]
 }
-# The tree's levels leave gaps between the taps' arrivals (on spread-9's placement, one register-file
-# pin found taps 6.6 ps early or 8 ps late, none nearer). A pin still outside the aim tries each
-# master of CABAC_SRAM_TRIM_MASTERS for its buffer and keeps the nearest.
+# Each pin's best tap was measured while the other pins' buffers hung elsewhere; with all of them on
+# their best taps, some pins end up farther from the aim (the A-stepping of release 1.2, first try:
+# 18.0 ps late). A pin outside the aim, measured with all the others in place and its own parasitics
+# estimated afresh, tries again its eight best-predicted taps, then each master of
+# CABAC_SRAM_TRIM_MASTERS for its buffer, and keeps the nearest.
 set sram_trim [expr {[info exists ::env(CABAC_SRAM_TRIM_MASTERS)] ? $::env(CABAC_SRAM_TRIM_MASTERS) : ""}]
-if {[llength $sram_trim]} {
+proc ::cabac_tap_error {tap desired slow} {
   ::cabac_tap_estimate
-  foreach tap $taps {
-    set buffer [dict get $tap buffer]
-    set error [expr {[dict get [::cabac_arrival [dict get $tap pin] clk_core] $slow] - $desired}]
-    if {abs($error) < $::cabac_tap_tolerance} continue
-    set kept [list [[$buffer getMaster] getName] $error]
-    foreach name $sram_trim {
-      if {$name eq [[$buffer getMaster] getName]} continue
-      set master [[ord::get_db] findMaster $name]
-      if {$master eq "NULL"} { utl::error FLW 784 "no master $name for the SRAM clock buffers" }
-      $buffer swapMaster $master
-      ::cabac_tap_estimate
-      set trial [expr {[dict get [::cabac_arrival [dict get $tap pin] clk_core] $slow] - $desired}]
-      utl::info FLW 785 "[dict get $tap pin] with its buffer as $name: [::cabac_ps $trial] ps from the target"
-      if {abs($trial) < abs([lindex $kept 1])} { set kept [list $name $trial] }
-    }
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $kept 0]]
-    utl::info FLW 786 "[dict get $tap pin]: buffer kept as [lindex $kept 0], [::cabac_ps [lindex $kept 1]] ps from the target"
+  return [expr {[dict get [::cabac_arrival [dict get $tap pin] clk_core] $slow] - $desired}]
+}
+foreach tap $taps {
+  set buffer [dict get $tap buffer]
+  set input [$buffer findITerm A]
+  set error [::cabac_tap_error $tap $desired $slow]
+  if {abs($error) < $::cabac_tap_tolerance} continue
+  set kept [list [$input getNet] [[$buffer getMaster] getName] $error]
+  set ranked {}
+  foreach row [::cabac_rank_taps $candidates [dict get $tap offset] [dict get $tap x] [dict get $tap y] {}] {
+    lappend ranked [list {*}$row [expr {abs([lindex $row 3] - $desired)}]]
   }
+  foreach row [lrange [lsort -real -index 4 $ranked] 0 7] {
+    set net [lindex $row 0]
+    if {$net eq [lindex $kept 0]} continue
+    $input disconnect
+    $input connect $net
+    set trial [::cabac_tap_error $tap $desired $slow]
+    if {abs($trial) < abs([lindex $kept 2])} { set kept [list $net [lindex $kept 1] $trial] }
+  }
+  $input disconnect
+  $input connect [lindex $kept 0]
+  foreach name $sram_trim {
+    if {$name eq [lindex $kept 1]} continue
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { utl::error FLW 784 "no master $name for the SRAM clock buffers" }
+    $buffer swapMaster $master
+    set trial [::cabac_tap_error $tap $desired $slow]
+    utl::info FLW 785 "[dict get $tap pin] with its buffer as $name: [::cabac_ps $trial] ps from the target"
+    if {abs($trial) < abs([lindex $kept 2])} { set kept [list [lindex $kept 0] $name $trial] }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $kept 1]]
+  utl::info FLW 786 "[dict get $tap pin]: [::cabac_ps $error] ps from the target with all taps in place; kept on [[lindex $kept 0] getName] with a [lindex $kept 1], [::cabac_ps [lindex $kept 2]] ps"
 }
 if {[llength $::cabac_tap_rc]} {
   ::cabac_tap_estimate

@@ -15,7 +15,8 @@
 #   CABAC_SPREAD_PCT       threshold, percent of a bin's free area (rows less hard blockages)
 #   CABAC_SPREAD_GOAL      goal, percent: the later rounds pad more the cells of the bins over it
 #   CABAC_SPREAD_FRACTION  padding a side, as a fraction of the cell's width
-#   CABAC_SPREAD_ROUNDS    most rounds
+#   CABAC_SPREAD_ROUNDS    most rounds of the passes before-tree and tree
+#   CABAC_SPREAD_REPAIR_ROUNDS  most rounds of the pass repair
 #   CABAC_SPREAD_WHERE     the passes, a list of (empty: none)
 #                            before-tree  at the end of placement, nothing held (cts_pre.tcl)
 #                            tree         after the tree builder and before the SRAM tap search and
@@ -34,7 +35,7 @@ proc ::cabac_spread {stage {where ""}} {
   if {$where eq ""} {
     set where [dict get {before-tree "before the tree" tree "after the tree builder" repair "after repair"} $stage]
   }
-  foreach name {PCT GOAL FRACTION ROUNDS TREE RESERVE} {
+  foreach name {PCT GOAL FRACTION ROUNDS REPAIR_ROUNDS TREE RESERVE} {
     if {![info exists ::env(CABAC_SPREAD_$name)]} {
       utl::error FLW 940 "spreading: CABAC_SPREAD_$name is not set"
     }
@@ -42,7 +43,7 @@ proc ::cabac_spread {stage {where ""}} {
   set limit [expr {$::env(CABAC_SPREAD_PCT) / 100.0}]
   set goal [expr {$::env(CABAC_SPREAD_GOAL) / 100.0}]
   set fraction $::env(CABAC_SPREAD_FRACTION)
-  set rounds $::env(CABAC_SPREAD_ROUNDS)
+  set rounds [expr {$stage eq "repair" ? $::env(CABAC_SPREAD_REPAIR_ROUNDS) : $::env(CABAC_SPREAD_ROUNDS)}]
   set hold [dict get {before-tree {} tree {clock} repair {clock flops}} $stage]
   set tree_share [expr {$stage eq "before-tree" ? $::env(CABAC_SPREAD_TREE) : 0}]
   set block [ord::get_db_block]
@@ -186,10 +187,10 @@ proc ::cabac_spread {stage {where ""}} {
 
 # The densest bin and the bins over the goal, as the rounds count them, and the worst slacks
 proc ::cabac_spread_densest {where} {
-  set saved $::env(CABAC_SPREAD_ROUNDS)
-  set ::env(CABAC_SPREAD_ROUNDS) 0
+  set saved $::env(CABAC_SPREAD_REPAIR_ROUNDS)
+  set ::env(CABAC_SPREAD_REPAIR_ROUNDS) 0
   ::cabac_spread repair $where
-  set ::env(CABAC_SPREAD_ROUNDS) $saved
+  set ::env(CABAC_SPREAD_REPAIR_ROUNDS) $saved
 }
 
 # cell, tap, or other (fill, decap, spacer), as check-utilization sorts them

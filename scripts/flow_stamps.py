@@ -28,7 +28,7 @@ STAGES = [
                    "flow/scan_reorder.tcl", "flow/spread.tcl", "flow/spread_reserve.txt",
                    "$CABAC_TAP_CLOCK_RC", "$CABAC_TAP_TOLERANCE_PS", "$CABAC_GATED_TREE_BUFFER",
                    "$CABAC_MATCH_TRIM_MASTERS", "$CABAC_SRAM_TRIM_MASTERS", "$CABAC_SPREAD_WHERE", "$CABAC_SPREAD_PCT", "$CABAC_SPREAD_GOAL",
-                   "$CABAC_SPREAD_FRACTION", "$CABAC_SPREAD_ROUNDS",
+                   "$CABAC_SPREAD_FRACTION", "$CABAC_SPREAD_ROUNDS", "$CABAC_SPREAD_REPAIR_ROUNDS",
                    "$CABAC_SPREAD_TREE", "$CABAC_SPREAD_RESERVE"]),
     ("grt", ["5_1_", "route.guide"], ["flow/grt_pre.tcl"]),
     ("route", ["5_2_", "5_3_", "5_route"], []),
