@@ -30,7 +30,7 @@ STAGES = [
                    "$CABAC_MATCH_TRIM_MASTERS", "$CABAC_SRAM_TRIM_MASTERS", "$CABAC_SPREAD_WHERE", "$CABAC_SPREAD_PCT", "$CABAC_SPREAD_GOAL",
                    "$CABAC_SPREAD_FRACTION", "$CABAC_SPREAD_ROUNDS", "$CABAC_SPREAD_REPAIR_ROUNDS",
                    "$CABAC_SPREAD_TREE", "$CABAC_SPREAD_RESERVE"]),
-    ("grt", ["5_1_", "route.guide"], ["flow/grt_pre.tcl"]),
+    ("grt", ["5_1_", "route.guide"], ["flow/grt_pre.tcl", "flow/grt_post.tcl"]),
     ("route", ["5_2_", "5_3_", "5_route"], []),
     ("finish", ["6_"], ["flow/final_pre.tcl"]),
 ]

@@ -3,7 +3,8 @@
 # checkout's root, never by make: copies the flow's results up to placement from a build folder
 # into a trial folder, dated in stage order, and runs ORFS's tree stage there with the flow's own
 # configuration and the ORFS variables given (CABAC_SPREAD_WHERE and the rest of flow/spread.tcl's
-# parameters). TARGET (environment) is cts, or grt to go on to global route.
+# parameters). TARGET (environment) is cts, or grt to go on to global route; FROM_STAGE (environment)
+# is place (the default: results up to placement are copied) or tree (up to the tree stage's).
 #   scripts/tree_trial.sh FROM_WORK TRIAL_WORK THREADS [ORFS variables ...]
 set -euo pipefail
 from=$1 trial=$2 threads=$3; shift 3
@@ -11,7 +12,9 @@ src=$from/results/asap7/cabac_top/base
 dst=$trial/results/asap7/cabac_top/base
 mkdir -p "$dst" "$trial/objects" "$trial/logs/asap7/cabac_top/base" "$trial/reports/asap7/cabac_top/base"
 cp -r "$from/objects/." "$trial/objects/"
-for prefix in clock_period.txt mem.json 1_ 2_ 3_; do
+prefixes="clock_period.txt mem.json 1_ 2_ 3_"
+[ "${FROM_STAGE:-place}" = tree ] && prefixes="$prefixes 4_"
+for prefix in $prefixes; do
   for f in "$src"/$prefix*; do [ -e "$f" ] && cp "$f" "$dst/" && touch "$dst/$(basename "$f")" && sleep 0.01; done
 done
 exec make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" DESIGN_CONFIG=flow/config.mk \
