@@ -19,8 +19,8 @@ export CABAC_MATCH_TRIM_MASTERS ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASA
 	BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 # Spreading of the dense bins (spread.tcl, whose header gives each parameter): its passes,
 # threshold, goal, padding, rounds (one after the tree builder: three cost 315 ps of setup in the
-# A-stepping's first try; five after repair and after global route, each repaired after it), the
-# tree's share before the tree and the reserve.
+# A-stepping's first try; five after repair, before and after global route, each repaired after
+# it), the tree's share before the tree and the reserve.
 export CABAC_SPREAD_WHERE ?= tree repair grt
 export CABAC_SPREAD_PCT ?= 55
 export CABAC_SPREAD_GOAL ?= 65
@@ -42,7 +42,9 @@ export CABAC_TAP_TOLERANCE_PS ?= 2
 export HOLD_SLACK_MARGIN = 14
 
 # Global and detailed routing
-# The spreading's last pass, after global route's repairs (grt_post.tcl)
+# Slew repair and a spreading pass before global route (grt_pre.tcl), and the spreading's last pass
+# after global route's repairs (grt_post.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # Clock nets route on M4 and above (also the platform's default), close to the M5 wires that the
 # tree was sized against.

@@ -438,14 +438,6 @@ foreach inst [$::cabac_block getInsts] {
 }
 report_clock_skew
 
-# The spreading stretches nets: global route's repair found 303 slew misses (719 buffers) in the
-# A-stepping's second try of release 1.2, and repair_design here on its tree database 179 (501
-# buffers). Repaired here, their buffers are spread with the rest by the pass after repair.
-if {[info exists ::env(CABAC_SPREAD_WHERE)] && "repair" in $::env(CABAC_SPREAD_WHERE)} {
-  repair_design_helper
-  detailed_placement
-  estimate_parasitics -placement
-}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
