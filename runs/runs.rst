@@ -526,3 +526,173 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Closure of the A-stepping
+   * - spread-1
+     - 0fa1475 with the step's drafts before aeb279b, in trial copies (``scripts/tree_trial.sh``)
+     - tap-3's placement, dens-8a's tree; spreading after repair with the clock cells and flops held, 55%: 73.2% at the tree, 11 bins over 70%; matching +1.5 ps (last buffer as BUFx4)
+     - +2.1 (tree, estimate)
+     - 0
+     - +13.3 (tree, FF)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-2
+     - as spread-1
+     - spreading before the tree, 55%, tree share 0.12: placed 66.2% to 62.6%; 81.0% at the tree at (0, 10), the hold repair's corner, bands 70.1%; SRAM estimate 39.8 to 63.9 ps
+     - +2.1 (tree, estimate)
+     - 0
+     - +14.0 (tree, FF)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-3
+     - as spread-1
+     - as spread-1 at 50%: 73.2%, 11 bins
+     - +2.1 (tree, estimate)
+     - 0
+     - +13.3 (tree, FF)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-4
+     - as spread-1
+     - as spread-2 at 50%: 80.9%, 3 bins
+     - +0.3 (tree, estimate)
+     - 0
+     - +14.0 (tree, FF)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-5
+     - as spread-1
+     - before the tree and after repair, 55% (tree share 0): 71.1%, 1 bin
+     - +3.0 (tree, estimate)
+     - 0
+     - +14.0 (tree, FF)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-6
+     - as spread-1
+     - as spread-5 with 0.4 of the width: legalization failed before the tree (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-7
+     - as spread-1
+     - as spread-5 at 50%: 72.0%, 1 bin; SRAM estimate 48.1 to 67.7 ps
+     - +2.9 (tree, estimate)
+     - 0
+     - +13.1 (tree, FF)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-8
+     - as spread-1
+     - as spread-1 with 0.5 of the width: 74.2%, 12 bins
+     - -608.8 (tree, estimate)
+     - 
+     - +14.0 (tree, FF)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-9
+     - as spread-1
+     - after the tree builder (tree held, flops free, before the tap search and matching) and after repair, 55%: 71.1% at (0, 10), 1 bin, bands 63 to 65%; flops moved 0.21 um on average, 4.10 um at most; matching +0.9 ps; SRAM estimate 45.2 to 61.8 ps; a probe with three rounds over a 65% goal after repair: 64.9%, setup -70.3 ps
+     - +0.2 (tree, estimate)
+     - 0
+     - +13.9 (tree, FF)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-10
+     - as spread-1
+     - as spread-9 at 50%: 71.0%, 1 bin
+     - +0.2 (tree, estimate)
+     - 0
+     - +13.9 (tree, FF)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-11
+     - 1b7fad2 in a trial copy
+     - a12-2's tree stage from placement with five rounds after repair and a 63% goal: 65.0% placed, 68.0% with the reserve, as three rounds at 65%; stopped before global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-12
+     - 440b6ca's ``flow/grt_post.tcl`` in a trial copy (three rounds)
+     - global route from a12-2's tree database with the pass after its repairs: 68.4% to 66.4% placed (70.9% to 69.5% with the reserve); density picture ``runs/img/spread-12-density.png``
+     - +2.1 (global route, estimate)
+     - 0
+     - +11.4 (global route)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - spread-13
+     - c648da5 in a trial copy
+     - a12-4's flow from global placement at ``PLACE_DENSITY`` 0.55, to global route (14 min 22 s): 63.1% placed, 64.7% with the reserve, 117 bins over 55% (a12-4: 164), wire length 856,001 um, 282 slew and 302 hold buffers at the stage; 1,986 hold buffers at the tree; SRAM estimate 48.1 to 61.4 ps
+     - +6.4 (global route, estimate)
+     - 0
+     - +14.0 (global route)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - a12-1
+     - aeb279b
+     - A-stepping, first try: three rounds after the tree builder cost 315 ps of setup and the SRAM taps ended up to 18 ps off their aim; stopped in the tree stage
+     - -315.3 (after the spreading)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - a12-2
+     - 1b7fad2
+     - A-stepping, second try: 65.0% at the tree (68.0% with the reserve); global route's repair added 719 slew and 64 hold buffers: 68.4% (70.9% with the reserve), wire length 838,385 um; stopped in detailed routing
+     - +1.9 (tree, estimate)
+     - 0
+     - +14.1 (tree)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - a12-3
+     - 440b6ca
+     - A-stepping, third try: ``repair_design`` in the tree stage's session crashed (signal 11, ``dbNetwork::findFlatDbNet``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - a12-4
+     - c648da5
+     - A-stepping, fourth try, ``make grt``: 64.8% at the tree (``check-utilization`` passes; 65.4% predicted for B); SRAM estimate 45.7 to 54.4 ps; global route: wire length 977,949 um, 1,491 slew and 108 hold buffers from its repair, 64.6% after the pass that follows (66.3% predicted for B); its incremental route after that pass stopped unfinished after 45 min
+     - +1.9 (tree, estimate)
+     - 0
+     - +14.2 (tree, FF)
+     - 
+     - 
+     - 
+     - Release 1.2

@@ -1,0 +1,232 @@
+Release 1.2
+===========
+
+Release 1.2 is to give both steppings the density that the B-stepping's ECO needs (Specification, B-stepping: no 10 um bin placed above 70% of its free area), on a new A-stepping and its B-stepping, with every check passing on both. Release 1.1 (bf58c14) left that limit as the one row of ``signoff/pending``: 85.6% in A and 87.3% in B. This record gives the review of the eighth attempt and the trials that followed it, the spreading step that ``make``'s flow now runs, and the runs of the new steppings. Releases 1.0 (1619c58) and 1.1 (bf58c14) are still built from their commits.
+
+Review of the eighth attempt
+----------------------------
+
+dens-8i (run record Closure of the A-stepping, Density, eighth attempt) padded every movable cell of the bins over 55% after the flow's whole post-tree work, the 13,170 scan flops included, and legalized again. Four points followed from reading it, and each is settled below.
+
+1. The flops moved after the tree builder had balanced the leaves on their old places and after the SRAM tap search had aimed the 17 SRAM clock pins from them, and nothing aimed again. The choice between spreading before the tree and spreading after it with the flops and the tree held was to be made from trials at the tree.
+2. With ``BUFx4f`` in the gated sub-trees, the matching of the two trees ended 14.1 ps past the match with nine root buffers (tap-3: 3.0 ps).
+3. dens-8i's 67.8% at global route left too little for the B-stepping, whose ECO added 1.7 points to the densest bin of release 1.1 and detailed routing about 0.4. The spreading was to be aimed at the B database, from where release 1.1's ECO put its cells.
+4. The spreading was to become a named step of ``make``'s flow, with its parameters and its own stamp.
+
+The trials (spread-1 to spread-10)
+----------------------------------
+
+Each trial copies tap-3's results up to ``3_place.odb`` from rel11's build into a trial folder and runs ORFS's tree stage there with the flow's own scripts as they stood in a copy of the checkout (``scripts/tree_trial.sh``, 3 or 4 threads, the spreading parameters on make's command line). Every trial builds the tree without dummy loads and gives the gated sub-trees' 576 buffers a ``BUFx4f`` (dens-8a's tree), and pads each cell of a bin over the threshold by 0.27 of its width a side. ``check-utilization`` judged each ``4_cts.odb``. The slacks, register means and skews below are from one session on each ``4_cts.odb`` with the clock wires estimated on M5 (so the means are about 30 ps later than the tap search's own estimate); the SRAM figures are the tap search's estimate (its fitted wire), the pins' offset before the register mean at SS.
+
+The first eight trials ran when the step's passes were named differently: "after-tree" with the clock cells and flops held is the pass now called ``repair``, and "both" is ``before-tree`` with it. spread-5 to spread-7 ran with no tree share (the default of that moment, 0), where spread-2 and spread-4 took 0.12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Passes, threshold
+     - Densest bin at the tree, bins over 70%
+     - Setup SS, hold FF at the tree (ps)
+     - Register means core, ctrl at SS (ps); setup skew core, ctrl (ps)
+     - Matching, root buffers (SS, FF ps)
+     - SRAM pins before the mean (ps)
+   * - spread-1
+     - repair (clock and flops held), 55%
+     - 73.2%, 11 (the bands beside the macro rows)
+     - +2.1, +13.3
+     - 408.4, 407.0; 243.3, 85.5
+     - 8, +1.5 / -0.8 (last buffer as ``BUFx4``)
+     - 44.7 to 55.0
+   * - spread-2
+     - before-tree, 55%, tree share 0.12
+     - 81.0% at (0, 10), 2 (the bands 70.1% at most)
+     - +2.1, +14.0
+     - 410.3, 412.9; 245.6, 80.3
+     - 9, -2.6 / -1.3
+     - 39.8 to 63.9
+   * - spread-3
+     - as spread-1, 50%
+     - 73.2%, 11
+     - +2.1, +13.3
+     - 408.4, 407.0; 243.3, 85.5
+     - 8, +1.5 / -0.8
+     - 44.7 to 55.0
+   * - spread-4
+     - as spread-2, 50%
+     - 80.9% at (0, 10), 3
+     - +0.3, +14.0
+     - 410.7, 412.9; 247.2, 80.3
+     - 9, -2.2 / -1.2
+     - 48.5 to 59.2
+   * - spread-5
+     - before-tree and repair, 55%
+     - 71.1%, 1
+     - +3.0, +14.0
+     - 409.5, 412.8; 245.3, 80.3
+     - 9, -2.7 / -1.5
+     - 42.1 to 54.1
+   * - spread-6
+     - as spread-5, padding 0.4 of the width
+     - legalization failed before the tree (DPL-0036)
+     -
+     -
+     -
+     -
+   * - spread-7
+     - as spread-5, 50%
+     - 72.0%, 1
+     - +2.9, +13.1
+     - 409.5, 412.9; 246.7, 80.3
+     - 9, -2.6 / -1.5
+     - 48.1 to 67.7
+   * - spread-8
+     - repair, 55%, padding 0.5 of the width
+     - 74.2% after the first round
+     - -608.8 after spreading
+     -
+     - 8, +1.5 / -0.8
+     - 44.7 to 55.0
+   * - spread-9
+     - tree (clock cells held, flops free) and repair, 55%
+     - 71.1% at (0, 10), 1 (the bands 63 to 65%)
+     - +0.2, +13.9
+     - 407.9, 407.0; 242.3, 85.5
+     - 8, +0.9 / -0.8 (``BUFx4``)
+     - 45.2 to 61.8
+   * - spread-10
+     - as spread-9, 50%
+     - 71.0% at (0, 10), 1
+     - +0.2, +13.9
+     - 407.9, 407.0; 242.3, 85.5
+     - 8, +0.9 / -0.8
+     - 45.2 to 61.8
+
+Before the tree, padding moves few cells far: the bands are dense over about 160 bins together, and the legalizer finds no room near them, so the densest placed bin goes from 66.2% to 62.6% however low the threshold (spread-2, spread-4) and a larger padding does not legalize (spread-6). The tree and the tree stage's hold repair then add their area on top of the spread cells: the bands end at 70.1% and the syntax ports' corner at (0, 10), where the repair puts its hold buffers after the spreading, at 81%. The tap search also aims worse there (39.8 to 63.9 ps, against tap-3's 47.2 to 54.6).
+
+After the tree with the flops and the tree held, only logic and repair buffers can move, and the flops with their tree fill 45 to 57% of the densest bins by themselves (flops 40.6 um2, tree 7.4 um2 of (120, 30) in spread-9, whose free area is about 100 um2): the bands stop at 72 to 73% (spread-1, spread-3), and a larger padding (spread-8) costs 600 ps of setup for a worse result. Both passes together (spread-5, spread-7) leave one bin at 71 to 72%.
+
+What the review leads to is a third place for the first pass: after the tree builder, with the tree held and the flops free, but before the SRAM tap search and the matching, so that both aim from the flops' last places (spread-9). The flops move little: of 13,170, 5,397 moved, by 0.21 um on average, 1.94 um at the 99th percentile and 4.10 um at most (the tree snapshot against ``4_cts.odb``), so the leaves' balance that the builder set stands within a few ps of wire. spread-9 leaves one bin over, the syntax ports' corner at 71.1% (flops 22.7, logic 16.3 and hold buffers 10.8 um2), where the hold repair after the first pass puts its buffers; the bands end at 63 to 65%.
+
+A probe from spread-9's ``4_cts.odb`` (the repair pass once more, 55% threshold, four rounds) gave the step its goal: the cells of the bins still over 65% (expected, with the reserve) get two, three and four times the padding in the later rounds. After three rounds the densest bin was 64.9% placed (68.0% with the reserve); a fourth moved cells into other bins (66.3%), and the moves cost setup (-70.3 ps after them). So the step stops at three rounds, and the flow repairs timing again after the repair pass.
+
+spread-12's density at global route, in 10 um bins (the same count as ``check-utilization``), shows the bands beside the macro rows and the middle of the core evened out at 55 to 66%, and the lighter bins left in the channels between macros and along the core's lower edge, which the legalizer's short moves do not reach:
+
+.. image:: img/spread-12-density.png
+   :alt: spread-12, density at global route
+
+The spreading step in the flow
+------------------------------
+
+``flow/spread.tcl`` is the step; its header gives the parameters, which ``flow/config_back.mk`` sets and the tree stage's content stamp names (``scripts/flow_stamps.py``), so that a change of any of them, or of the script or its reserve, rebuilds from the tree stage. ``scripts/dens8_*`` stay as dens-8's record, and say so.
+
+* Passes (``CABAC_SPREAD_WHERE = tree repair``): after the tree builder with the clock cells held, before the tap search and the matching (spread-9); and after the tree stage's repair with the clock cells and the flops held (spread-1), followed by the flow's repair once more and a count. ``before-tree`` stays available (spread-2), unused.
+* Threshold 55% (``CABAC_SPREAD_PCT``): dens-8i's, where 60% pushed cells into the next bins (dens-8h) and 50% changed nothing (spread-3, spread-10). Goal 65% (``CABAC_SPREAD_GOAL``), from the probe: at most three rounds (``CABAC_SPREAD_ROUNDS = 3``). Padding 0.27 of a cell's width a side (``CABAC_SPREAD_FRACTION``), dens-8i's; 0.4 and 0.5 failed (spread-6, spread-8).
+* Counting as ``check-utilization`` counts: standard and tap cells over the rows less hard blockages, bins under a quarter free left out, plus the reserve (``CABAC_SPREAD_RESERVE``).
+
+The B-stepping's reserve
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_bins.py`` read release 1.1's A and B databases and wrote ``flow/spread_reserve.txt``, the area that the ECO added in each bin:
+
+::
+
+   eco_bins: 2564 cells added (buffer 2481, hold buffer 83), 101 resized, 0 removed; 265.7 um2 net in 260 bins
+   eco_bins: bin (100, 70) um +4.14 um2
+   eco_bins: bin (60, 30) um +2.93 um2
+   eco_bins: bin (90, 40) um +2.92 um2
+   eco_bins: bin (100, 20) um +2.84 um2
+   eco_bins: bin (100, 30) um +2.81 um2
+
+Its ``predict`` form adds the reserve to an A database's bins. On release 1.1's A it predicts what release 1.1's B measured (the prediction's count against ``check-utilization``'s):
+
+::
+
+   eco_bins: predicted B-stepping densest bin 87.3% at (120, 30) um (A 85.6% there); 19 bins over 70%; A's densest 85.6%
+
+The prediction assumes that the new B-stepping's ECO puts its cells where release 1.1's did; the new A-stepping's placement differs by the spreading, so the measured B figure below is the judge.
+
+The matching's last step
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each delay buffer is now legalized before the gap is measured, and the chain's last buffer then tries ten masters (``CABAC_MATCH_TRIM_MASTERS``). On tap-3's tree, swapping its last ``BUFx2`` moved the gap at SS from +3.0 ps to between -5.0 (``BUFx4``) and +6.3 ps (``BUFx6f``), steps of 1 to 3 ps. In spread-1 and spread-9 it took the gap from +9.5 and +8.9 ps at SS to +1.5 and +0.9 ps, within tap-3's 3 ps; in the before-tree trials nine buffers ended within 2.7 ps without it.
+
+An SRAM clock pin whose tap leaves it outside the search's 2 ps aim now also tries five masters for its own buffer (``CABAC_SRAM_TRIM_MASTERS``, ``BUFx12f`` down to ``BUFx6f``): in spread-9 the register file's write clock of engine 1's first context bank found taps 6.6 ps early or 8 ps late and none nearer, and ended 61.8 ps before the mean by the search's estimate.
+
+The A-stepping's tries (a12-1 to a12-3)
+---------------------------------------
+
+Each try is ``make eco`` in the working checkout, on a ``build/`` that holds rel11's results up to placement (equal to tap-3's, and kept by their content stamps), so that the flow starts at the tree stage at the pinned 10 threads.
+
+* a12-1 (aeb279b): three spreading rounds after the tree builder (padding up to 0.81 of a cell's width in the bins over the goal) left the densest bin at 63.0% placed (65.5% with the reserve) and cost 315 ps of setup before the tap search (-315.3 ps, against -18.9 ps with one round at the same point). The tap search then left pins up to 18.0 ps off its aim once every tap was connected, which the buffer masters alone could not mend (each step of a master moved a pin 8 to 18 ps). Stopped in the tree stage; both changes went into 1b7fad2.
+* a12-2 (1b7fad2): one round after the builder (66.0%), the tap search's second look (every pin within 7.0 ps of its aim, 45.7 to 54.4 ps before the mean by its estimate, against tap-3's 47.2 to 54.6), matching +1.4 / -0.6 ps with the last buffer as a ``BUFx4``, 1,585 hold buffers, and three rounds after repair: 65.0% at the tree (``check-utilization`` passes; 68.0% with the reserve, at (100, 30)), setup +1.9 ps and hold +14.1 ps after the repair that follows the pass. Global route's repair then put 719 buffers on 285 nets for slew and 64 hold buffers, and the densest bin rose to 68.4% at (70, 20) (70.9% with the reserve, one bin over). Wire length 838,385 um (tap-3: 730,989 um). Detailed routing was stopped a few minutes in: a B-stepping with 0.9 points to spare at best was not worth two hours of routing.
+* a12-3 (440b6ca): a12-2's tree stage with ``repair_design`` before its repair (on a12-2's tree database, read afresh, it finds 179 slew misses and puts 501 buffers on 171 nets with placement estimates), five rounds after repair, and the pass after global route's repairs with five rounds. ``repair_design`` crashed in the tree stage's session (signal 11 in ``dbNetwork::findFlatDbNet`` under ``RepairDesign::repairDriver``), 36 min in, after the session's own net edits (SRAM taps, delay chain); a tool fault that stops the flow, worked round by moving the call, not by weakening the design.
+* a12-4 (c648da5): ``repair_design`` and a spreading pass (five rounds, clock cells and flops held) in a hook before global route (``flow/grt_pre.tcl``), in the global route stage's fresh session, where the stage's own ``repair_design`` ran in a12-2; five rounds after repair and after global route's repairs. Its figures are below.
+
+spread-11 ran a12-2's flow from placement at 4 threads with five rounds after repair and a 63% goal; spread-12 ran the pass after global route (``flow/grt_post.tcl``, three rounds) from a12-2's tree database: 68.4% to 66.4% placed (70.9% to 69.5% with the reserve), 6 more hold buffers in the repair after it, setup +2.1 ps and hold +11.4 ps on the global route's parasitics.
+
+a12-4 (c648da5), up to global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grt`` from 00:14 in the working checkout, at the pinned 10 threads. The tree stage took 51 min 15 s (the tap search's second look is most of the added time).
+
+Tree stage (``4_cts.odb``):
+
+::
+
+   [INFO FLW-0947] spreading after the tree builder, round 0: densest bin 73.5% placed, 76.6% expected; 159 bins over 55% and 28 over 65% expected
+   [INFO FLW-0947] spreading after the tree builder, round 1: densest bin 66.0% placed, 69.1% expected; 165 bins over 55% and 12 over 65% expected
+   [INFO FLW-0797] 8 root buffers on the earlier tree; clk_core minus clk_ctrl mean arrival now: slow 1.4 ps, fast -0.6 ps
+   [INFO RSZ-0032] Inserted 1585 hold buffers.
+   [INFO FLW-0947] spreading after repair, round 0: densest bin 79.7% placed, 80.5% expected; 167 bins over 55% and 22 over 65% expected
+   [INFO FLW-0947] spreading after repair, round 3: densest bin 65.0% placed, 68.0% expected; 169 bins over 55% and 17 over 65% expected
+   [INFO FLW-0947] spreading after repair, round 5: densest bin 64.8% placed, 65.4% expected; 165 bins over 55% and 2 over 65% expected
+   [INFO FLW-0950] spreading after repair: worst setup -362.6 ps, worst hold 12.5 ps over both corners
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   [INFO FLW-0950] spreading after repair and the repair that follows it: worst setup 1.9 ps, worst hold 14.2 ps over both corners
+
+* ``check-utilization`` on ``4_cts.odb``: PASS, 64.8%, 0 bins over 70%. ``eco_bins.py predict``: 65.4% at (40, 40) for the B-stepping.
+* Tap search (its estimate): the 17 SRAM clock pins 45.7 to 54.4 ps before the register mean at SS (tap-3: 47.2 to 54.6).
+* Flops moved by the pass after the tree builder (the tree snapshot ``4_1_pre_repair_hold_setup.odb`` against ``4_cts.odb``): 5,233 of 13,170, by 0.20 um on average, 1.94 um at the 99th percentile, 4.10 um at most.
+* One session on ``4_cts.odb`` with M5 clock wires: setup +1.9 ps (SS), hold +14.8 ps (SS) and +14.2 ps (FF); register means 408.5 and 407.0 ps (clk_core, clk_ctrl, SS); setup skew 242.5 and 85.5 ps.
+
+Global route stage (stopped before its end, see below):
+
+::
+
+   [INFO RSZ-0034] Found 487 slew violations.
+   [INFO RSZ-0038] Inserted 471 buffers in 296 nets.
+   [INFO FLW-0947] spreading before global route, round 5: densest bin 64.3% placed, 66.0% expected; 164 bins over 55% and 1 over 65% expected
+   [INFO GRT-0018] Total wirelength: 977949 um
+   [INFO RSZ-0034] Found 819 slew violations.
+   [INFO RSZ-0038] Inserted 1491 buffers in 732 nets.
+   [INFO RSZ-0032] Inserted 108 hold buffers.
+   [INFO FLW-0947] spreading after global route, round 0: densest bin 66.9% placed, 68.6% expected; 168 bins over 55% and 24 over 65% expected
+   [INFO FLW-0947] spreading after global route, round 5: densest bin 64.6% placed, 66.3% expected; 164 bins over 55% and 5 over 65% expected
+   [INFO FLW-0950] spreading after global route: worst setup -1.5 ps, worst hold 14.0 ps over both corners
+
+The slew repair before global route (on placement estimates, in the stage's fresh session) did not spare global route's own: the global route's parasitics found 819 misses, and its repair put 1,491 buffers on 732 nets (a12-2: 719 on 285). Wire length is 977,949 um, 34% over tap-3's 730,989 um and 17% over a12-2's: the later padding rounds stretch nets, and the repairs then buffer them. After the pass, the stage routes the moved nets incrementally (``global_route -end_incremental``); that step ran single-threaded from about 01:32 until the run was stopped at 02:17 (45 min) so that the session could land between runs, where the stage's own incremental steps take seconds: the pass moves most cells. So a12-4 has no global route database; its tree stage is built and stamped. spread-13 ran the same step in seconds (fewer cells moved). A full global route after the pass, in place of the incremental one, is the other thing to try for that time.
+
+spread-13: a12-4's flow at ``PLACE_DENSITY`` 0.55
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial copy at c648da5 (``FROM_STAGE=global-place``: rel11's results up to the I/O placement, so that global placement, its repair and detailed placement run again at 0.55; the skip-I/O placement and the I/O placement stay those of 0.60), 4 threads, to global route:
+
+::
+
+   [INFO FLW-0947] spreading after the tree builder, round 1: densest bin 65.5% placed, 68.6% expected; 101 bins over 55% and 8 over 65% expected
+   [INFO FLW-0797] 9 root buffers on the earlier tree; clk_core minus clk_ctrl mean arrival now: slow -1.6 ps, fast -1.7 ps
+   [INFO RSZ-0032] Inserted 1986 hold buffers.
+   [INFO FLW-0947] spreading after repair, round 5: densest bin 66.4% placed, 67.8% expected; 112 bins over 55% and 1 over 65% expected
+   [INFO FLW-0947] spreading before global route, round 3: densest bin 62.8% placed, 64.9% expected; 113 bins over 55% and 0 over 65% expected
+   [INFO GRT-0018] Total wirelength: 856001 um
+   [INFO RSZ-0038] Inserted 282 buffers in 151 nets.
+   [INFO RSZ-0032] Inserted 302 hold buffers.
+   [INFO FLW-0947] spreading after global route's spreading and repair, round 0: densest bin 63.1% placed, 64.7% expected; 117 bins over 55% and 0 over 65% expected
+   [INFO FLW-0950] spreading after global route's spreading and repair: worst setup 6.4 ps, worst hold 14.0 ps over both corners
+
+Placement at 0.55 leaves fewer dense bins for the step (117 over 55% at global route, against a12-4's 164), so fewer cells move: global route's wire length is 856,001 um (a12-4: 977,949 um), its repair adds 282 slew buffers (a12-4: 1,491), and the whole stage took 14 min 22 s at 4 threads, the incremental route after the pass included. The densest bin ends at 63.1% placed and 64.7% predicted for the B-stepping, with setup +6.4 ps and hold +14.0 ps on the global route's parasitics. Against that: 401 more hold buffers in the tree stage (1,986), and the tap search's estimate puts one SRAM clock pin 61.4 ps before the mean (48.1 to 61.4 ps), outside the 40 to 60 ps window by its estimate, which missed extraction by up to 7.8 ps on route-2. Its density at global route (the middle of the core more even than spread-12's, the right-hand channels still light):
+
+.. image:: img/spread-13-density.png
+   :alt: spread-13, density at global route
+
+It is the lead for the next try of the A-stepping; it needs the place stage again (about 25 min at 10 threads) and a look at that pin.
