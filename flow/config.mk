@@ -69,7 +69,10 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-export PLACE_DENSITY = 0.60
+# 0.55 rather than 0.60 (run record Release 1.2, trial spread-13): the placer leaves fewer dense bins
+# for the spreading step (117 over 55% at global route, against 164 at 0.60 in the A-stepping's fourth
+# try), global route's wire falls from 977,949 to 856,001 um and its repair from 1,491 slew buffers to 282.
+export PLACE_DENSITY = 0.55
 # Hold and setup repair load nets after repair_design, and run cts-2 left 26 pins at 162 to
 # 196 ps (limit 160) at global route, so repair_design keeps 20% of the limit in hand.
 export SLEW_MARGIN = 20

@@ -106,6 +106,9 @@ foreach corner [dict keys $core_means] {
   if {[string match -nocase *slow* $corner] || [string match -nocase *ss* $corner]} { set slow $corner }
 }
 set desired [expr {[dict get $core_means $slow] - $::cabac_sram_early}]
+proc ::cabac_sram_target {slow} {
+  return [expr {[dict get [::cabac_mean clk_core] $slow] - $::cabac_sram_early}]
+}
 utl::info FLW 791 "clk_core mean register arrival [::cabac_ps [dict get $core_means $slow]] ps at $slow; SRAM clock target [::cabac_ps $desired] ps"
 
 # Candidate taps: nets of clk_core's own tree, no clock gate on the way, with their arrival
@@ -225,6 +228,9 @@ for {set round 0} {$round < 8} {incr round} {
   set taps $next
   if {!$pending} break
   ::cabac_tap_estimate
+  # Each SRAM clock buffer loads the tree net it taps, and taps high in the tree slow every register
+  # below them, so the register mean, and with it the target, is measured again each round.
+  set desired [::cabac_sram_target $slow]
 
   set next {}
   foreach tap $taps {
@@ -263,37 +269,49 @@ proc ::cabac_tap_error {tap desired slow} {
   ::cabac_tap_estimate
   return [expr {[dict get [::cabac_arrival [dict get $tap pin] clk_core] $slow] - $desired}]
 }
-foreach tap $taps {
-  set buffer [dict get $tap buffer]
-  set input [$buffer findITerm A]
-  set error [::cabac_tap_error $tap $desired $slow]
-  if {abs($error) < $::cabac_tap_tolerance} continue
-  set kept [list [$input getNet] [[$buffer getMaster] getName] $error]
-  set ranked {}
-  foreach row [::cabac_rank_taps $candidates [dict get $tap offset] [dict get $tap x] [dict get $tap y] {}] {
-    lappend ranked [list {*}$row [expr {abs([lindex $row 3] - $desired)}]]
-  }
-  foreach row [lrange [lsort -real -index 4 $ranked] 0 7] {
-    set net [lindex $row 0]
-    if {$net eq [lindex $kept 0]} continue
+# The target is measured again with every tap in place before each of two passes. In trial spread-13,
+# twelve of the 17 taps were on the tree's third level, whose buffers drive thousands of registers: engine 0's
+# second top-row SRAM, left 1.3 ps from the first target (320.1 ps), ended 58.3 ps before the mean measured
+# after the search, and the pins 48.1 to 61.4 ps before it by the search's own estimate.
+for {set look 0} {$look < 2} {incr look} {
+  ::cabac_tap_estimate
+  set desired [::cabac_sram_target $slow]
+  utl::info FLW 779 "SRAM tap search, look [expr {$look + 1}] with all taps in place: SRAM clock target [::cabac_ps $desired] ps"
+  set moved 0
+  foreach tap $taps {
+    set buffer [dict get $tap buffer]
+    set input [$buffer findITerm A]
+    set error [::cabac_tap_error $tap $desired $slow]
+    if {abs($error) < $::cabac_tap_tolerance} continue
+    incr moved
+    set kept [list [$input getNet] [[$buffer getMaster] getName] $error]
+    set ranked {}
+    foreach row [::cabac_rank_taps $candidates [dict get $tap offset] [dict get $tap x] [dict get $tap y] {}] {
+      lappend ranked [list {*}$row [expr {abs([lindex $row 3] - $desired)}]]
+    }
+    foreach row [lrange [lsort -real -index 4 $ranked] 0 7] {
+      set net [lindex $row 0]
+      if {$net eq [lindex $kept 0]} continue
+      $input disconnect
+      $input connect $net
+      set trial [::cabac_tap_error $tap $desired $slow]
+      if {abs($trial) < abs([lindex $kept 2])} { set kept [list $net [lindex $kept 1] $trial] }
+    }
     $input disconnect
-    $input connect $net
-    set trial [::cabac_tap_error $tap $desired $slow]
-    if {abs($trial) < abs([lindex $kept 2])} { set kept [list $net [lindex $kept 1] $trial] }
+    $input connect [lindex $kept 0]
+    foreach name $sram_trim {
+      if {$name eq [lindex $kept 1]} continue
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} { utl::error FLW 784 "no master $name for the SRAM clock buffers" }
+      $buffer swapMaster $master
+      set trial [::cabac_tap_error $tap $desired $slow]
+      utl::info FLW 785 "[dict get $tap pin] with its buffer as $name: [::cabac_ps $trial] ps from the target"
+      if {abs($trial) < abs([lindex $kept 2])} { set kept [list [lindex $kept 0] $name $trial] }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $kept 1]]
+    utl::info FLW 786 "[dict get $tap pin]: [::cabac_ps $error] ps from the target with all taps in place; kept on [[lindex $kept 0] getName] with a [lindex $kept 1], [::cabac_ps [lindex $kept 2]] ps"
   }
-  $input disconnect
-  $input connect [lindex $kept 0]
-  foreach name $sram_trim {
-    if {$name eq [lindex $kept 1]} continue
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} { utl::error FLW 784 "no master $name for the SRAM clock buffers" }
-    $buffer swapMaster $master
-    set trial [::cabac_tap_error $tap $desired $slow]
-    utl::info FLW 785 "[dict get $tap pin] with its buffer as $name: [::cabac_ps $trial] ps from the target"
-    if {abs($trial) < abs([lindex $kept 2])} { set kept [list [lindex $kept 0] $name $trial] }
-  }
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $kept 1]]
-  utl::info FLW 786 "[dict get $tap pin]: [::cabac_ps $error] ps from the target with all taps in place; kept on [[lindex $kept 0] getName] with a [lindex $kept 1], [::cabac_ps [lindex $kept 2]] ps"
+  if {!$moved} break
 }
 if {[llength $::cabac_tap_rc]} {
   ::cabac_tap_estimate
