@@ -289,7 +289,10 @@ for {set look 0} {$look < 2} {incr look} {
     foreach row [::cabac_rank_taps $candidates [dict get $tap offset] [dict get $tap x] [dict get $tap y] {}] {
       lappend ranked [list {*}$row [expr {abs([lindex $row 3] - $desired)}]]
     }
+    # Each trial estimates the whole design's parasitics again (about 15 s at 4 threads in trial
+    # spread-14), so the search stops at the first tap or master within the aim.
     foreach row [lrange [lsort -real -index 4 $ranked] 0 7] {
+      if {abs([lindex $kept 2]) < $::cabac_tap_tolerance} break
       set net [lindex $row 0]
       if {$net eq [lindex $kept 0]} continue
       $input disconnect
@@ -300,6 +303,7 @@ for {set look 0} {$look < 2} {incr look} {
     $input disconnect
     $input connect [lindex $kept 0]
     foreach name $sram_trim {
+      if {abs([lindex $kept 2]) < $::cabac_tap_tolerance} break
       if {$name eq [lindex $kept 1]} continue
       set master [[ord::get_db] findMaster $name]
       if {$master eq "NULL"} { utl::error FLW 784 "no master $name for the SRAM clock buffers" }
