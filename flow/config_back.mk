@@ -37,6 +37,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # aim (tap-3, release 1.1). Empty and 4 ps (the M5 estimate) build release 1.0's tree.
 export CABAC_TAP_CLOCK_RC ?= 0.0097 0.15
 export CABAC_TAP_TOLERANCE_PS ?= 2
+# The two looks with all taps in place search again only for a pin more than 4 ps off: the taps and
+# buffer masters are about 3 to 5 ps apart, and each trial estimates the whole design (the release
+# build's first try of release 1.2 spent about 3 min a pin at 10 threads looking for 2 ps).
+export CABAC_TAP_LOOK_TOLERANCE_PS ?= 4
 # Hold at FF lost 8.8 ps between the global-route estimate and extraction on route-1 (+4.8 to
 # -4.0 ps, scan links from the ungated tree into gated branches), so repair aims 14 ps over.
 export HOLD_SLACK_MARGIN = 14

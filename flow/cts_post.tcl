@@ -269,10 +269,12 @@ proc ::cabac_tap_error {tap desired slow} {
   ::cabac_tap_estimate
   return [expr {[dict get [::cabac_arrival [dict get $tap pin] clk_core] $slow] - $desired}]
 }
-# The target is measured again with every tap in place before each of two passes. In trial spread-13,
-# twelve of the 17 taps were on the tree's third level, whose buffers drive thousands of registers: engine 0's
-# second top-row SRAM, left 1.3 ps from the first target (320.1 ps), ended 58.3 ps before the mean measured
-# after the search, and the pins 48.1 to 61.4 ps before it by the search's own estimate.
+# The target is measured again with every tap in place before each of two looks, and a pin more than
+# CABAC_TAP_LOOK_TOLERANCE_PS off searches again. In trial spread-13, twelve of the 17 taps were on
+# the tree's third level, whose buffers drive thousands of registers: engine 0's second top-row SRAM,
+# left 1.3 ps from the first target (320.1 ps), ended 58.3 ps before the mean measured after the
+# search, and the pins 48.1 to 61.4 ps before it by the search's own estimate.
+set ::cabac_look_tolerance [expr {([info exists ::env(CABAC_TAP_LOOK_TOLERANCE_PS)] && $::env(CABAC_TAP_LOOK_TOLERANCE_PS) ne "" ? $::env(CABAC_TAP_LOOK_TOLERANCE_PS) : 4) * 1e-12}]
 for {set look 0} {$look < 2} {incr look} {
   ::cabac_tap_estimate
   set desired [::cabac_sram_target $slow]
@@ -282,7 +284,7 @@ for {set look 0} {$look < 2} {incr look} {
     set buffer [dict get $tap buffer]
     set input [$buffer findITerm A]
     set error [::cabac_tap_error $tap $desired $slow]
-    if {abs($error) < $::cabac_tap_tolerance} continue
+    if {abs($error) < $::cabac_look_tolerance} continue
     incr moved
     set kept [list [$input getNet] [[$buffer getMaster] getName] $error]
     set ranked {}
