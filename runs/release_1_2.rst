@@ -230,3 +230,35 @@ Placement at 0.55 leaves fewer dense bins for the step (117 over 55% at global r
    :alt: spread-13, density at global route
 
 It is the lead for the next try of the A-stepping; it needs the place stage again (about 25 min at 10 threads) and a look at that pin.
+
+The SRAM target with the taps in place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+spread-13's one pin outside the window by the estimate came from the target, not the taps. The tap search fixes its target once, 50 ps before the register mean that it measures before any SRAM clock buffer hangs on the tree. In spread-13 twelve of the 17 taps were nets of the tree's third level (``clknet_3_*``), whose buffers drive thousands of registers, and each SRAM clock buffer on them loads them. The search's second look had left engine 0's second top-row SRAM 1.3 ps from the first target (320.1 ps), and the search's final estimate put it 58.3 ps before the mean measured after the search: every pin of spread-13 ended 0 to 11 ps earlier against the final mean than the look had left it, so the mean had moved later by several ps.
+
+The search now measures the mean again after each round, and before each of two looks with all taps in place (``flow/cts_post.tcl``, ``FLW-0779``). A trial of that change from spread-13's placement (spread-14, 4 threads, stopped in its first look) measured the target 4.1 ps later with the taps in place (324.2 ps against 320.1 ps), and showed the cost of the look: each trial of a tap or a master estimates the whole design's parasitics again, about 15 s at 4 threads, and a pin that finds nothing within the 2 ps aim tries all 13 (8 taps and 5 masters), about 3.5 min. The release build's first start (below) spent about 3 min a pin at 10 threads: its first five pins were left 3.0 to 5.1 ps off after all 13 trials each, the taps and masters lying 3 to 5 ps apart. So a look stops at the first tap or master within the aim, and searches again only for a pin more than ``CABAC_TAP_LOOK_TOLERANCE_PS`` (4 ps) off; the first rounds keep the 2 ps aim. Both starts were stopped at the look, and the third start is the release build.
+
+The router's rule check on release 1.1's A and B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check that ``eco/b_drc.tcl`` makes on the B-stepping's released database (``drt::check_drc`` over four strips at 4 threads) ran on release 1.1's A database (``6_final.odb`` of its ECO stage; 11 min, about 33 GB). ``scripts/drc_compare.py`` then compared its lists with those of B's last check in ``eco/b_rounds.sh`` marker by marker (rule, layer, box and the names that the marker gives):
+
+::
+
+   b_drc: 13 signal-clock violations, 1145 others          (A)
+   drc_compare: A 1158 markers, B 1193 markers
+   rule                         layer   both  A only  B only  one net two names
+   Lef58EolKeepOut              M2       233     179     213      210         3
+   Lef58EolKeepOut              M3        90     173     193      172        21
+   Metal Spacing                M2        55      41      55       55         0
+   Corner Spacing               M3         5      49      37        0        37
+   Lef58EolKeepOut              M4        33      25      37       33         4
+   Metal Spacing                M3        21      33      36       36         0
+   Lef58SpacingEndOfLine        M2        12      23      29       29         0
+   Min Width                    M3         0      32      28       28         0
+   ...
+   all                                   481     677     712      628        84
+
+A has as many markers as B, of the same kinds; 481 are the same in both. The others were not traced to their nets' history; B's ECO routed again the changed nets and their neighbours, and the nets near each signal-clock violation of its repair passes. A also has 13 markers between a signal net and a clock net (11 corner spacings), which B, whose repair passes take them, has not: the A-stepping's detailed route reported 0 violations in its own count, and the sign-off command passes it.
+
+B's 712 markers of its own were judged in two ways. First, where the sign-off DRC looked: ``scripts/drc_windows.py`` places each on the grid of the die's 400 windows and reads which windows the deck ran on (``window*.gds`` in the run's ``drc`` folder) and the deck's markers (``violations.txt``). 189 of the 712 lie in judged windows; within 0.1 um of them the deck marked only rules that the command counts as stock and does not judge (``V1.S.4``, ``M4.S.5``, ``V2.M3.AUX.2``, ``V4.M5.AUX.2``, ``V5.M6.AUX.2``, ``LIG.S.4-5``, ``M1.S.2``), never one of its M2 to M5 spacing, corner or width rules. Second, the metal itself: ``scripts/drc_geometry.py`` reads B's GDS, merges each layer's shapes as the deck does, and measures within 0.2 um of each marker the least space (with the length over which the two edges face each other) and the least width. None of the 712 has a space under the layer's least spacing of the technology LEF (18 nm on M2 and M3, 24 nm on M4 and M5), a corner facing a corner under the 20 nm of ``LEF58_CORNERSPACING``, or a width under the least width. The 56 corner spacings between two nets all measure 18.0 nm (M2, M3) or 24.0 nm (M4) with the edges facing over 1 nm: a 9 nm piece of the same net's metal (a via's landing) extends one wire's end past the other's, so the corner that the router measures on the wire alone lies inside merged metal, and what is left is an edge spacing at the least value, which the spacing rule allows. The 628 markers that name one net only lie, once merged, where the metal has no space under 40 nm at all (the router's "Metal Spacing" between shapes of one net) or its least spacing and width. The end-of-line rules (``LEF58_SPACING ... ENDOFLINE`` and ``LEF58_EOLKEEPOUT``) were not measured this way: the deck has no end-of-line rule beyond its spacing rules by edge length, which marked none of those in its windows. So none of the markers that release 1.1's ECO added is a violation of the deck's rules where they were measured, and the end-of-line kinds outside the judged windows were not judged.
