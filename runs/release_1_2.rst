@@ -241,7 +241,7 @@ The search now measures the mean again after each round, and before each of two 
 The router's rule check on release 1.1's A and B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The check that ``eco/b_drc.tcl`` makes on the B-stepping's released database (``drt::check_drc`` over four strips at 4 threads) ran on release 1.1's A database (``6_final.odb`` of its ECO stage; 11 min, about 33 GB). ``scripts/drc_compare.py`` then compared its lists with those of B's last check in ``eco/b_rounds.sh`` marker by marker (rule, layer, box and the names that the marker gives):
+The check that ``eco/b_drc.tcl`` makes on the B-stepping's released database (``drt::check_drc`` over four strips at 4 threads) ran on release 1.1's A database (run drc-11: ``6_final.odb`` of its ECO stage; 11 min, about 33 GB). ``scripts/drc_compare.py`` then compared its lists with those of B's last check in ``eco/b_rounds.sh`` marker by marker (rule, layer, box and the names that the marker gives):
 
 ::
 

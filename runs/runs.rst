@@ -696,3 +696,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Release 1.2
+   * - spread-14
+     - e9876c9
+     - Trial of the tap search's target measured again, from spread-13's placement (4 threads): target 324.2 ps with the taps in place against 320.1 ps before them; about 3.5 min a pin in the look; stopped in the first look
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - drc-11
+     - 9bde754
+     - The router's rule check on release 1.1's A against B's: 1,158 and 1,193 markers, 481 in both; none of B's 712 own markers under the least spacing, corner spacing or width in the merged metal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
