@@ -1,4 +1,5 @@
-# A-stepping ECO on the routed database: the last setup misses, by threshold swaps only
+# A-stepping ECO on the routed database: SRAM clock pins that extraction puts late, and the last
+# transition and setup misses, by threshold swaps only
 #
 # An SLVT or LVT twin of an ASAP7 cell has the RVT cell's footprint and pins, so a swap needs no
 # new wire. This session only chooses the swaps and writes them out (ECO_SWAPS): the resizer's
@@ -37,6 +38,75 @@ proc ::eco_figures {} {
 lassign [::eco_figures] setup_slow hold_slow setup_fast hold_fast
 utl::info FLW 901 [format "ECO: before, setup %.2f ps at slow (TNS %.1f ps), hold %.2f ps at slow and %.2f ps at fast" \
   $setup_slow [sta::total_negative_slack -max -corner slow] $hold_slow $hold_fast]
+
+# SRAM clock pins first: the tap search (flow/cts_post.tcl) aims each of the 17 pins 50 ps before the
+# register mean at the slow corner on its own wire estimate, which strayed from extraction by up to
+# 9.4 ps on tap-3 (the initializer's pin 40.9 ps before the mean, 0.9 ps inside the window of 40 to
+# 60 ps). A pin less than ECO_SRAM_EARLY_MIN ps before the mean on the extracted wires gets the SLVT
+# twin of its own clock buffer (cabac_sram_clkbuf_*, same footprint and pins), which makes it about
+# 19 to 20 ps earlier (release 1.1's A: 40.9 to 60.5, 42.9 to 62.2 and 41.2 to 60.3 ps), so only a
+# pin outside the window by up to about 4 ps comes back into it. The swap is kept where the pin ends
+# ECO_SRAM_EARLY_MIN to ECO_SRAM_EARLY_MAX ps before the mean and neither hold at either corner nor
+# setup at the slow corner falls below its value before (or below zero). The window's other side has
+# no such step: the buffers are RVT already.
+proc ::eco_sram_early {} {
+  lassign [::clock_arrival::measure clk_core] - - means
+  set slow ""
+  foreach corner [dict keys $means] {
+    if {[string match -nocase *slow* $corner] || [string match -nocase *ss* $corner]} { set slow $corner }
+  }
+  if {$slow eq ""} { utl::error FLW 971 "ECO: no slow corner among the clk_core means ([dict keys $means])" }
+  set early {}
+  foreach inst [$::eco_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin_name {clk wclk rclk} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set full [$inst getName]/$pin_name
+      set found [::clock_arrival::at_vertex [lindex [[get_pins $full] vertices] 0] rise 1]
+      if {![dict exists $found clk_core $slow]} { utl::error FLW 972 "ECO: $full has no clk_core arrival at $slow" }
+      dict set early $full [list [expr {([dict get $means $slow] - [dict get $found clk_core $slow]) * 1e12}] \
+        [[[$iterm getNet] getFirstOutput] getInst]]
+    }
+  }
+  return $early
+}
+set ::eco_block $block
+set sram_min [expr {[info exists ::env(ECO_SRAM_EARLY_MIN)] ? $::env(ECO_SRAM_EARLY_MIN) : 40.0}]
+set sram_max [expr {[info exists ::env(ECO_SRAM_EARLY_MAX)] ? $::env(ECO_SRAM_EARLY_MAX) : 60.0}]
+set sram_swaps 0
+set sram_early [::eco_sram_early]
+if {[dict size $sram_early] != 17} { utl::error FLW 973 "ECO: [dict size $sram_early] SRAM clock pins found, 17 expected" }
+dict for {pin row} $sram_early {
+  lassign $row early driver
+  utl::info FLW 974 [format "ECO: %s %.1f ps before the register mean at slow" $pin $early]
+}
+dict for {pin row} $sram_early {
+  lassign $row early driver
+  if {$early >= $sram_min} continue
+  set master [[$driver getMaster] getName]
+  if {![string match cabac_sram_clkbuf_* [$driver getName]] || ![regexp {^(.*_ASAP7_75t)_R$} $master -> base]} {
+    utl::info FLW 975 "ECO: $pin is driven by [$driver getName] ($master), not an RVT SRAM clock buffer: left as it is"
+    continue
+  }
+  set cell [get_cells [$driver getName]]
+  lassign [::eco_figures] setup_before hold_slow_before - hold_fast_before
+  replace_cell $cell [lindex [get_lib_cells */${base}_SL] 0]
+  set after [lindex [dict get [::eco_sram_early] $pin] 0]
+  lassign [::eco_figures] setup_after hold_slow_after - hold_fast_after
+  if {$after < $sram_min || $after > $sram_max
+      || $hold_slow_after < min($hold_slow_before, 0.0) || $hold_fast_after < min($hold_fast_before, 0.0)
+      || $setup_after < min($setup_before, 0.0)} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    utl::info FLW 976 [format "ECO: %s %s -> %s_SL taken back: pin %.1f -> %.1f ps before the mean (setup %.2f, hold %.2f / %.2f ps)" \
+      [$driver getName] $master $base $early $after $setup_after $hold_slow_after $hold_fast_after]
+    continue
+  }
+  utl::info FLW 977 [format "ECO: %s %s -> %s_SL for %s: %.1f -> %.1f ps before the register mean at slow" \
+    [$driver getName] $master $base $pin $early $after]
+  incr sram_swaps
+}
+utl::info FLW 978 "ECO: $sram_swaps SRAM clock buffers swapped to SLVT (pins under $sram_min ps before the mean)"
 
 # Transition first: threshold swaps of the drivers of pins over the limit
 # The same swaps, by the same rule of footprint and pins, against the SDC's transition limit on
