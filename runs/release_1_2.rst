@@ -262,3 +262,16 @@ The check that ``eco/b_drc.tcl`` makes on the B-stepping's released database (``
 A has as many markers as B, of the same kinds; 481 are the same in both. The others were not traced to their nets' history; B's ECO routed again the changed nets and their neighbours, and the nets near each signal-clock violation of its repair passes. A also has 13 markers between a signal net and a clock net (11 corner spacings), which B, whose repair passes take them, has not: the A-stepping's detailed route reported 0 violations in its own count, and the sign-off command passes it.
 
 B's 712 markers of its own were judged in two ways. First, where the sign-off DRC looked: ``scripts/drc_windows.py`` places each on the grid of the die's 400 windows and reads which windows the deck ran on (``window*.gds`` in the run's ``drc`` folder) and the deck's markers (``violations.txt``). 189 of the 712 lie in judged windows; within 0.1 um of them the deck marked only rules that the command counts as stock and does not judge (``V1.S.4``, ``M4.S.5``, ``V2.M3.AUX.2``, ``V4.M5.AUX.2``, ``V5.M6.AUX.2``, ``LIG.S.4-5``, ``M1.S.2``), never one of its M2 to M5 spacing, corner or width rules. Second, the metal itself: ``scripts/drc_geometry.py`` reads B's GDS, merges each layer's shapes as the deck does, and measures within 0.2 um of each marker the least space (with the length over which the two edges face each other) and the least width. None of the 712 has a space under the layer's least spacing of the technology LEF (18 nm on M2 and M3, 24 nm on M4 and M5), a corner facing a corner under the 20 nm of ``LEF58_CORNERSPACING``, or a width under the least width. The 56 corner spacings between two nets all measure 18.0 nm (M2, M3) or 24.0 nm (M4) with the edges facing over 1 nm: a 9 nm piece of the same net's metal (a via's landing) extends one wire's end past the other's, so the corner that the router measures on the wire alone lies inside merged metal, and what is left is an edge spacing at the least value, which the spacing rule allows. The 628 markers that name one net only lie, once merged, where the metal has no space under 40 nm at all (the router's "Metal Spacing" between shapes of one net) or its least spacing and width. The end-of-line rules (``LEF58_SPACING ... ENDOFLINE`` and ``LEF58_EOLKEEPOUT``) were not measured this way: the deck has no end-of-line rule beyond its spacing rules by edge length, which marked none of those in its windows. So none of the markers that release 1.1's ECO added is a violation of the deck's rules where they were measured, and the end-of-line kinds outside the judged windows were not judged.
+
+An SRAM clock step in the A-stepping's ECO stage (eco-sram)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap search aims on its own estimate, which strayed from extraction on tap-3 by -9.4 to +7.1 ps a pin (Closure of the A-stepping, SRAM clock arrival), and release 1.1's A kept its early end by 0.9 ps. The release build's tree (below) left four pins 42.9 to 45.6 ps before the mean by that estimate, on the window's late side. The ECO stage (``flow/eco.tcl``) now measures the 17 pins on the routed database's extraction first, as ``check-sram-clock`` does, and gives a pin under 40 ps before the mean the SLVT twin of its own clock buffer (same footprint and pins, so no wire changes), kept only where the pin then lies 40 to 60 ps before the mean and neither hold nor setup falls. Run eco-sram tried the stage on release 1.1's A database (its routed ``6_final.odb`` and SPEF, 4 threads, a trial folder): the 17 offsets that it measured are those of ``check-sram-clock`` to the tenth of a ps (40.9 ps for the initializer), and the swap is coarse:
+
+::
+
+   [INFO FLW-0976] ECO: cabac_sram_clkbuf_0 BUFx12f_ASAP7_75t_R -> BUFx12f_ASAP7_75t_SL taken back: pin 40.9 -> 60.5 ps before the mean ...
+   [INFO FLW-0976] ECO: cabac_sram_clkbuf_1 BUFx12f_ASAP7_75t_R -> BUFx12f_ASAP7_75t_SL taken back: pin 42.9 -> 62.2 ps before the mean ...
+   [INFO FLW-0976] ECO: cabac_sram_clkbuf_9 BUFx12f_ASAP7_75t_R -> BUFx12f_ASAP7_75t_SL taken back: pin 41.2 -> 60.3 ps before the mean ...
+
+(that run with a 43 ps threshold and a rule, since dropped, that the pin come nearer 50 ps). SLVT moves a pin 19.1 to 19.6 ps earlier at SS, so the step brings back only a pin 36.5 to 40 ps before the mean, on the window's late side; there is no step for a pin over 60 ps, whose buffer is RVT already. A second trial with a 43 to 62 ps window kept two swaps and took one back (62.2 ps), and ``flow/eco_apply.py`` made the six swaps of that trial on the routed database with every wire kept. On release 1.1's A, with the flow's window of 40 to 60 ps, the step swaps nothing.

@@ -716,3 +716,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Release 1.2
+   * - eco-sram
+     - 847e959
+     - The A-stepping's ECO stage with the SRAM clock step, on release 1.1's A (trial folder, 4 threads): offsets equal to ``check-sram-clock``'s; an SLVT SRAM clock buffer moves its pin 19.1 to 19.6 ps earlier; two swaps kept and one taken back with a trial window of 43 to 62 ps, none with the flow's 40 to 60 ps; every wire kept
+     - +11.6 (after the stage's swaps)
+     - 0
+     - +5.5 (FF)
+     - 
+     - 
+     - 
+     - Release 1.2
