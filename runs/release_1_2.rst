@@ -275,3 +275,41 @@ The tap search aims on its own estimate, which strayed from extraction on tap-3 
    [INFO FLW-0976] ECO: cabac_sram_clkbuf_9 BUFx12f_ASAP7_75t_R -> BUFx12f_ASAP7_75t_SL taken back: pin 41.2 -> 60.3 ps before the mean ...
 
 (that run with a 43 ps threshold and a rule, since dropped, that the pin come nearer 50 ps). SLVT moves a pin 19.1 to 19.6 ps earlier at SS, so the step brings back only a pin 36.5 to 40 ps before the mean, on the window's late side; there is no step for a pin over 60 ps, whose buffer is RVT already. A second trial with a 43 to 62 ps window kept two swaps and took one back (62.2 ps), and ``flow/eco_apply.py`` made the six swaps of that trial on the routed database with every wire kept. On release 1.1's A, with the flow's window of 40 to 60 ps, the step swaps nothing.
+
+rel12: the release build
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clone of the checkout beside the working one, with ``build/`` a link to an empty folder, made at e9876c9 (``PLACE_DENSITY`` 0.55 and the tap search's target measured again), runs ``make eco`` at the pinned 10 threads from 02:38. Synthesis, floorplan and placement (02:38 to 03:02) are kept by their content stamps through the later starts, whose commits change none of their inputs. The tree stage was started three times: at e9876c9 (stopped at 03:02, five minutes into its first look, when spread-14 showed the look's cost), at 9bde754 (stopped at 03:30 after five pins; above) and at 6967472, which built it from 03:32 to 04:41 (1 h 9 min). 847e959 (the ECO stage's SRAM clock step) came into the clone during detailed routing and changes only the ECO stage's inputs.
+
+The tree stage, on placement estimates:
+
+::
+
+   [INFO FLW-0947] spreading after the tree builder, round 1: densest bin 67.1% placed, 70.1% expected; 100 bins over 55% and 3 over 65% expected
+   [INFO FLW-0779] SRAM tap search, look 1 with all taps in place: SRAM clock target 319.7 ps
+   [INFO FLW-0779] SRAM tap search, look 2 with all taps in place: SRAM clock target 319.3 ps
+   [INFO FLW-0797] 8 root buffers on the earlier tree; clk_core minus clk_ctrl mean arrival now: slow 1.9 ps, fast -1.1 ps
+   [INFO RSZ-0032] Inserted 363 hold buffers.
+   [INFO FLW-0947] spreading after repair, round 5: densest bin 67.1% placed, 67.5% expected; 105 bins over 55% and 1 over 65% expected
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   [INFO FLW-0950] spreading after repair and the repair that follows it: worst setup 6.5 ps, worst hold 14.0 ps over both corners
+
+The target moved 2.9 ps later between the first rounds and the first look (316.8 to 319.7 ps) and 0.4 ps in the second. The search's estimate puts the 17 SRAM clock pins 42.9 to 52.9 ps before the mean; four lie 42.9 to 45.6 ps before it (engine 1's and engine 0's history SRAMs, engine 0's two top-row SRAMs), 4.4 to 7.1 ps off the aim, where neither another tap nor another master came nearer. The hold repair put in 366 buffers (a12-4: 1,590; spread-13: 1,986). On ``4_cts.odb``: ``check-utilization`` PASS 67.1%, 67.5% predicted for the B-stepping (``scripts/eco_bins.py``), ``check-hold-buffers`` 1.04%.
+
+The global route stage (04:41 to 04:51, 10 min):
+
+::
+
+   [INFO RSZ-0038] Inserted 165 buffers in 116 nets.                              (before global route, placement estimates)
+   [INFO FLW-0947] spreading before global route, round 2: densest bin 64.6% placed, 65.2% expected; 105 bins over 55% and 1 over 65% expected
+   [INFO FLW-0947] spreading before global route, round 5: densest bin 66.3% placed, 66.3% expected; 105 bins over 55% and 4 over 65% expected
+   [INFO FLW-0950] spreading before global route: worst setup 11.0 ps, worst hold -32.2 ps over both corners
+   [INFO GRT-0018] Total wirelength: 798678 um
+   [INFO RSZ-0038] Inserted 176 buffers in 117 nets.
+   [INFO RSZ-0032] Inserted 49 hold buffers.
+   [INFO FLW-0947] spreading after global route, round 5: densest bin 63.8% placed, 65.0% expected; 106 bins over 55% and 1 over 65% expected
+   [INFO FLW-0950] spreading after global route's spreading and repair: worst setup 0.3 ps, worst hold 14.0 ps over both corners
+
+Global route ends with no overflow on any layer (M2 49.3% used, M3 40.6%) and 798,678 um of wire, 9.3% over tap-3's 730,989 um (a12-4: 977,949; spread-13: 856,001). On ``5_1_grt.odb``: ``check-utilization`` PASS 63.8%, 65.0% predicted for B (densest predicted bin at (100, 120) um), ``check-hold-buffers`` 1.07%, ``check-cell-mix`` 13.2% SLVT.
+
+A weakness that these lines show: a pass of the spreading step keeps its last round, not its best. Before global route its second round left 64.6% and its fifth 66.3%; the pass after global route ended at its best. The step was not changed for it in this build.
