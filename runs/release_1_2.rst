@@ -313,3 +313,89 @@ The global route stage (04:41 to 04:51, 10 min):
 Global route ends with no overflow on any layer (M2 49.3% used, M3 40.6%) and 798,678 um of wire, 9.3% over tap-3's 730,989 um (a12-4: 977,949; spread-13: 856,001). On ``5_1_grt.odb``: ``check-utilization`` PASS 63.8%, 65.0% predicted for B (densest predicted bin at (100, 120) um), ``check-hold-buffers`` 1.07%, ``check-cell-mix`` 13.2% SLVT.
 
 A weakness that these lines show: a pass of the spreading step keeps its last round, not its best. Before global route its second round left 64.6% and its fifth 66.3%; the pass after global route ended at its best. The step was not changed for it in this build.
+
+rel12-1: the first routed A-stepping
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Detailed routing ran from 04:51 to 06:51 (1 h 59 min 49 s at 10 threads, 35.8 GB at its peak) and ended with 0 violations, through the same passes as release 1.1's (38,585, 6,844, 5,033, 296, 21, 6, 6, 0). The ECO stage (847e959's, 06:59 to 07:09) then read the routed database's extraction:
+
+::
+
+   [INFO FLW-0901] ECO: before, setup 25.62 ps at slow (TNS 0.0 ps), hold 1.52 ps at slow and 5.79 ps at fast
+   [INFO FLW-0974] ECO: u_engine0.u_packer.u_open_slice.u_macro/clk 59.5 ps before the register mean at slow
+   [INFO FLW-0974] ECO: u_engine1.u_syn_in.u_history.u_macro/clk 43.4 ps before the register mean at slow
+   [INFO FLW-0978] ECO: 0 SRAM clock buffers swapped to SLVT (pins under 40.0 ps before the mean)
+   [INFO FLW-0912] ECO: transition round 0, 387 pins over the limit
+   [INFO FLW-0916] ECO: 37 threshold swaps for transition (0 taken back), 187 pins still over the limit
+   [INFO FLW-0908] ECO: 37 cells swapped in threshold, none moved or added
+
+Our own checks on its final database (``6_final.odb`` and ``6_final.spef`` of the ECO stage, each check as ``make layout-checks`` runs it, with ``CHECK_ODB`` and ``CHECK_SPEF`` set to those files):
+
+::
+
+   CHECK utilization PASS 63.8% (limit 70.0%)
+   CHECK hold_buffers PASS 1.07% (limit 8.0%)
+   CHECK cell_mix PASS 13.2% (limit 32.0%)
+   CHECK sram_clock PASS 0 of 17 pins outside; 43.4 to 59.5 ps before the mean, least margin u_engine0.u_packer.u_open_slice.u_macro/clk at 59.5 ps (0.5 ps inside) (limit 40 to 60 ps before the register mean at SS)
+   CHECK clock_slew FAIL 87.2 ps (limit 80 ps)
+   CHECK notch PASS 0 objects (limit 0)
+
+So the A-stepping meets the density limit when routed, 63.8% in its densest bin and none over 70%, and it fails two things that release 1.1 passes: signal transition (187 pins over 160 ps after the ECO stage, 315 ps at worst before it) and clock slew (156 clock pins at 80.1 to 87.2 ps at SS). The sign-off command was not run on it: with the transition misses it cannot pass, and its run would have shared the machine with the next route.
+
+.. image:: img/rel12-1-density.png
+   :alt: rel12-1, density of the routed A-stepping
+
+.. image:: img/rel12-1.png
+   :alt: rel12-1, layout of the routed A-stepping
+
+Transition. The misses sit on nets of engine 1's coefficient buffers and their neighbours (flops' ``QN`` and ``SI`` pins, hold buffers, the AXI read data): ``hold28347/A`` at 315.4 ps, a flop's ``QN`` at 313.3 ps. On the global route database, read again with placement estimates (a probe in a trial folder), 97 pins were over the limit already, 185.4 ps at worst. The global route stage's last hook (``flow/grt_post.tcl``) spreads after the stage's own ``repair_design``, and its padding moved 26,776 cells, which stretched nets that nothing repaired for slew afterwards; detailed routing then made them worse. The hook now runs ``repair_design`` on the global route's parasitics after the pass, inside the incremental route and before the timing repair, and counts the pins left over the limit (``FLW-0966``), so that global route can be judged for transition before detailed routing (0d4131b).
+
+Clock slew. Every pin over the limit belongs to the gated sub-trees: the outputs of their roots and the inputs of the eight second-level buffers that each root drives, on the gated clocks of coefficient-buffer words whose 68 flops lie far apart. Since aeb279b every buffer of those sub-trees is a ``BUFx4f`` (for area in the dense bands), the root too. The cause is the root's drive, and rebuilding the tree with a stronger root would take the tree stage again (about 3 h 30 min with global and detailed routing). Within this build the A-stepping's ECO stage takes it instead: a clock buffer with a pin of its net over 77 ps at SS gets its SLVT twin, which has the same footprint and pins, so that no wire changes, kept where the slew falls and hold and setup do not (ae8d0a8). On rel12-1's final database (trial folder, 4 threads) it swapped 51 buffers: 49 roots of gated sub-trees, one of their second-level buffers and one buffer of the ungated tree:
+
+::
+
+   [INFO FLW-0980] ECO: 51 RVT clock buffers with a pin of their net over 77.0 ps at slow
+   [INFO FLW-0982] ECO: clkbuf_0_u_engine0.u_binarizer.u_residual.g_buffer\[0\].u_buffer.g_word\[15\].u_gate.gated_clk BUFx4f_ASAP7_75t_R -> BUFx4f_ASAP7_75t_SL: clock slew 87.2 -> 64.0 ps at slow (setup 25.62, hold 1.52 / 5.79 ps)
+   [INFO FLW-0983] ECO: 51 clock buffers swapped to SLVT for clock slew; 0 clock nets left with a pin over 80 ps at slow
+   [INFO FLW-0902] ECO: after, setup 25.62 ps at slow (TNS 0.0 ps), hold 1.52 ps at slow and 6.09 ps at fast
+
+The SRAM clock pins. Extraction put most pins earlier before the mean than the tap search's estimate had, by 4.8 ps on average (-0.8 to +10.5 ps a pin; on tap-3 the misses averaged -0.3 ps, -9.4 to +7.1 ps), so that engine 0's open-slice SRAM ends 0.5 ps inside the window's early end, where the ECO stage has no step (its buffer is RVT already):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pin, ps before the register mean at SS
+     - tap search's estimate
+     - extraction (ECO stage)
+   * - ``u_ctx_init.u_table`` clk
+     - 49.0
+     - 55.9
+   * - engine 0 ``u_top_row0`` / ``u_top_row1`` clk
+     - 44.5 / 45.6
+     - 51.0 / 50.2
+   * - engine 0 ``u_bank0`` wclk / rclk
+     - 50.1 / 50.9
+     - 54.1 / 54.6
+   * - engine 0 ``u_bank1`` wclk / rclk
+     - 51.7 / 51.4
+     - 55.1 / 55.9
+   * - engine 0 ``u_open_slice`` / ``u_history`` clk
+     - 49.0 / 44.3
+     - 59.5 / 45.3
+   * - engine 1 ``u_top_row0`` / ``u_top_row1`` clk
+     - 48.5 / 49.6
+     - 47.7 / 49.3
+   * - engine 1 ``u_bank0`` wclk / rclk
+     - 46.6 / 52.9
+     - 55.6 / 56.8
+   * - engine 1 ``u_bank1`` wclk / rclk
+     - 47.8 / 47.6
+     - 56.4 / 56.5
+   * - engine 1 ``u_open_slice`` / ``u_history`` clk
+     - 52.3 / 42.9
+     - 54.0 / 43.4
+
+rel12-2, the same build from global route on
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With 0d4131b and ae8d0a8 in the clone, ``make eco`` started again at 07:14: the content stamps kept synthesis to the tree stage, and global route, detailed routing and the ECO stage run again. Up to the pass after global route, its lines equal rel12-1's.

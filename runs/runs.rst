@@ -726,3 +726,24 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Release 1.2
+   * - rel12-1
+     - 6967472 (tree), 847e959 (ECO stage)
+     - Release build of release 1.2 from an empty ``build/``, first routed A-stepping: ``check-utilization`` PASS 63.8%; detailed routing 0 violations (1 h 59 min); 187 pins over the transition limit after the ECO stage (387 before it); ``check-clock-slew`` FAIL 87.2 ps (gated sub-trees' BUFx4f roots); ``check-sram-clock`` PASS 43.4 to 59.5 ps; not signed off
+     - +25.6 (ECO stage, before its swaps)
+     - 0
+     - +1.5 (ECO stage, slow)
+     - 0
+     - 0
+     - 
+     - Release 1.2
+   * - rel12-2
+     - ae8d0a8
+     - rel12-1 from global route on, with repair_design after the global route's last spreading pass and the ECO stage's clock-slew step; running when this row was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
+
