@@ -225,8 +225,11 @@ proc ::eco_slvt_twin {driver} {
     set net [$iterm getNet]
     if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "" }
   }
+  # The dont-use list steers synthesis and the resizer by function and drive (a scan flop, SDF*, comes
+  # only from the scan script's swap); it does not name thresholds, so a cell on it may take its own
+  # twin here, and no cell takes a twin that is on it otherwise.
   set twin [[ord::get_db] findMaster ${base}_SL]
-  if {$twin eq "NULL" || [::eco_dont_use [$twin getName]]} { return "" }
+  if {$twin eq "NULL" || ([::eco_dont_use [$twin getName]] && ![::eco_dont_use $master])} { return "" }
   return [$twin getName]
 }
 proc ::eco_swap_candidate {name} {
