@@ -39,7 +39,77 @@ lassign [::eco_figures] setup_slow hold_slow setup_fast hold_fast
 utl::info FLW 901 [format "ECO: before, setup %.2f ps at slow (TNS %.1f ps), hold %.2f ps at slow and %.2f ps at fast" \
   $setup_slow [sta::total_negative_slack -max -corner slow] $hold_slow $hold_fast]
 
-# SRAM clock pins first: the tap search (flow/cts_post.tcl) aims each of the 17 pins 50 ps before the
+# Clock slew: our own check's limit is 80 ps at every pin of both trees, at each corner. The gated
+# sub-trees' buffers are BUFx4f (flow/config_back.mk, CABAC_GATED_TREE_BUFFER), and the root of a
+# sub-tree whose 68 flops spread wide drives its eight second-level buffers over long wires: the
+# release build's first routed A-stepping had 156 pins at 80.1 to 87.2 ps at SS, the inputs of the
+# second-level buffers of the gated clocks of some coefficient-buffer words and those roots' outputs.
+# A clock buffer with a pin of its output net (or its own output) over ECO_CLOCK_SLEW_AIM ps at the
+# slow corner gets its SLVT twin (same footprint and pins), which drives harder; the swap is kept
+# where that worst slew falls and neither hold at either corner nor setup at the slow corner falls
+# below its value before (or below zero). It runs before the SRAM clock step: faster gated roots move
+# the register mean earlier (rel12-2: the SRAM clock pins 43.4 to 59.4 ps before the mean when this
+# step came after the SRAM step, 36.2 to 52.3 ps after it, three pins outside the window).
+proc ::eco_pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set slew 0.0
+  foreach transition {rise fall} {
+    set value [$vertex slew_scenes_string $transition [list [sta::find_scene slow]] max 0 4]
+    if {![string is double -strict $value]} { utl::error FLW 979 "ECO: slew '$value' at [get_full_name $pin] is no number" }
+    set slew [expr {max($slew, $value * [sta::unit_scale time] / 1e-12)}]
+  }
+  return $slew
+}
+proc ::eco_clock_net_slew {inst} {
+  set out [$inst findITerm Y]
+  set worst [::eco_pin_slew [get_pins [$inst getName]/Y]]
+  foreach iterm [[$out getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set worst [expr {max($worst, [::eco_pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
+  }
+  return $worst
+}
+set clock_aim [expr {[info exists ::env(ECO_CLOCK_SLEW_AIM)] ? $::env(ECO_CLOCK_SLEW_AIM) : 77.0}]
+set clock_candidates {}
+foreach inst [$block getInsts] {
+  set out [$inst findITerm Y]
+  if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+  if {![regexp {^(BUF.*_ASAP7_75t)_R$} [[$inst getMaster] getName]]} continue
+  set worst [::eco_clock_net_slew $inst]
+  if {$worst > $clock_aim} { lappend clock_candidates [list $inst $worst] }
+}
+utl::info FLW 980 "ECO: [llength $clock_candidates] RVT clock buffers with a pin of their net over $clock_aim ps at slow"
+set clock_swaps 0
+foreach row [lsort -real -decreasing -index 1 $clock_candidates] {
+  lassign $row inst worst
+  set master [[$inst getMaster] getName]
+  regexp {^(BUF.*_ASAP7_75t)_R$} $master -> base
+  set cell [get_cells [$inst getName]]
+  lassign [::eco_figures] setup_before hold_slow_before - hold_fast_before
+  # The neighbours' swaps may have brought it under the aim already
+  set worst [::eco_clock_net_slew $inst]
+  if {$worst <= $clock_aim} continue
+  replace_cell $cell [lindex [get_lib_cells */${base}_SL] 0]
+  set after [::eco_clock_net_slew $inst]
+  lassign [::eco_figures] setup_after hold_slow_after - hold_fast_after
+  if {$after >= $worst || $hold_slow_after < min($hold_slow_before, 0.0) || $hold_fast_after < min($hold_fast_before, 0.0)
+      || $setup_after < min($setup_before, 0.0)} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    utl::info FLW 981 [format "ECO: %s %s -> %s_SL taken back: clock slew %.1f -> %.1f ps (setup %.2f, hold %.2f / %.2f ps)" \
+      [$inst getName] $master $base $worst $after $setup_after $hold_slow_after $hold_fast_after]
+    continue
+  }
+  utl::info FLW 982 [format "ECO: %s %s -> %s_SL: clock slew %.1f -> %.1f ps at slow (setup %.2f, hold %.2f / %.2f ps)" \
+    [$inst getName] $master $base $worst $after $setup_after $hold_slow_after $hold_fast_after]
+  incr clock_swaps
+}
+set left 0
+foreach row $clock_candidates {
+  if {[::eco_clock_net_slew [lindex $row 0]] > 80.0} { incr left }
+}
+utl::info FLW 983 "ECO: $clock_swaps clock buffers swapped to SLVT for clock slew; $left clock nets left with a pin over 80 ps at slow"
+
+# SRAM clock pins, measured after the clock-slew swaps: the tap search (flow/cts_post.tcl) aims each of the 17 pins 50 ps before the
 # register mean at the slow corner on its own wire estimate, which strayed from extraction by up to
 # 9.4 ps on tap-3 (the initializer's pin 40.9 ps before the mean, 0.9 ps inside the window of 40 to
 # 60 ps). A pin less than ECO_SRAM_EARLY_MIN ps before the mean on the extracted wires gets the SLVT
@@ -108,73 +178,6 @@ dict for {pin row} $sram_early {
 }
 utl::info FLW 978 "ECO: $sram_swaps SRAM clock buffers swapped to SLVT (pins under $sram_min ps before the mean)"
 
-# Clock slew: our own check's limit is 80 ps at every pin of both trees, at each corner. The gated
-# sub-trees' buffers are BUFx4f (flow/config_back.mk, CABAC_GATED_TREE_BUFFER), and the root of a
-# sub-tree whose 68 flops spread wide drives its eight second-level buffers over long wires: the
-# release build's first routed A-stepping had 156 pins at 80.1 to 87.2 ps at SS, the inputs of the
-# second-level buffers of the gated clocks of some coefficient-buffer words and those roots' outputs.
-# A clock buffer with a pin of its output net (or its own output) over ECO_CLOCK_SLEW_AIM ps at the
-# slow corner gets its SLVT twin (same footprint and pins), which drives harder; the swap is kept
-# where that worst slew falls and neither hold at either corner nor setup at the slow corner falls
-# below its value before (or below zero), as for the SRAM clock buffers.
-proc ::eco_pin_slew {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set slew 0.0
-  foreach transition {rise fall} {
-    set value [$vertex slew_scenes_string $transition [list [sta::find_scene slow]] max 0 4]
-    if {![string is double -strict $value]} { utl::error FLW 979 "ECO: slew '$value' at [get_full_name $pin] is no number" }
-    set slew [expr {max($slew, $value * [sta::unit_scale time] / 1e-12)}]
-  }
-  return $slew
-}
-proc ::eco_clock_net_slew {inst} {
-  set out [$inst findITerm Y]
-  set worst [::eco_pin_slew [get_pins [$inst getName]/Y]]
-  foreach iterm [[$out getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set worst [expr {max($worst, [::eco_pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
-  }
-  return $worst
-}
-set clock_aim [expr {[info exists ::env(ECO_CLOCK_SLEW_AIM)] ? $::env(ECO_CLOCK_SLEW_AIM) : 77.0}]
-set clock_candidates {}
-foreach inst [$block getInsts] {
-  set out [$inst findITerm Y]
-  if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
-  if {![regexp {^(BUF.*_ASAP7_75t)_R$} [[$inst getMaster] getName]]} continue
-  set worst [::eco_clock_net_slew $inst]
-  if {$worst > $clock_aim} { lappend clock_candidates [list $inst $worst] }
-}
-utl::info FLW 980 "ECO: [llength $clock_candidates] RVT clock buffers with a pin of their net over $clock_aim ps at slow"
-set clock_swaps 0
-foreach row [lsort -real -decreasing -index 1 $clock_candidates] {
-  lassign $row inst worst
-  set master [[$inst getMaster] getName]
-  regexp {^(BUF.*_ASAP7_75t)_R$} $master -> base
-  set cell [get_cells [$inst getName]]
-  lassign [::eco_figures] setup_before hold_slow_before - hold_fast_before
-  # The neighbours' swaps may have brought it under the aim already
-  set worst [::eco_clock_net_slew $inst]
-  if {$worst <= $clock_aim} continue
-  replace_cell $cell [lindex [get_lib_cells */${base}_SL] 0]
-  set after [::eco_clock_net_slew $inst]
-  lassign [::eco_figures] setup_after hold_slow_after - hold_fast_after
-  if {$after >= $worst || $hold_slow_after < min($hold_slow_before, 0.0) || $hold_fast_after < min($hold_fast_before, 0.0)
-      || $setup_after < min($setup_before, 0.0)} {
-    replace_cell $cell [lindex [get_lib_cells */$master] 0]
-    utl::info FLW 981 [format "ECO: %s %s -> %s_SL taken back: clock slew %.1f -> %.1f ps (setup %.2f, hold %.2f / %.2f ps)" \
-      [$inst getName] $master $base $worst $after $setup_after $hold_slow_after $hold_fast_after]
-    continue
-  }
-  utl::info FLW 982 [format "ECO: %s %s -> %s_SL: clock slew %.1f -> %.1f ps at slow (setup %.2f, hold %.2f / %.2f ps)" \
-    [$inst getName] $master $base $worst $after $setup_after $hold_slow_after $hold_fast_after]
-  incr clock_swaps
-}
-set left 0
-foreach row $clock_candidates {
-  if {[::eco_clock_net_slew [lindex $row 0]] > 80.0} { incr left }
-}
-utl::info FLW 983 "ECO: $clock_swaps clock buffers swapped to SLVT for clock slew; $left clock nets left with a pin over 80 ps at slow"
 
 # Transition first: threshold swaps of the drivers of pins over the limit
 # The same swaps, by the same rule of footprint and pins, against the SDC's transition limit on
