@@ -399,3 +399,59 @@ rel12-2, the same build from global route on
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 With 0d4131b and ae8d0a8 in the clone, ``make eco`` started again at 07:14: the content stamps kept synthesis to the tree stage, and global route, detailed routing and the ECO stage run again. Up to the pass after global route, its lines equal rel12-1's.
+
+The global route stage (07:14 to 07:29) then repaired what the last pass had stretched:
+
+::
+
+   [INFO RSZ-0034] Found 122 slew violations.
+   [INFO RSZ-0038] Inserted 216 buffers in 112 nets.
+   [INFO FLW-0947] spreading after global route's spreading and repair, round 0: densest bin 64.6% placed, 65.7% expected; 106 bins over 55% and 4 over 65% expected
+   [INFO FLW-0950] spreading after global route's spreading and repair: worst setup 0.3 ps, worst hold 13.3 ps over both corners
+   [INFO FLW-0966] after global route's spreading and repair: 1 pins over the transition limit on the global route's parasitics (...)
+
+(the one pin: the output port ``axil_bvalid``, 163.4 ps). Detailed routing ran from 07:29 to 09:24 (1 h 54 min 37 s, 33.8 GB at its peak) and ended with 0 violations; the ECO stage (ae8d0a8's) followed:
+
+::
+
+   [INFO FLW-0901] ECO: before, setup 26.91 ps at slow (TNS 0.0 ps), hold 2.00 ps at slow and 6.56 ps at fast
+   [INFO FLW-0978] ECO: 0 SRAM clock buffers swapped to SLVT (pins under 40.0 ps before the mean)
+   [INFO FLW-0983] ECO: 54 clock buffers swapped to SLVT for clock slew; 0 clock nets left with a pin over 80 ps at slow
+   [INFO FLW-0916] ECO: 4 threshold swaps for transition (0 taken back), 3 pins still over the limit
+   [INFO FLW-0908] ECO: 58 cells swapped in threshold, none moved or added
+
+Our own layout checks on its final database (``make layout-checks`` with ``FINAL_ODB``, ``FINAL_SPEF`` and ``LAYOUT_CHECKS_OUT`` set):
+
+::
+
+   CHECK clock_slew PASS 76.5 ps (limit 80 ps)
+   CHECK hold_buffers PASS 1.06% (limit 8.0%)
+   CHECK cell_mix PASS 13.2% (limit 32.0%)
+   CHECK utilization PASS 64.6% (limit 70.0%)
+   CHECK notch PASS 0 objects (limit 0)
+   CHECK sram_clock FAIL 3 of 17 pins outside; 36.2 to 52.3 ps before the mean, least margin u_engine1.u_syn_in.u_history.u_macro/clk at 36.2 ps (3.8 ps outside) (limit 40 to 60 ps before the register mean at SS)
+
+``scripts/eco_bins.py`` predicts 65.7% for the B-stepping's densest bin from this database, none over 70%.
+
+.. image:: img/rel12-2-density.png
+   :alt: rel12-2, density of the routed A-stepping
+
+.. image:: img/rel12-2.png
+   :alt: rel12-2, layout of the routed A-stepping
+
+Two misses were left, both in the ECO stage's own steps, and both were taken at their cause in ``flow/eco.tcl`` and tried on rel12-2's routed database in trial folders (4 threads):
+
+* Transition: three pins 1.6 to 1.9 ps over 160 ps, on the ``QN`` net of a scan flop of engine 1's coefficient buffers, which the transition step could not swap because ``SDF*`` is on the flow's dont-use list. That list steers synthesis and the resizer by function and drive (a scan flop comes only from the scan script's swap) and names no threshold, so a cell on it may now take its own SLVT twin in that step (049e0ec). Trial eco-flop: two scan flops take ``SDFHx1_ASAP7_75t_SL``, 0 pins are left over the limit, setup and hold as before.
+* SRAM clock: the stage read the 17 pins 43.4 to 59.4 ps before the mean before its clock-slew swaps, and ``check-sram-clock`` read them 36.2 to 52.3 ps after: the 49 faster gated roots move the register mean about 7 ps earlier. The clock-slew step now runs first (46f177d). Trial eco-order, with both changes:
+
+::
+
+   [INFO FLW-0983] ECO: 54 clock buffers swapped to SLVT for clock slew; 0 clock nets left with a pin over 80 ps at slow
+   [INFO FLW-0977] ECO: cabac_sram_clkbuf_8 BUFx12f_ASAP7_75t_R -> BUFx12f_ASAP7_75t_SL for u_engine0.u_syn_in.u_history.u_macro/clk: 38.2 -> 51.2 ps before the register mean at slow
+   [INFO FLW-0977] ECO: cabac_sram_clkbuf_9 BUFx12f_ASAP7_75t_R -> BUFx12f_ASAP7_75t_SL for u_engine1.u_binarizer.u_neighbour.u_top_row0.u_macro/clk: 39.0 -> 58.4 ps before the register mean at slow
+   [INFO FLW-0977] ECO: cabac_sram_clkbuf_16 BUFx12f_ASAP7_75t_R -> BUFx12f_ASAP7_75t_SL for u_engine1.u_syn_in.u_history.u_macro/clk: 36.2 -> 49.1 ps before the register mean at slow
+   [INFO FLW-0916] ECO: 6 threshold swaps for transition (0 taken back), 0 pins still over the limit
+   [INFO FLW-0902] ECO: after, setup 26.91 ps at slow (TNS 0.0 ps), hold 2.00 ps at slow and 6.56 ps at fast
+   [INFO FLW-0908] ECO: 63 cells swapped in threshold, none moved or added
+
+So by the stage's own reading the 17 pins lie 40.6 to 58.4 ps before the mean after the swaps (engine 1's second top-row SRAM 0.6 ps inside the late end). The release build's ECO stage was not run again with these two commits in this session; ``check-sram-clock`` and the sign-off run have not judged such a database yet.

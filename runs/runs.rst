@@ -738,12 +738,21 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Release 1.2
    * - rel12-2
      - ae8d0a8
-     - rel12-1 from global route on, with repair_design after the global route's last spreading pass and the ECO stage's clock-slew step; running when this row was written
+     - rel12-1 from global route on, with repair_design after the global route's last spreading pass and the ECO stage's clock-slew step: 1 pin over the transition limit at global route; detailed routing 0 violations (1 h 55 min); ``check-utilization`` PASS 64.6% (65.7% predicted for B), ``check-clock-slew`` PASS 76.5 ps; 3 pins 1.6 to 1.9 ps over the transition limit; ``check-sram-clock`` FAIL (36.2 to 52.3 ps, 3 pins outside)
+     - +26.9 (ECO stage)
+     - 0
+     - +2.0 (ECO stage, slow)
+     - 0
+     - 0
      - 
-     - 
-     - 
+     - Release 1.2
+   * - eco-flop, eco-order
+     - 049e0ec, 46f177d
+     - The ECO stage on rel12-2's routed database (trial folders, 4 threads): scan flops may take their SLVT twins for transition (0 pins left over), and the clock-slew step before the SRAM step (3 SRAM clock buffers to SLVT; 17 pins 40.6 to 58.4 ps by the stage's reading); 63 swaps
+     - +26.9
+     - 0
+     - +2.0 (slow)
      - 
      - 
      - 
      - Release 1.2
-
