@@ -455,3 +455,17 @@ Two misses were left, both in the ECO stage's own steps, and both were taken at 
    [INFO FLW-0908] ECO: 63 cells swapped in threshold, none moved or added
 
 So by the stage's own reading the 17 pins lie 40.6 to 58.4 ps before the mean after the swaps (engine 1's second top-row SRAM 0.6 ps inside the late end). The release build's ECO stage was not run again with these two commits in this session; ``check-sram-clock`` and the sign-off run have not judged such a database yet.
+
+The sign-off command on rel12-2's A-stepping (the ECO stage at ae8d0a8, before the two fixes; ``signoff run signoff/cabac_top.toml`` from the clone with its own ``--out``, no ``--record``, 09:39 on) failed two groups of those that had finished when this was written; lock, placement, size, structure, design, grid, bench, crossings, coverage, equiv, parasitics, corners, lvs, exceptions, constrained, clocks, sdc, gatesim, macros, power, drc and routing passed:
+
+::
+
+   FAIL  electrical   10 of 13 items passed, 217 s
+           fail slew/func/SS: 3 pins over; worst _100007_/A2 0.1619 ns (at most 0.16), ...
+           fail port_buffers: 11 ports meet logic with no buffer or pad between: scan_out[11], scan_out[14], scan_out[17], scan_out[18], scan_out[23] and 6 more
+   FAIL  slack        34 of 36 items passed, 226 s
+           fail hold/func/SS: -0.002525 ns (at least 0), scan_in[18] to u_engine0.u_binarizer.u_residual.g_buffer[1].u_buffer.g_word[7].word_levels[39]$_DFF_P_/SI; 1 of 27468 endpoints miss, by 0.002525 ns in all
+
+* The slew misses are the three pins above, which eco-flop removes.
+* Port buffers: release 1.1 passes this item. On the release build's ``3_place.odb`` each ``scan_out`` port has its own port buffer (``scan_out[11]``: ``place13933``, a ``BUFx3``); on its ``4_cts.odb`` eleven ports hang on the last flop's ``QN`` net with no buffer between. So the tree stage takes them away: the scan chains' stitching again by leaf (``flow/scan_reorder.tcl``, which moves the port's load to the new last flop and removes the buffers left without load) or the tree stage's timing repair, whose moves include taking buffers out. The cause was not traced in this session; release 1.1's final database has a repair buffer (``wire28696``) before each of those ports, which may hide the same loss there.
+* Hold at SS on one scan input, 2.5 ps short: not traced in this session. The port budgets count from the registers' mean clock arrival, which the clock-slew swaps moved about 7 ps earlier (as they moved the SRAM clock pins against it), and the ECO stage read its SDC once, before its swaps, so its hold figure (+2.00 ps) could not see a change of that kind. The swap of the gated roots after routing is the cause of the SRAM shift and a likely one of this miss; sizing those roots in the tree stage, so that no clock buffer needs a swap after routing, is the fix at the cause, and it needs the tree stage again.
