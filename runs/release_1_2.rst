@@ -456,7 +456,7 @@ Two misses were left, both in the ECO stage's own steps, and both were taken at 
 
 So by the stage's own reading the 17 pins lie 40.6 to 58.4 ps before the mean after the swaps (engine 1's second top-row SRAM 0.6 ps inside the late end). The release build's ECO stage was not run again with these two commits in this session; ``check-sram-clock`` and the sign-off run have not judged such a database yet.
 
-The sign-off command on rel12-2's A-stepping (the ECO stage at ae8d0a8, before the two fixes; ``signoff run signoff/cabac_top.toml`` from the clone with its own ``--out``, no ``--record``, 09:39 on) failed two groups of those that had finished when this was written; lock, placement, size, structure, design, grid, bench, crossings, coverage, equiv, parasitics, corners, lvs, exceptions, constrained, clocks, sdc, gatesim, macros, power, drc and routing passed:
+The sign-off command on rel12-2's A-stepping (the ECO stage at ae8d0a8, before the two fixes; ``signoff run signoff/cabac_top.toml`` from the clone with its own ``--out``, no ``--record``, 09:39 on) ended ``SIGNOFF FAIL cabac_top (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults`` (09:39 to 09:57), with setup +21.1 ps, hold -2.5 ps, 84.9 mW and 647,760 um of wire. ``record`` fails because a run without ``--record`` compares its figures with release 1.1's row of ``runs/signoff.csv``: the wire length, 647,760 um against 575,960 um (12.5% more, from the spreading), is outside the 11,500 um that the command allows; a release records its own figures first. The two groups of the design:
 
 ::
 

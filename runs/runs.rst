@@ -738,10 +738,10 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Release 1.2
    * - rel12-2
      - ae8d0a8
-     - rel12-1 from global route on, with repair_design after the global route's last spreading pass and the ECO stage's clock-slew step: 1 pin over the transition limit at global route; detailed routing 0 violations (1 h 55 min); ``check-utilization`` PASS 64.6% (65.7% predicted for B), ``check-clock-slew`` PASS 76.5 ps; 3 pins 1.6 to 1.9 ps over the transition limit; ``check-sram-clock`` FAIL (36.2 to 52.3 ps, 3 pins outside)
-     - +26.9 (ECO stage)
+     - rel12-1 from global route on, with repair_design after the global route's last spreading pass and the ECO stage's clock-slew step: 1 pin over the transition limit at global route; detailed routing 0 violations (1 h 55 min); ``check-utilization`` PASS 64.6% (65.7% predicted for B), ``check-clock-slew`` PASS 76.5 ps; 3 pins 1.6 to 1.9 ps over the transition limit; ``check-sram-clock`` FAIL (36.2 to 52.3 ps, 3 pins outside); sign-off FAIL (electrical: 3 slew pins, 11 ``scan_out`` ports without port buffer; slack: hold -2.5 ps at SS; record: wire 647,760 um against release 1.1's 575,960), 26 groups passed
+     - +21.1 (sign-off)
      - 0
-     - +2.0 (ECO stage, slow)
+     - -2.5 (sign-off, SS)
      - 0
      - 0
      - 
