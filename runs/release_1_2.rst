@@ -469,3 +469,16 @@ The sign-off command on rel12-2's A-stepping (the ECO stage at ae8d0a8, before t
 * The slew misses are the three pins above, which eco-flop removes.
 * Port buffers: release 1.1 passes this item. On the release build's ``3_place.odb`` each ``scan_out`` port has its own port buffer (``scan_out[11]``: ``place13933``, a ``BUFx3``); on its ``4_cts.odb`` eleven ports hang on the last flop's ``QN`` net with no buffer between. So the tree stage takes them away: the scan chains' stitching again by leaf (``flow/scan_reorder.tcl``, which moves the port's load to the new last flop and removes the buffers left without load) or the tree stage's timing repair, whose moves include taking buffers out. The cause was not traced in this session; release 1.1's final database has a repair buffer (``wire28696``) before each of those ports, which may hide the same loss there.
 * Hold at SS on one scan input, 2.5 ps short: not traced in this session. The port budgets count from the registers' mean clock arrival, which the clock-slew swaps moved about 7 ps earlier (as they moved the SRAM clock pins against it), and the ECO stage read its SDC once, before its swaps, so its hold figure (+2.00 ps) could not see a change of that kind. The swap of the gated roots after routing is the cause of the SRAM shift and a likely one of this miss; sizing those roots in the tree stage, so that no clock buffer needs a swap after routing, is the fix at the cause, and it needs the tree stage again.
+
+rel12-3: the ECO stage again
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With 049e0ec and 46f177d in the clone (at 1aaa26a), ``make eco`` kept every stage up to the finish stage by its stamps and ran the ECO stage again (09:57 to 10:08). Its swaps equal trial eco-order's (54 clock buffers, 3 SRAM clock buffers, 6 for transition, 63 in all; setup +26.91 ps, hold +2.00 ps at slow and +6.56 ps at fast in its reading). On its final database:
+
+::
+
+   CHECK clock_slew PASS 76.5 ps (limit 80 ps)
+   CHECK sram_clock PASS 0 of 17 pins outside; 40.3 to 58.4 ps before the mean, least margin u_engine1.u_binarizer.u_neighbour.u_top_row1.u_macro/clk at 40.3 ps (0.3 ps inside) (limit 40 to 60 ps before the register mean at SS)
+
+The other own checks and the sign-off command were not run on it before the session ended: the eleven ``scan_out`` ports without port buffers and the hold on the scan input, which rel12-2's sign-off run found, are not touched by this stage's changes, so it is not expected to pass.
+

@@ -756,3 +756,14 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Release 1.2
+   * - rel12-3
+     - 1aaa26a
+     - rel12-2's routed database through the ECO stage again (049e0ec, 46f177d): 63 threshold swaps; ``check-clock-slew`` PASS 76.5 ps, ``check-sram-clock`` PASS 40.3 to 58.4 ps (0.3 ps inside); no other check or sign-off run yet
+     - +26.9 (ECO stage)
+     - 0
+     - +2.0 (ECO stage, slow)
+     - 0
+     - 0
+     - 
+     - Release 1.2
+
