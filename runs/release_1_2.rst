@@ -467,7 +467,7 @@ The sign-off command on rel12-2's A-stepping (the ECO stage at ae8d0a8, before t
            fail hold/func/SS: -0.002525 ns (at least 0), scan_in[18] to u_engine0.u_binarizer.u_residual.g_buffer[1].u_buffer.g_word[7].word_levels[39]$_DFF_P_/SI; 1 of 27468 endpoints miss, by 0.002525 ns in all
 
 * The slew misses are the three pins above, which eco-flop removes.
-* Port buffers: release 1.1 passes this item. On the release build's ``3_place.odb`` each ``scan_out`` port has its own port buffer (``scan_out[11]``: ``place13933``, a ``BUFx3``); on its ``4_cts.odb`` eleven ports hang on the last flop's ``QN`` net with no buffer between. So the tree stage takes them away: the scan chains' stitching again by leaf (``flow/scan_reorder.tcl``, which moves the port's load to the new last flop and removes the buffers left without load) or the tree stage's timing repair, whose moves include taking buffers out. The cause was not traced in this session; release 1.1's final database has a repair buffer (``wire28696``) before each of those ports, which may hide the same loss there.
+* Port buffers: release 1.1 passes this item. On the release build's ``3_place.odb`` each ``scan_out`` port has its own port buffer (``scan_out[11]``: ``place13933``, a ``BUFx3``); on its ``4_cts.odb`` eleven ports hang on the last flop's ``QN`` net with no buffer between. So the tree stage takes them away. Read after the run: ``flow/scan_reorder.tcl`` finds the port buffer's input as the chain's tail (``::scan_port_load``) but keeps the port itself in its chain list, and stitching again connects the port straight to the new last flop's ``QN`` net ("The port itself moves to the new last flop"); the port buffer, left without load, is then removed with the other unloaded buffers (71 in rel12). Release 1.1's final database has a repair buffer (``wire28696``) before each of those ports, which hides the same loss there; in rel12 eleven last flops lie near enough to their ports that no repair buffer came. The fix, moving the port buffer's input rather than the port, is a tree-stage change and was not made in this session.
 * Hold at SS on one scan input, 2.5 ps short: not traced in this session. The port budgets count from the registers' mean clock arrival, which the clock-slew swaps moved about 7 ps earlier (as they moved the SRAM clock pins against it), and the ECO stage read its SDC once, before its swaps, so its hold figure (+2.00 ps) could not see a change of that kind. The swap of the gated roots after routing is the cause of the SRAM shift and a likely one of this miss; sizing those roots in the tree stage, so that no clock buffer needs a swap after routing, is the fix at the cause, and it needs the tree stage again.
 
 rel12-3: the ECO stage again

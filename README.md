@@ -10,7 +10,7 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-**Release 1.2 is under way and not made** (run record Release 1.2). `make`'s flow at this commit differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder (flops free, before the SRAM tap search and the matching), after the tree stage's repair, and before and after global route (clock cells and flops held), aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair after its last pass; gated sub-trees of `BUFx4f`; a finer last step for the matching and the SRAM tap search, whose target is measured again with the taps in place; and an ECO stage that also swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, and clock buffers with a pin over 77 ps. The release build (a clone at one commit with an empty `build/`, 10 threads) routed a first A-stepping, rel12-1: it meets the density limit, 63.8% in its densest bin and none over 70% (65.0% predicted for the B-stepping at global route), with 0 router violations and the SRAM clock pins 43.4 to 59.5 ps before the mean, but it misses signal transition (187 pins over 160 ps after its ECO stage, from the last spreading pass, which then had no slew repair after it) and clock slew (87.2 ps, at the `BUFx4f` roots of gated sub-trees), so it was not signed off. The same build again from global route with both fixed (rel12-2) routed with 0 router violations and passes `check-utilization` (64.6%; 65.7% predicted for the B-stepping) and `check-clock-slew` (76.5 ps), but its ECO stage left three pins 1.6 to 1.9 ps over the transition limit and its clock-slew swaps moved the register mean so that `check-sram-clock` fails (three pins 36.2 to 38.2 ps before the mean). Both are fixed in the ECO stage at this commit (scan flops may take their SLVT twins; the clock-slew step runs before the SRAM step), and a trial of that stage on rel12-2's routed database leaves no pin over a limit, with the SRAM clock pins 40.6 to 58.4 ps by its own reading; the build's ECO stage has not run again with it. The sign-off command on rel12-2 (before those two fixes) failed `electrical` (the three pins, and eleven `scan_out` ports that lost their port buffers in the tree stage, cause not traced) and `slack` (hold 2.5 ps short at SS on one scan input, likely from the clock-slew swaps moving the registers' mean arrival, from which the port budgets count); the fix at the cause of the clock slew is to size the gated sub-trees' roots in the tree stage, which needs that stage again. No B-stepping, passing sign-off run or release of release 1.2 exists: `make eco` builds the A-stepping (about 4 h 30 min from an empty `build/`), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
+**Release 1.2 is under way and not made** (run record Release 1.2). `make`'s flow at this commit differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder (flops free, before the SRAM tap search and the matching), after the tree stage's repair, and before and after global route (clock cells and flops held), aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair after its last pass; gated sub-trees of `BUFx4f`; a finer last step for the matching and the SRAM tap search, whose target is measured again with the taps in place; and an ECO stage that also swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, and clock buffers with a pin over 77 ps. The release build (a clone at one commit with an empty `build/`, 10 threads) routed a first A-stepping, rel12-1: it meets the density limit, 63.8% in its densest bin and none over 70% (65.0% predicted for the B-stepping at global route), with 0 router violations and the SRAM clock pins 43.4 to 59.5 ps before the mean, but it misses signal transition (187 pins over 160 ps after its ECO stage, from the last spreading pass, which then had no slew repair after it) and clock slew (87.2 ps, at the `BUFx4f` roots of gated sub-trees), so it was not signed off. The same build again from global route with both fixed (rel12-2) routed with 0 router violations and passes `check-utilization` (64.6%; 65.7% predicted for the B-stepping) and `check-clock-slew` (76.5 ps), but its ECO stage left three pins 1.6 to 1.9 ps over the transition limit and its clock-slew swaps moved the register mean so that `check-sram-clock` fails (three pins 36.2 to 38.2 ps before the mean). Both are fixed in the ECO stage at this commit (scan flops may take their SLVT twins; the clock-slew step runs before the SRAM step), and a trial of that stage on rel12-2's routed database leaves no pin over a limit, with the SRAM clock pins 40.6 to 58.4 ps by its own reading; the build's ECO stage has not run again with it. The sign-off command on rel12-2 (before those two fixes) failed `electrical` (the three pins, and eleven `scan_out` ports that lost their port buffers in the tree stage, where the scan chains are stitched again and the port, not its buffer, is moved to the new last flop) and `slack` (hold 2.5 ps short at SS on one scan input, likely from the clock-slew swaps moving the registers' mean arrival, from which the port budgets count); the fix at the cause of the clock slew is to size the gated sub-trees' roots in the tree stage, which needs that stage again. No B-stepping, passing sign-off run or release of release 1.2 exists: `make eco` builds the A-stepping (about 4 h 30 min from an empty `build/`), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
 
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe; an eighth attempt after the release meets the limit up to global route in a trial folder (67.8%, dens-8i) but has not been routed; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
