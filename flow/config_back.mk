@@ -11,6 +11,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 # The gated clocks' sub-trees take a smaller buffer after the tree (cts_post.tcl).
 export CABAC_GATED_TREE_BUFFER ?= BUFx4f_ASAP7_75t_R
+# but the sub-trees' roots, on the clock gates' outputs, a stronger one: on the release build's tree
+# snapshot (trial t15, placement estimate at SS) the 64 roots' nets read 73.3 to 91.7 ps as BUFx4f,
+# 54.2 to 71.1 ps as BUFx6f and 47.9 to 65.5 ps as BUFx8, against our clock-slew check's 80 ps.
+export CABAC_GATED_ROOT_BUFFER ?= BUFx6f_ASAP7_75t_R
 # An SRAM clock pin that the tap search leaves outside its aim tries these masters for its buffer
 # (cts_post.tcl), down to BUFx6f for the pin's 25 fF.
 export CABAC_SRAM_TRIM_MASTERS ?= BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R

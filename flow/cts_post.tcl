@@ -5,19 +5,45 @@
 # BUFx12 drives six to fourteen flops a leaf and eight leaves a root there. Those buffers become
 # CABAC_GATED_TREE_BUFFER (empty: kept), half the area in the bands beside the macro rows (run record
 # Closure of the A-stepping, Density, eighth attempt).
+#
+# A sub-tree's root (the buffer on the clock gate's output) drives its eight second-level buffers
+# over wires as long as the word's flops spread: as BUFx4f, the release build's routed A-steppings
+# (rel12-1, rel12-2) had 49 to 54 such nets over 77 ps at SS, and the ECO stage's SLVT swaps on them
+# after routing moved the register mean about 7 ps, after the SRAM taps were aimed and the port
+# budgets counted. The roots take CABAC_GATED_ROOT_BUFFER (empty: as the rest) here instead, before
+# the SRAM tap search and the matching measure the tree.
+proc ::cabac_gated_root {inst} {
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} { return 0 }
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 if {[info exists ::env(CABAC_GATED_TREE_BUFFER)] && $::env(CABAC_GATED_TREE_BUFFER) ne ""} {
   set gated_master [[ord::get_db] findMaster $::env(CABAC_GATED_TREE_BUFFER)]
   if {$gated_master eq "NULL"} { utl::error FLW 770 "no master $::env(CABAC_GATED_TREE_BUFFER) for the gated sub-trees" }
+  set root_master $gated_master
+  if {[info exists ::env(CABAC_GATED_ROOT_BUFFER)] && $::env(CABAC_GATED_ROOT_BUFFER) ne ""} {
+    set root_master [[ord::get_db] findMaster $::env(CABAC_GATED_ROOT_BUFFER)]
+    if {$root_master eq "NULL"} { utl::error FLW 771 "no master $::env(CABAC_GATED_ROOT_BUFFER) for the gated sub-trees' roots" }
+  }
   set swapped 0
+  set roots 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
     set out [$inst findITerm Y]
     if {$out eq "NULL" || [$out getNet] eq "NULL" || ![string match *gated_clk* [[$out getNet] getName]]} continue
-    if {![$inst swapMaster $gated_master]} { utl::error FLW 772 "[$inst getName] cannot take $::env(CABAC_GATED_TREE_BUFFER)" }
+    set master $gated_master
+    if {[::cabac_gated_root $inst]} {
+      set master $root_master
+      incr roots
+    }
+    if {![$inst swapMaster $master]} { utl::error FLW 772 "[$inst getName] cannot take [$master getName]" }
     incr swapped
   }
-  if {!$swapped} { utl::error FLW 773 "no gated sub-tree buffer found" }
-  utl::info FLW 774 "$swapped gated sub-tree buffers are now $::env(CABAC_GATED_TREE_BUFFER)"
+  if {!$swapped || !$roots} { utl::error FLW 773 "no gated sub-tree buffer ($swapped) or root ($roots) found" }
+  utl::info FLW 774 "$swapped gated sub-tree buffers are now $::env(CABAC_GATED_TREE_BUFFER), but $roots roots on a clock gate's output [$root_master getName]"
 }
 
 # ORFS has dropped SDC_FILE by now, so the constraints come from our own variable. With

@@ -50,6 +50,9 @@ utl::info FLW 901 [format "ECO: before, setup %.2f ps at slow (TNS %.1f ps), hol
 # below its value before (or below zero). It runs before the SRAM clock step: faster gated roots move
 # the register mean earlier (rel12-2: the SRAM clock pins 43.4 to 59.4 ps before the mean when this
 # step came after the SRAM step, 36.2 to 52.3 ps after it, three pins outside the window).
+# Since the tree stage gives those roots BUFx6f (CABAC_GATED_ROOT_BUFFER), this step is a backstop
+# for the few clock nets left near the limit; the SDC's port budgets, counted from the register mean
+# when it was read above, are not counted again after its swaps.
 proc ::eco_pin_slew {pin} {
   set vertex [lindex [$pin vertices] 0]
   set slew 0.0

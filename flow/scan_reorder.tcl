@@ -28,10 +28,10 @@ proc ::scan_next_si {net} {
   return {}
 }
 
-# The load on a net that leads to the port, directly or through buffers
-proc ::scan_port_load {net port} {
+# The loads from a net to the port, in order: the inputs of the buffers on the way, then the port
+proc ::scan_port_path {net port} {
   foreach bterm [$net getBTerms] {
-    if {$bterm eq $port} { return [list bterm $bterm] }
+    if {$bterm eq $port} { return [list $bterm] }
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -39,9 +39,31 @@ proc ::scan_port_load {net port} {
     if {![::scan_is_buffer $inst]} continue
     set out [[$inst findITerm Y] getNet]
     if {$out eq "NULL"} continue
-    if {[llength [::scan_port_load $out $port]]} { return [list iterm $iterm] }
+    set rest [::scan_port_path $out $port]
+    if {[llength $rest]} { return [list $iterm {*}$rest] }
   }
   return {}
+}
+
+# The first load on that path whose buffers carry the port alone, so that moving it to another flop
+# moves no functional load: a repair buffer on the flop's output may also drive logic (scan_out[2]
+# of the release build's tree snapshot, trial t15).
+proc ::scan_port_tail {net port} {
+  set path [::scan_port_path $net $port]
+  if {![llength $path]} { return {} }
+  set first [expr {[llength $path] - 1}]
+  for {set k [expr {[llength $path] - 2}]} {$k >= 0} {incr k -1} {
+    set out [[[[lindex $path $k] getInst] findITerm Y] getNet]
+    set loads 0
+    foreach load [$out getITerms] {
+      if {![$load isOutputSignal]} { incr loads }
+    }
+    incr loads [llength [$out getBTerms]]
+    if {$loads != 1} break
+    set first $k
+  }
+  set load [lindex $path $first]
+  return [list [expr {$first == [llength $path] - 1 ? "bterm" : "iterm"}] $load]
 }
 
 proc ::scan_centre {inst} {
@@ -125,13 +147,17 @@ while {[set in_port [$block findBTerm scan_in\[$chain\]]] ne "NULL"} {
     lappend flops $inst
     set found [::scan_next_si [[$inst findITerm QN] getNet]]
   }
-  set tail [::scan_port_load [[[lindex $flops end] findITerm QN] getNet] $out_port]
+  set tail [::scan_port_tail [[[lindex $flops end] findITerm QN] getNet] $out_port]
   if {![llength $tail]} {
     utl::error FLW 842 "scan chain $chain does not end at scan_out\[$chain\]"
   }
   set source [::scan_clock_source [[lindex $flops 0] findITerm CLK]]
-  # The port itself moves to the new last flop; the buffers of the old path lose their load
-  lappend chains [list $chain $source $head_net $flops $out_port]
+  # What moves to the new last flop is the old last flop's load towards the port: the port itself
+  # where no buffer on the way carries the port alone, else the input of the first buffer that does,
+  # so that the port buffer stays. Moving the port itself left the port buffers without a load, and
+  # the loop below removed them: the release build's first A-steppings had 11 scan_out ports driven
+  # straight by a flop (run record Release 1.2, sign-off findings).
+  lappend chains [list $chain $source $head_net $flops [lindex $tail 1] [lindex $tail 0]]
   incr links_before [::scan_leaf_links $flops]
   incr chain
 }
@@ -232,7 +258,8 @@ foreach source {clk_core clk_ctrl} {
       if {$leaf eq $last} break
     }
 
-    # Stitch again: SI pins straight on the previous QN net, the port's load on the last one
+    # Stitch again: SI pins straight on the previous QN net, the port's load (the port, or the
+    # input of the buffer that leads to it) on the last one
     set net $head_net
     foreach inst $order {
       set si [$inst findITerm SI]
@@ -271,3 +298,19 @@ while {$again} {
   }
 }
 utl::info FLW 844 "$chain scan chains in leaf order: links between leaves $links_before before, $links_after after; $removed_buffers unloaded buffers removed"
+
+# Each scan_out port whose path had a buffer of its own is still driven by a buffer
+set buffered_ports 0
+foreach entry $chains {
+  if {[lindex $entry 5] ne "iterm"} continue
+  set port [$block findBTerm scan_out\[[lindex $entry 0]\]]
+  set driver NULL
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL" || ![::scan_is_buffer $driver]} {
+    utl::error FLW 847 "[$port getName] lost its port buffer in the reordering"
+  }
+  incr buffered_ports
+}
+utl::info FLW 848 "$buffered_ports scan_out ports driven by their port buffers after the reordering"
