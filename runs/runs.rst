@@ -766,4 +766,14 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 0
      - 
      - Release 1.2
+   * - t15
+     - 05bc60e
+     - The tree stage's two fixes alone on rel12's tree snapshot (trial folders, 1 to 2 threads, placement estimate): gated roots as ``BUFx6f`` read 54.2 to 71.1 ps at SS (``BUFx4f``: 73.3 to 91.7 ps); the scan reordering keeps all 32 ``scan_out`` port buffers (FLW-0848), and its new check fails on the old reordering (FLW-0847)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
 
