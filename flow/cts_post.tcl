@@ -300,8 +300,13 @@ proc ::cabac_tap_error {tap desired slow} {
 # the tree's third level, whose buffers drive thousands of registers: engine 0's second top-row SRAM,
 # left 1.3 ps from the first target (320.1 ps), ended 58.3 ps before the mean measured after the
 # search, and the pins 48.1 to 61.4 ps before it by the search's own estimate.
+# Looks go on, up to CABAC_TAP_LOOKS, while one of them moves a pin: a pin's new tap or master changes
+# the load, and so the arrival, of the tree net that it leaves or joins. The release build's tree of
+# 05bc60e stopped after two looks with the four clock pins of engine 0's context banks, all on one
+# tree net, 62.5 to 63.4 ps before the mean by the search's own estimate, after other pins had moved.
 set ::cabac_look_tolerance [expr {([info exists ::env(CABAC_TAP_LOOK_TOLERANCE_PS)] && $::env(CABAC_TAP_LOOK_TOLERANCE_PS) ne "" ? $::env(CABAC_TAP_LOOK_TOLERANCE_PS) : 4) * 1e-12}]
-for {set look 0} {$look < 2} {incr look} {
+set ::cabac_looks [expr {[info exists ::env(CABAC_TAP_LOOKS)] && $::env(CABAC_TAP_LOOKS) ne "" ? $::env(CABAC_TAP_LOOKS) : 2}]
+for {set look 0} {$look < $::cabac_looks} {incr look} {
   ::cabac_tap_estimate
   set desired [::cabac_sram_target $slow]
   utl::info FLW 779 "SRAM tap search, look [expr {$look + 1}] with all taps in place: SRAM clock target [::cabac_ps $desired] ps"
@@ -345,6 +350,7 @@ for {set look 0} {$look < 2} {incr look} {
   }
   if {!$moved} break
 }
+utl::info FLW 763 "SRAM tap search: [expr {$look < $::cabac_looks ? "look [expr {$look + 1}] found every pin within the tolerance" : "stopped after $::cabac_looks looks, the last of which still moved a pin"}]"
 if {[llength $::cabac_tap_rc]} {
   ::cabac_tap_estimate
   set tap_means [::cabac_mean clk_core]
