@@ -107,7 +107,12 @@ proc ::cabac_plain_tree_net {net port} {
 # gives the SRAM inputs the hold that their pins need (about 50 ps) without hold buffers, and the
 # read paths the same 50 ps. A pin loads 25 fF, so the register-file pairs get a buffer per pin:
 # one BUFx8 for both left 109 ps of slew at SS.
-set ::cabac_sram_early 50e-12
+# The search aims CABAC_SRAM_AIM_PS (empty: 50) before the mean by its own estimate. In the release
+# build's first routed A-stepping (rel12-1), extraction put each of the 17 pins -0.8 to +10.5 ps
+# earlier against the mean than the tree stage's estimate had (+4.8 ps on average), so that an aim
+# of 50 ps leaves the early end of the window (60 ps) little room, while the ECO stage can mend a
+# pin that comes out late (under 40 ps) and none that comes out early.
+set ::cabac_sram_early [expr {([info exists ::env(CABAC_SRAM_AIM_PS)] && $::env(CABAC_SRAM_AIM_PS) ne "" ? $::env(CABAC_SRAM_AIM_PS) : 50) * 1e-12}]
 # The search's own clock wire estimate (CABAC_TAP_CLOCK_RC, resistance and capacitance per um in
 # the platform's units; empty keeps the M5 estimate of the rest of this script). On route-2 the M5
 # estimate put the tree's mean register arrival at SS 30 ps later than extraction did (405 against
@@ -287,70 +292,107 @@ foreach tap $taps {
 }
 # Each pin's best tap was measured while the other pins' buffers hung elsewhere; with all of them on
 # their best taps, some pins end up farther from the aim (the A-stepping of release 1.2, first try:
-# 18.0 ps late). A pin outside the aim, measured with all the others in place and its own parasitics
-# estimated afresh, tries again its eight best-predicted taps, then each master of
-# CABAC_SRAM_TRIM_MASTERS for its buffer, and keeps the nearest.
+# 18.0 ps late). In looks with all taps in place, a pin more than CABAC_TAP_LOOK_TOLERANCE_PS off
+# tries again its eight best-predicted taps, then each master of CABAC_SRAM_TRIM_MASTERS for its
+# buffer. A pin's new tap or master changes the load, and so the arrival, of the tree net that it
+# leaves or joins, and the register mean with it: trial spread-13 (taps on the tree's third level)
+# ended with the pins 48.1 to 61.4 ps before the mean, and the release build's tree at 14b73e8, whose
+# looks kept whatever brought the pin that moved nearest to the target, moved engine 0's four
+# context-bank clock pins among the delay nets of the tree's root in each of five looks (12.5 to 23.4
+# ps off when their turn came). So every trial here measures all 17 pins against the target measured
+# anew, and a change is kept only if it makes the list of the pins' distances from the target,
+# largest first, smaller: the largest first, and at a tie (within 0.05 ps) the next. No look can
+# then move a pin farther from the target than the worst one, and the looks end when one keeps no
+# change, or after CABAC_TAP_LOOKS.
 set sram_trim [expr {[info exists ::env(CABAC_SRAM_TRIM_MASTERS)] ? $::env(CABAC_SRAM_TRIM_MASTERS) : ""}]
-proc ::cabac_tap_error {tap desired slow} {
-  ::cabac_tap_estimate
-  return [expr {[dict get [::cabac_arrival [dict get $tap pin] clk_core] $slow] - $desired}]
-}
-# The target is measured again with every tap in place before each of two looks, and a pin more than
-# CABAC_TAP_LOOK_TOLERANCE_PS off searches again. In trial spread-13, twelve of the 17 taps were on
-# the tree's third level, whose buffers drive thousands of registers: engine 0's second top-row SRAM,
-# left 1.3 ps from the first target (320.1 ps), ended 58.3 ps before the mean measured after the
-# search, and the pins 48.1 to 61.4 ps before it by the search's own estimate.
-# Looks go on, up to CABAC_TAP_LOOKS, while one of them moves a pin: a pin's new tap or master changes
-# the load, and so the arrival, of the tree net that it leaves or joins. The release build's tree of
-# 05bc60e stopped after two looks with the four clock pins of engine 0's context banks, all on one
-# tree net, 62.5 to 63.4 ps before the mean by the search's own estimate, after other pins had moved.
-set ::cabac_look_tolerance [expr {([info exists ::env(CABAC_TAP_LOOK_TOLERANCE_PS)] && $::env(CABAC_TAP_LOOK_TOLERANCE_PS) ne "" ? $::env(CABAC_TAP_LOOK_TOLERANCE_PS) : 4) * 1e-12}]
-set ::cabac_looks [expr {[info exists ::env(CABAC_TAP_LOOKS)] && $::env(CABAC_TAP_LOOKS) ne "" ? $::env(CABAC_TAP_LOOKS) : 2}]
-for {set look 0} {$look < $::cabac_looks} {incr look} {
+proc ::cabac_tap_errors {taps slow} {
   ::cabac_tap_estimate
   set desired [::cabac_sram_target $slow]
-  utl::info FLW 779 "SRAM tap search, look [expr {$look + 1}] with all taps in place: SRAM clock target [::cabac_ps $desired] ps"
-  set moved 0
+  set errors {}
   foreach tap $taps {
+    lappend errors [expr {[dict get [::cabac_arrival [dict get $tap pin] clk_core] $slow] - $desired}]
+  }
+  return $errors
+}
+proc ::cabac_tap_score {errors} {
+  return [lsort -real -decreasing [lmap error $errors {expr {abs($error)}}]]
+}
+proc ::cabac_score_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y - 0.05e-12} { return 1 }
+    if {$x > $y + 0.05e-12} { return 0 }
+  }
+  return 0
+}
+proc ::cabac_error_range {errors} {
+  set sorted [lsort -real $errors]
+  return "[::cabac_ps [lindex $sorted 0]] to [::cabac_ps [lindex $sorted end]] ps"
+}
+set ::cabac_look_tolerance [expr {([info exists ::env(CABAC_TAP_LOOK_TOLERANCE_PS)] && $::env(CABAC_TAP_LOOK_TOLERANCE_PS) ne "" ? $::env(CABAC_TAP_LOOK_TOLERANCE_PS) : 4) * 1e-12}]
+set ::cabac_looks [expr {[info exists ::env(CABAC_TAP_LOOKS)] && $::env(CABAC_TAP_LOOKS) ne "" ? $::env(CABAC_TAP_LOOKS) : 2}]
+set errors [::cabac_tap_errors $taps $slow]
+set score [::cabac_tap_score $errors]
+for {set look 0} {$look < $::cabac_looks} {incr look} {
+  set desired [::cabac_sram_target $slow]
+  utl::info FLW 779 "SRAM tap search, look [expr {$look + 1}] with all taps in place: SRAM clock target [::cabac_ps $desired] ps, pins [::cabac_error_range $errors] from it"
+  set moved 0
+  set order {}
+  for {set i 0} {$i < [llength $taps]} {incr i} { lappend order [list $i [expr {abs([lindex $errors $i])}]] }
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    set i [lindex $entry 0]
+    set tap [lindex $taps $i]
+    set error [lindex $errors $i]
+    if {abs($error) < $::cabac_look_tolerance} continue
     set buffer [dict get $tap buffer]
     set input [$buffer findITerm A]
-    set error [::cabac_tap_error $tap $desired $slow]
-    if {abs($error) < $::cabac_look_tolerance} continue
-    incr moved
-    set kept [list [$input getNet] [[$buffer getMaster] getName] $error]
+    set start_net [$input getNet]
+    set start_master [[$buffer getMaster] getName]
+    set kept_net $start_net
+    set kept_master $start_master
     set ranked {}
     foreach row [::cabac_rank_taps $candidates [dict get $tap offset] [dict get $tap x] [dict get $tap y] {}] {
       lappend ranked [list {*}$row [expr {abs([lindex $row 3] - $desired)}]]
     }
     # Each trial estimates the whole design's parasitics again (about 15 s at 4 threads in trial
-    # spread-14), so the search stops at the first tap or master within the aim.
+    # spread-14), so the search stops once the pin is within the aim.
     foreach row [lrange [lsort -real -index 4 $ranked] 0 7] {
-      if {abs([lindex $kept 2]) < $::cabac_tap_tolerance} break
+      if {abs([lindex $errors $i]) < $::cabac_tap_tolerance} break
       set net [lindex $row 0]
-      if {$net eq [lindex $kept 0]} continue
+      if {$net eq $kept_net} continue
       $input disconnect
       $input connect $net
-      set trial [::cabac_tap_error $tap $desired $slow]
-      if {abs($trial) < abs([lindex $kept 2])} { set kept [list $net [lindex $kept 1] $trial] }
+      set trial [::cabac_tap_errors $taps $slow]
+      set trial_score [::cabac_tap_score $trial]
+      if {[::cabac_score_less $trial_score $score]} {
+        set kept_net $net
+        set errors $trial
+        set score $trial_score
+      }
     }
     $input disconnect
-    $input connect [lindex $kept 0]
+    $input connect $kept_net
     foreach name $sram_trim {
-      if {abs([lindex $kept 2]) < $::cabac_tap_tolerance} break
-      if {$name eq [lindex $kept 1]} continue
+      if {abs([lindex $errors $i]) < $::cabac_tap_tolerance} break
+      if {$name eq $kept_master} continue
       set master [[ord::get_db] findMaster $name]
       if {$master eq "NULL"} { utl::error FLW 784 "no master $name for the SRAM clock buffers" }
       $buffer swapMaster $master
-      set trial [::cabac_tap_error $tap $desired $slow]
-      utl::info FLW 785 "[dict get $tap pin] with its buffer as $name: [::cabac_ps $trial] ps from the target"
-      if {abs($trial) < abs([lindex $kept 2])} { set kept [list [lindex $kept 0] $name $trial] }
+      set trial [::cabac_tap_errors $taps $slow]
+      set trial_score [::cabac_tap_score $trial]
+      utl::info FLW 785 "[dict get $tap pin] with its buffer as $name: [::cabac_ps [lindex $trial $i]] ps from the target, pins [::cabac_error_range $trial]"
+      if {[::cabac_score_less $trial_score $score]} {
+        set kept_master $name
+        set errors $trial
+        set score $trial_score
+      }
     }
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $kept 1]]
-    utl::info FLW 786 "[dict get $tap pin]: [::cabac_ps $error] ps from the target with all taps in place; kept on [[lindex $kept 0] getName] with a [lindex $kept 1], [::cabac_ps [lindex $kept 2]] ps"
+    $buffer swapMaster [[ord::get_db] findMaster $kept_master]
+    if {$kept_net ne $start_net || $kept_master ne $start_master} { incr moved }
+    utl::info FLW 786 "[dict get $tap pin]: [::cabac_ps $error] ps from the target with all taps in place; kept on [$kept_net getName] with a $kept_master, [::cabac_ps [lindex $errors $i]] ps; pins [::cabac_error_range $errors]"
   }
   if {!$moved} break
 }
-utl::info FLW 763 "SRAM tap search: [expr {$look < $::cabac_looks ? "look [expr {$look + 1}] found every pin within the tolerance" : "stopped after $::cabac_looks looks, the last of which still moved a pin"}]"
+utl::info FLW 763 "SRAM tap search: [expr {$look < $::cabac_looks ? "look [expr {$look + 1}] kept no change" : "stopped after $::cabac_looks looks, the last of which still kept a change"}]; pins [::cabac_error_range $errors] from the target"
 if {[llength $::cabac_tap_rc]} {
   ::cabac_tap_estimate
   set tap_means [::cabac_mean clk_core]
