@@ -49,7 +49,7 @@ export CABAC_TAP_LOOK_TOLERANCE_PS ?= 4
 # left four pins 12.5 to 13.4 ps early in the release build's first tree at 05bc60e.
 export CABAC_TAP_LOOKS ?= 4
 # The SRAM tap search's aim before the register mean, by its own estimate (cts_post.tcl): 5 ps short
-# of the window's middle, for the 4.8 ps by which extraction put the pins earlier on average (rel12-1).
+# of the window's middle, for the 4.5 ps by which extraction put the pins earlier on average (rel12-1).
 export CABAC_SRAM_AIM_PS ?= 45
 # Hold at FF lost 8.8 ps between the global-route estimate and extraction on route-1 (+4.8 to
 # -4.0 ps, scan links from the ungated tree into gated branches), so repair aims 14 ps over.

@@ -109,7 +109,7 @@ proc ::cabac_plain_tree_net {net port} {
 # one BUFx8 for both left 109 ps of slew at SS.
 # The search aims CABAC_SRAM_AIM_PS (empty: 50) before the mean by its own estimate. In the release
 # build's first routed A-stepping (rel12-1), extraction put each of the 17 pins -0.8 to +10.5 ps
-# earlier against the mean than the tree stage's estimate had (+4.8 ps on average), so that an aim
+# earlier against the mean than the tree stage's estimate had (+4.5 ps on average), so that an aim
 # of 50 ps leaves the early end of the window (60 ps) little room, while the ECO stage can mend a
 # pin that comes out late (under 40 ps) and none that comes out early.
 set ::cabac_sram_early [expr {([info exists ::env(CABAC_SRAM_AIM_PS)] && $::env(CABAC_SRAM_AIM_PS) ne "" ? $::env(CABAC_SRAM_AIM_PS) : 50) * 1e-12}]
