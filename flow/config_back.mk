@@ -51,6 +51,10 @@ export CABAC_TAP_LOOKS ?= 4
 # The SRAM tap search's aim before the register mean, by its own estimate (cts_post.tcl): 5 ps short
 # of the window's middle, for the 4.5 ps by which extraction put the pins earlier on average (rel12-1).
 export CABAC_SRAM_AIM_PS ?= 45
+# The SRAM buffers' input slew on the M5 estimate that the tap search keeps under (cts_post.tcl):
+# rel12-1's worst, 82.0 ps there, came out 76.3 ps once extracted, against our clock-slew check's
+# 80 ps and the B-stepping's extra capacitance on the clock nets (trial t16).
+export CABAC_TAP_SLEW_PS ?= 78
 # Hold at FF lost 8.8 ps between the global-route estimate and extraction on route-1 (+4.8 to
 # -4.0 ps, scan links from the ungated tree into gated branches), so repair aims 14 ps over.
 export HOLD_SLACK_MARGIN = 14

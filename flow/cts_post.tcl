@@ -304,7 +304,17 @@ foreach tap $taps {
 # largest first, smaller: the largest first, and at a tie (within 0.05 ps) the next. No look can
 # then move a pin farther from the target than the worst one, and the looks end when one keeps no
 # change, or after CABAC_TAP_LOOKS.
+#
+# The slew at the SRAM buffers' inputs is part of the same score (CABAC_TAP_SLEW_PS, empty: not):
+# the search's own wire estimate reads it low where a tap net runs long (the release build's tree at
+# 6d0175b put engine 0's four context-bank buffers on clknet_3_5_0, 65.6 ps at their inputs by that
+# estimate, 95.4 ps by the M5 estimate and 95.4 ps on global route's wires, where rel12-1's four on
+# clknet_3_4_0 read 65.0, 82.0 and 83.0 ps and 76.3 ps once extracted: trial t16). So a trial that
+# could be kept is read again on the M5 estimate, and the sum of the buffers' input slews over the
+# limit comes first in the score, before the pins' distances. A pin whose buffer's input is over the
+# limit looks again even when its arrival is within the tolerance.
 set sram_trim [expr {[info exists ::env(CABAC_SRAM_TRIM_MASTERS)] ? $::env(CABAC_SRAM_TRIM_MASTERS) : ""}]
+set ::cabac_tap_slew_limit [expr {[info exists ::env(CABAC_TAP_SLEW_PS)] && $::env(CABAC_TAP_SLEW_PS) ne "" ? $::env(CABAC_TAP_SLEW_PS) : ""}]
 proc ::cabac_tap_errors {taps slow} {
   ::cabac_tap_estimate
   set desired [::cabac_sram_target $slow]
@@ -314,8 +324,33 @@ proc ::cabac_tap_errors {taps slow} {
   }
   return $errors
 }
-proc ::cabac_tap_score {errors} {
-  return [lsort -real -decreasing [lmap error $errors {expr {abs($error)}}]]
+# Input slew (ps, slow corner, larger of rise and fall) of each tap's buffer on the M5 estimate; zeros
+# without a limit
+proc ::cabac_tap_slews {taps slow} {
+  if {$::cabac_tap_slew_limit eq ""} { return [lrepeat [llength $taps] 0.0] }
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set slews {}
+  foreach tap $taps {
+    set vertex [lindex [[get_pins [[dict get $tap buffer] getName]/A] vertices] 0]
+    set slew 0.0
+    foreach transition {rise fall} {
+      set value [$vertex slew_scenes_string $transition [list [sta::find_scene $slow]] max 0 4]
+      set slew [expr {max($slew, $value * [sta::unit_scale time] / 1e-12)}]
+    }
+    lappend slews $slew
+  }
+  return $slews
+}
+proc ::cabac_slew_over {slew} {
+  return [expr {$::cabac_tap_slew_limit ne "" && $slew > $::cabac_tap_slew_limit}]
+}
+proc ::cabac_tap_score {errors slews} {
+  set excess 0.0
+  foreach slew $slews {
+    if {[::cabac_slew_over $slew]} { set excess [expr {$excess + ($slew - $::cabac_tap_slew_limit) * 1e-12}] }
+  }
+  return [list $excess {*}[lsort -real -decreasing [lmap error $errors {expr {abs($error)}}]]]
 }
 proc ::cabac_score_less {a b} {
   foreach x $a y $b {
@@ -328,21 +363,45 @@ proc ::cabac_error_range {errors} {
   set sorted [lsort -real $errors]
   return "[::cabac_ps [lindex $sorted 0]] to [::cabac_ps [lindex $sorted end]] ps"
 }
+proc ::cabac_slew_text {slews} {
+  if {$::cabac_tap_slew_limit eq ""} { return "input slew not judged" }
+  return "input slew up to [format %.1f [::tcl::mathfunc::max {*}$slews]] ps on M5 (limit $::cabac_tap_slew_limit ps)"
+}
+# A trial: measured, and kept if its score is smaller. Its slews are read only where that can matter:
+# when some input is over the limit now, or when the distances alone would keep it.
+proc ::cabac_tap_trial {taps slow} {
+  upvar errors errors slews slews score score
+  set trial [::cabac_tap_errors $taps $slow]
+  set over 0
+  foreach slew $slews { if {[::cabac_slew_over $slew]} { set over 1 } }
+  set distances [lrange [::cabac_tap_score $trial $slews] 1 end]
+  if {!$over && ![::cabac_score_less [list 0.0 {*}$distances] $score]} { return 0 }
+  set trial_slews [::cabac_tap_slews $taps $slow]
+  set trial_score [::cabac_tap_score $trial $trial_slews]
+  if {![::cabac_score_less $trial_score $score]} { return 0 }
+  set errors $trial
+  set slews $trial_slews
+  set score $trial_score
+  return 1
+}
 set ::cabac_look_tolerance [expr {([info exists ::env(CABAC_TAP_LOOK_TOLERANCE_PS)] && $::env(CABAC_TAP_LOOK_TOLERANCE_PS) ne "" ? $::env(CABAC_TAP_LOOK_TOLERANCE_PS) : 4) * 1e-12}]
 set ::cabac_looks [expr {[info exists ::env(CABAC_TAP_LOOKS)] && $::env(CABAC_TAP_LOOKS) ne "" ? $::env(CABAC_TAP_LOOKS) : 2}]
 set errors [::cabac_tap_errors $taps $slow]
-set score [::cabac_tap_score $errors]
+set slews [::cabac_tap_slews $taps $slow]
+set score [::cabac_tap_score $errors $slews]
 for {set look 0} {$look < $::cabac_looks} {incr look} {
   set desired [::cabac_sram_target $slow]
-  utl::info FLW 779 "SRAM tap search, look [expr {$look + 1}] with all taps in place: SRAM clock target [::cabac_ps $desired] ps, pins [::cabac_error_range $errors] from it"
+  utl::info FLW 779 "SRAM tap search, look [expr {$look + 1}] with all taps in place: SRAM clock target [::cabac_ps $desired] ps, pins [::cabac_error_range $errors] from it; [::cabac_slew_text $slews]"
   set moved 0
   set order {}
-  for {set i 0} {$i < [llength $taps]} {incr i} { lappend order [list $i [expr {abs([lindex $errors $i])}]] }
+  for {set i 0} {$i < [llength $taps]} {incr i} {
+    lappend order [list $i [expr {abs([lindex $errors $i]) + ([::cabac_slew_over [lindex $slews $i]] ? 1.0 : 0.0)}]]
+  }
   foreach entry [lsort -real -decreasing -index 1 $order] {
     set i [lindex $entry 0]
     set tap [lindex $taps $i]
     set error [lindex $errors $i]
-    if {abs($error) < $::cabac_look_tolerance} continue
+    if {abs($error) < $::cabac_look_tolerance && ![::cabac_slew_over [lindex $slews $i]]} continue
     set buffer [dict get $tap buffer]
     set input [$buffer findITerm A]
     set start_net [$input getNet]
@@ -356,43 +415,31 @@ for {set look 0} {$look < $::cabac_looks} {incr look} {
     # Each trial estimates the whole design's parasitics again (about 15 s at 4 threads in trial
     # spread-14), so the search stops once the pin is within the aim.
     foreach row [lrange [lsort -real -index 4 $ranked] 0 7] {
-      if {abs([lindex $errors $i]) < $::cabac_tap_tolerance} break
+      if {abs([lindex $errors $i]) < $::cabac_tap_tolerance && ![::cabac_slew_over [lindex $slews $i]]} break
       set net [lindex $row 0]
       if {$net eq $kept_net} continue
       $input disconnect
       $input connect $net
-      set trial [::cabac_tap_errors $taps $slow]
-      set trial_score [::cabac_tap_score $trial]
-      if {[::cabac_score_less $trial_score $score]} {
-        set kept_net $net
-        set errors $trial
-        set score $trial_score
-      }
+      if {[::cabac_tap_trial $taps $slow]} { set kept_net $net }
     }
     $input disconnect
     $input connect $kept_net
     foreach name $sram_trim {
-      if {abs([lindex $errors $i]) < $::cabac_tap_tolerance} break
+      if {abs([lindex $errors $i]) < $::cabac_tap_tolerance && ![::cabac_slew_over [lindex $slews $i]]} break
       if {$name eq $kept_master} continue
       set master [[ord::get_db] findMaster $name]
       if {$master eq "NULL"} { utl::error FLW 784 "no master $name for the SRAM clock buffers" }
       $buffer swapMaster $master
-      set trial [::cabac_tap_errors $taps $slow]
-      set trial_score [::cabac_tap_score $trial]
-      utl::info FLW 785 "[dict get $tap pin] with its buffer as $name: [::cabac_ps [lindex $trial $i]] ps from the target, pins [::cabac_error_range $trial]"
-      if {[::cabac_score_less $trial_score $score]} {
-        set kept_master $name
-        set errors $trial
-        set score $trial_score
-      }
+      if {[::cabac_tap_trial $taps $slow]} { set kept_master $name }
+      utl::info FLW 785 "[dict get $tap pin] with its buffer as $name: [expr {$kept_master eq $name ? "kept" : "not kept"}]"
     }
     $buffer swapMaster [[ord::get_db] findMaster $kept_master]
     if {$kept_net ne $start_net || $kept_master ne $start_master} { incr moved }
-    utl::info FLW 786 "[dict get $tap pin]: [::cabac_ps $error] ps from the target with all taps in place; kept on [$kept_net getName] with a $kept_master, [::cabac_ps [lindex $errors $i]] ps; pins [::cabac_error_range $errors]"
+    utl::info FLW 786 "[dict get $tap pin]: [::cabac_ps $error] ps from the target with all taps in place; kept on [$kept_net getName] with a $kept_master, [::cabac_ps [lindex $errors $i]] ps, input [format %.1f [lindex $slews $i]] ps; pins [::cabac_error_range $errors]"
   }
   if {!$moved} break
 }
-utl::info FLW 763 "SRAM tap search: [expr {$look < $::cabac_looks ? "look [expr {$look + 1}] kept no change" : "stopped after $::cabac_looks looks, the last of which still kept a change"}]; pins [::cabac_error_range $errors] from the target"
+utl::info FLW 763 "SRAM tap search: [expr {$look < $::cabac_looks ? "look [expr {$look + 1}] kept no change" : "stopped after $::cabac_looks looks, the last of which still kept a change"}]; pins [::cabac_error_range $errors] from the target; [::cabac_slew_text $slews]"
 if {[llength $::cabac_tap_rc]} {
   ::cabac_tap_estimate
   set tap_means [::cabac_mean clk_core]

@@ -26,7 +26,7 @@ STAGES = [
     # or on make's command line.
     ("cts", ["4_"], ["flow/config_back.mk", "flow/cts_pre.tcl", "flow/cts_post.tcl",
                    "flow/scan_reorder.tcl", "flow/spread.tcl", "flow/spread_reserve.txt",
-                   "$CABAC_TAP_CLOCK_RC", "$CABAC_TAP_TOLERANCE_PS", "$CABAC_TAP_LOOK_TOLERANCE_PS", "$CABAC_TAP_LOOKS", "$CABAC_SRAM_AIM_PS", "$CABAC_GATED_TREE_BUFFER", "$CABAC_GATED_ROOT_BUFFER",
+                   "$CABAC_TAP_CLOCK_RC", "$CABAC_TAP_TOLERANCE_PS", "$CABAC_TAP_LOOK_TOLERANCE_PS", "$CABAC_TAP_LOOKS", "$CABAC_SRAM_AIM_PS", "$CABAC_TAP_SLEW_PS", "$CABAC_GATED_TREE_BUFFER", "$CABAC_GATED_ROOT_BUFFER",
                    "$CABAC_MATCH_TRIM_MASTERS", "$CABAC_SRAM_TRIM_MASTERS", "$CABAC_SPREAD_WHERE", "$CABAC_SPREAD_PCT", "$CABAC_SPREAD_GOAL",
                    "$CABAC_SPREAD_FRACTION", "$CABAC_SPREAD_ROUNDS", "$CABAC_SPREAD_REPAIR_ROUNDS",
                    "$CABAC_SPREAD_TREE", "$CABAC_SPREAD_RESERVE"]),
