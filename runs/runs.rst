@@ -776,4 +776,24 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Release 1.2
+   * - rel12b (trees 1 to 3)
+     - 325102d, 14b73e8, 6d0175b
+     - Release build again from an empty ``build/`` (placement at ff1d8d4, inputs unchanged since): each tree keeps the 32 ``scan_out`` port buffers and puts ``BUFx6f`` at the 64 gated roots; the first two left SRAM clock pins 62.5 to 63.4 ps (two looks) and 40.1 to 58.3 ps (five looks, pins moving among the root's delay nets) before the mean by the tap search's estimate, which extraction reads 4.5 ps earlier on average; the third (all 17 pins in each trial, aim 45 ps) 38.4 to 48.7 ps, 66.3% predicted for B at global route (820,551 um), but engine 0's context-bank SRAM buffers' inputs at 95.5 ps on the M5 estimate; each stopped before or early in detailed routing
+     - +1.2 (global route, third tree)
+     - 
+     - +14.0 (global route, third tree)
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - t16
+     - 6f79492
+     - Input slew of the SRAM clock buffers on four estimates (trial folders, 1 thread a case): rel12-1's ``clknet_3_4_0`` buffers 65.0 (tap search's estimate), 82.0 (M5), 83.0 (global route) and 76.3 ps (extracted); the third tree's ``clknet_3_5_0`` buffers 65.6, 95.5 and 95.4 ps, not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
 
