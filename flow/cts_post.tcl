@@ -376,6 +376,8 @@ proc ::cabac_tap_trial {taps slow} {
   foreach slew $slews { if {[::cabac_slew_over $slew]} { set over 1 } }
   set distances [lrange [::cabac_tap_score $trial $slews] 1 end]
   if {!$over && ![::cabac_score_less [list 0.0 {*}$distances] $score]} { return 0 }
+  # A slew fix may not take the worst pin farther than 8 ps from the target, or than it is now
+  if {[lindex $distances 0] > max([lindex $score 1], 8e-12)} { return 0 }
   set trial_slews [::cabac_tap_slews $taps $slow]
   set trial_score [::cabac_tap_score $trial $trial_slews]
   if {![::cabac_score_less $trial_score $score]} { return 0 }
@@ -390,6 +392,9 @@ set errors [::cabac_tap_errors $taps $slow]
 set slews [::cabac_tap_slews $taps $slow]
 set score [::cabac_tap_score $errors $slews]
 for {set look 0} {$look < $::cabac_looks} {incr look} {
+  # The target on the search's own estimate (the M5 estimate of the slews puts the mean about 30 ps
+  # later: the first try of 6f79492 ranked the taps against 348.8 ps and moved pins 16.5 ps late)
+  ::cabac_tap_estimate
   set desired [::cabac_sram_target $slow]
   utl::info FLW 779 "SRAM tap search, look [expr {$look + 1}] with all taps in place: SRAM clock target [::cabac_ps $desired] ps, pins [::cabac_error_range $errors] from it; [::cabac_slew_text $slews]"
   set moved 0
