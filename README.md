@@ -10,7 +10,7 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-**Release 1.2 is under way and not made** (run record Release 1.2). `make`'s flow at this commit differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder (flops free, before the SRAM tap search and the matching), after the tree stage's repair, and before and after global route (clock cells and flops held), aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair after its last pass; gated sub-trees of `BUFx4f`; a finer last step for the matching and the SRAM tap search, whose target is measured again with the taps in place; and an ECO stage that also swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, and clock buffers with a pin over 77 ps. The release build (a clone at one commit with an empty `build/`, 10 threads) routed a first A-stepping, rel12-1: it meets the density limit, 63.8% in its densest bin and none over 70% (65.0% predicted for the B-stepping at global route), with 0 router violations and the SRAM clock pins 43.4 to 59.5 ps before the mean, but it misses signal transition (187 pins over 160 ps after its ECO stage, from the last spreading pass, which then had no slew repair after it) and clock slew (87.2 ps, at the `BUFx4f` roots of gated sub-trees), so it was not signed off. The same build again from global route with both fixed (rel12-2) routed with 0 router violations and passes `check-utilization` (64.6%; 65.7% predicted for the B-stepping) and `check-clock-slew` (76.5 ps), but its ECO stage left three pins 1.6 to 1.9 ps over the transition limit and its clock-slew swaps moved the register mean so that `check-sram-clock` fails (three pins 36.2 to 38.2 ps before the mean). Both are fixed in the ECO stage at this commit (scan flops may take their SLVT twins; the clock-slew step runs before the SRAM step), and a trial of that stage on rel12-2's routed database leaves no pin over a limit, with the SRAM clock pins 40.6 to 58.4 ps by its own reading; the build's ECO stage has not run again with it. The sign-off command on rel12-2 (before those two fixes) failed `electrical` (the three pins, and eleven `scan_out` ports that lost their port buffers in the tree stage, where the scan chains are stitched again and the port, not its buffer, is moved to the new last flop) and `slack` (hold 2.5 ps short at SS on one scan input, likely from the clock-slew swaps moving the registers' mean arrival, from which the port budgets count); the fix at the cause of the clock slew is to size the gated sub-trees' roots in the tree stage, which needs that stage again. No B-stepping, passing sign-off run or release of release 1.2 exists: `make eco` builds the A-stepping (about 4 h 30 min from an empty `build/`), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
+**Release 1.2 is under way and not made** (run record Release 1.2). `make`'s flow at this commit differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder (flops free, before the SRAM tap search and the matching), after the tree stage's repair, and before and after global route (clock cells and flops held), aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair after its last pass; gated sub-trees of `BUFx4f` with `BUFx6f` roots; scan chains put in leaf order with each `scan_out` port keeping its port buffer; a finer last step for the matching; an SRAM tap search whose looks measure all 17 pins at each trial and keep a change only if it brings the worst pin nearer (aim 45 ps before the mean by its own estimate, and the SRAM buffers' input slew on the M5 estimate under 78 ps); and an ECO stage that also swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and scan flops over the transition limit. The release build's first A-steppings (rel12-1, rel12-2) met the density limit when routed (63.8% and 64.6% in the densest bin, 0 router violations) but not the sign-off command: clock slew at the gated roots, transition, eleven `scan_out` ports without port buffers and 2.5 ps of hold at SS. Those causes are fixed in the tree and ECO stages, and the build was started again from an empty `build/` (rel12b): its first four trees were stopped at the tree stage or early in routing, each for a cause that the next commit fixes (SRAM clock pins that the tap search's looks left outside the window, or on a tap net whose slew would exceed 80 ps once extracted); the third reached global route with 66.3% predicted for the B-stepping's densest bin. The fifth, at 56c94fd, was running when this was written, and the record gives how far it got. No routed A-stepping of release 1.2 passes the sign-off command yet, no B-stepping of it exists, and release 1.1 is the release of record. `make eco` builds the A-stepping (about 4 h 30 min from an empty `build/`), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
 
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe; an eighth attempt after the release meets the limit up to global route in a trial folder (67.8%, dens-8i) but has not been routed; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
@@ -80,7 +80,7 @@ Known weaknesses
 ----------------
 
 * Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO, and release 1.1 misses it on both steppings (85.6% A, 87.3% B). Four placement attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, and a fifth at the tree itself 82.7% at best (dens-5a, against 85.2% for tap-3's tree at the same stage): each of the 64 gated clocks of the coefficient buffers keeps an H-tree of 9 BUFx12 whatever the tree builder is given, because each word's 68 flops spread over about 87 um, and only the dummy loads could go. A sixth attempt gathered each gate's flops at placement (dens-6a as placement clusters, where the timing-driven placer stopped with RSZ-2008; dens-6b by word after it): the repair then added 14,691 buffers and the bands reached 99.9% at placement, since the buffers' write data and level selection run by bit across the 16 words. A probe of release 1.1's A database (tree-bins) bounds what the tree and the hold buffers could give: with every tree buffer in the 16 bins a BUFx2 and no dummy load, 8 bins stay over 70% (70.2 to 80.7%), and without the syntax ports' hold buffers in the corner bin, 7 bins of the coefficient buffers' bands (70.2 to 72.8%), whose flops, logic, repair and hold buffers alone fill 65 to 68% of the densest. An eighth attempt after the release, in trial folders, gave the gated sub-trees BUFx4f buffers, dropped the dummy loads and, after the tree, padded every cell off the clock network in bins over 55% by 0.27 of its width before legalizing again: `check-utilization` passes on that database at the tree (65.7%) and at global route (67.8%, no overflow, 12% more wire; dens-8i). It was not routed and is not in release 1.1: taking it means a new A-stepping, its B-stepping and both sign-off runs (about 6 h 30 min), and it leaves 2.2 points where the B-stepping added 1.7; its SRAM clock window, clock slew and sign-off timing are not known yet (run record Closure of the A-stepping, Density). The B-stepping's 2,564 new cells raise the densest bin from 85.6% to 87.3%.
-* Release 1.2's spreading (run record Release 1.2) pads cells and legalizes them again, which moves them only a short way: it evens the dense bands out at about 63 to 66% rather than emptying them, and it stretches nets, so global route's wire length grows (rel12: 798,678 um, 9.3% over tap-3's) and each pass needs a slew repair after it (rel12-1 had none after the last one and missed transition on 187 pins). A pass keeps its last round, not its best (rel12's pass before global route: 64.6% after its second round, 66.3% after its fifth). The gated sub-trees' `BUFx4f` roots are too weak for the widest coefficient-buffer words (87.2 ps on rel12-1); the ECO stage swaps them to SLVT rather than the tree stage sizing them. The tap search's estimate of the SRAM clock pins missed extraction by -0.8 to +10.5 ps on rel12-1 (mean +4.8 ps) and by -9.4 to +7.1 ps on tap-3, as wide as the window's half; the ECO stage can bring back a pin up to about 4 ps late, and has no step for a pin too early (rel12-1: 59.5 ps, 0.5 ps inside). The tree stage's `repair_design` crashed OpenROAD (signal 11) in a12-3 and runs before global route instead.
+* Release 1.2's spreading (run record Release 1.2) pads cells and legalizes them again, which moves them only a short way: it evens the dense bands out at about 63 to 66% rather than emptying them, and it stretches nets, so global route's wire length grows (rel12: 798,678 um, 9.3% over tap-3's) and each pass needs a slew repair after it (rel12-1 had none after the last one and missed transition on 187 pins). A pass keeps its last round, not its best (rel12's pass before global route: 64.6% after its second round, 66.3% after its fifth). The gated sub-trees' `BUFx4f` roots were too weak for the widest coefficient-buffer words (87.2 ps on rel12-1); the tree stage now gives the roots `BUFx6f` (54.2 to 71.1 ps on the placement estimate in trial t15), not yet seen routed. The tap search's estimate of the SRAM clock pins missed extraction by -0.8 to +10.5 ps on rel12-1 (mean +4.5 ps) and by -9.4 to +7.1 ps on tap-3, as wide as the window's half; the search now aims 5 ps short of the window's middle for that mean, which one routed sample gives; the ECO stage can bring back a pin up to about 4 ps late, and has no step for a pin too early (rel12-1: 59.5 ps, 0.5 ps inside). The search's own wire estimate reads the SRAM buffers' input slew 11 to 30 ps low where a tap net runs long, so its slew guard reads the M5 estimate instead, whose limit (78 ps) rests on one routed sample (rel12-1: 82.0 ps there, 76.3 ps extracted); each guarded look retries every pin outside the tolerance, the ones that no tap within reach can bring nearer included, and takes about 20 to 25 minutes at 10 threads. The tree stage's `repair_design` crashed OpenROAD (signal 11) in a12-3 and runs before global route instead.
 * Release 1.1's `make release` ran on stages that `make signoff` had built from an empty `build/` at a989e45 (run rel11, stopped after its `eco-b` step and finished by the same make targets); bf58c14 changes none of their inputs, and its stamps kept them. No single `make release` at bf58c14 has run from an empty `build/` (run record Release 1.1).
 * Small margins in release 1.1: B's worst signal transition is 109.3 ps against 110 ps, A's 159.1 ps against 160 ps, and A's nearest SRAM clock pin is 0.9 ps inside its window (B's 3.0 ps). The routed SRAM offsets stray from the tap search's estimate by up to 8 ps (run record Closure of the A-stepping, SRAM clock arrival). `check-sram-clock` as released named the first pin whenever all 17 were inside, so release 1.1's run printed 44.2 ps for B, whose least margin is 57.0 ps (3.0 ps inside); the check now names the pin with the least margin (Own checks).
 * With A's clock wires, B's extraction puts more capacitance on the clock nets (up to 4.6 fF more on the roots of the coefficient buffers' gated clocks), and B's mean `clk_core` arrival at the registers is 9.0 ps later than A's at SS. The cause, most likely the new signal wires beside the held clock wires, was not traced (Integration notes, Clocks).
