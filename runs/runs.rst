@@ -798,7 +798,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Release 1.2
    * - rel12b (trees 4 and 5)
      - 6f79492, 56c94fd
-     - The tap search's looks with the SRAM buffers' input slew on the M5 estimate in their score (limit 78 ps): the fourth tree ranked taps against the M5 estimate's target and was stopped in its first look; the fifth took the worst input from 94.9 to 77.6 ps in three looks, with the pins 38.1 to 49.8 ps before the mean by the search's estimate, the trees matched within 0.2 ps (SS), 67.6% predicted for B at the tree's end; global route and detailed routing not yet read
+     - The tap search's looks with the SRAM buffers' input slew on the M5 estimate in their score (limit 78 ps): the fourth tree ranked taps against the M5 estimate's target and was stopped in its first look; the fifth took the worst input from 94.9 to 77.6 ps in three looks, with the pins 38.1 to 49.8 ps before the mean by the search's estimate, the trees matched within 0.2 ps (SS), 67.6% predicted for B at the tree's end; global route 820,572 um, 64.8% placed and 66.1% predicted for B, setup +1.5 ps, hold +9.0 ps, 4 pins over transition; detailed routing not yet read
      - +5.7 (tree stage, fifth tree)
      - 
      - +14.0 (tree stage, fifth tree)

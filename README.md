@@ -10,7 +10,7 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-**Release 1.2 is under way and not made** (run record Release 1.2). `make`'s flow at this commit differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder (flops free, before the SRAM tap search and the matching), after the tree stage's repair, and before and after global route (clock cells and flops held), aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair after its last pass; gated sub-trees of `BUFx4f` with `BUFx6f` roots; scan chains put in leaf order with each `scan_out` port keeping its port buffer; a finer last step for the matching; an SRAM tap search whose looks measure all 17 pins at each trial and keep a change only if it brings the worst pin nearer (aim 45 ps before the mean by its own estimate, and the SRAM buffers' input slew on the M5 estimate under 78 ps); and an ECO stage that also swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and scan flops over the transition limit. The release build's first A-steppings (rel12-1, rel12-2) met the density limit when routed (63.8% and 64.6% in the densest bin, 0 router violations) but not the sign-off command: clock slew at the gated roots, transition, eleven `scan_out` ports without port buffers and 2.5 ps of hold at SS. Those causes are fixed in the tree and ECO stages, and the build was started again from an empty `build/` (rel12b): its first four trees were stopped at the tree stage or early in routing, each for a cause that the next commit fixes (SRAM clock pins that the tap search's looks left outside the window, or on a tap net whose slew would exceed 80 ps once extracted); the third reached global route with 66.3% predicted for the B-stepping's densest bin. The fifth, at 56c94fd, passed its tree stage with the SRAM clock pins 38.1 to 49.8 ps before the mean by the search's estimate, the worst SRAM buffer input at 77.6 ps on the M5 estimate and 67.6% predicted for the B-stepping; its global route and detailed routing were running when this was written. No routed A-stepping of release 1.2 passes the sign-off command yet, no B-stepping of it exists, and release 1.1 is the release of record. `make eco` builds the A-stepping (about 4 h 30 min from an empty `build/`), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
+**Release 1.2 is under way and not made** (run record Release 1.2). `make`'s flow at this commit differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder (flops free, before the SRAM tap search and the matching), after the tree stage's repair, and before and after global route (clock cells and flops held), aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair after its last pass; gated sub-trees of `BUFx4f` with `BUFx6f` roots; scan chains put in leaf order with each `scan_out` port keeping its port buffer; a finer last step for the matching; an SRAM tap search whose looks measure all 17 pins at each trial and keep a change only if it brings the worst pin nearer (aim 45 ps before the mean by its own estimate, and the SRAM buffers' input slew on the M5 estimate under 78 ps); and an ECO stage that also swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and scan flops over the transition limit. The release build's first A-steppings (rel12-1, rel12-2) met the density limit when routed (63.8% and 64.6% in the densest bin, 0 router violations) but not the sign-off command: clock slew at the gated roots, transition, eleven `scan_out` ports without port buffers and 2.5 ps of hold at SS. Those causes are fixed in the tree and ECO stages, and the build was started again from an empty `build/` (rel12b): its first four trees were stopped at the tree stage or early in routing, each for a cause that the next commit fixes (SRAM clock pins that the tap search's looks left outside the window, or on a tap net whose slew would exceed 80 ps once extracted); the third reached global route with 66.3% predicted for the B-stepping's densest bin. The fifth, at 56c94fd, passed its tree stage with the SRAM clock pins 38.1 to 49.8 ps before the mean by the search's estimate, the worst SRAM buffer input at 77.6 ps on the M5 estimate and 67.6% predicted for the B-stepping; its global route left 64.8% placed (66.1% predicted for the B-stepping) with setup +1.5 ps and hold +9.0 ps on the global route's estimate, and its detailed routing was running when this was written. No routed A-stepping of release 1.2 passes the sign-off command yet, no B-stepping of it exists, and release 1.1 is the release of record. `make eco` builds the A-stepping (about 4 h 30 min from an empty `build/`), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
 
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe; an eighth attempt after the release meets the limit up to global route in a trial folder (67.8%, dens-8i) but has not been routed; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
