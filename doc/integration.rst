@@ -213,7 +213,7 @@ The encoder pipeline that drives the syntax links must:
 
 * send macroblocks in decoding order, with the fields and words of the Interface document, using partitions of 8x8 and up and no I_PCM;
 * keep each macroblock within 3,200 bits of CABAC output, so that one macroblock always fits the smallest budget;
-* give a macroblock without ``mb_qp_delta`` the QP of the macroblock before it;
+* give a macroblock without ``mb_qp_delta`` the QP of the macroblock before it, or ``PARAMS.slice_qp`` for a picture's first macroblock;
 * tag each macroblock with the first macroblock of the slice it predicted for, watch ``synN_restart_valid``, and resend from the reported macroblock plus one (or from the reported macroblock when ``synN_restart_mismatch`` is set) with the new tag and with intra prediction formed for the new slice. It must therefore keep the last two macroblocks' syntax, or be able to form them again.
 
 Intra sample prediction stays with the pipeline. A restart that takes a neighbour away from an intra macroblock would make its prediction wrong, which is why the resend is required rather than a report alone.
@@ -221,4 +221,4 @@ Intra sample prediction stays with the pipeline. A restart that takes a neighbou
 Firmware
 --------
 
-Firmware writes the SPS and PPS outside this block, with ``entropy_coding_mode_flag`` and ``transform_8x8_mode_flag`` set and ``deblocking_filter_control_present_flag`` as its templates assume. It loads the init table (the (m, n) values of ITU-T H.264, Tables 9-12 to 9-33, for I slices and for ``cabac_init_idc`` 0 to 2) before the first picture, and never rewrites a table set that a committed configuration set names. It keeps one configuration set committed ahead of each stream, filling them in turn, set 0 first after a core reset. The slice-header template holds every field between ``first_mb_in_slice`` and ``slice_qp_delta`` in part A, and the deblocking fields in part B.
+Firmware writes the SPS and PPS outside this block. The PPS must set ``entropy_coding_mode_flag`` and ``transform_8x8_mode_flag`` and clear ``constrained_intra_pred_flag``, and sets ``deblocking_filter_control_present_flag`` as the templates assume. It loads the init table (the (m, n) values of ITU-T H.264, Tables 9-12 to 9-33, for I slices and for ``cabac_init_idc`` 0 to 2) before the first picture, and never rewrites a table set that a committed configuration set names. It keeps one configuration set committed ahead of each stream, filling them in turn, set 0 first after a core reset. The slice-header template holds every field between ``first_mb_in_slice`` and ``slice_qp_delta`` in part A, and the deblocking fields in part B.

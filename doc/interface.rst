@@ -18,12 +18,12 @@ Both resets are active low and synchronous to their own clock. Each is registere
      - Port behaviour while the logic is in reset
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
-     - ``synN_ready``, ``synN_restart_valid``, ``nalN_tvalid`` low. A NAL packet in flight is cut without ``nalN_tlast`` and its receiver must drop it. AXI4-Lite keeps working: status registers read their reset values, and a write of ``INIT_WRITE`` gets its response only after the core has left reset and the table word is written.
+     - ``synN_ready``, ``synN_restart_valid``, ``nalN_tvalid`` low. A NAL packet in flight is cut without ``nalN_tlast`` and its receiver must drop it. AXI4-Lite keeps working: ``STATUS`` reads ``core_reset`` and the committed bits, and 0 in its other fields, and a write of ``INIT_WRITE`` gets its response only after the core has left reset and the table word is written.
    * - ``rst_ctrl_n``
      - 4 ``clk_ctrl`` cycles
      - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``, ``axil_rvalid`` and ``irq`` low. A transaction in flight is lost, so the AXI4-Lite master must be reset with us. The engines keep coding with the configuration sets they hold.
 
-A reset of ``clk_ctrl`` alone clears every register and every configuration set that is committed but not yet taken. An engine holds its own copy of the set it uses, so the engines finish their pictures undisturbed, and an engine that reaches the next picture start waits with ``synN_ready`` low until firmware commits a new set. A reset of ``clk_core`` alone clears both engines, drops the macroblocks held in history and frees the sets in use. After it, each engine expects configuration set 0 first. Firmware should drop the stream to the next picture start and refill it. No port accepts a transfer while the logic behind it is in reset, and the first cycle after the internal reset ends accepts a transfer normally.
+A reset of ``clk_ctrl`` alone clears every register and every configuration set that is committed but not yet taken. An engine holds its own copy of the set it uses, so the engines finish their pictures undisturbed, and an engine that reaches the next picture start waits with ``synN_ready`` low until firmware commits a new set. A reset of ``clk_core`` alone clears both engines, drops the macroblocks held in history and frees the sets in use. After it, each engine expects configuration set 0 first. Firmware should drop the stream to the next picture start and refill it. No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite readies rise in the first ``clk_ctrl`` cycle after the internal reset ends, and ``synN_ready`` one ``clk_core`` cycle later.
 
 Ports
 -----
@@ -174,7 +174,7 @@ The header word:
      - 
      - 0
 
-``qp`` is the QP that the pipeline quantized with. A macroblock that carries no ``mb_qp_delta`` (P_Skip, or ``cbp_luma`` and ``cbp_chroma`` both 0 outside I_16x16) must have the QP of the macroblock before it in decoding order. The engine takes its QP from its own prediction then, and reads ``qp`` only when that macroblock starts a slice.
+``qp`` is the QP that the pipeline quantized with. A macroblock that carries no ``mb_qp_delta`` (P_Skip, or ``cbp_luma`` and ``cbp_chroma`` both 0 outside I_16x16) must have the QP of the macroblock before it in decoding order, or ``PARAMS.slice_qp`` for a picture's first macroblock. The engine takes its QP from its own prediction then, and reads ``qp`` only when that macroblock starts a slice. Fields that do not apply to the kind (``transform_8x8`` without luma residual or on P_Skip, ``i16_mode`` and ``chroma_mode`` of other kinds), the bits that no word lists, and the vector of a neighbour with ``ref_idx`` 0xFF are ignored.
 
 The words that follow the header, in this order:
 
@@ -189,9 +189,9 @@ Each macroblock must code to at most 3,200 bits, which is the limit that H.264 l
 Restarts and replay
 ~~~~~~~~~~~~~~~~~~~
 
-When macroblock n would take the open slice past its budget, the engine closes the slice after macroblock n-1 and starts a new one at n. It reports that with ``synN_restart_valid``, ``synN_restart_mb`` = n, and ``synN_restart_mismatch`` when n is intra and a neighbour that the pipeline's ``tag`` made available is unavailable in the new slice (its sample prediction is no longer valid).
+When macroblock n would take the open slice past its budget, the engine closes the slice after macroblock n-1 and starts a new one at n. It reports that with ``synN_restart_valid``, ``synN_restart_mb`` = n, and ``synN_restart_mismatch`` when n is intra and any of A, B, C and D, whatever the intra kind, that the pipeline's ``tag`` made available is unavailable in the new slice (its sample prediction is no longer valid).
 
-From the report on, the engine takes only the macroblock that comes next in decoding order: n+1 with ``tag`` = n, or n itself with ``tag`` = n when mismatch is set. The macroblocks that it had taken after n are dropped, and so is every macroblock that arrives with another address or tag, whole, by its word count. The pipeline must resend in order from n+1 (or from n with mismatch), across a picture boundary if the picture ended, with ``tag`` = n and with prediction formed for the new slice. The first macroblock of a picture always carries its own address as its tag. A restart can come while an earlier report is still being answered, so the pipeline must follow the latest report. The pipeline finishes a macroblock that it has started to send before it resends, because the link is framed only by word counts, and it takes a report before it has sent two further macroblocks. A picture has at least six macroblocks, so that a late copy of one picture's first macroblock can never pass for the next picture's. A picture-start header that waits in the input buffer for its configuration set when a report comes is dropped with the rest of its macroblock, like any other macroblock taken after n, and is resent in order. Drops are normal until the expected macroblock arrives. A macroblock dropped at any other time, when no report is being answered, sets the ``replay_order`` error bit.
+From the report on, the engine takes only the macroblock that comes next in decoding order: n+1 with ``tag`` = n, or n itself with ``tag`` = n when mismatch is set. The macroblocks that it had taken after n are dropped, and so is every macroblock that arrives with another address or tag, whole, by its word count. The pipeline must resend in order from n+1 (or from n with mismatch), across a picture boundary if the picture ended, with ``tag`` = n and with prediction formed for the new slice. The first macroblock of a picture always carries its own address as its tag. A restart can come while an earlier report is still being answered, so the pipeline must follow the latest report. The pipeline finishes a macroblock that it has started to send before it resends, because the link is framed only by word counts, and it takes a report before it sends a third macroblock header after the report, so at most two headers follow a report before the resend. A picture has at least six macroblocks, so that a late copy of one picture's first macroblock can never pass for the next picture's. A picture-start header that waits in the input buffer for its configuration set when a report comes is dropped with the rest of its macroblock, like any other macroblock taken after n, and is resent in order. Drops are normal until the expected macroblock arrives. A macroblock dropped at any other time, when no report is being answered, sets the ``replay_order`` error bit.
 
 NAL link
 --------
@@ -210,7 +210,7 @@ The slice QP is ``PARAMS.slice_qp`` for a picture's first slice and the QP of th
 Registers
 ---------
 
-All registers are 32 bits wide on ``clk_ctrl``. Reads of unmapped addresses return 0. Every response is OKAY. ``STATUS``, ``COUNT`` and ``BINS`` are kept by the engines, so a core reset clears them, and a ``clk_ctrl`` reset does not.
+All registers are 32 bits wide on ``clk_ctrl``. Reads of unmapped addresses return 0. Bits outside the listed fields read 0 and ignore writes, and ``INIT_WRITE`` reads 0. Every response is OKAY. Write strobes are honoured: a write changes only the enabled bytes, ``BUDGET``'s limits apply to the merged value, a W1C clears and a ``COMMIT`` commits only through enabled bytes, and an ``INIT_WRITE`` acts whatever its strobes. ``STATUS``, ``COUNT`` and ``BINS`` are kept by the engines, so a core reset clears them, and a ``clk_ctrl`` reset does not.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ All registers are 32 bits wide on ``clk_ctrl``. Reads of unmapped addresses retu
    * - 0x008
      - ``IRQ_STATUS``
      - W1C
-     - 0 ``set_free0``, 1 ``set_free1`` (a set of stream 0 or 1 became free), 2 ``error0``, 3 ``error1`` (an error bit of the stream was set)
+     - 0 ``set_free0``, 1 ``set_free1`` (a set of stream 0 or 1 became free), 2 ``error0``, 3 ``error1`` (an error event of the stream, also when its ERROR bit is already set)
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -234,7 +234,7 @@ All registers are 32 bits wide on ``clk_ctrl``. Reads of unmapped addresses retu
    * - 0x020 + 0x10 s
      - ``STATUS``\ s
      - RO
-     - 0 ``has_set``, 1 ``active_set``, 3:2 ``committed``, 4 ``waiting`` (at a picture start with no committed set), 5 ``core_reset``
+     - 0 ``has_set``, 1 ``active_set``, 3:2 ``committed``, 4 ``waiting`` (a picture-start header waits for its set, also while the picture before is still being coded), 5 ``core_reset``
    * - 0x024 + 0x10 s
      - ``ERROR``\ s
      - W1C
@@ -262,7 +262,7 @@ All registers are 32 bits wide on ``clk_ctrl``. Reads of unmapped addresses retu
    * - 0x100 + 0x100 s + 0x40 k
      - ``BUDGET``\ s.k
      - RW
-     - 10:0 budget in bytes. Values under 704 are stored as 704 and values over 1,500 as 1,500.
+     - 10:0 budget in bytes. Values under 704 are stored as 704 and values over 1,500 as 1,500. Reads 0 after a reset until it is written.
    * - +0x04
      - ``PARAMS``\ s.k
      - RW
@@ -282,12 +282,12 @@ All registers are 32 bits wide on ``clk_ctrl``. Reads of unmapped addresses retu
    * - +0x20
      - ``COMMIT``\ s.k
      - RW
-     - Write bit 0 as 1 to commit the set. Reads 0 ``committed``, 1 ``in_use``.
+     - Write bit 0 as 1 to commit the set. Reads 0 ``committed``, 1 ``in_use``. At a take, ``COMMIT`` reads 3 for one ``clk_ctrl`` cycle between 1 and 2, and ``STATUS`` shows the new ``active_set`` while its committed bit is still set.
 
 Configuration sets
 ~~~~~~~~~~~~~~~~~~
 
-Each stream s has two configuration sets, k = 0 and 1. Firmware fills a free set and commits it. The engine takes sets in turn, 0 first after a core reset, each at the first macroblock of a picture, when it starts to code that macroblock and after the previous picture's last slice is closed. Taking a set frees the set that the engine used before, if any (``set_free`` interrupt). A set that is committed stays committed until the engine takes it. A picture's restarts all use the set that the picture took. Writes to a set that is committed or in use are ignored and set ``commit_rejected``. ``init_set`` selects the init table's set (0 for I slices, 1 + ``cabac_init_idc`` for P slices). ``num_ref_minus1`` is ``num_ref_idx_l0_active_minus1``, and ``ref_idx`` is coded only when it is not 0.
+Each stream s has two configuration sets, k = 0 and 1. Firmware fills a free set and commits it. The engine takes sets in turn, 0 first after a core reset, each at the first macroblock of a picture, when it starts to code that macroblock and after the previous picture's last slice is closed. Taking a set frees the set that the engine used before, if any (``set_free`` interrupt). A set that is committed stays committed until the engine takes it. A picture's restarts all use the set that the picture took. Writes to a set that is committed or in use are ignored and set ``commit_rejected``, apart from a ``COMMIT`` write that does not write bit 0 as 1, which does nothing. ``init_set`` selects the init table's set (0 for I slices, 1 + ``cabac_init_idc`` for P slices). ``num_ref_minus1`` is ``num_ref_idx_l0_active_minus1``, and ``ref_idx`` is coded only when it is not 0.
 
 Concurrent requests
 -------------------
@@ -300,7 +300,9 @@ Concurrent requests
    * - AXI4-Lite write and read in the same cycle
      - Both are served. The read returns the value from before the write.
    * - Write address and write data
-     - Either may come first. The write takes place when both are held.
+     - Either may come first. The write takes effect at the first ``clk_ctrl`` edge after both are held at which no earlier write's response (or ``INIT_WRITE``) is still pending, so a read taken at that edge still returns the old value.
+   * - W1C of an ``ERROR`` or ``IRQ_STATUS`` bit in the cycle in which its event sets it
+     - The bit stays set.
    * - ``COMMIT`` of set k while the engine takes a set
      - The engine takes only a set that was committed in an earlier ``clk_ctrl`` cycle. A commit in the same cycle is seen at the next picture start.
    * - Status reads while the engines update them

@@ -292,10 +292,10 @@ Bench cases from the models
 
    * - case
      - expected outcome
-   * - Restart at a picture's second MB without mismatch, while the pipeline sends the rest of the picture and the next picture's first MB before it takes the report.
+   * - Restart at a picture's second MB without mismatch, while the pipeline sends two more MBs before it takes the report.
      - The old copies are dropped by address, the resent MBs are taken in order, and every MB leaves once and in order.
    * - Restart at a picture's last MB with the next picture's first MB already in history, once with the mismatch bit clear and once with it set.
-     - The restarted MB closes the picture in a slice of its own. The next picture's first MB is kept when the bit is clear and resent when it is set, and it is coded with the next picture's set.
+     - The restarted MB closes the picture in a slice of its own. The next picture's first MB is dropped and resent, whatever the bit, and it is coded with the next picture's set.
    * - Two restarts in a row (n, then n+1 as the second MB of the new slice) with the pipeline taking the first report only after it has sent two more MBs.
      - Both reports reach the restart port in order, and the stream stays complete and in order.
    * - Reset of clk_ctrl alone after ``syn_in`` has taken a picture's first MB and before the engine starts it, then a new commit.

@@ -8,7 +8,7 @@ The ports, registers and syntax words are given in the Interface document, the u
 Stream format
 -------------
 
-The streams are H.264 High profile, 4:2:0, 8-bit, progressive frames with I and P slices (the low-delay IPPP structure of video conferencing), with 4x4 and 8x8 transforms and one reference list. The pipeline that feeds us uses partitions of 8x8 and larger and never uses I_PCM. Each NAL unit leaves as one AXI4-Stream packet without a start code, and firmware supplies the SPS and PPS outside this block. The PPS must set ``entropy_coding_mode_flag`` and ``transform_8x8_mode_flag``.
+The streams are H.264 High profile, 4:2:0, 8-bit, progressive frames with I and P slices (the low-delay IPPP structure of video conferencing), with 4x4 and 8x8 transforms and one reference list. The pipeline that feeds us uses partitions of 8x8 and larger and never uses I_PCM. Each NAL unit leaves as one AXI4-Stream packet without a start code, and firmware supplies the SPS and PPS outside this block. The PPS must set ``entropy_coding_mode_flag`` and ``transform_8x8_mode_flag`` and clear ``constrained_intra_pred_flag``.
 
 The context store keeps 472 states: ctxIdx 0 to 459 and 1012 to 1023 as H.264 numbers them. The last twelve serve only 4:4:4 streams, but the store keeps them so that its numbering matches the standard's tables.
 
@@ -62,7 +62,7 @@ A checkpoint is taken just before each ``end_of_slice_flag``, once the size proj
 
 When macroblock n overflows, the engine restores the checkpoint taken before macroblock n-1's ``end_of_slice_flag``, codes that flag as 1, flushes and closes the slice. Bytes written after the checkpoint are dropped. The closed slice's last byte must leave within 12 cycles of its terminating bin without backpressure, and a macroblock's worth of released bytes (about 150 bytes, 19 beats) can still be queued when the overflow comes a few bins after a checkpoint. Outstanding bits would add to that, because the flush resolves them, and a long run of bypass bins can leave thousands of them. Once only the terminating bin and the flush remain, though, the bit that resolves the run is already known. The flush adds codIRange - 2 to codILow and from there only shifts, so its first ``PutBit`` writes 1 when codILow + codIRange - 2 is 512 or more, and 0 otherwise. The engine therefore writes that bit and the outstanding run ahead of the terminating bin, drops the flush's own first ``PutBit`` as it drops the first one of a slice, and releases the packer's words. It then codes the terminating bin only when the queue ahead of it, with the latency from coder to pin, fits those 12 cycles, and the flush after it writes nine bits whatever the run was. The wait costs only cycles, because the coder is already rewound.
 
-The engine then splices in the slice header with ``first_mb_in_slice`` and ``slice_qp_delta`` filled in, so that the new slice's QP is macroblock n's own, reinitializes the contexts from the shared table at that QP, and codes n again from history with its neighbours unavailable. A slice start changes more than context selection: skip inference, the motion vector and intra mode predictors and QP prediction all depend on which neighbours share the slice. The engine forms these itself for every macroblock from the absolute values and the neighbours' values on the syntax link. Intra sample prediction stays with the pipeline, which is why a restart asks the pipeline to resend the macroblocks after n, and n itself when its intra prediction used a neighbour that the new slice takes away.
+The engine then splices in the slice header with ``first_mb_in_slice`` and ``slice_qp_delta`` filled in, so that the new slice's QP is macroblock n's own, reinitializes the contexts from the shared table at that QP, and codes n again from history with its neighbours unavailable. A slice start changes more than context selection: skip inference, the motion vector and intra mode predictors and QP prediction all depend on which neighbours share the slice. The engine forms these itself for every macroblock from the absolute values and the neighbours' values on the syntax link. Intra sample prediction stays with the pipeline, which is why a restart asks the pipeline to resend the macroblocks after n, and n itself when it is intra and the new slice takes away any of A, B, C and D, whatever the intra kind.
 
 The overflow decision follows from the coded bits alone, through the projection of the Engine document, so one stream of syntax elements always gives the same slices. The projection is an upper bound on the closed unit's size, emulation-prevention bytes that the unknown bytes could still bring included, so every NAL unit stays within its budget. A slice always holds at least one macroblock. Each macroblock codes to at most 3,200 bits, so the smallest accepted budget of 704 bytes holds one macroblock with room to spare: a header of at most 27 bytes, 400 bytes of macroblock, 2 bytes of flush and alignment, and up to half as many emulation-prevention bytes again, 644 bytes in all.
 
@@ -113,7 +113,7 @@ Timing plan
 
 Ports are registered on both sides. Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and 35 ps of uncertainty, must be within 5% of the period (59 ps) before the first full pass, and long paths are fixed in the RTL while that is cheap. The flow repairs at the slow and fast corners together, sources the SDC again after the tree for the port budgets, and uses RVT first with SLVT at most 32% of cells. Signal slew is held to 160 ps in the A-stepping and clock slew to 80 ps.
 
-Hold buffers must stay under 8% of the cell area, about 600 um2. The 13 SRAMs have about 1,000 input nets with a 50 ps hold time, which would take about 400 um2 on their own, so the SRAM clock pins are hung on the register tree about 50 ps early, which also gives the bank read 50 ps. Scan links and the paths between the two clock trees, which share no clock path and carry OCV on both insertions, take the rest. The A-stepping repairs hold with 5 ps of margin, so that the B-stepping's extra 5 ps needs few new buffers.
+Hold buffers must stay under 8% of the cell area, about 600 um2. The 13 SRAMs have about 1,000 input nets with a 50 ps hold time, which would take about 400 um2 on their own, so the SRAM clock pins are hung on the register tree about 50 ps early, which also gives the bank read 50 ps. Scan links and the paths between the two clock trees, which share no clock path and carry OCV on both insertions, take the rest. The A-stepping's flow repairs hold to 14 ps over on its own estimate (``HOLD_SLACK_MARGIN``), because hold at FF lost up to 8.8 ps between the global-route estimate and extraction, and that also leaves the B-stepping's extra 5 ps needing few new buffers.
 
 B-stepping
 ----------

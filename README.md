@@ -31,7 +31,7 @@ What release 1.1 closes, against release 1.0 (run record Closure of the A-steppi
 | Setup slack, `shift` (10 ns) | >= 0 | +5.01 ns SS | +5.01 ns SS |
 | Hold slack, both modes | >= 0 with 5 ps (A) or 10 ps (B) of uncertainty | +15.1 ps SS, +8.0 ps TT, +2.8 ps FF | +18.4 ps SS, +10.8 ps TT, +2.5 ps FF |
 | Signal transition | 160 ps (A), 110 ps (B) | 159.1 ps at worst (SS, `place24816/A`), 0 pins over | 109.3 ps at worst (SS, `_135187_/B`), 0 pins over |
-| Clock transition | 80 ps at every tree pin, corner and mode | 71.6 ps (`check-clock-slew`) | 73.1 ps (`check-clock-slew`) |
+| Clock transition | 80 ps at every tree pin, at SS and FF, in both modes | 71.6 ps (`check-clock-slew`) | 73.1 ps (`check-clock-slew`) |
 | Clock skew and latency | | 70.5 ps skew, 389 ps latency (SS) | 72.4 ps skew, 392 ps latency (SS) |
 | SRAM clock arrival | 40 to 60 ps before the register mean, SS | 40.9 to 55.7 ps (`check-sram-clock`) | 43.4 to 57.0 ps |
 | Hold buffers | under 8% of cell area | 1.03% (1,697 buffers, 123.8 um2) (`check-hold-buffers`) | 1.06% (1,780, 129.8 um2) |
