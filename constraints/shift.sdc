@@ -1,4 +1,4 @@
-# cabac_top scan shift mode
+# cabac_top scan mode at the tester's clock: shift and capture
 
 # Clocks
 # Both clock ports carry the tester's 100 MHz clock in shift.
@@ -6,9 +6,9 @@ create_clock -name clk_core -period 10000 -waveform {0 5000} [get_ports clk_core
 create_clock -name clk_ctrl -period 10000 -waveform {0 5000} [get_ports clk_ctrl]
 
 # Test mode
-# scan_en selects the scan path of every flop throughout shift.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode holds every clock gate open throughout shift.
+# test_mode holds every clock gate open throughout a test. scan_en is left free, because it changes
+# before every capture and every shift: its path to the scan flops' SE pins is timed against its
+# budget below, and the functional paths are timed at the tester's period beside the scan paths.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/boundary.sdc

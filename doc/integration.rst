@@ -111,12 +111,12 @@ Every port is registered inside the block. A budget is the part of the clock per
      - ``clk_core``
      - 470.4 ps (40%)
 
-``clk_core`` enters on the south edge and ``clk_ctrl`` on the north edge. In the ``func`` mode the chip holds ``scan_en`` and ``test_mode`` low. In the ``shift`` mode both clock ports carry the tester's 100 MHz clock, ``scan_en`` and ``test_mode`` are high, and every port has a budget of 4 ns of the 10 ns period.
+``clk_core`` enters on the south edge and ``clk_ctrl`` on the north edge. In the ``func`` mode the chip holds ``scan_en`` and ``test_mode`` low. In the ``shift`` mode both clock ports carry the tester's 100 MHz clock, ``test_mode`` is high, and every port has a budget of 4 ns of the 10 ns period. ``scan_en`` is timed there as an input like any other, because it changes before every capture and every shift, so its paths to the scan flops and the functional paths are both timed at 10 ns.
 
 Power and supply
 ----------------
 
-The block has one supply, ``VDD`` and ``VSS``, and its supply pins are the M6 straps of its grid (0.288 um wide at a pitch of 5.4 um). The chip's grid must connect to them from M7 or above. The grid inside the block has M1 and M2 rails under the cells, M5 and M6 straps over the logic, and M5 straps across the SRAMs' M4 supply pins.
+The block has one supply, ``VDD`` and ``VSS``, and its supply pins are the M7 straps of its grid (0.544 um wide, a ``VDD`` and a ``VSS`` strap every 10.8 um). The chip's grid must connect to them from M8. The grid inside the block has M1 and M2 rails under the cells, M5, M6 and M7 straps over the logic, and M5 straps across the SRAMs' M4 supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -128,12 +128,12 @@ The block has one supply, ``VDD`` and ``VSS``, and its supply pins are the M6 st
    * - Static IR drop at that power
      - A 0.60% of the supply (4.2 mV), B 0.61% (4.3 mV), against a limit of 2%
 
-The IR drop is the block's own, fed at its M6 pins, so the chip's drop adds to it.
+The IR drop is the block's own, fed at its M7 pins, so the chip's drop adds to it.
 
 Routing layers
 --------------
 
-Signal nets are routed on M2 to M7, and the clock nets on M4 and above. In release 1.1's A-stepping, M7 carries 1,085 um of signal wire, and M2 to M6 carry the rest (575,959 um in all); in its B-stepping, 1,164 um of 576,203 um. Nothing of ours lies on M8 or M9, so the chip may route over the block freely on those two layers. The abstract's obstructions on M1 to M7 are our own shapes, merged, and the spaces between them are left open.
+Signal nets are routed on M2 to M7, and the clock nets on M4 and above. In release 1.1's A-stepping, M7 carries 1,085 um of signal wire, and M2 to M6 carry the rest (575,959 um in all); in its B-stepping, 1,164 um of 576,203 um. Nothing of ours lies on M8 or M9. The chip routes over the block on M8 and M9 only, because our timing, transition and coupling hold only without foreign wires among our own. The abstract therefore obstructs M1 to M7 over the whole L-shaped outline, except on the pins' own shapes and, beside each signal pin, a clearance of two tracks along its edge.
 
 The notch
 ---------
@@ -155,11 +155,11 @@ Hand-off views
      - The routed layout with its tap, filler and decap cells, streamed by the flow
      - The SRAMs' contents, which the kit does not provide (black boxes), and metal fill, which the flow does not draw
    * - ``cabac_top.lef``
-     - Size (the full rectangle, since ASAP7 has no overlap layer), every pin with its shapes, and our merged shapes on M1 to M7 as obstructions
+     - Size (the full rectangle, since ASAP7 has no overlap layer), every pin with its shapes, and obstructions over the whole L-shaped outline on M1 to M7, outside the pins
      - The keep-out that the flow draws in the notch, so the chip may place inside our outline there
    * - ``cabac_top_slow.lib``, ``cabac_top_fast.lib``
      - Setup and hold arcs of every input and clock-to-output arcs of every output, at the SS and FF corners, from the ``func`` constraints without their driving cell
-     - The derates (below), the ``shift`` mode, and every path inside the block. Each output has one clock-to-output arc
+     - The derates (below), the ``shift`` mode, and every path inside the block. Each output has one clock-to-output arc. ``scan_en`` and ``test_mode`` have no arc, because the ``func`` constraints hold them low, so the chip times ``scan_en`` against its 4 ns budget with ``cabac_top_shift.sdc``
    * - ``cabac_top_slow_derate.rpt``, ``cabac_top_fast_derate.rpt``
      - The derate allowance of each port, for setup and hold
      - 

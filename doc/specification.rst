@@ -106,7 +106,7 @@ Data flows west to east. Engine 0 takes the south half of the lower leg. Engine 
 Power
 -----
 
-The grid is our own: M1 and M2 rails, M5 and M6 straps over the logic, and M5 straps across each SRAM's M4 supply pins. The block's supply pins are the top straps. Static IR drop must stay within 2% of each rail, with each SRAM taken as 2 mW.
+The grid is our own: M1 and M2 rails, M5, M6 and M7 straps over the logic, and M5 straps across each SRAM's M4 supply pins. The block's supply pins are the M7 straps, which the chip reaches from M8. Static IR drop must stay within 2% of each rail, with each SRAM taken as 2 mW.
 
 Timing plan
 -----------

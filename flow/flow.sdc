@@ -3,7 +3,8 @@
 source constraints/func.sdc
 
 # The flow repairs hold on the scan links beside the functional paths, so scan_en is free here.
-# It changes only in shift mode, which sign-off times at 10 ns, so its at-speed setup is not repaired.
+# scan_en changes only under the tester's 100 MHz clock, and sign-off times its paths to the SE pins
+# in the shift mode at 10 ns against its 4 ns budget, so its at-speed setup is not repaired.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 

@@ -22,6 +22,13 @@ foreach obstruction [$block getObstructions] {
 }
 puts "abstract: $dropped notch obstructions left out"
 
-# -bloat_occupied_layers would cover the whole bounding box, notch included, on every layer in
-# use. We keep the default bloat, which merges the shapes we have drawn and nothing more.
-write_abstract_lef $::env(VIEWS_OUT)
+# Cover
+# The chip routes over the block on M8 and M9 only, because our timing, transition and coupling hold
+# only without foreign wires among our own. So every layer from M1 to M7 is obstructed over the whole
+# L-shaped core, with the pins' shapes left open. The writer's own obstructions, our merged shapes,
+# are written first and then replaced.
+set written $::env(VIEWS_OUT).shapes
+write_abstract_lef $written
+puts [exec python3 scripts/views/abstract_cover.py $written $::env(VIEWS_OUT) \
+  $die_width $die_height $notch_x $notch_y]
+file delete $written
