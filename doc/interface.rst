@@ -115,7 +115,7 @@ Ports
 Syntax link
 -----------
 
-The pipeline sends each macroblock as a header word followed by the words its header calls for, in decoding order. ``synN_valid`` must stay high, with the word unchanged, until the word is taken. The engine drops ``synN_ready`` while both history slots are full, while it is in reset, and for single cycles while the binarizer reads history. Its ready is registered, so a picture-start header that finds no configuration set committed for its picture is taken into the two-word input buffer, with at most one word after it, and ``synN_ready`` then stays low until firmware commits the set.
+The pipeline sends each macroblock as a header word followed by the words its header calls for, in decoding order. ``synN_valid`` must stay high, with the word unchanged, until the word is taken. The engine drops ``synN_ready`` while both history slots are full, while it is in reset, and in each cycle in which the binarizer reads history, up to 78 cycles in a row at ``COEF_BLOCKS`` = 2 (26 at 1, 86 at 3) while the link offers a word every cycle. Its ready is registered, so a picture-start header that finds no configuration set committed for its picture is taken into the two-word input buffer, with at most one word after it, and ``synN_ready`` then stays low until firmware commits the set.
 
 Syntax words
 ~~~~~~~~~~~~
