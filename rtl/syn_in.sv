@@ -128,10 +128,8 @@ module syn_in
 
   // Header decision
   logic keep_next;
-  logic skip_next;
   logic decided;
   logic keep;
-  logic skip_ahead;
   logic picture_held;
   logic header_blocked;
   logic header_pop;
@@ -139,17 +137,14 @@ module syn_in
   logic store;
   logic last_word;
 
-  // We take the next expected macroblock of the open slice and drop every other
-  // copy by address, so late copies from the pipeline and resent ones already
-  // taken need no other rule. A macroblock of the open slice that lies ahead of
-  // the expected address is taken too, with the replay_order error.
-  assign skip_next = !head.picture_start && !expect_start && head.tag == expect_tag && head.mb_addr > expect_addr;
-
+  // We take only the expected macroblock of the open slice, or a picture start
+  // when one is due, and drop every other macroblock whole. A copy sent ahead
+  // of its turn is dropped like a late one.
   always_comb begin
     if (head.picture_start) begin
       keep_next = expect_start;
     end else begin
-      keep_next = !expect_start && head.tag == expect_tag && head.mb_addr >= expect_addr;
+      keep_next = !expect_start && head.tag == expect_tag && head.mb_addr == expect_addr;
     end
   end
 
@@ -160,13 +155,11 @@ module syn_in
     if (!rst_n) begin
       decided <= 1'b0;
       keep <= 1'b0;
-      skip_ahead <= 1'b0;
     end else if (pop || restart_drop) begin
       decided <= 1'b0;
     end else begin
       decided <= head_valid && !rx_active;
       keep <= keep_next;
-      skip_ahead <= skip_next;
     end
   end
 
@@ -425,6 +418,27 @@ module syn_in
   assign mb_header = oldest_header;
   assign mb_coded_blocks = slot_coded[oldest];
 
+  // Drops after a restart report
+  //
+  // Up to three stale copies can follow a report, because the pipeline takes it
+  // within three macroblocks, the one in progress included. At a picture end we
+  // may take all three and then drop their resent copies, so a drop within six
+  // header decisions of the latest report is normal. Any other drop is a
+  // replay_order error, and after reset the window stays closed.
+  localparam logic [2:0] REPLAY_WINDOW = 3'd6;
+
+  logic [2:0] replay_window;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_window <= '0;
+    end else if (restart_drop) begin
+      replay_window <= REPLAY_WINDOW;
+    end else if (header_pop && replay_window != 3'd0) begin
+      replay_window <= replay_window - 3'd1;
+    end
+  end
+
   // Expected macroblock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -433,7 +447,7 @@ module syn_in
       expect_tag <= '0;
       replay_order_error <= 1'b0;
     end else begin
-      replay_order_error <= header_pop && skip_ahead;
+      replay_order_error <= header_pop && !keep && replay_window == 3'd0;
       if (restart_drop) begin
         expect_start <= !replay_strict && oldest_header.picture_end;
         expect_addr <= replay_strict ? replay_tag : replay_tag + 13'd1;

@@ -41,6 +41,8 @@ module syn_in_tb;
   int strict_restarts = 0;
   int waits_seen = 0;
   int late_sent = 0;
+  int stale_taken = 0;
+  int blocked_restarts = 0;
 
   function automatic int rnd(int n);
     return $urandom % n;
@@ -205,8 +207,17 @@ module syn_in_tb;
     end
   endfunction
 
-  // Pipeline side: sends in order, takes each restart report after up to two
-  // more macroblocks, and resends from there with the new tag.
+  // Pipeline side: sends in order, takes each restart report after the
+  // macroblock in progress and at most two more, and resends from there with
+  // the new tag. Now and then, with no report to answer, it sends one stray
+  // macroblock (ahead of its turn, the previous one again, or the next one with
+  // a wrong tag), which must be dropped whole with one replay_order pulse.
+  localparam int REPLAY_WINDOW = 6;
+  localparam int STRAY_RATE = 40;
+  bit  no_strays;
+
+  typedef enum {STRAY_AHEAD, STRAY_REPEAT, STRAY_TAG} stray_t;
+
   int  send_picture;
   int  send_addr;
   int  send_word;
@@ -217,10 +228,39 @@ module syn_in_tb;
   int  report_mb [$];
   int  report_picture [$];
   bit  report_strict [$];
-  int  late_left;
+  int  report_late [$];
+  int  report_headers [$];
   int  pause = 0;
-  int  skip_picture = -1;
-  int  skip_addr = -1;
+  int  last_picture = -1;
+  int  last_addr;
+  int  last_tag;
+  int  headers_since_report = REPLAY_WINDOW;
+  int  most_late = 0;
+
+  // Stray state. The guard keeps slice control from restarting from the time a
+  // stray is planned until the macroblock after it is taken, so that every stray
+  // is decided outside the window of a report.
+  bit  stray_armed = 1'b0;
+  bit  stray_sending = 1'b0;
+  bit  stray_follow = 1'b0;
+  bit  stray_guard = 1'b0;
+  bit  guard_wait = 1'b0;
+  int  guard_picture;
+  int  guard_addr;
+  int  guard_pulses;
+  int  stray_picture;
+  int  stray_addr;
+  int  stray_tag;
+  int  strays [3] = '{0, 0, 0};
+  bit  header_stray [$];
+  bit  header_stale [$];
+
+  function automatic bit report_due();
+    foreach (report_late[i]) begin
+      if (report_late[i] == 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   task automatic take_report();
     int n;
@@ -229,6 +269,9 @@ module syn_in_tb;
     n = report_mb.pop_front();
     strict = report_strict.pop_front();
     p = report_picture.pop_front();
+    void'(report_late.pop_front());
+    if (report_headers[0] > most_late) most_late = report_headers[0];
+    void'(report_headers.pop_front());
     tag_held = n;
     if (strict) begin
       next_picture = p;
@@ -239,14 +282,7 @@ module syn_in_tb;
     end else begin
       next_picture = p;
       next_addr = n + 1;
-      if (n + 2 < picture_size(p) && rnd(8) == 0) begin
-        skip_picture = p;
-        skip_addr = n + 1;
-        next_addr = n + 2;
-        order_expected++;
-      end
     end
-    late_left = report_mb.size() != 0 ? rnd(3) : 0;
   endtask
 
   task automatic start_next_mb();
@@ -258,6 +294,18 @@ module syn_in_tb;
     send_word = 0;
     sending = 1'b1;
     if (report_mb.size() != 0) late_sent++;
+    foreach (report_late[i]) begin
+      if (report_late[i] > 0) report_late[i]--;
+    end
+    if (stray_follow) begin
+      guard_wait = 1'b1;
+      guard_picture = send_picture;
+      guard_addr = send_addr;
+      stray_follow = 1'b0;
+    end
+    last_picture = send_picture;
+    last_addr = send_addr;
+    last_tag = tag_held;
     if (next_addr + 1 == picture_size(next_picture)) begin
       next_picture++;
       next_addr = 0;
@@ -266,18 +314,70 @@ module syn_in_tb;
     end
   endtask
 
+  task automatic start_stray();
+    stray_t kind;
+    int ahead;
+    kind = stray_t'(rnd(3));
+    if (kind == STRAY_REPEAT && last_picture < 0) kind = STRAY_AHEAD;
+    if (kind == STRAY_TAG && next_addr == 0) kind = STRAY_AHEAD;
+    case (kind)
+      STRAY_AHEAD: begin
+        stray_picture = next_picture;
+        stray_addr = next_addr;
+        stray_tag = next_addr == 0 ? 0 : tag_held;
+        for (ahead = 1 + rnd(2); ahead > 0; ahead--) begin
+          if (stray_addr + 1 == picture_size(stray_picture)) begin
+            stray_picture++;
+            stray_addr = 0;
+            stray_tag = 0;
+          end else begin
+            stray_addr++;
+          end
+        end
+      end
+      STRAY_REPEAT: begin
+        stray_picture = last_picture;
+        stray_addr = last_addr;
+        stray_tag = last_tag;
+      end
+      default: begin
+        stray_picture = next_picture;
+        stray_addr = next_addr;
+        stray_tag = (tag_held + 1 + rnd(8)) % 8192;
+      end
+    endcase
+    build_mb(0, stray_picture, stray_addr, stray_tag);
+    if (build_bad[0]) bad_counts_sent++;
+    send_word = 0;
+    sending = 1'b1;
+    stray_sending = 1'b1;
+    strays[kind]++;
+    order_expected++;
+  endtask
+
   always @(posedge clk) begin
     if (rst_n && syn_valid && syn_ready) begin
+      if (send_word == 0) begin
+        headers_since_report++;
+        foreach (report_headers[i]) report_headers[i]++;
+        header_stray.push_back(stray_sending);
+        header_stale.push_back(report_mb.size() != 0);
+      end
       send_word++;
       if (send_word == build_length[0]) begin
         sending = 1'b0;
-        if (report_mb.size() != 0 && late_left > 0) late_left--;
+        if (stray_sending) begin
+          stray_sending = 1'b0;
+          stray_follow = 1'b1;
+        end
       end
     end
     if (rst_n && (drop_after || drop_all)) begin
-      if (report_mb.size() == 0) late_left = rnd(3);
+      headers_since_report = 0;
       report_mb.push_back(int'(replay_tag));
       report_strict.push_back(replay_strict);
+      report_late.push_back(rnd(3));
+      report_headers.push_back(0);
     end
   end
 
@@ -286,13 +386,23 @@ module syn_in_tb;
       syn_valid <= 1'b0;
       syn_data <= '0;
     end else begin
-      if (!sending && report_mb.size() != 0 && (late_left == 0 || next_picture >= PICTURES)) begin
+      while (!sending && report_mb.size() != 0 && (report_due() || next_picture >= PICTURES)) begin
         take_report();
       end
       if (pause > 0) pause--;
       if (!sending && pause == 0 && rnd(20) == 0) pause = 1 + rnd(300);
       if (!sending && next_picture < PICTURES && pause == 0 && rnd(4) != 0) begin
-        start_next_mb();
+        if (stray_armed && report_mb.size() == 0 && headers_since_report >= REPLAY_WINDOW) begin
+          stray_armed = 1'b0;
+          start_stray();
+        end else begin
+          start_next_mb();
+          if (!stray_guard && !no_strays && next_picture < PICTURES && rnd(STRAY_RATE) == 0) begin
+            stray_armed = 1'b1;
+            stray_guard = 1'b1;
+            guard_pulses = 0;
+          end
+        end
       end
       if (sending && !(syn_valid && !syn_ready)) begin
         syn_valid <= rnd(5) != 0;
@@ -355,16 +465,24 @@ module syn_in_tb;
           if (mb_ready && !drop_after && !drop_all && !mb_release) begin
             h = mb_header;
             if (!front_restarted) begin
-              if (int'(h.mb_addr) == expect_addr + 1 && skip_picture == expect_picture && skip_addr == expect_addr) begin
-                expect_addr++;
-                skip_picture = -1;
-              end
               if (int'(h.mb_addr) != expect_addr || int'(h.tag) != expect_tag) begin
                 $display("ERROR macroblock %0d tag %0d, expected %0d.%0d tag %0d", h.mb_addr, h.tag,
                          expect_picture, expect_addr, expect_tag);
+                if (stray_guard && int'(h.mb_addr) == stray_addr && int'(h.tag) == stray_tag) begin
+                  $display("ERROR the stray macroblock %0d.%0d tag %0d was taken", stray_picture, stray_addr, stray_tag);
+                end
                 errors++;
                 $display("BENCH FAIL %0d errors", errors);
                 $finish;
+              end
+              if (guard_wait && expect_picture == guard_picture && expect_addr == guard_addr) begin
+                if (guard_pulses != 1) begin
+                  $display("ERROR %0d replay_order pulses for the stray macroblock %0d.%0d tag %0d", guard_pulses,
+                           stray_picture, stray_addr, stray_tag);
+                  errors++;
+                end
+                guard_wait = 1'b0;
+                stray_guard = 1'b0;
               end
               build_mb(1, expect_picture, expect_addr, expect_tag);
             end
@@ -396,8 +514,9 @@ module syn_in_tb;
           if (aim_restart > 0 ? sending && send_word == 0 : rnd(3) == 0) begin
             h = mb_header;
             state <= IDLE;
-            if (h.tag != h.mb_addr && !front_restarted && (aim_restart > 0 || rnd(4) == 0)) begin
+            if (h.tag != h.mb_addr && !front_restarted && !stray_guard && (aim_restart > 0 || rnd(4) == 0)) begin
               replay_tag <= h.mb_addr;
+              if (h.picture_end && next_set_needed) blocked_restarts++;
               report_picture.push_back(expect_picture);
               restarts++;
               expect_tag = int'(h.mb_addr);
@@ -432,7 +551,37 @@ module syn_in_tb;
 
   always @(posedge clk) begin
     if (rst_n && word_count_error) bad_counts_seen++;
-    if (rst_n && replay_order_error) order_seen++;
+    if (rst_n && replay_order_error) begin
+      order_seen++;
+      if (stray_guard) begin
+        guard_pulses++;
+      end else begin
+        $display("ERROR replay_order with no stray macroblock sent (cycle %0d)", $time / 2);
+        errors++;
+      end
+    end
+  end
+
+  // Figures of the run, from the header decisions inside syn_in: the latest
+  // decision after a report that dropped a copy, and the stale copies taken
+  int decisions_after_report = REPLAY_WINDOW;
+  int deepest_drop = 0;
+
+  always @(posedge clk) begin
+    bit stray;
+    bit stale;
+    if (rst_n && dut.header_pop) begin
+      if (header_stray.size() == 0) begin
+        $display("ERROR header decision with no header sent");
+        errors++;
+      end
+      stray = header_stray.pop_front();
+      stale = header_stale.pop_front();
+      decisions_after_report++;
+      if (!dut.keep && !stray && decisions_after_report > deepest_drop) deepest_drop = decisions_after_report;
+      if (dut.keep && stale) stale_taken++;
+    end
+    if (rst_n && (drop_after || drop_all)) decisions_after_report = 0;
   end
 
   initial begin
@@ -442,11 +591,18 @@ module syn_in_tb;
     next_picture = 0;
     next_addr = 0;
     tag_held = 0;
-    late_left = 0;
     front_restarted = 1'b0;
     expect_picture = 0;
     expect_addr = 0;
     expect_tag = 0;
+    no_strays = $test$plusargs("no_strays");
+
+    // The window is closed after reset, so a stray may come first
+    if (!no_strays && rnd(2) == 0) begin
+      stray_armed = 1'b1;
+      stray_guard = 1'b1;
+      guard_pulses = 0;
+    end
     repeat (5) @(posedge clk);
     if (syn_ready !== 1'b0) begin
       $display("ERROR syn_ready high in reset");
@@ -459,8 +615,16 @@ module syn_in_tb;
     repeat (10) @(posedge clk);
     $display("released %0d, restarts %0d (strict %0d), late %0d, word count errors %0d/%0d, order errors %0d/%0d, set waits %0d",
              released, restarts, strict_restarts, late_sent, bad_counts_seen, bad_counts_sent, order_seen, order_expected, waits_seen);
+    $display("strays %0d ahead, %0d repeated, %0d with a wrong tag; stale copies taken %0d; most headers sent after a report before it was taken %0d",
+             strays[STRAY_AHEAD], strays[STRAY_REPEAT], strays[STRAY_TAG], stale_taken, most_late);
+    $display("deepest normal drop at decision %0d after its report; restarts with a picture start waiting for its set %0d",
+             deepest_drop, blocked_restarts);
     if (bad_counts_seen != bad_counts_sent) errors++;
     if (order_seen != order_expected) errors++;
+    if (guard_wait || stray_sending || stray_follow) begin
+      $display("ERROR the macroblock after a stray was never taken");
+      errors++;
+    end
     if (coded_pictures < PICTURES) begin
       $display("ERROR stalled after %0d pictures", coded_pictures);
       errors++;
