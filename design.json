@@ -73,8 +73,8 @@
    "+test=workload",
    "+test=small_budget",
    "+test=review",
-   "+test=exact_budget",
-   "+test=replay",
+   "+test=exact_budget,zero_words",
+   "+test=replay,stray,repeat",
    "+test=largest",
    "+test=backpressure",
    "+test=contention",

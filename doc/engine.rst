@@ -125,7 +125,13 @@ With K the bits so far (header bytes times 8 plus every written bit) and O the o
 * U = D - floor(K / 8) is the count of bytes not yet known, and those can bring at most floor((U + Z - 1) / 2) more emulation prevention bytes.
 * P = D + E + floor((U + Z - 1) / 2).
 
-Macroblock n overflows when P after its last bin exceeds the budget. Because D + E never falls, the engine can stop n as soon as D + E exceeds the budget, and the verdict is the same. The verdict is formed only when the coder and the packer have taken every bit of n, and the checkpoint before n's ``end_of_slice_flag`` is taken only after it.
+The slice must also carry enough ``cabac_zero_word``\ s for ITU-T H.264, 7.4.2.10, which bounds a picture's bins by (32 / 3) times its VCL NAL bytes plus 96 bins a macroblock. We meet the bound slice by slice, which is enough because the slices' macroblocks add up to the picture's. With B the bins of every kind in the bin packets of the slice's macroblocks and M its macroblocks, the slice codes B + M bins, one ``end_of_slice_flag`` a macroblock. When the closed slice's NAL unit is S bytes after its trailing bits (the NAL header byte and the emulation prevention bytes included), the packer appends k = max(0, ceil((3B - 285M - 32S) / 96)) zero words, each of which leaves as 00 00 03. S + 3k is then never more than floor((3B - 285M + 95) / 32), so the projection becomes
+
+* P' = max(P, floor((3B - 285M + 95) / 32)),
+
+with B and M counted with macroblock n. The size projector keeps W = 3B - 285M as one signed count in the checkpoint beside K, and hands the packer ceil(W / 32) for the close. For example, a slice of six macroblocks with B = 7,566 and S = 545 needs k = ceil(3,548 / 96) = 37 zero words, 111 bytes.
+
+Macroblock n overflows when P' after its last bin exceeds the budget. Because D + E never falls, the engine can stop n as soon as D + E exceeds the budget, and the verdict is the same. The verdict is formed only when the coder and the packer have taken every bit of n, and the checkpoint before n's ``end_of_slice_flag`` is taken only after it.
 
 Macroblock sequence
 -------------------
@@ -160,7 +166,11 @@ Commands between the units:
    * - ``slice_ctrl`` to ``ctx_store``
      - ``ctx_checkpoint``, ``ctx_restore``, ``ctx_reinit``, ``ctx_reinit_qp`` (6), ``ctx_reinit_set`` (2), answered by ``ctx_reinit_done``
    * - ``slice_ctrl`` to ``size_proj``
-     - ``proj_start`` (with the header length), ``proj_checkpoint``, ``proj_restore``, ``budget`` (11); answered by ``proj_early_over``, ``proj_over``, ``proj_bytes`` (12)
+     - ``proj_start`` (with the header length), ``proj_checkpoint``, ``proj_restore``, ``budget`` (11), ``mb_start``; answered by ``proj_early_over``, ``proj_over``, ``proj_bytes`` (12)
+   * - ``binarizer`` and ``bac`` to ``size_proj``
+     - ``bin_valid``, ``bin_ready``, ``bin_kind``, ``bin_bypass_count``, which count B
+   * - ``size_proj`` to ``packer``
+     - ``proj_zero_limit`` (12), ceil(W / 32) at 0 or more, which the packer takes at ``pack_close``
    * - ``slice_ctrl`` to ``packer``
      - ``pack_start`` (with ``first_mb``, slice QP and the set), ``pack_checkpoint``, ``pack_restore``, ``pack_close``; answered by ``pack_drained``, ``pack_tail_ok``, ``pack_header_bits`` (8), ``pack_epb_count`` (11), ``pack_zero_run`` (2)
    * - ``ctx_store`` to ``ctx_init``

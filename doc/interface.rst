@@ -191,7 +191,7 @@ Restarts and replay
 
 When macroblock n would take the open slice past its budget, the engine closes the slice after macroblock n-1 and starts a new one at n. It reports that with ``synN_restart_valid``, ``synN_restart_mb`` = n, and ``synN_restart_mismatch`` when n is intra and any of A, B, C and D, whatever the intra kind, that the pipeline's ``tag`` made available is unavailable in the new slice (its sample prediction is no longer valid).
 
-From the report on, the engine takes only the macroblock that comes next in decoding order: n+1 with ``tag`` = n, or n itself with ``tag`` = n when mismatch is set. The macroblocks that it had taken after n are dropped, and so is every macroblock that arrives with another address or tag, whole, by its word count. The pipeline must resend in order from n+1 (or from n with mismatch), across a picture boundary if the picture ended, with ``tag`` = n and with prediction formed for the new slice. The first macroblock of a picture always carries its own address as its tag. A restart can come while an earlier report is still being answered, so the pipeline must follow the latest report. The pipeline finishes a macroblock that it has started to send before it resends, because the link is framed only by word counts, and it takes a report before it sends a third macroblock header after the report, so at most two headers follow a report before the resend. A picture has at least six macroblocks, so that a late copy of one picture's first macroblock can never pass for the next picture's. A picture-start header that waits in the input buffer for its configuration set when a report comes is dropped with the rest of its macroblock, like any other macroblock taken after n, and is resent in order. Drops are normal until the expected macroblock arrives. A macroblock dropped at any other time, when no report is being answered, sets the ``replay_order`` error bit.
+From the report on, the engine takes only the macroblock that comes next in decoding order: n+1 with ``tag`` = n, or n itself with ``tag`` = n when mismatch is set. The macroblocks that it had taken after n are dropped, and so is every macroblock that arrives with another address or tag, whole, by its word count. The pipeline must resend in order from n+1 (or from n with mismatch), across a picture boundary if the picture ended, with ``tag`` = n and with prediction formed for the new slice. The first macroblock of a picture always carries its own address as its tag. A restart can come while an earlier report is still being answered, so the pipeline must follow the latest report. The pipeline finishes a macroblock that it has started to send before it resends, because the link is framed only by word counts, and it takes a report before it sends a third macroblock header after the report, so at most two headers follow a report before the resend. A picture has at least six macroblocks, so that a late copy of one picture's first macroblock can never pass for the next picture's. A picture-start header that waits in the input buffer for its configuration set when a report comes is decided again against the report: it is kept when it is the macroblock that comes next, and its resent copy is then dropped. A report is being answered while the engine decides the first six macroblock headers after it: the macroblock in progress, the two headers that may follow the report, and the resent copies of those three. A drop among those six is normal, and any other drop sets the ``replay_order`` error bit.
 
 NAL link
 --------
@@ -205,7 +205,7 @@ Each NAL unit leaves as one AXI4-Stream packet, without a start code, in its own
 #. ``TEMPLATE_B`` (``TEMPLATE_LEN.b_bits`` bits: the deblocking fields),
 #. ``cabac_alignment_one_bit`` up to the byte boundary.
 
-The slice QP is ``PARAMS.slice_qp`` for a picture's first slice and the QP of the first macroblock for a slice that a restart starts. Emulation prevention applies to every byte after the NAL header byte. A closed slice's last byte leaves within 12 ``clk_core`` cycles of its terminating bin when ``nalN_tready`` is held high. Every NAL unit is at most its budget in bytes.
+The slice QP is ``PARAMS.slice_qp`` for a picture's first slice and the QP of the first macroblock for a slice that a restart starts. Emulation prevention applies to every byte after the NAL header byte. A slice ends with the ``cabac_zero_word``\ s that ITU-T H.264, 7.4.2.10, calls for, each sent as 00 00 03 (Engine, Size projection). A closed slice's last byte leaves within 12 ``clk_core`` cycles of its terminating bin when ``nalN_tready`` is held high, or within 12 + ceil(3k / 8) cycles when the slice carries k zero words. Every NAL unit, its zero words included, is at most its budget in bytes.
 
 Registers
 ---------

@@ -60,7 +60,7 @@ Checkpoint, overflow and restart
 
 A checkpoint is taken just before each ``end_of_slice_flag``, once the size projector has judged every bin of the macroblock. It saves the coder (low, range, outstanding count and first-bit flag), the size projector's bit count, and the packer's write pointer and emulation-prevention state, and it clears every dirty bit of the context store. The first write to a clean word after that goes to the other bank, flips the word's live bit and sets its dirty bit. Later writes to a dirty word go to its live bank. A restore flips the live bit of every dirty word back and clears the dirty bits, so both checkpoint and restore take one cycle.
 
-When macroblock n overflows, the engine restores the checkpoint taken before macroblock n-1's ``end_of_slice_flag``, codes that flag as 1, flushes and closes the slice. Bytes written after the checkpoint are dropped. The closed slice's last byte must leave within 12 cycles of its terminating bin without backpressure, and a macroblock's worth of released bytes (about 150 bytes, 19 beats) can still be queued when the overflow comes a few bins after a checkpoint. Outstanding bits would add to that, because the flush resolves them, and a long run of bypass bins can leave thousands of them. Once only the terminating bin and the flush remain, though, the bit that resolves the run is already known. The flush adds codIRange - 2 to codILow and from there only shifts, so its first ``PutBit`` writes 1 when codILow + codIRange - 2 is 512 or more, and 0 otherwise. The engine therefore writes that bit and the outstanding run ahead of the terminating bin, drops the flush's own first ``PutBit`` as it drops the first one of a slice, and releases the packer's words. It then codes the terminating bin only when the queue ahead of it, with the latency from coder to pin, fits those 12 cycles, and the flush after it writes nine bits whatever the run was. The wait costs only cycles, because the coder is already rewound.
+When macroblock n overflows, the engine restores the checkpoint taken before macroblock n-1's ``end_of_slice_flag``, codes that flag as 1, flushes and closes the slice. Bytes written after the checkpoint are dropped. The closed slice's last byte must leave within 12 cycles of its terminating bin without backpressure. A slice that needs ``cabac_zero_word``\ s (Engine, Size projection) misses that, because the words follow the terminating bin, and takes up to 12 + ceil(3k / 8) cycles for k words. A macroblock's worth of released bytes (about 150 bytes, 19 beats) can still be queued when the overflow comes a few bins after a checkpoint. Outstanding bits would add to that, because the flush resolves them, and a long run of bypass bins can leave thousands of them. Once only the terminating bin and the flush remain, though, the bit that resolves the run is already known. The flush adds codIRange - 2 to codILow and from there only shifts, so its first ``PutBit`` writes 1 when codILow + codIRange - 2 is 512 or more, and 0 otherwise. The engine therefore writes that bit and the outstanding run ahead of the terminating bin, drops the flush's own first ``PutBit`` as it drops the first one of a slice, and releases the packer's words. It then codes the terminating bin only when the queue ahead of it, with the latency from coder to pin, fits those 12 cycles, and the flush after it writes nine bits whatever the run was. The wait costs only cycles, because the coder is already rewound.
 
 The engine then splices in the slice header with ``first_mb_in_slice`` and ``slice_qp_delta`` filled in, so that the new slice's QP is macroblock n's own, reinitializes the contexts from the shared table at that QP, and codes n again from history with its neighbours unavailable. A slice start changes more than context selection: skip inference, the motion vector and intra mode predictors and QP prediction all depend on which neighbours share the slice. The engine forms these itself for every macroblock from the absolute values and the neighbours' values on the syntax link. Intra sample prediction stays with the pipeline, which is why a restart asks the pipeline to resend the macroblocks after n, and n itself when it is intra and the new slice takes away any of A, B, C and D, whatever the intra kind.
 

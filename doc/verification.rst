@@ -16,7 +16,7 @@ Each case is a folder ``tests/cases/NAME/`` of files that ``$readmemh`` reads. E
      - Contents
    * - ``meta.hex``
      - 32 bits
-     - Line 0: the case's seed. Then for each engine N: macroblock records, NAL beats, restarts, pictures (lines 1 + 4N to 4 + 4N). Line 9: the testbench period in ps, 0 for the default.
+     - Line 0: the case's seed. Then for each engine N: coded macroblock records (stray records not counted), NAL beats, restarts, pictures (lines 1 + 4N to 4 + 4N). Line 9: the testbench period in ps, 0 for the default. Lines 10 and 11: the expected ``ERROR`` of engine 0 and engine 1 at the end (bit 0 ``oversize``, bit 2 ``replay_order``)
    * - ``init_table.hex``
      - 128 bits
      - The 236 init-table words, address 64t + w for set t and word w, in address order with words 59 to 63 of each set left out
@@ -35,6 +35,10 @@ Each case is a folder ``tests/cases/NAME/`` of files that ``$readmemh`` reads. E
 
 A macroblock record starts with a record word: bits 12:0 hold the first macroblock of the slice in which the macroblock is finally coded (its final tag), bit 13 marks a macroblock that starts a slice through a restart, bit 14 a restart with mismatch, bits 22:16 the word count of the final form and bits 29:23 that of the alternative form. The final form follows, then the alternative form. The testbench sends a macroblock with the tag that it holds at the time (the picture's first macroblock, or the macroblock of the last restart report), and it writes that tag into bits 25:13 of the header word. It sends the final form when its tag equals the final tag, and the alternative form otherwise. The alternative form of a restarting macroblock is the one predicted for the slice before; for any other macroblock it equals the final form.
 
+Bit 15 of the record word marks a stray record, which the engine must drop. Its bits 12:0 hold the amount added to the tag that the testbench holds when it sends it (0 for a copy ahead of its turn or a repeat, 1 to 5 for a raised tag), bits 13 and 14 are 0, and its two forms are the same. The testbench sends it once, where it stands in the file, and never again on a resend. It belongs to no picture or slice, the expected NAL beats are those of the case without it, and the case's expected ``ERROR`` has ``replay_order`` set. The generator places a stray record at least eight macroblock headers after the last restart report, outside the window in which drops are normal (Interface, Restarts and replay), and never one that the engine would take.
+
+A ``+test=`` value may name several tests, separated by commas. Each test after the first holds both resets low for 8 ``clk_ctrl`` cycles, reads its case, loads the init table again and restarts the firmware. At the end of each test the testbench compares ``ERROR`` of each stream with ``meta.hex`` and, in the streaming and contention runs, checks that ``IRQ_STATUS.errorN`` was seen set when an error bit is expected.
+
 The testbench acts as the pipeline. After a restart report for n it goes back and resends from n + 1, or from n with mismatch. It acts as firmware too: it loads the init table, and keeps one picture's configuration set committed ahead on each stream, from ``engN_sets.hex``, through the AXI4-Lite registers.
 
 Figures
@@ -47,7 +51,7 @@ Figures
 Tail of a closed slice
 ----------------------
 
-A closed slice's last byte must leave within 12 cycles of its terminating bin while ``nalN_tready`` is high (Specification, Checkpoint, overflow and restart). The ports do not show the terminating bin, so we observe it inside the engine. A small probe module, ``terminate_probe``, is bound into every instance of ``bac`` and counts the cycles in which the coder takes ``end_of_slice_flag`` = 1 (the terminate-1 command). The sign-off bench must not reach inside the design, so the probe sits in ``tb/tail_probe.sv``, which the bench's file list leaves out, and only our own check ``make check-tail`` builds it in. The stream agent of each engine counts from the clock edge that takes that bin to the edge that takes the beat with ``tlast``, and pairs terminating bins with NAL units in order. Every run of that build does this. A slice is judged only when ``nalN_tready`` was high at every edge in between, and a tail over 12 cycles fails the run. At the end each run prints the worst tail of each engine, for example::
+A closed slice's last byte must leave within 12 cycles of its terminating bin while ``nalN_tready`` is high (Specification, Checkpoint, overflow and restart). The ports do not show the terminating bin, so we observe it inside the engine. A small probe module, ``terminate_probe``, is bound into every instance of ``bac`` and counts the cycles in which the coder takes ``end_of_slice_flag`` = 1 (the terminate-1 command). The sign-off bench must not reach inside the design, so the probe sits in ``tb/tail_probe.sv``, which the bench's file list leaves out, and only our own check ``make check-tail`` builds it in. The stream agent of each engine counts from the clock edge that takes that bin to the edge that takes the beat with ``tlast``, and pairs terminating bins with NAL units in order. Every run of that build does this. A slice is judged only when ``nalN_tready`` was high at every edge in between, and a tail over 12 cycles fails the run. Slices that carry ``cabac_zero_word``\ s are judged the same way and fail it, which stands as a miss in ``signoff/pending``. At the end each run prints the worst tail of each engine, for example::
 
    eng0 tail: worst 11 cycles from terminating bin to last byte over 8 closed slices with nal0_tready high
 
@@ -135,12 +139,12 @@ The testbench has twelve runs, which together take a few seconds of simulation. 
    * - ``+test=review``
      - review
      - The design review's cases in directed form, among them slices closed with 150 or more outstanding bits in the coder
-   * - ``+test=exact_budget``
-     - exact_budget
-     - A NAL unit whose projection equals its budget with the known bytes ending 00 00
-   * - ``+test=replay``
-     - replay
-     - Intra restarts with mismatch, at a picture's last macroblock too, followed by three P pictures with 8x8 transforms and large levels, one at each ``cabac_init_idc`` (slice QPs of 18, 30 and 42)
+   * - ``+test=exact_budget,zero_words``
+     - exact_budget, zero_words
+     - A NAL unit whose projection equals its budget with the known bytes ending 00 00. Then, after both resets, dense P pictures whose slices need ``cabac_zero_word``\ s, one of them closed early by the projection of its zero words
+   * - ``+test=replay,stray,repeat``
+     - replay, stray, repeat
+     - Intra restarts with mismatch, at a picture's last macroblock too, followed by three P pictures with 8x8 transforms and large levels, one at each ``cabac_init_idc`` (slice QPs of 18, 30 and 42). Then, after both resets, macroblocks sent ahead of their turn, sent again, or sent with a raised tag, away from any restart report, which the engine must drop while it sets ``replay_order`` and ``IRQ_STATUS.errorN``
    * - ``+test=largest``
      - largest
      - 109-word and 101-word macroblocks

@@ -10,7 +10,7 @@ import random
 import sys
 
 from . import content
-from .casefiles import write_case
+from .casefiles import bin_bounds, coded_records, expected_error, write_case
 from .coder import Slice, init_states
 from .engine import BUDGET_MIN, ConfigSet
 from .headers import LOG2_MAX_FRAME_NUM, Bits, StreamFormat, template_a, template_b
@@ -524,6 +524,88 @@ def case_reset(seed):
     return streams
 
 
+def case_stray(seed):
+    """An early copy of a macroblock, sent whole ahead of its turn, on a picture
+    without restarts (engine 0), and after restarts and at a picture's last
+    macroblock (engine 1)."""
+    rng = random.Random(seed)
+    plan = StreamPlan(3, 3)
+    plan.add_picture(False, random_picture(rng, plan, False, density=1.0), 1500, 28)
+    first = plan.run(seed)
+    if first.engine.restarts:
+        raise LookupError("the stray picture of engine 0 restarts")
+    first.send_stray(4, 5)
+
+    rng = random.Random(seed + 1)
+    plan = StreamPlan(4, 3)
+    plan.add_picture(False, random_picture(rng, plan, False, density=1.4), 704, 30)
+    plan.add_picture(True, random_picture(rng, plan, True, density=0.6, slice_qp=28), 1500, 28,
+                     pps_id=1, cabac_init_idc=1)
+    second = plan.run(seed + 1)
+    if not second.engine.restarts or second.engine.unit_pictures.count(1) != 1:
+        raise LookupError("engine 1 needs restarts in its first picture alone")
+    count = plan.width * plan.height
+    second.send_stray(count + 9, count + 10)
+    second.send_stray(count + 7, count + 11)
+    return [first, second]
+
+
+def case_repeat(seed):
+    """Pictures without restarts in which the pipeline sends macroblock m-1 again
+    ahead of every m, or every m first with its tag raised by 1 to 5."""
+    streams = []
+    for number in range(2):
+        rng = random.Random(seed + number)
+        plan = StreamPlan(4, 3)
+        plan.add_picture(False, random_picture(rng, plan, False, density=0.8), 1500, 27)
+        plan.add_picture(True, random_picture(rng, plan, True, density=0.6, slice_qp=29), 1500,
+                         29, cabac_init_idc=number)
+        plan.add_picture(True, random_picture(rng, plan, True, density=0.6, slice_qp=31,
+                                              num_ref_minus1=1), 1500, 31, num_ref_minus1=1,
+                         cabac_init_idc=2)
+        stream = plan.run(seed + number)
+        if stream.engine.restarts:
+            raise LookupError(f"the repeat stream of engine {number} restarts")
+        count = plan.width * plan.height
+        repeats, raised = (0, 1) if number == 0 else (1, 0)
+        for mb in range(count - 1, 0, -1):
+            stream.send_stray(repeats * count + mb, repeats * count + mb - 1)
+        for mb in range(count - 1, 0, -1):
+            stream.send_stray(raised * count + mb, raised * count + mb, 1 + (mb - 1) % 5)
+        streams.append(stream)
+    return streams
+
+
+def dense_picture(rng, plan):
+    """P macroblocks of P_L0_16x16 and P_L0_L0_16x8, three luma quadrants coded
+    with the 4x4 or the 8x8 transform, cbp_chroma 2, every level +-1."""
+    intents = []
+    patterns = (7, 11, 13, 14)
+    for mb in range(plan.width * plan.height):
+        kind = (P_16X16, P_16X8)[mb % 2]
+        intents.append(content.dense_intent(rng, kind, mb // 2 % 2 == 1, patterns[mb % 4]))
+    return content.assign_qps(rng, intents, 24, step=0)
+
+
+def case_zero_words(seed):
+    """Slices that need cabac_zero_words: a 3x2 P picture coded as one slice
+    (engine 0) and a 5x4 picture of the same content, whose projection of the
+    zero words closes its first slice early (engine 1)."""
+    plans = []
+    for number, (width, height) in enumerate(((3, 2), (5, 4))):
+        rng = random.Random(seed + number)
+        plan = StreamPlan(width, height)
+        plan.add_picture(False, random_picture(rng, plan, False, density=0.3), 1500, 26)
+        plan.add_picture(True, dense_picture(rng, plan), 1500, 24)
+        plans.append(plan)
+    streams = run_plans(plans, seed)
+    if not all(stream.engine.stats["zero_words"] for stream in streams):
+        raise LookupError("a dense picture needs no cabac_zero_words")
+    if len(streams[0].engine.nal_units) != 2 or not streams[1].engine.restarts:
+        raise LookupError("the zero-word pictures do not slice as planned")
+    return streams
+
+
 CASES = {
     "workload": (case_workload, 101),
     "small_budget": (case_small_budget, 201),
@@ -533,6 +615,9 @@ CASES = {
     "largest": (case_largest, 601),
     "contention": (case_contention, 701),
     "reset": (case_reset, 11),
+    "stray": (case_stray, 801),
+    "repeat": (case_repeat, 901),
+    "zero_words": (case_zero_words, 1001),
 }
 
 
@@ -558,6 +643,15 @@ PURPOSES = {
                   "complete the byte that needs an emulation prevention byte, with a 17-bit part "
                   "B, and with reference indices up to 2 in its last picture",
     "reset": "a plain two-picture stream per engine for the reset and backpressure runs",
+    "stray": "an early copy of macroblock 5 sent whole ahead of macroblock 4 in a 3x3 picture "
+             "without restarts (engine 0), and early copies after restarts and of a picture's "
+             "last macroblock (engine 1), each to be dropped with replay_order set",
+    "repeat": "pictures without restarts in which macroblock m-1 is sent again ahead of every "
+              "m, or every m is sent first with its tag raised by 1 to 5, each copy to be "
+              "dropped with replay_order set",
+    "zero_words": "dense P pictures whose slices need cabac_zero_words, 3x2 as one slice "
+                  "(engine 0) and 5x4, where the projection of the zero words closes a slice "
+                  "early (engine 1)",
 }
 
 
@@ -565,13 +659,16 @@ def summary(name, number, stream):
     engine = stream.engine
     stats = engine.stats
     size = sum(len(unit) for unit in engine.nal_units)
-    line = (f"{name} eng{number}: macroblocks {len(stream.records)} bins {stats['bins']}"
-            f" ctx_bins {stats['ctx_bins']} slices {len(engine.nal_units)}"
+    strays = len(stream.records) - len(coded_records(stream.records))
+    bound = max(bins / bound for bins, bound in bin_bounds(stream))
+    line = (f"{name} eng{number}: macroblocks {len(coded_records(stream.records))}"
+            f" bins {stats['bins']} ctx_bins {stats['ctx_bins']} slices {len(engine.nal_units)}"
             f" restarts {len(engine.restarts)}"
             f" mismatches {sum(1 for _, mismatch in engine.restarts if mismatch)}"
             f" bytes {size} largest_unit {max(len(unit) for unit in engine.nal_units)}"
+            f" zero_words {stats['zero_words']} bin_bound {float(bound):.3f}"
             f" mb_bins {min(stream.bins_per_mb)}..{max(stream.bins_per_mb)}"
-            f" max_mb_bits {stats['max_mb_bits']}")
+            f" max_mb_bits {stats['max_mb_bits']} strays {strays} error {expected_error(stream):x}")
     if hasattr(stream, "exact"):
         target, budget, unit = stream.exact
         line += f" exact: mb {target} projection = budget {budget}, closed unit {unit} bytes"
@@ -600,7 +697,8 @@ def write_readme(folder, rows):
     ]
     for name, streams in rows:
         lines += [f"   * - ``{name}``", f"     - {PURPOSES[name][0].upper()}{PURPOSES[name][1:]}",
-                  "     - " + ", ".join(str(len(stream.records)) for stream in streams),
+                  "     - " + ", ".join(str(len(coded_records(stream.records)))
+                                        for stream in streams),
                   "     - " + ", ".join(str(len(stream.engine.restarts)) for stream in streams),
                   "     - " + ", ".join(str(len(stream.engine.nal_units)) for stream in streams)]
     lines += ["", "Figures are given for engine 0, then engine 1."]

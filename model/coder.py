@@ -2,6 +2,8 @@
 
 from .tables import INIT, RANGE_LPS, TRANS_LPS, TRANS_MPS
 
+ZERO_WORD = b"\x00\x00\x03"
+
 
 def init_states(init_set, qp):
     """Context states {valMPS, pStateIdx} at SliceQPY (ITU-T H.264, 9.3.1.1)."""
@@ -24,6 +26,13 @@ def emulation_prevent(payload):
         out.append(byte)
         zeros = zeros + 1 if byte == 0 else 0
     return bytes(out)
+
+
+def zero_words_needed(bins, macroblocks, size):
+    """cabac_zero_words after a slice of size bytes whose macroblocks code bins
+    bins, end_of_slice_flag left out, so that bins + macroblocks stays within
+    (32/3) times its bytes plus 96 a macroblock (ITU-T H.264, 7.4.2.10)."""
+    return max(0, -(-(3 * bins - 285 * macroblocks - 32 * size) // 96))
 
 
 def exp_golomb_bits(value, signed=False):
@@ -53,6 +62,9 @@ class Slice:
         self.epb_bytes = 0
         self.epb_count = 0
         self.zero_run = 0
+        self.bins = 0
+        self.macroblocks = 0
+        self.zero_words = 0
         self.trace = None
 
     # Coder
@@ -134,28 +146,41 @@ class Slice:
             self.epb_bytes += 1
 
     def projection(self):
-        """P of the size projection: (P, D + E)."""
+        """P' of the size projection: (P', D + E).
+
+        The second term bounds the unit with the cabac_zero_words that its
+        close would append for the bin bound of ITU-T H.264, 7.4.2.10.
+        """
         self._advance_emulation()
         known = len(self.bits)
         total = -(-(known + self.outstanding + 10) // 8)
         unknown = total - known // 8
         reserve = (unknown + self.zero_run - 1) // 2
-        return total + self.epb_count + reserve, total + self.epb_count
+        padded = (3 * self.bins - 285 * self.macroblocks + 95) // 32
+        return max(total + self.epb_count + reserve, padded), total + self.epb_count
 
     # Checkpoint and restore
     def checkpoint(self):
         return (len(self.bits), self.low, self.range, self.outstanding, self.first_bit,
-                list(self.states), self.epb_bytes, self.epb_count, self.zero_run)
+                list(self.states), self.epb_bytes, self.epb_count, self.zero_run, self.bins,
+                self.macroblocks)
 
     def restore(self, saved):
         (length, self.low, self.range, self.outstanding, self.first_bit,
-         states, self.epb_bytes, self.epb_count, self.zero_run) = saved
+         states, self.epb_bytes, self.epb_count, self.zero_run, self.bins,
+         self.macroblocks) = saved
         del self.bits[length:]
         self.states = list(states)
 
     def close(self):
-        """NAL unit bytes after the flush: aligned, emulation prevention applied."""
+        """NAL unit bytes after the flush: aligned, emulation prevention applied,
+        and the cabac_zero_words that the slice's bins call for."""
         bits = self.bits + [0] * (-len(self.bits) % 8)
         payload = bytes(
             int("".join(map(str, bits[i:i + 8])), 2) for i in range(0, len(bits), 8))
-        return emulation_prevent(payload)
+        unit = emulation_prevent(payload)
+
+        # The last byte of the trailing bits is never 0, so every zero word
+        # leaves as 00 00 03, the last one included (ITU-T H.264, 7.4.1).
+        self.zero_words = zero_words_needed(self.bins, self.macroblocks, len(unit))
+        return unit + ZERO_WORD * self.zero_words

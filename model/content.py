@@ -233,3 +233,31 @@ def largest_intent(rng, kind, eight=False):
     residual.chroma_ac = [[sparse_block(rng, 15) for _ in range(4)] for _ in range(2)]
     intent.residual = residual
     return intent
+
+
+def dense_intent(rng, kind, eight, cbp_luma):
+    """An inter macroblock whose coded blocks hold +-1 in every position, with
+    cbp_chroma 2. Such blocks give many bins that the coder packs into few
+    bits, which is where the bin bound of ITU-T H.264, 7.4.2.10, binds."""
+    intent = Intent(kind=kind, qp=0, cbp_luma=cbp_luma, cbp_chroma=2, transform_8x8=eight,
+                    seed=rng.randrange(1 << 30))
+    base = (rng.randint(-30, 30), rng.randint(-15, 15))
+    intent.vectors = [random_vector(rng, base, far=0.0) + (0,)
+                      for _ in range(PARTITION_COUNT[kind])]
+
+    def signs(count):
+        return [rng.choice((1, -1)) for _ in range(count)]
+
+    residual = Residual()
+    for quadrant in range(4):
+        if not cbp_luma >> quadrant & 1:
+            continue
+        if eight:
+            residual.luma_8x8[quadrant] = signs(64)
+        else:
+            for sub in range(4):
+                residual.luma_4x4[4 * quadrant + sub] = signs(16)
+    residual.chroma_dc = [signs(4) for _ in range(2)]
+    residual.chroma_ac = [[signs(15) for _ in range(4)] for _ in range(2)]
+    intent.residual = residual
+    return intent

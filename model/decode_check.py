@@ -15,10 +15,10 @@ import shutil
 import subprocess
 import sys
 
-from .casefiles import read_case
+from .casefiles import ERROR_REPLAY_ORDER, coded_records, read_case, replay_order
 from .engine import ConfigSet, Engine
 from .headers import StreamFormat, annex_b
-from .syntax import I_16X16, I_4X4, I_8X8, P_16X16, P_16X8, P_8X16, P_8X8, P_SKIP
+from .syntax import I_16X16, I_4X4, I_8X8, P_16X16, P_16X8, P_8X16, P_8X8, P_SKIP, decode
 
 TYPE_TEXT = {P_SKIP: "S ", P_16X16: "> ", P_16X8: ">-", P_8X16: ">|", P_8X8: ">+",
              I_16X16: "I ", I_4X4: "i ", I_8X8: "i "}
@@ -60,20 +60,23 @@ def replay(engine_case):
     engine = Engine()
     configs = [config_from_registers(values) for values in engine_case["sets"]]
     pictures = []
-    for record in engine_case["records"]:
-        form = record["form"]
+    replay_bit = ERROR_REPLAY_ORDER * replay_order(engine_case["records"])
+    if engine_case["error"] & ERROR_REPLAY_ORDER != replay_bit:
+        raise CheckFailed("the stray sends disagree with the expected replay_order bit")
+    for record in coded_records(engine_case["records"]):
+        form = decode(record.final)
         if form.picture_start:
             if len(pictures) >= len(configs):
                 raise CheckFailed("more pictures than configuration sets")
             engine.start_picture(configs[len(pictures)])
             pictures.append([])
-        if record["restart"]:
-            fits, mismatch = engine.code(record["alternative"])
-            if fits or mismatch != record["mismatch"]:
+        if record.restart:
+            fits, mismatch = engine.code(record.alternative)
+            if fits or mismatch != record.mismatch:
                 raise CheckFailed(f"macroblock {form.mb_addr}: restart not reproduced")
-            fits, _ = engine.code(record["final"] if mismatch else record["alternative"])
+            fits, _ = engine.code(record.final if mismatch else record.alternative)
         else:
-            fits, _ = engine.code(record["final"])
+            fits, _ = engine.code(record.final)
         if not fits:
             raise CheckFailed(f"macroblock {form.mb_addr}: unexpected overflow")
         pictures[-1].append((engine.last_coded.kind, engine.last_coded.state.qp))
@@ -85,7 +88,7 @@ def replay(engine_case):
 
 
 def stream_format(engine_case, configs, pictures):
-    width = engine_case["records"][0]["form"].width_mbs
+    width = decode(engine_case["records"][0].final).width_mbs
     counts = {len(picture) for picture in pictures}
     if len(counts) != 1 or next(iter(counts)) % width:
         raise CheckFailed("pictures of different sizes")

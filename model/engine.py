@@ -9,6 +9,7 @@ from .syntax import decode
 MB_BIT_LIMIT = 3200
 BUDGET_MIN = 704
 BUDGET_MAX = 1500
+REPLAY_WINDOW = 6
 
 
 @dataclass
@@ -43,13 +44,14 @@ class Engine:
         self.attempts = []
         self.picture = -1
         self.nal_units = []
+        self.unit_pictures = []
         self.restarts = []
         self.trace_bins = []
         self.check_limits = check_limits
         self.config = None
         self.slice = None
         self.stats = {"macroblocks": 0, "bins": 0, "ctx_bins": 0, "slices": 0, "restarts": 0,
-                      "oversize": 0, "max_mb_bits": 0, "max_mb_bins": 0}
+                      "oversize": 0, "zero_words": 0, "max_mb_bits": 0, "max_mb_bins": 0}
 
     # Picture and slice
     def start_picture(self, config):
@@ -82,11 +84,15 @@ class Engine:
         self.slice.terminate(1)
         self.trace_bins.append(f"{self.current_mb} {TERMINATE} - 1")
         unit = self.slice.close()
+        if self.slice.zero_words:
+            self.trace_bins.append(f"# cabac_zero_words {self.slice.zero_words}")
         if len(unit) > self.config.stored_budget() and not self.slice_oversize:
             raise AssertionError(f"NAL unit of {len(unit)} bytes over budget "
                                  f"{self.config.stored_budget()}")
         self.nal_units.append(unit)
+        self.unit_pictures.append(self.picture)
         self.stats["slices"] += 1
+        self.stats["zero_words"] += self.slice.zero_words
         self.slice = None
 
     # Macroblock
@@ -108,7 +114,9 @@ class Engine:
         marker = len(self.trace_bins)
         self.trace_bins.append(f"# mb {form.mb_addr}")
         trajectory = []
+        slice_.macroblocks += 1
         for kind, index, value in coded.bins:
+            slice_.bins += 1
             if kind == CONTEXT:
                 slice_.decision(index, value)
             elif kind == BYPASS:
@@ -159,3 +167,37 @@ class Engine:
             self.slice.terminate(0)
             self.trace_bins.append(f"{form.mb_addr} {TERMINATE} - 0")
         return True, False
+
+
+class Intake:
+    """The headers that the engine takes from the syntax link, and replay_order.
+
+    It takes only the macroblock that comes next in decoding order. A drop
+    among the first REPLAY_WINDOW header decisions after the latest restart
+    report is normal, because the pipeline may still be sending what it had
+    started, and any other drop sets replay_order.
+    """
+
+    def __init__(self):
+        self.expected = (0, 0)
+        self.decisions = None
+        self.drops = 0
+        self.replay_order = False
+
+    def offer(self, mb_addr, tag, picture_end):
+        if self.decisions is not None:
+            self.decisions += 1
+        if (mb_addr, tag) != self.expected:
+            self.drops += 1
+            if self.decisions is None or self.decisions > REPLAY_WINDOW:
+                self.replay_order = True
+            return False
+        self.expected = (0, 0) if picture_end else (mb_addr + 1, tag)
+        return True
+
+    def report(self, mb_addr, mismatch, picture_end):
+        if mismatch:
+            self.expected = (mb_addr, mb_addr)
+        else:
+            self.expected = (0, 0) if picture_end else (mb_addr + 1, mb_addr)
+        self.decisions = 0

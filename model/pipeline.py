@@ -44,6 +44,8 @@ class Record:
     mismatch: bool
     final: list
     alternative: list
+    stray: bool = False
+    tag_offset: int = 0
 
 
 def legal_modes(left, top, top_left):
@@ -187,6 +189,7 @@ class Stream:
         self.records = []
         self.engine = Engine()
         self.bins_per_mb = []
+        self.picture_bins = []
 
     def run(self):
         engine = self.engine
@@ -194,6 +197,7 @@ class Stream:
             if len(picture.intents) != self.width * self.height:
                 raise ValueError("picture size does not match its macroblocks")
             engine.start_picture(picture.config)
+            self.picture_bins.append(0)
             coded = {}
             tag = 0
             mb_addr = 0
@@ -203,7 +207,7 @@ class Stream:
                 if fits:
                     self.records.append(Record(tag, False, False, encode(form), encode(form)))
                     coded[mb_addr] = self._coded_form(form)
-                    self.bins_per_mb.append(len(engine.last_coded.bins) + 1)
+                    self._count_bins()
                     mb_addr += 1
                     continue
                 tag = mb_addr
@@ -218,9 +222,28 @@ class Stream:
                     raise AssertionError("the first macroblock of a slice overflowed")
                 self.records.append(Record(tag, True, mismatch, encode(final), encode(form)))
                 coded[mb_addr] = self._coded_form(final)
-                self.bins_per_mb.append(len(engine.last_coded.bins) + 1)
+                self._count_bins()
                 mb_addr += 1
         return self
+
+    def _count_bins(self):
+        bins = len(self.engine.last_coded.bins) + 1
+        self.bins_per_mb.append(bins)
+        self.picture_bins[-1] += bins
+
+    def send_stray(self, before, source, tag_offset=0):
+        """Send the record of coded macroblock `source` once more, whole, just
+        ahead of coded macroblock `before`, with the tag that the pipeline
+        holds there raised by tag_offset. The engine must drop it, and the
+        NAL units stay as they are."""
+        coded = [index for index, record in enumerate(self.records) if not record.stray]
+        position = coded[before]
+        if self.records[position].restart:
+            raise ValueError("a stray send in front of a restarting macroblock")
+        words = list(self.records[coded[source]].final)
+        tag = self.records[position].final_tag + tag_offset
+        words[0] = words[0] & ~(0x1FFF << 13) | tag << 13
+        self.records.insert(position, Record(tag, False, False, words, words, True, tag_offset))
 
     def _coded_form(self, form):
         coded = self.engine.last_coded

@@ -1,7 +1,7 @@
 """Self-test of the reference model: python3 -m model.selftest
 
 Hand-worked cases of the coder, the flush, emulation prevention, the size
-projection, context initialization and binarization. Prints one line per
+projection, cabac_zero_words, context initialization and binarization. Prints one line per
 check and a closing count, and exits non-zero on any failure.
 """
 
@@ -9,7 +9,7 @@ import sys
 
 from . import tables
 from .binarizer import Binarizer
-from .coder import Slice, emulation_prevent, init_states
+from .coder import Slice, emulation_prevent, init_states, zero_words_needed
 from .syntax import P_16X16, Form
 
 HEADER = [0, 1, 1, 0, 0, 1, 0, 1]
@@ -70,6 +70,21 @@ def check_projection():
     return coded.projection() == (12, 10)
 
 
+def check_zero_words():
+    # The issue's P picture: B = 7,566 bins and M = 6 in 545 bytes need 37
+    # zero words, and P' = (22,698 - 1,710 + 95) / 32 = 658 covers 545 + 111.
+    # A slice of 3 bytes with B = 200 and M = 1 needs ceil(219 / 96) = 3,
+    # and P' = 12 is exactly its 3 + 9 bytes.
+    if zero_words_needed(7566, 6, 545) != 37 or zero_words_needed(100, 1, 3) != 0:
+        return False
+    coded = Slice(HEADER, init_states(0, 26))
+    coded.bins, coded.macroblocks = 200, 1
+    projection = coded.projection()
+    coded.terminate(1)
+    unit = coded.close()
+    return projection == (12, 3) and unit == bytes([0x65, 0xFE, 0x80]) + b"\x00\x00\x03" * 3
+
+
 def check_initialization():
     # (0, 41) gives preCtxState 41, pStateIdx 22 with valMPS 0;
     # (23, 33) at QP 26 gives ((23 * 26) >> 4) + 33 = 70, pStateIdx 6 with valMPS 1
@@ -98,7 +113,7 @@ def check_table_shape():
 
 
 CHECKS = [check_terminate_only, check_lps_then_terminate, check_bypass,
-          check_emulation_prevention, check_projection, check_initialization,
+          check_emulation_prevention, check_projection, check_zero_words, check_initialization,
           check_mvd_binarization, check_table_shape]
 
 

@@ -125,6 +125,7 @@ module cabac_engine
   logic        proj_valid;
   logic        proj_early_over;
   logic        proj_over;
+  logic [11:0] proj_zero_limit;
 
   // Packer control
   logic         pack_start;
@@ -263,6 +264,11 @@ module cabac_engine
     .put_lead_skip    (put_lead_skip),
     .put_run          (put_run),
     .put_tail_count   (put_tail_count),
+    .bin_valid        (bin_valid),
+    .bin_ready        (bin_ready),
+    .bin_kind         (bin_kind),
+    .bin_bypass_count (bin_bypass_count),
+    .mb_start         (mb_start),
     .outstanding      (outstanding),
     .coder_idle       (coder_idle),
     .pack_drained     (pack_drained),
@@ -277,8 +283,9 @@ module cabac_engine
     .proj_early_over  (proj_early_over),
     .proj_over        (proj_over),
     /* verilator lint_off PINCONNECTEMPTY */
-    .proj_bytes       ()
+    .proj_bytes       (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .proj_zero_limit  (proj_zero_limit)
   );
 
   packer u_packer (
@@ -303,6 +310,7 @@ module cabac_engine
     .pack_checkpoint      (pack_checkpoint),
     .pack_restore         (pack_restore),
     .pack_close           (pack_close),
+    .proj_zero_limit      (proj_zero_limit),
     .pack_drained         (pack_drained),
     .pack_tail_ok         (pack_tail_ok),
     .pack_header_bits     (pack_header_bits),

@@ -3,6 +3,8 @@
 // or the close has released them, so a restore just moves the write side back. Writes take the
 // single SRAM port whenever they have a word and reads fill a three-beat output queue in the
 // other cycles, while the last words of a closing slice go to the queue straight from registers.
+// The cabac_zero_words of a closed slice never enter the buffer: the read side makes them, as
+// 00 00 03, in the free lanes of the last word and in whole beats after it.
 module packer (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,6 +27,7 @@ module packer (
   input  logic        pack_checkpoint,
   input  logic        pack_restore,
   input  logic        pack_close,
+  input  logic [11:0] proj_zero_limit,
   output logic        pack_drained,
   output logic        pack_tail_ok,
   output logic [7:0]  pack_header_bits,
@@ -74,9 +77,12 @@ module packer (
   logic        close_aligned;
   logic [8:0]  word_index;
   logic [63:0] partial_word;
+  logic [11:0] zero_limit;
+  logic [12:0] zero_gap;
+  logic        zero_active;
 
   // Header
-  assign header_go = !close_in_flight && !closing;
+  assign header_go = !close_in_flight && !closing && !zero_active;
 
   packer_header u_header (
     .clk             (clk),
@@ -147,6 +153,7 @@ module packer (
     .byte_zero       (byte_zero),
     .byte_small      (byte_small),
     .byte_first      (byte_first),
+    .zero_limit      (zero_limit),
     .write_valid     (write_valid),
     .write_word      (write_word),
     .next_write_word (next_write_word),
@@ -158,7 +165,8 @@ module packer (
     .word_index      (word_index),
     .word            (partial_word),
     .epb_count       (pack_epb_count),
-    .zero_run        (pack_zero_run)
+    .zero_run        (pack_zero_run),
+    .zero_gap        (zero_gap)
   );
 
   assign pack_drained = !header_busy && !bits_busy;
@@ -191,7 +199,6 @@ module packer (
   assign read_issue = available && !at_last && !at_write && !write_valid
                    && (read_pending ? !occupied[1] : !occupied[2]);
 
-  assign push = read_pending || direct;
   assign last_mask = ~(8'hFF << final_keep);
 
   always_comb begin
@@ -200,13 +207,116 @@ module packer (
     end
   end
 
+  // Zero words. zero_limit is taken at the close, and zero_gap then counts the bytes the unit
+  // is short of it. Words go on while that count is above 0, so a beat holds the rest of a word
+  // begun in the beat before and up to three new ones. A beat that does not end the unit fills
+  // its lanes, so the words it begins follow from its first lane and the leftover bytes alone,
+  // which keeps the count update off the fit test.
+  function automatic logic [63:0] zero_pattern(input logic [1:0] carry);
+    case (carry)
+      2'd1:    zero_pattern = 64'h0003_0000_0300_0003;
+      2'd2:    zero_pattern = 64'h0300_0003_0000_0300;
+      default: zero_pattern = 64'h0000_0300_0003_0000;
+    endcase
+  endfunction
+
+  logic [12:0] zero_left;
+  logic [1:0]  zero_carry;
+  logic        zero_beat;
+  logic [12:0] zero_short;
+  logic [1:0]  zero_pending;
+  logic [3:0]  zero_first;
+  logic [3:0]  zero_room;
+  logic [1:0]  zero_words;
+  logic [3:0]  zero_ready;
+  logic        zero_fits;
+  logic [3:0]  zero_count;
+  logic [3:0]  zero_fresh;
+  logic [1:0]  zero_started;
+  logic [3:0]  zero_begun;
+  logic [3:0]  zero_end;
+  logic [7:0]  zero_mask;
+  logic [63:0] zero_lanes;
+  logic [63:0] zero_data;
+  logic        final_push;
+
+  assign zero_short = zero_active ? zero_left : zero_gap;
+  assign zero_pending = zero_active ? zero_carry : 2'd0;
+  assign zero_first = zero_active ? 4'd0 : final_keep;
+  assign zero_room = 4'd8 - zero_first;
+
+  always_comb begin
+    if (zero_short[12] || (zero_short == 13'd0)) begin
+      zero_words = 2'd0;
+    end else if (zero_short <= 13'd3) begin
+      zero_words = 2'd1;
+    end else if (zero_short <= 13'd6) begin
+      zero_words = 2'd2;
+    end else begin
+      zero_words = 2'd3;
+    end
+  end
+
+  assign zero_ready = {2'd0, zero_pending} + {1'b0, zero_words, 1'b0} + {2'd0, zero_words};
+  assign zero_fits = (zero_ready <= zero_room);
+  assign zero_count = zero_fits ? zero_ready : zero_room;
+  assign zero_fresh = zero_room - {2'd0, zero_pending};
+
+  always_comb begin
+    case (zero_fresh)
+      4'd0:                zero_started = 2'd0;
+      4'd1, 4'd2, 4'd3:    zero_started = 2'd1;
+      4'd4, 4'd5, 4'd6:    zero_started = 2'd2;
+      default:             zero_started = 2'd3;
+    endcase
+  end
+
+  assign zero_begun = {1'b0, zero_started, 1'b0} + {2'd0, zero_started};
+
+  assign zero_end = zero_first + zero_count;
+  assign zero_mask = ~(8'hFF << zero_end);
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      zero_lanes[8*lane +: 8] = {8{zero_mask[lane]}};
+    end
+  end
+
+  assign zero_data = (zero_pattern(zero_pending) << {zero_first, 3'd0}) & zero_lanes;
+
+  // The last word of the slice, and the beats of zero words after it. The read side has
+  // nothing available while they go out, and the next header waits for them.
+  assign final_push = direct && at_last;
+  assign zero_beat = zero_active && !occupied[2];
+  assign push = read_pending || direct || zero_beat;
+
   always_comb begin
     if (read_pending) begin
       push_data = read_data;
-    end else if (at_last && (final_keep != 4'd8)) begin
-      push_data = partial_word & keep_lanes;
+    end else if (zero_active) begin
+      push_data = zero_data;
+    end else if (at_last) begin
+      push_data = ((final_keep != 4'd8) ? (partial_word & keep_lanes) : write_data) | zero_data;
     end else begin
       push_data = write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_limit <= 12'd0;
+      zero_active <= 1'b0;
+      zero_left <= 13'd0;
+      zero_carry <= 2'd0;
+    end else begin
+      if (pack_close) begin
+        zero_limit <= proj_zero_limit;
+      end
+      if (final_push || zero_beat) begin
+        zero_active <= !zero_fits;
+        zero_left <= zero_short - {9'd0, zero_begun};
+        zero_carry <= 2'(zero_begun - zero_fresh);
+      end
     end
   end
 
@@ -273,8 +383,8 @@ module packer (
     .rst_n      (rst_n),
     .push       (push),
     .push_data  (push_data),
-    .push_keep  ((at_last && !read_pending) ? last_mask : 8'hFF),
-    .push_last  (at_last && !read_pending),
+    .push_keep  (((at_last || zero_active) && !read_pending) ? zero_mask : 8'hFF),
+    .push_last  ((at_last || zero_active) && !read_pending && zero_fits),
     .occupied   (occupied),
     .nal_tvalid (nal_tvalid),
     .nal_tready (nal_tready),
@@ -302,7 +412,7 @@ module packer (
     if (!rst_n) begin
       pack_tail_ok <= 1'b0;
     end else begin
-      pack_tail_ok <= (queued <= TAIL_QUEUE_LIMIT) && !pack_checkpoint;
+      pack_tail_ok <= (queued <= TAIL_QUEUE_LIMIT) && !pack_checkpoint && !zero_active;
     end
   end
 

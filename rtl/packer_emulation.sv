@@ -2,7 +2,8 @@
 // arrive from the bit packer, and a 0x03 goes in front of any byte from 0x00 to 0x03 that
 // follows two zero bytes (two bytes need at most one). The one to three resulting bytes go into
 // the word at the write pointer, and every full word leaves as a whole-word write, while the last
-// partial word of a closed slice stays in the word register for the output side.
+// partial word of a closed slice stays in the word register for the output side. We also keep
+// how many bytes the unit is short of the zero word limit, for the close.
 module packer_emulation (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +16,7 @@ module packer_emulation (
   input  logic [1:0]  byte_zero,
   input  logic [1:0]  byte_small,
   input  logic        byte_first,
+  input  logic [11:0] zero_limit,
   output logic        write_valid,
   output logic [7:0]  write_word,
   output logic [7:0]  next_write_word,
@@ -26,7 +28,8 @@ module packer_emulation (
   output logic [8:0]  word_index,
   output logic [63:0] word,
   output logic [10:0] epb_count,
-  output logic [1:0]  zero_run
+  output logic [1:0]  zero_run,
+  output logic [12:0] zero_gap
 );
 
   logic [11:0] write_pointer;
@@ -117,6 +120,42 @@ module packer_emulation (
   // Last word of a closed slice and its byte count, valid once the close has passed
   assign final_word = write_pointer[11:3] - {8'd0, (offset == 3'd0)};
   assign final_keep = (offset == 3'd0) ? 4'd8 : {1'b0, offset};
+
+  // Bytes short of the zero word limit once this cycle's bytes are in. The pointer difference
+  // is the unit's length until it wraps, so a unit that reaches 2,048 bytes is marked long and
+  // takes no zero word. That never changes a legal unit, which fits its 11-bit budget.
+  logic [11:0] start_pointer;
+  logic [11:0] unit_bytes;
+  logic [12:0] limit_left;
+  logic        unit_long;
+  logic        saved_long;
+
+  assign unit_bytes = write_pointer - start_pointer;
+  assign limit_left = {1'b0, zero_limit} - {1'b0, unit_bytes};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pointer <= 12'd0;
+      unit_long <= 1'b0;
+      saved_long <= 1'b0;
+      zero_gap <= 13'd0;
+    end else begin
+      if (slice_start) begin
+        start_pointer <= {write_pointer[11:3] + {8'd0, (offset != 3'd0)}, 3'd0};
+        unit_long <= 1'b0;
+      end else if (restore) begin
+        unit_long <= saved_long;
+      end else if (unit_bytes[11]) begin
+        unit_long <= 1'b1;
+      end
+
+      if (checkpoint && !restore) begin
+        saved_long <= unit_long;
+      end
+
+      zero_gap <= unit_long ? 13'h1FFF : (limit_left - {11'd0, out_count});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -38,6 +38,7 @@ package cabac_tb_pkg;
   localparam int CTRL_RESET_CYCLES  = 4;
   localparam int RESET_TREE_CYCLES  = 4;
   localparam int MAX_PICTURES       = 64;
+  localparam int META_LINES         = 12;
 
   // Throughput goals, judged on the workload run. The peak is two
   // context-coded bins a cycle at 850 MHz.
@@ -96,13 +97,39 @@ package cabac_tb_pkg;
     $display("BENCH FAIL %s", message);
   endfunction
 
-  // Run settings shared by every part of the bench
-  function automatic string test_name();
-    string name;
-    if (!$value$plusargs("test=%s", name)) begin
-      name = "workload";
+  // Run settings shared by every part of the bench. A run codes the case of
+  // each test in a list such as +test=replay,stray,repeat in turn, each
+  // after both resets, because the sign-off command allows twelve runs.
+  string tests [$];
+  int    test_step = 0;
+
+  function automatic void read_tests();
+    string list;
+    int first;
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
     end
-    return name;
+    first = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        tests.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
+  function automatic string test_name();
+    if (tests.size() == 0) begin
+      read_tests();
+    end
+    return tests[test_step];
+  endfunction
+
+  function automatic int test_count();
+    if (tests.size() == 0) begin
+      read_tests();
+    end
+    return tests.size();
   endfunction
 
   function automatic string case_of(string test);

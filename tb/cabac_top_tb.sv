@@ -175,6 +175,7 @@ module cabac_top_tb;
   int          unit_count [2];
   int          restart_count [2];
   int          record_count [2];
+  int          stray_count [2];
   int          beats_done [2];
   int          beat_count [2];
   logic [1:0]  oversize_expected;
@@ -214,6 +215,7 @@ module cabac_top_tb;
       .unit_count        (unit_count[engine]),
       .restart_count     (restart_count[engine]),
       .record_count      (record_count[engine]),
+      .stray_count       (stray_count[engine]),
       .oversize_expected (oversize_expected[engine]),
       .first_word_cycle  (first_word_cycle[engine]),
       .last_beat_cycle   (last_beat_cycle[engine]),
@@ -227,14 +229,15 @@ module cabac_top_tb;
   logic [127:0] table_words[$];
   logic [31:0]  sets [2][$];
   int           pictures [2];
+  logic [3:0]   expected_error [2];
 
   function automatic bit load_firmware_files();
     logic [127:0] lines[$];
     if (!read_hex({folder, "/meta.hex"}, 32, meta)) begin
       return 0;
     end
-    if (meta.size() != 10) begin
-      fail($sformatf("%s/meta.hex has %0d lines, not 10", folder, meta.size()));
+    if (meta.size() != META_LINES) begin
+      fail($sformatf("%s/meta.hex has %0d lines, not %0d", folder, meta.size(), META_LINES));
       return 0;
     end
     if (!read_hex({folder, "/init_table.hex"}, 128, table_words)) begin
@@ -248,6 +251,8 @@ module cabac_top_tb;
       if (!read_hex($sformatf("%s/eng%0d_sets.hex", folder, stream_file(engine)), 32, lines)) begin
         return 0;
       end
+      expected_error[engine] = meta[10 + stream_file(engine)][3:0];
+      sets[engine].delete();
       foreach (lines[index]) begin
         sets[engine].push_back(lines[index][31:0]);
       end
@@ -267,6 +272,13 @@ module cabac_top_tb;
       if (meta[line] != 128'(record_count[engine]) || meta[line + 1] != 128'(beat_count[engine])
           || meta[line + 2] != 128'(restart_count[engine]) || meta[line + 3] != 128'(pictures[engine])) begin
         fail($sformatf("eng%0d files disagree with meta.hex", engine));
+        return 0;
+      end
+
+      // Expected ERROR: oversize from the NAL units, replay_order from the stray records
+      if (meta[10 + stream_file(engine)] != 128'({stray_count[engine] > 0, 1'b0, oversize_expected[engine]})) begin
+        fail($sformatf("eng%0d expected ERROR %0h in meta.hex disagrees with the case files", engine,
+                       meta[10 + stream_file(engine)]));
         return 0;
       end
     end
@@ -622,7 +634,9 @@ module cabac_top_tb;
     end
   endtask
 
-  // Firmware: one picture's set committed ahead of each stream
+  // Firmware: one picture's set committed ahead of each stream. The error
+  // bits that its interrupt handler clears are kept for the end of the run.
+  logic [1:0] irq_errors = '0;
   logic firmware_run = 1'b0;
   logic firmware_busy = 1'b0;
   logic firmware_irq = 1'b1;
@@ -696,6 +710,9 @@ module cabac_top_tb;
         if (firmware_run) begin
           firmware_busy = 1'b1;
           axi_read(IRQ_STATUS_ADDRESS, value, lost);
+          if (!lost) begin
+            irq_errors |= value[3:2];
+          end
           if (!lost && value != 0) begin
             axi_write(IRQ_STATUS_ADDRESS, value, lost);
           end
@@ -740,16 +757,29 @@ module cabac_top_tb;
     repeat (300) @(posedge clk_core);
   endtask
 
-  // Counters and errors at the end of a stream
-  task automatic check_counters(bit with_count);
+  // Counters and errors at the end of a stream. With with_irq the run has
+  // raised no error of its own, so IRQ_STATUS.errorN must have been set
+  // exactly when the case expects an ERROR bit.
+  task automatic check_counters(bit with_count, bit with_irq);
     logic [31:0] value;
     logic [31:0] again;
+    logic [1:0]  raised;
+    if (with_irq) begin
+      read_register(IRQ_STATUS_ADDRESS, value);
+      raised = irq_errors | value[3:2];
+      for (int stream = 0; stream < 2; stream++) begin
+        if (raised[stream] != (expected_error[stream] != 0)) begin
+          fail($sformatf("IRQ_STATUS.error%0d %s while ERROR%0d should read %0h", stream,
+                         raised[stream] ? "was set" : "was never set", stream, expected_error[stream]));
+        end
+      end
+    end
     for (int stream = 0; stream < 2; stream++) begin
       if (with_count) begin
         expect_register(count_address(stream), {16'(restart_count[stream]), 16'(unit_count[stream])}, '1,
                         $sformatf("COUNT%0d", stream));
       end
-      expect_register(error_address(stream), 32'(oversize_expected[stream]), 32'hF, $sformatf("ERROR%0d", stream));
+      expect_register(error_address(stream), 32'(expected_error[stream]), 32'hF, $sformatf("ERROR%0d", stream));
       read_register(bins_address(stream), value);
       read_register(bins_address(stream), again);
       if (value == 0 || value != again) begin
@@ -907,13 +937,21 @@ module cabac_top_tb;
     rst_ctrl_n <= 1'b1;
     repeat (8) @(posedge clk_ctrl);
     load_table();
+    run_test();
+    while (test_step + 1 < test_count()) begin
+      next_test();
+    end
+    finish();
+  end
 
+  task automatic run_test();
     case (test)
       "workload": run_streams(1'b1, 1'b0, 1'b0, 1'b1);
-      "small_budget", "exact_budget": run_streams(1'b1, 1'b1, 1'b0, 1'b0);
+      "small_budget", "exact_budget", "stray": run_streams(1'b1, 1'b1, 1'b0, 1'b0);
       "replay": run_streams(1'b1, 1'b1, 1'b1, 1'b0);
       "review", "largest": run_streams(1'b0, 1'b1, 1'b0, 1'b0);
       "backpressure": run_streams(1'b0, 1'b1, 1'b1, 1'b0);
+      "repeat", "zero_words": run_streams(1'b1, 1'b0, 1'b0, 1'b0);
       "contention": run_contention();
       "registers": run_registers();
       "reset_core": run_resets(1'b1, 1'b0);
@@ -923,8 +961,55 @@ module cabac_top_tb;
         fail($sformatf("unknown test %s", test));
       end
     endcase
-    finish();
-  end
+  endtask
+
+  // The next test of the run starts as the first one does: its case files
+  // read with both resets low, then the init table and the firmware.
+  task automatic next_test();
+    agent_enable = 2'b00;
+    expect_prompt = 2'b00;
+    pause_firmware();
+    @(posedge clk_ctrl);
+    rst_core_n <= 1'b0;
+    rst_ctrl_n <= 1'b0;
+    core_fall_cycle = core_cycle;
+    ctrl_fall_cycle = core_cycle;
+    repeat (2 * CTRL_RESET_CYCLES) @(posedge clk_ctrl);
+
+    test_step++;
+    test = test_name();
+    folder = case_folder();
+    content = '{'{-1, -1}, '{-1, -1}};
+    committed = '{64'd0, 64'd0};
+    written = '{0, 0};
+    firmware_hold = '{MAX_PICTURES, MAX_PICTURES};
+    irq_enable_value = '0;
+    irq_errors = '0;
+    if (!load_firmware_files()) begin
+      finish();
+    end
+    if (meta[9] != 0 && meta[9] != 128'(longint'(period_ns * 1000.0))) begin
+      fail($sformatf("%s needs a clock period of %0d ps, and the run has %0.3f ns", folder, meta[9], period_ns));
+      finish();
+    end
+    engines[0].agent.reload();
+    engines[1].agent.reload();
+
+    // The agents' outputs reach us through their ports a moment later
+    @(posedge clk_core);
+    if (!(&loaded) || !meta_agrees()) begin
+      finish();
+    end
+    $display("%s: case %s, %0d and %0d macroblocks, after both resets", test, folder, record_count[0],
+             record_count[1]);
+
+    rst_core_n <= 1'b1;
+    rst_ctrl_n <= 1'b1;
+    core_rise_cycle = core_cycle;
+    repeat (8) @(posedge clk_ctrl);
+    load_table();
+    run_test();
+  endtask
 
   task automatic run_streams(bit use_irq, bit gaps, bit backpressure, bit figures);
     agent_gaps = gaps;
@@ -940,7 +1025,7 @@ module cabac_top_tb;
     wait_done(test);
     sampler_on = 1'b0;
     pause_firmware();
-    check_counters(1'b1);
+    check_counters(1'b1, 1'b1);
     if (figures) begin
       print_figures();
     end
@@ -992,7 +1077,7 @@ module cabac_top_tb;
     join
     pause_firmware();
     $display("contention: %0d init-table writes beside traffic, slowest answered after %0d cycles", writes, slowest);
-    check_counters(1'b1);
+    check_counters(1'b1, 1'b1);
   endtask
 
   // Register behaviour
@@ -1091,7 +1176,7 @@ module cabac_top_tb;
     sampler_on = 1'b0;
     pause_firmware();
     check_interrupts();
-    check_counters(1'b1);
+    check_counters(1'b1, 1'b0);
   endtask
 
   localparam logic [11:0] UNMAPPED [11] = '{12'h004, 12'h010, 12'h01C, 12'h058, 12'h05C, 12'h0FC, 12'h124, 12'h13C,
@@ -1756,7 +1841,7 @@ module cabac_top_tb;
     wait_done("after a reset in mid-traffic");
     pause_firmware();
     agent_enable = 2'b00;
-    check_counters(1'b1);
+    check_counters(1'b1, 1'b0);
     check_engine_registers(core, ctrl);
 
     sweep_init_write(core, ctrl);
@@ -1783,7 +1868,7 @@ module cabac_top_tb;
     firmware_run = 1'b1;
     wait_done("after the last reset");
     pause_firmware();
-    check_counters(1'b1);
+    check_counters(1'b1, 1'b0);
   endtask
 
   // Watchdog

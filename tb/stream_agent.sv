@@ -35,6 +35,7 @@ module stream_agent
   output int           unit_count,
   output int           restart_count,
   output int           record_count,
+  output int           stray_count,
   output logic         oversize_expected,
   output longint       first_word_cycle,
   output longint       last_beat_cycle,
@@ -51,6 +52,7 @@ module stream_agent
   logic        record_start[$];
   logic        record_restart[$];
   logic        record_mismatch[$];
+  logic        record_stray[$];
   int          final_length[$];
   int          other_length[$];
   int          picture_budget[$];
@@ -64,6 +66,31 @@ module stream_agent
   string       name;
   string       file;
 
+  function automatic void clear_case();
+    words.delete();
+    record_offset.delete();
+    record_picture.delete();
+    record_address.delete();
+    record_tag.delete();
+    record_start.delete();
+    record_restart.delete();
+    record_mismatch.delete();
+    record_stray.delete();
+    final_length.delete();
+    other_length.delete();
+    picture_budget.delete();
+    beats.delete();
+    unit_picture.delete();
+    unit_bytes.delete();
+    unit_single.delete();
+    picture_last_unit.delete();
+    restarts.delete();
+    restart_record.delete();
+  endfunction
+
+  // A stray record is sent once, whole, with the tag held at the time raised
+  // by its bits 12:0, and the engine must drop it. It codes nothing, so it
+  // has no picture, slice or restart of its own.
   function automatic bit load_case();
     logic [127:0] lines[$];
     string folder;
@@ -72,6 +99,7 @@ module stream_agent
     int slice_records;
     int bytes;
     int restart_index;
+    logic [12:0] last_address;
     folder = case_folder();
     name = $sformatf("eng%0d", engine);
     file = $sformatf("eng%0d", stream_file(engine));
@@ -95,12 +123,16 @@ module stream_agent
     end
     position = 0;
     picture = -1;
+    last_address = '0;
+    stray_count = 0;
     while (position < words.size()) begin
       logic [63:0] record;
       logic [63:0] header;
+      logic stray;
       int finals;
       int others;
       record = words[position];
+      stray = record[15];
       finals = int'(record[22:16]);
       others = int'(record[29:23]);
       if (finals == 0 || others == 0 || position + 1 + finals + others > words.size()) begin
@@ -112,20 +144,30 @@ module stream_agent
         fail($sformatf("%s: %s_mbs.hex record at line %0d: word_count disagrees", folder, file, position + 1));
         return 0;
       end
-      if (header[46]) begin
+      if (stray && (record[13] || record[14] || finals != others)) begin
+        fail($sformatf("%s: %s_mbs.hex stray record at line %0d restarts or has two forms", folder, file,
+                       position + 1));
+        return 0;
+      end
+      if (header[46] && !stray) begin
         picture++;
       end
-      if (picture < 0 || (!header[46] && header[12:0] != record_address[$] + 1)) begin
+      if (picture < 0 || (!stray && !header[46] && header[12:0] != last_address + 1)) begin
         fail($sformatf("%s: %s_mbs.hex record at line %0d is out of order", folder, file, position + 1));
         return 0;
       end
+      if (!stray) begin
+        last_address = header[12:0];
+      end
+      stray_count += int'(stray);
       record_offset.push_back(position);
       record_picture.push_back(picture);
       record_address.push_back(header[12:0]);
       record_tag.push_back(record[12:0]);
-      record_start.push_back(header[46]);
+      record_start.push_back(header[46] && !stray);
       record_restart.push_back(record[13]);
       record_mismatch.push_back(record[14]);
+      record_stray.push_back(stray);
       final_length.push_back(finals);
       other_length.push_back(others);
       position += 1 + finals + others;
@@ -171,6 +213,9 @@ module stream_agent
     restart_index = 0;
     slice_records = 0;
     foreach (record_offset[index]) begin
+      if (record_stray[index]) begin
+        continue;
+      end
       if (record_start[index] || record_restart[index]) begin
         if (index > 0) begin
           unit_single.push_back(slice_records == 1);
@@ -281,6 +326,14 @@ module stream_agent
     was_in_reset = 1'b0;
     prompt_armed = 1'b0;
     stall_cycles = 0;
+    reload();
+  end
+
+  // Case of the current test. The testbench calls this again, with both
+  // resets low, for each further test of the run.
+  function automatic void reload();
+    loaded = 1'b0;
+    clear_case();
     first_word_cycle = -1;
     last_beat_cycle = -1;
     first_take_cycle = -1;
@@ -291,10 +344,10 @@ module stream_agent
       unit_count = unit_bytes.size();
       beat_count = beats.size();
       restart_count = restarts.size();
-      record_count = record_offset.size();
+      record_count = record_offset.size() - stray_count;
       loaded = 1'b1;
     end
-  end
+  endfunction
 
   function automatic void restart_state();
     record = 0;
@@ -492,6 +545,11 @@ module stream_agent
       tag = rewind_tag;
       rewind_pending = 1'b0;
     end
+
+    // A resend after a restart report passes stray records already sent
+    while (word_index == 0 && record < records_sent && record < record_offset.size() && record_stray[record]) begin
+      record++;
+    end
     pause = gaps && !prompt_armed && random_next(random_state) % 6 == 0;
     if (record >= record_offset.size() || !enable || pause) begin
       syn_valid <= 1'b0;
@@ -501,8 +559,8 @@ module stream_agent
       if (record_start[record]) begin
         tag = '0;
       end
-      form_tag = tag;
-      form_final = tag == record_tag[record];
+      form_tag = record_stray[record] ? tag + record_tag[record] : tag;
+      form_final = record_stray[record] || tag == record_tag[record];
     end
     syn_valid <= 1'b1;
     syn_data <= form_word(record, form_final, word_index, form_tag);

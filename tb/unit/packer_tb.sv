@@ -22,6 +22,11 @@ module packer_tb;
   logic [7:0]   put_tail;
   logic [15:0]  outstanding;
   logic         coder_idle;
+  logic         bin_valid;
+  logic         bin_ready;
+  logic [1:0]   bin_kind;
+  logic [2:0]   bin_bypass_count;
+  logic         mb_start;
   logic         pack_start;
   logic [12:0]  pack_first_mb;
   logic [5:0]   pack_slice_qp;
@@ -53,6 +58,7 @@ module packer_tb;
   logic         proj_early_over;
   logic         proj_over;
   logic [11:0]  proj_bytes;
+  logic [11:0]  proj_zero_limit;
 
   packer u_packer (.*);
 
@@ -64,6 +70,11 @@ module packer_tb;
     .put_lead_skip    (put_lead_skip),
     .put_run          (put_run),
     .put_tail_count   (put_tail_count),
+    .bin_valid        (bin_valid),
+    .bin_ready        (bin_ready),
+    .bin_kind         (bin_kind),
+    .bin_bypass_count (bin_bypass_count),
+    .mb_start         (mb_start),
     .outstanding      (outstanding),
     .coder_idle       (coder_idle),
     .pack_drained     (pack_drained),
@@ -77,10 +88,16 @@ module packer_tb;
     .proj_valid       (proj_valid),
     .proj_early_over  (proj_early_over),
     .proj_over        (proj_over),
-    .proj_bytes       (proj_bytes)
+    .proj_bytes       (proj_bytes),
+    .proj_zero_limit  (proj_zero_limit)
   );
 
-  assign coder_idle = !put_valid;
+  // The coder holds a packet it has taken for at least the next cycle.
+  logic bin_taken;
+
+  always_ff @(posedge clk) bin_taken <= bin_valid && bin_ready;
+
+  assign coder_idle = !put_valid && !bin_valid && !bin_taken;
 
   // Settings of the run
   string test_name;
@@ -94,6 +111,9 @@ module packer_tb;
   int    outstanding_max = 40;
   int    outstanding_fixed = -1;
   int    flush_lead = -1;
+  int    bin_ratio = 60;
+  bit    zero_aim = 0;
+  bit    aim_slice = 0;
   bit    tail_measure = 0;
   bit    tail_sweep = 0;
 
@@ -107,6 +127,13 @@ module packer_tb;
   int    terminate_cycle;
   int    tail_worst;
   int    put_waits;
+  int    tail_zero_words;
+  int    zero_slices;
+  int    zero_words_sent;
+  int    zero_words_most;
+  int    zero_tail_worst;
+  int    zero_tail_words;
+  int    zero_cases[8][4];
 
   initial begin
     cycle = 0;
@@ -130,6 +157,10 @@ module packer_tb;
   int           checkpoint_bits;
   int           checkpoint_outstanding;
   int           current_outstanding;
+  int           slice_bins;
+  int           slice_mbs;
+  int           checkpoint_bins;
+  int           checkpoint_mbs;
   bit           first_event;
   byte unsigned expected_bytes[$];
   int           expected_lengths[$];
@@ -214,6 +245,11 @@ module packer_tb;
     proj_start = 0;
     proj_checkpoint = 0;
     proj_restore = 0;
+    bin_valid = 0;
+    bin_ready = 0;
+    bin_kind = 0;
+    bin_bypass_count = 0;
+    mb_start = 0;
   endtask
 
   // One put event, with pack_close in its handshake cycle if asked; returns after the handshake
@@ -265,6 +301,39 @@ module packer_tb;
     put_event(lead, run, tail_count, tail, 0);
   endtask
 
+  // Bin packets with random kinds and a random ready until count bins are taken. The bypass
+  // count of kinds 0 and 3 is random, since the projector must ignore it.
+  task automatic send_bins(input int count);
+    int sent = 0;
+    while (sent < count) begin
+      int pick = $urandom_range(0, 99);
+      bit taken;
+      bin_valid = ($urandom_range(0, 9) != 0);
+      bin_ready = ($urandom_range(0, 4) != 0);
+      bin_bypass_count = 3'($urandom_range(0, 7));
+      if (pick < 50) begin
+        bin_kind = 2'd0;
+      end else if (pick < 75) begin
+        bin_kind = 2'd1;
+        bin_bypass_count = 3'($urandom_range(1, 4));
+      end else if (pick < 90) begin
+        bin_kind = 2'd2;
+        bin_bypass_count = 3'd1;
+      end else begin
+        bin_kind = 2'd3;
+      end
+      @(negedge clk);
+      taken = bin_valid && bin_ready;
+      next_cycle();
+      if (taken) begin
+        sent += (bin_kind == 2'd1) ? int'(bin_bypass_count) : ((bin_kind == 2'd2) ? 2 : 1);
+      end
+    end
+    slice_bins += sent;
+    bin_valid = 0;
+    bin_ready = 0;
+  endtask
+
   task automatic wait_drained();
     int guard = 0;
     do begin
@@ -287,6 +356,7 @@ module packer_tb;
     int flushed;
     int unknown;
     int projected;
+    int excess;
     int guard = 0;
     do begin
       @(negedge clk);
@@ -301,6 +371,8 @@ module packer_tb;
     flushed = (known + current_outstanding + 10 + 7) / 8;
     unknown = flushed - known / 8;
     projected = flushed + inserted + (unknown + zeros - 1) / 2;
+    excess = 3 * slice_bins - 285 * slice_mbs + 95;
+    if (excess >= 0 && excess / 32 > projected) projected = excess / 32;
     if (projected > int'(budget)) over_seen++;
     else fit_seen++;
     if (pack_epb_count != 11'(inserted) || pack_zero_run != 2'(zeros)) begin
@@ -363,6 +435,10 @@ module packer_tb;
     current_outstanding = 0;
     checkpoint_outstanding = 0;
     outstanding = 0;
+    slice_bins = 0;
+    slice_mbs = 0;
+    checkpoint_bins = 0;
+    checkpoint_mbs = 0;
   endtask
 
   task automatic take_checkpoint();
@@ -373,6 +449,8 @@ module packer_tb;
     proj_checkpoint = 0;
     checkpoint_bits = slice_bits.size();
     checkpoint_outstanding = current_outstanding;
+    checkpoint_bins = slice_bins;
+    checkpoint_mbs = slice_mbs;
   endtask
 
   // Restore; then the emulation state is that of the checkpoint, and no early verdict
@@ -389,6 +467,8 @@ module packer_tb;
     while (slice_bits.size() > checkpoint_bits) void'(slice_bits.pop_back());
     current_outstanding = checkpoint_outstanding;
     outstanding = 16'(current_outstanding);
+    slice_bins = checkpoint_bins;
+    slice_mbs = checkpoint_mbs;
     emulate(slice_bits.size() / 8, inserted, zeros);
     if (pack_epb_count != 11'(inserted) || pack_zero_run != 2'(zeros)) begin
       fail($sformatf("after restore: emulation count %0d zeros %0d, expected %0d %0d",
@@ -407,12 +487,15 @@ module packer_tb;
   // terminating bin and flush follow, 10 bits in two events from coder_delay + 1 cycles after
   // pack_tail_ok is seen, the first bit skipped because it went out with the run. pack_close
   // comes gap + 1 cycles after the last handshake (in that cycle when gap is negative).
-  // Latency counts from the cycle in which pack_tail_ok is seen.
+  // Latency counts from the cycle in which pack_tail_ok is seen. The unit then takes
+  // k = max(0, ceil((3B - 285M - 32S) / 96)) zero words, each 00 00 03.
   task automatic close_slice(input int gap);
     int bytes;
     int zeros;
     int start_size;
     int flush_run;
+    int deficit;
+    int words;
     byte unsigned value;
     put_event((flush_lead < 0) ? 1'($urandom) : 1'(flush_lead), current_outstanding, 0, 8'd0, 0);
     current_outstanding = 0;
@@ -451,6 +534,20 @@ module packer_tb;
       expected_bytes.push_back(value);
       zeros = (value == 0) ? zeros + 1 : 0;
     end
+    deficit = 3 * slice_bins - 285 * slice_mbs - 32 * (expected_bytes.size() - start_size);
+    words = (deficit > 0) ? (deficit + 95) / 96 : 0;
+    for (int i = 0; i < words; i++) begin
+      expected_bytes.push_back(8'h00);
+      expected_bytes.push_back(8'h00);
+      expected_bytes.push_back(8'h03);
+    end
+    if (words > 0) begin
+      zero_cases[(expected_bytes.size() - start_size - 3 * words) % 8][(words > 4) ? 3 : words - 1]++;
+      zero_slices++;
+      zero_words_sent += words;
+      if (words > zero_words_most) zero_words_most = words;
+    end
+    tail_zero_words = words;
     expected_lengths.push_back(expected_bytes.size() - start_size);
     compare_packets();
   endtask
@@ -475,7 +572,19 @@ module packer_tb;
       if (nal_tlast) begin
         received_lengths.push_back(bytes_in_packet);
         compare_packets();
-        if (tail_measure && terminate_cycle >= 0) begin
+        // Zero words lengthen the tail by design, so those slices are measured apart and may
+        // take one more beat for every eight of their bytes.
+        if (tail_measure && terminate_cycle >= 0 && tail_zero_words > 0) begin
+          automatic int latency = cycle - terminate_cycle;
+          if (latency > 12 + (3 * tail_zero_words + 7) / 8 && !tail_sweep) begin
+            fail($sformatf("last byte %0d cycles after the terminating bin with %0d zero words", latency,
+                           tail_zero_words));
+          end
+          if (latency > zero_tail_worst) begin
+            zero_tail_worst = latency;
+            zero_tail_words = tail_zero_words;
+          end
+        end else if (tail_measure && terminate_cycle >= 0) begin
           automatic int latency = cycle - terminate_cycle;
           if (latency > tail_worst) tail_worst = latency;
           if (latency > 12 && !tail_sweep) fail($sformatf("last byte %0d cycles after the terminating bin", latency));
@@ -506,13 +615,36 @@ module packer_tb;
     end
   end
 
-  // One macroblock of events and its verdict
-  task automatic macroblock(input int events);
+  // One macroblock of events and bins, and its verdict. An event brings about a byte, so
+  // bin_ratio (in percent) sets the most bins a macroblock carries against 32 / 3 bins a byte
+  // beyond its 95 free ones. With aim set, more bins follow so that the close falls a few zero
+  // words either side of none.
+  task automatic macroblock(input int events, input bit aim);
+    int bin_target = (285 + 32 * events * $urandom_range(0, aim_slice ? 50 : bin_ratio) / 100) / 3;
     current_outstanding = ($urandom_range(0, 99) < 80) ? $urandom_range(0, 6)
                                                         : $urandom_range(7, outstanding_max);
     if (outstanding_fixed >= 0) current_outstanding = outstanding_fixed;
     outstanding = 16'(current_outstanding);
-    for (int i = 0; i < events; i++) random_event();
+    mb_start = 1;
+    next_cycle();
+    mb_start = 0;
+    slice_mbs++;
+    fork
+      for (int i = 0; i < events; i++) random_event();
+      send_bins(bin_target);
+    join
+    if (aim) begin
+      int inserted;
+      int zeros;
+      int estimate;
+      int wanted;
+      emulate(slice_bits.size() / 8, inserted, zeros);
+      estimate = (slice_bits.size() + current_outstanding + 9 + 7) / 8 + inserted;
+      wanted = 32 * estimate + 32 * $urandom_range(0, 11) - 32;
+      if (wanted > 3 * slice_bins - 285 * slice_mbs) begin
+        send_bins((wanted - 3 * slice_bins + 285 * slice_mbs + 2) / 3);
+      end
+    end
     budget = 11'($urandom_range(0, 2047) % ((slice_bits.size() / 8) * 2 + 40));
     wait_drained();
     check_projection();
@@ -520,13 +652,15 @@ module packer_tb;
 
   // A slice: macroblocks with checkpoints, and one more that is restored if asked
   task automatic run_slice(input int macroblocks, input bit end_by_restore, input int gap);
+    aim_slice = zero_aim && ($urandom_range(0, 3) != 0);
     start_slice();
     for (int m = 0; m < macroblocks; m++) begin
-      macroblock($urandom_range(1, (m == macroblocks - 1) ? last_events : 60));
+      macroblock($urandom_range(1, (m == macroblocks - 1) ? last_events : 60),
+                 aim_slice && (m == macroblocks - 1));
       take_checkpoint();
     end
     if (end_by_restore) begin
-      macroblock($urandom_range(1, 60));
+      macroblock($urandom_range(1, 60), 0);
       restore_checkpoint();
     end
     close_slice(gap);
@@ -536,7 +670,7 @@ module packer_tb;
   task automatic core_reset();
     int wait_cycles = 0;
     start_slice();
-    macroblock($urandom_range(30, 60));
+    macroblock($urandom_range(30, 60), 0);
     take_checkpoint();
     while (!nal_tvalid && wait_cycles < 200) begin
       next_cycle();
@@ -585,6 +719,12 @@ module packer_tb;
     terminate_cycle = -1;
     tail_worst = 0;
     put_waits = 0;
+    tail_zero_words = 0;
+    zero_slices = 0;
+    zero_words_sent = 0;
+    zero_words_most = 0;
+    zero_tail_worst = 0;
+    zero_tail_words = 0;
     bytes_in_packet = 0;
     stall_run = 0;
     idle_inputs();
@@ -607,11 +747,13 @@ module packer_tb;
     case (test_name)
       "random": begin
         stall_percent = 20;
+        bin_ratio = 150;
         for (int s = 0; s < 40; s++) run_slice($urandom_range(1, 12), 1'($urandom), $urandom_range(0, 1));
       end
       "zeros": begin
         stall_percent = 10;
         zero_bias = 70;
+        bin_ratio = 150;
         for (int s = 0; s < 40; s++) run_slice($urandom_range(1, 8), 1'($urandom), $urandom_range(0, 1));
       end
       "tail": begin
@@ -645,13 +787,35 @@ module packer_tb;
         tail_measure = 1;
         for (int s = 0; s < 100; s++) run_slice($urandom_range(1, 6), 1'($urandom), -1);
       end
+      // Zero words after every lane of the last word, one to four and more of them
+      "zero_words": begin
+        tail_measure = 1;
+        bin_ratio = 300;
+        zero_aim = 1;
+        for (int s = 0; s < 500; s++) run_slice($urandom_range(1, 6), 1'($urandom), (s % 3) - 1);
+        for (int lanes = 0; lanes < 8; lanes++) begin
+          for (int words = 0; words < 4; words++) begin
+            if (zero_cases[lanes][words] == 0) begin
+              string more = (words == 3) ? " or more" : "";
+              fail($sformatf("no slice of %0d mod 8 bytes with %0d%s zero words", lanes, words + 1, more));
+            end
+          end
+        end
+      end
+      "zero_stall": begin
+        stall_percent = 40;
+        bin_ratio = 300;
+        for (int s = 0; s < 100; s++) run_slice($urandom_range(1, 6), 1'($urandom), $urandom_range(0, 1));
+      end
       "space": begin
         stall_percent = 100;
         long_runs = 1;
+        bin_ratio = 150;
         for (int s = 0; s < 4; s++) run_slice($urandom_range(60, 90), 1'($urandom), 0);
       end
       "reset": begin
         stall_percent = 30;
+        bin_ratio = 150;
         for (int s = 0; s < 12; s++) begin
           run_slice($urandom_range(1, 6), 1'($urandom), $urandom_range(0, 1));
           if (s % 3 == 1) core_reset();
@@ -662,7 +826,12 @@ module packer_tb;
     drain_output();
     $display("packets %0d bytes %0d verdicts over %0d fit %0d put waits %0d", packets_done, bytes_done,
              over_seen, fit_seen, put_waits);
+    $display("zero words: %0d slices, %0d words, at most %0d in a slice", zero_slices, zero_words_sent,
+             zero_words_most);
     if (tail_measure) $display("worst tail %0d cycles", tail_worst);
+    if (tail_measure && zero_slices > 0) begin
+      $display("worst tail with zero words %0d cycles (%0d words)", zero_tail_worst, zero_tail_words);
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
