@@ -798,7 +798,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Release 1.2
    * - rel12b (trees 4 and 5)
      - 6f79492, 56c94fd
-     - The tap search's looks with the SRAM buffers' input slew on the M5 estimate in their score (limit 78 ps): the fourth tree ranked taps against the M5 estimate's target and was stopped in its first look; the fifth took the worst input from 94.9 to 77.6 ps in three looks, with the pins 38.1 to 49.8 ps before the mean by the search's estimate, the trees matched within 0.2 ps (SS), 67.6% predicted for B at the tree's end; global route 820,572 um, 64.8% placed and 66.1% predicted for B, setup +1.5 ps, hold +9.0 ps, 4 pins over transition; detailed routing not yet read
+     - The tap search's looks with the SRAM buffers' input slew on the M5 estimate in their score (limit 78 ps): the fourth tree ranked taps against the M5 estimate's target and was stopped in its first look; the fifth took the worst input from 94.9 to 77.6 ps in three looks, with the pins 38.1 to 49.8 ps before the mean by the search's estimate, the trees matched within 0.2 ps (SS), 67.6% predicted for B at the tree's end; global route 820,572 um, 64.8% placed and 66.1% predicted for B, setup +1.5 ps, hold +9.0 ps, 4 pins over transition; detailed routing stopped unfinished by the session's end, build folder not kept
      - +5.7 (tree stage, fifth tree)
      - 
      - +14.0 (tree stage, fifth tree)
@@ -806,4 +806,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Release 1.2
-
+   * - fn-30
+     - 6d505bf
+     - The sign-off command's lock, design, bench, mutants and coverage checks on the mended RTL (12 cores): all pass; bench 16 of 16 with the new stray, repeat and zero_words tests; 1,409,400 macroblocks/s; mutants 29 of 30 and 18 of 20 (3 survive, one of them new); coverage 2,584 of 2,586 lines and 1,172 of 1,177 branches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Replay filter, cabac_zero_word, scan_en and the abstract's cover
+   * - tail-30
+     - 6d505bf
+     - ``make check-tail`` on the mended RTL: fails on the slices with zero words (worst 91 cycles; the workload's 20 to 26), every other slice within 11 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Replay filter, cabac_zero_word, scan_en and the abstract's cover
+   * - rel13
+     - 6d505bf
+     - New A-stepping of the mended RTL from an empty ``build/`` in a fresh clone (10 threads): synthesis 78,847 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16,838 (synthesis)
+     - Replay filter, cabac_zero_word, scan_en and the abstract's cover

@@ -1,0 +1,108 @@
+Replay filter, cabac_zero_word, scan_en and the abstract's cover
+=================================================================
+
+Five defects were mended in one change to RTL, constraints, flow and views, to be laid out and signed off once as a new A-stepping (run rel13, a fresh clone at 6d505bf with an empty ``build/``) and its B-stepping. This record gives the runs that showed each defect and its mend, the function checks on the mended RTL, and the layout run as far as it has gone.
+
+Replay filter and replay_order
+------------------------------
+
+``syn_in`` kept a header of the open slice when ``mb_addr`` >= the expected address, so a macroblock sent ahead of its turn was coded in the place of the expected one, and it raised ``replay_order`` only for such a macroblock, never for a dropped one. It now keeps only the expected address (with the tag and picture-start rules as before), and a drop sets ``replay_order`` unless it falls within the first six header decisions after the latest restart report (Interface, Restarts and replay). Six is exact: the smallest legal macroblock has three words, so one header at most waits in the two-word input buffer at a report, at most three stale headers follow (the macroblock in progress and two more), and after a restart at a picture's last macroblock all three can be taken and their resent copies dropped at decisions 4 to 6.
+
+The unit bench of ``syn_in`` (Verilator, 3 threads, about 0.7 s a seed) now sends strays away from any report, ahead of their turn, as a repeat or with a raised tag, and expects exactly one ``replay_order`` pulse each and none in legal runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - With strays
+     - Legal runs only
+   * - Mended
+     - 100 of 100 seeds pass (13,076 pulses for 13,076 strays)
+     - 100 of 100 pass (0 pulses)
+   * - Committed before the mend
+     - 20 of 20 fail (``the stray macroblock 18.6 tag 0 was taken``, ``0 replay_order pulses for the stray macroblock 0.9 tag 5``)
+     - 0 of 20 fail
+   * - Mended with a window of 5
+     - 13 of 20 fail
+     - 13 of 20 fail
+   * - Mended with a window of 7
+     - 20 of 20 fail
+     - 0 of 20 fail
+
+The deepest legal drop was the sixth decision on 69 seeds, the fifth on 7 and the fourth on 24, so the window has no margin at the lateness of three macroblocks.
+
+cabac_zero_word
+---------------
+
+Neither the packer nor the size projector knew ``cabac_zero_word``, so dense pictures broke ITU-T H.264, 7.4.2.10. The mend and its arithmetic are in Engine, Size projection. The reference model now refuses to write a case whose picture breaks the bound; with the zero words switched off in a copy it stopped at ``AssertionError: picture 1 codes 7858 bins, over the bound of 5781.3``. The workload's macroblocks of about 1,392 bins need about 122 bytes each under P', where their coded data takes about 109, so its slices close a macroblock earlier and the generator's budget moved from 950 to 1,000 bytes; each of its eight slices carries zero words (132 and 134 words over engine 0's and engine 1's four slices). Every other case is unchanged apart from the two new lines of ``meta.hex``.
+
+The packer's unit bench checks the zero words of every close; with the committed packer and projector it printed ``proj_bytes 134 expected 146`` and ``packet 0 length 133 expected 145``, and all nine of its tests pass on five seeds each with the mend. Its tails, from ``pack_tail_ok``, grew with the word count: 6 to 9 cycles for 1 to 4 words, 20 to 21 for 37, 61 for 146.
+
+Synthesized alone (yosys, ASAP7 RVT, no placement), ``size_proj`` went from 762 to 1,212 cells and the packer from 4,150 to 4,604, about 900 more an engine; the whole design's count comes from rel13's synthesis below.
+
+New tests on the committed RTL
+------------------------------
+
+The top-level bench, built from the RTL as committed before the mend, fails each new test:
+
+* ``+test=stray``: ``BENCH FAIL eng0: NAL unit 0 beat 13 is 9ee69d269ad3bccf ..., expected bfba9d269ad3bccf``, and the streams do not finish.
+* ``+test=repeat``: ``IRQ_STATUS.error0 was never set while ERROR0 should read 4`` and ``ERROR0: register 024 reads 00000000, expected 00000004``.
+* ``+test=zero_words``: ``eng0: NAL unit 1 beat 92 ... last 1, expected ... last 0``.
+
+Function checks on the mended RTL
+---------------------------------
+
+``signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage -j 12`` on the tree of 6d505bf (run fn-30):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 13 s
+   PASS  bench        16 of 16 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 102 s
+   PASS  mutants      2 of 2 items passed, 606 s
+   figures: bench_macroblocks_per_s=1.4094e+06 bench_peak_ctx_bins_per_s=1.7007e+09 bench_cycles=48744
+
+Coverage reaches 2,584 of 2,586 lines and 1,172 of 1,177 branches; the places not reached are the packer's guard for a unit of 2,048 bytes or more and the clamps of the zero-word limit, which no legal slice reaches. Mutants: 26 caught and 3 that hang out of 30 over all modules, 14 caught and 4 that hang out of 20 in control logic, 3 more proved equivalent. Three survive: the two of Verification, Mutants and coverage (``mb_syntax`` ``walk_end``, ``packer_bits`` ``close_pending``) and a new one, ``lookup_pending`` inverted in the condition that forms ``type_increment`` in ``mb_neighbour``, which is not settled in this record. ``make check-xprop``: 16 of 16 scenarios pass, after the packer's zero-word pattern became a function (Icarus takes no array parameter: ``sorry: unpacked array parameters are not supported yet``). ``make lint`` passes, ``make model-test`` passes (9 of 9), and ``make cases`` writes the committed cases again byte for byte.
+
+The tail of a closed slice
+--------------------------
+
+``make check-tail`` on the same tree (run tail-30) fails, as it must:
+
+::
+
+   test=workload          eng0          4       25  bench failed
+   test=workload          eng1          4       26  bench failed
+   test=exact_budget,zero_words eng0    4       35  bench failed
+   CHECK tail FAIL worst 91 cycles over 114 slices judged, 2 of 12 runs failed
+
+The eight workload slices leave their last byte 20 to 26 cycles after the terminating bin, and the ``zero_words`` case's slices 35, 91 and 41 cycles; every slice without zero words leaves within 11 cycles, as before. The zero words follow the trailing bits, and the link carries 8 bytes a cycle, so no order of output meets the specification's 12 cycles for a slice with more than a few words. This miss stands in ``signoff/pending`` (``check-tail``).
+
+synN_ready during history reads
+-------------------------------
+
+The Interface said that ready drops for single cycles while the binarizer reads history. A directed simulation of the committed RTL in a scratch folder (P_8x8 macroblocks with the 8x8 transform, every block one level of 1 at position 0, sent without gaps, both engines, with a probe counting consecutive cycles of ``hist_read`` and of ``synN_ready`` low) reached the bound worked out from the RTL at each ``COEF_BLOCKS``, with the bench passing:
+
+::
+
+   COEF_BLOCKS 1 bound  26 hist_read  26 ready low  26  pass
+   COEF_BLOCKS 2 bound  78 hist_read  78 ready low  78  pass
+   COEF_BLOCKS 3 bound  86 hist_read  86 ready low  86  pass
+
+The probe failed, as it should, on cases with coded chroma DC blocks (75 and 76, bound not reached) and on a bound given one cycle short. It was not committed.
+
+scan_en in the shift mode
+-------------------------
+
+The shift constraints held ``scan_en`` at 1, so no path from ``scan_en`` to the scan flops' SE pins was timed at either stepping. ``constraints/shift.sdc`` now leaves it free; the sign-off run of rel13 times it against its 4 ns budget at 10 ns, beside the functional paths at 10 ns. That run has not been made yet.
+
+The abstract's cover
+--------------------
+
+The abstract now obstructs M1 to M7 over the whole L-shaped outline outside the pins, and the supply pins are new M7 straps (Integration notes, Routing layers and Supply). On the CI floorplan of the committed design, ``flow/pdn.tcl`` gave each net 23 M7 straps, 28 M6 straps and 567 V6 arrays of 4 by 7 cuts of 32 nm at 78 nm pitch (46 nm apart, against V6's 45), and ``PSM-0040 All shapes on net VDD are connected`` for both nets. The cover written from that run's database after pin placement, before legalization, had 440 rectangles on M1 to M7, and ``scripts/views/check_lef.tcl`` passed its cover check on it. The check failed on the writer's plain abstract (``82762 more open places on M1 to M7``, and obstructions over the supply pins) and on an obstruction planted over ``syn0_data[5]`` (``an obstruction on M4 overlaps pin syn0_data[5]``). The views of rel13 have not been written yet.
+
+rel13
+-----
+
+``make eco`` in a fresh clone at 6d505bf with an empty ``build/`` (10 threads) started at 02:49.

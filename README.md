@@ -10,7 +10,9 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-**Release 1.2 is under way and not made** (run record Release 1.2). `make`'s flow at this commit differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder (flops free, before the SRAM tap search and the matching), after the tree stage's repair, and before and after global route (clock cells and flops held), aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair after its last pass; gated sub-trees of `BUFx4f` with `BUFx6f` roots; scan chains put in leaf order with each `scan_out` port keeping its port buffer; a finer last step for the matching; an SRAM tap search whose looks measure all 17 pins at each trial and keep a change only if it brings the worst pin nearer (aim 45 ps before the mean by its own estimate, and the SRAM buffers' input slew on the M5 estimate under 78 ps); and an ECO stage that also swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and scan flops over the transition limit. The release build's first A-steppings (rel12-1, rel12-2) met the density limit when routed (63.8% and 64.6% in the densest bin, 0 router violations) but not the sign-off command: clock slew at the gated roots, transition, eleven `scan_out` ports without port buffers and 2.5 ps of hold at SS. Those causes are fixed in the tree and ECO stages, and the build was started again from an empty `build/` (rel12b): its first four trees were stopped at the tree stage or early in routing, each for a cause that the next commit fixes (SRAM clock pins that the tap search's looks left outside the window, or on a tap net whose slew would exceed 80 ps once extracted); the third reached global route with 66.3% predicted for the B-stepping's densest bin. The fifth, at 56c94fd, passed its tree stage with the SRAM clock pins 38.1 to 49.8 ps before the mean by the search's estimate, the worst SRAM buffer input at 77.6 ps on the M5 estimate and 67.6% predicted for the B-stepping; its global route left 64.8% placed (66.1% predicted for the B-stepping) with setup +1.5 ps and hold +9.0 ps on the global route's estimate, and its detailed routing was running when this was written. No routed A-stepping of release 1.2 passes the sign-off command yet, no B-stepping of it exists, and release 1.1 is the release of record. `make eco` builds the A-stepping (about 4 h 30 min from an empty `build/`), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
+**The RTL, constraints, flow and views at this commit mend five defects that releases 1.0 and 1.1 carry** (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover). `syn_in` takes only the macroblock that comes next, so a copy sent ahead of its turn is dropped, and a drop outside a restart report's window of six headers sets `replay_order` (Interface, Restarts and replay). Every slice carries the `cabac_zero_word`s that ITU-T H.264, 7.4.2.10, calls for, and the size projection reserves their bytes (Engine, Size projection). The `shift` mode times `scan_en` against its 4 ns budget. The abstract obstructs M1 to M7 over the whole L-shaped outline, and the supply pins are new M7 straps that the chip reaches from M8 (Integration notes). On this RTL the sign-off command's function checks pass (run fn-30: bench 16 of 16, mutants, coverage 2,584 of 2,586 lines and 1,172 of 1,177 branches; 1,409,400 macroblocks/s and 1,700,680,272 context-coded bins/s on the workload), and rel13's synthesis gives 78,847 cells at `COEF_BLOCKS` = 2, 3,099 more than release 1.1's 75,748 for the same synthesis settings, which is the zero-word logic and the replay window, and 4.6% over the 75,400 planned (Specification, Throughput). One requirement is missed by the mend itself: a slice that carries zero words leaves its last byte up to 12 + ceil(3k / 8) cycles after its terminating bin for k words, against 12 cycles (`check-tail` fails: worst 91 cycles, the workload's slices 20 to 26 cycles), because the words follow the slice's trailing bits; it stands in `signoff/pending`.
+
+**No A-stepping of this RTL is signed off yet, and release 1.2 is not made**: release 1.1 is the release of record, with the defects above. The new A-stepping is built from an empty `build/` in a fresh clone at 6d505bf (run rel13); its state is in the run record, and its B-stepping, both sign-off runs and the views follow it. `make`'s flow is release 1.2's (run record Release 1.2), which differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder, after the tree stage's repair, and before and after global route, aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair after its last pass; gated sub-trees of `BUFx4f` with `BUFx6f` roots; scan chains put in leaf order with each `scan_out` port keeping its port buffer; a finer last step for the matching; an SRAM tap search whose looks measure all 17 pins at each trial (aim 45 ps before the mean by its own estimate, the SRAM buffers' input slew on the M5 estimate under 78 ps); and an ECO stage that swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and scan flops over the transition limit. Release 1.2's earlier builds met the density limit when routed (rel12-1, rel12-2: 63.8% and 64.6% in the densest bin) but not the sign-off command, and its last build (rel12b) passed the tree stage and global route (64.8% placed, 66.1% predicted for the B-stepping) before its detailed routing was stopped unfinished by a session's end, with its build folder not kept. `make eco` builds the A-stepping (about 4 h 30 min from an empty `build/`), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
 
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe; an eighth attempt after the release meets the limit up to global route in a trial folder (67.8%, dens-8i) but has not been routed; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
@@ -79,6 +81,9 @@ Our own checks
 Known weaknesses
 ----------------
 
+* The replay window of six header decisions has no margin at the Interface's lateness bound: the `syn_in` unit bench reaches the sixth decision with a legal drop on 69 of 100 seeds, and a stray that arrives within six decisions of a report is dropped without `replay_order`. The top-level bench's pipeline takes each report at once, so only the unit bench sends the two late headers that the bound allows, and no stray of the top-level cases is an early copy of a picture's first macroblock. Its `IRQ_STATUS.errorN` check was seen to fail only when the bit is never set.
+* No independent decoder has read the zero-word slices: `make decode-check` needs ffmpeg, which this machine does not have, so the check was not run on this commit. The packer gives no zero words to a unit of 2,048 bytes or more and clamps the zero-word limit at 4,095 bytes, which no legal slice reaches; those branches are the coverage check's only misses. The projector's count W (28 bits, signed) cannot wrap because the budget bounds it after every verdict and one macroblock adds a few tens of thousands at most; that was argued, not run at its ends.
+* `synN_ready`'s bound during history reads (Interface, Syntax link) holds while the link offers a word every cycle; with a pausing link a header's decision can fall just before a read run, which was seen on shorter runs and was not counted.
 * Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO, and release 1.1 misses it on both steppings (85.6% A, 87.3% B). Four placement attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, and a fifth at the tree itself 82.7% at best (dens-5a, against 85.2% for tap-3's tree at the same stage): each of the 64 gated clocks of the coefficient buffers keeps an H-tree of 9 BUFx12 whatever the tree builder is given, because each word's 68 flops spread over about 87 um, and only the dummy loads could go. A sixth attempt gathered each gate's flops at placement (dens-6a as placement clusters, where the timing-driven placer stopped with RSZ-2008; dens-6b by word after it): the repair then added 14,691 buffers and the bands reached 99.9% at placement, since the buffers' write data and level selection run by bit across the 16 words. A probe of release 1.1's A database (tree-bins) bounds what the tree and the hold buffers could give: with every tree buffer in the 16 bins a BUFx2 and no dummy load, 8 bins stay over 70% (70.2 to 80.7%), and without the syntax ports' hold buffers in the corner bin, 7 bins of the coefficient buffers' bands (70.2 to 72.8%), whose flops, logic, repair and hold buffers alone fill 65 to 68% of the densest. An eighth attempt after the release, in trial folders, gave the gated sub-trees BUFx4f buffers, dropped the dummy loads and, after the tree, padded every cell off the clock network in bins over 55% by 0.27 of its width before legalizing again: `check-utilization` passes on that database at the tree (65.7%) and at global route (67.8%, no overflow, 12% more wire; dens-8i). It was not routed and is not in release 1.1: taking it means a new A-stepping, its B-stepping and both sign-off runs (about 6 h 30 min), and it leaves 2.2 points where the B-stepping added 1.7; its SRAM clock window, clock slew and sign-off timing are not known yet (run record Closure of the A-stepping, Density). The B-stepping's 2,564 new cells raise the densest bin from 85.6% to 87.3%.
 * Release 1.2's spreading (run record Release 1.2) pads cells and legalizes them again, which moves them only a short way: it evens the dense bands out at about 63 to 66% rather than emptying them, and it stretches nets, so global route's wire length grows (rel12: 798,678 um, 9.3% over tap-3's) and each pass needs a slew repair after it (rel12-1 had none after the last one and missed transition on 187 pins). A pass keeps its last round, not its best (rel12's pass before global route: 64.6% after its second round, 66.3% after its fifth). The gated sub-trees' `BUFx4f` roots were too weak for the widest coefficient-buffer words (87.2 ps on rel12-1); the tree stage now gives the roots `BUFx6f` (54.2 to 71.1 ps on the placement estimate in trial t15), not yet seen routed. The tap search's estimate of the SRAM clock pins missed extraction by -0.8 to +10.5 ps on rel12-1 (mean +4.5 ps) and by -9.4 to +7.1 ps on tap-3, as wide as the window's half; the search now aims 5 ps short of the window's middle for that mean, which one routed sample gives; the ECO stage can bring back a pin up to about 4 ps late, and has no step for a pin too early (rel12-1: 59.5 ps, 0.5 ps inside). The search's own wire estimate reads the SRAM buffers' input slew 11 to 30 ps low where a tap net runs long, so its slew guard reads the M5 estimate instead, whose limit (78 ps) rests on one routed sample (rel12-1: 82.0 ps there, 76.3 ps extracted); each guarded look retries every pin outside the tolerance, the ones that no tap within reach can bring nearer included, and takes about 20 to 25 minutes at 10 threads. The tree stage's `repair_design` crashed OpenROAD (signal 11) in a12-3 and runs before global route instead.
 * Release 1.1's `make release` ran on stages that `make signoff` had built from an empty `build/` at a989e45 (run rel11, stopped after its `eco-b` step and finished by the same make targets); bf58c14 changes none of their inputs, and its stamps kept them. No single `make release` at bf58c14 has run from an empty `build/` (run record Release 1.1).
@@ -104,7 +109,7 @@ Test command
 bash .ci/run
 ```
 
-It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run, of release 1.1's commit bf58c14 in a fresh clone with an empty HOME and an empty `build/`, passed all six steps in about 1,585 s, over the 20 minutes aimed at: the flow through global placement took 1,471 s at 8 threads beside the function checks at 6 cores (666 s), with the SRAM clock checks, a density probe and the view checks running beside it for part of that time. The run before that, of an earlier commit, passed in 1,281 s (the flow 1,184 s); the one before, of 3cac03c with the flow at 4 threads beside function checks on every core, took about 1,450 s (the flow 1,351 s); earlier runs took 872 s (cd75181) and 1,063 s (release 1.0's landing). The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (release 1.1's build rel11: 2 h 45 min to the A-stepping's ECO and 1 h 55 min for the B-stepping's; release 1.1's sign-off runs, own checks and ECO audit 1 h 26 min; at the pinned thread counts), then runs the sign-off command and our own checks on both, and fails if any fails.
+It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`, which fails at this commit on the slices with zero words, the miss in `signoff/pending`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run, of release 1.1's commit bf58c14 in a fresh clone with an empty HOME and an empty `build/`, passed all six steps in about 1,585 s, over the 20 minutes aimed at: the flow through global placement took 1,471 s at 8 threads beside the function checks at 6 cores (666 s), with the SRAM clock checks, a density probe and the view checks running beside it for part of that time. The run before that, of an earlier commit, passed in 1,281 s (the flow 1,184 s); the one before, of 3cac03c with the flow at 4 threads beside function checks on every core, took about 1,450 s (the flow 1,351 s); earlier runs took 872 s (cd75181) and 1,063 s (release 1.0's landing). The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (release 1.1's build rel11: 2 h 45 min to the A-stepping's ECO and 1 h 55 min for the B-stepping's; release 1.1's sign-off runs, own checks and ECO audit 1 h 26 min; at the pinned thread counts), then runs the sign-off command and our own checks on both, and fails if any fails.
 
 Layout of the repository
 ------------------------
