@@ -166,7 +166,7 @@ Mutants and coverage
 
 The sign-off command's ``mutants`` check draws 30 mutants over all modules and 20 more in control logic, and its ``coverage`` check counts the lines and branches that all runs reach. The bench already has the twelve runs that the command allows, so the directed content for both checks sits in the ``contention`` case. Its first picture is an IDR picture on PPS 1 with ``idr_pic_id`` = 65535 and ``slice_qp_delta`` = -12, and its first slice header begins 65 88 40 00 01 00 00 01. The ``slice_qp_delta`` chunk completes the last of these bytes, which needs an emulation prevention byte in front of it. Part B codes ``disable_deblocking_filter_idc`` = 2 with both offsets at -6, which takes 17 bits, and the last P picture codes reference indices of 2 (``num_ref_idx_l0_active_minus1`` = 2). The decoder check passes on the case.
 
-The figures below come from ``signoff run signoff/cabac_top.toml --only bench,mutants,coverage -j 3`` on the RTL of commit 71c53ab, with every case as this generator writes it. The route-1 column is the sign-off run of record. The last column repeats the command, with the ``lock`` and ``design`` checks added, on the same RTL once ``+test=workload`` judged the throughput goals and the 8x8-transform pictures had joined the ``replay`` case.
+The figures below come from ``signoff run signoff/cabac_top.toml --only bench,mutants,coverage -j 3`` on the RTL of commit 71c53ab, with every case as this generator writes it. The route-1 column is the sign-off run of record. The column Goals judged repeats the command, with the ``lock`` and ``design`` checks added, on the same RTL once ``+test=workload`` judged the throughput goals and the 8x8-transform pictures had joined the ``replay`` case. The last column is run fn-30 (``--only lock,design,bench,mutants,coverage -j 12``) on the RTL of 6d505bf, which mends the replay filter and adds the zero words, with the stray, repeat and zero_words tests.
 
 .. list-table::
    :header-rows: 1
@@ -175,26 +175,30 @@ The figures below come from ``signoff run signoff/cabac_top.toml --only bench,mu
      - route-1
      - This run
      - Goals judged
+     - fn-30
    * - Mutants caught, all modules
      - 26 of 30
      - 27 of 30
      - 27 of 30
+     - 29 of 30 (3 of them hang)
    * - Mutants caught, control logic
      - 17 of 20, 3 more proved equivalent
      - 17 of 20, 3 more proved equivalent
      - 18 of 20, 3 more proved equivalent
+     - 18 of 20 (4 of them hang), 3 more proved equivalent
    * - Branches not reached
      - 7
      - 2
      - 2
+     - 5
 
-Both later runs reach 2,493 of 2,493 lines (100%) and 1,117 of 1,119 branches (99.82%).
+Both later runs on 71c53ab reach 2,493 of 2,493 lines (100%) and 1,117 of 1,119 branches (99.82%). fn-30 reaches 2,584 of 2,586 lines and 1,172 of 1,177 branches: it misses the packer's guard for a unit of 2,048 bytes or more (two lines and a branch) and the clamps of the zero-word limit, which no legal slice reaches, and the two branches of ``packer_emulation`` that the earlier runs missed. Its three survivors are the ``walk_end``, ``close_pending`` and ``type_increment`` rows below.
 
 ``+test=contention`` now catches the mutant that raises ``step_first`` of ``packer_header`` for the ``slice_qp_delta`` chunk as well (``step[2]`` stuck at 0 in the compare with ``STEP_NAL``). The emulation stage then takes the byte after 00 00 for the first byte of a NAL unit, and it goes out without its emulation prevention byte.
 
 ``+test=workload`` catches the mutant that holds ``intake_plan[26]`` of engine 1's ``packer_bits`` at 0, since the run fails below the throughput goals. A put event whose bits fit one chunk then leaves in two, so the packer is slower but its bytes are the same. The figures fall from 1,482,195 to 1,347,974 macroblocks/s and from 1,700,680,272 to 1,684,072,066 context-coded bins/s, and the second misses its goal.
 
-The five mutants that survive every run are given in the table. We applied each by hand to a copy of the RTL to find out why.
+The mutants that survived a run of the command are given in the table. We applied each by hand to a copy of the RTL to find out why.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +214,6 @@ The five mutants that survive every run are given in the table. We applied each 
    * - ``packer_bits``, ``close_pending``: ``close_now && !do_close`` stuck at 0
      - A close that cannot be taken at once would be lost. Since commit 71c53ab the coder sends the outstanding run before the terminating bin, so the flush is one short chunk, and it has left the event register when ``pack_close`` arrives, because ``S_CLOSE`` waits for an idle coder. The close is then always taken in its first cycle. On the RTL of commit 82e4738 the ``review`` slices with 150 or more outstanding bits caught this mutant (the run did not finish), and on the current RTL they do not.
    * - ``mb_neighbour``, ``type_increment``: ``lookup_pending`` inverted
-     - ``type_increment`` is used only for the first ``mb_type`` bin of an I slice, which ``mb_syntax`` forms in the cycle after ``go`` at the earliest. The mutant loads the value in the ``go`` cycle instead of the cycle before, from the same neighbour flags, left record and top-row read data, which hold from the lookup to the macroblock's commit. No output can change.
+     - The register loads in every cycle except the one where ``lookup_pending`` is high, the cycle after the lookup and the only one in which it should load. In the ``go`` cycle it still shows the value formed in the lookup cycle, from the previous macroblock's availability and an old top-row word. From the cycle after ``go`` on it shows the value formed in the ``go`` cycle, from the same availability, left record and top-row read data as the correct load, because these change only at a lookup or a commit. ``slice_ctrl`` raises ``mb_commit`` in ``S_VERDICT``, after the macroblock's last packet, and the next ``mb_start`` after that. ``mb_syntax`` reads ``type_increment`` only for the first ``mb_type`` bin of an I slice (contexts 3 to 5), which it shows in the cycle after ``go`` at the earliest, and an abort sends it back to idle. A probe in a copy of the RTL with the mutant applied by hand found the mutated and the correct value apart in 25,155 cycles over the twelve runs (459 of them ``go`` cycles), and never while one of the 652 such bins was shown. A second copy that also holds the register in the ``go`` cycle, so that the bin reads the lookup cycle's value, fails eleven of the twelve runs. In ``workload`` each engine read one wrong bin, in a macroblock that then overflowed and was coded again. No output can change.
 
 Two branches stay uncovered, both in ``packer_emulation``: the first arm of ``insert0 ? byte0 : ...`` for the second output byte, and ``insert1`` with a zero second byte. A probe in a copy of the RTL saw 15 steps with an emulation prevention byte over the eight cases, and every one of them carried a single byte, so we expect a two-byte step with an insertion to reach both arms. Such a step needs a chunk of 9 bits or more, that is a slice-header chunk or a long run of outstanding bits that resolves to a one followed by zeros. No legal slice header that the model writes gives one (we searched ``idr_pic_id``, ``slice_qp_delta``, ``pic_parameter_set_id``, ``slice_type``, ``first_mb_in_slice`` up to 11 and the part B values), and no case yet resolves a long run that way. Two emulation prevention bytes in one step cannot happen, because an insertion in front of the first byte leaves a zero count of at most 1.

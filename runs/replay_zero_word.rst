@@ -63,7 +63,7 @@ Function checks on the mended RTL
    PASS  mutants      2 of 2 items passed, 606 s
    figures: bench_macroblocks_per_s=1.4094e+06 bench_peak_ctx_bins_per_s=1.7007e+09 bench_cycles=48744
 
-Coverage reaches 2,584 of 2,586 lines and 1,172 of 1,177 branches; the places not reached are the packer's guard for a unit of 2,048 bytes or more and the clamps of the zero-word limit, which no legal slice reaches. Mutants: 26 caught and 3 that hang out of 30 over all modules, 14 caught and 4 that hang out of 20 in control logic, 3 more proved equivalent. Three survive: the two of Verification, Mutants and coverage (``mb_syntax`` ``walk_end``, ``packer_bits`` ``close_pending``) and a new one, ``lookup_pending`` inverted in the condition that forms ``type_increment`` in ``mb_neighbour``, which is not settled in this record. ``make check-xprop``: 16 of 16 scenarios pass, after the packer's zero-word pattern became a function (Icarus takes no array parameter: ``sorry: unpacked array parameters are not supported yet``). ``make lint`` passes, ``make model-test`` passes (9 of 9), and ``make cases`` writes the committed cases again byte for byte.
+Coverage reaches 2,584 of 2,586 lines and 1,172 of 1,177 branches; the places not reached are the packer's guard for a unit of 2,048 bytes or more and the clamps of the zero-word limit, which no legal slice reaches. Mutants: 26 caught and 3 that hang out of 30 over all modules, 14 caught and 4 that hang out of 20 in control logic, 3 more proved equivalent. Three survive, each a row of Verification, Mutants and coverage: ``mb_syntax`` ``walk_end``, ``packer_bits`` ``close_pending`` and ``mb_neighbour`` ``type_increment`` (``lookup_pending`` inverted). The last was applied by hand again to a copy of this RTL with a probe: the mutated and correct values were apart in 25,155 cycles of the twelve runs, never while an I slice's first ``mb_type`` bin read it, and a copy that also holds the value in the ``go`` cycle failed eleven of the twelve runs. The command's own equivalence proof of it stopped at its CPU limit. ``make check-xprop``: 16 of 16 scenarios pass, after the packer's zero-word pattern became a function (Icarus takes no array parameter: ``sorry: unpacked array parameters are not supported yet``). ``make lint`` passes, ``make model-test`` passes (9 of 9), and ``make cases`` writes the committed cases again byte for byte.
 
 The tail of a closed slice
 --------------------------

@@ -91,7 +91,7 @@ Known weaknesses
 * With A's clock wires, B's extraction puts more capacitance on the clock nets (up to 4.6 fF more on the roots of the coefficient buffers' gated clocks), and B's mean `clk_core` arrival at the registers is 9.0 ps later than A's at SS. The cause, most likely the new signal wires beside the held clock wires, was not traced (Integration notes, Clocks).
 * The router's rule check on B finds 1,193 other markers (1,096 on one net: 794 end-of-line keep-out, 175 metal spacing, 87 end-of-line spacing, 40 minimum width; 97 between two signal nets, none on a clock net). They are not judged against the deck; the sign-off command's routing and DRC checks pass (run record Closure of the A-stepping, Clock wires held as obstructions too).
 * The flow's final report (ORFS's, both corners in one session, with the SDC that the flow wrote) reads hold at FF differently from sign-off: 3.2 ps apart on route-2, 3.1 ps on tap-3. The flow's last timing figures are `make flow-timing`'s, one corner a session as sign-off times, which read release 1.1's A hold at FF within 0.01 ps of sign-off's (+2.78 against +2.775 ps) and its setup at SS equal to it (run record Closure of the A-stepping, Hold at FF).
-* Five mutants survive. Four are argued unobservable at the ports (Verification, Mutants and coverage); mutant 14 needs a close that ends inside the next packer word, which no case produces. Two branches of `packer_emulation` stay uncovered for the same reason.
+* Mutants survive the sign-off command's draws: three in run fn-30 on this RTL (`walk_end`, `close_pending`, `type_increment`), each argued unobservable at the ports, and five over the earlier draws, one of which (`close_match`) needs a close that ends inside the next packer word, which no case produces (Verification, Mutants and coverage). Two branches of `packer_emulation` stay uncovered for the same reason, beside the zero-word guards that no legal slice reaches.
 * The sign-off DRC ran on 80 of the die's 400 windows, which the command draws; the others are not checked. LVS on ASAP7 traces metal to the cells' pins and extracts no device. The SRAMs are black boxes with typical-only timing views, so their paths and power are estimates.
 * The four-state check runs in Icarus, which is optimistic about unknowns in `if` conditions; the scan-shift check is a zero-delay simulation, so shift timing rests on the sign-off run's `shift` mode.
 * The hand-off views carry no derate; the integration notes give the slack that the 5% derate costs at each port, which the chip must keep.
