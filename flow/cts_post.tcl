@@ -305,6 +305,13 @@ foreach tap $taps {
 # then move a pin farther from the target than the worst one, and the looks end when one keeps no
 # change, or after CABAC_TAP_LOOKS.
 #
+# Each trial estimates the whole design's parasitics again, so a look tries only what can help. A tap
+# is tried only if the search's prediction puts the pin nearer the target than it is, and a pin that
+# a look tried without keeping a change is tried in a later look only if its distance has changed by
+# more than CABAC_TAP_LOOK_TOLERANCE_PS since. rel13's first look tried each pin on its eight
+# best-predicted taps and the other masters, took about 7 minutes a pin at 10 threads, and moved its
+# first nine pins by 0.5 ps at most.
+#
 # The slew at the SRAM buffers' inputs is part of the same score (CABAC_TAP_SLEW_PS, empty: not):
 # the search's own wire estimate reads it low where a tap net runs long (the release build's tree at
 # 6d0175b put engine 0's four context-bank buffers on clknet_3_5_0, 65.6 ps at their inputs by that
@@ -391,6 +398,7 @@ set ::cabac_looks [expr {[info exists ::env(CABAC_TAP_LOOKS)] && $::env(CABAC_TA
 set errors [::cabac_tap_errors $taps $slow]
 set slews [::cabac_tap_slews $taps $slow]
 set score [::cabac_tap_score $errors $slews]
+set tried_errors [lrepeat [llength $taps] ""]
 for {set look 0} {$look < $::cabac_looks} {incr look} {
   # The target on the search's own estimate (the M5 estimate of the slews puts the mean about 30 ps
   # later: the first try of 6f79492 ranked the taps against 348.8 ps and moved pins 16.5 ps late)
@@ -398,6 +406,7 @@ for {set look 0} {$look < $::cabac_looks} {incr look} {
   set desired [::cabac_sram_target $slow]
   utl::info FLW 779 "SRAM tap search, look [expr {$look + 1}] with all taps in place: SRAM clock target [::cabac_ps $desired] ps, pins [::cabac_error_range $errors] from it; [::cabac_slew_text $slews]"
   set moved 0
+  set trials 0
   set order {}
   for {set i 0} {$i < [llength $taps]} {incr i} {
     lappend order [list $i [expr {abs([lindex $errors $i]) + ([::cabac_slew_over [lindex $slews $i]] ? 1.0 : 0.0)}]]
@@ -406,7 +415,10 @@ for {set look 0} {$look < $::cabac_looks} {incr look} {
     set i [lindex $entry 0]
     set tap [lindex $taps $i]
     set error [lindex $errors $i]
-    if {abs($error) < $::cabac_look_tolerance && ![::cabac_slew_over [lindex $slews $i]]} continue
+    set slew_over [::cabac_slew_over [lindex $slews $i]]
+    if {abs($error) < $::cabac_look_tolerance && !$slew_over} continue
+    set tried [lindex $tried_errors $i]
+    if {$tried ne "" && abs($error - $tried) <= $::cabac_look_tolerance && !$slew_over} continue
     set buffer [dict get $tap buffer]
     set input [$buffer findITerm A]
     set start_net [$input getNet]
@@ -421,10 +433,12 @@ for {set look 0} {$look < $::cabac_looks} {incr look} {
     # spread-14), so the search stops once the pin is within the aim.
     foreach row [lrange [lsort -real -index 4 $ranked] 0 7] {
       if {abs([lindex $errors $i]) < $::cabac_tap_tolerance && ![::cabac_slew_over [lindex $slews $i]]} break
+      if {[lindex $row 4] >= abs([lindex $errors $i]) && ![::cabac_slew_over [lindex $slews $i]]} break
       set net [lindex $row 0]
       if {$net eq $kept_net} continue
       $input disconnect
       $input connect $net
+      incr trials
       if {[::cabac_tap_trial $taps $slow]} { set kept_net $net }
     }
     $input disconnect
@@ -435,13 +449,20 @@ for {set look 0} {$look < $::cabac_looks} {incr look} {
       set master [[ord::get_db] findMaster $name]
       if {$master eq "NULL"} { utl::error FLW 784 "no master $name for the SRAM clock buffers" }
       $buffer swapMaster $master
+      incr trials
       if {[::cabac_tap_trial $taps $slow]} { set kept_master $name }
       utl::info FLW 785 "[dict get $tap pin] with its buffer as $name: [expr {$kept_master eq $name ? "kept" : "not kept"}]"
     }
     $buffer swapMaster [[ord::get_db] findMaster $kept_master]
-    if {$kept_net ne $start_net || $kept_master ne $start_master} { incr moved }
+    if {$kept_net ne $start_net || $kept_master ne $start_master} {
+      incr moved
+      lset tried_errors $i ""
+    } else {
+      lset tried_errors $i [lindex $errors $i]
+    }
     utl::info FLW 786 "[dict get $tap pin]: [::cabac_ps $error] ps from the target with all taps in place; kept on [$kept_net getName] with a $kept_master, [::cabac_ps [lindex $errors $i]] ps, input [format %.1f [lindex $slews $i]] ps; pins [::cabac_error_range $errors]"
   }
+  utl::info FLW 764 "SRAM tap search, look [expr {$look + 1}]: $trials trials, $moved pins moved"
   if {!$moved} break
 }
 utl::info FLW 763 "SRAM tap search: [expr {$look < $::cabac_looks ? "look [expr {$look + 1}] kept no change" : "stopped after $::cabac_looks looks, the last of which still kept a change"}]; pins [::cabac_error_range $errors] from the target; [::cabac_slew_text $slews]"
