@@ -105,4 +105,39 @@ The abstract now obstructs M1 to M7 over the whole L-shaped outline outside the 
 rel13
 -----
 
-``make eco`` in a fresh clone at 6d505bf with an empty ``build/`` (10 threads) started at 02:49.
+``make eco`` in a fresh clone at 6d505bf with an empty ``build/`` (10 threads) started at 02:49. Synthesis ended at about 02:55 with 78,847 cells (16,838 um2), 3,099 more than release 1.1's 75,748 under the same settings. On its global placement (``3_3_place_gp.odb``, 03:22) the CI steps that read that database pass: ``make ci-early-global`` (``signoff run --early``: constrained 19 of 19, sdc 23 of 23, 70,006 timed endpoints, 3 exceptions) and ``make ci-floorplan`` (``check_floorplan: PASS``, which also holds that no supply wire lies above M7).
+
+Its tree stage began at about 03:25. The tree builder, the spreading after it (densest bin 73.1% and then 65.4% placed, 67.9% expected for the B-stepping) and the first SRAM tap pass put the 17 SRAM clock pins 10.8 ps early to 10.2 ps late of the target, 45 ps before the register mean by the search's estimate:
+
+::
+
+   [INFO FLW-0950] spreading after the tree builder: worst setup -49.7 ps, worst hold -134.3 ps over both corners
+   [INFO FLW-0779] SRAM tap search, look 1 with all taps in place: SRAM clock target 338.8 ps, pins -10.8 to 10.2 ps from it; input slew up to 58.6 ps on M5 (limit 78 ps)
+   [INFO FLW-0786] u_engine1.u_ctx_store.u_bank1.u_macro/wclk: -10.8 ps from the target with all taps in place; kept on clknet_5_31_0_clk_core_regs with a BUFx16f_ASAP7_75t_R, -10.4 ps, input 24.8 ps; pins -10.6 to 10.2 ps
+   [INFO FLW-0786] u_engine0.u_ctx_store.u_bank1.u_macro/rclk: 10.2 ps from the target with all taps in place; kept on clknet_5_18_0_clk_core_regs with a BUFx12f_ASAP7_75t_R, 10.2 ps, input 32.8 ps; pins -10.4 to 10.2 ps
+
+The first look then tried each pin more than 4 ps off on its eight best-predicted taps and the other masters, each trial a whole-design parasitics estimate: from 03:47 to 04:47 it finished nine pins, which moved by 0.5 ps at most, and since it kept two masters a second look of the same length would have followed. With at most four looks the tree stage alone would have run past the session. The run was stopped at 04:48, in its first look (the negative slacks above are the spreading's, before the tree stage's repair). c24cf73 makes a look try only the taps that the search predicts nearer than the pin is, and skip a pin that an earlier look left unchanged unless its distance has moved by more than 4 ps since; ``make eco`` in the same clone at c24cf73 kept synthesis, floorplan and placement by their stamps and started the tree stage again at 04:49.
+
+The tree stage at c24cf73 took 70 min (ORFS's ``4_1_cts``: 4,206 s). Its first look made 54 trials and moved 3 pins, its second none (``FLW-0764``); the search left the pins 10.8 ps early to 10.2 ps late of the target as before, 34.8 to 49.2 ps before the register mean by its own estimate, with engine 0's context banks and top-row SRAMs the late ones (34.8 to 36.9 ps) and the init table at 39.4 ps. The matching's last step (``BUFx4``) left the trees 2.7 ps apart at SS and 3.7 ps at FF. At the stage's end:
+
+::
+
+   [INFO FLW-0947] spreading after repair and the repair that follows it, round 0: densest bin 66.6% placed, 67.1% expected; 158 bins over 55% and 6 over 65% expected
+   [INFO FLW-0950] spreading after repair and the repair that follows it: worst setup 1.0 ps, worst hold 14.0 ps over both corners
+
+The layout and the density of ``4_cts.odb`` (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``, ``scripts/density_map.py``; engine 0 green, engine 1 orange, the register file magenta, the SRAMs blue):
+
+.. image:: img/rel13-tree.png
+
+.. image:: img/rel13-tree-density.png
+
+Global route failed. The spreading pass before it ended on its fifth round at 67.4% placed (65.5% after its fourth) with setup -32.2 ps and hold -49.1 ps; the first global route had no overflow (M2 51.2%, M3 42.9%, M4 31.5%, M5 13.5%, M6 20.3%, M7 3.5% used; 887,001 um, 8.1% over rel12b's 820,572 um), and after ORFS's repairs on its parasitics the incremental route stopped on one gcell:
+
+::
+
+   violation type: Horizontal congestion
+   comment: capacity:20 usage:21 overflow:1
+   bbox = (72.3900, 32.4900) - (72.9600, 33.0600) on Layer -
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The gcell lies in engine 0's coefficient-buffer band, the densest part of the core, and its nets are that band's gated clocks and word data. The spreading pass keeps its last round even when an earlier one was better (a weakness listed in the README), and here the last round raised the densest bin by 1.9 points and left the repairs the most work. A trial (t17: a copy of rel13's build, ORFS's global route step alone at 10 threads, ``-allow_congestion`` added to ``GLOBAL_ROUTE_ARGS``) repeated every figure above and failed the same way, since that argument reaches only the first global route and not the incremental one after the repairs, so it is no way round and was not committed. Not yet tried: keeping the spreading pass's best round, and lowering the global route's layer adjustment on the lightly used horizontal layers (M4, M6). No routed database of rel13 exists.

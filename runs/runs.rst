@@ -827,12 +827,22 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
    * - rel13
-     - 6d505bf
-     - New A-stepping of the mended RTL from an empty ``build/`` in a fresh clone (10 threads): synthesis 78,847 cells
+     - 6d505bf, c24cf73
+     - New A-stepping of the mended RTL from an empty ``build/`` in a fresh clone (10 threads): synthesis 78,847 cells; the first tree stage stopped in its first SRAM tap look (9 pins in an hour); at c24cf73 the tree stage took 70 min (SRAM pins 34.8 to 49.2 ps before the mean by the search's estimate, 66.6% placed and 67.1% expected for B at its end); global route failed on one gcell of horizontal congestion in engine 0's coefficient-buffer band after its repairs (GRT-0116)
+     - +1.0 (tree stage)
      - 
-     - 
-     - 
-     - 
+     - +14.0 (tree stage)
+     - 1 (incremental global route)
      - 
      - 16,838 (synthesis)
+     - Replay filter, cabac_zero_word, scan_en and the abstract's cover
+   * - t17
+     - c24cf73
+     - rel13's global route again from its tree (a copy of its build folder, 10 threads) with ``-allow_congestion`` in ``GLOBAL_ROUTE_ARGS``: the same figures and the same GRT-0116 after the repairs, since the argument does not reach the incremental route
+     - 
+     - 
+     - 
+     - 1 (incremental global route)
+     - 
+     - 
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
