@@ -9,7 +9,11 @@
 # (at least one site), and the placement is legalized with the held cells fixed. Padding stays on a
 # cell for the later rounds, and a cell that is still in a bin over the goal (above the threshold)
 # gets the fraction times the round's number plus one (2, 3, ...); padding is taken off at the end.
-# The rounds stop when no bin is over the goal or no cell's padding grows.
+# The rounds stop when no bin is over the goal or no cell's padding grows. The pass then keeps the
+# places of its round with the lowest expected densest bin, since a later round can make it worse:
+# rel13's pass before global route went from 66.1% at round 3 to 67.4% at round 5, and the
+# incremental route after the repairs then overflowed in that band (trial t18 kept round 3, and
+# that route passed).
 #
 # Parameters (flow/config_back.mk), each named in the tree stage's content stamp:
 #   CABAC_SPREAD_PCT       threshold, percent of a bin's free area (rows less hard blockages)
@@ -154,6 +158,14 @@ proc ::cabac_spread {stage {where ""}} {
     array unset flop
     utl::info FLW 947 [format "spreading %s, round %d: densest bin %.1f%% placed, %.1f%% expected; %d bins over %s%% and %d over %s%% expected" \
       $where $round [expr {100 * $densest_plain}] [expr {100 * $densest}] [llength $over] $::env(CABAC_SPREAD_PCT) $above_goal $::env(CABAC_SPREAD_GOAL)]
+    if {![info exists best_densest] || $densest < $best_densest} {
+      set best_densest $densest
+      set best_round $round
+      set best_places {}
+      foreach inst [$block getInsts] {
+        lappend best_places $inst [$inst getLocation] [$inst getOrient]
+      }
+    }
     if {![llength $over] || ($round > 0 && !$above_goal) || $round == $rounds} break
     # Round 0 pads the cells of every bin over the threshold; a later round pads the cells of the
     # bins still over the goal by the next multiple of the fraction.
@@ -197,6 +209,13 @@ proc ::cabac_spread {stage {where ""}} {
     if {$failed} { utl::error FLW 949 "spreading $where, round $round: legalization failed: $message" }
   }
   dict for {inst pad} $padded { dpl::set_padding_inst $inst 0 0 }
+  if {$best_round != $round} {
+    foreach {inst location orient} $best_places {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+    }
+    utl::info FLW 953 "spreading $where: round $best_round kept, [format %.1f [expr {100 * $best_densest}]]% expected"
+  }
   if {$stage ne "grt"} { estimate_parasitics -placement }
   utl::info FLW 950 [format "spreading %s: worst setup %.1f ps, worst hold %.1f ps over both corners" $where \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]

@@ -140,4 +140,13 @@ Global route failed. The spreading pass before it ended on its fifth round at 67
    bbox = (72.3900, 32.4900) - (72.9600, 33.0600) on Layer -
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The gcell lies in engine 0's coefficient-buffer band, the densest part of the core, and its nets are that band's gated clocks and word data. The spreading pass keeps its last round even when an earlier one was better (a weakness listed in the README), and here the last round raised the densest bin by 1.9 points and left the repairs the most work. A trial (t17: a copy of rel13's build, ORFS's global route step alone at 10 threads, ``-allow_congestion`` added to ``GLOBAL_ROUTE_ARGS``) repeated every figure above and failed the same way, since that argument reaches only the first global route and not the incremental one after the repairs, so it is no way round and was not committed. Not yet tried: keeping the spreading pass's best round, and lowering the global route's layer adjustment on the lightly used horizontal layers (M4, M6). No routed database of rel13 exists.
+The gcell lies in engine 0's coefficient-buffer band, the densest part of the core, and its nets are that band's gated clocks and word data. The spreading pass keeps its last round even when an earlier one was better (a weakness listed in the README), and here the last round raised the densest bin by 1.9 points and left the repairs the most work. A trial (t17: a copy of rel13's build, ORFS's global route step alone at 10 threads, ``-allow_congestion`` added to ``GLOBAL_ROUTE_ARGS``) repeated every figure above and failed the same way, since that argument reaches only the first global route and not the incremental one after the repairs, so it is no way round and was not committed. A second trial (t18, the same copy, ORFS's global route step alone at 10 threads) made each spreading pass keep the places of its round with the lowest expected densest bin. The pass before global route kept its third round, and the incremental route after the repairs, which had failed, passed; the pass after global route then ended at 64.5% placed and 66.1% expected for the B-stepping:
+
+::
+
+   [INFO FLW-0953] spreading before global route: round 3 kept, 66.1% expected
+   [INFO GRT-0018] Total wirelength: 872852 um
+   [INFO FLW-0947] spreading after global route, round 5: densest bin 64.5% placed, 66.1% expected; 161 bins over 55% and 1 over 65% expected
+   [INFO FLW-0950] spreading after global route: worst setup 8.4 ps, worst hold 13.6 ps over both corners
+
+Its slew repair after that pass was still running at 07:19 (13,324 nets left of about 87,000, at about 1,000 every few minutes) and was stopped so that the session could land, so t18 wrote no global route database. The change went into ``flow/spread.tcl`` after it; it also changes the tree stage's passes, so the next build redoes the tree stage. Not yet tried: lowering the global route's layer adjustment on the lightly used horizontal layers (M4, M6). No routed database of rel13 exists.

@@ -846,3 +846,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
+   * - t18
+     - c24cf73 and a spreading change
+     - rel13's global route again from its tree with each spreading pass keeping its best round: the pass before global route kept round 3 (66.1% expected), 872,852 um, and the incremental route after the repairs passed; after the last pass 64.5% placed, 66.1% expected for B, setup +8.4 ps, hold +13.6 ps; its slew repair after that was stopped unfinished at landing
+     - +8.4 (global route estimate)
+     - 
+     - +13.6 (global route estimate)
+     - 0 (incremental global route)
+     - 
+     - 
+     - Replay filter, cabac_zero_word, scan_en and the abstract's cover
