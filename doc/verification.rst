@@ -51,9 +51,10 @@ Figures
 Tail of a closed slice
 ----------------------
 
-A closed slice's last byte must leave within 12 cycles of its terminating bin while ``nalN_tready`` is high (Specification, Checkpoint, overflow and restart). The ports do not show the terminating bin, so we observe it inside the engine. A small probe module, ``terminate_probe``, is bound into every instance of ``bac`` and counts the cycles in which the coder takes ``end_of_slice_flag`` = 1 (the terminate-1 command). The sign-off bench must not reach inside the design, so the probe sits in ``tb/tail_probe.sv``, which the bench's file list leaves out, and only our own check ``make check-tail`` builds it in. The stream agent of each engine counts from the clock edge that takes that bin to the edge that takes the beat with ``tlast``, and pairs terminating bins with NAL units in order. Every run of that build does this. A slice is judged only when ``nalN_tready`` was high at every edge in between, and a tail over 12 cycles fails the run. Slices that carry ``cabac_zero_word``\ s are judged the same way and fail it, which stands as a miss in ``signoff/pending``. At the end each run prints the worst tail of each engine, for example::
+A closed slice's last byte must leave within 12 cycles of its terminating bin while ``nalN_tready`` is high (Specification, Checkpoint, overflow and restart). The ports do not show the terminating bin, so we observe it inside the engine. A small probe module, ``terminate_probe``, is bound into every instance of ``bac`` and counts the cycles in which the coder takes ``end_of_slice_flag`` = 1 (the terminate-1 command). The sign-off bench must not reach inside the design, so the probe sits in ``tb/tail_probe.sv``, which the bench's file list leaves out, and only our own check ``make check-tail`` builds it in. The stream agent of each engine counts from the clock edge that takes that bin to the edge that takes the beat with ``tlast``, and pairs terminating bins with NAL units in order. Every run of that build does this. A slice is judged only when ``nalN_tready`` was high at every edge in between, and a tail over 12 cycles fails the run. A slice that carries k ``cabac_zero_word``\ s (its NAL unit ends in k groups of 00 00 03) cannot meet 12 cycles, since the words follow its trailing bits and the link carries 8 bytes a cycle. That miss stands in ``signoff/pending``: such a slice fails the run only over 12 + ceil(3k / 8) cycles, and the stream agent counts it apart. At the end each run prints both figures for each engine, for example::
 
-   eng0 tail: worst 11 cycles from terminating bin to last byte over 8 closed slices with nal0_tready high
+   eng0 tail: worst 11 cycles from terminating bin to last byte over 3 closed slices without cabac_zero_words with nal0_tready high
+   eng0 zero-word tail: 1 closed slices with cabac_zero_words, 1 over 12 cycles, worst 35 cycles (65 words), 0 over 12 + ceil(3k / 8)
 
 Without the probe the bench runs as before, in sign-off and in gate-level simulation alike, leaves the tail out, and prints that it does::
 

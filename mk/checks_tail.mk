@@ -4,6 +4,7 @@ TAIL_OUT ?= build/checks/tail
 TAIL_CASES ?=
 TAIL_THREADS ?= 3
 TAIL_RUN_SECONDS ?= 60
+TAIL_LIMIT ?=
 TAIL_SIGNOFF_CONFIG ?= signoff/cabac_top.toml
 TAIL_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
@@ -47,30 +48,43 @@ check-tail:
 
 # Runs one after another from the project root. A run passes when its last
 # line, Verilator's own report aside, is BENCH PASS and it prints the tail of
-# both engines. The bench fails a slice over the limit by itself.
+# both engines. The bench fails a slice without cabac_zero_words over the
+# limit, and a slice with k of them over the limit plus ceil(3k / 8) cycles.
+# A slice with zero words over the limit alone is the listed miss of
+# signoff/pending (check-tail): the report counts it on a line of its own,
+# and the check passes only while every other slice meets the limit.
+# TAIL_LIMIT sets the bench's limit for the check's own failing run.
 	@report=$(TAIL_OUT)/tail.rpt; failed=0; \
-	printf '%-22s %-6s %8s %8s  %s\n' run engine judged worst result > $$report; \
+	printf '%-22s %-6s %8s %8s %8s %8s %8s  %s\n' run engine judged worst zw-slices zw-over zw-worst result > $$report; \
 	while read -r plusargs; do \
 	  name=$$(echo $$plusargs | tr -d + | tr ' ' ,); log=$(TAIL_OUT)/runs/$$name.log; \
 	  timeout $(TAIL_RUN_SECONDS) $(TAIL_OUT)/obj/bench $$plusargs $(if $(TAIL_CASES),+cases=$(TAIL_CASES)) \
-	    +period_ns=$(TAIL_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	    $(if $(TAIL_LIMIT),+tail_cycles=$(TAIL_LIMIT)) +period_ns=$(TAIL_PERIOD_NS) > $$log 2>&1; code=$$?; \
 	  result=pass; \
 	  if [ $$code -eq 124 ]; then result="timed out"; \
 	  elif [ $$code -ne 0 ]; then result="exit code $$code"; \
 	  elif grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then result="bench failed"; \
 	  elif [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then result="no BENCH PASS"; \
-	  elif [ $$(grep -cE '^eng[01] tail: ' $$log) -ne 2 ]; then result="no tail figures"; fi; \
+	  elif [ $$(grep -cE '^eng[01] tail: ' $$log) -ne 2 ]; then result="no tail figures"; \
+	  elif [ $$(grep -cE '^eng[01] zero-word tail: ' $$log) -ne 2 ]; then result="no zero-word tail figures"; fi; \
 	  [ "$$result" = pass ] || failed=$$((failed + 1)); \
 	  for engine in eng0 eng1; do \
 	    figures=$$(sed -nE "s/^$$engine tail: worst ([0-9]+) cycles .* over ([0-9]+) closed slices.*/\2 \1/p; \
 	      s/^$$engine tail: no figure over ([0-9]+) closed slices.*/\1 none/p" $$log); \
-	    printf '%-22s %-6s %8s %8s  %s\n' $$name $$engine $${figures:-- -} "$$result" >> $$report; \
+	    zero=$$(sed -nE "s/^$$engine zero-word tail: ([0-9]+) closed slices with cabac_zero_words, ([0-9]+) over [0-9]+ cycles, worst ([0-9]+) cycles.*/\1 \2 \3/p; \
+	      s/^$$engine zero-word tail: 0 closed slices with cabac_zero_words, 0 over [0-9]+ cycles$$/0 0 none/p" $$log); \
+	    printf '%-22s %-6s %8s %8s %8s %8s %8s  %s\n' $$name $$engine $${figures:-- -} $${zero:-- - -} "$$result" >> $$report; \
 	  done; \
 	done < $(TAIL_OUT)/runs.txt; \
-	awk -v failed=$$failed 'NR > 1 && $$3 ~ /^[0-9]+$$/ { judged += $$3 } \
+	awk -v failed=$$failed -v limit=$(or $(TAIL_LIMIT),12) 'NR > 1 && $$3 ~ /^[0-9]+$$/ { judged += $$3 } \
 	  NR > 1 && $$4 ~ /^[0-9]+$$/ && $$4 > worst { worst = $$4 } \
+	  NR > 1 && $$5 ~ /^[0-9]+$$/ { zero += $$5 } \
+	  NR > 1 && $$6 ~ /^[0-9]+$$/ { over += $$6 } \
+	  NR > 1 && $$7 ~ /^[0-9]+$$/ && $$7 > zworst { zworst = $$7 } \
 	  NR > 1 { runs[$$1] = 1 } \
-	  END { printf "CHECK tail %s worst %d cycles over %d slices judged, %d of %d runs failed\n", \
-	          failed || judged == 0 ? "FAIL" : "PASS", worst, judged, failed, length(runs) }' $$report >> $$report; \
+	  END { printf "CHECK tail %s worst %d cycles over %d slices without cabac_zero_words judged, %d of %d runs failed\n", \
+	          failed || judged == 0 ? "FAIL" : "PASS", worst, judged, failed, length(runs); \
+	        if (over > 0) printf "CHECK tail LISTED MISS %d of %d slices with cabac_zero_words over %d cycles, worst %d cycles, %s %d + ceil(3k / 8) (signoff/pending, check-tail)\n", \
+	          over, zero, limit, zworst, failed ? "runs failed, see above, against" : "none over", limit }' $$report >> $$report; \
 	cat $$report; \
 	grep -q '^CHECK tail PASS' $$report

@@ -79,6 +79,17 @@ The tail of a closed slice
 
 The eight workload slices leave their last byte 20 to 26 cycles after the terminating bin, and the ``zero_words`` case's slices 35, 91 and 41 cycles; every slice without zero words leaves within 11 cycles, as before. The zero words follow the trailing bits, and the link carries 8 bytes a cycle, so no order of output meets the specification's 12 cycles for a slice with more than a few words. This miss stands in ``signoff/pending`` (``check-tail``).
 
+With the check failing, CI failed on the tail step and the commit did not land. At the next commit the stream agent counts the zero words of each NAL unit (the trailing groups of 00 00 03) and judges a slice with k words against 12 + ceil(3k / 8) cycles, and ``make check-tail`` reports such a slice over 12 cycles as the listed miss, apart from the rest. On the same RTL (run tail-31) it passes:
+
+::
+
+   test=workload          eng0          0     none        4        4       25  pass
+   test=exact_budget,zero_words eng1    2       10        2        2       91  pass
+   CHECK tail PASS worst 11 cycles over 103 slices without cabac_zero_words judged, 0 of 12 runs failed
+   CHECK tail LISTED MISS 11 of 11 slices with cabac_zero_words over 12 cycles, worst 91 cycles, none over 12 + ceil(3k / 8) (signoff/pending, check-tail)
+
+With ``TAIL_LIMIT=8`` (run tail-31b) it fails 11 of the 12 runs, on slices without zero words at 9 to 11 cycles and on zero-word slices over their bound (``NAL unit 1 with 216 cabac_zero_words last byte left 91 cycles ... over 8 + ceil(3k / 8) = 89``). The sign-off command's lock, design and bench items pass on the changed bench (16 of 16).
+
 synN_ready during history reads
 -------------------------------
 

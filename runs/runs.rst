@@ -826,6 +826,26 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
+   * - tail-31
+     - 6d505bf (RTL), this commit's bench
+     - ``make check-tail`` with slices that carry zero words judged against 12 + ceil(3k / 8) and reported apart: passes; 11 of 11 such slices over 12 cycles (worst 91, the listed miss), 103 other slices within 11 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Replay filter, cabac_zero_word, scan_en and the abstract's cover
+   * - tail-31b
+     - 6d505bf (RTL), this commit's bench
+     - The same with ``TAIL_LIMIT=8``: fails 11 of 12 runs, on both kinds of slice
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Replay filter, cabac_zero_word, scan_en and the abstract's cover
    * - rel13
      - 6d505bf, c24cf73
      - New A-stepping of the mended RTL from an empty ``build/`` in a fresh clone (10 threads): synthesis 78,847 cells; the first tree stage stopped in its first SRAM tap look (9 pins in an hour); at c24cf73 the tree stage took 70 min (SRAM pins 34.8 to 49.2 ps before the mean by the search's estimate, 66.6% placed and 67.1% expected for B at its end); global route failed on one gcell of horizontal congestion in engine 0's coefficient-buffer band after its repairs (GRT-0116)

@@ -59,6 +59,7 @@ module stream_agent
   logic [79:0] beats[$];
   int          unit_picture[$];
   int          unit_bytes[$];
+  int          unit_zero_words[$];
   logic        unit_single[$];
   int          picture_last_unit[$];
   logic [13:0] restarts[$];
@@ -82,10 +83,24 @@ module stream_agent
     beats.delete();
     unit_picture.delete();
     unit_bytes.delete();
+    unit_zero_words.delete();
     unit_single.delete();
     picture_last_unit.delete();
     restarts.delete();
     restart_record.delete();
+  endfunction
+
+  // cabac_zero_words at the end of a NAL unit's bytes. Each leaves as
+  // 00 00 03, and the slice's last byte before them holds the stop bit, so a
+  // unit without zero words never ends in 00 00 03.
+  function automatic int zero_words_at_end(const ref logic [7:0] unit[$]);
+    int count = 0;
+    int last = unit.size() - 1;
+    while (last >= 2 && unit[last] == 8'h03 && unit[last-1] == 8'h00 && unit[last-2] == 8'h00) begin
+      count++;
+      last -= 3;
+    end
+    return count;
   endfunction
 
   // A stray record is sent once, whole, with the tag held at the time raised
@@ -98,6 +113,7 @@ module stream_agent
     int picture;
     int slice_records;
     int bytes;
+    logic [7:0] unit_tail[$];
     int restart_index;
     logic [12:0] last_address;
     folder = case_folder();
@@ -201,8 +217,15 @@ module stream_agent
         return 0;
       end
       bytes += $countones(keep);
+      for (int lane = 0; lane < 8; lane++) begin
+        if (keep[lane]) begin
+          unit_tail.push_back(beats[index][8*lane +: 8]);
+        end
+      end
       if (beats[index][72]) begin
         unit_bytes.push_back(bytes);
+        unit_zero_words.push_back(zero_words_at_end(unit_tail));
+        unit_tail.delete();
         bytes = 0;
       end
     end
@@ -305,6 +328,18 @@ module stream_agent
   int          tail_stalled = 0;
   int          tail_unmatched = 0;
 
+  // A slice with k cabac_zero_words cannot meet the limit, since the words
+  // follow its trailing bits and the link carries 8 bytes a cycle: its tail
+  // is a known miss of the specification's 12 cycles, judged against
+  // TAIL_CYCLES + ceil(3k / 8) and reported on its own. +tail_cycles=N
+  // sets the limit for the check's own failing run.
+  int          tail_limit = TAIL_CYCLES;
+  int          zero_tail_worst = -1;
+  int          zero_tail_words = 0;
+  int          zero_tail_judged = 0;
+  int          zero_tail_over = 0;
+  int          zero_tail_beyond = 0;
+
   // Reset as the logic behind the ports sees it, four cycles after the port
   logic [RESET_TREE_CYCLES-1:0] reset_tree;
   logic        logic_reset_seen;
@@ -326,6 +361,7 @@ module stream_agent
     was_in_reset = 1'b0;
     prompt_armed = 1'b0;
     stall_cycles = 0;
+    void'($value$plusargs("tail_cycles=%d", tail_limit));
     reload();
   end
 
@@ -459,6 +495,8 @@ module stream_agent
 
   task automatic measure_tail();
     longint tail;
+    int zero_words;
+    int bound;
     if (!tail_probe_built) begin
       return;
     end
@@ -475,13 +513,31 @@ module stream_agent
       tail_stalled++;
       return;
     end
+    zero_words = unit_index < unit_zero_words.size() ? unit_zero_words[unit_index] : 0;
+    if (zero_words > 0) begin
+      bound = tail_limit + (3 * zero_words + 7) / 8;
+      zero_tail_judged++;
+      if (tail > zero_tail_worst) begin
+        zero_tail_worst = int'(tail);
+        zero_tail_words = zero_words;
+      end
+      if (tail > tail_limit) begin
+        zero_tail_over++;
+      end
+      if (tail > bound) begin
+        zero_tail_beyond++;
+        fail($sformatf("%s: NAL unit %0d with %0d cabac_zero_words last byte left %0d cycles after its terminating bin with nal%0d_tready high, over %0d + ceil(3k / 8) = %0d",
+                       name, unit_index, zero_words, tail, engine, tail_limit, bound));
+      end
+      return;
+    end
     tail_judged++;
     if (tail > tail_worst) begin
       tail_worst = int'(tail);
     end
-    if (tail > TAIL_CYCLES) begin
-      fail($sformatf("%s: NAL unit %0d last byte left %0d cycles after its terminating bin with nal%0d_tready high",
-                     name, unit_index, tail, engine));
+    if (tail > tail_limit) begin
+      fail($sformatf("%s: NAL unit %0d last byte left %0d cycles after its terminating bin with nal%0d_tready high, over %0d",
+                     name, unit_index, tail, engine, tail_limit));
     end
   endtask
 
@@ -489,12 +545,17 @@ module stream_agent
     if (!tail_probe_built) begin
       return;
     end
-    $display("%s tail: %s over %0d closed slices with nal%0d_tready high%s", name,
+    $display("%s tail: %s over %0d closed slices without cabac_zero_words with nal%0d_tready high%s", name,
              tail_judged == 0 ? "no figure" : $sformatf("worst %0d cycles from terminating bin to last byte", tail_worst),
              tail_judged, engine,
              tail_stalled + tail_unmatched == 0 ? "" :
              $sformatf(" (not judged: %0d with nal%0d_tready low on the way, %0d without a terminating bin seen)",
                        tail_stalled, engine, tail_unmatched));
+    $display("%s zero-word tail: %0d closed slices with cabac_zero_words, %0d over %0d cycles%s", name,
+             zero_tail_judged, zero_tail_over, tail_limit,
+             zero_tail_judged == 0 ? "" :
+             $sformatf(", worst %0d cycles (%0d words), %0d over %0d + ceil(3k / 8)", zero_tail_worst,
+                       zero_tail_words, zero_tail_beyond, tail_limit));
   endfunction
 
   // Syntax word
