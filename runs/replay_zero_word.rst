@@ -160,4 +160,29 @@ The gcell lies in engine 0's coefficient-buffer band, the densest part of the co
    [INFO FLW-0947] spreading after global route, round 5: densest bin 64.5% placed, 66.1% expected; 161 bins over 55% and 1 over 65% expected
    [INFO FLW-0950] spreading after global route: worst setup 8.4 ps, worst hold 13.6 ps over both corners
 
-Its slew repair after that pass was still running at 07:19 (13,324 nets left of about 87,000, at about 1,000 every few minutes) and was stopped so that the session could land, so t18 wrote no global route database. The change went into ``flow/spread.tcl`` after it; it also changes the tree stage's passes, so the next build redoes the tree stage. Not yet tried: lowering the global route's layer adjustment on the lightly used horizontal layers (M4, M6). No routed database of rel13 exists.
+Its slew repair after that pass was still running at 07:19 (13,324 nets left of about 87,000, at about 1,000 every few minutes) and was stopped so that the session could land, so t18 wrote no global route database. The change went into ``flow/spread.tcl`` after it; it also changes the tree stage's passes, so the next build redoes the tree stage. Not yet tried: lowering the global route's layer adjustment on the lightly used horizontal layers (M4, M6).
+
+rel13 at 8ed42c2
+----------------
+
+The same clone, pulled to 8ed42c2, ran ``make eco`` from 08:09 (10 threads). Its stamps kept synthesis, floorplan and placement; the tree stage ran again with the best-round spreading and took 71 min (ORFS's ``4_1_cts``). Its first SRAM tap look made 54 trials and moved 3 pins, its second none. The pass after the repair kept its fourth round:
+
+::
+
+   [INFO FLW-0953] spreading after repair: round 4 kept, 66.1% expected
+   [INFO FLW-0947] spreading after repair and the repair that follows it, round 0: densest bin 65.9% placed, 66.1% expected; 159 bins over 55% and 7 over 65% expected
+   [INFO FLW-0950] spreading after repair and the repair that follows it: worst setup 1.0 ps, worst hold 14.0 ps over both corners
+
+Global route passed (ORFS's ``5_1_grt``, 09:21 to 10:01). The pass before it ended on its best round (65.0% placed, 66.1% expected); the first route had no overflow (M2 50.7%, M3 42.3%, M4 31.0%, M5 12.3%, M6 18.9%, M7 2.2% used; 864,757 um), and the incremental route after ORFS's repairs passed. The pass after global route ended at 64.7% placed and 66.0% expected (setup +8.6 ps, hold +13.8 ps), but the slew repair after it (783 s) found 399 nets over the limit and inserted 1,048 buffers on 387 of them, and the densest bin rose again:
+
+::
+
+   [INFO RSZ-0038] Inserted 1048 buffers in 387 nets.
+   [INFO FLW-0947] spreading after global route's spreading and repair, round 0: densest bin 68.4% placed, 69.6% expected; 162 bins over 55% and 14 over 65% expected
+   [INFO FLW-0950] spreading after global route's spreading and repair: worst setup -4.1 ps, worst hold 14.0 ps over both corners
+
+So the pass after global route undoes itself: the cells it pads away lengthen wires that then need the buffers, and 69.6% expected for the B-stepping leaves 0.4 points under the 70% of ``check-utilization``. The density of ``5_1_grt.odb`` (``scripts/density_map.py``: 68.4% at (90, 130) um, no bin over 70%):
+
+.. image:: img/rel13-grt-density.png
+
+Detailed routing began at 10:01 and took longer than rel12's: its iterations ended with 43,804, 8,617, 6,963 and 577 violations after 59, 72, 58 and 43 min (up to 34.6 GB). At 14:13 the fifth iteration was at 70% with 368 violations, and the session's time for landing had run out, so the run was left to the session's end; no routed database of rel13 is recorded here, and its ECO stage, sign-off runs, B-stepping and views are still to come.

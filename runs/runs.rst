@@ -856,6 +856,16 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 16,838 (synthesis)
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
+   * - rel13b
+     - 8ed42c2
+     - rel13's clone pulled to 8ed42c2 (10 threads): tree stage again with best-round spreading (71 min; 65.9% placed, 66.1% expected for B; setup +1.0, hold +14.0 ps); global route passed (864,757 um, no overflow); after the pass that follows it and its slew repair (1,048 buffers) 68.4% placed, 69.6% expected, setup -4.1 ps; detailed routing 43,804, 8,617, 6,963 and 577 violations after its first four iterations (3 h 52 min), not finished when the session's time for landing ran out
+     - -4.1 (global route)
+     - 
+     - +14.0 (global route)
+     - 0 (global route)
+     - 
+     - 
+     - Replay filter, cabac_zero_word, scan_en and the abstract's cover
    * - t17
      - c24cf73
      - rel13's global route again from its tree (a copy of its build folder, 10 threads) with ``-allow_congestion`` in ``GLOBAL_ROUTE_ARGS``: the same figures and the same GRT-0116 after the repairs, since the argument does not reach the incremental route
