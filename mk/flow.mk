@@ -2,8 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/cabac_top
-# The thread count is pinned, since the router's result depends on it: route-2 ran at 10.
+# The thread counts are pinned, since a run is repeated exactly only at the same count. Detailed
+# routing runs alone and takes 14: in rel14 its first iteration took 34.7 min at 14 threads against
+# 50.9 min at 10, with the same violations, wire and vias, and 31.5 GB at its peak against 30.7 GB.
 FLOW_THREADS ?= 10
+ROUTE_THREADS ?= 14
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/cabac_top/base
 
 STAMPS = python3 scripts/flow_stamps.py
@@ -42,7 +45,7 @@ grt: cts
 	$(STAMPS) record $(FLOW_RESULTS) grt
 
 route: grt
-	$(ORFS) route
+	$(ORFS) route NUM_CORES=$(ROUTE_THREADS)
 	$(STAMPS) record $(FLOW_RESULTS) route
 
 # ORFS's GDS merge has a phony prerequisite (check-klayout), so it would merge again on every call.

@@ -186,3 +186,31 @@ So the pass after global route undoes itself: the cells it pads away lengthen wi
 .. image:: img/rel13-grt-density.png
 
 Detailed routing began at 10:01 and took longer than rel12's: its iterations ended with 43,804, 8,617, 6,963 and 577 violations after 59, 72, 58 and 43 min (up to 34.6 GB). At 14:13 the fifth iteration was at 70% with 368 violations, and the session's time for landing had run out, so the run was left to the session's end; no routed database of rel13 is recorded here, and its ECO stage, sign-off runs, B-stepping and views are still to come.
+
+rel14
+-----
+
+The cache of the earlier sessions, with rel13b's build, was gone, so rel14 began in a fresh clone at 9bedd92 with an empty ``build/`` (10 threads, ``make cts`` from 16:06). Before its tree stage began, the clone was pulled to 9492300, which drops the spreading pass after global route (``flow/grt_post.tcl``) and changes only comments in the tree stage's inputs. Synthesis (5 min), floorplan (3 min) and placement (24 min) ran as in rel13, and the tree stage (60 min, ORFS's ``4_1_cts``) repeated rel13b's figures line for line: the first SRAM tap look made 54 trials and moved 3 pins, the second none, and at the stage's end
+
+::
+
+   [INFO FLW-0953] spreading after repair: round 4 kept, 66.1% expected
+   [INFO FLW-0947] spreading after repair and the repair that follows it, round 0: densest bin 65.9% placed, 66.1% expected; 159 bins over 55% and 7 over 65% expected
+   [INFO FLW-0950] spreading after repair and the repair that follows it: worst setup 1.0 ps, worst hold 14.0 ps over both corners
+
+Global route (``make grt``, 16 min against rel13b's 40) also repeated rel13b up to ORFS's own repairs: the slew repair before the pass put 218 buffers on 159 nets, the pass ended on its fifth round (65.0% placed, 66.1% expected), and the first route had no overflow (864,757 um; M2 50.7%, M3 42.3%, M4 31.0%, M5 12.3%, M6 18.9%, M7 2.2% used). ORFS's repair on the route's parasitics found 290 slew misses, put 507 buffers on 274 nets and 81 hold buffers, and the incremental routes passed. With no pass after it, the stage ended:
+
+::
+
+   [INFO FLW-0947] spreading after global route's repairs, round 0: densest bin 68.1% placed, 68.1% expected; 161 bins over 55% and 9 over 65% expected
+   [INFO FLW-0950] spreading after global route's repairs: worst setup 8.6 ps, worst hold 13.8 ps over both corners
+   [INFO FLW-0966] after global route's repairs: 5 pins over the transition limit on the global route's parasitics (...)
+
+So dropping the pass left the densest bin 0.3 points lower placed and 1.5 points lower expected for the B-stepping than rel13b (68.4% and 69.6%), with 1,048 fewer buffers and setup at +8.6 ps where rel13b had -4.1 ps. The densest bin (``scripts/density_map.py``: 68.1% at (90, 140) um, none over 70%) is the bin above rel13b's densest at (90, 130) um. Between the pass before global route (65.0%) and the stage's end (68.1%) only ORFS's repairs changed the placement (the 507 slew and 81 hold buffers and their resizing); which of them landed in that bin was not traced. The density of ``5_1_grt.odb``:
+
+.. image:: img/rel14-grt-density.png
+
+Detailed routing (``make eco``, 10 threads) began at 18:06. Its first iteration took 51 min (rel13b's: 59) and left 40,164 violations (rel13b's: 43,804), mostly on M2 (11,796 end-of-line keep-outs, 6,063 rechecks, 3,580 shorts), at 30.7 GB at its peak; its second iteration was at half its regions after 34 min with 31,246 left. At rel13b's pace for the iterations after the first, the route would have ended after 22:00, past the session's time for landing, so the run was stopped at 19:34 during its second iteration, and the same detailed route was started again at 14 threads (``make route FLOW_THREADS=14`` in the clone, 19:34), to judge whether the route stage should take them when it runs alone. Its first iteration took 34.7 min against 50.9 min at 10 threads, at 31.5 GB at its peak against 30.7 GB, and ended with the same 40,164 violations, wire length (691,634 um) and vias (1,109,184), layer by layer. The route stage now takes 14 threads (``ROUTE_THREADS`` in ``mk/flow.mk``).
+
+Resuming a detailed route was tried on ORFS's ``gcd`` for ASAP7 (trial folders, 2 threads): a route stopped after its second iteration (``-droute_end_iter 1``, 9 violations) and routed again by a new ``detailed_route`` kept its wires and ended with 0, but through the same schedule as a fresh route, whose first three iterations reroute every region, so it saves no time; a route stepped with repair iterations only (``-single_step_dr`` and ``drt::detailed_route_step_drt``) found no violations to repair, because that mode reads none from the database, and left all 11 of ``check_drc``'s markers in place. No resumable route went into the flow.
+
