@@ -214,7 +214,7 @@ The layout of ``5_1_grt.odb`` (``scripts/layout_boxes.tcl`` and ``scripts/layout
 
 .. image:: img/rel14-grt.png
 
-Detailed routing (``make eco``, 10 threads) began at 18:06. Its first iteration took 51 min (rel13b's: 59) and left 40,164 violations (rel13b's: 43,804), mostly on M2 (11,796 end-of-line keep-outs, 6,063 rechecks, 3,580 shorts), at 30.7 GB at its peak; its second iteration was at half its regions after 34 min with 31,246 left. At rel13b's pace for the iterations after the first, the route would have ended after 22:00, past the session's time for landing, so the run was stopped at 19:34 during its second iteration, and the same detailed route was started again at 14 threads (``make route FLOW_THREADS=14`` in the clone, 19:34), to judge whether the route stage should take them when it runs alone. Its first iteration took 34.7 min against 50.9 min at 10 threads, at 31.5 GB at its peak against 30.7 GB, and ended with the same 40,164 violations, wire length (691,634 um) and vias (1,109,184), layer by layer. Its second iteration took 38.5 min and left 6,806 violations (rel13b's: 8,617), at 36.1 GB at its peak; at 10 threads it had reached half its regions after 33.6 min. The route stage now takes 14 threads (``ROUTE_THREADS`` in ``mk/flow.mk``).
+Detailed routing (``make eco``, 10 threads) began at 18:06. Its first iteration took 51 min (rel13b's: 59) and left 40,164 violations (rel13b's: 43,804), mostly on M2 (11,796 end-of-line keep-outs, 6,063 rechecks, 3,580 shorts), at 30.7 GB at its peak; its second iteration was at half its regions after 34 min with 31,246 left. At rel13b's pace for the iterations after the first, the route would have ended after 22:00, past the session's time for landing, so the run was stopped at 19:34 during its second iteration, and the same detailed route was started again at 14 threads (``make route FLOW_THREADS=14`` in the clone, 19:34), to judge whether the route stage should take them when it runs alone. Its first iteration took 34.7 min against 50.9 min at 10 threads, at 31.5 GB at its peak against 30.7 GB, and ended with the same 40,164 violations, wire length (691,634 um) and vias (1,109,184), layer by layer. Its second iteration took 38.5 min and left 6,806 violations (rel13b's: 8,617), at 36.1 GB at its peak; at 10 threads it had reached half its regions after 33.6 min. The third took 41.1 min and left 5,580 (rel13b's: 6,963). The fourth began at 21:32, and the route was stopped at the session's time for landing, so rel14 wrote no routed database either; its build folder holds the global route database (``5_1_grt.odb``) from which ``make eco`` starts again. The route stage now takes 14 threads (``ROUTE_THREADS`` in ``mk/flow.mk``).
 
 Resuming a detailed route was tried on ORFS's ``gcd`` for ASAP7 (trial folders, 2 threads): a route stopped after its second iteration (``-droute_end_iter 1``, 9 violations) and routed again by a new ``detailed_route`` kept its wires and ended with 0, but through the same schedule as a fresh route, whose first three iterations reroute every region, so it saves no time; a route stepped with repair iterations only (``-single_step_dr`` and ``drt::detailed_route_step_drt``) found no violations to repair, because that mode reads none from the database, and left all 11 of ``check_drc``'s markers in place. No resumable route went into the flow.
 

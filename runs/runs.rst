@@ -888,7 +888,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
    * - rel14
      - 9bedd92 (synthesis to placement), 9492300 (tree stage on)
-     - New A-stepping from an empty ``build/`` in a fresh clone (10 threads), with no spreading pass after global route: tree stage as rel13b's (60 min; 65.9% placed, 66.1% expected for B; setup +1.0, hold +14.0 ps); global route 16 min, 864,757 um, no overflow; after ORFS's repairs (507 slew and 81 hold buffers) 68.1% placed and expected, setup +8.6 ps, hold +13.8 ps, 5 pins over the transition limit; detailed routing at 10 threads: 40,164 violations after its first iteration (50.9 min, 30.7 GB), stopped in its second; again at 14 threads: the same 40,164 after 34.7 min, 6,806 after the second iteration (38.5 min, 36.1 GB)
+     - New A-stepping from an empty ``build/`` in a fresh clone (10 threads), with no spreading pass after global route: tree stage as rel13b's (60 min; 65.9% placed, 66.1% expected for B; setup +1.0, hold +14.0 ps); global route 16 min, 864,757 um, no overflow; after ORFS's repairs (507 slew and 81 hold buffers) 68.1% placed and expected, setup +8.6 ps, hold +13.8 ps, 5 pins over the transition limit; detailed routing at 10 threads: 40,164 violations after its first iteration (50.9 min, 30.7 GB), stopped in its second; again at 14 threads: the same 40,164 after 34.7 min, 6,806 after the second iteration (38.5 min, 36.1 GB) and 5,580 after the third (41.1 min); stopped in the fourth at the session's time for landing, no routed database
      - +8.6 (global route)
      - 
      - +13.8 (global route)

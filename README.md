@@ -12,7 +12,7 @@ Status
 
 **The RTL, constraints, flow and views at this commit mend five defects that releases 1.0 and 1.1 carry** (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover). `syn_in` takes only the macroblock that comes next, so a copy sent ahead of its turn is dropped, and a drop outside a restart report's window of six headers sets `replay_order` (Interface, Restarts and replay). Every slice carries the `cabac_zero_word`s that ITU-T H.264, 7.4.2.10, calls for, and the size projection reserves their bytes (Engine, Size projection). The `shift` mode times `scan_en` against its 4 ns budget. The abstract obstructs M1 to M7 over the whole L-shaped outline, and the supply pins are new M7 straps that the chip reaches from M8 (Integration notes). On this RTL the sign-off command's function checks pass (run fn-30: bench 16 of 16, mutants, coverage 2,584 of 2,586 lines and 1,172 of 1,177 branches; 1,409,400 macroblocks/s and 1,700,680,272 context-coded bins/s on the workload), and rel13's synthesis gives 78,847 cells at `COEF_BLOCKS` = 2, 3,099 more than release 1.1's 75,748 for the same synthesis settings, which is the zero-word logic and the replay window, and 4.6% over the 75,400 planned (Specification, Throughput). One requirement is missed by the mend itself: a slice that carries k zero words leaves its last byte up to 12 + ceil(3k / 8) cycles after its terminating bin, against 12 cycles (worst 91 cycles, the workload's slices 20 to 26 cycles), because the words follow the slice's trailing bits; it stands in `signoff/pending`, and `check-tail` reports it as a listed miss while it holds every other slice to 12 cycles and each slice with zero words to its own bound.
 
-**No A-stepping of this RTL is signed off yet, and release 1.2 is not made**: release 1.1 is the release of record, with the defects above. The new A-stepping was built from an empty `build/` in a fresh clone at 6d505bf (run rel13): synthesis, placement and, at c24cf73, the tree stage (70 min; setup +1.0 ps and hold +14.0 ps on the flow's estimate, 66.6% in the densest bin, 67.1% predicted for the B-stepping) passed, and global route failed on one gcell of horizontal congestion in engine 0's coefficient-buffer band after its repairs (GRT-0116), so no routed database of this RTL exists; a trial in which each spreading pass keeps its best round passed that route (t18), and `flow/spread.tcl` now does so. The same build at 8ed42c2 (rel13b) passed the tree stage again (65.9% in the densest bin, 66.1% predicted for the B-stepping; setup +1.0 ps, hold +14.0 ps on the flow's estimate) and global route (no overflow; 68.4% placed and 69.6% predicted after the last spreading pass and the 1,048 slew buffers that follow it, setup -4.1 ps), and its detailed routing was down to 577 violations after four iterations (3 h 52 min) when the session's time ran out. rel14 built it again from an empty `build/` at 9492300, whose global route stage has no spreading pass after the route: 68.1% placed and expected for the B-stepping at global route, setup +8.6 ps, hold +13.8 ps on the flow's estimate, 16 min for the stage against rel13b's 40; its detailed routing had the same 40,164 violations after its first iteration at 10 and at 14 threads (50.9 and 34.7 min), and the route stage now takes 14 threads, but the route could not end within the session's time, so no routed database of this RTL exists yet. Its ECO stage, B-stepping, both sign-off runs and the views are still to come. `make`'s flow is release 1.2's (run record Release 1.2), which differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder, after the tree stage's repair, and before global route, aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair before its last pass and none after global route (`flow/grt_post.tcl` says why); gated sub-trees of `BUFx4f` with `BUFx6f` roots; scan chains put in leaf order with each `scan_out` port keeping its port buffer; a finer last step for the matching; an SRAM tap search whose looks measure all 17 pins at each trial (aim 45 ps before the mean by its own estimate, the SRAM buffers' input slew on the M5 estimate under 78 ps) and try only taps predicted nearer and pins that changed since their last try; and an ECO stage that swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and scan flops over the transition limit. Release 1.2's earlier builds met the density limit when routed (rel12-1, rel12-2: 63.8% and 64.6% in the densest bin) but not the sign-off command, and its last build (rel12b) passed the tree stage and global route (64.8% placed, 66.1% predicted for the B-stepping) before its detailed routing was stopped unfinished by a session's end, with its build folder not kept. `make eco` builds the A-stepping (rel14: 1 h 58 min from an empty `build/` to the end of global route; rel13b's detailed routing took over 4 h at 10 threads and was not finished), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
+**No A-stepping of this RTL is signed off yet, and release 1.2 is not made**: release 1.1 is the release of record, with the defects above. The new A-stepping was built from an empty `build/` in a fresh clone at 6d505bf (run rel13): synthesis, placement and, at c24cf73, the tree stage (70 min; setup +1.0 ps and hold +14.0 ps on the flow's estimate, 66.6% in the densest bin, 67.1% predicted for the B-stepping) passed, and global route failed on one gcell of horizontal congestion in engine 0's coefficient-buffer band after its repairs (GRT-0116), so no routed database of this RTL exists; a trial in which each spreading pass keeps its best round passed that route (t18), and `flow/spread.tcl` now does so. The same build at 8ed42c2 (rel13b) passed the tree stage again (65.9% in the densest bin, 66.1% predicted for the B-stepping; setup +1.0 ps, hold +14.0 ps on the flow's estimate) and global route (no overflow; 68.4% placed and 69.6% predicted after the last spreading pass and the 1,048 slew buffers that follow it, setup -4.1 ps), and its detailed routing was down to 577 violations after four iterations (3 h 52 min) when the session's time ran out. rel14 built it again from an empty `build/` at 9492300, whose global route stage has no spreading pass after the route: 68.1% placed and expected for the B-stepping at global route, setup +8.6 ps, hold +13.8 ps on the flow's estimate, 16 min for the stage against rel13b's 40; its detailed routing had the same 40,164 violations after its first iteration at 10 and at 14 threads (50.9 and 34.7 min), and the route stage now takes 14 threads; at 14 threads it was down to 5,580 violations after three iterations (1 h 54 min) when the session's time ran out, so no routed database of this RTL exists yet. Its ECO stage, B-stepping, both sign-off runs and the views are still to come. `make`'s flow is release 1.2's (run record Release 1.2), which differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder, after the tree stage's repair, and before global route, aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair before its last pass and none after global route (`flow/grt_post.tcl` says why); gated sub-trees of `BUFx4f` with `BUFx6f` roots; scan chains put in leaf order with each `scan_out` port keeping its port buffer; a finer last step for the matching; an SRAM tap search whose looks measure all 17 pins at each trial (aim 45 ps before the mean by its own estimate, the SRAM buffers' input slew on the M5 estimate under 78 ps) and try only taps predicted nearer and pins that changed since their last try; and an ECO stage that swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and scan flops over the transition limit. Release 1.2's earlier builds met the density limit when routed (rel12-1, rel12-2: 63.8% and 64.6% in the densest bin) but not the sign-off command, and its last build (rel12b) passed the tree stage and global route (64.8% placed, 66.1% predicted for the B-stepping) before its detailed routing was stopped unfinished by a session's end, with its build folder not kept. `make eco` builds the A-stepping (rel14: 1 h 58 min from an empty `build/` to the end of global route; rel13b's detailed routing took over 4 h at 10 threads and was not finished), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
 
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe; an eighth attempt after the release meets the limit up to global route in a trial folder (67.8%, dens-8i) but has not been routed; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
@@ -86,7 +86,7 @@ Known weaknesses
 * `synN_ready`'s bound during history reads (Interface, Syntax link) holds while the link offers a word every cycle; with a pausing link a header's decision can fall just before a read run, which was seen on shorter runs and was not counted.
 * Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO, and release 1.1 misses it on both steppings (85.6% A, 87.3% B). Four placement attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, and a fifth at the tree itself 82.7% at best (dens-5a, against 85.2% for tap-3's tree at the same stage): each of the 64 gated clocks of the coefficient buffers keeps an H-tree of 9 BUFx12 whatever the tree builder is given, because each word's 68 flops spread over about 87 um, and only the dummy loads could go. A sixth attempt gathered each gate's flops at placement (dens-6a as placement clusters, where the timing-driven placer stopped with RSZ-2008; dens-6b by word after it): the repair then added 14,691 buffers and the bands reached 99.9% at placement, since the buffers' write data and level selection run by bit across the 16 words. A probe of release 1.1's A database (tree-bins) bounds what the tree and the hold buffers could give: with every tree buffer in the 16 bins a BUFx2 and no dummy load, 8 bins stay over 70% (70.2 to 80.7%), and without the syntax ports' hold buffers in the corner bin, 7 bins of the coefficient buffers' bands (70.2 to 72.8%), whose flops, logic, repair and hold buffers alone fill 65 to 68% of the densest. An eighth attempt after the release, in trial folders, gave the gated sub-trees BUFx4f buffers, dropped the dummy loads and, after the tree, padded every cell off the clock network in bins over 55% by 0.27 of its width before legalizing again: `check-utilization` passes on that database at the tree (65.7%) and at global route (67.8%, no overflow, 12% more wire; dens-8i). It was not routed and is not in release 1.1: taking it means a new A-stepping, its B-stepping and both sign-off runs (about 6 h 30 min), and it leaves 2.2 points where the B-stepping added 1.7; its SRAM clock window, clock slew and sign-off timing are not known yet (run record Closure of the A-stepping, Density). The B-stepping's 2,564 new cells raise the densest bin from 85.6% to 87.3%.
 * Release 1.2's spreading (run record Release 1.2) pads cells and legalizes them again, which moves them only a short way: it evens the dense bands out at about 63 to 66% rather than emptying them, and it stretches nets, so global route's wire length grows (rel12: 798,678 um, 9.3% over tap-3's) and each pass needs a slew repair after it (rel12-1 had none after the last one and missed transition on 187 pins). A pass now keeps its best round (rel12's pass before global route had 64.6% after its second round and kept its fifth, 66.3%; rel13's kept its fifth, 67.4%, and then failed global route). The gated sub-trees' `BUFx4f` roots were too weak for the widest coefficient-buffer words (87.2 ps on rel12-1); the tree stage now gives the roots `BUFx6f` (54.2 to 71.1 ps on the placement estimate in trial t15), not yet seen routed. The tap search's estimate of the SRAM clock pins missed extraction by -0.8 to +10.5 ps on rel12-1 (mean +4.5 ps) and by -9.4 to +7.1 ps on tap-3, as wide as the window's half; the search now aims 5 ps short of the window's middle for that mean, which one routed sample gives; the ECO stage can bring back a pin up to about 4 ps late, and has no step for a pin too early (rel12-1: 59.5 ps, 0.5 ps inside). The search's own wire estimate reads the SRAM buffers' input slew 11 to 30 ps low where a tap net runs long, so its slew guard reads the M5 estimate instead, whose limit (78 ps) rests on one routed sample (rel12-1: 82.0 ps there, 76.3 ps extracted); a look tries only the taps that the search predicts nearer and skips a pin that an earlier look left unchanged (rel13's first look: 54 trials in about 30 minutes at 10 threads, where the look before that change had taken an hour for nine pins), but no tap within reach brings engine 0's context-bank and top-row SRAM pins nearer than 34.8 to 36.9 ps before the mean by the search's estimate in rel13, under the window's 40 ps, which leaves them to extraction's offset and the ECO stage's swaps. The spreading pass before global route kept its fifth round in rel13 (67.4%, where its fourth had 65.5%), and global route then failed on one gcell of that band (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover). The tree stage's `repair_design` crashed OpenROAD (signal 11) in a12-3 and runs before global route instead.
-* The A-stepping of the mended RTL takes longer to build than a working session allows: rel14 reached the end of global route in 1 h 58 min from an empty `build/`, and its detailed routing needs about 4 h at 10 threads by rel13b's iterations (its first iteration 34.7 min at the 14 threads that the route stage now takes, 50.9 min at 10). A route cannot be resumed from a saved database without repeating the iterations that reroute every region (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel14), so the A-stepping, and the B-stepping built on it, depend on `build/` being kept between sessions.
+* The A-stepping of the mended RTL takes longer to build than a working session allows: rel14 reached the end of global route in 1 h 58 min from an empty `build/`, and its detailed routing, at the 14 threads that the route stage now takes, spent 1 h 54 min on its first three iterations (5,580 violations left) and was stopped unfinished; rel13b's took 3 h 52 min at 10 threads for four. A route cannot be resumed from a saved database without repeating the iterations that reroute every region (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel14), so the A-stepping, and the B-stepping built on it, depend on `build/` being kept between sessions.
 * Release 1.1's `make release` ran on stages that `make signoff` had built from an empty `build/` at a989e45 (run rel11, stopped after its `eco-b` step and finished by the same make targets); bf58c14 changes none of their inputs, and its stamps kept them. No single `make release` at bf58c14 has run from an empty `build/` (run record Release 1.1).
 * Small margins in release 1.1: B's worst signal transition is 109.3 ps against 110 ps, A's 159.1 ps against 160 ps, and A's nearest SRAM clock pin is 0.9 ps inside its window (B's 3.0 ps). The routed SRAM offsets stray from the tap search's estimate by up to 8 ps (run record Closure of the A-stepping, SRAM clock arrival). `check-sram-clock` as released named the first pin whenever all 17 were inside, so release 1.1's run printed 44.2 ps for B, whose least margin is 57.0 ps (3.0 ps inside); the check now names the pin with the least margin (Own checks).
 * With A's clock wires, B's extraction puts more capacitance on the clock nets (up to 4.6 fF more on the roots of the coefficient buffers' gated clocks), and B's mean `clk_core` arrival at the registers is 9.0 ps later than A's at SS. The cause, most likely the new signal wires beside the held clock wires, was not traced (Integration notes, Clocks).
