@@ -33,6 +33,9 @@ export CABAC_SPREAD_ROUNDS ?= 1
 export CABAC_SPREAD_REPAIR_ROUNDS ?= 5
 export CABAC_SPREAD_TREE ?= 0.12
 export CABAC_SPREAD_RESERVE ?= $(FLOW_DIR)/spread_reserve.txt
+# Clock buffers farther than this (um) from their loads' median go there after the tree builder,
+# leaves first (cts_post.tcl).
+export CABAC_CLOCK_CENTER_UM ?= 10
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

@@ -46,6 +46,96 @@ if {[info exists ::env(CABAC_GATED_TREE_BUFFER)] && $::env(CABAC_GATED_TREE_BUFF
   utl::info FLW 774 "$swapped gated sub-tree buffers are now $::env(CABAC_GATED_TREE_BUFFER), but $roots roots on a clock gate's output [$root_master getName]"
 }
 
+# --- Clock buffers where their loads are -----------------------------------------------------
+# The tree builder puts its buffers at the branch points of an H-tree drawn over the sinks' box,
+# and ORFS legalizes them. Where that box spans an SRAM, the points fall inside the macro or in
+# the full band beside it, and the legalizer takes the buffer to the nearest free sites: in rel14
+# the gated sub-trees of engine 0's second coefficient buffer had their leaf buffers at x = 55 to
+# 57 um with their flops at x = 7 to 12 um (up to 77 um from the farthest one), and after routing
+# 35 clock nets read 77 to 156 ps at SS, of the clock-slew check's 80 ps (run record Replay
+# filter, cabac_zero_word, scan_en and the abstract's cover, rel14). So each clock buffer of the
+# tree builder's, apart from a gated sub-tree's root on its clock gate's output, goes to the median
+# of its loads' pins when that lies more than CABAC_CLOCK_CENTER_UM (empty: off) from its centre,
+# leaves first, so that a parent follows its children; then the design is legalized again.
+proc ::cabac_center_clock_buffers {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [$inst isFixed]} continue
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    if {[::cabac_gated_root $inst]} continue
+    dict set buffers [$inst getName] $inst
+  }
+  # Height above the leaves: 0 for a buffer that drives no other buffer of the list
+  set height [dict create]
+  proc ::cabac_center_height {name} {
+    upvar 1 buffers buffers height height
+    if {[dict exists $height $name]} { return [dict get $height $name] }
+    set h 0
+    foreach iterm [[[[dict get $buffers $name] findITerm Y] getNet] getITerms] {
+      set child [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [dict exists $buffers $child] && $child ne $name} {
+        set h [expr {max($h, 1 + [::cabac_center_height $child])}]
+      }
+    }
+    dict set height $name $h
+    return $h
+  }
+  set order {}
+  foreach name [dict keys $buffers] { lappend order [list [::cabac_center_height $name] $name] }
+  set moved 0
+  set worst 0.0
+  foreach entry [lsort -integer -index 0 $order] {
+    set inst [dict get $buffers [lindex $entry 1]]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[dict exists $buffers [$load getName]]} {
+        set box [$load getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          set box [$load getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set half [expr {[llength $xs] / 2}]
+    set low [expr {[llength $xs] % 2 ? $half : $half - 1}]
+    set mx [expr {([lindex $xs $low] + [lindex $xs $half]) / 2}]
+    set my [expr {([lindex $ys $low] + [lindex $ys $half]) / 2}]
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {double(abs($mx - $cx) + abs($my - $cy)) / $dbu}]
+    if {$distance <= $limit_um} continue
+    $inst setLocation [expr {$mx - [$box getDX] / 2}] [expr {$my - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+    set worst [expr {max($worst, $distance)}]
+  }
+  utl::info FLW 990 "$moved of [dict size $buffers] clock buffers moved to their loads' median (over $limit_um um away, the farthest [format %.1f $worst] um)"
+  if {$moved} {
+    detailed_placement
+    check_placement -verbose
+  }
+}
+if {[info exists ::env(CABAC_CLOCK_CENTER_UM)] && $::env(CABAC_CLOCK_CENTER_UM) ne ""} {
+  ::cabac_center_clock_buffers $::env(CABAC_CLOCK_CENTER_UM)
+}
+
 # ORFS has dropped SDC_FILE by now, so the constraints come from our own variable. With
 # ::clock_tree_built set, the SDC propagates the clocks and counts the port budgets from the
 # registers' mean arrival (at_mean_arrival).

@@ -218,3 +218,26 @@ Detailed routing (``make eco``, 10 threads) began at 18:06. Its first iteration 
 
 Resuming a detailed route was tried on ORFS's ``gcd`` for ASAP7 (trial folders, 2 threads): a route stopped after its second iteration (``-droute_end_iter 1``, 9 violations) and routed again by a new ``detailed_route`` kept its wires and ended with 0, but through the same schedule as a fresh route, whose first three iterations reroute every region, so it saves no time; a route stepped with repair iterations only (``-single_step_dr`` and ``drt::detailed_route_step_drt``) found no violations to repair, because that mode reads none from the database, and left all 11 of ``check_drc``'s markers in place. No resumable route went into the flow.
 
+
+rel14, routed
+~~~~~~~~~~~~~
+
+``make eco`` in the same clone (4d6fb8c) started again from rel14's global route database at 22:02 the next session, with the route stage at 14 threads. Detailed routing took 3 h 16 min and ended with 0 violations after nine iterations (40,164, 6,806, 5,580, 379, 86, 18, 14, 14 and 0 violations after 27.2, 38.7, 37.9, 26.4, 14.0, 16.3, 6.3, 4.2 and 24.6 min; 688,365 um of wire, 1,081,391 vias; 37.7 GB at its peak). The final stage and the ECO stage took 29 min more. The ECO stage found setup -28.6 ps and hold -6.5 ps at SS on the extraction, 35 RVT clock buffers with a pin over 77 ps, and 9 pins over the transition limit; it swapped 52 cells to SLVT (34 clock buffers for clock slew, leaving 18 clock nets with a pin over 80 ps; 7 SRAM clock buffers; 8 drivers for transition; 3 for setup), and ended at setup +10.5 ps and hold -0.8 ps at SS (5.5 ps at FF), with 3 pins still over the transition limit.
+
+Checks on this database (the session's own runs, in the clone):
+
+* ``make flow-timing``: SS setup +10.53 ps, hold +6.84 ps; FF setup +259.45 ps, hold +5.87 ps.
+* ``make check-xprop`` PASS 16/16; ``make check-tail`` passed with its listed miss; ``make views-a`` wrote every view.
+* ``make own-checks-a``: ``check-sram-clock`` PASS (0 of 17 pins outside, 41.7 to 58.2 ps before the mean); ``check-clock-slew`` FAIL.
+* ``make signoff-run-a SIGNOFF_FLAGS=--record`` (40 min): SIGNOFF FAIL, 25 checks passed (among them slack, corners, sdc, constrained, exceptions, drc, lvs, grid, ir, power, routing, gatesim, equiv, bench, mutants); failed:
+
+::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst _090220_/A2 0.1695 ns (at most 0.16), _090215_/Y 0.1661 ns (at most 0.16)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 120.78 ps (at most 60), u_engine0.u_binarizer.u_residual.g_buffer[1].u_buffer.g_word[13].word_levels[9]$_DFF_P_/CLK; 149 of 13450 pins over
+
+The run wrote its figures to the clone's copy of ``runs/signoff.csv`` (setup slack 10.5 ps, hold slack 5.9 ps, cell area 12,306.6 um2, 78,834 cells from synthesis, 70,006 timed endpoints, 85.6 mW, 48,744 bench cycles); they are not committed, since ``runs/signoff.csv`` holds the figures of the release of record and this run failed. The A-stepping is therefore not signed off, and no B-stepping was built on it. The clock pins over the limit are the flops of the gated sub-trees of engine 0's second coefficient buffer. In the tree stage's snapshot (``4_1_pre_repair_hold_setup.odb``) their leaf buffers stand at x = 55 to 57 um while their flops lie at x = 7 to 12 um, beside and above the history and top-row SRAMs of engine 0; the farthest flop of a leaf is up to 77 um from its buffer. The tree builder put its branch points on an H-tree drawn over each word's flops, whose box spans those SRAMs, and ORFS's legalization took the buffers to the nearest free sites, on the far side of the macros. The tree stage's clock estimate on M5 did not show these nets as over any limit, and the global route's slew count covers only the transition limit (5 pins, none of them clock pins).
+
+The tree stage now moves each clock buffer of the tree builder's (apart from a gated sub-tree's root) to the median of its loads' pins when that lies more than 10 um from it, leaves first, and legalizes again (``CABAC_CLOCK_CENTER_UM``, ``flow/cts_post.tcl``). Trial t21 (the post-tree work again from rel14's tree snapshot, 10 threads, ``make cts-resume``) moved 256 of 1,601 clock buffers, the farthest 70.2 um; its tree stage was still running at the session's landing time, so the change has not yet been seen at global route or routed.

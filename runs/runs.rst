@@ -888,11 +888,21 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
    * - rel14
      - 9bedd92 (synthesis to placement), 9492300 (tree stage on)
-     - New A-stepping from an empty ``build/`` in a fresh clone (10 threads), with no spreading pass after global route: tree stage as rel13b's (60 min; 65.9% placed, 66.1% expected for B; setup +1.0, hold +14.0 ps); global route 16 min, 864,757 um, no overflow; after ORFS's repairs (507 slew and 81 hold buffers) 68.1% placed and expected, setup +8.6 ps, hold +13.8 ps, 5 pins over the transition limit; detailed routing at 10 threads: 40,164 violations after its first iteration (50.9 min, 30.7 GB), stopped in its second; again at 14 threads: the same 40,164 after 34.7 min, 6,806 after the second iteration (38.5 min, 36.1 GB) and 5,580 after the third (41.1 min); stopped in the fourth at the session's time for landing, no routed database
+     - New A-stepping from an empty ``build/`` in a fresh clone (10 threads), with no spreading pass after global route: tree stage as rel13b's (60 min; 65.9% placed, 66.1% expected for B; setup +1.0, hold +14.0 ps); global route 16 min, 864,757 um, no overflow; after ORFS's repairs (507 slew and 81 hold buffers) 68.1% placed and expected, setup +8.6 ps, hold +13.8 ps, 5 pins over the transition limit; detailed routing at 10 threads: 40,164 violations after its first iteration (50.9 min, 30.7 GB), stopped in its second; again at 14 threads: the same 40,164 after 34.7 min, 6,806 after the second iteration (38.5 min, 36.1 GB) and 5,580 after the third (41.1 min); stopped in the fourth at the session's time for landing; started again from its global route database (4d6fb8c, 14 threads): 0 violations after nine iterations (3 h 16 min, 37.7 GB), ECO stage 52 SLVT swaps; flow-timing SS setup +10.53 / hold +6.84 ps, FF hold +5.87 ps; sign-off run of A: SIGNOFF FAIL (clocks: clock slew at TT 120.78 ps of 60, 149 pins; electrical: 3 pins over the transition limit at SS), 25 checks passed
      - +8.6 (global route)
      - 
      - +13.8 (global route)
      - 0 (global route)
+     - 
+     - 
+     - Replay filter, cabac_zero_word, scan_en and the abstract's cover
+   * - t21
+     - 4d6fb8c and the clock-buffer centring of ``flow/cts_post.tcl``
+     - rel14's post-tree work again from its tree snapshot (a copy of its build folder, ``make cts-resume``, 10 threads) with each clock buffer moved to its loads' median when over 10 um away: 256 of 1,601 moved, the farthest 70.2 um; still in the tree stage at the session's landing time
+     - 
+     - 
+     - 
+     - 
      - 
      - 
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover

@@ -29,7 +29,7 @@ STAGES = [
                    "$CABAC_TAP_CLOCK_RC", "$CABAC_TAP_TOLERANCE_PS", "$CABAC_TAP_LOOK_TOLERANCE_PS", "$CABAC_TAP_LOOKS", "$CABAC_SRAM_AIM_PS", "$CABAC_TAP_SLEW_PS", "$CABAC_GATED_TREE_BUFFER", "$CABAC_GATED_ROOT_BUFFER",
                    "$CABAC_MATCH_TRIM_MASTERS", "$CABAC_SRAM_TRIM_MASTERS", "$CABAC_SPREAD_WHERE", "$CABAC_SPREAD_PCT", "$CABAC_SPREAD_GOAL",
                    "$CABAC_SPREAD_FRACTION", "$CABAC_SPREAD_ROUNDS", "$CABAC_SPREAD_REPAIR_ROUNDS",
-                   "$CABAC_SPREAD_TREE", "$CABAC_SPREAD_RESERVE"]),
+                   "$CABAC_SPREAD_TREE", "$CABAC_SPREAD_RESERVE", "$CABAC_CLOCK_CENTER_UM"]),
     ("grt", ["5_1_", "route.guide"], ["flow/grt_pre.tcl", "flow/grt_post.tcl"]),
     ("route", ["5_2_", "5_3_", "5_route"], []),
     ("finish", ["6_"], ["flow/final_pre.tcl"]),
