@@ -240,7 +240,7 @@ Checks on this database (the session's own runs, in the clone):
 
 The run wrote its figures to the clone's copy of ``runs/signoff.csv`` (setup slack 10.5 ps, hold slack 5.9 ps, cell area 12,306.6 um2, 78,834 cells from synthesis, 70,006 timed endpoints, 85.6 mW, 48,744 bench cycles); they are not committed, since ``runs/signoff.csv`` holds the figures of the release of record and this run failed. The A-stepping is therefore not signed off, and no B-stepping was built on it. The clock pins over the limit are the flops of the gated sub-trees of engine 0's second coefficient buffer. In the tree stage's snapshot (``4_1_pre_repair_hold_setup.odb``) their leaf buffers stand at x = 55 to 57 um while their flops lie at x = 7 to 12 um, beside and above the history and top-row SRAMs of engine 0; the farthest flop of a leaf is up to 77 um from its buffer. The tree builder put its branch points on an H-tree drawn over each word's flops, whose box spans those SRAMs, and ORFS's legalization took the buffers to the nearest free sites, on the far side of the macros. The tree stage's clock estimate on M5 did not show these nets as over any limit, and the global route's slew count covers only the transition limit (5 pins, none of them clock pins).
 
-The tree stage now moves each clock buffer of the tree builder's (apart from a gated sub-tree's root) to the median of its loads' pins when that lies more than 10 um from it, leaves first, and legalizes again (``CABAC_CLOCK_CENTER_UM``, ``flow/cts_post.tcl``). Trial t21 (the post-tree work again from rel14's tree snapshot, 10 threads, ``make cts-resume``) moved 256 of 1,601 clock buffers, the farthest 70.2 um; its tree stage was still running at the session's landing time, so the change has not yet been seen at global route or routed.
+The tree stage now moves each clock buffer of the tree builder's (apart from a gated sub-tree's root) to the median of its loads' pins when that lies more than 10 um from it, leaves first, and legalizes again (``CABAC_CLOCK_CENTER_UM``, ``flow/cts_post.tcl``). Trial t21 (the post-tree work again from rel14's tree snapshot, 10 threads, ``make cts-resume``) moved 256 of 1,601 clock buffers, the farthest 70.2 um; its tree stage then ended at 65.4% placed and 67.4% expected for the B-stepping in the densest bin, setup +0.3 ps and hold +14.1 ps on the flow's estimate (rel14: 65.9%, 66.1%, +1.0 ps, +14.0 ps). Measured on the tree stage's database (``4_1_cts.odb``) of each, with a probe script outside the repository that takes the farthest load of each of the 730 gated clock nets from its driver: the nets below a sub-tree's root with a load over 40 um away fell from 35 to 10, over 30 um from 53 to 29, and the farthest from 78.6 to 47.1 um. The ten left are leaves and second-level buffers whose loads lie on both sides of an SRAM (a half-perimeter of 44 to 74 um), which a move cannot shorten; the 64 roots, which stay on their clock gates' outputs, still drive loads up to 72 um away. Its global route was still running at the session's landing time, so the change has not yet been seen at global route or routed, and whether the clock slew now passes is not known.
 
 The layout of rel14's routed A-stepping after the ECO stage (``eco/6_final.odb``; ``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``; engine 0 green, engine 1 orange, the register file magenta, the SRAMs blue, the notch red). The flops of the clock nets over the limit lie in engine 0's band at the lower left, to the left of and above the history and top-row SRAMs:
 
