@@ -898,7 +898,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
    * - t21
      - 4d6fb8c and the clock-buffer centring of ``flow/cts_post.tcl``
-     - rel14's post-tree work again from its tree snapshot (a copy of its build folder, ``make cts-resume``, 10 threads) with each clock buffer moved to its loads' median when over 10 um away: 256 of 1,601 moved, the farthest 70.2 um; still in the tree stage at the session's landing time
+     - rel14's post-tree work again from its tree snapshot (a copy of its build folder, ``make cts-resume``, 10 threads) with each clock buffer moved to its loads' median when over 10 um away: 256 of 1,601 moved, the farthest 70.2 um; tree stage 65.4% placed, 67.4% expected for B, setup +0.3, hold +14.1 ps; gated nets below the roots with a load over 40 um from the driver 10 (rel14: 35), farthest 47.1 um (78.6); global route unfinished at landing
      - 
      - 
      - 
