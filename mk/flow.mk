@@ -44,7 +44,23 @@ grt: cts
 	$(ORFS) grt
 	$(STAMPS) record $(FLOW_RESULTS) grt
 
+# Detailed routing starts only on a tree that the tree-stage clock-slew check passes
+# (checks/tree_clock_slew.tcl); a pass is kept with the tree stage's stamp, so it runs once a tree.
+TREE_CHECK_OUT ?= build/checks/tree
+TREE_CHECK_THREADS ?= 4
+TREE_CHECK = CHECK_ODB=$(FLOW_RESULTS)/4_cts.odb CHECK_OUT=$(TREE_CHECK_OUT) FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -threads $(TREE_CHECK_THREADS) -exit checks/tree_clock_slew.tcl
+
+.PHONY: check-tree-clock-slew
+
+check-tree-clock-slew:
+	$(TREE_CHECK)
+
 route: grt
+	@if [ -s $(FLOW_RESULTS)/stamps/cts.sha256 ] && \
+	  cmp -s $(FLOW_RESULTS)/stamps/cts.sha256 $(TREE_CHECK_OUT)/tree_clock_slew.pass; then \
+	  echo "tree clock slew: passed on this tree stage ($(TREE_CHECK_OUT)/tree_clock_slew.rpt)"; \
+	else $(TREE_CHECK) && cp $(FLOW_RESULTS)/stamps/cts.sha256 $(TREE_CHECK_OUT)/tree_clock_slew.pass; fi
 	$(ORFS) route NUM_CORES=$(ROUTE_THREADS)
 	$(STAMPS) record $(FLOW_RESULTS) route
 

@@ -66,6 +66,7 @@ Our own checks
 | `check-xprop` | four-state Icarus simulation of the RTL from an all-unknown start: no control output is unknown after either reset |
 | `check-tail` | the top-level testbench with a probe in each coder (outside the sign-off bench, which may not reach inside the design): every closed slice's last byte within 12 cycles of its terminating bin; a slice with k `cabac_zero_word`s within 12 + ceil(3k / 8), and reported apart when over 12 (the listed miss) |
 | `check-clock-slew` | slew at every pin of both trees, at the slow and fast corners, in both modes, at most 80 ps |
+| `check-tree-clock-slew` | before detailed routing (`make route` runs it first and stops on a failure): slew at every register and SRAM clock pin of the tree database, functional mode, TT, on the placement's estimate, at most 60 ps |
 | `check-hold-buffers` | hold buffers under 8% of the standard-cell area, by what they feed and by unit |
 | `check-cell-mix` | SLVT cells at most 32% of the standard cells |
 | `check-utilization` | utilization of the L-shaped core, and no 10 um bin over 70% |
@@ -131,4 +132,4 @@ Layout of the repository
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Run table and run records |
 
-Make targets: `make lint`, `make bench`, `make model`, `make cases`, `make decode-check`, `make model-test`, `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make cts`, `make cts-resume`, `make grt`, `make route`, `make finish`, `make eco`, `make eco-b`, `make signoff`, `make release`, `make own-checks`, `make check-tail`, `make check-sram-clock`, `make flow-timing`, `make check-eco-audit-selftest`, `make check-clock-hold-selftest`, `make eco-record`, `make density-map`, `make views`. Each flow stage runs again only when the content of its inputs changes (`scripts/flow_stamps.py`). `build/` is a link to a folder outside the checkout.
+Make targets: `make lint`, `make bench`, `make model`, `make cases`, `make decode-check`, `make model-test`, `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make cts`, `make cts-resume`, `make grt`, `make route`, `make finish`, `make eco`, `make eco-b`, `make signoff`, `make release`, `make own-checks`, `make check-tail`, `make check-sram-clock`, `make check-tree-clock-slew`, `make flow-timing`, `make check-eco-audit-selftest`, `make check-clock-hold-selftest`, `make eco-record`, `make density-map`, `make views`. Each flow stage runs again only when the content of its inputs changes (`scripts/flow_stamps.py`). `build/` is a link to a folder outside the checkout.
