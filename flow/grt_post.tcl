@@ -8,14 +8,86 @@
 # which left 68.4% placed and 69.6% expected for the B-stepping. The pass before global route
 # (flow/grt_pre.tcl) spreads the buffers of the slew repair on the placement's estimate, and the
 # stage's own repair after global route adds fewer (176 in release 1.2's first routed A-stepping).
+#
+# A last repair follows the stage's own repairs, in ORFS's own pattern of an incremental global
+# route, and adds no spreading:
+# - An output port whose transition is over the flow's repair target (the limit less SLEW_MARGIN)
+#   gets a new buffer next to it. The slew repair does not mend such a net: in rel14 the net of
+#   scan_out[27], whose buffer stood 87 um from the port, with the port's 10 fF load, was 192 ps at
+#   the port after it, and after the ECO stage's threshold swaps of that buffer and the one before
+#   it, sign-off still found the port over 160 ps.
+# - A slew repair, when pins are over the transition limit. In t21 the stage's timing repair, which
+#   comes after its slew repair, left one net of the reset distribution (u_regs.core_in_reset) with
+#   41 loads from x = 22 to 135 um behind a BUFx6f, with 26 pins at 230 to 440 ps, and 31 pins over
+#   the limit in all.
+proc ::cabac_grt_slew_violators {report} {
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set violators [regexp -all -line {\(VIOLATED\)$} [read $stream]]
+  close $stream
+  return $violators
+}
+proc ::cabac_port_slew {port} {
+  set pin [sta::get_port_pin_error pin $port]
+  set vertex [lindex [$pin vertices] 0]
+  set slew 0.0
+  foreach transition {rise fall} {
+    set value [$vertex slew_scenes_string $transition [sta::scenes] max 0 4]
+    if {![string is double -strict $value]} {
+      utl::error FLW 968 "slew '$value' at port [get_full_name $port] is no number"
+    }
+    set slew [expr {max($slew, $value * [sta::unit_scale time] / 1e-12)}]
+  }
+  return $slew
+}
+proc ::cabac_port_buffers {target_ps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inserted 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set slew [::cabac_port_slew $port]
+    if {$slew <= $target_ps} continue
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    # The port's point, 2 um inside the core; legalization finds the nearest free sites.
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port -location [list $x $y] -buffer_name cabac_portbuf
+    utl::info FLW 969 [format "%s: %.1f ps at the port on the global route's parasitics, buffer put at (%.1f, %.1f) um" $name $slew $x $y]
+    incr inserted
+  }
+  return $inserted
+}
 if {[info exists ::env(CABAC_SPREAD_WHERE)] && "grt" in $::env(CABAC_SPREAD_WHERE)} {
   source $::env(CABAC_FLOW_DIR)/spread.tcl
   estimate_parasitics -global_routing
-  ::cabac_spread_densest "after global route's repairs" grt
   set slew_report $::env(REPORTS_DIR)/5_1_grt_post_repair_slew.rpt
-  report_check_types -max_slew -violators > $slew_report
-  set stream [open $slew_report]
-  set violators [regexp -all -line {\(VIOLATED\)$} [read $stream]]
-  close $stream
+  set violators [::cabac_grt_slew_violators $::env(REPORTS_DIR)/5_1_grt_pre_last_repair_slew.rpt]
+  set target [expr {160.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
+  set inserted [::cabac_port_buffers $target]
+  utl::info FLW 967 "after global route's repairs: $violators pins over the transition limit on the global route's parasitics before the last repair; $inserted output ports over $target ps buffered"
+  if {$violators || $inserted} {
+    if {$violators} {
+      repair_design_helper
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last_repair.rpt
+    # Detailed routing follows the database's guides: every net with two pins or more needs some.
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      if {![llength [$net getGuides]]} { incr unrouted }
+    }
+    if {$unrouted} {
+      utl::error FLW 970 "$unrouted nets have no global route guides after the last repair"
+    }
+    estimate_parasitics -global_routing
+    write_guides $::env(RESULTS_DIR)/route.guide
+  }
+  ::cabac_spread_densest "after global route's repairs" grt
+  set violators [::cabac_grt_slew_violators $slew_report]
   utl::info FLW 966 "after global route's repairs: $violators pins over the transition limit on the global route's parasitics ($slew_report)"
 }

@@ -897,12 +897,12 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
    * - t21
-     - 4d6fb8c and the clock-buffer centring of ``flow/cts_post.tcl``
-     - rel14's post-tree work again from its tree snapshot (a copy of its build folder, ``make cts-resume``, 10 threads) with each clock buffer moved to its loads' median when over 10 um away: 256 of 1,601 moved, the farthest 70.2 um; tree stage 65.4% placed, 67.4% expected for B, setup +0.3, hold +14.1 ps; gated nets below the roots with a load over 40 um from the driver 10 (rel14: 35), farthest 47.1 um (78.6); global route unfinished at landing
+     - 4d6fb8c with the tree and global route stages' scripts (``flow/config_back.mk``, ``flow/cts_post.tcl``, ``flow/grt_pre.tcl``, ``flow/grt_post.tcl``) of the commit that records its global route
+     - rel14's post-tree work again from its tree snapshot (a copy of its build folder, ``make cts-resume``, 10 threads) with each clock buffer moved to its loads' median when over 10 um away: 256 of 1,601 moved, the farthest 70.2 um; tree stage 65.4% placed, 67.4% expected for B, setup +0.3, hold +14.1 ps; gated nets below the roots with a load over 40 um from the driver 10 (rel14: 35), farthest 47.1 um (78.6); global route unfinished at landing; next session: ``check-tree-clock-slew`` on its tree PASS (worst 49.1 ps at TT; rel14's tree 163 pins over, 113.2 ps); global route with the grt stage's last repair (14 output ports buffered, 3 buffers on the reset net): no overflow, 0 pins over the transition limit, 65.3% placed, 66.5% expected for B, setup -22.5, hold +14.0 ps; detailed routing started
+     - -22.5 (global route estimate)
      - 
-     - 
-     - 
-     - 
+     - +14.0 (global route estimate)
+     - 0 (global route)
      - 
      - 
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
