@@ -20,6 +20,14 @@
 #   comes after its slew repair, left one net of the reset distribution (u_regs.core_in_reset) with
 #   41 loads from x = 22 to 135 um behind a BUFx6f, with 26 pins at 230 to 440 ps, and 31 pins over
 #   the limit in all.
+# - A net of a gate or a flop (not a buffer, inverter or clock gate) whose half-perimeter is over
+#   40 um and which has a pin over 110 ps gets a buffer after its driver, which then drives that
+#   buffer alone. The slew repair leaves such a net when it is under its target of 128 ps on the
+#   global route's estimate, and neither a threshold swap nor a resize can mend it once routed:
+#   rel14's sign-off found _090220_/A2 at 169.5 ps, on a 75 um net of an AOI21x1 (the largest
+#   AOI21 of the library), where the placement's estimate of the same database gave 125.0 ps.
+set ::cabac_weak_target_ps 110.0
+set ::cabac_weak_length_um 40.0
 proc ::cabac_grt_slew_violators {report} {
   report_check_types -max_slew -violators > $report
   set stream [open $report]
@@ -59,6 +67,57 @@ proc ::cabac_port_buffers {target_ps} {
   }
   return $inserted
 }
+proc ::cabac_weak_driver_buffers {target_ps min_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+  # The worst input pin of each signal net, on the global route's parasitics
+  set worst {}
+  foreach pin [get_pins *] {
+    if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq ""} continue
+    set slew 0.0
+    foreach transition {rise fall} {
+      set value [$vertex slew_scenes_string $transition [sta::scenes] max 0 4]
+      if {[string is double -strict $value]} {
+        set slew [expr {max($slew, $value * $to_ps)}]
+      }
+    }
+    if {$slew <= $target_ps} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $worst $name] || [lindex [dict get $worst $name] 0] < $slew} {
+      dict set worst $name [list $slew $pin]
+    }
+  }
+  set inserted 0
+  dict for {name entry} $worst {
+    lassign $entry slew pin
+    set net [$block findNet $name]
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+    }
+    if {[llength $drivers] != 1} continue
+    set inst [[lindex $drivers 0] getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|HB|TIE|ICG)} [$master getName]]} continue
+    set box [$net getTermBBox]
+    set length [expr {double([$box dx] + [$box dy]) / $dbu}]
+    if {$length < $min_um} continue
+    set ibox [$inst getBBox]
+    set x [expr {([$ibox xMin] + [$ibox xMax]) / 2.0 / $dbu}]
+    set y [expr {([$ibox yMin] + [$ibox yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $pin] -location [list $x $y] -buffer_name cabac_drvbuf
+    utl::info FLW 971 [format "%s (%s, %.0f um): %.1f ps at %s, buffer put after its driver" \
+      [$inst getName] [$master getName] $length $slew [get_full_name $pin]]
+    incr inserted
+  }
+  return $inserted
+}
 if {[info exists ::env(CABAC_SPREAD_WHERE)] && "grt" in $::env(CABAC_SPREAD_WHERE)} {
   source $::env(CABAC_FLOW_DIR)/spread.tcl
   estimate_parasitics -global_routing
@@ -66,8 +125,9 @@ if {[info exists ::env(CABAC_SPREAD_WHERE)] && "grt" in $::env(CABAC_SPREAD_WHER
   set violators [::cabac_grt_slew_violators $::env(REPORTS_DIR)/5_1_grt_pre_last_repair_slew.rpt]
   set target [expr {160.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
   set inserted [::cabac_port_buffers $target]
-  utl::info FLW 967 "after global route's repairs: $violators pins over the transition limit on the global route's parasitics before the last repair; $inserted output ports over $target ps buffered"
-  if {$violators || $inserted} {
+  set weak [::cabac_weak_driver_buffers $::cabac_weak_target_ps $::cabac_weak_length_um]
+  utl::info FLW 967 "after global route's repairs: $violators pins over the transition limit on the global route's parasitics before the last repair; $inserted output ports over $target ps buffered; $weak nets of a gate or flop over $::cabac_weak_length_um um with a pin over $::cabac_weak_target_ps ps buffered after their drivers"
+  if {$violators || $inserted || $weak} {
     if {$violators} {
       repair_design_helper
     }

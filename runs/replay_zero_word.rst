@@ -244,7 +244,9 @@ The tree stage now moves each clock buffer of the tree builder's (apart from a g
 
 The next session checked the centred tree before routing with a new own check (``checks/tree_clock_slew.tcl``, ``make check-tree-clock-slew``, which ``make route`` now runs first): the late slew at every register and SRAM clock pin in the functional mode at TT, on the placement's wire estimate, against the sign-off's 60 ps. On rel14's tree database it fails with 163 of 13,467 pins over the limit, worst 113.2 ps, all in engine 0's second coefficient buffer (the sign-off run of the routed rel14 found 149 pins, worst 120.8 ps, in the same sub-trees); on t21's tree database it passes with none over, worst 49.1 ps. The same check at the slow corner on all clock pins (``checks/clock_slew.tcl`` with ``CHECK_SPEF=estimate``) still puts the trunk buffers' inputs over 80 ps (clkbuf_0_clk_core/A 145.9 ps), which the estimate overstates: on rel14's tree database it gave that pin 171.5 ps, and the routed database 93.6 ps.
 
-t21's global route (``do-5_1_grt`` in the clone, 10 threads, 22 min) had no overflow, 845,616 um of wire, and after ORFS's repairs 65.3% placed and 66.5% expected for B in the densest bin, setup -1.1 ps and hold +14.0 ps on the global route's estimate; but 31 pins were over the transition limit. 26 of them, at 230 to 440 ps, lay on one net of the reset distribution (the fan-out of ``u_regs.core_in_reset``): 41 loads from x = 22 to 135 um behind one BUFx6f, left so after the stage's timing repair, which comes after its slew repair and removed 4 buffers. Five were output ports, among them ``scan_out[27]`` at 192.4 ps, whose buffer stood 87 um from its port. The global route stage now ends with a last repair (``flow/grt_post.tcl``) in ORFS's own pattern of an incremental global route: a new buffer next to each output port over the flow's repair target of 128 ps (the limit less ``SLEW_MARGIN``), and a slew repair when pins are over the limit; it fails if a net is left without guides. A first try moved each output port's buffer to its port before the slew repair instead (74 of 250 buffers moved, up to 116.3 um); the slew repair then put 42 more buffers on the longer nets, and the incremental route after ORFS's repairs failed on congestion (GRT-0116), so that change was dropped. With the last repair, t21's global route (25 min) buffered 14 ports (129 to 192 ps) and the reset net (3 buffers) and ended with 0 pins over the limit, no overflow, 65.3% placed and 66.5% expected, setup -22.5 ps and hold +14.0 ps on the global route's estimate. Its detailed routing started at 06:04 at 14 threads (``make eco`` in the clone).
+t21's global route (``do-5_1_grt`` in the clone, 10 threads, 22 min) had no overflow, 845,616 um of wire, and after ORFS's repairs 65.3% placed and 66.5% expected for B in the densest bin, setup -1.1 ps and hold +14.0 ps on the global route's estimate; but 31 pins were over the transition limit. 26 of them, at 230 to 440 ps, lay on one net of the reset distribution (the fan-out of ``u_regs.core_in_reset``): 41 loads from x = 22 to 135 um behind one BUFx6f, left so after the stage's timing repair, which comes after its slew repair and removed 4 buffers. Five were output ports, among them ``scan_out[27]`` at 192.4 ps, whose buffer stood 87 um from its port. The global route stage now ends with a last repair (``flow/grt_post.tcl``) in ORFS's own pattern of an incremental global route: a new buffer next to each output port over the flow's repair target of 128 ps (the limit less ``SLEW_MARGIN``), and a slew repair when pins are over the limit; it fails if a net is left without guides. A first try moved each output port's buffer to its port before the slew repair instead (74 of 250 buffers moved, up to 116.3 um); the slew repair then put 42 more buffers on the longer nets, and the incremental route after ORFS's repairs failed on congestion (GRT-0116), so that change was dropped. With the last repair, t21's global route (25 min) buffered 14 ports (129 to 192 ps) and the reset net (3 buffers) and ended with 0 pins over the limit, no overflow, 65.3% placed and 66.5% expected, setup -22.5 ps and hold +14.0 ps on the global route's estimate. Its detailed routing started at 06:04 at 14 threads (``make eco`` in the clone). Its guide test, run alone, counts 85,071 nets without guides on t21's tree database and none on its global route database.
+
+The same last repair now also buffers each net of a gate or a flop (not a buffer, inverter or clock gate) with a half-perimeter over 40 um and a pin over 110 ps on the global route's estimate, after its driver. The slew repair leaves such a net when it is under its target of 128 ps, and once routed neither a threshold swap nor a resize can mend it: rel14's sign-off found ``_090220_/A2`` at 169.5 ps, on a 75 um net of an AOI21x1, the largest AOI21 of the library, where the placement's estimate of rel14's global route database gave it 125.0 ps. Run rel15 is the A-stepping of the main checkout with that change: its ``build/`` holds a copy of t21's results up to the tree stage, whose content stamps match the main checkout's files, and ``make grt`` there (10 threads, 23 min) buffered 14 output ports and 45 such nets (among them the enables of 14 clock gates, driven by AO21x1 and AO21x2 gates over 40 to 81 um), and the reset net again, and ended with 0 pins over the transition limit, no overflow, 65.3% placed and 66.6% expected for B in the densest bin, setup -22.4 ps and hold +14.0 ps on the global route's estimate. Its detailed routing was not started in this session, since it would not have ended before the session's time for landing.
 
 The layout of rel14's routed A-stepping after the ECO stage (``eco/6_final.odb``; ``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``; engine 0 green, engine 1 orange, the register file magenta, the SRAMs blue, the notch red). The flops of the clock nets over the limit lie in engine 0's band at the lower left, to the left of and above the history and top-row SRAMs:
 
