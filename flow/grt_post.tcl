@@ -26,6 +26,13 @@
 #   global route's estimate, and neither a threshold swap nor a resize can mend it once routed:
 #   rel14's sign-off found _090220_/A2 at 169.5 ps, on a 75 um net of an AOI21x1 (the largest
 #   AOI21 of the library), where the placement's estimate of the same database gave 125.0 ps.
+# - A setup repair, without buffer removal, when the buffers above leave setup below zero. In t21
+#   the reset net's three new buffers lay on the worst path, from the reset synchronizer to the
+#   enable of a coefficient buffer's clock gate, whose clock arrives early, and setup on the global
+#   route's estimate went from -1.1 ps without the last repair to -22.5 ps with it (rel15, with the
+#   weak drivers' buffers too: -22.4 ps). The stage's own timing repair removed 4 buffers and left
+#   the reset net over the limit, so this one is asked to remove none (-skip_buffer_removal); in
+#   rel15 it still removed 4, and no pin was over the limit after it (FLW-0966).
 set ::cabac_weak_target_ps 110.0
 set ::cabac_weak_length_um 40.0
 proc ::cabac_grt_slew_violators {report} {
@@ -134,6 +141,17 @@ if {[info exists ::env(CABAC_SPREAD_WHERE)] && "grt" in $::env(CABAC_SPREAD_WHER
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last_repair.rpt
+    estimate_parasitics -global_routing
+    set setup_before [sta::worst_slack -max]
+    if {$setup_before < 0} {
+      repair_timing_helper -setup -skip_buffer_removal
+      global_route -start_incremental
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last_setup_repair.rpt
+      estimate_parasitics -global_routing
+      utl::info FLW 972 [format "after the last repair: setup repair from %.1f to %.1f ps on the global route's parasitics" \
+        $setup_before [sta::worst_slack -max]]
+    }
     # Detailed routing follows the database's guides: every net with two pins or more needs some.
     set unrouted 0
     foreach net [[ord::get_db_block] getNets] {

@@ -908,8 +908,8 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
    * - rel15
      - t21's results to the tree stage (stamps equal to this commit's), global route at the commit that records it
-     - A-stepping of the main checkout: global route with the last repair that also buffers 45 long nets of gates and flops with a pin over 110 ps after their drivers (23 min, 10 threads): 14 output ports and the reset net buffered as in t21, 0 pins over the transition limit, no overflow, 65.3% placed, 66.6% expected for B, setup -22.4, hold +14.0 ps; detailed routing not started
-     - -22.4 (global route estimate)
+     - A-stepping of the main checkout: global route with the last repair that also buffers 45 long nets of gates and flops with a pin over 110 ps after their drivers (23 min, 10 threads): 14 output ports and the reset net buffered as in t21, 0 pins over the transition limit, no overflow, 65.3% placed, 66.6% expected for B, setup -22.4, hold +14.0 ps; again with a setup repair at the end of the last repair (26 min): setup +1.9, hold +14.0 ps, 0 pins over the transition limit, no overflow, 66.6% expected for B; detailed routing not started
+     - +1.9 (global route estimate)
      - 
      - +14.0 (global route estimate)
      - 0 (global route)
