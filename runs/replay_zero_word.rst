@@ -240,6 +240,13 @@ Checks on this database (the session's own runs, in the clone):
 
 The run wrote its figures to the clone's copy of ``runs/signoff.csv`` (setup slack 10.5 ps, hold slack 5.9 ps, cell area 12,306.6 um2, 78,834 cells from synthesis, 70,006 timed endpoints, 85.6 mW, 48,744 bench cycles); they are not committed, since ``runs/signoff.csv`` holds the figures of the release of record and this run failed. The A-stepping is therefore not signed off, and no B-stepping was built on it. The clock pins over the limit are the flops of the gated sub-trees of engine 0's second coefficient buffer. In the tree stage's snapshot (``4_1_pre_repair_hold_setup.odb``) their leaf buffers stand at x = 55 to 57 um while their flops lie at x = 7 to 12 um, beside and above the history and top-row SRAMs of engine 0; the farthest flop of a leaf is up to 77 um from its buffer. The tree builder put its branch points on an H-tree drawn over each word's flops, whose box spans those SRAMs, and ORFS's legalization took the buffers to the nearest free sites, on the far side of the macros. The tree stage's clock estimate on M5 did not show these nets as over any limit, and the global route's slew count covers only the transition limit (5 pins, none of them clock pins).
 
+The layout of rel14's routed A-stepping after the ECO stage (``eco/6_final.odb``; ``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``; engine 0 green, engine 1 orange, the register file magenta, the SRAMs blue, the notch red). The flops of the clock nets over the limit lie in engine 0's band at the lower left, to the left of and above the history and top-row SRAMs:
+
+.. image:: img/rel14-route.png
+
+t21 and rel15
+~~~~~~~~~~~~~
+
 The tree stage now moves each clock buffer of the tree builder's (apart from a gated sub-tree's root) to the median of its loads' pins when that lies more than 10 um from it, leaves first, and legalizes again (``CABAC_CLOCK_CENTER_UM``, ``flow/cts_post.tcl``). Trial t21 (the post-tree work again from rel14's tree snapshot, 10 threads, ``make cts-resume``) moved 256 of 1,601 clock buffers, the farthest 70.2 um; its tree stage then ended at 65.4% placed and 67.4% expected for the B-stepping in the densest bin, setup +0.3 ps and hold +14.1 ps on the flow's estimate (rel14: 65.9%, 66.1%, +1.0 ps, +14.0 ps). Measured on the tree stage's database (``4_1_cts.odb``) of each, with a probe script outside the repository that takes the farthest load of each of the 730 gated clock nets from its driver: the nets below a sub-tree's root with a load over 40 um away fell from 35 to 10, over 30 um from 53 to 29, and the farthest from 78.6 to 47.1 um. The ten left are leaves and second-level buffers whose loads lie on both sides of an SRAM (a half-perimeter of 44 to 74 um), which a move cannot shorten; the 64 roots, which stay on their clock gates' outputs, still drive loads up to 72 um away. Its global route was still running at the session's landing time and was not finished.
 
 The next session checked the centred tree before routing with a new own check (``checks/tree_clock_slew.tcl``, ``make check-tree-clock-slew``, which ``make route`` now runs first): the late slew at every register and SRAM clock pin in the functional mode at TT, on the placement's wire estimate, against the sign-off's 60 ps. On rel14's tree database it fails with 163 of 13,467 pins over the limit, worst 113.2 ps, all in engine 0's second coefficient buffer (the sign-off run of the routed rel14 found 149 pins, worst 120.8 ps, in the same sub-trees); on t21's tree database it passes with none over, worst 49.1 ps. The same check at the slow corner on all clock pins (``checks/clock_slew.tcl`` with ``CHECK_SPEF=estimate``) still puts the trunk buffers' inputs over 80 ps (clkbuf_0_clk_core/A 145.9 ps), which the estimate overstates: on rel14's tree database it gave that pin 171.5 ps, and the routed database 93.6 ps.
@@ -248,6 +255,3 @@ t21's global route (``do-5_1_grt`` in the clone, 10 threads, 22 min) had no over
 
 The same last repair now also buffers each net of a gate or a flop (not a buffer, inverter or clock gate) with a half-perimeter over 40 um and a pin over 110 ps on the global route's estimate, after its driver. The slew repair leaves such a net when it is under its target of 128 ps, and once routed neither a threshold swap nor a resize can mend it: rel14's sign-off found ``_090220_/A2`` at 169.5 ps, on a 75 um net of an AOI21x1, the largest AOI21 of the library, where the placement's estimate of rel14's global route database gave it 125.0 ps. Run rel15 is the A-stepping of the main checkout with that change: its ``build/`` holds a copy of t21's results up to the tree stage, whose content stamps match the main checkout's files, and ``make grt`` there (10 threads, 23 min) buffered 14 output ports and 45 such nets (among them the enables of 14 clock gates, driven by AO21x1 and AO21x2 gates over 40 to 81 um), and the reset net again, and ended with 0 pins over the transition limit, no overflow, 65.3% placed and 66.6% expected for B in the densest bin, setup -22.4 ps and hold +14.0 ps on the global route's estimate. The worst path ran from the reset synchronizer through the reset net's three new buffers to the enable of a coefficient buffer's clock gate, whose clock arrives early (found on t21's global route database with the placement's estimate, a probe outside the repository). So the last repair now ends with a setup repair when setup is below zero, asked to remove no buffer (it still removed 4). ``make grt`` again (26 min) took setup from -22.4 ps to +1.9 ps, with hold +14.0 ps, 0 pins over the transition limit, no overflow, and 65.3% placed and 66.6% expected for B. Two comments of ``flow/grt_post.tcl`` were edited while it ran, and its stamp was recorded with the committed file. Its detailed routing was not started in this session, since it would not have ended before the session's time for landing.
 
-The layout of rel14's routed A-stepping after the ECO stage (``eco/6_final.odb``; ``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``; engine 0 green, engine 1 orange, the register file magenta, the SRAMs blue, the notch red). The flops of the clock nets over the limit lie in engine 0's band at the lower left, to the left of and above the history and top-row SRAMs:
-
-.. image:: img/rel14-route.png

@@ -12,7 +12,7 @@ Status
 
 **The RTL, constraints, flow and views at this commit mend five defects that releases 1.0 and 1.1 carry** (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover). `syn_in` takes only the macroblock that comes next, so a copy sent ahead of its turn is dropped, and a drop outside a restart report's window of six headers sets `replay_order` (Interface, Restarts and replay). Every slice carries the `cabac_zero_word`s that ITU-T H.264, 7.4.2.10, calls for, and the size projection reserves their bytes (Engine, Size projection). The `shift` mode times `scan_en` against its 4 ns budget. The abstract obstructs M1 to M7 over the whole L-shaped outline, and the supply pins are new M7 straps that the chip reaches from M8 (Integration notes). On this RTL the sign-off command's function checks pass (run fn-30: bench 16 of 16, mutants, coverage 2,584 of 2,586 lines and 1,172 of 1,177 branches; 1,409,400 macroblocks/s and 1,700,680,272 context-coded bins/s on the workload), and rel13's synthesis gives 78,847 cells at `COEF_BLOCKS` = 2, 3,099 more than release 1.1's 75,748 for the same synthesis settings, which is the zero-word logic and the replay window, and 4.6% over the 75,400 planned (Specification, Throughput). One requirement is missed by the mend itself: a slice that carries k zero words leaves its last byte up to 12 + ceil(3k / 8) cycles after its terminating bin, against 12 cycles (worst 91 cycles, the workload's slices 20 to 26 cycles), because the words follow the slice's trailing bits; it stands in `signoff/pending`, and `check-tail` reports it as a listed miss while it holds every other slice to 12 cycles and each slice with zero words to its own bound.
 
-**No A-stepping of this RTL is signed off yet, and release 1.2 is not made**: release 1.1 is the release of record, with the defects above. The new A-stepping was built from an empty `build/` in a fresh clone at 6d505bf (run rel13): synthesis, placement and, at c24cf73, the tree stage (70 min; setup +1.0 ps and hold +14.0 ps on the flow's estimate, 66.6% in the densest bin, 67.1% predicted for the B-stepping) passed, and global route failed on one gcell of horizontal congestion in engine 0's coefficient-buffer band after its repairs (GRT-0116), so no routed database of this RTL exists; a trial in which each spreading pass keeps its best round passed that route (t18), and `flow/spread.tcl` now does so. The same build at 8ed42c2 (rel13b) passed the tree stage again (65.9% in the densest bin, 66.1% predicted for the B-stepping; setup +1.0 ps, hold +14.0 ps on the flow's estimate) and global route (no overflow; 68.4% placed and 69.6% predicted after the last spreading pass and the 1,048 slew buffers that follow it, setup -4.1 ps), and its detailed routing was down to 577 violations after four iterations (3 h 52 min) when the session's time ran out. rel14 built it again from an empty `build/` at 9492300, whose global route stage has no spreading pass after the route: 68.1% placed and expected for the B-stepping at global route, setup +8.6 ps, hold +13.8 ps on the flow's estimate, 16 min for the stage against rel13b's 40; its detailed routing had the same 40,164 violations after its first iteration at 10 and at 14 threads (50.9 and 34.7 min), and the route stage now takes 14 threads; at 14 threads it was down to 5,580 violations after three iterations (1 h 54 min) when the session's time ran out. Started again from its global route database, the route ended with 0 violations in 3 h 16 min at 14 threads, and after the ECO stage the sign-off run of A (rel14, routed) gave SIGNOFF FAIL: 25 checks passed (timing at both corners with setup +10.5 ps and hold +5.9 ps, the shift mode's timing of `scan_en`, DRC, LVS, the M7 grid and IR among them), and two failed, the clock slew at TT (149 of 13,450 clock pins over 60 ps, worst 120.8 ps, all under the gated sub-trees of engine 0's second coefficient buffer, whose leaf buffers the tree stage had left up to 77 um from their flops) and the transition limit at SS (3 pins, worst 169.5 ps of 160). The tree stage now moves each clock buffer to the median of its loads (`CABAC_CLOCK_CENTER_UM`), which is not yet seen routed (trial t21 unfinished). The B-stepping, its sign-off and the B views are still to come. `make`'s flow is release 1.2's (run record Release 1.2), which differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder, after the tree stage's repair, and before global route, aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair before its last pass and no spreading after global route (`flow/grt_post.tcl` says why), where a last repair buffers each output port over the flow's slew target next to its port, puts a buffer after the driver of each net of a gate or flop over 40 um with a pin over 110 ps, repairs any net left over the transition limit, and repairs setup when those buffers leave it below zero; gated sub-trees of `BUFx4f` with `BUFx6f` roots; scan chains put in leaf order with each `scan_out` port keeping its port buffer; a finer last step for the matching; an SRAM tap search whose looks measure all 17 pins at each trial (aim 45 ps before the mean by its own estimate, the SRAM buffers' input slew on the M5 estimate under 78 ps) and try only taps predicted nearer and pins that changed since their last try; and an ECO stage that swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and scan flops over the transition limit. Release 1.2's earlier builds met the density limit when routed (rel12-1, rel12-2: 63.8% and 64.6% in the densest bin) but not the sign-off command, and its last build (rel12b) passed the tree stage and global route (64.8% placed, 66.1% predicted for the B-stepping) before its detailed routing was stopped unfinished by a session's end, with its build folder not kept. `make eco` builds the A-stepping (rel14: 1 h 58 min from an empty `build/` to the end of global route; rel13b's detailed routing took over 4 h at 10 threads and was not finished), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
+**No A-stepping of this RTL is signed off yet, and release 1.2 is not made**: release 1.1 is the release of record, with the defects above. The new A-stepping was built from an empty `build/` in a fresh clone at 6d505bf (run rel13): synthesis, placement and, at c24cf73, the tree stage (70 min; setup +1.0 ps and hold +14.0 ps on the flow's estimate, 66.6% in the densest bin, 67.1% predicted for the B-stepping) passed, and global route failed on one gcell of horizontal congestion in engine 0's coefficient-buffer band after its repairs (GRT-0116), so no routed database of this RTL exists; a trial in which each spreading pass keeps its best round passed that route (t18), and `flow/spread.tcl` now does so. The same build at 8ed42c2 (rel13b) passed the tree stage again (65.9% in the densest bin, 66.1% predicted for the B-stepping; setup +1.0 ps, hold +14.0 ps on the flow's estimate) and global route (no overflow; 68.4% placed and 69.6% predicted after the last spreading pass and the 1,048 slew buffers that follow it, setup -4.1 ps), and its detailed routing was down to 577 violations after four iterations (3 h 52 min) when the session's time ran out. rel14 built it again from an empty `build/` at 9492300, whose global route stage has no spreading pass after the route: 68.1% placed and expected for the B-stepping at global route, setup +8.6 ps, hold +13.8 ps on the flow's estimate, 16 min for the stage against rel13b's 40; its detailed routing had the same 40,164 violations after its first iteration at 10 and at 14 threads (50.9 and 34.7 min), and the route stage now takes 14 threads; at 14 threads it was down to 5,580 violations after three iterations (1 h 54 min) when the session's time ran out. Started again from its global route database, the route ended with 0 violations in 3 h 16 min at 14 threads, and after the ECO stage the sign-off run of A (rel14, routed) gave SIGNOFF FAIL: 25 checks passed (timing at both corners with setup +10.5 ps and hold +5.9 ps, the shift mode's timing of `scan_en`, DRC, LVS, the M7 grid and IR among them), and two failed, the clock slew at TT (149 of 13,450 clock pins over 60 ps, worst 120.8 ps, all under the gated sub-trees of engine 0's second coefficient buffer, whose leaf buffers the tree stage had left up to 77 um from their flops) and the transition limit at SS (3 pins, worst 169.5 ps of 160). The tree stage now moves each clock buffer to the median of its loads (`CABAC_CLOCK_CENTER_UM`), and `make route` first runs `check-tree-clock-slew`, which fails on rel14's tree (163 register clock pins over 60 ps at TT on the placement's estimate, worst 113.2 ps) and passes on the centred tree of trial t21 (worst 49.1 ps). The global route stage ends with a last repair of the transition misses that rel14's sign-off and t21's global route showed (output ports, long nets of weak gates, and a reset net that ORFS's timing repair left at up to 440 ps) and a setup repair after it; rel15, the main checkout's A-stepping on t21's tree, passed global route with it (0 pins over the transition limit, no overflow, 66.6% predicted for B, setup +1.9 ps and hold +14.0 ps on the estimate) and is not yet routed. T21's own global route (with the port and reset repairs, without the later two) was being routed when this status was written (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, t21 and rel15). The B-stepping, its sign-off and the B views are still to come. `make`'s flow is release 1.2's (run record Release 1.2), which differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder, after the tree stage's repair, and before global route, aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair before its last pass and no spreading after global route (`flow/grt_post.tcl` says why), where a last repair buffers each output port over the flow's slew target next to its port, puts a buffer after the driver of each net of a gate or flop over 40 um with a pin over 110 ps, repairs any net left over the transition limit, and repairs setup when those buffers leave it below zero; gated sub-trees of `BUFx4f` with `BUFx6f` roots; scan chains put in leaf order with each `scan_out` port keeping its port buffer; a finer last step for the matching; an SRAM tap search whose looks measure all 17 pins at each trial (aim 45 ps before the mean by its own estimate, the SRAM buffers' input slew on the M5 estimate under 78 ps) and try only taps predicted nearer and pins that changed since their last try; and an ECO stage that swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and scan flops over the transition limit. Release 1.2's earlier builds met the density limit when routed (rel12-1, rel12-2: 63.8% and 64.6% in the densest bin) but not the sign-off command, and its last build (rel12b) passed the tree stage and global route (64.8% placed, 66.1% predicted for the B-stepping) before its detailed routing was stopped unfinished by a session's end, with its build folder not kept. `make eco` builds the A-stepping (rel14: 1 h 58 min from an empty `build/` to the end of global route; rel13b's detailed routing took over 4 h at 10 threads and was not finished), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
 
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe; an eighth attempt after the release meets the limit up to global route in a trial folder (67.8%, dens-8i) but has not been routed; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
