@@ -31,4 +31,4 @@ PYTHON_EXE ?= python3
 
 density-map:
 	mkdir -p $(dir $(DENSITY_IMAGE))
-	$(PYTHON_EXE) scripts/density_map.py $(FINAL_ODB) $(DENSITY_IMAGE) $(DENSITY_TITLE)
+	$(PYTHON_EXE) scripts/density_map.py $(FINAL_ODB) $(DENSITY_IMAGE) $(if $(DENSITY_TITLE),"$(DENSITY_TITLE)")

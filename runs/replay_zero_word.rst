@@ -253,5 +253,9 @@ The next session checked the centred tree before routing with a new own check (`
 
 t21's global route (``do-5_1_grt`` in the clone, 10 threads, 22 min) had no overflow, 845,616 um of wire, and after ORFS's repairs 65.3% placed and 66.5% expected for B in the densest bin, setup -1.1 ps and hold +14.0 ps on the global route's estimate; but 31 pins were over the transition limit. 26 of them, at 230 to 440 ps, lay on one net of the reset distribution (the fan-out of ``u_regs.core_in_reset``): 41 loads from x = 22 to 135 um behind one BUFx6f, left so after the stage's timing repair, which comes after its slew repair and removed 4 buffers. Five were output ports, among them ``scan_out[27]`` at 192.4 ps, whose buffer stood 87 um from its port. The global route stage now ends with a last repair (``flow/grt_post.tcl``) in ORFS's own pattern of an incremental global route: a new buffer next to each output port over the flow's repair target of 128 ps (the limit less ``SLEW_MARGIN``), and a slew repair when pins are over the limit; it fails if a net is left without guides. A first try moved each output port's buffer to its port before the slew repair instead (74 of 250 buffers moved, up to 116.3 um); the slew repair then put 42 more buffers on the longer nets, and the incremental route after ORFS's repairs failed on congestion (GRT-0116), so that change was dropped. With the last repair, t21's global route (25 min) buffered 14 ports (129 to 192 ps) and the reset net (3 buffers) and ended with 0 pins over the limit, no overflow, 65.3% placed and 66.5% expected, setup -22.5 ps and hold +14.0 ps on the global route's estimate. Its detailed routing started at 06:04 at 14 threads (``make eco`` in the clone). Its guide test, run alone, counts 85,071 nets without guides on t21's tree database and none on its global route database.
 
-The same last repair now also buffers each net of a gate or a flop (not a buffer, inverter or clock gate) with a half-perimeter over 40 um and a pin over 110 ps on the global route's estimate, after its driver. The slew repair leaves such a net when it is under its target of 128 ps, and once routed neither a threshold swap nor a resize can mend it: rel14's sign-off found ``_090220_/A2`` at 169.5 ps, on a 75 um net of an AOI21x1, the largest AOI21 of the library, where the placement's estimate of rel14's global route database gave it 125.0 ps. Run rel15 is the A-stepping of the main checkout with that change: its ``build/`` holds a copy of t21's results up to the tree stage, whose content stamps match the main checkout's files, and ``make grt`` there (10 threads, 23 min) buffered 14 output ports and 45 such nets (among them the enables of 14 clock gates, driven by AO21x1 and AO21x2 gates over 40 to 81 um), and the reset net again, and ended with 0 pins over the transition limit, no overflow, 65.3% placed and 66.6% expected for B in the densest bin, setup -22.4 ps and hold +14.0 ps on the global route's estimate. The worst path ran from the reset synchronizer through the reset net's three new buffers to the enable of a coefficient buffer's clock gate, whose clock arrives early (found on t21's global route database with the placement's estimate, a probe outside the repository). So the last repair now ends with a setup repair when setup is below zero, asked to remove no buffer (it still removed 4). ``make grt`` again (26 min) took setup from -22.4 ps to +1.9 ps, with hold +14.0 ps, 0 pins over the transition limit, no overflow, and 65.3% placed and 66.6% expected for B. Two comments of ``flow/grt_post.tcl`` were edited while it ran, and its stamp was recorded with the committed file. Its detailed routing was not started in this session, since it would not have ended before the session's time for landing.
+The same last repair now also buffers each net of a gate or a flop (not a buffer, inverter or clock gate) with a half-perimeter over 40 um and a pin over 110 ps on the global route's estimate, after its driver. The slew repair leaves such a net when it is under its target of 128 ps, and once routed neither a threshold swap nor a resize can mend it: rel14's sign-off found ``_090220_/A2`` at 169.5 ps, on a 75 um net of an AOI21x1, the largest AOI21 of the library, where the placement's estimate of rel14's global route database gave it 125.0 ps. Run rel15 is the A-stepping of the main checkout with that change: its ``build/`` holds a copy of t21's results up to the tree stage, whose content stamps match the main checkout's files, and ``make grt`` there (10 threads, 23 min) buffered 14 output ports and 45 such nets (among them the enables of 14 clock gates, driven by AO21x1 and AO21x2 gates over 40 to 81 um), and the reset net again, and ended with 0 pins over the transition limit, no overflow, 65.3% placed and 66.6% expected for B in the densest bin, setup -22.4 ps and hold +14.0 ps on the global route's estimate. The worst path ran from the reset synchronizer through the reset net's three new buffers to the enable of a coefficient buffer's clock gate, whose clock arrives early (found on t21's global route database with the placement's estimate, a probe outside the repository). So the last repair now ends with a setup repair when setup is below zero, asked to remove no buffer (it still removed 4). ``make grt`` again (26 min) took setup from -22.4 ps to +1.9 ps, with hold +14.0 ps, 0 pins over the transition limit, no overflow, and 65.3% placed and 66.6% expected for B. Two comments of ``flow/grt_post.tcl`` were edited while it ran, and its stamp was recorded with the committed file. The density of its ``5_1_grt.odb`` (``scripts/density_map.py``: densest bin 65.3% at (90, 130) um, none over 70%):
+
+.. image:: img/rel15-grt-density.png
+
+Its detailed routing was not started in this session, since it would not have ended before the session's time for landing.
 
