@@ -87,7 +87,7 @@ Known weaknesses
 * `synN_ready`'s bound during history reads (Interface, Syntax link) holds while the link offers a word every cycle; with a pausing link a header's decision can fall just before a read run, which was seen on shorter runs and was not counted.
 * Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO, and release 1.1 misses it on both steppings (85.6% A, 87.3% B). Four placement attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, and a fifth at the tree itself 82.7% at best (dens-5a, against 85.2% for tap-3's tree at the same stage): each of the 64 gated clocks of the coefficient buffers keeps an H-tree of 9 BUFx12 whatever the tree builder is given, because each word's 68 flops spread over about 87 um, and only the dummy loads could go. A sixth attempt gathered each gate's flops at placement (dens-6a as placement clusters, where the timing-driven placer stopped with RSZ-2008; dens-6b by word after it): the repair then added 14,691 buffers and the bands reached 99.9% at placement, since the buffers' write data and level selection run by bit across the 16 words. A probe of release 1.1's A database (tree-bins) bounds what the tree and the hold buffers could give: with every tree buffer in the 16 bins a BUFx2 and no dummy load, 8 bins stay over 70% (70.2 to 80.7%), and without the syntax ports' hold buffers in the corner bin, 7 bins of the coefficient buffers' bands (70.2 to 72.8%), whose flops, logic, repair and hold buffers alone fill 65 to 68% of the densest. An eighth attempt after the release, in trial folders, gave the gated sub-trees BUFx4f buffers, dropped the dummy loads and, after the tree, padded every cell off the clock network in bins over 55% by 0.27 of its width before legalizing again: `check-utilization` passes on that database at the tree (65.7%) and at global route (67.8%, no overflow, 12% more wire; dens-8i). It was not routed and is not in release 1.1: taking it means a new A-stepping, its B-stepping and both sign-off runs (about 6 h 30 min), and it leaves 2.2 points where the B-stepping added 1.7; its SRAM clock window, clock slew and sign-off timing are not known yet (run record Closure of the A-stepping, Density). The B-stepping's 2,564 new cells raise the densest bin from 85.6% to 87.3%.
 * Release 1.2's spreading (run record Release 1.2) pads cells and legalizes them again, which moves them only a short way: it evens the dense bands out at about 63 to 66% rather than emptying them, and it stretches nets, so global route's wire length grows (rel12: 798,678 um, 9.3% over tap-3's) and each pass needs a slew repair after it (rel12-1 had none after the last one and missed transition on 187 pins). A pass now keeps its best round (rel12's pass before global route had 64.6% after its second round and kept its fifth, 66.3%; rel13's kept its fifth, 67.4%, and then failed global route). The gated sub-trees' `BUFx4f` roots were too weak for the widest coefficient-buffer words (87.2 ps on rel12-1); the tree stage now gives the roots `BUFx6f` (54.2 to 71.1 ps on the placement estimate in trial t15), not yet seen routed. The tap search's estimate of the SRAM clock pins missed extraction by -0.8 to +10.5 ps on rel12-1 (mean +4.5 ps) and by -9.4 to +7.1 ps on tap-3, as wide as the window's half; the search now aims 5 ps short of the window's middle for that mean, which one routed sample gives; the ECO stage can bring back a pin up to about 4 ps late, and has no step for a pin too early (rel12-1: 59.5 ps, 0.5 ps inside). The search's own wire estimate reads the SRAM buffers' input slew 11 to 30 ps low where a tap net runs long, so its slew guard reads the M5 estimate instead, whose limit (78 ps) rests on one routed sample (rel12-1: 82.0 ps there, 76.3 ps extracted); a look tries only the taps that the search predicts nearer and skips a pin that an earlier look left unchanged (rel13's first look: 54 trials in about 30 minutes at 10 threads, where the look before that change had taken an hour for nine pins), but no tap within reach brings engine 0's context-bank and top-row SRAM pins nearer than 34.8 to 36.9 ps before the mean by the search's estimate in rel13, under the window's 40 ps, which leaves them to extraction's offset and the ECO stage's swaps. The spreading pass before global route kept its fifth round in rel13 (67.4%, where its fourth had 65.5%), and global route then failed on one gcell of that band (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover). The tree stage's `repair_design` crashed OpenROAD (signal 11) in a12-3 and runs before global route instead.
-* The A-stepping of the mended RTL takes longer to build than a working session allows: rel14 reached the end of global route in 1 h 58 min from an empty `build/`, and its detailed routing, at the 14 threads that the route stage now takes, took 3 h 16 min to 0 violations when started again from that database in the next session, and the final and ECO stages 29 min more, about 5 h 45 min from an empty `build/` to a routed A-stepping. A route cannot be resumed from a saved database without repeating the iterations that reroute every region (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel14), so the A-stepping, and the B-stepping built on it, depend on `build/` being kept between sessions.
+* The A-stepping of the mended RTL takes longer to build than a working session allows: rel14 reached the end of global route in 1 h 58 min from an empty `build/`, and its detailed routing, at the 14 threads that the route stage now takes, took 3 h 16 min to 0 violations when started again from that database in the next session, and the final and ECO stages 29 min more, about 5 h 45 min from an empty `build/` to a routed A-stepping. A route cannot be resumed from a saved database without repeating the iterations that reroute every region (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel14), so the A-stepping, and the B-stepping built on it, depend on `build/` being kept between sessions. On the machine of t21's route its iterations took longer than rel14's (45, 55, 42 and 31 min for the first four, against 27, 39, 38 and 26 min), with about as many violations (39,390 after the first).
 * Release 1.1's `make release` ran on stages that `make signoff` had built from an empty `build/` at a989e45 (run rel11, stopped after its `eco-b` step and finished by the same make targets); bf58c14 changes none of their inputs, and its stamps kept them. No single `make release` at bf58c14 has run from an empty `build/` (run record Release 1.1).
 * Small margins in release 1.1: B's worst signal transition is 109.3 ps against 110 ps, A's 159.1 ps against 160 ps, and A's nearest SRAM clock pin is 0.9 ps inside its window (B's 3.0 ps). The routed SRAM offsets stray from the tap search's estimate by up to 8 ps (run record Closure of the A-stepping, SRAM clock arrival). `check-sram-clock` as released named the first pin whenever all 17 were inside, so release 1.1's run printed 44.2 ps for B, whose least margin is 57.0 ps (3.0 ps inside); the check now names the pin with the least margin (Own checks).
 * With A's clock wires, B's extraction puts more capacitance on the clock nets (up to 4.6 fF more on the roots of the coefficient buffers' gated clocks), and B's mean `clk_core` arrival at the registers is 9.0 ps later than A's at SS. The cause, most likely the new signal wires beside the held clock wires, was not traced (Integration notes, Clocks).
