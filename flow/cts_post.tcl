@@ -136,41 +136,6 @@ if {[info exists ::env(CABAC_CLOCK_CENTER_UM)] && $::env(CABAC_CLOCK_CENTER_UM) 
   ::cabac_center_clock_buffers $::env(CABAC_CLOCK_CENTER_UM)
 }
 
-# --- A driver beside each clock port ----------------------------------------------------------
-# The tree's root buffer stands among its loads, in the middle of the core, and the port drove the
-# wire to it through the boundary's driving cell (a BUFx4): rel14's routed A-stepping read 93.6 ps
-# at SS at clkbuf_0_clk_core/A, over the clock-slew check's 80 ps, and the tree stage's estimate of
-# rel15 145.9 ps (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover). The
-# matching below gave only the earlier tree (clk_ctrl) a BUFx12f at its port for that wire. So each
-# clock port gets a BUFx12f beside it, which drives the wire to the root, before the SRAM tap search
-# and the matching measure the trees.
-proc ::cabac_clock_port_driver {port_name} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm $port_name]
-  if {$port eq "NULL"} { utl::error FLW 992 "no clock port $port_name" }
-  set port_net [$port getNet]
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-  set net [odb::dbNet_create $block cabac_${port_name}_port_net]
-  $net setSigType CLOCK
-  set loads [$port_net getITerms]
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-  }
-  set buffer [odb::dbInst_create $block $master cabac_${port_name}_port_driver]
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  set box [[lindex [$port getBPins] 0] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 991 "clock port $port_name: a BUFx12f beside the port now drives its [llength $loads] load(s) ([join [lmap load $loads {[$load getInst] getName}] {, }])"
-}
-foreach port {clk_core clk_ctrl} {
-  ::cabac_clock_port_driver $port
-}
-detailed_placement
-check_placement -verbose
-
 # ORFS has dropped SDC_FILE by now, so the constraints come from our own variable. With
 # ::clock_tree_built set, the SDC propagates the clocks and counts the port budgets from the
 # registers' mean arrival (at_mean_arrival).
