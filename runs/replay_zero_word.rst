@@ -259,3 +259,18 @@ The same last repair now also buffers each net of a gate or a flop (not a buffer
 
 Its detailed routing was not started in this session, since it would not have ended before the session's time for landing.
 
+t21's detailed routing (14 threads) left 39,390, 6,427, 4,942, 227, 8, 5 and 5 violations after its first seven iterations (45.2, 55.3, 42.5, 30.9, 10.4, 9.8 and 9.6 min, 37.0 GB at its peak), and was in its eighth when the session ended, so it has no routed database. The build folders of t21 and rel15 were not kept into the next session, which had to start the A-stepping again from an empty ``build/`` (rel16).
+
+
+rel16 and t22
+~~~~~~~~~~~~~
+
+The next session found neither build folder, so ``make grt`` began again from an empty ``build/`` (rel16, 10 threads, at 42cdc2d with one change in the tree stage). Synthesis, the floorplan and placement took 46 min on this machine (rel14's: 32 min). The change gave each clock port a ``BUFx12f`` beside it to drive the wire to its tree's roots, for the trunk's input, which rel14's routed database read at 93.6 ps at SS against ``check-clock-slew``'s 80 ps. Measured on the tree builder's snapshot (``4_1_pre_repair_hold_setup.odb``) at SS on the M5 clock estimate, with a probe script outside the repository, the driver took the input slew of the two ``clk_core`` roots (``clkbuf_0_clk_core``, ``clkbuf_regs_0_clk_core``) from 119.0 and 116.5 ps to 77.8 and 71.1 ps and moved their outputs' arrival by -0.2 and -2.8 ps and the register mean by -2.7 ps.
+
+rel16's tree stage took 3 h 3 min, most of it in the SRAM tap search's four looks (122, 85 and 23 trials, the last look keeping no change): its pins went from 17.4 ps early to 24.4 ps late of the target in the first look to 11.2 ps early to 15.4 ps late, 28.0 to 54.6 ps before the register mean at SS by the search's estimate. The repair after the matching then inserted 2,491 hold buffers (worst hold before it -89.5 ps, at ``u_engine0.u_syn_in.buffer_word[1][3]``'s scan input), the densest bin reached 89.5% placed, and the stage ended at 68.7% placed and 71.6% expected for the B-stepping, setup +0.2 ps and hold +14.0 ps. ``check-tree-clock-slew`` passed on its tree (worst 49.1 ps at TT, 0 of 13,467 pins over 60 ps). ``checks/clock_slew.tcl`` on the placement estimate (``CHECK_SPEF=estimate``) put ``clkbuf_0_clk_core/A`` at 122.4 ps at SS (rel15: 145.9 ps). Its global route needed 11 extra iterations to clear overflow and laid 1,041,122 um of wire, after a spreading pass that left setup at -510.4 ps; ORFS's repairs left 112 pins over the transition limit before the last repair, which buffered 19 output ports and 92 long nets, and whose setup repair went from -39.9 to -8.6 ps; the stage (1 h 4 min) ended with 1 pin over the transition limit, 69.7% placed and 70.8% expected for the B-stepping, so rel16 was not routed. Its density (``scripts/density_map.py`` on ``5_1_grt.odb``: densest bin 69.7% at (80, 120) um):
+
+.. image:: img/rel16-grt-density.png
+
+Trial t22 ran the post-tree work again without the port drivers (``make cts-resume`` at 42cdc2d, 4 threads) from a copy of rel16's results up to the tree builder's snapshot. Its figures equal t21's line for line (256 of 1,601 clock buffers moved; 65.4% placed and 67.4% expected; setup +0.3 ps, hold +14.1 ps; global route 845,616 um), so the thread count does not change them. Its repair after the matching inserted 1,099 hold buffers (worst hold before it -72.0 ps at the same scan input), and its densest bin after that repair was 67.6%. Its tap search took three looks and left the pins 12.2 ps early to 11.8 ps late of the target, 31.3 to 48.8 ps before the register mean (rel13: 34.8 to 49.2 ps, which rel14 routed and swapped to 41.7 to 58.2 ps). The port drivers were taken out again (d2e824f): they doubled the hold buffers and cost 4.2 points of the density kept for the B-stepping, by a cause in the hold paths that was not traced. The trunk's input stays as in rel14 and rel15 until a routed database shows it.
+
+t22's global route (``make grt`` in its folder at 42cdc2d, whose flow equals that of the commit that takes the drivers out, 4 threads, 28 min) equals rel15's figure for figure: 31 pins over the transition limit after ORFS's repairs, 14 output ports and 45 long nets buffered by the last repair, setup from -22.4 to +1.9 ps, hold +14.0 ps, 0 pins over the transition limit, no overflow, 65.3% placed and 66.6% expected for the B-stepping. Its stamps are current for that commit. Its detailed routing was not started, since it would not have ended before the session's time for landing.

@@ -898,7 +898,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
    * - t21
      - 4d6fb8c with the tree and global route stages' scripts (``flow/config_back.mk``, ``flow/cts_post.tcl``, ``flow/grt_pre.tcl``, ``flow/grt_post.tcl``) of the commit that records its global route
-     - rel14's post-tree work again from its tree snapshot (a copy of its build folder, ``make cts-resume``, 10 threads) with each clock buffer moved to its loads' median when over 10 um away: 256 of 1,601 moved, the farthest 70.2 um; tree stage 65.4% placed, 67.4% expected for B, setup +0.3, hold +14.1 ps; gated nets below the roots with a load over 40 um from the driver 10 (rel14: 35), farthest 47.1 um (78.6); global route unfinished at landing; next session: ``check-tree-clock-slew`` on its tree PASS (worst 49.1 ps at TT; rel14's tree 163 pins over, 113.2 ps); global route with the grt stage's last repair (14 output ports buffered, 3 buffers on the reset net): no overflow, 0 pins over the transition limit, 65.3% placed, 66.5% expected for B, setup -22.5, hold +14.0 ps; detailed routing started
+     - rel14's post-tree work again from its tree snapshot (a copy of its build folder, ``make cts-resume``, 10 threads) with each clock buffer moved to its loads' median when over 10 um away: 256 of 1,601 moved, the farthest 70.2 um; tree stage 65.4% placed, 67.4% expected for B, setup +0.3, hold +14.1 ps; gated nets below the roots with a load over 40 um from the driver 10 (rel14: 35), farthest 47.1 um (78.6); global route unfinished at landing; next session: ``check-tree-clock-slew`` on its tree PASS (worst 49.1 ps at TT; rel14's tree 163 pins over, 113.2 ps); global route with the grt stage's last repair (14 output ports buffered, 3 buffers on the reset net): no overflow, 0 pins over the transition limit, 65.3% placed, 66.5% expected for B, setup -22.5, hold +14.0 ps; detailed routing (14 threads) at 5 violations after seven iterations (3 h 24 min of iterations) when the session ended; no routed database, build folder not kept
      - -22.5 (global route estimate)
      - 
      - +14.0 (global route estimate)
@@ -908,7 +908,27 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
    * - rel15
      - t21's results to the tree stage (stamps equal to this commit's), global route at the commit that records it
-     - A-stepping of the main checkout: global route with the last repair that also buffers 45 long nets of gates and flops with a pin over 110 ps after their drivers (23 min, 10 threads): 14 output ports and the reset net buffered as in t21, 0 pins over the transition limit, no overflow, 65.3% placed, 66.6% expected for B, setup -22.4, hold +14.0 ps; again with a setup repair at the end of the last repair (26 min): setup +1.9, hold +14.0 ps, 0 pins over the transition limit, no overflow, 66.6% expected for B; detailed routing not started
+     - A-stepping of the main checkout: global route with the last repair that also buffers 45 long nets of gates and flops with a pin over 110 ps after their drivers (23 min, 10 threads): 14 output ports and the reset net buffered as in t21, 0 pins over the transition limit, no overflow, 65.3% placed, 66.6% expected for B, setup -22.4, hold +14.0 ps; again with a setup repair at the end of the last repair (26 min): setup +1.9, hold +14.0 ps, 0 pins over the transition limit, no overflow, 66.6% expected for B; detailed routing not started; build folder not kept
+     - +1.9 (global route estimate)
+     - 
+     - +14.0 (global route estimate)
+     - 0 (global route)
+     - 
+     - 
+     - Replay filter, cabac_zero_word, scan_en and the abstract's cover
+   * - rel16
+     - 2b5c9cd (clock-port drivers in the tree stage), from an empty ``build/``
+     - A-stepping from an empty ``build/`` (10 threads): synthesis to placement 46 min; tree stage 3 h 3 min (SRAM tap search four looks, pins 28.0 to 54.6 ps before the register mean by its estimate; 2,491 hold buffers after the matching; 68.7% placed, 71.6% expected for B; setup +0.2, hold +14.0 ps; ``check-tree-clock-slew`` PASS, 49.1 ps); global route 1 h 4 min: 1,041,122 um, 1 pin over the transition limit, 69.7% placed, 70.8% expected for B, setup -8.6 ps; not routed; drivers taken out in d2e824f
+     - -8.6 (global route estimate)
+     - 
+     - +13.5 (global route estimate)
+     - 0 (global route)
+     - 
+     - 
+     - Replay filter, cabac_zero_word, scan_en and the abstract's cover
+   * - t22
+     - 42cdc2d (flow equal to d2e824f's)
+     - rel16's results to the tree builder's snapshot, post-tree work again without the clock-port drivers (``make cts-resume``, 4 threads): figures equal to t21's (1,099 hold buffers after the matching; SRAM pins 31.3 to 48.8 ps before the register mean by the search's estimate; 65.4% placed, 67.4% expected for B; setup +0.3, hold +14.1 ps); global route (28 min) equal to rel15's: 0 pins over the transition limit, no overflow, 66.6% expected for B, setup +1.9, hold +14.0 ps; detailed routing not started
      - +1.9 (global route estimate)
      - 
      - +14.0 (global route estimate)

@@ -10,9 +10,17 @@ Engine 0's cells are green, engine 1's orange, the register file's magenta, the 
 Status
 ------
 
-**The RTL, constraints, flow and views at this commit mend five defects that releases 1.0 and 1.1 carry** (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover). `syn_in` takes only the macroblock that comes next, so a copy sent ahead of its turn is dropped, and a drop outside a restart report's window of six headers sets `replay_order` (Interface, Restarts and replay). Every slice carries the `cabac_zero_word`s that ITU-T H.264, 7.4.2.10, calls for, and the size projection reserves their bytes (Engine, Size projection). The `shift` mode times `scan_en` against its 4 ns budget. The abstract obstructs M1 to M7 over the whole L-shaped outline, and the supply pins are new M7 straps that the chip reaches from M8 (Integration notes). On this RTL the sign-off command's function checks pass (run fn-30: bench 16 of 16, mutants, coverage 2,584 of 2,586 lines and 1,172 of 1,177 branches; 1,409,400 macroblocks/s and 1,700,680,272 context-coded bins/s on the workload), and rel13's synthesis gives 78,847 cells at `COEF_BLOCKS` = 2, 3,099 more than release 1.1's 75,748 for the same synthesis settings, which is the zero-word logic and the replay window, and 4.6% over the 75,400 planned (Specification, Throughput). One requirement is missed by the mend itself: a slice that carries k zero words leaves its last byte up to 12 + ceil(3k / 8) cycles after its terminating bin, against 12 cycles (worst 91 cycles, the workload's slices 20 to 26 cycles), because the words follow the slice's trailing bits; it stands in `signoff/pending`, and `check-tail` reports it as a listed miss while it holds every other slice to 12 cycles and each slice with zero words to its own bound.
+**The release of record is release 1.1, at bf58c14**, the last layout that is finished and signed off (below). It carries five defects that the RTL, constraints, flow and views at this commit mend (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover):
 
-**No A-stepping of this RTL is signed off yet, and release 1.2 is not made**: release 1.1 is the release of record, with the defects above. The new A-stepping was built from an empty `build/` in a fresh clone at 6d505bf (run rel13): synthesis, placement and, at c24cf73, the tree stage (70 min; setup +1.0 ps and hold +14.0 ps on the flow's estimate, 66.6% in the densest bin, 67.1% predicted for the B-stepping) passed, and global route failed on one gcell of horizontal congestion in engine 0's coefficient-buffer band after its repairs (GRT-0116), so no routed database of this RTL exists; a trial in which each spreading pass keeps its best round passed that route (t18), and `flow/spread.tcl` now does so. The same build at 8ed42c2 (rel13b) passed the tree stage again (65.9% in the densest bin, 66.1% predicted for the B-stepping; setup +1.0 ps, hold +14.0 ps on the flow's estimate) and global route (no overflow; 68.4% placed and 69.6% predicted after the last spreading pass and the 1,048 slew buffers that follow it, setup -4.1 ps), and its detailed routing was down to 577 violations after four iterations (3 h 52 min) when the session's time ran out. rel14 built it again from an empty `build/` at 9492300, whose global route stage has no spreading pass after the route: 68.1% placed and expected for the B-stepping at global route, setup +8.6 ps, hold +13.8 ps on the flow's estimate, 16 min for the stage against rel13b's 40; its detailed routing had the same 40,164 violations after its first iteration at 10 and at 14 threads (50.9 and 34.7 min), and the route stage now takes 14 threads; at 14 threads it was down to 5,580 violations after three iterations (1 h 54 min) when the session's time ran out. Started again from its global route database, the route ended with 0 violations in 3 h 16 min at 14 threads, and after the ECO stage the sign-off run of A (rel14, routed) gave SIGNOFF FAIL: 25 checks passed (timing at both corners with setup +10.5 ps and hold +5.9 ps, the shift mode's timing of `scan_en`, DRC, LVS, the M7 grid and IR among them), and two failed, the clock slew at TT (149 of 13,450 clock pins over 60 ps, worst 120.8 ps, all under the gated sub-trees of engine 0's second coefficient buffer, whose leaf buffers the tree stage had left up to 77 um from their flops) and the transition limit at SS (3 pins, worst 169.5 ps of 160). The tree stage now moves each clock buffer to the median of its loads (`CABAC_CLOCK_CENTER_UM`), and `make route` first runs `check-tree-clock-slew`, which fails on rel14's tree (163 register clock pins over 60 ps at TT on the placement's estimate, worst 113.2 ps) and passes on the centred tree of trial t21 (worst 49.1 ps). The global route stage ends with a last repair of the transition misses that rel14's sign-off and t21's global route showed (output ports, long nets of weak gates, and a reset net that ORFS's timing repair left at up to 440 ps) and a setup repair after it; rel15, the main checkout's A-stepping on t21's tree, passed global route with it (0 pins over the transition limit, no overflow, 66.6% predicted for B, setup +1.9 ps and hold +14.0 ps on the estimate) and is not yet routed. T21's own global route (with the port and reset repairs, without the later two) was being routed when this status was written (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, t21 and rel15). The B-stepping, its sign-off and the B views are still to come. `make`'s flow is release 1.2's (run record Release 1.2), which differs from release 1.1's from placement on: placement at `PLACE_DENSITY` 0.55; a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes again, after the tree builder, after the tree stage's repair, and before global route, aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with slew repair before its last pass and no spreading after global route (`flow/grt_post.tcl` says why), where a last repair buffers each output port over the flow's slew target next to its port, puts a buffer after the driver of each net of a gate or flop over 40 um with a pin over 110 ps, repairs any net left over the transition limit, and repairs setup when those buffers leave it below zero; gated sub-trees of `BUFx4f` with `BUFx6f` roots; scan chains put in leaf order with each `scan_out` port keeping its port buffer; a finer last step for the matching; an SRAM tap search whose looks measure all 17 pins at each trial (aim 45 ps before the mean by its own estimate, the SRAM buffers' input slew on the M5 estimate under 78 ps) and try only taps predicted nearer and pins that changed since their last try; and an ECO stage that swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and scan flops over the transition limit. Release 1.2's earlier builds met the density limit when routed (rel12-1, rel12-2: 63.8% and 64.6% in the densest bin) but not the sign-off command, and its last build (rel12b) passed the tree stage and global route (64.8% placed, 66.1% predicted for the B-stepping) before its detailed routing was stopped unfinished by a session's end, with its build folder not kept. `make eco` builds the A-stepping (rel14: 1 h 58 min from an empty `build/` to the end of global route; rel13b's detailed routing took over 4 h at 10 threads and was not finished), `make eco-b` the B-stepping (about 2 h) and `make signoff` signs both off. Releases 1.0 and 1.1 stand as below, each rebuilt from its commit.
+* Pictures over H.264's bin bound carried no `cabac_zero_word` (ITU-T H.264, 7.4.2.10); the size projection now reserves the words and the packer appends them (Engine, Size projection).
+* `syn_in` coded a macroblock of the open slice sent ahead of its turn in place of the expected one; it now keeps only the expected address.
+* A dropped macroblock outside a restart report's window never set `replay_order`; a drop now sets it unless it falls within the six header decisions after the latest report (Interface, Restarts and replay).
+* The `scan_en` transition was timed in no sign-off mode; the `shift` mode now times it against its 4 ns budget.
+* The abstract left M1 to M7 over the block open to chip routing; it now obstructs them over the whole L-shaped outline, with the supply pins on new M7 straps that the chip reaches from M8 (Integration notes).
+
+On this RTL the sign-off command's function checks pass (run fn-30: bench 16 of 16, mutants, coverage 2,584 of 2,586 lines and 1,172 of 1,177 branches; 1,409,400 macroblocks/s and 1,700,680,272 context-coded bins/s on the workload), and synthesis gives 78,847 cells at `COEF_BLOCKS` = 2 (run rel13), 4.6% over the 75,400 planned (Specification, Throughput), where release 1.1's gave 75,748. One requirement is missed by the mend itself: a slice that carries k zero words leaves its last byte up to 12 + ceil(3k / 8) cycles after its terminating bin, against 12 cycles, because the words follow the slice's trailing bits; it stands in `signoff/pending`, and `check-tail` reports it as a listed miss.
+
+**No layout of this RTL is signed off, and no release of it is made.** rel14, its first routed A-stepping (at 4d6fb8c), failed the sign-off command on the clock slew at TT (149 of 13,450 clock pins over 60 ps, worst 120.8 ps) and the transition limit at SS (3 pins, worst 169.5 ps), and `check-clock-slew` failed on it (the clock trunk's input at 93.6 ps of 80). The flow now mends the clock slew at TT and the transition misses at their causes (Flow), and no routed database shows it yet; the trunk's input is left open until one does, since clock-port drivers tried in the tree stage doubled its hold buffers (rel16). The last build went from an empty `build/` to global route (rel16, with clock-port drivers that d2e824f took out again), and trial t22 ran its post-tree work and global route again with this commit's flow: that global route database has 0 pins over the transition limit, no overflow, 66.6% expected in the densest bin for the B-stepping and setup +1.9 ps on the estimate, the same figures as rel15's, and no detailed routing of it was started (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel16 and t22). No B-stepping of this RTL, no sign-off of one, no ECO record and no views of either stepping exist yet.
 
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe; an eighth attempt after the release meets the limit up to global route in a trial folder (67.8%, dens-8i) but has not been routed; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
@@ -55,6 +63,20 @@ What release 1.1 closes, against release 1.0 (run record Closure of the A-steppi
 
 Run names are those of the run table (Runs); the run records beside it give the report lines. Every figure in both columns is from release 1.1's `make release` at bf58c14 (its sign-off runs, our own checks and the ECO audit; run record Release 1.1). The bench figures come from the sign-off command's workload run. The layout picture is eco-b-15's, whose database release 1.1's B-stepping equals. The ECO record of the B-stepping is written by `scripts/eco_record.py` from both databases and both sign-off runs of release 1.1 (ECO record of the B-stepping).
 
+Flow
+----
+
+`make eco` builds the A-stepping with OpenROAD-flow-scripts and our own hooks (`flow/`), `make eco-b` the B-stepping by a timing ECO on A's routed database (`eco/`), and `make signoff` signs both off. Release 1.1's flow differs from this one from placement on; this one (run records Release 1.2 and Replay filter, cabac_zero_word, scan_en and the abstract's cover) has:
+
+* placement at `PLACE_DENSITY` 0.55, and scan chains put in leaf order, each `scan_out` port keeping its port buffer;
+* gated sub-trees of `BUFx4f` with `BUFx6f` roots; after the tree builder, each clock buffer but a gated sub-tree's root moved to the median of its loads' pins when that lies more than 10 um away (`CABAC_CLOCK_CENTER_UM`); a finer last step for the matching of the two trees; and an SRAM tap search that aims each SRAM clock pin 45 ps before the register mean by its own estimate, with the SRAM buffers' input slew on the M5 estimate under 78 ps;
+* a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes them again, after the tree builder, after the tree stage's repair and before global route, aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with a slew repair before its last pass;
+* `check-tree-clock-slew` before detailed routing (`make route` stops on a failure);
+* at the end of the global route stage, a last repair (`flow/grt_post.tcl`) that buffers each output port over the flow's slew target next to its port, puts a buffer after the driver of each net of a gate or flop over 40 um with a pin over 110 ps, repairs any net left over the transition limit, and repairs setup when those buffers leave it below zero;
+* detailed routing at 14 threads, and an ECO stage on the routed database (`flow/eco.tcl`) that swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and the drivers of the last transition and setup misses, by threshold swaps alone (no cell moved, no wire changed).
+
+Build times at the pinned thread counts (10 threads to global route, 14 for detailed routing): rel14 took 1 h 58 min from an empty `build/` to the end of global route, 3 h 16 min of detailed routing and 29 min for the final and ECO stages; release 1.1's B-stepping took 1 h 55 min, and its sign-off runs, own checks and ECO audit 1 h 26 min. A route cannot be resumed from a saved database (Known weaknesses).
+
 Our own checks
 --------------
 
@@ -85,9 +107,10 @@ Known weaknesses
 * The replay window of six header decisions has no margin at the Interface's lateness bound: the `syn_in` unit bench reaches the sixth decision with a legal drop on 69 of 100 seeds, and a stray that arrives within six decisions of a report is dropped without `replay_order`. The top-level bench's pipeline takes each report at once, so only the unit bench sends the two late headers that the bound allows, and no stray of the top-level cases is an early copy of a picture's first macroblock. Its `IRQ_STATUS.errorN` check was seen to fail only when the bit is never set.
 * No independent decoder has read the zero-word slices: `make decode-check` needs ffmpeg, which this machine does not have, so the check was not run on this commit. The packer gives no zero words to a unit of 2,048 bytes or more and clamps the zero-word limit at 4,095 bytes, which no legal slice reaches; those branches are the coverage check's only misses. The projector's count W (28 bits, signed) cannot wrap because the budget bounds it after every verdict and one macroblock adds a few tens of thousands at most; that was argued, not run at its ends.
 * `synN_ready`'s bound during history reads (Interface, Syntax link) holds while the link offers a word every cycle; with a pausing link a header's decision can fall just before a read run, which was seen on shorter runs and was not counted.
-* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO, and release 1.1 misses it on both steppings (85.6% A, 87.3% B). Four placement attempts (fewer hold buffers, a lower placement density, partial blockages round the macros, padded flops) left the densest bin at 83.5 to 86.5% after the tree, and a fifth at the tree itself 82.7% at best (dens-5a, against 85.2% for tap-3's tree at the same stage): each of the 64 gated clocks of the coefficient buffers keeps an H-tree of 9 BUFx12 whatever the tree builder is given, because each word's 68 flops spread over about 87 um, and only the dummy loads could go. A sixth attempt gathered each gate's flops at placement (dens-6a as placement clusters, where the timing-driven placer stopped with RSZ-2008; dens-6b by word after it): the repair then added 14,691 buffers and the bands reached 99.9% at placement, since the buffers' write data and level selection run by bit across the 16 words. A probe of release 1.1's A database (tree-bins) bounds what the tree and the hold buffers could give: with every tree buffer in the 16 bins a BUFx2 and no dummy load, 8 bins stay over 70% (70.2 to 80.7%), and without the syntax ports' hold buffers in the corner bin, 7 bins of the coefficient buffers' bands (70.2 to 72.8%), whose flops, logic, repair and hold buffers alone fill 65 to 68% of the densest. An eighth attempt after the release, in trial folders, gave the gated sub-trees BUFx4f buffers, dropped the dummy loads and, after the tree, padded every cell off the clock network in bins over 55% by 0.27 of its width before legalizing again: `check-utilization` passes on that database at the tree (65.7%) and at global route (67.8%, no overflow, 12% more wire; dens-8i). It was not routed and is not in release 1.1: taking it means a new A-stepping, its B-stepping and both sign-off runs (about 6 h 30 min), and it leaves 2.2 points where the B-stepping added 1.7; its SRAM clock window, clock slew and sign-off timing are not known yet (run record Closure of the A-stepping, Density). The B-stepping's 2,564 new cells raise the densest bin from 85.6% to 87.3%.
-* Release 1.2's spreading (run record Release 1.2) pads cells and legalizes them again, which moves them only a short way: it evens the dense bands out at about 63 to 66% rather than emptying them, and it stretches nets, so global route's wire length grows (rel12: 798,678 um, 9.3% over tap-3's) and each pass needs a slew repair after it (rel12-1 had none after the last one and missed transition on 187 pins). A pass now keeps its best round (rel12's pass before global route had 64.6% after its second round and kept its fifth, 66.3%; rel13's kept its fifth, 67.4%, and then failed global route). The gated sub-trees' `BUFx4f` roots were too weak for the widest coefficient-buffer words (87.2 ps on rel12-1); the tree stage now gives the roots `BUFx6f` (54.2 to 71.1 ps on the placement estimate in trial t15), not yet seen routed. The tap search's estimate of the SRAM clock pins missed extraction by -0.8 to +10.5 ps on rel12-1 (mean +4.5 ps) and by -9.4 to +7.1 ps on tap-3, as wide as the window's half; the search now aims 5 ps short of the window's middle for that mean, which one routed sample gives; the ECO stage can bring back a pin up to about 4 ps late, and has no step for a pin too early (rel12-1: 59.5 ps, 0.5 ps inside). The search's own wire estimate reads the SRAM buffers' input slew 11 to 30 ps low where a tap net runs long, so its slew guard reads the M5 estimate instead, whose limit (78 ps) rests on one routed sample (rel12-1: 82.0 ps there, 76.3 ps extracted); a look tries only the taps that the search predicts nearer and skips a pin that an earlier look left unchanged (rel13's first look: 54 trials in about 30 minutes at 10 threads, where the look before that change had taken an hour for nine pins), but no tap within reach brings engine 0's context-bank and top-row SRAM pins nearer than 34.8 to 36.9 ps before the mean by the search's estimate in rel13, under the window's 40 ps, which leaves them to extraction's offset and the ECO stage's swaps. The spreading pass before global route kept its fifth round in rel13 (67.4%, where its fourth had 65.5%), and global route then failed on one gcell of that band (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover). The tree stage's `repair_design` crashed OpenROAD (signal 11) in a12-3 and runs before global route instead.
-* The A-stepping of the mended RTL takes longer to build than a working session allows: rel14 reached the end of global route in 1 h 58 min from an empty `build/`, and its detailed routing, at the 14 threads that the route stage now takes, took 3 h 16 min to 0 violations when started again from that database in the next session, and the final and ECO stages 29 min more, about 5 h 45 min from an empty `build/` to a routed A-stepping. A route cannot be resumed from a saved database without repeating the iterations that reroute every region (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel14), so the A-stepping, and the B-stepping built on it, depend on `build/` being kept between sessions. On the machine of t21's route its iterations took longer than rel14's (45, 55, 42 and 31 min for the first four, against 27, 39, 38 and 26 min), with about as many violations (39,390 after the first).
+* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Release 1.1 misses it on both steppings (85.6% A, 87.3% B, where its B-stepping's 2,564 new cells added 1.7 points), after six attempts and a probe of its A database, which found that the coefficient buffers' flops, logic, repair and hold buffers alone fill 65 to 68% of the densest bin; an eighth attempt after the release, in trial folders, met the limit up to global route (dens-8i) and led to this flow's spreading (run records Closure of the A-stepping, Density, and Release 1.2). This commit's flow spreads the dense bins (Flow), and its A-steppings pass the check up to global route (rel15: 65.3% placed, 66.6% expected for the B-stepping), which leaves 3.4 points for the B-stepping's ECO; no routed database of this flow shows the figure yet.
+* The spreading (run record Release 1.2) moves cells only a short way: it evens the dense bands out at about 63 to 66% rather than emptying them, and it stretches nets (rel12's global route wire 9.3% over tap-3's), so each pass needs a slew repair after it. The tap search's estimate of the SRAM clock pins missed extraction by -9.4 to +10.5 ps on two routed samples (rel12-1 and tap-3), as wide as half the window; the search aims 5 ps short of the window's middle for one sample's mean offset, the ECO stage can bring a pin back up to about 4 ps late and has no step for a pin too early, and no tap within reach brings engine 0's context-bank and top-row SRAM pins nearer than 34.8 to 36.9 ps before the mean by the search's estimate (rel13), which leaves them to extraction's offset and the ECO stage's swaps. The search's slew guard (78 ps on the M5 estimate) rests on one routed sample (rel12-1). The tree stage's `repair_design` crashed OpenROAD (signal 11) in a12-3 and runs before global route instead.
+* The A-stepping takes longer to build than a working session allows, and depends on `build/` being kept between sessions: rel14 reached the end of global route in 1 h 58 min from an empty `build/`, its detailed routing at 14 threads took 3 h 16 min and the final and ECO stages 29 min. On the machine of rel16 synthesis to placement took 46 min against rel14's 32, and the tree stage 3 h 3 min, most of it in the SRAM tap search's four looks on the centred tree; on the machine of t21's route the first four routing iterations took 45, 55, 42 and 31 min against rel14's 27, 39, 38 and 26. A route cannot be resumed from a saved database without repeating the iterations that reroute every region (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel14).
+* On the centred tree the SRAM tap search leaves the pins 31.3 to 48.8 ps before the register mean at SS by its own estimate (t22, whose tree equals the one that this commit builds), under the 40 ps at which `check-sram-clock` starts; rel14's tree, at 34.8 to 49.2 ps, was routed and swapped to 41.7 to 58.2 ps, so the routed offset and the ECO stage's swaps may or may not bring the earliest pins inside. The estimate of the clock trunk's input (`clkbuf_0_clk_core/A`, 145.9 ps at SS on t21's tree, where rel14's tree read 171.5 ps and its routed database 93.6 ps) leaves `check-clock-slew` in doubt there too. `check-tree-clock-slew` judges the placement estimate against a limit that one routed sample supports (rel14: 163 pins over on its tree, 149 on the routed database). The last repair's setup repair is asked to remove no buffer and still removed 4 in rel15.
 * Release 1.1's `make release` ran on stages that `make signoff` had built from an empty `build/` at a989e45 (run rel11, stopped after its `eco-b` step and finished by the same make targets); bf58c14 changes none of their inputs, and its stamps kept them. No single `make release` at bf58c14 has run from an empty `build/` (run record Release 1.1).
 * Small margins in release 1.1: B's worst signal transition is 109.3 ps against 110 ps, A's 159.1 ps against 160 ps, and A's nearest SRAM clock pin is 0.9 ps inside its window (B's 3.0 ps). The routed SRAM offsets stray from the tap search's estimate by up to 8 ps (run record Closure of the A-stepping, SRAM clock arrival). `check-sram-clock` as released named the first pin whenever all 17 were inside, so release 1.1's run printed 44.2 ps for B, whose least margin is 57.0 ps (3.0 ps inside); the check now names the pin with the least margin (Own checks).
 * With A's clock wires, B's extraction puts more capacitance on the clock nets (up to 4.6 fF more on the roots of the coefficient buffers' gated clocks), and B's mean `clk_core` arrival at the registers is 9.0 ps later than A's at SS. The cause, most likely the new signal wires beside the held clock wires, was not traced (Integration notes, Clocks).
