@@ -74,7 +74,7 @@
    "+test=small_budget",
    "+test=review",
    "+test=exact_budget,zero_words",
-   "+test=replay,stray,repeat",
+   "+test=replay,stray,repeat,replay_late,review_late,small_budget_late",
    "+test=largest",
    "+test=backpressure",
    "+test=contention",

@@ -41,6 +41,8 @@ A ``+test=`` value may name several tests, separated by commas. Each test after 
 
 The testbench acts as the pipeline. After a restart report for n it goes back and resends from n + 1, or from n with mismatch. It acts as firmware too: it loads the init table, and keeps one picture's configuration set committed ahead on each stream, from ``engN_sets.hex``, through the AXI4-Lite registers.
 
+In the tests ``replay_late``, ``review_late`` and ``small_budget_late`` the pipeline answers each report as late as the interface allows. It finishes the macroblock in progress and sends two more macroblock headers before the resend, fewer only when the case runs out of records, and a newer report starts the count again. Firmware polls and commits each picture's set only once the picture before has left, so a report for a picture's last macroblock finds the next picture's first header waiting in the input buffer. Without mismatch the engine keeps that macroblock and the two after it, and drops their resent copies at the fourth to sixth header decisions after the report. These cases have no stray records, so ``replay_order`` must stay clear.
+
 Figures
 -------
 
@@ -143,9 +145,9 @@ The testbench has twelve runs, which together take a few seconds of simulation. 
    * - ``+test=exact_budget,zero_words``
      - exact_budget, zero_words
      - A NAL unit whose projection equals its budget with the known bytes ending 00 00. Then, after both resets, dense P pictures whose slices need ``cabac_zero_word``\ s, one of them closed early by the projection of its zero words
-   * - ``+test=replay,stray,repeat``
-     - replay, stray, repeat
-     - Intra restarts with mismatch, at a picture's last macroblock too, followed by three P pictures with 8x8 transforms and large levels, one at each ``cabac_init_idc`` (slice QPs of 18, 30 and 42). Then, after both resets, macroblocks sent ahead of their turn, sent again, or sent with a raised tag, away from any restart report, which the engine must drop while it sets ``replay_order`` and ``IRQ_STATUS.errorN``
+   * - ``+test=replay,stray,repeat,replay_late,review_late,small_budget_late``
+     - replay, stray, repeat, replay, review, small_budget
+     - Intra restarts with mismatch, at a picture's last macroblock too, followed by three P pictures with 8x8 transforms and large levels, one at each ``cabac_init_idc`` (slice QPs of 18, 30 and 42). Then, after both resets, macroblocks sent ahead of their turn, sent again, or sent with a raised tag, away from any restart report, which the engine must drop while it sets ``replay_order`` and ``IRQ_STATUS.errorN``. Then the replay, review and small_budget cases again with every restart report answered as late as the interface allows, among them the review case's restarts at a picture's last macroblock without mismatch, with ``replay_order`` clear
    * - ``+test=largest``
      - largest
      - 109-word and 101-word macroblocks

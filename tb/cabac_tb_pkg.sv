@@ -136,6 +136,9 @@ package cabac_tb_pkg;
     case (test)
       "backpressure", "registers": return "small_budget";
       "reset_core", "reset_ctrl", "reset_both": return "reset";
+      "replay_late": return "replay";
+      "review_late": return "review";
+      "small_budget_late": return "small_budget";
       default: return test;
     endcase
   endfunction

@@ -165,6 +165,7 @@ module cabac_top_tb;
   logic [1:0]  agent_enable = '0;
   logic        agent_gaps = 1'b0;
   logic        agent_backpressure = 1'b0;
+  logic        agent_late = 1'b0;
   logic [1:0]  expect_prompt = '0;
   logic [63:0] committed [2] = '{64'd0, 64'd0};
   logic [1:0]  loaded;
@@ -176,6 +177,7 @@ module cabac_top_tb;
   int          restart_count [2];
   int          record_count [2];
   int          stray_count [2];
+  int          late_headers [2];
   int          beats_done [2];
   int          beat_count [2];
   logic [1:0]  oversize_expected;
@@ -193,6 +195,7 @@ module cabac_top_tb;
       .gaps              (agent_gaps),
       .backpressure      (agent_backpressure),
       .expect_prompt     (expect_prompt[engine]),
+      .late_answer       (agent_late),
       .committed         (committed[engine]),
       .syn_valid         (syn_valid[engine]),
       .syn_ready         (syn_ready[engine]),
@@ -216,6 +219,7 @@ module cabac_top_tb;
       .restart_count     (restart_count[engine]),
       .record_count      (record_count[engine]),
       .stray_count       (stray_count[engine]),
+      .late_headers      (late_headers[engine]),
       .oversize_expected (oversize_expected[engine]),
       .first_word_cycle  (first_word_cycle[engine]),
       .last_beat_cycle   (last_beat_cycle[engine]),
@@ -952,6 +956,7 @@ module cabac_top_tb;
       "review", "largest": run_streams(1'b0, 1'b1, 1'b0, 1'b0);
       "backpressure": run_streams(1'b0, 1'b1, 1'b1, 1'b0);
       "repeat", "zero_words": run_streams(1'b1, 1'b0, 1'b0, 1'b0);
+      "replay_late", "review_late", "small_budget_late": run_late();
       "contention": run_contention();
       "registers": run_registers();
       "reset_core": run_resets(1'b1, 1'b0);
@@ -1031,6 +1036,35 @@ module cabac_top_tb;
     end
   endtask
 
+  // Restart reports answered as late as the interface allows. Firmware
+  // polls and writes each picture's set only once the picture before has
+  // left, so that a report for a picture's last macroblock finds the next
+  // picture's first header waiting in the input buffer.
+  task automatic run_late();
+    agent_late = 1'b1;
+    fork
+      hold_sets();
+    join_none
+    run_streams(1'b0, 1'b1, 1'b0, 1'b0);
+    agent_late = 1'b0;
+    for (int engine = 0; engine < 2; engine++) begin
+      $display("%s: eng%0d sent %0d macroblock headers between its %0d restart reports and their resends", test, engine,
+               late_headers[engine], restart_count[engine]);
+      if (restart_count[engine] > 0 && late_headers[engine] == 0) begin
+        fail($sformatf("%s: eng%0d answered every restart report at once", test, engine));
+      end
+    end
+  endtask
+
+  task automatic hold_sets();
+    while (agent_late) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        firmware_hold[stream] = pictures_out[stream] + 1;
+      end
+      @(posedge clk_ctrl);
+    end
+    firmware_hold = '{MAX_PICTURES, MAX_PICTURES};
+  endtask
 
   // Init-table writes beside two engines that reinitialize together
   task automatic run_contention();

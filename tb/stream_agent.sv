@@ -10,6 +10,7 @@ module stream_agent
   input  logic         gaps,
   input  logic         backpressure,
   input  logic         expect_prompt,
+  input  logic         late_answer,
   input  logic [63:0]  committed,
 
   output logic         syn_valid,
@@ -36,6 +37,7 @@ module stream_agent
   output int           restart_count,
   output int           record_count,
   output int           stray_count,
+  output int           late_headers,
   output logic         oversize_expected,
   output longint       first_word_cycle,
   output longint       last_beat_cycle,
@@ -303,6 +305,7 @@ module stream_agent
   int          waiting_words;
   int          rewind_record;
   logic [12:0] rewind_tag;
+  int          headers_left;
   int          restart_index;
 
   // Sink state
@@ -390,6 +393,8 @@ module stream_agent
     word_index = 0;
     tag = '0;
     rewind_pending = 1'b0;
+    headers_left = 0;
+    late_headers = 0;
     waiting_picture = -1;
     waiting_words = 0;
     words_taken = 0;
@@ -432,6 +437,10 @@ module stream_agent
     rewind_record = record_mismatch[target] ? target : target + 1;
     rewind_tag = record_address[target];
     rewind_pending = 1'b1;
+
+    // A late pipeline finishes the macroblock it has started and sends two
+    // more headers before the resend. A newer report starts the count again.
+    headers_left = late_answer ? 2 : 0;
 
     // A report drops the picture-start header held in the input buffer, and
     // the rest of its macroblock is taken and dropped without a set.
@@ -571,10 +580,15 @@ module stream_agent
 
     // The registered ready lets the two-word input buffer take a
     // picture-start header and one more word before the set is committed.
+    // A late header is left out, because the engine may drop it whole
+    // without a set.
     if (waiting_picture >= 0 && committed[waiting_picture]) begin
       waiting_picture = -1;
     end
-    if (word_index == 0 && record_start[record] && !committed[record_picture[record]]) begin
+    if (word_index == 0 && rewind_pending && headers_left > 0) begin
+      headers_left--;
+      late_headers++;
+    end else if (word_index == 0 && record_start[record] && !committed[record_picture[record]]) begin
       waiting_picture = record_picture[record];
       waiting_words = 0;
     end
@@ -601,10 +615,11 @@ module stream_agent
     if (syn_valid && !syn_ready) begin
       return;
     end
-    if (rewind_pending && word_index == 0) begin
+    if (rewind_pending && word_index == 0 && (headers_left == 0 || record >= record_offset.size())) begin
       record = rewind_record;
       tag = rewind_tag;
       rewind_pending = 1'b0;
+      headers_left = 0;
     end
 
     // A resend after a restart report passes stray records already sent
