@@ -127,6 +127,32 @@ proc ::scan_leaf_links {flops} {
   return $links
 }
 
+# A chain's first and last flops are port registers in the functional mode, so the clock must reach
+# them near the register mean at every corner. Ends picked by distance alone fell on gated sub-trees'
+# leaves, which can come early (the routed A-stepping of 5af764b's make signoff: a coefficient
+# buffer's word flop 72.6 ps before the mean at SS). The chains start and end on leaves within
+# scan_end_offset of the mean on the tree's estimate, or else on the two nearest to it.
+set scan_end_offset 20e-12
+
+proc ::scan_leaf_offsets {source} {
+  lassign [::clock_arrival::measure $source] name pins means
+  set offsets {}
+  dict for {pin corners} $pins {
+    set worst 0.0
+    dict for {corner time} $corners {
+      set worst [expr {max($worst, abs($time - [dict get $means $corner]))}]
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set leaf [$net getName]
+    if {![dict exists $offsets $leaf] || $worst > [dict get $offsets $leaf]} {
+      dict set offsets $leaf $worst
+    }
+  }
+  return $offsets
+}
+
 # Chains as stitched: head net, flops in order, and the load that leads to scan_out
 set chains {}
 set links_before 0
@@ -173,6 +199,7 @@ foreach source {clk_core clk_ctrl} {
     lappend members $entry
   }
   if {![llength $members]} continue
+  set leaf_offsets [::scan_leaf_offsets $source]
   set groups {}
   foreach entry $members {
     foreach inst [lindex $entry 3] {
@@ -226,9 +253,20 @@ foreach source {clk_core clk_ctrl} {
       }
       dict set centres $name [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
     }
+    set centred [dict filter $centres script {name centre} {
+      expr {[dict exists $leaf_offsets $name] && [dict get $leaf_offsets $name] <= $scan_end_offset}
+    }]
+    if {[dict size $centred] < 2} {
+      set ranked [lsort -real -index 1 [lmap name [dict keys $centres] {
+        list $name [expr {[dict exists $leaf_offsets $name] ? [dict get $leaf_offsets $name] : 1.0}]
+      }]]
+      foreach entry [lrange $ranked 0 1] {
+        dict set centred [lindex $entry 0] [dict get $centres [lindex $entry 0]]
+      }
+    }
     set last ""
     set last_distance 1e18
-    dict for {name centre} $centres {
+    dict for {name centre} $centred {
       set distance [::scan_distance $centre $to]
       if {$distance < $last_distance} {
         set last_distance $distance
@@ -236,12 +274,16 @@ foreach source {clk_core clk_ctrl} {
       }
     }
     set remaining [dict remove $centres $last]
+    set heads [dict remove $centred $last]
+    if {![dict size $heads]} {
+      set heads $remaining
+    }
     set order {}
     while {1} {
       if {[dict size $remaining]} {
         set leaf ""
         set leaf_distance 1e18
-        dict for {name centre} $remaining {
+        dict for {name centre} [expr {[llength $order] ? $remaining : $heads}] {
           set distance [::scan_distance $centre $from]
           if {$distance < $leaf_distance} {
             set leaf_distance $distance
@@ -251,6 +293,9 @@ foreach source {clk_core clk_ctrl} {
         set remaining [dict remove $remaining $leaf]
       } else {
         set leaf $last
+      }
+      if {![llength $order]} {
+        set head $leaf
       }
       set walked [::scan_walk [lmap member [dict get $by_leaf $leaf] {lrange $member 0 2}] $from]
       lappend order {*}$walked
@@ -272,6 +317,15 @@ foreach source {clk_core clk_ctrl} {
     set links [::scan_leaf_links $order]
     incr links_after $links
     utl::info FLW 843 "scan chain $chain: [llength $order] flops on $source, $links links between leaves"
+    set ends {}
+    foreach end [list $head $last] {
+      set offset [expr {[dict exists $leaf_offsets $end] ? [dict get $leaf_offsets $end] : 1.0}]
+      lappend ends [format %.1f [expr {$offset * 1e12}]]
+      if {$offset > $scan_end_offset} {
+        utl::warn FLW 849 "scan chain $chain ends on leaf $end, [format %.1f [expr {$offset * 1e12}]] ps from the $source register mean"
+      }
+    }
+    utl::info FLW 850 "scan chain $chain: first and last flops [join $ends { and }] ps from the $source register mean"
   }
 }
 set chain [llength $chains]

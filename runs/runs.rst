@@ -936,3 +936,53 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Replay filter, cabac_zero_word, scan_en and the abstract's cover
+   * - late-1
+     - this commit's testbench
+     - The bench (``--only lock,design,bench``, 4 cores) with the late-answer tests: PASS 16 of 16; with the replay window counted up, closed after 3, 4 or 5 decisions, or never closed: FAIL; with a window of 7: PASS (listed weakness)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Scan chain ends and the record
+   * - rec-31
+     - this commit's RTL and bench
+     - ``--only lock,design,bench,size`` with ``--record`` for both configurations: bench_cycles 48,744, bench_macroblocks_per_s 1,409,416, synth_cells 78,834 written to ``runs/signoff.csv``; before it, ``--only lock,design,bench,record`` and ``--only size,record`` failed on those figures against release 1.1's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Scan chain ends and the record
+   * - t23
+     - 5af764b's scan reorder
+     - rel17's tree builder snapshot, post-tree steps up to the scan reorder, then the reorder of 5af764b (probe, 2 threads): 29 of 64 chain ends on gated leaves, chain 6's ends 58.9 and 62.9 ps before the register mean at SS on the estimate, one of them the register that 5af764b's routed sign-off run read at 72.6 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Scan chain ends and the record
+   * - fn-31
+     - this commit's RTL and bench
+     - The CI function checks (``--only lock,design,bench,mutants,coverage,record``, 6 cores, 13 min) with the late-answer tests and the renewed record: all pass; mutants 29 of 30 and 18 of 20, the same three survivors as fn-30; coverage 2,584 of 2,586 lines and 1,172 of 1,177 branches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Scan chain ends and the record
+   * - tail-32
+     - this commit's RTL and bench
+     - ``make check-tail`` with the late-answer tests: PASS with its listed miss; 156 slices without zero words within 11 cycles, 11 of 11 slices with zero words over 12 cycles (worst 91), none over its own bound
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Scan chain ends and the record

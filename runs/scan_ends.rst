@@ -1,0 +1,98 @@
+Scan chain ends and the record
+==============================
+
+``make signoff`` at 5af764b, run from a clean checkout outside this repository's runs, routed an A-stepping of the mended RTL and failed the sign-off command on items that ``signoff/pending`` did not list::
+
+   cabac_top:clocks:port_skew/func/SS/clk_core: 0.072606 ns (at most 0.0588), u_engine0.u_binarizer.u_residual.g_buffer[1].u_buffer.g_word[9].word_levels[47]$_DFF_P_/CLK at 0.3249, mean 0.3975; 2 of 785 port registers over
+   cabac_top:record:bench_cycles: 48744, recorded as 46842 (within 937)
+   cabac_top:record:bench_macroblocks_per_s: 1.4094e+06, recorded as 1.4822e+06 (within 2.96e+04)
+   cabac_top:record:cell_area_um2: 12344, recorded as 11967 (within 239)
+
+The same run showed that a one-line fault in ``syn_in`` passed every test of CI (the replay window counted up instead of down). Those four lines and the fault are all that is known of that run here. Its database is not in this repository's build, and its B-stepping's items were not reported. This record gives the cause of each item, what changed, and the runs that show it.
+
+Port skew at the scan chains' ends
+----------------------------------
+
+``word_levels`` is written from the macroblock packet buffer's SRAM, so it is on no port path of its own. In the functional mode, though, the scan ports keep their budgets (the functional SDC's test ports), so each chain's first flop (after ``scan_in``) and last flop (before ``scan_out``) are port registers. The tree stage's scan reorder picked those ends by distance to the ports alone, and the coefficient buffers' gated sub-trees reach their flops early.
+
+Trial t23 ran the tree stage's post-tree steps up to the reorder, then the reorder as committed at 5af764b, on rel17's tree builder snapshot (``4_1_pre_repair_hold_setup.odb``, which the flow of 5af764b also builds, 2 threads), and read each chain's first and last flop against its clock's register mean on the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain ends (64)
+     - Reorder at 5af764b (t23)
+     - Reorder at this commit (rel17)
+   * - On a gated sub-tree's leaf
+     - 29
+     - 0
+   * - Over 20 ps from the mean at either corner
+     - 29
+     - 0
+   * - Over 50 ps
+     - 2 (chain 6: first 58.9 ps early, last 62.9 ps early at SS)
+     - 0
+   * - Range
+     - 62.9 ps early to 31.9 ps late
+     - 1.6 to 19.9 ps from the mean
+
+Chain 6's last flop is ``g_buffer[1].u_buffer.g_word[9].word_levels[47]`` of engine 0, the register that the sign-off run named, and the two ends over 50 ps match its "2 of 785". The routed run read that flop 72.6 ps early, 9.7 ps more than this estimate.
+
+The reorder now measures each leaf's arrival against its clock's register mean (``::clock_arrival::measure``) before it deals the chains out. It starts and ends every chain on a leaf within 20 ps of the mean at both corners, or on the two nearest to it when the chain's share has fewer than two such leaves, and it prints both ends' offsets (FLW 850) and warns for an end beyond 20 ps (FLW 849). On rel17's tree every chain found such leaves, and no warning came. The chains keep 1,357 links between leaves, as with the reorder of 5af764b on the same tree. The matching after the reorder moves a whole tree, so it keeps the ends' offsets. The 20 ps leave about 39 ps for the tap search, routing and the ECO stage's swaps.
+
+No routed database shows the item yet, so it stands in ``signoff/pending`` with the figure above.
+
+Late answers to restart reports
+-------------------------------
+
+The top-level bench's pipeline took each restart report at the next macroblock boundary, so no drop fell on the third to sixth header decision after a report. A window that closed after two decisions therefore passed. The pipeline can now answer late, as far as the Interface allows (Interface, Restarts and replay). It finishes the macroblock in progress and sends two more headers before the resend, and a newer report starts the count again. Firmware then commits each picture's set only once the picture before has left, so a report for a picture's last macroblock finds the next picture's first header waiting. The tests ``replay_late``, ``review_late`` and ``small_budget_late`` run three cases this way. The sign-off command allows twelve bench runs, and the bench has twelve, so they join the run ``+test=replay,stray,repeat``, after its three tests, each after both resets (Verification, Runs).
+
+``signoff run signoff/cabac_top.toml --only lock,design,bench -j 4`` on this tree and on a copy with each fault (run late-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - As committed
+     - PASS, bench 16 of 16; the joined run takes 3.7 s (285,222 cycles) against 1.6 s before
+   * - Window counted up (the fault of the sign-off run)
+     - FAIL in the joined run, in all three late tests on both engines: ``IRQ_STATUS.error0 was set while ERROR0 should read 0``, ``ERROR0: register 024 reads 00000004, expected 00000000``
+   * - Window closed after 3, 4 or 5 decisions
+     - FAIL, in ``review_late`` alone (its restarts at a picture's last macroblock without mismatch drop at decisions 4 to 6)
+   * - Window never closed
+     - FAIL, in ``stray`` (engine 1's strays fall at decisions 12 and 15 after its report)
+   * - Window of 7 decisions
+     - PASS, a listed weakness: no case has a stray at exactly the seventh decision after a report, and a legal pipeline never drops there
+
+With the late tests, the CI function checks pass as in fn-30 (run fn-31: mutants 29 of 30 and 18 of 20 with the same three survivors, coverage unchanged), and ``make check-tail`` passes with its listed miss over 156 slices without zero words (run tail-32).
+
+The record
+----------
+
+The bench and synthesis figures moved with the mends of run fn-30 (the workload's slices now carry ``cabac_zero_word``\ s and close earlier) and were not recorded then. ``signoff run ... --only lock,design,bench,size --record -j 4`` on this tree, for ``cabac_top`` and for ``cabac_top_b`` (run rec-31), renewed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Recorded before (release 1.1)
+     - Renewed (rec-31)
+   * - ``bench_cycles``
+     - 46,842
+     - 48,744
+   * - ``bench_macroblocks_per_s``
+     - 1.4822e+06
+     - 1.40942e+06
+   * - ``synth_cells``
+     - 75,748
+     - 78,834
+
+``synth_cells`` had not been reported by the sign-off run, but ``--only size,record`` on rel17's synthesized netlist failed on it before the renewal (78,834 against 75,748), as ``--only lock,design,bench,record`` did on the two bench figures. ``cell_area_um2`` comes from the routed database's placement check, so it can be renewed only from a routed A-stepping of this RTL. It stands in ``signoff/pending`` with the figure above.
+
+The record check was tried in CI's function step as well, where it would catch such figures at a landing. With the ``cell_area_um2`` row in the pending list, though, a run that has the record check but not the placement check fails on the row itself ("nothing fails under the pending row cabac_top:record:cell_area_um2: remove the row"), so CI leaves the record check out until that row can go.
+
+Not run
+-------
+
+No routed database of this commit exists yet, so the port skew and cell area are not measured on it, and the B-stepping's items are not known. The gate-level runs of the sign-off command (``gatesim``), where the joined run is now the longest, were not run.

@@ -22,6 +22,8 @@ On this RTL the sign-off command's function checks pass (run fn-30: bench 16 of 
 
 **No layout of this RTL is signed off, and no release of it is made.** rel14, its first routed A-stepping (at 4d6fb8c), failed the sign-off command on the clock slew at TT (149 of 13,450 clock pins over 60 ps, worst 120.8 ps) and the transition limit at SS (3 pins, worst 169.5 ps), and `check-clock-slew` failed on it (the clock trunk's input at 93.6 ps of 80). The flow now mends the clock slew at TT and the transition misses at their causes (Flow), and no routed database shows it yet; the trunk's input is left open until one does, since clock-port drivers tried in the tree stage doubled its hold buffers (rel16). The last build went from an empty `build/` to global route (rel16, with clock-port drivers that d2e824f took out again), and trial t22 ran its post-tree work and global route again with this commit's flow: that global route database has 0 pins over the transition limit, no overflow, 66.6% expected in the densest bin for the B-stepping and setup +1.9 ps on the estimate, the same figures as rel15's, and no detailed routing of it was started (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel16 and t22). No B-stepping of this RTL, no sign-off of one, no ECO record and no views of either stepping exist yet.
 
+`make signoff` at 5af764b, run from a clean checkout outside this repository's runs, routed an A-stepping of this RTL and failed on four items that `signoff/pending` did not list (run record Scan chain ends and the record). Two scan chains began and ended on early leaves of the coefficient buffers' gated clocks, which put two port registers 72.6 ps from the register mean where 58.8 ps is allowed. The tree stage now starts and ends every chain within 20 ps of the mean on its estimate (rel17's tree: 1.6 to 19.9 ps), and the port skew stands in `signoff/pending` until a routed database shows it. The bench and synthesis figures that the mends moved are now recorded (48,744 cycles, 1,409,416 macroblocks/s, 78,834 cells; run rec-31), and the cell area, 12,344 um2 against release 1.1's 11,967, stands in `signoff/pending` until a routed A-stepping of this RTL renews it.
+
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe; an eighth attempt after the release meets the limit up to global route in a trial folder (67.8%, dens-8i) but has not been routed; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
 How release 1.1 was built: in the clone, at a989e45 and with `build/` empty, `make signoff` with `--record` built the A-stepping (2 h 45 min) and the B-stepping's ECO (1 h 55 min) and wrote `runs/signoff.csv` from their sign-off runs (run rel11; that make was stopped after its `eco-b` step and its remaining steps were run as the same make targets). The commits up to bf58c14 change no input of any flow or ECO stage, so at bf58c14 the content stamps kept every stage, and `make release` ran the sign-off command on both steppings with `--release`, our own checks and the ECO audit in one call (1 h 26 min). A's databases are equal byte for byte to tap-3's and B's to eco-b-15's. Release 1.1 is rebuilt by checking out bf58c14 and running `make release` with `build/` empty, about 6 h 30 min at the pinned thread counts. The commits after it change no input of a flow or ECO stage: they change the figure line of `check-sram-clock`, add a density probe and update the documents.
@@ -68,7 +70,7 @@ Flow
 
 `make eco` builds the A-stepping with OpenROAD-flow-scripts and our own hooks (`flow/`), `make eco-b` the B-stepping by a timing ECO on A's routed database (`eco/`), and `make signoff` signs both off. Release 1.1's flow differs from this one from placement on; this one (run records Release 1.2 and Replay filter, cabac_zero_word, scan_en and the abstract's cover) has:
 
-* placement at `PLACE_DENSITY` 0.55, and scan chains put in leaf order, each `scan_out` port keeping its port buffer;
+* placement at `PLACE_DENSITY` 0.55, and scan chains put in leaf order after the tree builder, each chain starting and ending on a leaf within 20 ps of its clock's register mean on the estimate and each `scan_out` port keeping its port buffer;
 * gated sub-trees of `BUFx4f` with `BUFx6f` roots; after the tree builder, each clock buffer but a gated sub-tree's root moved to the median of its loads' pins when that lies more than 10 um away (`CABAC_CLOCK_CENTER_UM`); a finer last step for the matching of the two trees; and an SRAM tap search that aims each SRAM clock pin 45 ps before the register mean by its own estimate, with the SRAM buffers' input slew on the M5 estimate under 78 ps;
 * a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes them again, after the tree builder, after the tree stage's repair and before global route, aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with a slew repair before its last pass;
 * `check-tree-clock-slew` before detailed routing (`make route` stops on a failure);
@@ -104,13 +106,14 @@ Our own checks
 Known weaknesses
 ----------------
 
-* The replay window of six header decisions has no margin at the Interface's lateness bound: the `syn_in` unit bench reaches the sixth decision with a legal drop on 69 of 100 seeds, and a stray that arrives within six decisions of a report is dropped without `replay_order`. The top-level bench's pipeline takes each report at once, so only the unit bench sends the two late headers that the bound allows, and no stray of the top-level cases is an early copy of a picture's first macroblock. Its `IRQ_STATUS.errorN` check was seen to fail only when the bit is never set.
+* The replay window of six header decisions has no margin at the Interface's lateness bound: the `syn_in` unit bench reaches the sixth decision with a legal drop on 69 of 100 seeds, and a stray that arrives within six decisions of a report is dropped without `replay_order`. The top-level bench now answers reports as late as the bound allows (`replay_late`, `review_late`, `small_budget_late`), but only `review_late` drops at the fourth to sixth decisions, and a window of seven decisions passes every top-level run, because no case sends a stray at exactly the seventh (run record Scan chain ends and the record). No stray of the top-level cases is an early copy of a picture's first macroblock. Its `IRQ_STATUS.errorN` check was seen to fail only when the bit is never set.
 * No independent decoder has read the zero-word slices: `make decode-check` needs ffmpeg, which this machine does not have, so the check was not run on this commit. The packer gives no zero words to a unit of 2,048 bytes or more and clamps the zero-word limit at 4,095 bytes, which no legal slice reaches; those branches are the coverage check's only misses. The projector's count W (28 bits, signed) cannot wrap because the budget bounds it after every verdict and one macroblock adds a few tens of thousands at most; that was argued, not run at its ends.
 * `synN_ready`'s bound during history reads (Interface, Syntax link) holds while the link offers a word every cycle; with a pausing link a header's decision can fall just before a read run, which was seen on shorter runs and was not counted.
 * Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Release 1.1 misses it on both steppings (85.6% A, 87.3% B, where its B-stepping's 2,564 new cells added 1.7 points), after six attempts and a probe of its A database, which found that the coefficient buffers' flops, logic, repair and hold buffers alone fill 65 to 68% of the densest bin; an eighth attempt after the release, in trial folders, met the limit up to global route (dens-8i) and led to this flow's spreading (run records Closure of the A-stepping, Density, and Release 1.2). This commit's flow spreads the dense bins (Flow), and its A-steppings pass the check up to global route (rel15: 65.3% placed, 66.6% expected for the B-stepping), which leaves 3.4 points for the B-stepping's ECO; no routed database of this flow shows the figure yet.
 * The spreading (run record Release 1.2) moves cells only a short way: it evens the dense bands out at about 63 to 66% rather than emptying them, and it stretches nets (rel12's global route wire 9.3% over tap-3's), so each pass needs a slew repair after it. The tap search's estimate of the SRAM clock pins missed extraction by -9.4 to +10.5 ps on two routed samples (rel12-1 and tap-3), as wide as half the window; the search aims 5 ps short of the window's middle for one sample's mean offset, the ECO stage can bring a pin back up to about 4 ps late and has no step for a pin too early, and no tap within reach brings engine 0's context-bank and top-row SRAM pins nearer than 34.8 to 36.9 ps before the mean by the search's estimate (rel13), which leaves them to extraction's offset and the ECO stage's swaps. The search's slew guard (78 ps on the M5 estimate) rests on one routed sample (rel12-1). The tree stage's `repair_design` crashed OpenROAD (signal 11) in a12-3 and runs before global route instead.
 * The A-stepping takes longer to build than a working session allows, and depends on `build/` being kept between sessions: rel14 reached the end of global route in 1 h 58 min from an empty `build/`, its detailed routing at 14 threads took 3 h 16 min and the final and ECO stages 29 min. On the machine of rel16 synthesis to placement took 46 min against rel14's 32, and the tree stage 3 h 3 min, most of it in the SRAM tap search's four looks on the centred tree; on the machine of t21's route the first four routing iterations took 45, 55, 42 and 31 min against rel14's 27, 39, 38 and 26. A route cannot be resumed from a saved database without repeating the iterations that reroute every region (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel14).
 * On the centred tree the SRAM tap search leaves the pins 31.3 to 48.8 ps before the register mean at SS by its own estimate (t22, whose tree equals the one that this commit builds), under the 40 ps at which `check-sram-clock` starts; rel14's tree, at 34.8 to 49.2 ps, was routed and swapped to 41.7 to 58.2 ps, so the routed offset and the ECO stage's swaps may or may not bring the earliest pins inside. The estimate of the clock trunk's input (`clkbuf_0_clk_core/A`, 145.9 ps at SS on t21's tree, where rel14's tree read 171.5 ps and its routed database 93.6 ps) leaves `check-clock-slew` in doubt there too. `check-tree-clock-slew` judges the placement estimate against a limit that one routed sample supports (rel14: 163 pins over on its tree, 149 on the routed database). The last repair's setup repair is asked to remove no buffer and still removed 4 in rel15.
+* CI leaves out the sign-off command's record check: with the cell area's row in `signoff/pending`, a run that has the record check but not the placement check fails on that row, so the bench and synthesis figures are held to `runs/signoff.csv` only by `make signoff` until a routed A-stepping renews the cell area. The bench's joined late-answer run is now its longest (3.7 s); the gate-level runs of the sign-off command were not run with it.
 * Release 1.1's `make release` ran on stages that `make signoff` had built from an empty `build/` at a989e45 (run rel11, stopped after its `eco-b` step and finished by the same make targets); bf58c14 changes none of their inputs, and its stamps kept them. No single `make release` at bf58c14 has run from an empty `build/` (run record Release 1.1).
 * Small margins in release 1.1: B's worst signal transition is 109.3 ps against 110 ps, A's 159.1 ps against 160 ps, and A's nearest SRAM clock pin is 0.9 ps inside its window (B's 3.0 ps). The routed SRAM offsets stray from the tap search's estimate by up to 8 ps (run record Closure of the A-stepping, SRAM clock arrival). `check-sram-clock` as released named the first pin whenever all 17 were inside, so release 1.1's run printed 44.2 ps for B, whose least margin is 57.0 ps (3.0 ps inside); the check now names the pin with the least margin (Own checks).
 * With A's clock wires, B's extraction puts more capacitance on the clock nets (up to 4.6 fF more on the roots of the coefficient buffers' gated clocks), and B's mean `clk_core` arrival at the registers is 9.0 ps later than A's at SS. The cause, most likely the new signal wires beside the held clock wires, was not traced (Integration notes, Clocks).
