@@ -986,3 +986,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Scan chain ends and the record
+   * - rel17
+     - 770ec2a's flow (started at 5af764b with the new reorder in place), from an empty ``build/``
+     - A-stepping from an empty ``build/`` (10 threads): synthesis to placement 43 min, tree stage 1 h 35 min (tap search three looks, SRAM pins 31.3 to 48.8 ps before the mean by its estimate; chain ends 1.6 to 19.9 ps from the mean; 2,246 hold buffers, all BUFx2; 65.3% placed, 67.7% expected for B; setup +0.5, hold +14.0 ps; ``check-tree-clock-slew`` PASS, 49.1 ps); global route: no overflow at first (877,361 um), then after 759 slew buffers and a setup repair from -149.1 ps one track of overflow in engine 0's coefficient band (GRT-0116); stopped, not routed
+     - -149.1 before the repair (global route estimate)
+     - 
+     - +14.0 (tree estimate)
+     - 1 (after ORFS's repairs)
+     - 
+     - 
+     - Scan chain ends and the record
+   * - t24
+     - 5af764b (its reorder), worktree
+     - rel17's tree builder snapshot, post-tree work with ``make cts-resume`` (4 threads, about 2 h): 1,099 hold buffers (1,103 HB4xp67 on the tree database), 67.4% expected for B, setup +0.3, hold +14.1 ps, as t22; not taken to global route
+     - +0.3 (tree estimate)
+     - 
+     - +14.1 (tree estimate)
+     - 
+     - 
+     - 
+     - Scan chain ends and the record

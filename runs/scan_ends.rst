@@ -92,7 +92,69 @@ The bench and synthesis figures moved with the mends of run fn-30 (the workload'
 
 The record check was tried in CI's function step as well, where it would catch such figures at a landing. With the ``cell_area_um2`` row in the pending list, though, a run that has the record check but not the placement check fails on the row itself ("nothing fails under the pending row cabac_top:record:cell_area_um2: remove the row"), so CI leaves the record check out until that row can go.
 
+rel17
+-----
+
+rel17 is the A-stepping of 770ec2a's flow, ``make grt`` from an empty ``build/`` (10 threads). It was started at 5af764b, and the changed reorder was in ``flow/`` before its tree stage began, so every stage ran on 770ec2a's inputs. Synthesis to placement took 43 min and the tree stage 1 h 35 min (three looks of the SRAM tap search, with the same taps and offsets as t22's: pins 31.3 to 48.8 ps before the register mean). ``make check-tree-clock-slew`` passes on its tree (49.1 ps, 0 of 13,467 pins over 60 ps), and the tree holds no bin over 70% (65.3% placed, 67.7% expected for the B-stepping).
+
+.. image:: img/rel17-cts-density.png
+   :width: 600
+
+Two figures differ from t22's, whose post-tree work ran the reorder of 5af764b on the same tree builder's output. The repair after the matching inserted 2,246 hold buffers against 1,099 (``check-hold-buffers`` on the tree database: 1.34% of the standard-cell area, 627 of them on scan inputs, 1,284 on other data pins, 336 on SRAM inputs). And global route ended with congestion after ORFS's repairs::
+
+   [INFO RSZ-0038] Inserted 759 buffers in 377 nets.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   violation type: Horizontal congestion
+   comment: capacity:18 usage:19 overflow:1
+   bbox = (76.9500, 34.7700) - (77.5200, 35.3400) on Layer -
+
+The first global route had no overflow (877,361 um). The overflow of one track lies in engine 0's coefficient buffer band, among its gated sub-trees' nets, after a setup repair from -149.1 ps that followed the slew repair. So rel17 has no global route database and was not routed.
+
+Right after the reorder, on the tree's estimate, the hold misses of the two reorders are nearly equal (probe on rel17's snapshot, 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the reorder
+     - 5af764b's
+     - This commit's
+   * - Endpoints with a hold miss
+     - 840
+     - 848
+   * - Hold TNS
+     - -54,856 ps
+     - -54,570 ps
+   * - Scan inputs (SI) with a miss, their sum
+     - 112, -2,298 ps
+     - 120, -1,949 ps
+   * - Other data pins (D) with a miss, their sum
+     - 703, -52,977 ps
+     - 703, -52,977 ps
+
+Trial t24 then ran the post-tree work of 5af764b (its reorder) on the same snapshot, in a worktree of 5af764b, with ``make cts-resume`` (4 threads, about 2 h). It gave t22's figures again (1,099 hold buffers; 67.4% expected for B; setup +0.3 ps, hold +14.1 ps). The hold buffers tell the two runs apart by their master, not by where they sit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree database
+     - Hold buffers
+     - Master
+     - Area
+     - On SI, D, SRAM inputs
+   * - rel17 (``make grt``, the tree stage in one session with the tree builder)
+     - 2,252
+     - 2,251 ``BUFx2``
+     - 164.2 um2
+     - 627, 1,284, 336
+   * - t24 (``make cts-resume`` from the tree builder's snapshot)
+     - 1,107
+     - 1,103 ``HB4xp67``
+     - 112.9 um2
+     - 334, 644, 127
+
+Every unit has about twice the buffers in rel17, the syntax ports' ``syn_in`` flops nearly four times, which fits a weaker delay cell rather than a change in the scan paths. The hold repair picks ``BUFx2`` when it runs in the session that built the tree and ``HB4xp67`` when the post-tree work starts from the snapshot. t21, t22 and t24 all came from ``make cts-resume`` and inserted 1,099 buffers, while rel16 and rel17 built the tree in one session and inserted 2,491 and 2,246. So rel16's doubling, put down to its clock-port drivers, most likely has the same cause. Its database is gone, so that was not checked. Why the repair's choice of buffer depends on the session was not traced. The post-tree work of this commit's reorder was not run from the snapshot (about 2 h), so its hold buffers under ``make cts-resume`` are not measured. This tree's global route overflow is then most likely a result of the extra buffers, not of the reorder. The next tree stage should fix the hold buffer's master and run again from an empty ``build/``.
+
 Not run
 -------
 
-No routed database of this commit exists yet, so the port skew and cell area are not measured on it, and the B-stepping's items are not known. The gate-level runs of the sign-off command (``gatesim``), where the joined run is now the longest, were not run.
+No routed database of this commit exists yet, and rel17 stopped at global route, so the port skew and cell area are not measured on it, and the B-stepping's items are not known. The gate-level runs of the sign-off command (``gatesim``), where the joined run is now the longest, were not run.

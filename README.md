@@ -20,9 +20,9 @@ Status
 
 On this RTL the sign-off command's function checks pass (run fn-30: bench 16 of 16, mutants, coverage 2,584 of 2,586 lines and 1,172 of 1,177 branches; 1,409,400 macroblocks/s and 1,700,680,272 context-coded bins/s on the workload), and synthesis gives 78,847 cells at `COEF_BLOCKS` = 2 (run rel13), 4.6% over the 75,400 planned (Specification, Throughput), where release 1.1's gave 75,748. One requirement is missed by the mend itself: a slice that carries k zero words leaves its last byte up to 12 + ceil(3k / 8) cycles after its terminating bin, against 12 cycles, because the words follow the slice's trailing bits; it stands in `signoff/pending`, and `check-tail` reports it as a listed miss.
 
-**No layout of this RTL is signed off, and no release of it is made.** rel14, its first routed A-stepping (at 4d6fb8c), failed the sign-off command on the clock slew at TT (149 of 13,450 clock pins over 60 ps, worst 120.8 ps) and the transition limit at SS (3 pins, worst 169.5 ps), and `check-clock-slew` failed on it (the clock trunk's input at 93.6 ps of 80). The flow now mends the clock slew at TT and the transition misses at their causes (Flow), and no routed database shows it yet; the trunk's input is left open until one does, since clock-port drivers tried in the tree stage doubled its hold buffers (rel16). The last build went from an empty `build/` to global route (rel16, with clock-port drivers that d2e824f took out again), and trial t22 ran its post-tree work and global route again with this commit's flow: that global route database has 0 pins over the transition limit, no overflow, 66.6% expected in the densest bin for the B-stepping and setup +1.9 ps on the estimate, the same figures as rel15's, and no detailed routing of it was started (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel16 and t22). No B-stepping of this RTL, no sign-off of one, no ECO record and no views of either stepping exist yet.
+**No layout of this RTL is signed off, and no release of it is made.** rel14, its first routed A-stepping (at 4d6fb8c), failed the sign-off command on the clock slew at TT (149 of 13,450 clock pins over 60 ps, worst 120.8 ps) and the transition limit at SS (3 pins, worst 169.5 ps), and `check-clock-slew` failed on it (the clock trunk's input at 93.6 ps of 80). The flow now mends the clock slew at TT and the transition misses at their causes (Flow), and no routed database shows it yet; the trunk's input is left open until one does, since the build that tried clock-port drivers in the tree stage doubled its hold buffers (rel16, most likely through the hold repair's choice of buffer rather than the drivers; run record Scan chain ends and the record). The last build went from an empty `build/` to global route (rel16, with clock-port drivers that d2e824f took out again), and trial t22 ran its post-tree work and global route again with this commit's flow: that global route database has 0 pins over the transition limit, no overflow, 66.6% expected in the densest bin for the B-stepping and setup +1.9 ps on the estimate, the same figures as rel15's, and no detailed routing of it was started (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel16 and t22). No B-stepping of this RTL, no sign-off of one, no ECO record and no views of either stepping exist yet.
 
-`make signoff` at 5af764b, run from a clean checkout outside this repository's runs, routed an A-stepping of this RTL and failed on four items that `signoff/pending` did not list (run record Scan chain ends and the record). Two scan chains began and ended on early leaves of the coefficient buffers' gated clocks, which put two port registers 72.6 ps from the register mean where 58.8 ps is allowed. The tree stage now starts and ends every chain within 20 ps of the mean on its estimate (rel17's tree: 1.6 to 19.9 ps), and the port skew stands in `signoff/pending` until a routed database shows it. The bench and synthesis figures that the mends moved are now recorded (48,744 cycles, 1,409,416 macroblocks/s, 78,834 cells; run rec-31), and the cell area, 12,344 um2 against release 1.1's 11,967, stands in `signoff/pending` until a routed A-stepping of this RTL renews it.
+`make signoff` at 5af764b, run from a clean checkout outside this repository's runs, routed an A-stepping of this RTL and failed on four items that `signoff/pending` did not list (run record Scan chain ends and the record). Two scan chains began and ended on early leaves of the coefficient buffers' gated clocks, which put two port registers 72.6 ps from the register mean where 58.8 ps is allowed. The tree stage now starts and ends every chain within 20 ps of the mean on its estimate, and the port skew stands in `signoff/pending` until a routed database shows it. rel17, the first build with that change (from an empty `build/` at 770ec2a's flow), put all 64 ends 1.6 to 19.9 ps from the mean and passed `check-tree-clock-slew`, but its global route ended with one track of overflow after ORFS's repairs, so it has no global route database and was not routed. Its tree-stage repair inserted 2,246 hold buffers (`BUFx2`) where the same post-tree work run from the tree builder's snapshot inserts 1,099 (`HB4xp67`, t22 and t24): the hold repair picks a different buffer when it runs in the session that built the tree, which most likely also caused rel16's doubling and this overflow; that choice is not yet fixed in the flow. The bench and synthesis figures that the mends moved are now recorded (48,744 cycles, 1,409,416 macroblocks/s, 78,834 cells; run rec-31), and the cell area, 12,344 um2 against release 1.1's 11,967, stands in `signoff/pending` until a routed A-stepping of this RTL renews it.
 
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe; an eighth attempt after the release meets the limit up to global route in a trial folder (67.8%, dens-8i) but has not been routed; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
@@ -111,7 +111,7 @@ Known weaknesses
 * `synN_ready`'s bound during history reads (Interface, Syntax link) holds while the link offers a word every cycle; with a pausing link a header's decision can fall just before a read run, which was seen on shorter runs and was not counted.
 * Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Release 1.1 misses it on both steppings (85.6% A, 87.3% B, where its B-stepping's 2,564 new cells added 1.7 points), after six attempts and a probe of its A database, which found that the coefficient buffers' flops, logic, repair and hold buffers alone fill 65 to 68% of the densest bin; an eighth attempt after the release, in trial folders, met the limit up to global route (dens-8i) and led to this flow's spreading (run records Closure of the A-stepping, Density, and Release 1.2). This commit's flow spreads the dense bins (Flow), and its A-steppings pass the check up to global route (rel15: 65.3% placed, 66.6% expected for the B-stepping), which leaves 3.4 points for the B-stepping's ECO; no routed database of this flow shows the figure yet.
 * The spreading (run record Release 1.2) moves cells only a short way: it evens the dense bands out at about 63 to 66% rather than emptying them, and it stretches nets (rel12's global route wire 9.3% over tap-3's), so each pass needs a slew repair after it. The tap search's estimate of the SRAM clock pins missed extraction by -9.4 to +10.5 ps on two routed samples (rel12-1 and tap-3), as wide as half the window; the search aims 5 ps short of the window's middle for one sample's mean offset, the ECO stage can bring a pin back up to about 4 ps late and has no step for a pin too early, and no tap within reach brings engine 0's context-bank and top-row SRAM pins nearer than 34.8 to 36.9 ps before the mean by the search's estimate (rel13), which leaves them to extraction's offset and the ECO stage's swaps. The search's slew guard (78 ps on the M5 estimate) rests on one routed sample (rel12-1). The tree stage's `repair_design` crashed OpenROAD (signal 11) in a12-3 and runs before global route instead.
-* The A-stepping takes longer to build than a working session allows, and depends on `build/` being kept between sessions: rel14 reached the end of global route in 1 h 58 min from an empty `build/`, its detailed routing at 14 threads took 3 h 16 min and the final and ECO stages 29 min. On the machine of rel16 synthesis to placement took 46 min against rel14's 32, and the tree stage 3 h 3 min, most of it in the SRAM tap search's four looks on the centred tree; on the machine of t21's route the first four routing iterations took 45, 55, 42 and 31 min against rel14's 27, 39, 38 and 26. A route cannot be resumed from a saved database without repeating the iterations that reroute every region (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel14).
+* The A-stepping takes longer to build than a working session allows, and depends on `build/` being kept between sessions: rel14 reached the end of global route in 1 h 58 min from an empty `build/`, its detailed routing at 14 threads took 3 h 16 min and the final and ECO stages 29 min. On the machine of rel16 synthesis to placement took 46 min against rel14's 32, and the tree stage 3 h 3 min, most of it in the SRAM tap search's four looks on the centred tree (rel17: 43 min and 1 h 35 min, three looks); on the machine of t21's route the first four routing iterations took 45, 55, 42 and 31 min against rel14's 27, 39, 38 and 26. A route cannot be resumed from a saved database without repeating the iterations that reroute every region (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel14).
 * On the centred tree the SRAM tap search leaves the pins 31.3 to 48.8 ps before the register mean at SS by its own estimate (t22, whose tree equals the one that this commit builds), under the 40 ps at which `check-sram-clock` starts; rel14's tree, at 34.8 to 49.2 ps, was routed and swapped to 41.7 to 58.2 ps, so the routed offset and the ECO stage's swaps may or may not bring the earliest pins inside. The estimate of the clock trunk's input (`clkbuf_0_clk_core/A`, 145.9 ps at SS on t21's tree, where rel14's tree read 171.5 ps and its routed database 93.6 ps) leaves `check-clock-slew` in doubt there too. `check-tree-clock-slew` judges the placement estimate against a limit that one routed sample supports (rel14: 163 pins over on its tree, 149 on the routed database). The last repair's setup repair is asked to remove no buffer and still removed 4 in rel15.
 * CI leaves out the sign-off command's record check: with the cell area's row in `signoff/pending`, a run that has the record check but not the placement check fails on that row, so the bench and synthesis figures are held to `runs/signoff.csv` only by `make signoff` until a routed A-stepping renews the cell area. The bench's joined late-answer run is now its longest (3.7 s); the gate-level runs of the sign-off command were not run with it.
 * Release 1.1's `make release` ran on stages that `make signoff` had built from an empty `build/` at a989e45 (run rel11, stopped after its `eco-b` step and finished by the same make targets); bf58c14 changes none of their inputs, and its stamps kept them. No single `make release` at bf58c14 has run from an empty `build/` (run record Release 1.1).
@@ -137,7 +137,7 @@ Test command
 bash .ci/run
 ```
 
-It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`, which passes while it reports the slices with zero words over 12 cycles as the listed miss of `signoff/pending`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run, of release 1.1's commit bf58c14 in a fresh clone with an empty HOME and an empty `build/`, passed all six steps in about 1,585 s, over the 20 minutes aimed at: the flow through global placement took 1,471 s at 8 threads beside the function checks at 6 cores (666 s), with the SRAM clock checks, a density probe and the view checks running beside it for part of that time. The run before that, of an earlier commit, passed in 1,281 s (the flow 1,184 s); the one before, of 3cac03c with the flow at 4 threads beside function checks on every core, took about 1,450 s (the flow 1,351 s); earlier runs took 872 s (cd75181) and 1,063 s (release 1.0's landing). The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (release 1.1's build rel11: 2 h 45 min to the A-stepping's ECO and 1 h 55 min for the B-stepping's; release 1.1's sign-off runs, own checks and ECO audit 1 h 26 min; at the pinned thread counts), then runs the sign-off command and our own checks on both, and fails if any fails.
+It runs `signoff run signoff/cabac_top.toml --only lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and branches), the four-state reset check (`make check-xprop`) and the tail check (`make check-tail`, which passes while it reports the slices with zero words over 12 cycles as the listed miss of `signoff/pending`), beside the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply, `signoff run --early` on the globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to the floorplan and scan targets. Its last run, of 770ec2a in a fresh clone with an empty HOME and an empty `build/`, passed all six steps in 1,873 s (the flow through global placement 1,713 s, the function checks 782 s), with a layout build running beside it on the same machine. The run of release 1.1's commit bf58c14 passed all six steps in about 1,585 s, over the 20 minutes aimed at: the flow through global placement took 1,471 s at 8 threads beside the function checks at 6 cores (666 s), with the SRAM clock checks, a density probe and the view checks running beside it for part of that time. The run before that, of an earlier commit, passed in 1,281 s (the flow 1,184 s); the one before, of 3cac03c with the flow at 4 threads beside function checks on every core, took about 1,450 s (the flow 1,351 s); earlier runs took 872 s (cd75181) and 1,063 s (release 1.0's landing). The routed flow and the full sign-off run are not part of CI: `make signoff` builds both steppings from a clean checkout to GDS (release 1.1's build rel11: 2 h 45 min to the A-stepping's ECO and 1 h 55 min for the B-stepping's; release 1.1's sign-off runs, own checks and ECO audit 1 h 26 min; at the pinned thread counts), then runs the sign-off command and our own checks on both, and fails if any fails.
 
 Layout of the repository
 ------------------------
