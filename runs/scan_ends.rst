@@ -152,7 +152,9 @@ Trial t24 then ran the post-tree work of 5af764b (its reorder) on the same snaps
      - 112.9 um2
      - 334, 644, 127
 
-Every unit has about twice the buffers in rel17, the syntax ports' ``syn_in`` flops nearly four times, which fits a weaker delay cell rather than a change in the scan paths. The hold repair picks ``BUFx2`` when it runs in the session that built the tree and ``HB4xp67`` when the post-tree work starts from the snapshot. t21, t22 and t24 all came from ``make cts-resume`` and inserted 1,099 buffers, while rel16 and rel17 built the tree in one session and inserted 2,491 and 2,246. So rel16's doubling, put down to its clock-port drivers, most likely has the same cause. Its database is gone, so that was not checked. Why the repair's choice of buffer depends on the session was not traced. The post-tree work of this commit's reorder was not run from the snapshot (about 2 h), so its hold buffers under ``make cts-resume`` are not measured. This tree's global route overflow is then most likely a result of the extra buffers, not of the reorder. The next tree stage should fix the hold buffer's master and run again from an empty ``build/``.
+Every unit has about twice the buffers in rel17, the syntax ports' ``syn_in`` flops nearly four times, which fits a weaker delay cell rather than a change in the scan paths. The cause is the platform's dont-use list, which holds ``*xp*_ASAP7*`` and so ``HB4xp67``. ORFS's tree stage sets that list before the tree builder, but the snapshot does not keep it, and ``flow/cts_resume.tcl`` did not set it again. So the post-tree work of ``make cts-resume`` (t21, t22, t24) used a cell that the flow forbids, and rel15's global route, built on t21's results, holds it too. What ``make`` builds is the tree stage run whole (rel16, rel17, and ``make signoff`` at 5af764b). rel16's doubling against t22, which d2e824f put down to the clock-port drivers and took them out for, came from this and not from the drivers. ``flow/cts_resume.tcl`` now sets the list after loading the snapshot. That change was not run.
+
+rel17's overflow is therefore on the flow's own cells. ``make signoff`` at 5af764b built the same tree with the same cells and the reorder of that commit, and its global route went through, so the changed chain links may have tipped one tile over. That was not traced, and one more tree stage run whole (about 2 h 20 min to global route) is needed to judge it.
 
 Not run
 -------

@@ -20,9 +20,9 @@ Status
 
 On this RTL the sign-off command's function checks pass (run fn-30: bench 16 of 16, mutants, coverage 2,584 of 2,586 lines and 1,172 of 1,177 branches; 1,409,400 macroblocks/s and 1,700,680,272 context-coded bins/s on the workload), and synthesis gives 78,847 cells at `COEF_BLOCKS` = 2 (run rel13), 4.6% over the 75,400 planned (Specification, Throughput), where release 1.1's gave 75,748. One requirement is missed by the mend itself: a slice that carries k zero words leaves its last byte up to 12 + ceil(3k / 8) cycles after its terminating bin, against 12 cycles, because the words follow the slice's trailing bits; it stands in `signoff/pending`, and `check-tail` reports it as a listed miss.
 
-**No layout of this RTL is signed off, and no release of it is made.** rel14, its first routed A-stepping (at 4d6fb8c), failed the sign-off command on the clock slew at TT (149 of 13,450 clock pins over 60 ps, worst 120.8 ps) and the transition limit at SS (3 pins, worst 169.5 ps), and `check-clock-slew` failed on it (the clock trunk's input at 93.6 ps of 80). The flow now mends the clock slew at TT and the transition misses at their causes (Flow), and no routed database shows it yet; the trunk's input is left open until one does, since the build that tried clock-port drivers in the tree stage doubled its hold buffers (rel16, most likely through the hold repair's choice of buffer rather than the drivers; run record Scan chain ends and the record). The last build went from an empty `build/` to global route (rel16, with clock-port drivers that d2e824f took out again), and trial t22 ran its post-tree work and global route again with this commit's flow: that global route database has 0 pins over the transition limit, no overflow, 66.6% expected in the densest bin for the B-stepping and setup +1.9 ps on the estimate, the same figures as rel15's, and no detailed routing of it was started (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel16 and t22). No B-stepping of this RTL, no sign-off of one, no ECO record and no views of either stepping exist yet.
+**No layout of this RTL is signed off, and no release of it is made.** rel14, its first routed A-stepping (at 4d6fb8c), failed the sign-off command on the clock slew at TT (149 of 13,450 clock pins over 60 ps, worst 120.8 ps) and the transition limit at SS (3 pins, worst 169.5 ps), and `check-clock-slew` failed on it (the clock trunk's input at 93.6 ps of 80). The flow now mends the clock slew at TT and the transition misses at their causes (Flow), and no routed database shows it yet; the trunk's input is left open until one does, since the build that tried clock-port drivers in the tree stage doubled its hold buffers against t22 (rel16), though that comparison is now known to be unsound (t22's resumed tree stage used the dont-use `HB4xp67`; run record Scan chain ends and the record). The last build went from an empty `build/` to global route (rel16, with clock-port drivers that d2e824f took out again), and trial t22 ran its post-tree work and global route again with this commit's flow: that global route database has 0 pins over the transition limit, no overflow, 66.6% expected in the densest bin for the B-stepping and setup +1.9 ps on the estimate, the same figures as rel15's, and no detailed routing of it was started (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel16 and t22). No B-stepping of this RTL, no sign-off of one, no ECO record and no views of either stepping exist yet.
 
-`make signoff` at 5af764b, run from a clean checkout outside this repository's runs, routed an A-stepping of this RTL and failed on four items that `signoff/pending` did not list (run record Scan chain ends and the record). Two scan chains began and ended on early leaves of the coefficient buffers' gated clocks, which put two port registers 72.6 ps from the register mean where 58.8 ps is allowed. The tree stage now starts and ends every chain within 20 ps of the mean on its estimate, and the port skew stands in `signoff/pending` until a routed database shows it. rel17, the first build with that change (from an empty `build/` at 770ec2a's flow), put all 64 ends 1.6 to 19.9 ps from the mean and passed `check-tree-clock-slew`, but its global route ended with one track of overflow after ORFS's repairs, so it has no global route database and was not routed. Its tree-stage repair inserted 2,246 hold buffers (`BUFx2`) where the same post-tree work run from the tree builder's snapshot inserts 1,099 (`HB4xp67`, t22 and t24): the hold repair picks a different buffer when it runs in the session that built the tree, which most likely also caused rel16's doubling and this overflow; that choice is not yet fixed in the flow. The bench and synthesis figures that the mends moved are now recorded (48,744 cycles, 1,409,416 macroblocks/s, 78,834 cells; run rec-31), and the cell area, 12,344 um2 against release 1.1's 11,967, stands in `signoff/pending` until a routed A-stepping of this RTL renews it.
+`make signoff` at 5af764b, run from a clean checkout outside this repository's runs, routed an A-stepping of this RTL and failed on four items that `signoff/pending` did not list (run record Scan chain ends and the record). Two scan chains began and ended on early leaves of the coefficient buffers' gated clocks, which put two port registers 72.6 ps from the register mean where 58.8 ps is allowed. The tree stage now starts and ends every chain within 20 ps of the mean on its estimate, and the port skew stands in `signoff/pending` until a routed database shows it. rel17, the first build with that change (from an empty `build/` at 770ec2a's flow), put all 64 ends 1.6 to 19.9 ps from the mean and passed `check-tree-clock-slew`, but its global route ended with one track of overflow after ORFS's repairs, so it has no global route database and was not routed. Its tree-stage repair inserted 2,246 hold buffers (`BUFx2`) where `make cts-resume` from the same tree builder's snapshot inserted 1,099 (t22, t24), because the resumed post-tree work did not set the platform's dont-use list and took `HB4xp67`. So t21, t22 and rel15's figures rest on a forbidden cell, and rel16's doubling came from this, not from its clock-port drivers. `make cts-resume` now sets the list, and has not been run since. The bench and synthesis figures that the mends moved are now recorded (48,744 cycles, 1,409,416 macroblocks/s, 78,834 cells; run rec-31), and the cell area, 12,344 um2 against release 1.1's 11,967, stands in `signoff/pending` until a routed A-stepping of this RTL renews it.
 
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe; an eighth attempt after the release meets the limit up to global route in a trial folder (67.8%, dens-8i) but has not been routed; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
