@@ -63,8 +63,8 @@ export CABAC_TAP_SLEW_PS ?= 78
 export HOLD_SLACK_MARGIN = 14
 
 # Global and detailed routing
-# Slew repair and a spreading pass before global route (grt_pre.tcl), and the densest bin and the
-# pins over the transition limit counted after global route's repairs (grt_post.tcl)
+# Slew repair and a spreading pass before global route (grt_pre.tcl); the stage's repairs, in place
+# of ORFS's, and the densest bin and the pins over the transition limit after them (grt_post.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # Clock nets route on M4 and above (also the platform's default), close to the M5 wires that the

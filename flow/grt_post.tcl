@@ -1,38 +1,28 @@
-# After global route and its repairs (POST_GLOBAL_ROUTE_TCL): the densest bin and the pins over the
-# transition limit on the global route's parasitics, to judge before detailed routing
+# After global route (POST_GLOBAL_ROUTE_TCL): the stage's repairs on the global route's parasitics,
+# and the densest bin and the pins over the transition limit after them, to judge before detailed
+# routing
 #
-# No spreading pass follows global route. Such a pass (with the clock cells and the flops held,
-# inside an incremental global route, and a slew repair after it) undid itself in the A-stepping of
-# the mended RTL (rel13b): it took the densest bin from 65.0% to 64.7%, and the slew repair that its
-# stretched nets then needed found 399 nets over the limit and put 1,048 buffers on 387 of them,
-# which left 68.4% placed and 69.6% expected for the B-stepping. The pass before global route
-# (flow/grt_pre.tcl) spreads the buffers of the slew repair on the placement's estimate, and the
-# stage's own repair after global route adds fewer (176 in release 1.2's first routed A-stepping).
+# ORFS's own repairs are off (flow/grt_pre.tcl). They run here in ORFS's order, a slew repair and
+# then a timing repair, each followed by an incremental route of the nets that it touched. Where an
+# incremental route leaves a gcell over capacity (GRT-0116), the whole netlist is routed again, with
+# the rounds that remove overflow, since an incremental route moves no net that the repair did not
+# touch; that route stops the stage if overflow remains. A full route moves many nets, so it is not
+# run where no overflow calls for it, and a slew repair follows it while pins are over the limit.
 #
-# A last repair follows the stage's own repairs, in ORFS's own pattern of an incremental global
-# route, and adds no spreading:
-# - An output port whose transition is over the flow's repair target (the limit less SLEW_MARGIN)
-#   gets a new buffer next to it. The slew repair does not mend such a net: in rel14 the net of
-#   scan_out[27], whose buffer stood 87 um from the port, with the port's 10 fF load, was 192 ps at
-#   the port after it, and after the ECO stage's threshold swaps of that buffer and the one before
-#   it, sign-off still found the port over 160 ps.
-# - A slew repair, when pins are over the transition limit. In t21 the stage's timing repair, which
-#   comes after its slew repair, left one net of the reset distribution (u_regs.core_in_reset) with
-#   41 loads from x = 22 to 135 um behind a BUFx6f, with 26 pins at 230 to 440 ps, and 31 pins over
-#   the limit in all.
+# No spreading pass follows global route: the stretched nets' slew repair puts back more buffers
+# than the pass spreads.
+#
+# A last repair follows the stage's own repairs:
+# - An output port whose transition is over the repair target (the limit less SLEW_MARGIN) gets a
+#   buffer next to it, since the slew repair does not mend a port's net whose buffer stands far
+#   from the port.
+# - A slew repair, when pins are over the transition limit after the timing repair.
 # - A net of a gate or a flop (not a buffer, inverter or clock gate) whose half-perimeter is over
 #   40 um and which has a pin over 110 ps gets a buffer after its driver, which then drives that
-#   buffer alone. The slew repair leaves such a net when it is under its target of 128 ps on the
-#   global route's estimate, and neither a threshold swap nor a resize can mend it once routed:
-#   rel14's sign-off found _090220_/A2 at 169.5 ps, on a 75 um net of an AOI21x1 (the largest
-#   AOI21 of the library), where the placement's estimate of the same database gave 125.0 ps.
-# - A setup repair, without buffer removal, when the buffers above leave setup below zero. In t21
-#   the reset net's three new buffers lay on the worst path, from the reset synchronizer to the
-#   enable of a coefficient buffer's clock gate, whose clock arrives early, and setup on the global
-#   route's estimate went from -1.1 ps without the last repair to -22.5 ps with it (rel15, with the
-#   weak drivers' buffers too: -22.4 ps). The stage's own timing repair removed 4 buffers and left
-#   the reset net over the limit, so this one is asked to remove none (-skip_buffer_removal); in
-#   rel15 it still removed 4, and no pin was over the limit after it (FLW-0966).
+#   buffer alone. The slew repair leaves such a net when it is under its target on the global
+#   route's estimate, and neither a threshold swap nor a resize mends it once routed.
+# - A setup repair without buffer removal, when these buffers leave setup below zero, since buffer
+#   removal would take the reset net's buffers out again.
 set ::cabac_weak_target_ps 110.0
 set ::cabac_weak_length_um 40.0
 proc ::cabac_grt_slew_violators {report} {
@@ -125,47 +115,82 @@ proc ::cabac_weak_driver_buffers {target_ps min_um} {
   }
   return $inserted
 }
+proc ::cabac_grt_reroute_touched {report why} {
+  global_route -start_incremental
+  detailed_placement
+  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    if {![string match "*GRT-0116*" $message] && ![string match "*congestion*" $message]} {
+      error $message
+    }
+    utl::warn FLW 976 "the incremental route after $why left a gcell over capacity ($report), so the whole netlist is routed again"
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    incr ::cabac_grt_full_routes
+  }
+}
+set ::cabac_grt_full_routes 0
+proc ::cabac_grt_worst {} {
+  return [format "setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# The stage's repairs, in ORFS's order
+estimate_parasitics -global_routing
+utl::info FLW 973 "after the first global route: [::cabac_grt_worst]"
+repair_design_helper
+::cabac_grt_reroute_touched $::env(REPORTS_DIR)/congestion_post_repair_design.rpt "the slew repair"
+estimate_parasitics -global_routing
+repair_timing_helper
+::cabac_grt_reroute_touched $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt "the timing repair"
+
+# The last repair
+estimate_parasitics -global_routing
+set violators [::cabac_grt_slew_violators $::env(REPORTS_DIR)/5_1_grt_pre_last_repair_slew.rpt]
+set target [expr {160.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
+set inserted [::cabac_port_buffers $target]
+set weak [::cabac_weak_driver_buffers $::cabac_weak_target_ps $::cabac_weak_length_um]
+utl::info FLW 967 "after global route's repairs: $violators pins over the transition limit on the global route's parasitics before the last repair; $inserted output ports over $target ps buffered; $weak nets of a gate or flop over $::cabac_weak_length_um um with a pin over $::cabac_weak_target_ps ps buffered after their drivers"
+if {$violators || $inserted || $weak} {
+  if {$violators} {
+    repair_design_helper
+  }
+  ::cabac_grt_reroute_touched $::env(REPORTS_DIR)/congestion_post_last_repair.rpt "the last repair"
+  estimate_parasitics -global_routing
+  set setup_before [sta::worst_slack_cmd max]
+  if {$setup_before < 0} {
+    repair_timing_helper -setup -skip_buffer_removal
+    ::cabac_grt_reroute_touched $::env(REPORTS_DIR)/congestion_post_last_setup_repair.rpt "the last setup repair"
+    estimate_parasitics -global_routing
+    utl::info FLW 972 [format "after the last repair: setup repair from %.1f to %.1f ps on the global route's parasitics" \
+      [expr {$setup_before * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  }
+}
+
+# Pins left over the transition limit, by a route of the whole netlist above all, get a slew repair
+# and an incremental route, two rounds at most.
+estimate_parasitics -global_routing
+for {set round 1} {1} {incr round} {
+  set violators [::cabac_grt_slew_violators $::env(REPORTS_DIR)/5_1_grt_round_${round}_slew.rpt]
+  utl::info FLW 974 "round $round after the repairs: $violators pins over the transition limit, [::cabac_grt_worst], $::cabac_grt_full_routes routes of the whole netlist"
+  if {!$violators || $round == 3} break
+  repair_design_helper
+  ::cabac_grt_reroute_touched $::env(REPORTS_DIR)/congestion_post_round_${round}.rpt "slew repair round $round"
+  estimate_parasitics -global_routing
+}
+# Detailed routing follows the database's guides: every net with two pins or more needs some.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} { incr unrouted }
+}
+if {$unrouted} {
+  utl::error FLW 970 "$unrouted nets have no global route guides after the repairs"
+}
+write_guides $::env(RESULTS_DIR)/route.guide
+set slew_report $::env(REPORTS_DIR)/5_1_grt_post_repair_slew.rpt
 if {[info exists ::env(CABAC_SPREAD_WHERE)] && "grt" in $::env(CABAC_SPREAD_WHERE)} {
   source $::env(CABAC_FLOW_DIR)/spread.tcl
-  estimate_parasitics -global_routing
-  set slew_report $::env(REPORTS_DIR)/5_1_grt_post_repair_slew.rpt
-  set violators [::cabac_grt_slew_violators $::env(REPORTS_DIR)/5_1_grt_pre_last_repair_slew.rpt]
-  set target [expr {160.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
-  set inserted [::cabac_port_buffers $target]
-  set weak [::cabac_weak_driver_buffers $::cabac_weak_target_ps $::cabac_weak_length_um]
-  utl::info FLW 967 "after global route's repairs: $violators pins over the transition limit on the global route's parasitics before the last repair; $inserted output ports over $target ps buffered; $weak nets of a gate or flop over $::cabac_weak_length_um um with a pin over $::cabac_weak_target_ps ps buffered after their drivers"
-  if {$violators || $inserted || $weak} {
-    if {$violators} {
-      repair_design_helper
-    }
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last_repair.rpt
-    estimate_parasitics -global_routing
-    set setup_before [sta::worst_slack -max]
-    if {$setup_before < 0} {
-      repair_timing_helper -setup -skip_buffer_removal
-      global_route -start_incremental
-      detailed_placement
-      global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last_setup_repair.rpt
-      estimate_parasitics -global_routing
-      utl::info FLW 972 [format "after the last repair: setup repair from %.1f to %.1f ps on the global route's parasitics" \
-        $setup_before [sta::worst_slack -max]]
-    }
-    # Detailed routing follows the database's guides: every net with two pins or more needs some.
-    set unrouted 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-      if {![llength [$net getGuides]]} { incr unrouted }
-    }
-    if {$unrouted} {
-      utl::error FLW 970 "$unrouted nets have no global route guides after the last repair"
-    }
-    estimate_parasitics -global_routing
-    write_guides $::env(RESULTS_DIR)/route.guide
-  }
   ::cabac_spread_densest "after global route's repairs" grt
-  set violators [::cabac_grt_slew_violators $slew_report]
-  utl::info FLW 966 "after global route's repairs: $violators pins over the transition limit on the global route's parasitics ($slew_report)"
 }
+set violators [::cabac_grt_slew_violators $slew_report]
+utl::info FLW 966 "after global route's repairs: $violators pins over the transition limit on the global route's parasitics ($slew_report)"

@@ -46,8 +46,7 @@ proc ::scan_port_path {net port} {
 }
 
 # The first load on that path whose buffers carry the port alone, so that moving it to another flop
-# moves no functional load: a repair buffer on the flop's output may also drive logic (scan_out[2]
-# of the release build's tree snapshot, trial t15).
+# moves no functional load: a repair buffer on the flop's output may also drive logic.
 proc ::scan_port_tail {net port} {
   set path [::scan_port_path $net $port]
   if {![llength $path]} { return {} }
@@ -128,10 +127,9 @@ proc ::scan_leaf_links {flops} {
 }
 
 # A chain's first and last flops are port registers in the functional mode, so the clock must reach
-# them near the register mean at every corner. Ends picked by distance alone fell on gated sub-trees'
-# leaves, which can come early (the routed A-stepping of 5af764b's make signoff: a coefficient
-# buffer's word flop 72.6 ps before the mean at SS). The chains start and end on leaves within
-# scan_end_offset of the mean on the tree's estimate, or else on the two nearest to it.
+# them near the register mean at every corner, and leaves of gated sub-trees can come early. The
+# chains start and end on leaves within scan_end_offset of the mean on the tree's estimate, or else
+# on the two nearest to it.
 set scan_end_offset 20e-12
 
 proc ::scan_leaf_offsets {source} {
@@ -180,9 +178,7 @@ while {[set in_port [$block findBTerm scan_in\[$chain\]]] ne "NULL"} {
   set source [::scan_clock_source [[lindex $flops 0] findITerm CLK]]
   # What moves to the new last flop is the old last flop's load towards the port: the port itself
   # where no buffer on the way carries the port alone, else the input of the first buffer that does,
-  # so that the port buffer stays. Moving the port itself left the port buffers without a load, and
-  # the loop below removed them: the release build's first A-steppings had 11 scan_out ports driven
-  # straight by a flop (run record Release 1.2, sign-off findings).
+  # so that the port buffer stays and the loop below does not remove it for want of a load.
   lappend chains [list $chain $source $head_net $flops [lindex $tail 1] [lindex $tail 0]]
   incr links_before [::scan_leaf_links $flops]
   incr chain

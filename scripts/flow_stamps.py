@@ -49,6 +49,16 @@ def inputs(names):
     return files
 
 
+def content(path):
+    """A file's bytes as a stage's input: in Tcl, SDC and make files the full-line comments and blank
+    lines change no result, so they are left out, and a stage is not redone for a comment."""
+    data = path.read_bytes()
+    if path.suffix in (".tcl", ".sdc", ".mk"):
+        data = b"\n".join(line for line in data.splitlines()
+                          if line.strip() and not line.lstrip().startswith(b"#"))
+    return data
+
+
 def stage_hashes():
     previous = b""
     for stage, prefixes, names in STAGES:
@@ -60,7 +70,7 @@ def stage_hashes():
                 digest.update(os.environ.get(name[1:], "").encode())
                 continue
             path = Path(name)
-            digest.update(path.read_bytes() if path.exists() else b"<absent>")
+            digest.update(content(path) if path.exists() else b"<absent>")
         previous = digest.hexdigest().encode()
         yield stage, prefixes, previous.decode()
 
