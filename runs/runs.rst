@@ -1006,3 +1006,43 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - Scan chain ends and the record
+   * - g18a
+     - 60ec61e's stage without the dont-use list before the first slew repair, and with a route of the whole netlist after every repair
+     - rel17's tree stage results, global route stage alone (10 threads): no overflow, 6 pins over the transition limit (worst 226.1 ps behind an HB1xp67), setup -4.9, hold +10.8 ps; not routed
+     - -4.9 (global route estimate)
+     - 
+     - +10.8 (global route estimate)
+     - 0
+     - 
+     - 
+     - Global route after the repairs
+   * - g18b
+     - as g18a with the dont-use list set, three routes of the whole netlist with slew repairs between
+     - rel17's tree stage results, global route stage alone (10 threads): no overflow; 73, 9 and 12 pins over the transition limit after the three routes, densest bin 71.7%; not routed
+     - -3.0 (global route estimate)
+     - 
+     - +9.3 (global route estimate)
+     - 0
+     - 
+     - 
+     - Global route after the repairs
+   * - rel18 (g18c)
+     - 60ec61e
+     - rel17's tree stage results (stamps equal), global route stage (10 threads, 27 min): no incremental route left overflow, 0 pins over the transition limit, densest bin 70.9% placed, 71.2% expected for B; detailed routing started (make eco, 14 threads), in its first iteration at landing
+     - +1.2 (global route estimate)
+     - 
+     - +10.9 (global route estimate)
+     - 0
+     - 
+     - 
+     - Global route after the repairs
+   * - g18d
+     - 60ec61e's post-route script with g18a's pre-route script, own folder
+     - rel17's tree stage results, global route stage alone (1 thread): rel17's overflow after the timing repair reproduced, the route of the whole netlist then clean; 0 pins over the transition limit, densest bin 68.7% placed, 69.1% expected; not routed
+     - +2.5 (global route estimate)
+     - 
+     - +0.7 (global route estimate)
+     - 0 (after the route of the whole netlist)
+     - 
+     - 
+     - Global route after the repairs

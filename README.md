@@ -18,11 +18,11 @@ Status
 * The `scan_en` transition was timed in no sign-off mode; the `shift` mode now times it against its 4 ns budget.
 * The abstract left M1 to M7 over the block open to chip routing; it now obstructs them over the whole L-shaped outline, with the supply pins on new M7 straps that the chip reaches from M8 (Integration notes).
 
-On this RTL the sign-off command's function checks pass (run fn-30: bench 16 of 16, mutants, coverage 2,584 of 2,586 lines and 1,172 of 1,177 branches; 1,409,400 macroblocks/s and 1,700,680,272 context-coded bins/s on the workload), and synthesis gives 78,847 cells at `COEF_BLOCKS` = 2 (run rel13), 4.6% over the 75,400 planned (Specification, Throughput), where release 1.1's gave 75,748. One requirement is missed by the mend itself: a slice that carries k zero words leaves its last byte up to 12 + ceil(3k / 8) cycles after its terminating bin, against 12 cycles, because the words follow the slice's trailing bits; it stands in `signoff/pending`, and `check-tail` reports it as a listed miss.
+On this RTL the sign-off command's function checks pass (run fn-31: bench 16 of 16, mutants 29 of 30 and 18 of 20, coverage 2,584 of 2,586 lines and 1,172 of 1,177 branches), with 1,409,416 macroblocks/s on the workload (run rec-31), and synthesis gives 78,834 cells at `COEF_BLOCKS` = 2 (run rec-31), 4.6% over the 75,400 planned (Specification, Throughput), where release 1.1's gave 75,748. One requirement is missed by the mend itself: a slice that carries k zero words leaves its last byte up to 12 + ceil(3k / 8) cycles after its terminating bin, against 12 cycles, because the words follow the slice's trailing bits; it stands in `signoff/pending`, and `check-tail` reports it as a listed miss.
 
-**No layout of this RTL is signed off, and no release of it is made.** rel14, its first routed A-stepping (at 4d6fb8c), failed the sign-off command on the clock slew at TT (149 of 13,450 clock pins over 60 ps, worst 120.8 ps) and the transition limit at SS (3 pins, worst 169.5 ps), and `check-clock-slew` failed on it (the clock trunk's input at 93.6 ps of 80). The flow now mends the clock slew at TT and the transition misses at their causes (Flow), and no routed database shows it yet; the trunk's input is left open until one does, since the build that tried clock-port drivers in the tree stage doubled its hold buffers against t22 (rel16), though that comparison is now known to be unsound (t22's resumed tree stage used the dont-use `HB4xp67`; run record Scan chain ends and the record). The last build went from an empty `build/` to global route (rel16, with clock-port drivers that d2e824f took out again), and trial t22 ran its post-tree work and global route again with this commit's flow: that global route database has 0 pins over the transition limit, no overflow, 66.6% expected in the densest bin for the B-stepping and setup +1.9 ps on the estimate, the same figures as rel15's, and no detailed routing of it was started (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel16 and t22). No B-stepping of this RTL, no sign-off of one, no ECO record and no views of either stepping exist yet.
+**No layout of this RTL is signed off, and no release of it is made.** The layout of the head, rel18 (flow at 60ec61e, from rel17's stages, which an empty `build/` gave at 770ec2a and whose inputs equal the head's), passed global route with no overflow, 0 pins over the transition limit, setup +1.2 ps and hold +10.9 ps on the estimate and every scan chain end 1.6 to 19.9 ps from the register mean; its detailed routing is running and no routed database of it exists yet (run record Global route after the repairs). No B-stepping of this RTL, no sign-off of one, no ECO record and no views of either stepping exist.
 
-`make signoff` at 5af764b, run from a clean checkout outside this repository's runs, routed an A-stepping of this RTL and failed on four items that `signoff/pending` did not list (run record Scan chain ends and the record). Two scan chains began and ended on early leaves of the coefficient buffers' gated clocks, which put two port registers 72.6 ps from the register mean where 58.8 ps is allowed. The tree stage now starts and ends every chain within 20 ps of the mean on its estimate, and the port skew stands in `signoff/pending` until a routed database shows it. rel17, the first build with that change (from an empty `build/` at 770ec2a's flow), put all 64 ends 1.6 to 19.9 ps from the mean and passed `check-tree-clock-slew`, but its global route ended with one track of overflow after ORFS's repairs, so it has no global route database and was not routed. Its tree-stage repair inserted 2,246 hold buffers (`BUFx2`) where `make cts-resume` from the same tree builder's snapshot inserted 1,099 (t22, t24), because the resumed post-tree work did not set the platform's dont-use list and took `HB4xp67`. So t21, t22 and rel15's figures rest on a forbidden cell, and rel16's doubling came from this, not from its clock-port drivers. `make cts-resume` now sets the list, and has not been run since. The bench and synthesis figures that the mends moved are now recorded (48,744 cycles, 1,409,416 macroblocks/s, 78,834 cells; run rec-31), and the cell area, 12,344 um2 against release 1.1's 11,967, stands in `signoff/pending` until a routed A-stepping of this RTL renews it.
+`signoff/pending` holds, beside release 1.1's density miss and the tail miss above, two rows that only a routed A-stepping of this RTL can close: the port skew at the scan chains' ends (72.6 ps where 58.8 ps is allowed, in the routed A-stepping that `make signoff` built at 5af764b outside this repository's runs) and the cell area in `runs/signoff.csv` (12,344 um2 there, against release 1.1's 11,967) (run record Scan chain ends and the record).
 
 Release 1.1 is the result of `make release` at commit bf58c14, in a fresh clone of the repository whose `build/` began empty (run record Release 1.1). **Both steppings pass the sign-off command with the release bars (SIGNOFF PASS)**, with every check that applies to each passing, both planted ECO faults failing the B netlist's `rtl` proof, and every figure within the record. **Neither stepping is signed off against the requirements in full: the density that the B-stepping's ECO needs is not met** (`check-utilization`: the densest 10 um bin holds 85.6% of its free area in A and 87.3% in B, where 70% is allowed). That one miss stands in `signoff/pending` with its figures and cause, after six attempts and a probe; an eighth attempt after the release meets the limit up to global route in a trial folder (67.8%, dens-8i) but has not been routed; `make release` fails on it (its steps `own-checks-a` and `own-checks-b`), and on nothing else. Every other own check passes on both databases, and the ECO audit passes with 0 faults.
 
@@ -74,7 +74,7 @@ Flow
 * gated sub-trees of `BUFx4f` with `BUFx6f` roots; after the tree builder, each clock buffer but a gated sub-tree's root moved to the median of its loads' pins when that lies more than 10 um away (`CABAC_CLOCK_CENTER_UM`); a finer last step for the matching of the two trees; and an SRAM tap search that aims each SRAM clock pin 45 ps before the register mean by its own estimate, with the SRAM buffers' input slew on the M5 estimate under 78 ps;
 * a spreading step (`flow/spread.tcl`) that pads the cells of the dense 10 um bins and legalizes them again, after the tree builder, after the tree stage's repair and before global route, aimed at the B-stepping with the area that release 1.1's ECO added by bin (`flow/spread_reserve.txt`), with a slew repair before its last pass;
 * `check-tree-clock-slew` before detailed routing (`make route` stops on a failure);
-* at the end of the global route stage, a last repair (`flow/grt_post.tcl`) that buffers each output port over the flow's slew target next to its port, puts a buffer after the driver of each net of a gate or flop over 40 um with a pin over 110 ps, repairs any net left over the transition limit, and repairs setup when those buffers leave it below zero;
+* the global route stage's repairs in ORFS's order (`flow/grt_post.tcl`, ORFS's own switched off), each followed by an incremental route, and a route of the whole netlist where an incremental route leaves a gcell over capacity, in place of ORFS's stop on it; and a last repair that buffers each output port over the flow's slew target next to its port, puts a buffer after the driver of each net of a gate or flop over 40 um with a pin over 110 ps, repairs any net left over the transition limit, and repairs setup when those buffers leave it below zero;
 * detailed routing at 14 threads, and an ECO stage on the routed database (`flow/eco.tcl`) that swaps to SLVT the clock buffer of an SRAM clock pin that extraction puts under 40 ps before the register mean, clock buffers with a pin over 77 ps, and the drivers of the last transition and setup misses, by threshold swaps alone (no cell moved, no wire changed).
 
 Build times at the pinned thread counts (10 threads to global route, 14 for detailed routing): rel14 took 1 h 58 min from an empty `build/` to the end of global route, 3 h 16 min of detailed routing and 29 min for the final and ECO stages; release 1.1's B-stepping took 1 h 55 min, and its sign-off runs, own checks and ECO audit 1 h 26 min. A route cannot be resumed from a saved database (Known weaknesses).
@@ -109,10 +109,10 @@ Known weaknesses
 * The replay window of six header decisions has no margin at the Interface's lateness bound: the `syn_in` unit bench reaches the sixth decision with a legal drop on 69 of 100 seeds, and a stray that arrives within six decisions of a report is dropped without `replay_order`. The top-level bench now answers reports as late as the bound allows (`replay_late`, `review_late`, `small_budget_late`), but only `review_late` drops at the fourth to sixth decisions, and a window of seven decisions passes every top-level run, because no case sends a stray at exactly the seventh (run record Scan chain ends and the record). No stray of the top-level cases is an early copy of a picture's first macroblock. Its `IRQ_STATUS.errorN` check was seen to fail only when the bit is never set.
 * No independent decoder has read the zero-word slices: `make decode-check` needs ffmpeg, which this machine does not have, so the check was not run on this commit. The packer gives no zero words to a unit of 2,048 bytes or more and clamps the zero-word limit at 4,095 bytes, which no legal slice reaches; those branches are the coverage check's only misses. The projector's count W (28 bits, signed) cannot wrap because the budget bounds it after every verdict and one macroblock adds a few tens of thousands at most; that was argued, not run at its ends.
 * `synN_ready`'s bound during history reads (Interface, Syntax link) holds while the link offers a word every cycle; with a pausing link a header's decision can fall just before a read run, which was seen on shorter runs and was not counted.
-* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Release 1.1 misses it on both steppings (85.6% A, 87.3% B, where its B-stepping's 2,564 new cells added 1.7 points), after six attempts and a probe of its A database, which found that the coefficient buffers' flops, logic, repair and hold buffers alone fill 65 to 68% of the densest bin; an eighth attempt after the release, in trial folders, met the limit up to global route (dens-8i) and led to this flow's spreading (run records Closure of the A-stepping, Density, and Release 1.2). This commit's flow spreads the dense bins (Flow), and its A-steppings pass the check up to global route (rel15: 65.3% placed, 66.6% expected for the B-stepping), which leaves 3.4 points for the B-stepping's ECO; no routed database of this flow shows the figure yet.
+* Density: every 10 um bin should keep 30% of its free area for the B-stepping's ECO. Release 1.1 misses it on both steppings (85.6% A, 87.3% B, where its B-stepping's 2,564 new cells added 1.7 points), after six attempts and a probe of its A database, which found that the coefficient buffers' flops, logic, repair and hold buffers alone fill 65 to 68% of the densest bin; an eighth attempt after the release, in trial folders, met the limit up to global route (dens-8i) and led to this flow's spreading (run records Closure of the A-stepping, Density, and Release 1.2). This commit's flow spreads the dense bins (Flow), but the head's layout misses the check at global route too (rel18: densest bin 70.9% placed, 71.2% expected for the B-stepping; run record Global route after the repairs).
 * The spreading (run record Release 1.2) moves cells only a short way: it evens the dense bands out at about 63 to 66% rather than emptying them, and it stretches nets (rel12's global route wire 9.3% over tap-3's), so each pass needs a slew repair after it. The tap search's estimate of the SRAM clock pins missed extraction by -9.4 to +10.5 ps on two routed samples (rel12-1 and tap-3), as wide as half the window; the search aims 5 ps short of the window's middle for one sample's mean offset, the ECO stage can bring a pin back up to about 4 ps late and has no step for a pin too early, and no tap within reach brings engine 0's context-bank and top-row SRAM pins nearer than 34.8 to 36.9 ps before the mean by the search's estimate (rel13), which leaves them to extraction's offset and the ECO stage's swaps. The search's slew guard (78 ps on the M5 estimate) rests on one routed sample (rel12-1). The tree stage's `repair_design` crashed OpenROAD (signal 11) in a12-3 and runs before global route instead.
 * The A-stepping takes longer to build than a working session allows, and depends on `build/` being kept between sessions: rel14 reached the end of global route in 1 h 58 min from an empty `build/`, its detailed routing at 14 threads took 3 h 16 min and the final and ECO stages 29 min. On the machine of rel16 synthesis to placement took 46 min against rel14's 32, and the tree stage 3 h 3 min, most of it in the SRAM tap search's four looks on the centred tree (rel17: 43 min and 1 h 35 min, three looks); on the machine of t21's route the first four routing iterations took 45, 55, 42 and 31 min against rel14's 27, 39, 38 and 26. A route cannot be resumed from a saved database without repeating the iterations that reroute every region (run record Replay filter, cabac_zero_word, scan_en and the abstract's cover, rel14).
-* On the centred tree the SRAM tap search leaves the pins 31.3 to 48.8 ps before the register mean at SS by its own estimate (t22, whose tree equals the one that this commit builds), under the 40 ps at which `check-sram-clock` starts; rel14's tree, at 34.8 to 49.2 ps, was routed and swapped to 41.7 to 58.2 ps, so the routed offset and the ECO stage's swaps may or may not bring the earliest pins inside. The estimate of the clock trunk's input (`clkbuf_0_clk_core/A`, 145.9 ps at SS on t21's tree, where rel14's tree read 171.5 ps and its routed database 93.6 ps) leaves `check-clock-slew` in doubt there too. `check-tree-clock-slew` judges the placement estimate against a limit that one routed sample supports (rel14: 163 pins over on its tree, 149 on the routed database). The last repair's setup repair is asked to remove no buffer and still removed 4 in rel15.
+* On the centred tree the SRAM tap search leaves the pins 31.3 to 48.8 ps before the register mean at SS by its own estimate (rel17's tree, which rel18 routes), under the 40 ps at which `check-sram-clock` starts; rel14's tree, at 34.8 to 49.2 ps, was routed and swapped to 41.7 to 58.2 ps, so the routed offset and the ECO stage's swaps may or may not bring the earliest pins inside. The estimate of the clock trunk's input (`clkbuf_0_clk_core/A`, 145.9 ps at SS on t21's tree, where rel14's tree read 171.5 ps and its routed database 93.6 ps) leaves `check-clock-slew` in doubt there too. `check-tree-clock-slew` judges the placement estimate against a limit that one routed sample supports (rel14: 163 pins over on its tree, 149 on the routed database). The last repair's setup repair is asked to remove no buffer and still removed 4 in rel15.
 * CI leaves out the sign-off command's record check: with the cell area's row in `signoff/pending`, a run that has the record check but not the placement check fails on that row, so the bench and synthesis figures are held to `runs/signoff.csv` only by `make signoff` until a routed A-stepping renews the cell area. The bench's joined late-answer run is now its longest (3.7 s); the gate-level runs of the sign-off command were not run with it.
 * Release 1.1's `make release` ran on stages that `make signoff` had built from an empty `build/` at a989e45 (run rel11, stopped after its `eco-b` step and finished by the same make targets); bf58c14 changes none of their inputs, and its stamps kept them. No single `make release` at bf58c14 has run from an empty `build/` (run record Release 1.1).
 * Small margins in release 1.1: B's worst signal transition is 109.3 ps against 110 ps, A's 159.1 ps against 160 ps, and A's nearest SRAM clock pin is 0.9 ps inside its window (B's 3.0 ps). The routed SRAM offsets stray from the tap search's estimate by up to 8 ps (run record Closure of the A-stepping, SRAM clock arrival). `check-sram-clock` as released named the first pin whenever all 17 were inside, so release 1.1's run printed 44.2 ps for B, whose least margin is 57.0 ps (3.0 ps inside); the check now names the pin with the least margin (Own checks).
